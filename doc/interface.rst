@@ -1,0 +1,277 @@
+Interface
+=========
+
+olinda-ioam is seen from four sides: twelve RGMII links, the timing module, the host
+SPI bus and the board. This manual gives every pin, frame format, tag, telemetry
+format and register as the design implements them. Byte order is network order
+everywhere, and bit 7 of a byte is its most significant bit.
+
+Ports are numbered 0 to 5. Link numbers are used by the counters: links 0 to 5 are
+the PHY links of ports 0 to 5, and links 6 to 11 are the chip links of ports 0 to 5.
+
+Pins
+----
+
+======================  =====  =========  ==========================================
+Signal                  Dir    Standard   Use
+======================  =====  =========  ==========================================
+``phy_rxc[5:0]``        in     LVCMOS18   receive clock from PHY, on a PCLK pin
+``phy_rxd[5:0][3:0]``   in     LVCMOS18   receive data
+``phy_rx_ctl[5:0]``     in     LVCMOS18   RX_DV on the rising edge, RX_DV xor RX_ER on the falling edge
+``phy_txc[5:0]``        out    LVCMOS18   transmit clock, delayed to centre the data
+``phy_txd[5:0][3:0]``   out    LVCMOS18   transmit data
+``phy_tx_ctl[5:0]``     out    LVCMOS18   TX_EN on the rising edge, TX_EN xor TX_ER on the falling edge
+``chip_rxc[5:0]``       in     LVCMOS25   receive clock from the chip, on a PCLK pin
+``chip_rxd[5:0][3:0]``  in     LVCMOS25   receive data (egress traffic)
+``chip_rx_ctl[5:0]``    in     LVCMOS25   as ``phy_rx_ctl``
+``chip_txc[5:0]``       out    LVCMOS25   transmit clock
+``chip_txd[5:0][3:0]``  out    LVCMOS25   transmit data (ingress traffic)
+``chip_tx_ctl[5:0]``    out    LVCMOS25   as ``phy_tx_ctl``
+``osc_25m``             in     LVCMOS33   25 MHz oscillator, on a GPLL input
+``ref_10m``             in     LVCMOS33   10 MHz reference from the timing module
+``pps``                 in     LVCMOS33   1PPS from the timing module, rising edge on time
+``tod_rxd``             in     LVCMOS33   time-of-day UART from the timing module
+``spi_sck``             in     LVCMOS33   host SPI clock, up to 25 MHz
+``spi_cs_n``            in     LVCMOS33   host SPI chip select, active low
+``spi_mosi``            in     LVCMOS33   host SPI data in
+``spi_miso``            out    LVCMOS33   host SPI data out, high impedance while deselected
+``irq_n``               out    LVCMOS33   interrupt, active low, open drain
+``rst_n``               in     LVCMOS33   board reset, active low
+======================  =====  =========  ==========================================
+
+The PHY links are on banks 6 and 7 (1.8 V), the chip links on banks 2 and 3 (2.5 V)
+and the rest on banks 0 and 1 (3.3 V, assumed). The pin and bank plan gives every
+location.
+
+Link framing
+------------
+
+Both directions on every link use RGMII at 125 MHz with 1 Gb/s data. A PHY link
+carries ordinary Ethernet frames with a preamble and SFD. A chip link carries the
+same frames with an 8-byte metadata tag in place of the preamble and SFD, framed by
+RX_DV or TX_EN, so a tag costs no line rate. The far ends run plain RGMII without
+internal delay (assumed), and the FPGA centres both directions itself.
+
+Every transmitter leaves at least 12 idle bytes between frames, or 11 while the next
+frame is queued at or above the shortening level (see the specification, section
+Inter-frame gap). A receiver accepts any gap.
+
+Egress tag (chip to FPGA)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip sends this tag in front of every egress frame (assumed chip behaviour).
+
+====  ======  ==================================================================
+Byte  Bits    Field
+====  ======  ==================================================================
+0     7:0     type and version, 0xA1
+1     7:5     queue number
+1     4       skip, the frame is forwarded unchanged
+1     3:0     reserved, 0
+2-3   15:0    queue depth, in the chip's units, copied into the record
+4-6   23:0    arrival word, bits 23:0 of the nanoseconds of the ingress tag that
+              the chip received with the same packet, echoed (unused in this release)
+7     7:0     check byte, CRC-8 of bytes 0 to 6
+====  ======  ==================================================================
+
+The check byte uses the polynomial x^8 + x^2 + x + 1 (0x07), an initial value of
+zero, no reflection and no final XOR. A tag whose byte 0 is not 0xA1 or whose check
+byte is wrong fails its check. Its frame is forwarded unchanged and counted.
+
+Ingress tag (FPGA to chip)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+====  ======  ==================================================================
+Byte  Bits    Field
+====  ======  ==================================================================
+0     7:0     type and version, 0xB1
+1     7       time valid, the arrival stamp belongs to this frame and the time
+              unit is locked or in holdover
+1     6       holdover
+1     5:0     reserved, 0
+2     7:0     arrival time, seconds bits 7:0
+3-6   31:0    arrival time, nanoseconds (0 to 999,999,999)
+7     7:0     check byte, CRC-8 of bytes 0 to 6 as for the egress tag
+====  ======  ==================================================================
+
+The arrival time is the time at which the first bit of the first byte after the
+SFD was at the ``phy_rxd`` pins. With time valid clear, bytes 2 to 6 are zero.
+
+Telemetry TLV
+-------------
+
+The FPGA adds a telemetry record to an SRv6 frame whose active SID has an enabled
+profile. Where the SRH has no telemetry TLV, a new TLV with one record is inserted
+directly after the segment list. Where it has one, a record is inserted after its
+last filled record. The TLV header and every record are a multiple of 8 bytes, so
+every TLV behind the insertion point moves by a multiple of 8 and keeps its
+alignment (the HMAC TLV needs 8n), and the SRH padding never changes.
+
+TLV header (8 bytes):
+
+====  ======  ==================================================================
+Byte  Bits    Field
+====  ======  ==================================================================
+0     7:0     type, register ``TLV_CFG.type`` (default 0xFC, an experimental
+              type whose data may change en route)
+1     7:0     length, 6 + 16 x (record count + free-slot count)
+2     7:4     version, 1
+2     3:0     flags, 0
+3     7:0     record count, filled records
+4     7:0     free-slot count, empty records after the filled ones
+5     7:0     reserved, 0
+6-7   15:0    domain, register ``TLV_CFG.domain``
+====  ======  ==================================================================
+
+Record (16 bytes):
+
+=====  ======  =================================================================
+Byte   Bits    Field
+=====  ======  =================================================================
+0-1    15:0    node ID, register ``NODE_ID``
+2      7:5     egress port
+2      4:2     queue number from the egress tag
+2      1:0     reserved, 0
+3      7:0     record byte of the SID's profile
+4-5    15:0    queue depth from the egress tag
+6      7:0     reserved, 0
+7      7       time synced, the time unit is locked or in holdover
+7      6       holdover
+7      5:0     reserved, 0
+8-11   31:0    departure time, seconds bits 31:0
+12-15  31:0    departure time, nanoseconds
+=====  ======  =================================================================
+
+Bytes 7 to 15 form the stamp field. The departure time is the time at which the
+first bit of the destination MAC address left the ``phy_txd`` pins. The FCS is
+computed after the stamp is written. A TLV holds at most 15 records and free slots
+together, because its length field is one byte.
+
+Host SPI
+--------
+
+The host SPI is mode 0 (data sampled on the rising ``spi_sck`` edge, changed on the
+falling edge), most significant bit first, at up to 25 MHz. A transaction is
+framed by ``spi_cs_n`` low:
+
+=========  =========================================================================
+Command    Sequence after the command byte
+=========  =========================================================================
+0x02       write: 24-bit byte address, then one or more 32-bit data words
+0x0B       read: 24-bit byte address, 8 dummy bits, then one or more 32-bit words
+=========  =========================================================================
+
+Addresses are byte addresses of 32-bit registers, so bits 1:0 are zero. Each further
+word in one transaction goes to the next address (address plus 4). A write takes
+effect when its last bit has been received. ``spi_miso`` is driven only while
+``spi_cs_n`` is low. Other command bytes are ignored until ``spi_cs_n`` rises. Two
+writes to the tables are at least 64 ``spi_sck`` periods apart, because every write
+carries a command, an address and a word.
+
+Registers
+---------
+
+Unlisted addresses read as zero and ignore writes. Reset values apply after a
+``clk_proc`` reset.
+
+Global
+~~~~~~
+
+========  ================  ====  ==========  ========================================
+Address   Name              Acc.  Reset       Content
+========  ================  ====  ==========  ========================================
+0x000000  ``ID``            RO    0x4F494F41  design identifier
+0x000004  ``VERSION``       RO    0x00010000  major 16 bits, minor 16 bits
+0x000008  ``SCRATCH``       RW    0           free for the host
+0x000010  ``CTRL``          RW    0           bits 5:0 egress telemetry enable per
+                                              port, bit 8 ingress stamp enable,
+                                              bit 16 clear counters (self-clearing)
+0x000014  ``NODE_ID``       RW    0           bits 15:0 node ID
+0x000018  ``TLV_CFG``       RW    0x000000FC  bits 7:0 TLV type, bits 31:16 domain
+0x000020  ``IRQ_STATUS``    W1C   0           see below
+0x000024  ``IRQ_ENABLE``    RW    0           same bits as ``IRQ_STATUS``
+0x000030  ``ECC_COUNT``     RO    0           single-bit errors corrected, saturating
+0x000034  ``ECC_ADDR``      RO    0           bits 23:0 byte address of the last
+                                              corrected or detected word
+0x000038  ``ECC_INJECT``    RW    0           bit 0 flip data bit 0, bit 1 flip data
+                                              bits 0 and 1, on the next table write
+0x000040  ``PORT_STATUS``   RO    0           bits 11:0 receive clock present per link
+========  ================  ====  ==========  ========================================
+
+``IRQ_STATUS`` bits: 0 double-bit table error, 1 single-bit table error corrected,
+2 10 MHz reference lost, 3 time locked, 4 a receive clock was lost, 5 a receive
+clock returned.
+
+Time unit
+~~~~~~~~~
+
+========  ==================  ====  =====  =========================================
+Address   Name                Acc.  Reset  Content
+========  ==================  ====  =====  =========================================
+0x000100  ``TIME_CTRL``       RW    0      bit 0 load at next 1PPS (self-clearing),
+                                           bit 1 load now (self-clearing),
+                                           bit 2 discipline enable,
+                                           bit 3 time-of-day UART enable,
+                                           bit 4 snapshot (self-clearing)
+0x000104  ``TIME_STATUS``     RO    0      bits 1:0 state (0 free-run, 1 acquiring,
+                                           2 locked, 3 holdover), bit 4 reference
+                                           present, bit 5 1PPS seen, bit 6 time set
+0x000108  ``TIME_LOAD_SEC_H`` RW    0      bits 15:0 seconds 47:32 to load
+0x00010C  ``TIME_LOAD_SEC_L`` RW    0      seconds 31:0 to load
+0x000110  ``TIME_LOAD_NS``    RW    0      nanoseconds to load
+0x000114  ``TIME_INCR_ADJ``   RW    0      signed increment offset, 2^-32 ns units
+0x000118  ``TIME_SNAP_SEC_H`` RO    0      snapshot seconds 47:32
+0x00011C  ``TIME_SNAP_SEC_L`` RO    0      snapshot seconds 31:0
+0x000120  ``TIME_SNAP_NS``    RO    0      snapshot nanoseconds
+0x000124  ``TIME_PHASE``      RO    0      signed last 10 MHz phase error, 2^-8 ns
+0x000128  ``TIME_LOOP``       RW    0      loop gains, defined in the specification
+========  ==================  ====  =====  =========================================
+
+Counters
+~~~~~~~~
+
+Port and link counters are 48 bits wide. Reading the low word at offset 0 returns
+bits 31:0 and latches bits 47:32, which the high word at offset 4 returns. Counters
+wrap and are cleared only by ``CTRL`` bit 16.
+
+==========================================  =========================================
+Address                                     Counter
+==========================================  =========================================
+0x010000 + 0x100 x link + 8 x index         link statistics, index below
+0x011000 + 0x100 x port + 8 x code          egress outcomes, code below
+0x012000 + 0x100 x port + 8 x index         ingress stamps, index below
+0x400000 + 16 x entry                       per-SID frames, bits 31:0 (latches the
+                                            whole entry)
+0x400004 + 16 x entry                       per-SID bytes, bits 31:0 (latched)
+0x400008 + 16 x entry                       per-SID bytes, bits 39:32 (latched)
+==========================================  =========================================
+
+Link statistics: 0 frames received, 1 bytes received, 2 FCS errors, 3 RX_ER seen,
+4 runts (under 64 bytes), 5 oversize (over 2,026 bytes), 6 receive FIFO
+overflows, 7 framing errors (no SFD, or a frame ending inside the tag), 8 frames
+sent, 9 bytes sent, 10 underruns, 11 stomped FCS sent. Bytes count from the first
+byte after the SFD or tag up to and including the FCS.
+
+Egress outcome codes are listed in the specification, section Forwarding
+outcomes. Ingress stamp indexes: 0 stamps valid, 1 stamps invalid, 2 stamps with
+holdover.
+
+Tables
+~~~~~~
+
+==========================  ====  ====================================================
+Address                     Acc.  Content
+==========================  ====  ====================================================
+0x040000 to 0x04000C        RW    ``SID_STAGE[0..3]``, SID bits 127:96 at 0x040000
+0x100000 + 4 x bucket       RW    bucket word: bits 14:13 hash select, bits 12:0
+                                  displacement (2,048 buckets)
+0x200000 + 4 x slot         RW    slot: bit 31 valid, bits 11:0 entry. A write
+                                  stores ``SID_STAGE`` with it as one word; a read
+                                  returns valid and entry and copies the slot's SID
+                                  into ``SID_STAGE`` (8,192 slots)
+0x300000 + 4 x entry        RW    profile: bit 0 enable, bits 8:1 record byte
+                                  (4,096 entries)
+==========================  ====  ====================================================
+
+A table write takes effect in one ``clk_proc`` cycle across the whole word, so a
+lookup sees the whole old word or the whole new word, never a mix.

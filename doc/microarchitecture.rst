@@ -1,0 +1,214 @@
+Microarchitecture
+=================
+
+This manual fixes the units, their ports and the words that pass between them. All
+RTL is Verilog-2005 with ``default_nettype none``. A signal name ends in ``_n``
+when it is active low. Every unit takes its own clock and an active-high reset
+that is asserted asynchronously and released synchronously by the reset unit.
+
+Units
+-----
+
+========================  ============================  ========================================
+Module                    Clock                         Job
+========================  ============================  ========================================
+``olinda_top``            all                           pins, PLL, resets, wiring
+``reset_ctrl``            all                           per-domain resets, receive clock monitors
+``rgmii_rx_io``           ``rx_clk``                    DELAYF and IDDRX1F, receive clock buffer
+``rgmii_tx_io``           ``clk_tx``                    ODDRX1F, delayed TXC
+``mac_rx``                ``rx_clk``                    framing, FCS check, word packing, frame number
+``async_fifo``            two                           crossing FIFO, Gray pointers
+``egress_rewriter``       ``clk_proc``                  tag strip, reader, parser, header store, emitter
+``ingress_lane``          ``clk_proc``                  PHY receive stream to chip frame buffer
+``tx_buffer``             ``clk_proc``, ``clk_tx``      frame buffer, admission, start and gap levels
+``mac_tx``                ``clk_tx``                    preamble or tag, stamp, FCS, gap, underrun
+``sid_lookup``            ``clk_proc``                  hash, bucket, slot, profile, SECDED, host port
+``counters``              ``clk_proc``                  port, link and per-SID counters
+``spi_slave``             ``spi_sck``, ``clk_proc``     SPI to register bus
+``reg_bus``               ``clk_proc``                  decoder, global registers, interrupt
+``time_unit``             ``clk_tx``, ``clk_proc``      time of day, discipline, stamp buses, arrival stamps
+========================  ============================  ========================================
+
+Frame word stream
+-----------------
+
+Every frame inside the device, between a receive MAC and a transmit MAC, is a
+stream of 36-bit words:
+
+=======  ===========================================================================
+Bits     Field
+=======  ===========================================================================
+35       last word of the frame
+34:33    on the last word, valid byte lanes minus one (lanes 0 to n-1 are valid);
+         3 on other words
+32       on the first word, first (1); on the last word, error; 0 otherwise
+31:0     four bytes, lane 0 in bits 31:24 first on the wire
+=======  ===========================================================================
+
+A frame is at least three words. Words 0 and 1 are the frame's 8-byte head.
+Word 2 starts with two pad bytes (0x00) so that the IPv6 header starts on a word
+boundary for zero, one or two VLAN tags. Frame byte k (byte 0 is the first byte of
+the destination MAC address) is in word 2 + (k + 2) / 4, lane (k + 2) mod 4. The
+frame's FCS is its last four bytes and is always in the stream.
+
+=========================  ===========================================================
+Stream                     Head (words 0 and 1)
+=========================  ===========================================================
+chip link receive          the egress tag, bytes 0 to 7
+PHY link receive           word 0 bits 3:0 frame number, all else 0
+into a PHY frame buffer    PHY transmit descriptor
+into a chip frame buffer   chip transmit descriptor (the PHY head, unchanged)
+=========================  ===========================================================
+
+A receive MAC that sees a frame end inside its head or pad bytes fills the missing
+bytes with zero, ends the frame at word 2 with one valid lane and sets error. The
+error bit on a receive stream means an FCS error, RX_ER, or truncation because the
+crossing FIFO was full. On a stream into a frame buffer it means stomp the FCS.
+
+Streams in ``clk_proc`` use ``valid``, ``ready`` and ``data[35:0]``, with a transfer
+in every cycle in which both are high. The crossing FIFOs are first-word
+fall-through on their read side.
+
+Transmit descriptors
+~~~~~~~~~~~~~~~~~~~~
+
+PHY transmit descriptor, word 0:
+
+=======  ==========================================================================
+Bits     Field
+=======  ==========================================================================
+31       rewritten: the stamp field is written and the FCS is computed; when clear
+         the frame is copied and its received FCS sent unchanged
+27:16    stamp offset, frame byte number of record byte 7
+other    0
+=======  ==========================================================================
+
+Word 1 is 0. Chip transmit descriptor, word 0 bits 3:0: the frame number; all
+other bits of words 0 and 1 are 0.
+
+The transmit MAC sends every frame byte from the buffer, except that with
+rewritten set it writes the 9-byte stamp field and replaces the last four bytes by
+the FCS of what it sent, and with error set on the last word it replaces the last
+four bytes by the inverse of that FCS, rewritten or not. The PHY side sends a
+preamble and SFD, the chip side the ingress tag.
+
+Lookup port
+-----------
+
+One ``sid_lookup`` serves six rewriters. Each port has its own request and
+response, and at most one request outstanding:
+
+====================  =====  ====================================================
+Signal                Dir    Meaning
+====================  =====  ====================================================
+``lk_req[p]``         in     one-cycle request pulse
+``lk_sid[p][127:0]``  in     SID, byte s0 in bits 127:120, held from the request
+                             to the response
+``lk_rsp[p]``         out    one-cycle response pulse, within 24 cycles
+``lk_hit``            out    SID found
+``lk_ecc``            out    double-bit error in a word read, reported as a miss
+``lk_entry[11:0]``    out    entry index
+``lk_profile[28:0]``  out    profile word
+====================  =====  ====================================================
+
+``lk_hit``, ``lk_ecc``, ``lk_entry`` and ``lk_profile`` are one set for all ports,
+valid with the port's ``lk_rsp``.
+
+Counter events
+--------------
+
+Egress events come from each rewriter in ``clk_proc``, one per frame at its end:
+
+=========================  ===============================================================
+Signal                     Meaning
+=========================  ===============================================================
+``eg_evt[p]``              one-cycle pulse
+``eg_evt_code[p][4:0]``    outcome code 0 to 19
+``eg_evt_flags[p][2:0]``   bit 0 input error, bit 1 length mismatch, bit 2 port abort
+``eg_evt_hit[p]``          lookup hit, the per-SID counters of the entry count it
+``eg_evt_entry[p][11:0]``  entry index
+``eg_evt_bytes[p][13:0]``  frame bytes sent, FCS included, saturating
+=========================  ===============================================================
+
+``tx_buffer`` raises ``fb_drop`` for one ``clk_proc`` cycle per refused frame.
+
+Each ``mac_rx`` and ``mac_tx`` keeps a status word and a toggle in its own clock.
+The toggle changes when a frame ends, after the word is stable, and the word then
+holds until the next toggle (at least 64 byte times later). ``counters``
+synchronizes each toggle with two flip-flops and samples the word on the change.
+
+Receive status word: bits 13:0 bytes (saturating), 14 FCS error, 15 RX_ER, 16 runt,
+17 oversize, 18 FIFO overflow, 19 framing error. Transmit status word: bits 13:0
+bytes, 14 underrun, 15 stomped, 16 stamp with holdover, 17 stamp invalid (chip side,
+no matching arrival stamp or time not synced).
+
+Time buses
+----------
+
+``time_unit`` gives each PHY-side ``mac_tx`` its own registered bus in ``clk_tx``:
+``tod_sec[47:0]``, ``tod_ns[29:0]``, ``tod_synced`` and ``tod_holdover``. In every
+cycle the bus holds the time of that cycle's rising edge, because the unit runs its
+distribution pipeline ahead by its own latency. The transmit MAC takes the bus in
+the cycle whose edge puts the first nibble of the destination MAC address on the
+pins.
+
+Each ``mac_rx`` on a PHY link advances a 4-bit Gray frame number in the cycle it
+registers the first byte after the SFD. The counter is reset only at power-on.
+``time_unit`` synchronizes it into ``clk_tx``, takes the time on each change less
+the fixed capture and synchronizer latency, and queues the stamp with the frame's
+number. The chip-side ``mac_tx`` of the same port reads that queue when it builds
+the tag:
+
+=========================  =====  ======================================================
+Signal                     Dir    Meaning
+=========================  =====  ======================================================
+``arr_valid[p]``           out    queue not empty
+``arr_frame[p][3:0]``      out    frame number of the head entry
+``arr_sec[p][7:0]``        out    seconds bits 7:0
+``arr_ns[p][29:0]``        out    nanoseconds
+``arr_flags[p][1:0]``      out    bit 1 synced, bit 0 holdover
+``arr_pop[p]``             in     remove the head entry
+=========================  =====  ======================================================
+
+The transmit MAC pops entries whose number is older than the frame's (a distance
+of 1 to 7 behind it), uses and pops an entry with the frame's number, and otherwise
+sends the tag with time valid clear. ``arr_flush[p]`` empties the queue while the
+port's receive domain is in reset.
+
+Register bus
+------------
+
+``spi_slave`` is the only bus master. One access is in flight at a time.
+
+==================  =====  ==========================================================
+Signal              Dir    Meaning
+==================  =====  ==========================================================
+``rb_req``          m>s    one-cycle request pulse
+``rb_we``           m>s    write
+``rb_addr[23:0]``   m>s    byte address, held until ``rb_ack``
+``rb_wdata[31:0]``  m>s    write data, held until ``rb_ack``
+``rb_ack``          s>m    one-cycle acknowledge, within 8 cycles of the request
+``rb_rdata[31:0]``  s>m    read data, valid with ``rb_ack``
+==================  =====  ==========================================================
+
+``reg_bus`` decodes the global registers itself and forwards the time range
+(0x000100 to 0x0001FF), the counters (0x010000 to 0x01FFFF and 0x400000 to
+0x4FFFFF) and the tables (0x040000 to 0x04FFFF and 0x100000 to 0x3FFFFF) to their
+units over the same signals, each with its own request and acknowledge.
+
+Configuration outputs of ``reg_bus`` in ``clk_proc``: ``cfg_egress_en[5:0]``,
+``cfg_ingress_en``, ``cfg_node_id[15:0]``, ``cfg_tlv_type[7:0]``,
+``cfg_domain[15:0]``, ``cfg_clear_counters`` (pulse). ``time_unit`` carries the
+time registers across to ``clk_tx`` itself.
+
+Resets and clock loss
+---------------------
+
+``reset_ctrl`` gives ``rst_proc``, ``rst_tx``, ``rst_time`` (``clk_tx`` domain of
+the time unit), ``rst_rx[11:0]`` and ``rst_spi``. A monitor in ``clk_proc`` watches
+a divide-by-16 toggle of each receive clock, reset only at power-on. After 8 us
+without a toggle, it asserts ``rst_rx`` of that link and ``port_down[link]`` in
+``clk_proc``. When the clock has toggled steadily for 100 us it releases both.
+While ``port_down`` is high, the link's crossing FIFO is held empty on both sides,
+the rewriter or ingress lane ends a frame in flight with the error bit, and the
+arrival queue is flushed.
