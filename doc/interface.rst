@@ -196,6 +196,10 @@ Address   Name              Acc.  Reset       Content
 0x000038  ``ECC_INJECT``    RW    0           bit 0 flip data bit 0, bit 1 flip data
                                               bits 0 and 1, on the next table write
 0x000040  ``PORT_STATUS``   RO    0           bits 11:0 receive clock present per link
+0x000044  ``RESET_CTRL``    WO    0           pulses a domain reset: bit 0 ``clk_proc``
+                                              (after the write completes), bit 1
+                                              ``clk_tx``, bit 2 time unit, bits 27:16
+                                              receive link 0 to 11
 ========  ================  ====  ==========  ========================================
 
 ``IRQ_STATUS`` bits: 0 double-bit table error, 1 single-bit table error corrected,
@@ -254,7 +258,7 @@ byte after the SFD or tag up to and including the FCS.
 
 Egress outcome codes are listed in the specification, section Forwarding
 outcomes. Ingress stamp indexes: 0 stamps valid, 1 stamps invalid, 2 stamps with
-holdover.
+holdover, 3 frames refused by the chip-side frame buffer.
 
 Tables
 ~~~~~~

@@ -29,6 +29,13 @@ Module                    Clock                         Job
 ``time_unit``             ``clk_tx``, ``clk_proc``      time of day, discipline, stamp buses, arrival stamps
 ========================  ============================  ========================================
 
+The port lists of these modules are fixed by their files in ``rtl/``. The receive
+side of a link is ``rx_port`` (``mac_rx`` and its crossing FIFO) and the transmit
+side is ``tx_port`` (``tx_buffer`` and ``mac_tx``). Egress per port is chip-link
+``rx_port``, ``egress_rewriter``, PHY-link ``tx_port``. Ingress per port is PHY-link
+``rx_port``, ``ingress_lane``, chip-link ``tx_port`` (4 KB buffer). Buses that
+serve several ports are packed with port 0 in the low bits.
+
 Frame word stream
 -----------------
 
@@ -130,7 +137,8 @@ Signal                     Meaning
 ``eg_evt_bytes[p][13:0]``  frame bytes sent, FCS included, saturating
 =========================  ===============================================================
 
-``tx_buffer`` raises ``fb_drop`` for one ``clk_proc`` cycle per refused frame.
+Each ``tx_port`` raises ``drop`` for one ``clk_proc`` cycle per refused frame
+(``fb_drop`` bits 5:0 the PHY-side buffers, bits 11:6 the chip-side ones).
 
 Each ``mac_rx`` and ``mac_tx`` keeps a status word and a toggle in its own clock.
 The toggle changes when a frame ends, after the word is stable, and the word then

@@ -76,7 +76,8 @@ rewrites forwards the frame unchanged, bit for bit, received FCS included.
 Forwarding outcomes
 ~~~~~~~~~~~~~~~~~~~
 
-Each egress frame gets exactly one outcome, counted per port.
+Each egress frame gets exactly one of the outcomes 0 to 19, counted per port.
+Outcomes 20 to 23 are counted in addition to it.
 
 ====  ======================  ===================================================
 Code  Outcome                 Cause
@@ -101,8 +102,7 @@ Code  Outcome                 Cause
 17    ``PROFILE_OFF``         profile enable bit clear
 18    ``TLV_FULL``            telemetry TLV holds 15 records and slots
 19    ``MTU``                 grown packet would exceed 2,000 bytes
-20    ``BUFFER_DROP``         frame refused by the frame buffer (counted in place of
-                              its parse outcome)
+20    ``BUFFER_DROP``         frame refused by the frame buffer
 21    ``INPUT_ERROR``         FCS error, RX_ER or receive truncation found at the
                               frame end (counted in addition to the outcome)
 22    ``LENGTH_MISMATCH``     rewritten frame whose length disagrees with Payload
