@@ -86,7 +86,7 @@ Byte  Bits    Field
 ====  ======  ==================================================================
 0     7:0     type and version, 0xB1
 1     7       time valid, the arrival stamp belongs to this frame and the time
-              unit is locked or in holdover
+              has been set since the time unit's reset
 1     6       holdover
 1     5:0     reserved, 0
 2     7:0     arrival time, seconds bits 7:0
@@ -135,7 +135,7 @@ Byte   Bits    Field
 3      7:0     record byte of the SID's profile
 4-5    15:0    queue depth from the egress tag
 6      7:0     reserved, 0
-7      7       time synced, the time unit is locked or in holdover
+7      7       time set, the time has been set since the time unit's reset
 7      6       holdover
 7      5:0     reserved, 0
 8-11   31:0    departure time, seconds bits 31:0
@@ -146,6 +146,16 @@ Bytes 7 to 15 form the stamp field. The departure time is the time at which the
 first bit of the destination MAC address left the ``phy_txd`` pins. The FCS is
 computed after the stamp is written. A TLV holds at most 15 records and free slots
 together, because its length field is one byte.
+
+Timing module
+~~~~~~~~~~~~~
+
+The timing module gives a 10 MHz square wave, a 1PPS pulse whose rising edge is on
+the second, and a time-of-day message on ``tod_rxd`` (assumed format). The message is
+sent between two 1PPS edges and labels the next one. It is 115,200 baud, 8 data
+bits, no parity, one stop bit, and 8 bytes long: 0x7E, the 48-bit seconds most
+significant byte first, and a check byte that is the sum of the six seconds bytes
+modulo 256.
 
 Host SPI
 --------

@@ -154,7 +154,8 @@ Time buses
 ----------
 
 ``time_unit`` gives each PHY-side ``mac_tx`` its own registered bus in ``clk_tx``:
-``tod_sec[47:0]``, ``tod_ns[29:0]``, ``tod_synced`` and ``tod_holdover``. In every
+``tod_sec[47:0]``, ``tod_ns[29:0]``, ``tod_synced`` (the time has been set since
+the time unit's reset) and ``tod_holdover``. In every
 cycle the bus holds the time of that cycle's rising edge, because the unit runs its
 distribution pipeline ahead by its own latency. The transmit MAC takes the bus in
 the cycle whose edge puts the first nibble of the destination MAC address on the
@@ -174,7 +175,7 @@ Signal                     Dir    Meaning
 ``arr_frame[p][3:0]``      out    frame number of the head entry
 ``arr_sec[p][7:0]``        out    seconds bits 7:0
 ``arr_ns[p][29:0]``        out    nanoseconds
-``arr_flags[p][1:0]``      out    bit 1 synced, bit 0 holdover
+``arr_flags[p][1:0]``      out    bit 1 time set, bit 0 holdover
 ``arr_pop[p]``             in     remove the head entry
 =========================  =====  ======================================================
 
