@@ -25,6 +25,73 @@ Clock           Frequency   Logic
 ``clk_tx`` and ``clk_proc`` come from one EHXPLLL fed by the 25 MHz oscillator (VCO
 625 MHz). Every crossing between any two clocks is asynchronous.
 
+Processing budget
+-----------------
+
+Each port has an egress lane and an ingress lane in ``clk_proc``, each 32 bits wide,
+so a lane carries 2 Gb/s against the 1 Gb/s of its link, and the twelve lanes
+carry 24 Gb/s against 12 Gb/s plus growth. The egress reader takes every received
+word once from the crossing FIFO and the emitter writes every output word once into
+the frame buffer. Both run at once, with a two-bank header store between them, so a
+frame costs the larger of its reads and writes plus the per-frame overhead. The
+lookup is started as soon as the destination address is complete and finishes
+while the rest of the header arrives.
+
+The worst egress lane carries the smallest SRv6 frame back to back: Ethernet 14,
+IPv6 40, an SRH with one SID 24 and the FCS 4, 82 bytes. With its tag and the
+12-byte gap it takes 102 byte times (51 cycles), and it is 2 head words plus 21
+frame words (the 2 pad bytes included). The counts are:
+
+=============================  =====  ======  ======  =========  =========
+Frame                          Reads  Writes  Cycles  Overhead   Used
+=============================  =====  ======  ======  =========  =========
+82 bytes, lookup miss          23     23      51      8          31
+82 bytes, inserted (106)       23     29      63      8          37
+64 bytes, not SRv6             19     19      42      8          27
+=============================  =====  ======  ======  =========  =========
+
+A grown frame's cycle budget includes the 24 bytes of extra gap that the chip
+leaves after it. The insertion limit is 24 bytes (a new TLV header and one record),
+so growth never exceeds 24.
+
+The TLV walk takes up to two TLV starts a cycle. The slowest legal walk is a Pad1
+and a zero-length TLV in turn, 3 bytes a cycle, faster than the 2 bytes a cycle
+that arrive. Two Pad1 in a row and padding runs over 7 bytes are malformed, so no
+legal header walks slower.
+
+Latency budget
+--------------
+
+Added latency is measured on one frame byte, from the input pins to the output
+pins. On egress it is the hold-back of the header, the pipeline, the preamble and
+the queueing behind earlier frames:
+
+=====================================================  ==========
+Term                                                   Budget
+=====================================================  ==========
+hold-back, header end at frame byte 255 (256 x 8 ns)   2,048 ns
+pipeline, last header byte in to first byte written    450 ns
+backlog behind earlier frames (50 bytes)               400 ns
+limit                                                  3,000 ns
+=====================================================  ==========
+
+The pipeline term covers the receive MAC, the crossing FIFO, the end of the parse,
+the emitter's first 32 bytes, the frame buffer crossing and the transmit start. The
+preamble is not a term, because the latency is counted on the same frame byte at
+both ends. The measured pipeline is given in the run records.
+
+The backlog term bounds the time a frame waits behind earlier ones. A frame waits
+when an earlier frame was held back longer, which cannot raise its latency above
+that frame's, or when its source clock runs faster than ``clk_tx``. A source 200
+ppm fast gains at most 0.41 byte a frame on 2,026-byte frames. Every transmitter
+shortens the gap by one byte as soon as the next frame has 48 bytes (the start
+level plus 16) buffered, which wins back 1 byte a frame, so the clock-offset backlog
+never grows past a few bytes. 50 bytes is therefore a bound with margin, and the
+window of 256 bytes follows from the limit less the pipeline and backlog terms.
+
+Ingress frames are not held back. Their latency is the pipeline and the 32-byte
+start level, under 1 us.
+
 Egress forwarding
 -----------------
 
@@ -182,3 +249,63 @@ fraction, and advances by 8 ns plus ``TIME_INCR_ADJ`` and the loop's correction 
 Stamps carry bits 31:0 of the seconds in the telemetry record and bits 7:0 in the
 ingress tag. In holdover the loop's proportional term is dropped and the counter
 runs from the integral term saved before the reference was lost.
+
+Counters
+--------
+
+Link and port counters are 48 bits wide. At 125 MB/s a byte counter wraps after
+26 days, so the host needs no particular read rate. Per-SID entries hold 32-bit
+frame and 40-bit byte counts. All six ports can send the smallest SRv6 frame to one
+SID, 7.35 million frames a second, which wraps the frame count after 584 s, and at
+750 MB/s the byte count wraps after 1,466 s. The host must therefore read every
+active per-SID entry at least once every 9 minutes. Reading the frame count latches
+the whole entry, so frames and bytes are read as one.
+
+Resets
+------
+
+Every domain has its own reset, asserted asynchronously and released synchronously.
+The board reset and a loss of PLL lock reset every domain. ``RESET_CTRL`` and a
+receive clock loss reset one domain alone, with these effects:
+
+==============================  =================================================================
+Reset                           Effect
+==============================  =================================================================
+receive link (``rst_rx``)       The link's receive MAC and crossing FIFO are emptied and the
+                                rewriter or ingress lane ends a frame in flight with a stomped
+                                FCS (``PORT_ABORT``). The port's arrival stamp queue is
+                                emptied. The frame number keeps its value. After release the
+                                MAC waits for RX_DV low before it takes a frame. The other
+                                links do not notice.
+``clk_proc`` (``rst_proc``)     Rewriters, ingress lanes, lookup pipeline, counter logic,
+                                register bus and global registers return to their reset
+                                values, so telemetry is disabled until the host writes
+                                ``CTRL`` again. Table and counter RAMs keep their contents.
+                                Every crossing FIFO and frame buffer is emptied on both
+                                sides, and a transmitter inside a frame ends it with a
+                                stomped FCS.
+``clk_tx`` (``rst_tx``)         Every transmit MAC drops TX_EN at once, so a frame on the
+                                wire is cut short and fails its FCS at the far end. Every
+                                frame buffer is emptied on both sides. The time unit keeps
+                                running, because it has its own reset.
+time unit (``rst_time``)        The counter restarts from zero in free-run with time set
+                                clear, so records carry a clear time-set flag and ingress
+                                tags a clear time-valid flag until the time is loaded again.
+                                The arrival stamp queues are emptied.
+SPI (``spi_cs_n`` high)         The SPI shift state returns to idle. An access cut short by
+                                ``spi_cs_n`` is not made.
+==============================  =================================================================
+
+No FIFO, frame buffer, register or table port accepts a transfer while the logic
+behind it is in reset. A register access that reaches the register bus while
+``clk_proc`` is in reset is dropped: a write has no effect and a read returns zero.
+The first access after a reset ends is served normally.
+
+Receive clock loss
+~~~~~~~~~~~~~~~~~~
+
+A monitor in ``clk_proc`` watches a divide-by-16 toggle of each receive clock. The
+divider is reset only at power-on, because it must keep running while its own
+domain is held in reset. After 8 us without a toggle the link's receive reset and
+``port_down`` are asserted. Once the clock has toggled steadily for 100 us, both are
+released, so a port resumes well within 1 ms of link-up.
