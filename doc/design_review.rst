@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it:
+rates, buffer depths, clock crossings, resources and pins. Every finding below was
+shown with a failing case. The table gives the case, its severity, the fix taken
+into the specification, and the test or run that covers it. A finding whose test
+does not exist yet says so, and is also listed in the known issues.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With a slot of h2(SID) XOR d, two SIDs of one bucket with equal 12-bit h2
+       share a slot for every d. About one such pair is expected in 4,096 random
+       SIDs, so 63% of full sets cannot be placed.
+     - serious
+     - Bucket word holds a 2-bit hash select and a 13-bit displacement into 8,192
+       slots, so the table is at most half full. Updates write new slots, then the
+       bucket word, then clear old slots.
+     - Placement test of 4,096 random SIDs on 1,000 random sets, adds and removes at
+       full load checked after every write (model unit tests).
+   * - R2
+     - Back-to-back smallest SRv6 frames with the header read, emitted and the body
+       copied in sequence used all 51 cycles before the lookup wait.
+     - serious
+     - Reader and emitter run at once with a two-bank header store. A frame costs
+       the larger of reads and writes plus 8 cycles (specification, Processing
+       budget).
+     - Case ``back_to_back_min`` on all six ports at the top level, and the
+       rewriter's unit rate test.
+   * - R3
+     - Chip link 100 ppm fast, oscillator 100 ppm slow, chip shaping for growth
+       only: the buffer gains 25,000 bytes a second and overflows after 0.57 s.
+     - serious
+     - Every transmitter shortens the gap by one byte while the next frame is
+       queued (specification, Inter-frame gap).
+     - Not yet run: the long Verilator run at plus and minus 100 ppm.
+   * - R4
+     - The ingress gap threshold at half of a 2 KB FIFO held 8.2 us of data.
+     - serious
+     - Same gap rule as R3 on every transmitter.
+     - Not yet run: the R3 run, ingress direction.
+   * - R5
+     - A receive reset after an odd number of frames flipped the arrival event
+       toggle, so every later tag carried the previous frame's time.
+     - serious
+     - 4-bit Gray frame number, reset only at power-on, travels with the event and
+       with the frame. The tag builder drops older stamps and clears time valid when
+       none matches.
+     - Time unit and MAC unit tests of queue matching. Top-level receive reset in
+       mid-traffic: not yet run.
+   * - R6
+     - A chip link stops 200 bytes into a cut-through frame. The transmitter waits
+       inside the frame until the 8 us detector acts, and the buffer then looks full.
+     - serious
+     - On underrun the frame ends at once with a stomped FCS and the rest of it is
+       discarded as it arrives.
+     - MAC unit test of underrun. Top-level clock stop mid-frame: not yet run.
+   * - R7
+     - A frame aborted 20 bytes after the tag never reaches the 32-byte start level
+       and blocks its port.
+     - serious
+     - A frame starts on 32 bytes or on its end.
+     - Case ``runt_abort`` at the top level.
+   * - R8
+     - The clock-loss detector watched a toggle held still by the reset it asserts.
+     - serious
+     - The toggle divider is reset only at power-on.
+     - Reset unit test of clock stop and return.
+   * - R9
+     - 168 bytes of Pad1 walk at one byte a cycle while two arrive.
+     - serious
+     - Two TLV starts a cycle. Two Pad1 in a row and padding over 7 bytes are
+       malformed.
+     - Cases with Pad1 runs and alternating Pad1 and zero-length TLVs back to back.
+   * - R10
+     - An append changes the record count, and transit mode the free-slot count,
+       but only length fields were patched.
+     - minor
+     - Both counts are patched.
+     - The length decoder checks both counts on every rewritten frame.
+   * - R11
+     - A header ending at byte 255 or 256 was inside the window but not inside the
+       256-byte store with its 2-byte offset.
+     - minor
+     - Each bank holds 66 words.
+     - Cases with headers ending at bytes 254 to 257.
+   * - R12
+     - Word counts per frame were low.
+     - minor
+     - Recounted in the specification, Processing budget.
+     - Arithmetic only.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The plan's own figures gave 2.05 us hold-back, 0.48 us pipeline and up to
+       0.8 us clock-offset backlog, 3.33 us in all, and shortening only began 64
+       bytes above the start level.
+     - serious
+     - Shortening begins at the start level plus 16 bytes, and the backlog term
+       (50 bytes, 0.4 us) is part of the window's derivation (specification,
+       Latency budget).
+     - The top-level testbench checks the latency of every frame.
+   * - S2
+     - Transmitters sent 8-byte gaps, which leaves a downstream receiver 7 bytes
+       after one more byte of clock compensation.
+     - serious
+     - A gap is shortened by at most one byte, to 11.
+     - The top-level link monitors fail on any gap under 11 bytes. MAC unit test
+       of the gap rule.
+   * - S3
+     - Freezing the increment on reference loss kept the momentary proportional
+       correction, so an 8 ns phase error became an 8 ppm frequency error in
+       holdover.
+     - serious
+     - In holdover the proportional term is dropped and the integral term saved
+       before the loss runs the counter.
+     - Time unit holdover drift test.
+   * - S4
+     - Appending a 20-byte record moved a following HMAC TLV off its 8n alignment.
+     - serious
+     - The TLV header (8 bytes) and every record (16 bytes) are multiples of 8, so
+       the SRH padding never changes and every TLV behind the insertion point keeps
+       its alignment.
+     - Case ``foreign_tlvs``, and the length decoder checks HMAC alignment.
