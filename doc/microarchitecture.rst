@@ -70,7 +70,10 @@ into a chip frame buffer   chip transmit descriptor (the PHY head, unchanged)
 A receive MAC that sees a frame end inside its head or pad bytes fills the missing
 bytes with zero, ends the frame at word 2 with one valid lane and sets error. The
 error bit on a receive stream means an FCS error, RX_ER, or truncation because the
-crossing FIFO was full. On a stream into a frame buffer it means stomp the FCS.
+crossing FIFO was full. On a stream into a frame buffer it means stomp the FCS. The
+rewriter sets it only on a rewritten frame with an input error or a length
+mismatch, and on a frame cut by a port abort, so a pass-through frame received with
+a bad FCS leaves with that FCS.
 
 Streams in ``clk_proc`` use ``valid``, ``ready`` and ``data[35:0]``, with a transfer
 in every cycle in which both are high. The crossing FIFOs are first-word

@@ -137,6 +137,12 @@ the outcome table wins.
 10. If 40 + Payload Length + growth exceeds 2,000 (the MTU), the outcome is ``MTU``.
     Otherwise the frame is rewritten (``REWRITE_APPEND`` or ``REWRITE_INSERT``).
 
+Note that ``TLV_FULL`` cannot occur in this release. A telemetry TLV with 15
+records and slots is 248 bytes, and the shortest header in front of it is 78 bytes,
+so such an SRH always ends beyond the window and gives ``BEYOND_WINDOW``. At most 10
+records and slots fit inside the window. The check is kept because transit mode
+reads the same counts.
+
 The active SID is the IPv6 destination address. Every outcome other than the two
 rewrites forwards the frame unchanged, bit for bit, received FCS included.
 
