@@ -144,7 +144,12 @@ records and slots fit inside the window. The check is kept because transit mode
 reads the same counts.
 
 The active SID is the IPv6 destination address. Every outcome other than the two
-rewrites forwards the frame unchanged, bit for bit, received FCS included.
+rewrites forwards the frame unchanged, bit for bit, received FCS included. A chip
+frame that ends inside its tag, or has no byte after it, is not forwarded. It
+counts as ``TAG_ERROR`` and ``INPUT_ERROR``, and as a framing error of its link.
+
+Ingress frames are forwarded unchanged in the same way, a bad FCS included. Only a
+frame cut by a receive clock loss or an underrun leaves with a stomped FCS.
 
 Forwarding outcomes
 ~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,562 @@
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from olinda.case import Case
+from olinda.crc import sid_hashes
+from olinda.egress import OUTCOMES
+from olinda.frames import (ETH_QINQ, ETH_VLAN, NH_DEST, NH_HBH, NH_TCP, NH_UDP, egress_tag,
+                           ethernet, hmac_tlv, ipv6, options_header, pad, pad1, padn, phy_wire,
+                           record, srv6_frame, telemetry_tlv, tlv, with_fcs)
+from olinda.table import SLOT_BASE, profile_word
+
+ECC_ADDR = 0x000034
+
+CASES_DIR = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+COMMAND = "python3 model/gen_cases.py"
+
+
+def hash_vector_sids():
+    rng = random.Random(0x4A54)
+    sids = [bytes(16), bytes([0xFF] * 16)]
+    for bit in (0, 1, 7, 8, 63, 64, 120, 127):
+        sids.append((1 << bit).to_bytes(16, "big"))
+    sids.append(bytes(range(16)))
+    sids.append(bytes.fromhex("20010db8000000000000000000000001"))
+    sids.append(bytes.fromhex("fc000000000100000000000000000000"))
+    while len(sids) < 64:
+        sids.append(bytes(rng.getrandbits(8) for _ in range(16)))
+    return sids
+
+
+def write_hash_vectors(directory):
+    lines = []
+    for sid in hash_vector_sids():
+        bucket, slots = sid_hashes(sid)
+        lines.append("%s %03x %04x %04x %04x %04x" % ((sid.hex(), bucket) + tuple(slots)))
+    with open(os.path.join(directory, "hash_vectors.txt"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+# sids and frame helpers
+
+def sid(node, function=1):
+    return (0xFC00 << 112 | node << 64 | function).to_bytes(16, "big")
+
+
+HIT = [sid(0xA00 + i) for i in range(16)]
+OFF = sid(0xB00)
+MISS = [sid(0xC00 + i) for i in range(8)]
+TRANSIT = [sid(0xD00 + i, 0x40) for i in range(8)]
+
+
+def standard_profiles(extra=None):
+    profiles = {s: profile_word(True, 0x10 + i) for i, s in enumerate(HIT)}
+    profiles[OFF] = profile_word(False, 0x55)
+    profiles.update(extra or {})
+    return profiles
+
+
+def payload(length, seed=0):
+    return bytes((seed * 7 + i * 13 + 1) & 0xFF for i in range(length))
+
+
+def srv6(active, count=1, segments_left=None, **fields):
+    # segment list with the active sid at index segments_left
+    segments = [TRANSIT[(i + 3) % len(TRANSIT)] for i in range(count)]
+    if segments_left is None:
+        segments_left = count - 1
+    segments[segments_left] = active
+    srh_fields = dict(fields.pop("srh_fields", {}))
+    srh_fields.setdefault("segments_left", segments_left)
+    return with_fcs(srv6_frame(active, segments, srh_fields=srh_fields, **fields))
+
+
+def tagged(frame, queue=0, depth=0, **tag):
+    return egress_tag(queue=queue, depth=depth, **tag) + bytes(frame)
+
+
+def corrupt_fcs(frame):
+    return bytes(frame[:-1]) + bytes([frame[-1] ^ 0x5A])
+
+
+def plain_frame(length, seed=0, ethertype=0x0800):
+    body = ethernet(payload(length - 18, seed), ethertype=ethertype,
+                    dst=0x0200000000A0 + seed % 16, src=0x020000000B00 + seed % 7)
+    return with_fcs(body)
+
+
+def tele(records=1, free=0, case=None, **fields):
+    rows = [record(node_id=0x0100 + i, port=i % 6, queue=i % 8, record_byte=i, depth=0x100 * i,
+                   flags=0x80, seconds=0x1000 + i, nanoseconds=1000 * i) for i in range(records)]
+    if case is not None:
+        fields.setdefault("tlv_type", case.tlv_type)
+        fields.setdefault("domain", case.domain)
+    return telemetry_tlv(rows, free, **fields)
+
+
+# cases
+
+def case_one_sid():
+    case = Case("one_sid")
+    case.load(standard_profiles())
+    for index, length in enumerate((0, 1, 2, 3, 7, 64, 333, 1000)):
+        case.chip(index % 2, tagged(srv6(HIT[index], payload=payload(length, index)),
+                                    queue=index % 8, depth=0x0100 + 17 * index))
+    return case
+
+
+def case_six_sids():
+    case = Case("six_sids")
+    case.load(standard_profiles())
+    for count in range(1, 7):
+        for left in sorted({0, count - 1}):
+            case.chip(count - 1, tagged(srv6(HIT[count], count, left, payload=payload(40, count)),
+                                        queue=count, depth=count * 0x111))
+    return case
+
+
+def case_foreign_tlvs():
+    case = Case("foreign_tlvs")
+    case.load(standard_profiles())
+    forms = [
+        hmac_tlv(),
+        tlv(0x80, payload(6, 1)) + hmac_tlv(),
+        tlv(0x81, payload(1, 2)) + pad(5),
+        tlv(0x82, b"") + pad1() + tlv(0x83, payload(3, 3)),
+        tele(1, 0, case) + hmac_tlv(),
+        hmac_tlv() + tele(2, 0, case),
+        tele(1, 1, case) + tlv(0x84, payload(6, 4)) + hmac_tlv(),
+        tlv(0xFD, payload(6, 5)) + tele(1, 0, case),
+        hmac_tlv(0x01020304) + hmac_tlv(0x05060708),
+    ]
+    for index, tlvs in enumerate(forms):
+        case.chip(index % 3, tagged(srv6(HIT[index], 2, 1, tlvs=tlvs, payload=payload(64, index)),
+                                    queue=index % 8, depth=index))
+    return case
+
+
+def case_vlan(count):
+    case = Case("vlan%d" % count)
+    case.load(standard_profiles())
+    variants = {0: [()], 1: [((ETH_VLAN, 0x0064),), ((ETH_QINQ, 0x2065),)],
+                2: [((ETH_QINQ, 0x0064), (ETH_VLAN, 0xA00C)), ((ETH_VLAN, 0x0001), (ETH_VLAN, 0x0FFF))]}
+    index = 0
+    for vlans in variants[count]:
+        for tlvs in (b"", tele(1, 0, case), tele(0, 2, case), hmac_tlv()):
+            case.chip(index % 2, tagged(srv6(HIT[index], 1 + index % 3, tlvs=tlvs, vlans=vlans,
+                                             payload=payload(50 + index, index)), queue=index % 8))
+            index += 1
+    if count == 2:
+        three = ((ETH_VLAN, 1), (ETH_VLAN, 2), (ETH_VLAN, 3))
+        case.chip(0, tagged(srv6(HIT[0], vlans=three)))
+        case.chip(1, tagged(srv6(HIT[1], vlans=((ETH_QINQ, 1), (ETH_QINQ, 2), (ETH_VLAN, 3)))))
+    return case
+
+
+def case_insert():
+    case = Case("insert", tlv_type=0x7C, domain=0xBEEF, node_id=0xFEDC)
+    case.load(standard_profiles())
+    forms = [b"", pad(6) + tlv(0x7E, b""), tlv(0x7D, payload(6, 1)), tele(1, 0, None, tlv_type=0xFC),
+             pad(4) + tlv(0x7E, payload(2, 1)), pad1() + padn(4) + tlv(0x20, b"") + padn(5)]
+    for index, tlvs in enumerate(forms):
+        case.chip(index % 6, tagged(srv6(HIT[index], 1 + index % 4, tlvs=tlvs,
+                                         payload=payload(20 * index, index)),
+                                    queue=7 - index, depth=0xFFFF - index))
+    return case
+
+
+def case_append():
+    case = Case("append", tlv_type=0x7C, domain=0xBEEF, node_id=0x0102)
+    case.load(standard_profiles())
+    forms = [(1, 0), (2, 0), (3, 0), (0, 1), (0, 3), (1, 1), (2, 3), (5, 0), (0, 5), (4, 4)]
+    for index, (records, free) in enumerate(forms):
+        tlvs = tele(records, free, case)
+        if (len(tlvs) % 8) != 0:
+            raise ValueError("telemetry tlv is not 8n")
+        case.chip(index % 6, tagged(srv6(HIT[index], 1, tlvs=tlvs, payload=payload(30, index)),
+                                    queue=index % 8, depth=0x4000 + index))
+    # our tlv behind padding, so its records are not 8n aligned
+    case.chip(0, tagged(srv6(HIT[10], 1, tlvs=pad(4) + tele(1, 0, case) + pad(4))))
+    case.chip(1, tagged(srv6(HIT[11], 1, tlvs=pad1() + tele(1, 1, case) + padn(5))))
+    return case
+
+
+def case_malformed():
+    case = Case("malformed")
+    case.load(standard_profiles())
+    hit = HIT[1]
+    frames = [
+        # window
+        srv6(hit, 13, tlvs=pad(4) + tlv(0x90, payload(2, 0))),
+        srv6(hit, 1, srh_fields={"hdr_ext_len": 30}),
+        # segment list and segments left
+        srv6(hit, 2, srh_fields={"hdr_ext_len": 2}),
+        srv6(hit, 3, srh_fields={"hdr_ext_len": 4}, tlvs=pad(8)),
+        srv6(hit, 2, segments_left=1, srh_fields={"segments_left": 2}),
+        srv6(hit, 1, srh_fields={"segments_left": 9}),
+        # tlv overrun, length byte and data
+        srv6(hit, 1, tlvs=pad(7) + tlv(0x30, b"")[:1]),
+        srv6(hit, 1, tlvs=tlv(0x30, payload(6, 0)) + bytes([0x31, 9]) + payload(6, 1)),
+        srv6(hit, 1, tlvs=tlv(0x30, payload(4, 0)) + bytes([0x32, 200])),
+        # padding
+        srv6(hit, 1, tlvs=pad1() + pad1() + padn(4)),
+        srv6(hit, 1, tlvs=padn(4) + pad1() + pad1()),
+        srv6(hit, 1, tlvs=padn(6)),
+        srv6(hit, 1, tlvs=pad1() + padn(5) + tlv(0x20, payload(6, 1))),
+        srv6(hit, 1, tlvs=padn(2) + padn(2) + pad(8)),
+        # telemetry tlv
+        srv6(hit, 1, tlvs=tele(1, 0, case) + tele(1, 0, case)),
+        srv6(hit, 1, tlvs=tele(1, 0, case, version=2)),
+        srv6(hit, 1, tlvs=tele(1, 0, case, version=0)),
+        srv6(hit, 1, tlvs=tele(1, 0, case, length=6 + 16 * 2) + tlv(0x50, payload(14, 2))),
+        srv6(hit, 1, tlvs=tele(2, 0, case, count=1, length=6 + 16 * 2)),
+        srv6(hit, 1, tlvs=telemetry_tlv([], 0, length=4, tlv_type=case.tlv_type)[:6] + pad(2)),
+        # truncated inside the header
+        srv6(hit, 2, payload=payload(40))[:60],
+        srv6(hit, 2, payload=payload(40))[:90],
+        srv6(hit, 1, tlvs=hmac_tlv())[:120],
+    ]
+    for index, frame in enumerate(frames):
+        case.chip(index % 6, tagged(frame, queue=index % 8))
+    return case
+
+
+def case_mtu_edge():
+    case = Case("mtu_edge")
+    case.load(standard_profiles())
+    # insert grows by 24 with one sid (24 bytes of srh), append by 16
+    for extra, port in ((0, 0), (1, 1)):
+        body = 2000 - 40 - 24 - 24 + extra
+        case.chip(port, tagged(srv6(HIT[0], 1, payload=payload(body))))
+        tlvs = tele(1, 0, case)
+        body = 2000 - 40 - 24 - len(tlvs) - 16 + extra
+        case.chip(port, tagged(srv6(HIT[1], 1, tlvs=tlvs, payload=payload(body))))
+        vlans = ((ETH_QINQ, 5), (ETH_VLAN, 6))
+        body = 2000 - 40 - 24 - 24 + extra
+        case.chip(port + 2, tagged(srv6(HIT[2], 1, vlans=vlans, payload=payload(body))))
+    case.chip(4, tagged(srv6(HIT[3], 1, payload=payload(1000))))
+    return case
+
+
+def case_tlv_full():
+    # with a 256-byte window a telemetry tlv holds at most 10 records and slots
+    case = Case("tlv_full")
+    case.load(standard_profiles())
+    for index, (records, free) in enumerate(((15, 0), (10, 5), (14, 0), (13, 1), (11, 0), (10, 0),
+                                              (9, 1), (6, 4), (9, 0))):
+        case.chip(index % 3, tagged(srv6(HIT[index], 1, tlvs=tele(records, free, case),
+                                         payload=payload(16, index))))
+    return case
+
+
+def case_header_end():
+    # header ends at offsets 246 to 262; ends are 54 + 4 x vlans + 8n, so never odd
+    case = Case("header_end")
+    case.load(standard_profiles())
+    index = 0
+    for vlan_count, srh_bytes in ((0, 192), (1, 192), (0, 200), (2, 192), (1, 200), (0, 208),
+                                  (2, 200)):
+        vlans = tuple((ETH_VLAN, 10 + i) for i in range(vlan_count))
+        tlvs = pad(6) + tlv(0x41, payload(srh_bytes - 24 - 6 - 2, index))
+        frame = srv6(HIT[index], 1, tlvs=tlvs, vlans=vlans, payload=payload(24, index))
+        case.chip(index % 2, tagged(frame))
+        index += 1
+    for port, options in ((2, 176), (3, 184), (3, 208)):
+        frame = srv6(HIT[index], 1, options=[(NH_HBH, options_header(0, payload(options - 2, port)))])
+        case.chip(port, tagged(frame))
+        index += 1
+    return case
+
+
+def case_pad1():
+    case = Case("pad1")
+    case.load(standard_profiles())
+    legal = b"".join(pad1() + tlv(0x20 + i % 8, b"") for i in range(58)) + padn(0)
+    shifted = pad1() + padn(4) + b"".join(tlv(0x28 + i % 8, b"") + pad1() for i in range(55)) + padn(2)
+    for index in range(24):
+        active = HIT[index % 4] if index % 5 else MISS[0]
+        case.chip(0, tagged(srv6(active, 1, tlvs=legal)))
+        case.chip(1, tagged(srv6(active, 1, tlvs=shifted)))
+    case.chip(2, tagged(srv6(HIT[5], 1, tlvs=pad1() + padn(4) + tlv(0x22, b"") + padn(5) + pad(8))))
+    case.chip(2, tagged(srv6(HIT[5], 1, tlvs=pad(7) + tlv(0x23, b"") + pad1() + pad(4) + pad(2))))
+    case.chip(3, tagged(srv6(HIT[6], 1, tlvs=pad1() + pad1() + pad(6))))
+    case.chip(3, tagged(srv6(HIT[6], 1, tlvs=pad(4) + pad(4) + pad(8))))
+    case.chip(3, tagged(srv6(HIT[6], 1, tlvs=pad1() + padn(4) + pad1() + tlv(0x24, b"") + padn(4))))
+    return case
+
+
+def case_back_to_back_min():
+    case = Case("back_to_back_min")
+    case.load(standard_profiles())
+    for index in range(20):
+        for port in range(6):
+            active = MISS[port] if (index + port) % 3 == 0 else HIT[(index + port) % 16]
+            case.chip(port, tagged(srv6(active, 1), queue=port, depth=index))
+    return case
+
+
+def case_runt_abort():
+    case = Case("runt_abort")
+    case.load(standard_profiles())
+    good = srv6(HIT[0], 1, payload=payload(20))
+    whole = tagged(good)
+    for cut in (1, 3, 7, 8):
+        case.chip(0, whole[:cut])
+        case.chip(0, whole)
+    for cut in (9, 10, 11, 12, 16, 20, 28, 40, 60):
+        case.chip(1, whole[:cut])
+        case.chip(1, whole)
+    case.chip(2, tagged(plain_frame(64, 1)))
+    case.chip(2, tagged(with_fcs(ethernet(payload(30), ethertype=0x0800))))
+    case.chip(2, tagged(with_fcs(ethernet(payload(2), ethertype=0x86DD))))
+    case.chip(2, whole)
+    return case
+
+
+def case_fcs_error():
+    case = Case("fcs_error")
+    case.load(standard_profiles())
+    hit = srv6(HIT[2], 2, payload=payload(200))
+    # fcs errors on a copied and a rewritten frame
+    case.chip(0, tagged(corrupt_fcs(plain_frame(100, 3))))
+    case.chip(0, tagged(corrupt_fcs(hit)))
+    case.chip(0, tagged(corrupt_fcs(srv6(MISS[1], 1, payload=payload(80)))))
+    case.chip(0, tagged(hit))
+    # rx_er in the body, the header and the tag
+    case.chip(1, tagged(hit), rx_error=8 + 150)
+    case.chip(1, tagged(hit), rx_error=8 + 20)
+    case.chip(1, tagged(hit), rx_error=3)
+    case.chip(1, tagged(srv6(MISS[2], 1, payload=payload(64))), rx_error=80)
+    case.chip(1, tagged(hit))
+    # cut inside the header and inside the body
+    case.chip(2, tagged(hit[:70]))
+    case.chip(2, tagged(hit[:84]))
+    case.chip(2, tagged(hit[:110]))
+    case.chip(2, tagged(hit[:140]))
+    case.chip(2, tagged(hit[:len(hit) - 9]))
+    case.chip(2, tagged(hit))
+    # payload length disagrees with a frame whose fcs is right
+    case.chip(3, tagged(srv6(HIT[3], 1, payload=payload(50), payload_length=24 + 40)))
+    case.chip(3, tagged(srv6(HIT[3], 1, payload=payload(50), payload_length=24 + 60)))
+    case.chip(3, tagged(srv6(HIT[3], 1, payload=payload(50))))
+    return case
+
+
+def case_lookup_miss():
+    case = Case("lookup_miss")
+    case.load(standard_profiles())
+    for index in range(8):
+        case.chip(index % 2, tagged(srv6(MISS[index], 1 + index % 3, payload=payload(10 * index))))
+        case.chip(index % 2, tagged(srv6(HIT[index], 1 + index % 3, payload=payload(10 * index))))
+    return case
+
+
+def case_profile_off():
+    case = Case("profile_off")
+    extra = {HIT[0]: profile_word(False, 0xAA), HIT[1]: profile_word(True, 0x00),
+             HIT[2]: profile_word(True, 0xFF)}
+    case.load(standard_profiles(extra))
+    for index in range(6):
+        case.chip(index % 3, tagged(srv6(OFF, 1, payload=payload(20))))
+        case.chip(index % 3, tagged(srv6(HIT[index % 3], 2, tlvs=tele(index % 2, 0, case))))
+    return case
+
+
+def case_chip_skip():
+    case = Case("chip_skip")
+    case.load(standard_profiles())
+    for index in range(6):
+        case.chip(index % 2, tagged(srv6(HIT[index], 1, payload=payload(30)), skip=True, queue=3))
+        case.chip(index % 2, tagged(srv6(HIT[index], 1, payload=payload(30)), queue=3))
+    case.chip(2, tagged(plain_frame(80, 1), skip=True))
+    case.chip(2, tagged(srv6(HIT[6], 1, tlvs=tele(1, 0, case)), skip=True))
+    return case
+
+
+def case_tag_error():
+    case = Case("tag_error")
+    case.load(standard_profiles())
+    frame = srv6(HIT[0], 1, payload=payload(40))
+    good = tagged(frame, queue=2, depth=0x1234)
+    for port, bad in ((0, bytes([0xA2]) + good[1:]),
+                      (0, good[:7] + bytes([good[7] ^ 1]) + good[8:]),
+                      (1, bytes([0xB1]) + good[1:]),
+                      (1, good[:7] + bytes([good[7] ^ 0x80]) + good[8:]),
+                      (2, egress_tag(queue=2, depth=0x1234, check=0) + frame),
+                      (2, egress_tag(queue=1, skip=True, check=0x00) + frame)):
+        case.chip(port, bad)
+        case.chip(port, good)
+    # reserved bits and the arrival word are not part of the check
+    case.chip(3, tagged(frame, reserved=0x5, arrival=0xABCDEF))
+    return case
+
+
+def case_disabled():
+    case = Case("disabled", egress_mask=0x3F & ~0x0A)
+    case.load(standard_profiles())
+    for index in range(4):
+        for port in range(4):
+            case.chip(port, tagged(srv6(HIT[index], 1, payload=payload(20 * index))))
+    case.chip(1, tagged(srv6(HIT[5], 1), skip=True))
+    case.chip(3, tagged(srv6(HIT[5], 1), check=0x00))
+    return case
+
+
+def case_non_ipv6():
+    case = Case("non_ipv6")
+    case.load(standard_profiles())
+    ipv4 = with_fcs(ethernet(bytes([0x45, 0]) + payload(60), ethertype=0x0800))
+    arp = with_fcs(ethernet(payload(46), ethertype=0x0806))
+    wrong_version = srv6(HIT[0], 1, ip_fields={"version": 4})
+    tcp = with_fcs(ethernet(ipv6(payload(40), NH_TCP, HIT[1])))
+    udp_vlan = with_fcs(ethernet(ipv6(payload(40), NH_UDP, HIT[1]), vlans=((ETH_VLAN, 7),)))
+    routing_type2 = srv6(HIT[2], 1, srh_fields={"routing_type": 2})
+    routing_type3 = srv6(HIT[2], 1, srh_fields={"routing_type": 3})
+    hbh_tcp = with_fcs(ethernet(ipv6(options_header(NH_TCP, payload(4)) + payload(40), NH_HBH, HIT[3])))
+    dest_then_hbh = srv6(HIT[3], 1, options=[(NH_DEST, options_header(0)), (NH_HBH, options_header(0))])
+    hbh_twice = srv6(HIT[3], 1, options=[(NH_HBH, options_header(0)), (NH_HBH, options_header(0))])
+    dest_twice = srv6(HIT[3], 1, options=[(NH_DEST, options_header(0)), (NH_DEST, options_header(0))])
+    vlan_ipv4 = with_fcs(ethernet(payload(50), ethertype=0x0800, vlans=((ETH_VLAN, 3),)))
+    frames = [ipv4, arp, wrong_version, tcp, udp_vlan, routing_type2, routing_type3, hbh_tcp,
+              dest_then_hbh, hbh_twice, dest_twice, vlan_ipv4]
+    for index, frame in enumerate(frames):
+        case.chip(index % 4, tagged(frame))
+    return case
+
+
+def case_hbh_dest_opts():
+    case = Case("hbh_dest_opts")
+    case.load(standard_profiles())
+    hbh = options_header(0, bytes([0x05, 0x02, 0x00, 0x00]))
+    dest = options_header(0, payload(12, 9))
+    big = options_header(0, payload(60, 4))
+    forms = [[(NH_HBH, hbh)], [(NH_DEST, dest)], [(NH_HBH, hbh), (NH_DEST, dest)],
+             [(NH_HBH, big), (NH_DEST, big)], [(NH_DEST, big)]]
+    for index, options in enumerate(forms):
+        for tlvs in (b"", tele(1, 1, case)):
+            case.chip(index % 3, tagged(srv6(HIT[index], 1 + index % 3, tlvs=tlvs, options=options,
+                                             payload=payload(30, index))))
+    # options headers that reach past the window
+    huge = options_header(0, payload(214, 1))
+    case.chip(3, tagged(srv6(HIT[7], 1, options=[(NH_HBH, huge)])))
+    case.chip(3, tagged(srv6(HIT[7], 1, options=[(NH_HBH, hbh), (NH_DEST, huge)])))
+    return case
+
+
+def case_lookup_ecc():
+    case = Case("lookup_ecc")
+    profiles = standard_profiles()
+    case.load(profiles, double_error=[HIT[4]], single_error=[HIT[5]])
+    for index in range(3):
+        case.chip(0, tagged(srv6(HIT[5], 1, payload=payload(20))))
+        case.chip(0, tagged(srv6(HIT[3], 1, payload=payload(20))))
+        case.chip(0, tagged(srv6(HIT[4], 1, payload=payload(20))))
+    case.post.append((ECC_ADDR, SLOT_BASE + 4 * case.table.slot_of[HIT[4]]))
+    return case
+
+
+def ingress_frames(case, port, rng, count):
+    for index in range(count):
+        length = rng.choice((64, 65, 66, 67, 127, 128, 256, 512, 1024, 1518, 1522, 2000, 2026))
+        frame = plain_frame(length, seed=port * 16 + index, ethertype=rng.choice((0x0800, 0x86DD, 0x88F7)))
+        case.phy(port, phy_wire(frame))
+
+
+def case_ingress():
+    case = Case("ingress")
+    case.load(standard_profiles())
+    rng = random.Random(17)
+    for port in range(6):
+        ingress_frames(case, port, rng, 6)
+    case.phy(2, bytes([0x55] * 72))
+    case.phy(2, phy_wire(plain_frame(64, 99)))
+    case.phy(4, bytes([0x55] * 7 + [0xD5]) + plain_frame(100, 5), gap=40)
+    return case
+
+
+def case_smoke():
+    case = Case("smoke", seconds=0x0000000012345678, nanoseconds=999990000)
+    case.load(standard_profiles())
+    rng = random.Random(5)
+    for port in range(6):
+        ingress_frames(case, port, rng, 4)
+    kinds = [
+        lambda i: srv6(HIT[i % 16], 1 + i % 4, payload=payload(rng.randrange(0, 300), i)),
+        lambda i: srv6(HIT[i % 16], 2, tlvs=tele(1 + i % 3, i % 2, case), payload=payload(64, i)),
+        lambda i: srv6(HIT[i % 16], 1, tlvs=hmac_tlv(), vlans=((ETH_VLAN, i),)),
+        lambda i: srv6(MISS[i % 8], 1, payload=payload(40, i)),
+        lambda i: srv6(OFF, 1, payload=payload(40, i)),
+        lambda i: plain_frame(rng.choice((64, 100, 600)), i),
+        lambda i: srv6(HIT[i % 16], 1, tlvs=pad1() + pad1() + padn(4)),
+    ]
+    for index in range(36):
+        port = index % 6
+        case.chip(port, tagged(kinds[index % len(kinds)](index), queue=index % 8, depth=index * 3))
+    return case
+
+
+BUILDERS = [case_one_sid, case_six_sids, case_foreign_tlvs, lambda: case_vlan(0),
+            lambda: case_vlan(1), lambda: case_vlan(2), case_insert, case_append, case_malformed,
+            case_mtu_edge, case_tlv_full, case_header_end, case_pad1, case_back_to_back_min,
+            case_runt_abort, case_fcs_error, case_lookup_miss, case_profile_off, case_chip_skip,
+            case_tag_error, case_disabled, case_non_ipv6, case_hbh_dest_opts, case_lookup_ecc,
+            case_ingress, case_smoke]
+
+
+def build_all():
+    return [builder() for builder in BUILDERS]
+
+
+def summary(case):
+    counts = {}
+    for _, result in case.results:
+        counts[OUTCOMES[result.outcome]] = counts.get(OUTCOMES[result.outcome], 0) + 1
+    return ", ".join("%s %d" % item for item in sorted(counts.items()))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=CASES_DIR)
+    parser.add_argument("--hash-only", action="store_true")
+    parser.add_argument("--list", action="store_true")
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    write_hash_vectors(args.out)
+    if args.hash_only:
+        return
+    cases = build_all()
+    for case in cases:
+        case.write(args.out)
+        if args.list:
+            print("%-18s %s" % (case.name, summary(case)))
+    with open(os.path.join(args.out, "ci.txt"), "w") as handle:
+        handle.write("".join(case.name + "\n" for case in cases))
+    with open(os.path.join(args.out, "README.txt"), "w") as handle:
+        handle.write(README % COMMAND)
+
+
+README = """Every file in this folder, this one included, was generated by the model's case
+generator with the command
+
+    %s
+
+run from the repository root. Edit the generator, not the files. The case file
+formats are given in the verification manual, section Case files.
+
+The expected ingress tags have time valid set, so the testbench must start PHY-link
+traffic after the 1PPS edge that loads the time. The table writes in regs_pre.txt
+assume that every table word reads zero before them.
+
+hash_vectors.txt lists one SID a line with its table hashes, all in hexadecimal:
+the SID (s0 first), the bucket, then the slot hashes g0, g1, g2 and g3.
+
+ci.txt names the cases of the top-level run in CI.
+"""
+
+
+if __name__ == "__main__":
+    main()

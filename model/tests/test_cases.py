@@ -1,0 +1,128 @@
+import filecmp
+import os
+import subprocess
+import sys
+
+import pytest
+
+from olinda import egress as eg
+from olinda.crc import crc32_eth, sid_hashes
+from olinda.egress import EgressConfig, walk
+
+MODEL = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(os.path.dirname(MODEL), "tests", "cases")
+
+sys.path.insert(0, MODEL)
+import gen_cases  # noqa: E402
+
+
+def read_frames(path, header_fields):
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    assert len(lines) % 2 == 0, path
+    frames = []
+    for index in range(0, len(lines), 2):
+        fields = [int(token) for token in lines[index].split()]
+        assert len(fields) == header_fields, path
+        data = bytes(int(token, 16) for token in lines[index + 1].split())
+        length_field = 1 if header_fields == 3 else 0
+        assert fields[length_field] == len(data), path
+        frames.append((fields, data))
+    return frames
+
+
+@pytest.fixture(scope="module")
+def fresh(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("cases")
+    subprocess.run([sys.executable, os.path.join(MODEL, "gen_cases.py"), "--out", str(folder)],
+                   check=True)
+    return str(folder)
+
+
+def case_names():
+    with open(os.path.join(CASES, "ci.txt")) as handle:
+        return handle.read().split()
+
+
+def test_committed_cases_are_current(fresh):
+    stale = []
+    for root, _, files in os.walk(fresh):
+        for name in files:
+            made = os.path.join(root, name)
+            kept = os.path.join(CASES, os.path.relpath(made, fresh))
+            if not os.path.exists(kept) or not filecmp.cmp(made, kept, shallow=False):
+                stale.append(os.path.relpath(made, fresh))
+    assert not stale, "regenerate the cases: %s" % stale[:5]
+
+
+def test_hash_vectors():
+    with open(os.path.join(CASES, "hash_vectors.txt")) as handle:
+        lines = handle.read().splitlines()
+    assert len(lines) >= 64
+    sids = set()
+    for line in lines:
+        tokens = line.split()
+        sid = bytes.fromhex(tokens[0])
+        bucket, slots = sid_hashes(sid)
+        assert [int(t, 16) for t in tokens[1:]] == [bucket] + list(slots)
+        sids.add(sid)
+    assert bytes(16) in sids and bytes([0xFF] * 16) in sids
+
+
+@pytest.mark.parametrize("name", case_names())
+def test_case_files(name):
+    folder = os.path.join(CASES, name)
+    for port in range(6):
+        inputs = read_frames(os.path.join(folder, "in_chip%d.txt" % port), 3)
+        outputs = read_frames(os.path.join(folder, "out_phy%d.txt" % port), 4)
+        read_frames(os.path.join(folder, "in_phy%d.txt" % port), 3)
+        read_frames(os.path.join(folder, "out_chip%d.txt" % port), 2)
+        copied = [data[8:] for _, data in inputs]
+        for (length, stamp, mode, outcome), data in outputs:
+            assert 0 <= outcome < 20
+            if mode == eg.FCS_COPIED:
+                assert stamp == -1 and data in copied
+                continue
+            crc = crc32_eth(data[:-4])
+            if mode == eg.FCS_STOMPED:
+                crc ^= 0xFFFFFFFF
+            assert data[-4:] == crc.to_bytes(4, "little")
+            assert data[stamp:stamp + 9] == bytes(9)
+    for name_ in ("regs_pre.txt", "regs_post.txt"):
+        with open(os.path.join(folder, name_)) as handle:
+            for line in handle:
+                kind, address, data = line.split()
+                assert kind in ("0", "1") and len(address) == 6 and len(data) == 8
+                assert int(address, 16) % 4 == 0
+
+
+def test_rewritten_frames_walk_cleanly():
+    # the length chain of every rewritten frame must parse again, one record more
+    wide = EgressConfig(window=1024, mtu=4096)
+    for case in gen_cases.build_all():
+        wide.tlv_type = case.tlv_type
+        for port, result in case.results:
+            if result.fcs_mode != eg.FCS_COMPUTED:
+                continue
+            outcome, header = walk(result.frame, wide)
+            assert outcome is None, (case.name, eg.OUTCOMES[outcome])
+            assert header.telemetry >= 0
+            assert len(result.frame) - 4 == header.l2_length + 40 + header.payload_length
+
+
+def test_case_outcome_coverage():
+    seen = set()
+    for case in gen_cases.build_all():
+        seen |= {result.outcome for _, result in case.results}
+    # tlv_full needs 15 records, which never fit the 256-byte window
+    assert seen == set(range(20)) - {eg.TLV_FULL}
+
+
+def test_egress_gaps_follow_growth():
+    case = gen_cases.case_back_to_back_min()
+    for port in range(6):
+        growth = 0
+        results = [r for p, r in case.results if p == port]
+        for (gap, _, _), result in zip(case.in_chip[port], results):
+            assert gap == 12 + growth
+            growth = result.growth

@@ -1,0 +1,167 @@
+import time
+
+import numpy as np
+
+from olinda.crc import sid_hashes, sid_hashes_np
+from olinda.table import (BUCKET_BASE, PROFILE_BASE, SID_STAGE, SLOT_BASE, SLOT_VALID, SLOTS,
+                          SidTable, TableImage, place_all, profile_word, sids_to_array)
+
+FULL = 4096
+SETS = 1000
+
+
+def image_from_placement(sids, select, displacement, slots):
+    image = TableImage()
+    image.bucket_word[:] = select << 13 | displacement
+    image.slot_valid[slots] = True
+    image.slot_entry[slots] = np.arange(len(sids))
+    words = sids.view(">u8").astype(np.uint64)
+    image.slot_sid[slots] = words
+    return image
+
+
+def unique_sids(rng, count, avoid=None):
+    sids = rng.integers(0, 256, size=(count * 2, 16), dtype=np.uint8)
+    _, first = np.unique(sids, axis=0, return_index=True)
+    sids = sids[np.sort(first)][:count]
+    assert len(sids) == count
+    return sids
+
+
+def test_random_sets_place(capsys):
+    rng = np.random.default_rng(20240)
+    start = time.perf_counter()
+    for _ in range(SETS):
+        sids = unique_sids(rng, FULL)
+        buckets, hashes = sid_hashes_np(sids)
+        select, displacement, slots = place_all(buckets, hashes)
+        assert len(np.unique(slots)) == FULL
+
+        image = image_from_placement(sids, select, displacement, slots)
+        found = image.lookup_many(sids, buckets, hashes)
+        assert np.array_equal(found, np.arange(FULL))
+
+        others = rng.integers(0, 256, size=(FULL, 16), dtype=np.uint8)
+        stranger = ~(others[:, None, :] == sids[None, :64, :]).all(axis=2).any(axis=1)
+        assert (image.lookup_many(others[stranger]) == -1).all()
+    elapsed = time.perf_counter() - start
+    with capsys.disabled():
+        print("\nplaced %d sets of %d sids in %.1f s" % (SETS, FULL, elapsed))
+
+
+def test_load_writes_build_the_image():
+    rng = np.random.default_rng(7)
+    sids = [bytes(row) for row in unique_sids(rng, 300)]
+    profiles = {sid: profile_word(True, index & 0xFF) for index, sid in enumerate(sids)}
+    table = SidTable()
+    writes = table.load(sids, profiles)
+    image = TableImage()
+    image.apply(writes)
+    for index, sid in enumerate(sids):
+        result = image.lookup(sid)
+        assert result.status == "hit" and result.entry == index
+        assert result.profile == profile_word(True, index & 0xFF)
+    assert image.lookup(bytes(16)).status == "miss"
+
+    # every slot write follows four stage words of its own sid
+    for position, (address, data) in enumerate(writes):
+        if SLOT_BASE <= address < SLOT_BASE + 4 * SLOTS:
+            stage = writes[position - 4:position]
+            assert [a for a, _ in stage] == [SID_STAGE + 4 * i for i in range(4)]
+
+
+def test_add_order():
+    rng = np.random.default_rng(11)
+    sids = [bytes(row) for row in unique_sids(rng, 2000)]
+    table = SidTable()
+    table.load(sids[:-1])
+    new = sids[-1]
+    bucket, _ = sid_hashes(new)
+    before = {s: table.slot_of[s] for s in table.members.get(bucket, [])}
+    occupied = bytes(table.occupied)
+    writes = table.add(new, profile_word(True, 9))
+    entry = table.entry_of[new]
+    members = len(before) + 1
+
+    assert writes[0] == (PROFILE_BASE + 4 * entry, profile_word(True, 9))
+    new_slots = []
+    for index in range(members):
+        group = writes[1 + 5 * index:6 + 5 * index]
+        assert [a for a, _ in group[:4]] == [SID_STAGE + 4 * i for i in range(4)]
+        address, data = group[4]
+        slot = (address - SLOT_BASE) // 4
+        assert data & SLOT_VALID and not occupied[slot]
+        new_slots.append(slot)
+    assert writes[1 + 5 * members][0] == BUCKET_BASE + 4 * bucket
+    clears = writes[2 + 5 * members:]
+    assert sorted(clears) == sorted((SLOT_BASE + 4 * slot, 0) for slot in before.values())
+    assert not set(new_slots) & set(before.values())
+
+
+def test_remove_is_one_write():
+    rng = np.random.default_rng(12)
+    sids = [bytes(row) for row in unique_sids(rng, 100)]
+    table = SidTable()
+    image = TableImage()
+    image.apply(table.load(sids))
+    slot = table.slot_of[sids[5]]
+    writes = table.remove(sids[5])
+    assert writes == [(SLOT_BASE + 4 * slot, 0)]
+    image.apply(writes)
+    assert image.lookup(sids[5]).status == "miss"
+
+
+def test_updates_at_full_load():
+    rng = np.random.default_rng(99)
+    pool = unique_sids(rng, FULL + 500)
+    start = [bytes(row) for row in pool[:FULL]]
+    fresh = [bytes(row) for row in pool[FULL:]]
+    table = SidTable()
+    image = TableImage()
+    image.apply(table.load(start))
+
+    array = sids_to_array(start + fresh)
+    buckets, hashes = sid_hashes_np(array)
+    index_of = {sid: i for i, sid in enumerate(start + fresh)}
+    expected = np.full(len(array), -1)
+    for sid, entry in table.entry_of.items():
+        expected[index_of[sid]] = entry
+
+    def check(moving, allowed):
+        found = image.lookup_many(array, buckets, hashes)
+        steady = np.ones(len(array), dtype=bool)
+        steady[[index_of[s] for s in moving]] = False
+        wrong = np.nonzero(steady & (found != expected))[0]
+        assert len(wrong) == 0, "untouched sid %s resolves wrongly" % array[wrong[0]].tobytes().hex()
+        for sid in moving:
+            assert found[index_of[sid]] in allowed[sid]
+
+    victims = rng.choice(FULL, size=500, replace=False)
+    checks = 0
+    for step in range(500):
+        gone = start[victims[step]]
+        writes = table.remove(gone)
+        old_entry = expected[index_of[gone]]
+        for address, data in writes:
+            image.write(address, data)
+            check([gone], {gone: (old_entry, -1)})
+            checks += 1
+        expected[index_of[gone]] = -1
+        assert image.lookup(gone).status == "miss"
+
+        new = fresh[step]
+        bucket = int(buckets[index_of[new]])
+        moving = list(table.members.get(bucket, []))
+        writes = table.add(new, profile_word(True, step & 0xFF))
+        entry = table.entry_of[new]
+        allowed = {sid: (expected[index_of[sid]],) for sid in moving}
+        allowed[new] = (-1, entry)
+        for address, data in writes:
+            image.write(address, data)
+            check(moving + [new], allowed)
+            checks += 1
+        expected[index_of[new]] = entry
+        check([], {})
+        assert image.lookup(new).profile == profile_word(True, step & 0xFF)
+    assert len(table.entry_of) == FULL
+    assert checks > 1000
