@@ -22,6 +22,10 @@ arms the time load.
 ``regs_post.txt`` has the same form and is run after the traffic has drained. It
 reads the counters back.
 
+``regs_mid.txt``, where present, has the same form. The SPI host starts it when
+the first frame of the traffic starts and runs it back to back while the traffic
+flows, so table updates meet lookups.
+
 ``time.txt`` holds ``<seconds> <nanoseconds, decimal>``, the time that the armed
 load puts into the counter at the 1PPS edge. The testbench raises ``pps`` 1 us
 after ``regs_pre.txt`` is done, and its true time is that value plus the time since
