@@ -94,7 +94,9 @@ First review
        256-byte store with its 2-byte offset.
      - minor
      - Each bank holds 66 words.
-     - Cases with headers ending at bytes 254 to 257.
+     - Case ``header_end``: ends at 246, 250, 254, 258 and 262 with zero, one and
+       two VLAN tags. A header end is 54 + 4 x VLAN count + 8n, so ends at 255 to
+       257 cannot occur, and 254 and 258 are the edges.
    * - R12
      - Word counts per frame were low.
      - minor
