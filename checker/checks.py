@@ -55,6 +55,17 @@ def malformed(layout):
 def check_output(frame, options, paired=False):
     failures = []
     data = frame.data
+
+    # frame cut at an unknown byte, checked for its stomped FCS only
+    if frame.length < 0:
+        if len(data) > -frame.length or len(data) < 4:
+            failures.append(("format", f"cut frame of {len(data)} bytes, "
+                                       f"at most {-frame.length} allowed"))
+        elif frame.fcs_mode != 2 or data[-4:] != stomped(data):
+            failures.append(("cut", f"FCS mode {frame.fcs_mode}, cut frame must end "
+                                    f"in a stomped FCS"))
+        return failures
+
     if len(data) != frame.length:
         failures.append(("format", f"length field {frame.length}, {len(data)} bytes given"))
     if frame.fcs_mode not in (0, 1, 2) or not 0 <= frame.outcome < len(OUTCOMES):
@@ -152,6 +163,8 @@ def check_rewritten(frame, options):
 
 def check_pair(frame, source, options):
     failures = []
+    if frame.length < 0:
+        return failures
     data = source.data
     if len(data) != source.length:
         failures.append(("input-format", f"length field {source.length}, "

@@ -45,7 +45,11 @@ decimal>`` followed by a line of the frame's bytes after the SFD. The stamp offs
 is the frame byte of record byte 7, or -1. The stamp field is zero in the file. FCS
 mode 0 means copied (the last four bytes must match), 1 computed (the FCS must be
 right for the bytes sent) and 2 stomped (the FCS must be the inverse of the right
-one).
+one). A negative length marks a frame cut at a byte that cannot be predicted,
+such as a frame in flight when its receive clock stops. The magnitude is the
+length of the uncut frame, whose bytes follow with a stomped FCS. The frame seen
+must be 4 to that many bytes long, match the leading bytes with the stamp field
+excepted, and end in the stomped FCS of its own bytes.
 
 ``out_chip<p>.txt`` holds the frames expected on the chip link of port p. Each is a
 line ``<length, decimal> <time valid>`` followed by the tag and the frame's bytes.

@@ -3,15 +3,17 @@ import os
 import random
 import sys
 
+import numpy as np
+
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from olinda.case import Case
-from olinda.crc import sid_hashes
+from olinda.crc import sid_hashes, sid_hashes_np
 from olinda.egress import OUTCOMES
 from olinda.frames import (ETH_QINQ, ETH_VLAN, NH_DEST, NH_HBH, NH_TCP, NH_UDP, egress_tag,
                            ethernet, hmac_tlv, ipv6, options_header, pad, pad1, padn, phy_wire,
                            record, srv6_frame, telemetry_tlv, tlv, with_fcs)
-from olinda.table import SLOT_BASE, profile_word
+from olinda.table import SLOT_BASE, TableImage, profile_word, sids_to_array
 
 ECC_ADDR = 0x000034
 
@@ -65,7 +67,6 @@ def payload(length, seed=0):
 
 
 def srv6(active, count=1, segments_left=None, **fields):
-    # segment list with the active sid at index segments_left
     segments = [TRANSIT[(i + 3) % len(TRANSIT)] for i in range(count)]
     if segments_left is None:
         segments_left = count - 1
@@ -89,7 +90,7 @@ def plain_frame(length, seed=0, ethertype=0x0800):
     return with_fcs(body)
 
 
-def tele(records=1, free=0, case=None, **fields):
+def our_tlv(records=1, free=0, case=None, **fields):
     rows = [record(node_id=0x0100 + i, port=i % 6, queue=i % 8, record_byte=i, depth=0x100 * i,
                    flags=0x80, seconds=0x1000 + i, nanoseconds=1000 * i) for i in range(records)]
     if case is not None:
@@ -127,10 +128,10 @@ def case_foreign_tlvs():
         tlv(0x80, payload(6, 1)) + hmac_tlv(),
         tlv(0x81, payload(1, 2)) + pad(5),
         tlv(0x82, b"") + pad1() + tlv(0x83, payload(3, 3)),
-        tele(1, 0, case) + hmac_tlv(),
-        hmac_tlv() + tele(2, 0, case),
-        tele(1, 1, case) + tlv(0x84, payload(6, 4)) + hmac_tlv(),
-        tlv(0xFD, payload(6, 5)) + tele(1, 0, case),
+        our_tlv(1, 0, case) + hmac_tlv(),
+        hmac_tlv() + our_tlv(2, 0, case),
+        our_tlv(1, 1, case) + tlv(0x84, payload(6, 4)) + hmac_tlv(),
+        tlv(0xFD, payload(6, 5)) + our_tlv(1, 0, case),
         hmac_tlv(0x01020304) + hmac_tlv(0x05060708),
     ]
     for index, tlvs in enumerate(forms):
@@ -146,7 +147,7 @@ def case_vlan(count):
                 2: [((ETH_QINQ, 0x0064), (ETH_VLAN, 0xA00C)), ((ETH_VLAN, 0x0001), (ETH_VLAN, 0x0FFF))]}
     index = 0
     for vlans in variants[count]:
-        for tlvs in (b"", tele(1, 0, case), tele(0, 2, case), hmac_tlv()):
+        for tlvs in (b"", our_tlv(1, 0, case), our_tlv(0, 2, case), hmac_tlv()):
             case.chip(index % 2, tagged(srv6(HIT[index], 1 + index % 3, tlvs=tlvs, vlans=vlans,
                                              payload=payload(50 + index, index)), queue=index % 8))
             index += 1
@@ -160,7 +161,7 @@ def case_vlan(count):
 def case_insert():
     case = Case("insert", tlv_type=0x7C, domain=0xBEEF, node_id=0xFEDC)
     case.load(standard_profiles())
-    forms = [b"", pad(6) + tlv(0x7E, b""), tlv(0x7D, payload(6, 1)), tele(1, 0, None, tlv_type=0xFC),
+    forms = [b"", pad(6) + tlv(0x7E, b""), tlv(0x7D, payload(6, 1)), our_tlv(1, 0, None, tlv_type=0xFC),
              pad(4) + tlv(0x7E, payload(2, 1)), pad1() + padn(4) + tlv(0x20, b"") + padn(5)]
     for index, tlvs in enumerate(forms):
         case.chip(index % 6, tagged(srv6(HIT[index], 1 + index % 4, tlvs=tlvs,
@@ -174,14 +175,14 @@ def case_append():
     case.load(standard_profiles())
     forms = [(1, 0), (2, 0), (3, 0), (0, 1), (0, 3), (1, 1), (2, 3), (5, 0), (0, 5), (4, 4)]
     for index, (records, free) in enumerate(forms):
-        tlvs = tele(records, free, case)
+        tlvs = our_tlv(records, free, case)
         if (len(tlvs) % 8) != 0:
             raise ValueError("telemetry tlv is not 8n")
         case.chip(index % 6, tagged(srv6(HIT[index], 1, tlvs=tlvs, payload=payload(30, index)),
                                     queue=index % 8, depth=0x4000 + index))
     # our tlv behind padding, so its records are not 8n aligned
-    case.chip(0, tagged(srv6(HIT[10], 1, tlvs=pad(4) + tele(1, 0, case) + pad(4))))
-    case.chip(1, tagged(srv6(HIT[11], 1, tlvs=pad1() + tele(1, 1, case) + padn(5))))
+    case.chip(0, tagged(srv6(HIT[10], 1, tlvs=pad(4) + our_tlv(1, 0, case) + pad(4))))
+    case.chip(1, tagged(srv6(HIT[11], 1, tlvs=pad1() + our_tlv(1, 1, case) + padn(5))))
     return case
 
 
@@ -209,11 +210,11 @@ def case_malformed():
         srv6(hit, 1, tlvs=pad1() + padn(5) + tlv(0x20, payload(6, 1))),
         srv6(hit, 1, tlvs=padn(2) + padn(2) + pad(8)),
         # telemetry tlv
-        srv6(hit, 1, tlvs=tele(1, 0, case) + tele(1, 0, case)),
-        srv6(hit, 1, tlvs=tele(1, 0, case, version=2)),
-        srv6(hit, 1, tlvs=tele(1, 0, case, version=0)),
-        srv6(hit, 1, tlvs=tele(1, 0, case, length=6 + 16 * 2) + tlv(0x50, payload(14, 2))),
-        srv6(hit, 1, tlvs=tele(2, 0, case, count=1, length=6 + 16 * 2)),
+        srv6(hit, 1, tlvs=our_tlv(1, 0, case) + our_tlv(1, 0, case)),
+        srv6(hit, 1, tlvs=our_tlv(1, 0, case, version=2)),
+        srv6(hit, 1, tlvs=our_tlv(1, 0, case, version=0)),
+        srv6(hit, 1, tlvs=our_tlv(1, 0, case, length=6 + 16 * 2) + tlv(0x50, payload(14, 2))),
+        srv6(hit, 1, tlvs=our_tlv(2, 0, case, count=1, length=6 + 16 * 2)),
         srv6(hit, 1, tlvs=telemetry_tlv([], 0, length=4, tlv_type=case.tlv_type)[:6] + pad(2)),
         # truncated inside the header
         srv6(hit, 2, payload=payload(40))[:60],
@@ -228,11 +229,11 @@ def case_malformed():
 def case_mtu_edge():
     case = Case("mtu_edge")
     case.load(standard_profiles())
-    # insert grows by 24 with one sid (24 bytes of srh), append by 16
+    # insert grows by 24, append by 16
     for extra, port in ((0, 0), (1, 1)):
         body = 2000 - 40 - 24 - 24 + extra
         case.chip(port, tagged(srv6(HIT[0], 1, payload=payload(body))))
-        tlvs = tele(1, 0, case)
+        tlvs = our_tlv(1, 0, case)
         body = 2000 - 40 - 24 - len(tlvs) - 16 + extra
         case.chip(port, tagged(srv6(HIT[1], 1, tlvs=tlvs, payload=payload(body))))
         vlans = ((ETH_QINQ, 5), (ETH_VLAN, 6))
@@ -248,13 +249,13 @@ def case_tlv_full():
     case.load(standard_profiles())
     for index, (records, free) in enumerate(((15, 0), (10, 5), (14, 0), (13, 1), (11, 0), (10, 0),
                                               (9, 1), (6, 4), (9, 0))):
-        case.chip(index % 3, tagged(srv6(HIT[index], 1, tlvs=tele(records, free, case),
+        case.chip(index % 3, tagged(srv6(HIT[index], 1, tlvs=our_tlv(records, free, case),
                                          payload=payload(16, index))))
     return case
 
 
 def case_header_end():
-    # header ends at offsets 246 to 262; ends are 54 + 4 x vlans + 8n, so never odd
+    # header ends 246 to 262, always 54 + 4 x vlans + 8n
     case = Case("header_end")
     case.load(standard_profiles())
     index = 0
@@ -362,7 +363,7 @@ def case_profile_off():
     case.load(standard_profiles(extra))
     for index in range(6):
         case.chip(index % 3, tagged(srv6(OFF, 1, payload=payload(20))))
-        case.chip(index % 3, tagged(srv6(HIT[index % 3], 2, tlvs=tele(index % 2, 0, case))))
+        case.chip(index % 3, tagged(srv6(HIT[index % 3], 2, tlvs=our_tlv(index % 2, 0, case))))
     return case
 
 
@@ -373,7 +374,7 @@ def case_chip_skip():
         case.chip(index % 2, tagged(srv6(HIT[index], 1, payload=payload(30)), skip=True, queue=3))
         case.chip(index % 2, tagged(srv6(HIT[index], 1, payload=payload(30)), queue=3))
     case.chip(2, tagged(plain_frame(80, 1), skip=True))
-    case.chip(2, tagged(srv6(HIT[6], 1, tlvs=tele(1, 0, case)), skip=True))
+    case.chip(2, tagged(srv6(HIT[6], 1, tlvs=our_tlv(1, 0, case)), skip=True))
     return case
 
 
@@ -437,7 +438,7 @@ def case_hbh_dest_opts():
     forms = [[(NH_HBH, hbh)], [(NH_DEST, dest)], [(NH_HBH, hbh), (NH_DEST, dest)],
              [(NH_HBH, big), (NH_DEST, big)], [(NH_DEST, big)]]
     for index, options in enumerate(forms):
-        for tlvs in (b"", tele(1, 1, case)):
+        for tlvs in (b"", our_tlv(1, 1, case)):
             case.chip(index % 3, tagged(srv6(HIT[index], 1 + index % 3, tlvs=tlvs, options=options,
                                              payload=payload(30, index))))
     # options headers that reach past the window
@@ -456,6 +457,232 @@ def case_lookup_ecc():
         case.chip(0, tagged(srv6(HIT[3], 1, payload=payload(20))))
         case.chip(0, tagged(srv6(HIT[4], 1, payload=payload(20))))
     case.post.append((ECC_ADDR, SLOT_BASE + 4 * case.table.slot_of[HIT[4]]))
+    return case
+
+
+# live table updates
+
+# one spi write at 25 mhz, chip select and gap included
+SPI_WRITE_NS = 2700
+BYTE_NS = 8
+
+
+def bucket_of(value):
+    return sid_hashes(value)[0]
+
+
+def group_by_bucket(sids):
+    buckets, _ = sid_hashes_np(sids_to_array(sids))
+    groups = {}
+    for value, bucket in zip(sids, buckets.tolist()):
+        groups.setdefault(bucket, []).append(value)
+    return groups
+
+
+def live_frame(case, active, rng, seed):
+    form = rng.randrange(4)
+    body = payload(rng.randrange(0, 48), seed)
+    if form == 0:
+        return srv6(active, 1 + rng.randrange(3), payload=body)
+    if form == 1:
+        tlvs = our_tlv(1 + rng.randrange(2), rng.randrange(2), case)
+        return srv6(active, 2, tlvs=tlvs, payload=body)
+    if form == 2:
+        return srv6(active, 1, vlans=((ETH_VLAN, 0x100 + seed % 64),), payload=body)
+    return srv6(active, 1, tlvs=hmac_tlv(), payload=body)
+
+
+def live_traffic(case, sids, span_ns, idle_choices, seed):
+    rng = random.Random(seed)
+    misses = [value for value in MISS if value not in case.table.entry_of]
+    for port in range(6):
+        elapsed = 0
+        index = 0
+        while elapsed * BYTE_NS < span_ns:
+            active = rng.choice(misses) if rng.randrange(8) == 0 else rng.choice(sids)
+            wire = tagged(live_frame(case, active, rng, index), queue=rng.randrange(8),
+                          depth=rng.randrange(0x10000))
+            gap = case.base_gap + case.last_growth[port] + rng.choice(idle_choices)
+            case.chip(port, wire, gap=gap)
+            elapsed += gap + len(wire)
+            index += 1
+
+
+def check_steady(case, sids):
+    before = TableImage()
+    before.apply(case.table_writes)
+    after = case.final_image()
+    for value in sids:
+        if before.lookup(value) != after.lookup(value) or before.lookup(value).status != "hit":
+            raise ValueError("traffic sid %s changes with the update" % value.hex())
+
+
+def case_live_update():
+    case = Case("live_update")
+    steady = [sid(0xE00 + i) for i in range(22)]
+    used = {bucket_of(value) for value in steady + MISS}
+    groups = group_by_bucket([sid(0x10000 + k, 2) for k in range(16384)])
+    busy = [bucket for bucket in sorted(groups)
+            if len(groups[bucket]) >= 5 and bucket not in used][:5]
+    used |= set(busy)
+    movers = [value for bucket in busy for value in groups[bucket][:2]]
+    loose = [groups[bucket][0] for bucket in sorted(groups) if bucket not in used]
+    victims = [groups[busy[0]][4], groups[busy[3]][4]] + loose[:4]
+    fresh = loose[4:6]
+    added = {bucket: groups[bucket][2:4] for bucket in busy}
+
+    traffic = steady + movers
+    profiles = {value: profile_word(True, 0x80 + index) for index, value in enumerate(traffic)}
+    profiles[steady[20]] = profile_word(False, 0xA0)
+    profiles[steady[21]] = profile_word(False, 0xA1)
+    for index, value in enumerate(victims):
+        profiles[value] = profile_word(True, 0x20 + index)
+    case.load(profiles)
+
+    # removes, adds that re-place a bucket, adds into empty buckets
+    record = iter(range(0x40, 0x80))
+
+    def add(value):
+        case.update(case.table.add(value, profile_word(True, next(record))))
+        case.quiet_entries.add(case.entry(value))
+
+    def remove(value):
+        case.quiet_entries.add(case.entry(value))
+        case.update(case.table.remove(value))
+
+    remove(victims[0])
+    add(added[busy[0]][0])
+    add(added[busy[1]][0])
+    remove(victims[2])
+    add(fresh[0])
+    add(added[busy[2]][0])
+    remove(victims[1])
+    add(added[busy[3]][0])
+    add(added[busy[0]][1])
+    remove(added[busy[1]][0])
+    add(added[busy[4]][0])
+    remove(victims[3])
+    remove(victims[4])
+    add(fresh[1])
+    remove(victims[5])
+    add(added[busy[1]][1])
+    check_steady(case, traffic)
+
+    live_traffic(case, traffic, 1.25 * SPI_WRITE_NS * len(case.mid), (0, 100, 300, 600, 1200), 31)
+    case.post += case.table_reads()
+    case.traffic_sids = traffic
+    return case
+
+
+def random_sids(rng, count, avoid=()):
+    found = []
+    seen = set(avoid)
+    while len(found) < count:
+        for row in rng.integers(0, 256, size=(count, 16), dtype=np.uint8):
+            value = bytes([0xFC, 0x00]) + bytes(row[2:])
+            if value not in seen and len(found) < count:
+                seen.add(value)
+                found.append(value)
+    return found
+
+
+def case_live_update_full():
+    case = Case("live_update_full")
+    rng = np.random.default_rng(4096)
+    loaded = random_sids(rng, 4096)
+    groups = group_by_bucket(loaded)
+    by_size = sorted(groups, key=lambda bucket: (-len(groups[bucket]), bucket))
+    pairs = [bucket for bucket in by_size if len(groups[bucket]) == 2]
+    targets = by_size[:6] + pairs[:6]
+    movers = [value for bucket in targets for value in groups[bucket]]
+    others = [value for value in loaded if bucket_of(value) not in targets]
+    picks = rng.permutation(len(others))
+    steady = [others[i] for i in picks[:48]]
+    victims = [others[i] for i in picks[48:64]]
+
+    traffic = steady + movers
+    profiles = {value: profile_word(True, index & 0x7F) for index, value in enumerate(loaded)}
+    for index, value in enumerate(traffic):
+        profiles[value] = profile_word(index % 16 != 15, 0x80 + index)
+    case.load(profiles)
+
+    # new sids for the target buckets, four of them a second time
+    wanted = targets + targets[:4]
+    candidates = group_by_bucket(random_sids(rng, 1 << 17, loaded))
+    added = []
+    for bucket in wanted:
+        added.append(candidates[bucket].pop())
+
+    # the table is full, so every add follows a remove
+    for index, (victim, value) in enumerate(zip(victims, added)):
+        case.quiet_entries.add(case.entry(victim))
+        case.update(case.table.remove(victim))
+        case.update(case.table.add(value, profile_word(True, index)))
+        case.quiet_entries.add(case.entry(value))
+    check_steady(case, traffic)
+
+    live_traffic(case, traffic, 1.25 * SPI_WRITE_NS * len(case.mid), (300, 900, 1800, 2700), 4096)
+    case.post += case.table_reads()
+    case.traffic_sids = traffic
+    return case
+
+
+# clock stop
+
+# traffic starts 1 us after the 1pps edge, event times count from the edge
+TRAFFIC_START_NS = 1000
+
+
+def port_bytes(case, port):
+    return sum(gap + len(wire) for gap, wire, _ in case.in_chip[port])
+
+
+def case_clock_stop():
+    case = Case("clock_stop")
+    case.load(standard_profiles())
+    port = 2
+    link = 6 + port
+
+    # frames, then the long frame whose receive clock stops in its middle
+    for index in range(6):
+        frame = srv6(HIT[index], 1 + index % 3, payload=payload(40 + 30 * index, index))
+        case.chip(port, tagged(frame, queue=index, depth=0x100 + index), idle=40)
+    long_frame = tagged(srv6(HIT[8], 1, payload=payload(1400, 8)), queue=5, depth=0x2222)
+    long_start = port_bytes(case, port) + case.base_gap + case.last_growth[port] + 40
+    case.chip_cut(port, long_frame, idle=40)
+    stop_ns = TRAFFIC_START_NS + BYTE_NS * (long_start + len(long_frame) // 2)
+    start_ns = stop_ns + 40000
+    case.event(stop_ns, "clock_stop", link)
+    case.event(start_ns, "clock_start", link)
+
+    # the port leaves reset 100 us after the clock returns, so the next frame waits 140 us
+    case.chip(port, tagged(srv6(HIT[9], 1, payload=payload(60, 9))), idle=17500)
+    for index in range(10, 15):
+        frame = srv6(HIT[index], 1 + index % 2, payload=payload(20 * index, index))
+        case.chip(port, tagged(frame, queue=index % 8), idle=100)
+
+    # other chip links and every phy link until well after the port resumes
+    end_ns = start_ns + 200000
+    rng = random.Random(41)
+    kinds = [
+        lambda i: srv6(HIT[i % 8], 1 + i % 3, payload=payload(rng.randrange(0, 200), i)),
+        lambda i: srv6(HIT[i % 8], 2, tlvs=our_tlv(1, i % 2, case), payload=payload(30, i)),
+        lambda i: srv6(MISS[i % 8], 1, payload=payload(40, i)),
+        lambda i: plain_frame(rng.choice((64, 300, 900)), i),
+    ]
+    for other in range(6):
+        index = 0
+        while other != port and TRAFFIC_START_NS + BYTE_NS * port_bytes(case, other) < end_ns:
+            case.chip(other, tagged(kinds[index % 4](index), queue=index % 8, depth=index),
+                      idle=rng.choice((100, 300, 500, 700)))
+            index += 1
+        elapsed = 0
+        while TRAFFIC_START_NS + BYTE_NS * elapsed < end_ns:
+            frame = plain_frame(rng.choice((64, 128, 512, 1024)), seed=other * 16 + index)
+            gap = case.base_gap + rng.choice((800, 1600, 2400))
+            case.phy(other, phy_wire(frame), gap=gap)
+            elapsed += gap + len(frame) + 8
+            index += 1
     return case
 
 
@@ -486,7 +713,7 @@ def case_smoke():
         ingress_frames(case, port, rng, 4)
     kinds = [
         lambda i: srv6(HIT[i % 16], 1 + i % 4, payload=payload(rng.randrange(0, 300), i)),
-        lambda i: srv6(HIT[i % 16], 2, tlvs=tele(1 + i % 3, i % 2, case), payload=payload(64, i)),
+        lambda i: srv6(HIT[i % 16], 2, tlvs=our_tlv(1 + i % 3, i % 2, case), payload=payload(64, i)),
         lambda i: srv6(HIT[i % 16], 1, tlvs=hmac_tlv(), vlans=((ETH_VLAN, i),)),
         lambda i: srv6(MISS[i % 8], 1, payload=payload(40, i)),
         lambda i: srv6(OFF, 1, payload=payload(40, i)),
@@ -504,7 +731,11 @@ BUILDERS = [case_one_sid, case_six_sids, case_foreign_tlvs, lambda: case_vlan(0)
             case_mtu_edge, case_tlv_full, case_header_end, case_pad1, case_back_to_back_min,
             case_runt_abort, case_fcs_error, case_lookup_miss, case_profile_off, case_chip_skip,
             case_tag_error, case_disabled, case_non_ipv6, case_hbh_dest_opts, case_lookup_ecc,
-            case_ingress, case_smoke]
+            case_ingress, case_smoke, case_live_update, case_live_update_full, case_clock_stop]
+
+
+# loading 4,096 sids takes about 26,000 spi writes, too long for ci
+OUTSIDE_CI = ("live_update_full",)
 
 
 def build_all():
@@ -534,7 +765,7 @@ def main():
         if args.list:
             print("%-18s %s" % (case.name, summary(case)))
     with open(os.path.join(args.out, "ci.txt"), "w") as handle:
-        handle.write("".join(case.name + "\n" for case in cases))
+        handle.write("".join(case.name + "\n" for case in cases if case.name not in OUTSIDE_CI))
     with open(os.path.join(args.out, "README.txt"), "w") as handle:
         handle.write(README % COMMAND)
 
@@ -554,7 +785,33 @@ assume that every table word reads zero before them.
 hash_vectors.txt lists one SID a line with its table hashes, all in hexadecimal:
 the SID (s0 first), the bucket, then the slot hashes g0, g1, g2 and g3.
 
-ci.txt names the cases of the top-level run in CI.
+ci.txt names the cases of the top-level run in CI. Every case is in it except
+live_update_full, whose regs_pre.txt loads 4,096 SIDs in about 26,000 SPI writes,
+which is about 70 ms of simulated time before the traffic starts. It is a
+full-size case and is run outside CI.
+
+live_update and live_update_full change the table in regs_mid.txt while traffic
+flows, in the host driver's order (the profile, the bucket's new slots, the bucket
+word, then the old slots). Frames go only to SIDs whose entry stays the same
+throughout, and to SIDs that are never in the table, so every expected frame holds
+whatever the timing. The traffic on each chip link lasts at least 1.25 times the
+regs_mid.txt sequence at 2.7 us a write (25 MHz SPI). At a slower SPI clock the
+last writes meet no traffic. regs_post.txt reads back every table word that
+regs_mid.txt wrote, and the per-SID counters of every entry that was added or
+removed, which must be zero.
+
+In clock_stop the receive clock of chip link 8 (port 2) stops in the middle of a
+long rewritten frame, as given in events.txt, and returns 40 us later. The next
+frame on that link starts 140 us after the return. The cut frame is expected in
+out_phy2.txt with a negative length, which marks a frame cut at a byte that cannot
+be predicted. The magnitude is the length of the uncut frame, whose bytes follow as
+usual and end in a stomped FCS, as if the cut fell at the end of the frame. The
+frame seen must be no longer than that, its bytes before its own last four must
+equal the leading bytes of the line (the stamp field excepted), and its last four
+must be the stomped FCS of the bytes before them. regs_post.txt leaves
+out the counters that depend on where the frame was cut: the receive statistics of
+link 8, the bytes sent on link 2, INPUT_ERROR and LENGTH_MISMATCH of port 2 and
+the per-SID counters of the cut frame's entry.
 """
 
 

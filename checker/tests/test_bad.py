@@ -254,3 +254,16 @@ def test_headers_from_expected(tmp_path, capsys):
     assert main([str(tmp_path / "dump"), *arguments]) == 1
     assert main([str(tmp_path / "dump"), *arguments, "--headers", str(tmp_path / "case")]) == 0
     capsys.readouterr()
+
+
+def test_cut_frame(tmp_path, capsys):
+    frame = stomp(inserted())
+    path = write_case(tmp_path, [(frame, OFFSET, 2, 0)])
+    text = path.read_text().replace(f"{len(frame)} ", f"-{len(frame)} ", 1)
+    path.write_text(text)
+    assert main([str(tmp_path)]) == 0
+    capsys.readouterr()
+
+    path.write_text(text.replace(" 2 0\n", " 1 0\n", 1))
+    assert main([str(tmp_path)]) == 1
+    assert "cut" in capsys.readouterr().out

@@ -1,9 +1,13 @@
 import os
 
-from .counters import Counters
-from .egress import EgressConfig, egress, zero_stamp
+from .counters import (FIFO_OVERFLOW, FRAMING, LINK_BASE, OUTCOME_BASE, RX_COUNTERS, STOMPED,
+                       TX_BYTES, UNDERRUNS, Counters)
+from .crc import crc32_eth
+from .egress import (FCS_STOMPED, INPUT_ERROR, LENGTH_MISMATCH, PORT_ABORT, EgressConfig, egress,
+                     zero_stamp)
 from .ingress import chip_expected, ingress
-from .table import SLOT_BASE, SidTable, TableImage
+from .table import (BUCKET_BASE, BUCKETS, ENTRIES, PROFILE_BASE, SID_STAGE, SLOT_BASE, SLOT_VALID,
+                    SLOTS, SidTable, TableImage)
 
 CTRL = 0x000010
 NODE_ID = 0x000014
@@ -13,6 +17,7 @@ TIME_CTRL = 0x000100
 TIME_LOAD_SEC_H = 0x000108
 TIME_LOAD_SEC_L = 0x00010C
 TIME_LOAD_NS = 0x000110
+PORT_STATUS = 0x000040
 
 
 def byte_line(data):
@@ -34,6 +39,11 @@ class Case:
         self.table = SidTable()
         self.image = TableImage()
         self.table_writes = []
+        self.mid = []
+        self.events = []
+        self.quiet_entries = set()
+        self.cut_frames = set()
+        self.traffic_sids = []
         self.in_chip = [[] for _ in range(6)]
         self.in_phy = [[] for _ in range(6)]
         self.out_phy = [[] for _ in range(6)]
@@ -44,7 +54,6 @@ class Case:
         self.post = []
 
     def load(self, profiles, double_error=(), single_error=()):
-        # profiles maps sid to profile word; the listed sids get an injected ecc error
         writes = self.table.load(list(profiles), profiles)
         marks = {}
         for sid in double_error:
@@ -57,6 +66,36 @@ class Case:
             self.table_writes.append((address, data))
         self.image.apply(self.table_writes)
 
+    def update(self, writes):
+        self.mid += writes
+
+    def final_image(self):
+        image = TableImage()
+        image.apply(self.table_writes)
+        image.apply(self.mid)
+        return image
+
+    def table_reads(self):
+        # final value of every table word that regs_mid wrote
+        image = self.final_image()
+        reads = []
+        for address in sorted({address for address, _ in self.mid}):
+            if BUCKET_BASE <= address < BUCKET_BASE + 4 * BUCKETS:
+                reads.append((address, int(image.bucket_word[(address - BUCKET_BASE) // 4])))
+            elif SLOT_BASE <= address < SLOT_BASE + 4 * SLOTS:
+                slot = (address - SLOT_BASE) // 4
+                if not image.slot_valid[slot]:
+                    reads.append((address, 0))
+                    continue
+                reads.append((address, SLOT_VALID | int(image.slot_entry[slot])))
+                sid = (int(image.slot_sid[slot, 0]) << 64 | int(image.slot_sid[slot, 1]))
+                # a slot read copies its sid into SID_STAGE
+                for word in range(4):
+                    reads.append((SID_STAGE + 4 * word, sid >> (96 - 32 * word) & 0xFFFFFFFF))
+            elif PROFILE_BASE <= address < PROFILE_BASE + 4 * ENTRIES:
+                reads.append((address, int(image.profile[(address - PROFILE_BASE) // 4])))
+        return reads
+
     def entry(self, sid):
         return self.table.entry_of[bytes(sid)]
 
@@ -64,10 +103,10 @@ class Case:
         return EgressConfig(port=port, enabled=bool(self.egress_mask >> port & 1),
                             node_id=self.node_id, tlv_type=self.tlv_type, domain=self.domain)
 
-    def chip(self, port, wire, rx_error=-1, gap=None):
+    def chip(self, port, wire, rx_error=-1, gap=None, idle=0):
         wire = bytes(wire)
         if gap is None:
-            gap = self.base_gap + self.last_growth[port]
+            gap = self.base_gap + self.last_growth[port] + idle
         self.in_chip[port].append((gap, wire, rx_error))
         result = egress(wire, rx_error, self.config(port), self.image.lookup)
         self.last_growth[port] = result.growth
@@ -76,6 +115,31 @@ class Case:
         self.counters.egress(port, wire, rx_error, result, self.table.entry_of)
         self.results.append((port, result))
         return result
+
+    def chip_cut(self, port, wire, gap=None, idle=0):
+        # the receive clock stops inside this frame, which then leaves cut at an unknown byte
+        # with a stomped fcs after an underrun and is later ended as a port abort
+        result = self.chip(port, wire, gap=gap, idle=idle)
+        if not result.forwarded or result.stamp_offset < 0:
+            raise ValueError("the cut frame must be a rewrite")
+        self.cut_frames.add((port, len(self.out_phy[port]) - 1))
+        counters = self.counters
+        counters.outcome[port][PORT_ABORT] += 1
+        counters.link[port][UNDERRUNS] += 1
+        if result.fcs_mode != FCS_STOMPED:
+            counters.link[port][STOMPED] += 1
+        counters.sid_uncertain.add(result.entry)
+        unknown = [OUTCOME_BASE + 0x100 * port + 8 * code
+                   for code in (INPUT_ERROR, LENGTH_MISMATCH)]
+        unknown.append(LINK_BASE + 0x100 * port + 8 * TX_BYTES)
+        unknown += [LINK_BASE + 0x100 * (6 + port) + 8 * index
+                    for index in RX_COUNTERS + (FIFO_OVERFLOW, FRAMING)]
+        counters.unknown.update(unknown)
+        self.post.append((PORT_STATUS, 0xFFF))
+        return result
+
+    def event(self, time_ns, name, argument):
+        self.events.append((time_ns, name, argument))
 
     def phy(self, port, wire, rx_error=-1, gap=None):
         wire = bytes(wire)
@@ -99,7 +163,7 @@ class Case:
         return lines
 
     def regs_post(self):
-        reads = self.counters.reads() + self.post
+        reads = self.counters.reads(self.quiet_entries) + self.post
         return [(1, address, value) for address, value in reads]
 
     def write(self, root):
@@ -112,6 +176,10 @@ class Case:
 
         save("regs_pre.txt", ["%d %06x %08x" % line for line in self.regs_pre()])
         save("regs_post.txt", ["%d %06x %08x" % line for line in self.regs_post()])
+        if self.mid:
+            save("regs_mid.txt", ["0 %06x %08x" % line for line in self.mid])
+        if self.events:
+            save("events.txt", ["%d %s %s" % line for line in self.events])
         save("time.txt", ["%x %d" % (self.seconds, self.nanoseconds)])
         for port in range(6):
             lines = []
@@ -123,10 +191,14 @@ class Case:
                 lines += ["%d %d %d" % (gap, len(wire), rx_error), byte_line(wire)]
             save("in_phy%d.txt" % port, lines)
             lines = []
-            for result in self.out_phy[port]:
+            for index, result in enumerate(self.out_phy[port]):
                 frame = zero_stamp(result.frame, result.stamp_offset)
-                lines += ["%d %d %d %d" % (len(frame), result.stamp_offset, result.fcs_mode,
-                                           result.outcome), byte_line(frame)]
+                length, mode = len(frame), result.fcs_mode
+                if (port, index) in self.cut_frames:
+                    length, mode = -length, FCS_STOMPED
+                    frame = frame[:-4] + (crc32_eth(frame[:-4]) ^ 0xFFFFFFFF).to_bytes(4, "little")
+                lines += ["%d %d %d %d" % (length, result.stamp_offset, mode, result.outcome),
+                          byte_line(frame)]
             save("out_phy%d.txt" % port, lines)
             lines = []
             for result in self.out_chip[port]:

@@ -24,6 +24,7 @@ class Counters:
         self.sid_frames = {}
         self.sid_bytes = {}
         self.sid_uncertain = set()
+        self.unknown = set()
 
     def receive(self, link, frame, rx_error, framing_error):
         self.link_used[link] = True
@@ -74,6 +75,10 @@ class Counters:
             self.stamp[port][0 if result.time_valid else 1] += 1
 
     def reads(self, entries=()):
+        return [(address, value) for address, value in self._reads(entries)
+                if address not in self.unknown]
+
+    def _reads(self, entries):
         lines = []
         for link in range(12):
             if not self.link_used[link]:

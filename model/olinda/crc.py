@@ -92,7 +92,6 @@ def _crc_msb_np(table, sids):
 
 
 def sid_hashes_np(sids):
-    # sids is an (n, 16) uint8 array; returns buckets (n,) and slot hashes (n, 4)
     a = _crc_msb_np(_TABLE_A_NP, sids)
     b = _crc_msb_np(_TABLE_B_NP, sids)
     buckets = (a & np.uint32(0x7FF)).astype(np.int64)

@@ -77,7 +77,6 @@ class _Header:
 
 
 def walk(frame, config):
-    # parses the header of one frame (fcs included); returns (outcome or None, header)
     end = len(frame) - 4
     header = _Header()
 
@@ -203,7 +202,6 @@ def _walk(byte, word, config, header):
 
 
 def egress(wire, rx_error, config, lookup):
-    # wire: chip-link bytes with rx_dv high (tag, frame, fcs); rx_error: byte index or -1
     wire = bytes(wire)
     input_error = 0 <= rx_error < len(wire)
 

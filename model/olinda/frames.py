@@ -21,7 +21,7 @@ def mac(value):
 
 
 def ethernet(payload, ethertype=ETH_IPV6, vlans=(), dst=0x020000000001, src=0x020000000002):
-    # vlans is a list of (tpid, tci) pairs, outer first
+    # vlan tags outer first
     head = bytearray(mac(dst) + mac(src))
     for tpid, tci in vlans:
         head += tpid.to_bytes(2, "big") + tci.to_bytes(2, "big")
@@ -42,7 +42,7 @@ def ipv6(payload, next_header, dst, src=None, payload_length=None, hop_limit=64,
 
 
 def options_header(next_header, options=b"", hdr_ext_len=None):
-    # hop-by-hop or destination options, padded to 8n with pad1/padn
+    # padded to 8n
     body = bytearray(options)
     room = (-(len(body) + 2)) % 8
     body += pad(room)
@@ -117,7 +117,6 @@ def sid_of(value):
 
 def srv6_frame(active_sid, segments=None, tlvs=b"", payload=b"", vlans=(), options=(),
                payload_length=None, srh_fields=None, upper=NH_NONE, ip_fields=None, **eth):
-    # options: list of (next header code, header bytes builder) ahead of the srh
     if segments is None:
         segments = [active_sid]
     srh_fields = dict(srh_fields or {})

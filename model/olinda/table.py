@@ -19,7 +19,6 @@ class PlacementError(Exception):
 
 
 def find_placement(hashes, occupied, start=0):
-    # hashes: the four slot hashes of each sid of one bucket; occupied: bytearray of slots
     for step in range(SLOTS):
         displacement = (start + step) % SLOTS
         for select in range(4):
@@ -30,7 +29,6 @@ def find_placement(hashes, occupied, start=0):
 
 
 def place_all(buckets, hashes):
-    # numpy arrays from sid_hashes_np; returns (select, displacement, slot of each sid)
     count = len(buckets)
     order = np.argsort(buckets, kind="stable")
     sizes = np.bincount(buckets, minlength=BUCKETS)
@@ -40,6 +38,8 @@ def place_all(buckets, hashes):
     slot_of = np.full(count, -1, dtype=np.int64)
     occupied = bytearray(SLOTS)
     table = hashes.tolist()
+
+    # largest buckets first
     for bucket in np.argsort(-sizes, kind="stable").tolist():
         if sizes[bucket] == 0:
             break
@@ -59,7 +59,7 @@ def sids_to_array(sids):
 
 
 class TableImage:
-    # the device's view of the tables, built only from register writes
+    # device view, built from register writes only
     def __init__(self):
         self.stage = [0, 0, 0, 0]
         self.bucket_word = np.zeros(BUCKETS, dtype=np.int64)
@@ -121,7 +121,7 @@ class TableImage:
         return LookupResult("hit", entry, int(self.profile[entry]))
 
     def lookup_many(self, sid_array, buckets=None, hashes=None):
-        # vectorized lookup without ecc; returns the entry of each sid or -1
+        # ecc marks ignored
         if buckets is None:
             buckets, hashes = sid_hashes_np(sid_array)
         words = self.bucket_word[buckets]
@@ -143,7 +143,7 @@ def profile_word(enable, record_byte):
 
 
 class SidTable:
-    # host driver: placement, entry allocation and hitless updates
+    # host driver
     def __init__(self):
         self.entry_of = {}
         self.slot_of = {}
@@ -168,7 +168,7 @@ class SidTable:
         self.free_entries.sort(reverse=True)
 
     def load(self, sids, profiles=None):
-        # initial image of an empty table; profiles maps sid to profile word
+        # image of an empty table
         sids = [bytes(s) for s in sids]
         if len(set(sids)) != len(sids):
             raise ValueError("duplicate sid")
@@ -208,7 +208,7 @@ class SidTable:
         select, displacement, slots = found
         entry = self.allocate_entry()
 
-        # profile before the sid is visible, new slots, bucket word, old slots
+        # profile, new slots, bucket word, old slots
         writes = [(PROFILE_BASE + 4 * entry, profile)]
         self.entry_of[sid] = entry
         for member, slot in zip(members, slots):

@@ -26,7 +26,9 @@ def read_frames(path, header_fields):
         assert len(fields) == header_fields, path
         data = bytes(int(token, 16) for token in lines[index + 1].split())
         length_field = 1 if header_fields == 3 else 0
-        assert fields[length_field] == len(data), path
+        # a negative length marks a frame cut at an unknown byte
+        assert abs(fields[length_field]) == len(data), path
+        assert fields[length_field] > 0 or header_fields == 4, path
         frames.append((fields, data))
     return frames
 
@@ -40,8 +42,14 @@ def fresh(tmp_path_factory):
 
 
 def case_names():
+    return sorted(name for name in os.listdir(CASES)
+                  if os.path.exists(os.path.join(CASES, name, "time.txt")))
+
+
+def test_ci_list():
     with open(os.path.join(CASES, "ci.txt")) as handle:
-        return handle.read().split()
+        listed = handle.read().split()
+    assert sorted(listed) == sorted(set(case_names()) - set(gen_cases.OUTSIDE_CI))
 
 
 def test_committed_cases_are_current(fresh):
@@ -80,6 +88,8 @@ def test_case_files(name):
         copied = [data[8:] for _, data in inputs]
         for (length, stamp, mode, outcome), data in outputs:
             assert 0 <= outcome < 20
+            if length < 0:
+                assert mode == eg.FCS_STOMPED and stamp >= 0 and name == "clock_stop"
             if mode == eg.FCS_COPIED:
                 assert stamp == -1 and data in copied
                 continue
@@ -88,12 +98,21 @@ def test_case_files(name):
                 crc ^= 0xFFFFFFFF
             assert data[-4:] == crc.to_bytes(4, "little")
             assert data[stamp:stamp + 9] == bytes(9)
-    for name_ in ("regs_pre.txt", "regs_post.txt"):
-        with open(os.path.join(folder, name_)) as handle:
+    for file_name in ("regs_pre.txt", "regs_mid.txt", "regs_post.txt"):
+        if not os.path.exists(os.path.join(folder, file_name)):
+            assert file_name == "regs_mid.txt"
+            continue
+        with open(os.path.join(folder, file_name)) as handle:
             for line in handle:
                 kind, address, data = line.split()
                 assert kind in ("0", "1") and len(address) == 6 and len(data) == 8
                 assert int(address, 16) % 4 == 0
+    if os.path.exists(os.path.join(folder, "events.txt")):
+        with open(os.path.join(folder, "events.txt")) as handle:
+            for line in handle:
+                at, event, argument = line.split()
+                assert int(at) > 0 and event in ("clock_stop", "clock_start")
+                assert 0 <= int(argument) < 12
 
 
 def test_rewritten_frames_walk_cleanly():
@@ -126,3 +145,28 @@ def test_egress_gaps_follow_growth():
         for (gap, _, _), result in zip(case.in_chip[port], results):
             assert gap == 12 + growth
             growth = result.growth
+
+
+def test_clock_stop_timing():
+    case = gen_cases.case_clock_stop()
+    (stop_ns, _, link), (start_ns, _, _) = case.events
+    port = link - 6
+    (cut_port, cut_index), = case.cut_frames
+    assert cut_port == port
+
+    # the stop falls well inside the long frame, the next frame waits for the reset release
+    frames = case.in_chip[port]
+    before = sum(gap + len(wire) for gap, wire, _ in frames[:cut_index])
+    first_ns = gen_cases.TRAFFIC_START_NS + gen_cases.BYTE_NS * (before + frames[cut_index][0])
+    length = len(frames[cut_index][1])
+    assert first_ns + 8 * 400 < stop_ns < first_ns + 8 * (length - 400)
+    assert frames[cut_index + 1][0] * gen_cases.BYTE_NS >= 100000 + 20000
+    assert start_ns - stop_ns > 8000 * 2
+
+    # the other ports carry traffic until after the port resumes
+    for other in range(6):
+        if other != port:
+            span = sum(gap + len(wire) for gap, wire, _ in case.in_chip[other])
+            assert gen_cases.TRAFFIC_START_NS + gen_cases.BYTE_NS * span > start_ns + 120000
+        span = sum(gap + len(wire) for gap, wire, _ in case.in_phy[other])
+        assert gen_cases.TRAFFIC_START_NS + gen_cases.BYTE_NS * span > start_ns + 120000

@@ -1,7 +1,9 @@
 import time
 
 import numpy as np
+import pytest
 
+import gen_cases
 from olinda.crc import sid_hashes, sid_hashes_np
 from olinda.table import (BUCKET_BASE, PROFILE_BASE, SID_STAGE, SLOT_BASE, SLOT_VALID, SLOTS,
                           SidTable, TableImage, place_all, profile_word, sids_to_array)
@@ -26,6 +28,16 @@ def unique_sids(rng, count, avoid=None):
     sids = sids[np.sort(first)][:count]
     assert len(sids) == count
     return sids
+
+
+def check_resolution(found, expected, index_of, moving=(), allowed=None):
+    steady = np.ones(len(found), dtype=bool)
+    steady[[index_of[s] for s in moving]] = False
+    wrong = np.nonzero(steady & (found != expected))[0]
+    assert len(wrong) == 0, "sid %d resolves to entry %d, not %d" % (
+        wrong[0], found[wrong[0]], expected[wrong[0]])
+    for sid in moving:
+        assert found[index_of[sid]] in allowed[sid]
 
 
 def test_random_sets_place(capsys):
@@ -129,12 +141,7 @@ def test_updates_at_full_load():
 
     def check(moving, allowed):
         found = image.lookup_many(array, buckets, hashes)
-        steady = np.ones(len(array), dtype=bool)
-        steady[[index_of[s] for s in moving]] = False
-        wrong = np.nonzero(steady & (found != expected))[0]
-        assert len(wrong) == 0, "untouched sid %s resolves wrongly" % array[wrong[0]].tobytes().hex()
-        for sid in moving:
-            assert found[index_of[sid]] in allowed[sid]
+        check_resolution(found, expected, index_of, moving, allowed)
 
     victims = rng.choice(FULL, size=500, replace=False)
     checks = 0
@@ -165,3 +172,58 @@ def test_updates_at_full_load():
         assert image.lookup(new).profile == profile_word(True, step & 0xFF)
     assert len(table.entry_of) == FULL
     assert checks > 1000
+
+
+def replay(case, writes):
+    # every traffic sid must keep its entry and profile after each single write
+    array = sids_to_array(case.traffic_sids)
+    buckets, hashes = sid_hashes_np(array)
+    index_of = {sid: i for i, sid in enumerate(case.traffic_sids)}
+    image = TableImage()
+    image.apply(case.table_writes)
+    expected = image.lookup_many(array, buckets, hashes)
+    assert (expected >= 0).all()
+    profiles = image.profile[expected]
+    slots_before = hashes[np.arange(len(array)), image.bucket_word[buckets] >> 13 & 3] \
+        ^ (image.bucket_word[buckets] & 0x1FFF)
+    for address, data in writes:
+        image.write(address, data)
+        found = image.lookup_many(array, buckets, hashes)
+        check_resolution(found, expected, index_of)
+        assert np.array_equal(image.profile[found], profiles)
+    slots_after = hashes[np.arange(len(array)), image.bucket_word[buckets] >> 13 & 3] \
+        ^ (image.bucket_word[buckets] & 0x1FFF)
+    return image, int((slots_before != slots_after).sum())
+
+
+LIVE_CASES = [gen_cases.case_live_update, gen_cases.case_live_update_full]
+
+
+@pytest.mark.parametrize("builder", LIVE_CASES, ids=["live_update", "live_update_full"])
+def test_live_update_keeps_traffic_sids(builder):
+    case = builder()
+    image, moved = replay(case, case.mid)
+    assert moved >= 8
+    for sid, entry in case.table.entry_of.items():
+        result = image.lookup(sid)
+        assert result.status == "hit" and result.entry == entry
+
+    # traffic only to fixed sids, for longer than the spi writes take
+    fixed = set(case.traffic_sids) | set(gen_cases.MISS)
+    for port in range(6):
+        span = sum(gap + len(wire) for gap, wire, _ in case.in_chip[port]) * gen_cases.BYTE_NS
+        assert span >= len(case.mid) * gen_cases.SPI_WRITE_NS
+    for _, result in case.results:
+        assert result.sid in fixed
+    assert not case.quiet_entries & {case.entry(sid) for sid in case.traffic_sids}
+
+
+def test_replay_fails_on_a_bad_order():
+    case = gen_cases.case_live_update()
+    writes = list(case.mid)
+    # old slot cleared ahead of the bucket word that moves its sid away
+    first = next(index for index, (address, data) in enumerate(writes)
+                 if BUCKET_BASE <= address < SLOT_BASE and writes[index + 1][1] == 0)
+    writes.insert(first, writes.pop(first + 1))
+    with pytest.raises(AssertionError):
+        replay(case, writes)
