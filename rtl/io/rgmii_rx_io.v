@@ -12,6 +12,45 @@ module rgmii_rx_io #(
     output reg        rx_er
 );
 
+    // rxc drives the fabric directly, nextpnr promotes it to a global
+    assign rx_clk = rxc_pin;
+
+    wire [4:0] pin = {rx_ctl_pin, rxd_pin};
+    wire [4:0] delayed;
+    wire [4:0] rise;
+    wire [4:0] fall;
+
+    genvar i;
+    generate
+        for (i = 0; i < 5; i = i + 1) begin : lane
+            DELAYF #(
+                .DEL_MODE("USER_DEFINED"),
+                .DEL_VALUE(DELAY)
+            ) delay (
+                .A(pin[i]),
+                .LOADN(1'b1),
+                .MOVE(1'b0),
+                .DIRECTION(1'b0),
+                .Z(delayed[i]),
+                .CFLAG()
+            );
+
+            IDDRX1F capture (
+                .D(delayed[i]),
+                .SCLK(rx_clk),
+                .RST(1'b0),
+                .Q0(rise[i]),
+                .Q1(fall[i])
+            );
+        end
+    endgenerate
+
+    always @(posedge rx_clk) begin
+        rx_data <= {fall[3:0], rise[3:0]};
+        rx_dv   <= rise[4];
+        rx_er   <= rise[4] ^ fall[4];
+    end
+
 endmodule
 
 `default_nettype wire

@@ -12,6 +12,64 @@ module ingress_lane (
     output wire [35:0] out_data
 );
 
+    localparam [1:0] L_WAIT  = 2'd0;
+    localparam [1:0] L_PASS  = 2'd1;
+    localparam [1:0] L_CLOSE = 2'd2;
+
+    reg [1:0] state;
+    reg [1:0] words;
+
+    wire is_first = in_data[32] && !in_data[35];
+    wire is_last  = in_data[35];
+
+    // Words outside a frame are dropped, so after a cut the lane picks up again at
+    // the next first word.
+    wire pass    = state == L_PASS && !port_down;
+    wire closing = state == L_CLOSE;
+    wire start   = state == L_WAIT && !port_down && in_valid && is_first;
+
+    // closing pads to word 2 and ends with one lane and error
+    wire [35:0] close_word = (words == 2'd2) ? {1'b1, 2'd0, 1'b1, 32'h0} : {1'b0, 2'd3, 1'b0, 32'h0};
+
+    assign out_valid = closing || ((pass || start) && in_valid);
+    // a receive error is not stomped, because ingress frames are copied as received
+    wire [35:0] copy_word = is_last ? {in_data[35:33], 1'b0, in_data[31:0]} : in_data;
+
+    assign out_data  = closing ? close_word : copy_word;
+    assign in_ready  = !rst && !closing && (pass || start ? out_ready : state == L_WAIT);
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            state <= L_WAIT;
+            words <= 2'd0;
+        end else begin
+            case (state)
+                L_WAIT:
+                    if (start && out_ready) begin
+                        state <= L_PASS;
+                        words <= 2'd1;
+                    end
+
+                L_PASS:
+                    if (port_down) begin
+                        state <= L_CLOSE;
+                    end else if (in_valid && out_ready) begin
+                        if (is_last)
+                            state <= L_WAIT;
+                        else if (words != 2'd2)
+                            words <= words + 2'd1;
+                    end
+
+                default:
+                    if (out_ready) begin
+                        if (words == 2'd2)
+                            state <= L_WAIT;
+                        else
+                            words <= words + 2'd1;
+                    end
+            endcase
+        end
+
 endmodule
 
 `default_nettype wire

@@ -31,6 +31,70 @@ module tx_port #(
     output wire [31:0] stat_word
 );
 
+    localparam integer ADDR_BITS = SIZE_LOG2 - 2;
+
+    wire                 flush;
+    wire                 rd_en;
+    wire [ADDR_BITS-1:0] rd_addr;
+    wire [35:0]          rd_data;
+    wire                 rd_valid;
+    wire [ADDR_BITS:0]   rd_release;
+    wire [ADDR_BITS:0]   wr_level;
+    wire [ADDR_BITS:0]   wr_frames;
+
+    tx_buffer #(
+        .ADDR_BITS(ADDR_BITS)
+    ) buffer (
+        .clk(clk),
+        .rst(rst),
+        .in_valid(in_valid),
+        .in_ready(in_ready),
+        .in_data(in_data),
+        .drop(drop),
+        .tx_clk(tx_clk),
+        .tx_rst(tx_rst),
+        .tx_flush(flush),
+        .rd_en(rd_en),
+        .rd_addr(rd_addr),
+        .rd_data(rd_data),
+        .rd_valid(rd_valid),
+        .rd_release(rd_release),
+        .wr_level(wr_level),
+        .wr_frames(wr_frames)
+    );
+
+    mac_tx #(
+        .CHIP_LINK(CHIP_LINK),
+        .ADDR_BITS(ADDR_BITS)
+    ) mac (
+        .clk(tx_clk),
+        .rst(tx_rst),
+        .flush(flush),
+        .rd_en(rd_en),
+        .rd_addr(rd_addr),
+        .rd_data(rd_data),
+        .rd_valid(rd_valid),
+        .wr_level(wr_level),
+        .wr_frames(wr_frames),
+        .rd_release(rd_release),
+        .tod_sec(tod_sec),
+        .tod_ns(tod_ns),
+        .tod_synced(tod_synced),
+        .tod_holdover(tod_holdover),
+        .arr_valid(arr_valid),
+        .arr_frame(arr_frame),
+        .arr_sec(arr_sec),
+        .arr_ns(arr_ns),
+        .arr_flags(arr_flags),
+        .arr_pop(arr_pop),
+        .cfg_stamp_en(cfg_stamp_en),
+        .tx_data(tx_data),
+        .tx_en(tx_en),
+        .tx_er(tx_er),
+        .stat_toggle(stat_toggle),
+        .stat_word(stat_word)
+    );
+
 endmodule
 
 `default_nettype wire

@@ -1,0 +1,145 @@
+`default_nettype none
+
+module async_fifo #(
+    parameter integer WIDTH      = 36,
+    parameter integer ADDR_BITS  = 9,
+    parameter integer AFULL_FREE = 16
+) (
+    input  wire             wr_clk,
+    input  wire             wr_rst,
+    input  wire             wr_en,
+    input  wire [WIDTH-1:0] wr_data,
+    output reg              wr_afull,
+    output wire             wr_busy,
+
+    input  wire             rd_clk,
+    input  wire             rd_rst,
+    output reg              rd_valid,
+    input  wire             rd_ready,
+    output reg  [WIDTH-1:0] rd_data
+);
+
+    localparam integer DEPTH = 1 << ADDR_BITS;
+    localparam integer AFULL_USED = DEPTH - AFULL_FREE;
+
+    function [ADDR_BITS:0] to_gray;
+        input [ADDR_BITS:0] value;
+        to_gray = value ^ (value >> 1);
+    endfunction
+
+    function [ADDR_BITS:0] from_gray;
+        input [ADDR_BITS:0] value;
+        integer i;
+        begin
+            from_gray[ADDR_BITS] = value[ADDR_BITS];
+            for (i = ADDR_BITS - 1; i >= 0; i = i - 1)
+                from_gray[i] = from_gray[i + 1] ^ value[i];
+        end
+    endfunction
+
+    // A reset of either side clears both pointers. It is asserted at once in both
+    // domains and released by each side's own synchronizer, so a flush never leaves
+    // the pointers apart.
+    wire either_rst = wr_rst | rd_rst;
+
+    reg [1:0] wr_hold;
+    reg [1:0] rd_hold;
+
+    always @(posedge wr_clk or posedge either_rst)
+        if (either_rst)
+            wr_hold <= 2'b11;
+        else
+            wr_hold <= {wr_hold[0], 1'b0};
+
+    always @(posedge rd_clk or posedge either_rst)
+        if (either_rst)
+            rd_hold <= 2'b11;
+        else
+            rd_hold <= {rd_hold[0], 1'b0};
+
+    wire wr_side_rst = wr_hold[1];
+    wire rd_side_rst = rd_hold[1];
+
+    // separate flop for the writer, released on the same edge
+    reg wr_busy_flag;
+
+    always @(posedge wr_clk or posedge either_rst)
+        if (either_rst)
+            wr_busy_flag <= 1'b1;
+        else
+            wr_busy_flag <= wr_hold[0];
+
+    assign wr_busy = wr_busy_flag;
+
+    reg [WIDTH-1:0] mem [0:DEPTH-1];
+
+    reg  [ADDR_BITS:0] rd_gray;
+
+    // write side
+    reg  [ADDR_BITS:0] wr_bin;
+    reg  [ADDR_BITS:0] wr_gray;
+    reg  [ADDR_BITS:0] rd_gray_meta;
+    reg  [ADDR_BITS:0] rd_gray_sync;
+    reg  [ADDR_BITS:0] rd_bin_w;
+    wire [ADDR_BITS:0] used    = wr_bin - rd_bin_w;
+    wire [ADDR_BITS:0] afull_level = AFULL_USED[ADDR_BITS:0];
+    wire               full    = used[ADDR_BITS];
+    wire               wr_take = wr_en && !full && !wr_side_rst;
+
+    always @(posedge wr_clk)
+        if (wr_take)
+            mem[wr_bin[ADDR_BITS-1:0]] <= wr_data;
+
+    always @(posedge wr_clk or posedge wr_side_rst)
+        if (wr_side_rst) begin
+            wr_bin       <= {(ADDR_BITS + 1){1'b0}};
+            wr_gray      <= {(ADDR_BITS + 1){1'b0}};
+            rd_gray_meta <= {(ADDR_BITS + 1){1'b0}};
+            rd_gray_sync <= {(ADDR_BITS + 1){1'b0}};
+            rd_bin_w     <= {(ADDR_BITS + 1){1'b0}};
+            wr_afull     <= 1'b1;
+        end else begin
+            if (wr_take) begin
+                wr_bin  <= wr_bin + 1'b1;
+                wr_gray <= to_gray(wr_bin + 1'b1);
+            end
+            rd_gray_meta <= rd_gray;
+            rd_gray_sync <= rd_gray_meta;
+            rd_bin_w     <= from_gray(rd_gray_sync);
+            wr_afull     <= used >= afull_level;
+        end
+
+    // read side, first word fall-through
+    reg  [ADDR_BITS:0] rd_bin;
+    reg  [ADDR_BITS:0] wr_gray_meta;
+    reg  [ADDR_BITS:0] wr_gray_sync;
+    wire               empty   = rd_gray == wr_gray_sync;
+    wire               rd_take = !empty && (!rd_valid || rd_ready) && !rd_side_rst;
+
+    always @(posedge rd_clk)
+        if (rd_take)
+            rd_data <= mem[rd_bin[ADDR_BITS-1:0]];
+
+    always @(posedge rd_clk or posedge rd_side_rst)
+        if (rd_side_rst) begin
+            rd_bin       <= {(ADDR_BITS + 1){1'b0}};
+            rd_gray      <= {(ADDR_BITS + 1){1'b0}};
+            wr_gray_meta <= {(ADDR_BITS + 1){1'b0}};
+            wr_gray_sync <= {(ADDR_BITS + 1){1'b0}};
+            rd_valid     <= 1'b0;
+        end else begin
+            if (rd_take) begin
+                rd_bin  <= rd_bin + 1'b1;
+                rd_gray <= to_gray(rd_bin + 1'b1);
+            end
+            wr_gray_meta <= wr_gray;
+            wr_gray_sync <= wr_gray_meta;
+            if (rd_take)
+                rd_valid <= 1'b1;
+            else if (rd_ready)
+                rd_valid <= 1'b0;
+        end
+
+endmodule
+
+`default_nettype wire
