@@ -1,0 +1,595 @@
+`timescale 1ns/1ps
+`default_nettype none
+
+module egress_port_bench #(
+    parameter integer PORT = 0
+) (
+    input  wire clk,
+    input  wire rst,
+    input  wire port_down,
+    output reg  done,
+    output integer errors,
+    output integer frames_in,
+    output integer frames_out,
+    output integer max_queue,
+    output integer latency_min,
+    output integer latency_max
+);
+
+    reg [1023:0] case_dir;
+    integer stall_percent;
+    integer lookup_delay;
+    integer header_word;
+    integer verbose;
+    integer seed;
+
+    // chip-link frames as receive words with arrival cycles
+    localparam integer MAX_WORDS = 262144;
+    reg [35:0] word_data [0:MAX_WORDS-1];
+    integer    word_cycle [0:MAX_WORDS-1];
+    integer    word_frame [0:MAX_WORDS-1];
+    integer    word_position [0:MAX_WORDS-1];
+    integer    word_total;
+
+    // expected frames
+    localparam integer MAX_BYTES = 1048576;
+    localparam integer MAX_FRAMES = 8192;
+    reg [7:0]  expect_bytes [0:MAX_BYTES-1];
+    integer    expect_start [0:MAX_FRAMES-1];
+    integer    expect_length [0:MAX_FRAMES-1];
+    integer    expect_stamp [0:MAX_FRAMES-1];
+    integer    expect_mode [0:MAX_FRAMES-1];
+    integer    expect_outcome [0:MAX_FRAMES-1];
+    integer    expect_total;
+
+    // table image from the register writes
+    localparam integer MAX_SIDS = 8192;
+    reg [127:0] slot_sid [0:MAX_SIDS-1];
+    reg         slot_valid [0:MAX_SIDS-1];
+    reg         slot_ecc [0:MAX_SIDS-1];
+    reg [11:0]  slot_entry [0:MAX_SIDS-1];
+    reg [8:0]   profile [0:4095];
+    reg         profile_ecc [0:4095];
+    reg [127:0] stage;
+    reg [1:0]   inject;
+    reg         cfg_en;
+    reg [15:0]  cfg_node_id;
+    reg [7:0]   cfg_tlv_type;
+    reg [15:0]  cfg_domain;
+
+    integer cycle;
+    initial cycle = 0;
+    always @(posedge clk) cycle <= cycle + 1;
+
+    function [7:0] crc8_step;
+        input [7:0] crc;
+        input [7:0] data;
+        integer k;
+        reg [7:0] value;
+        begin
+            value = crc ^ data;
+            for (k = 0; k < 8; k = k + 1)
+                value = value[7] ? ((value << 1) ^ 8'h07) : (value << 1);
+            crc8_step = value;
+        end
+    endfunction
+
+    function [31:0] crc32_step;
+        input [31:0] crc;
+        input [7:0] data;
+        integer k;
+        reg [31:0] value;
+        begin
+            value = crc ^ {24'd0, data};
+            for (k = 0; k < 8; k = k + 1)
+                value = value[0] ? ((value >> 1) ^ 32'hEDB88320) : (value >> 1);
+            crc32_step = value;
+        end
+    endfunction
+
+    // file loading
+
+    reg [7:0] wire_bytes [0:65535];
+    reg [8*16-1:0] port_name;
+
+    task load_registers;
+        integer fd, kind, address, data, count, index;
+        reg [1023:0] path;
+        begin
+            for (index = 0; index < MAX_SIDS; index = index + 1) begin
+                slot_valid[index] = 1'b0;
+                slot_ecc[index] = 1'b0;
+            end
+            for (index = 0; index < 4096; index = index + 1) begin
+                profile[index] = 9'd0;
+                profile_ecc[index] = 1'b0;
+            end
+            stage = 128'd0;
+            inject = 2'd0;
+            cfg_en = 1'b0;
+            cfg_node_id = 16'd0;
+            cfg_tlv_type = 8'hFC;
+            cfg_domain = 16'd0;
+            $sformat(path, "%0s/regs_pre.txt", case_dir);
+            fd = $fopen(path, "r");
+            if (fd == 0) begin
+                $display("FAIL port %0d: cannot open %0s", PORT, path);
+                errors = errors + 1;
+            end else begin
+                count = $fscanf(fd, "%d %h %h", kind, address, data);
+                while (count == 3) begin
+                    if (kind == 0) begin
+                        if (address >= 32'h040000 && address < 32'h040010)
+                            stage[127 - 32 * ((address - 32'h040000) / 4) -: 32] = data;
+                        else if (address == 32'h38)
+                            inject = data[1:0];
+                        else if (address == 32'h10)
+                            cfg_en = data[PORT];
+                        else if (address == 32'h14)
+                            cfg_node_id = data[15:0];
+                        else if (address == 32'h18) begin
+                            cfg_tlv_type = data[7:0];
+                            cfg_domain = data[31:16];
+                        end else if (address >= 32'h200000 && address < 32'h208000) begin
+                            index = (address - 32'h200000) / 4;
+                            slot_valid[index] = data[31];
+                            slot_entry[index] = data[11:0];
+                            slot_sid[index] = stage;
+                            slot_ecc[index] = inject[1];
+                            inject = 2'd0;
+                        end else if (address >= 32'h300000 && address < 32'h304000) begin
+                            index = (address - 32'h300000) / 4;
+                            profile[index] = data[8:0];
+                            profile_ecc[index] = inject[1];
+                            inject = 2'd0;
+                        end else if (address >= 32'h100000 && address < 32'h102000) begin
+                            if (inject[1])
+                                $display("NOTE port %0d: bucket ecc injection is not modelled", PORT);
+                            inject = 2'd0;
+                        end
+                    end
+                    count = $fscanf(fd, "%d %h %h", kind, address, data);
+                end
+                $fclose(fd);
+            end
+        end
+    endtask
+
+    task load_input;
+        integer fd, gap, length, rx_error, count, index, frame, byte_time, last_time;
+        integer stream, words, lane, value, position;
+        reg [31:0] fcs;
+        reg error;
+        reg [35:0] word;
+        reg [1023:0] path;
+        begin
+            word_total = 0;
+            frames_in = 0;
+            byte_time = 200;
+            $sformat(path, "%0s/in_chip%0d.txt", case_dir, PORT);
+            fd = $fopen(path, "r");
+            if (fd == 0) begin
+                $display("FAIL port %0d: cannot open %0s", PORT, path);
+                errors = errors + 1;
+            end else begin
+                frame = 0;
+                count = $fscanf(fd, "%d %d %d", gap, length, rx_error);
+                while (count == 3) begin
+                    for (index = 0; index < length; index = index + 1) begin
+                        count = $fscanf(fd, "%h", value);
+                        wire_bytes[index] = value[7:0];
+                    end
+                    byte_time = byte_time + gap;
+
+                    // receive mac packing, two pad bytes ahead of the frame
+                    error = (rx_error >= 0) && (rx_error < length);
+                    if (length <= 8) begin
+                        error = 1'b1;
+                        for (index = length; index < 8; index = index + 1)
+                            wire_bytes[index] = 8'd0;
+                        stream = 1;
+                    end else begin
+                        stream = length - 8 + 2;
+                        if (length - 8 < 4) begin
+                            error = 1'b1;
+                        end else begin
+                            fcs = 32'hFFFFFFFF;
+                            for (index = 8; index < length - 4; index = index + 1)
+                                fcs = crc32_step(fcs, wire_bytes[index]);
+                            fcs = ~fcs;
+                            if (fcs != {wire_bytes[length - 1], wire_bytes[length - 2],
+                                        wire_bytes[length - 3], wire_bytes[length - 4]})
+                                error = 1'b1;
+                        end
+                    end
+                    words = 2 + (stream + 3) / 4;
+                    for (index = 0; index < words; index = index + 1) begin
+                        word = 36'd0;
+                        for (lane = 0; lane < 4; lane = lane + 1) begin
+                            if (index < 2)
+                                position = 4 * index + lane;
+                            else
+                                position = 8 + 4 * (index - 2) + lane - 2;
+                            if (index >= 2 && (position < 8 || position >= length))
+                                word[31 - 8 * lane -: 8] = 8'd0;
+                            else
+                                word[31 - 8 * lane -: 8] = wire_bytes[position];
+                        end
+                        word[34:33] = 2'd3;
+                        if (index == 0)
+                            word[32] = 1'b1;
+                        if (index == words - 1) begin
+                            word[35] = 1'b1;
+                            word[34:33] = (length <= 8) ? 2'd0 : (stream - 1) % 4;
+                            word[32] = error;
+                        end
+                        if (index < 2)
+                            last_time = byte_time + 4 * index + 3;
+                        else
+                            last_time = byte_time + 8 + 4 * (index - 2) + 1;
+                        if (last_time > byte_time + length - 1)
+                            last_time = byte_time + length - 1;
+                        word_data[word_total] = word;
+                        word_cycle[word_total] = last_time / 2 + 4;
+                        word_frame[word_total] = frame;
+                        word_position[word_total] = index;
+                        word_total = word_total + 1;
+                    end
+                    byte_time = byte_time + length;
+                    frame = frame + 1;
+                    count = $fscanf(fd, "%d %d %d", gap, length, rx_error);
+                end
+                frames_in = frame;
+                $fclose(fd);
+            end
+        end
+    endtask
+
+    task load_expected;
+        integer fd, length, stamp, mode, outcome, count, index, value, total;
+        reg [1023:0] path;
+        begin
+            expect_total = 0;
+            total = 0;
+            $sformat(path, "%0s/out_phy%0d.txt", case_dir, PORT);
+            fd = $fopen(path, "r");
+            if (fd == 0) begin
+                $display("FAIL port %0d: cannot open %0s", PORT, path);
+                errors = errors + 1;
+            end else begin
+                count = $fscanf(fd, "%d %d %d %d", length, stamp, mode, outcome);
+                while (count == 4) begin
+                    expect_start[expect_total] = total;
+                    expect_length[expect_total] = length;
+                    expect_stamp[expect_total] = stamp;
+                    expect_mode[expect_total] = mode;
+                    expect_outcome[expect_total] = outcome;
+                    for (index = 0; index < length; index = index + 1) begin
+                        count = $fscanf(fd, "%h", value);
+                        expect_bytes[total + index] = value[7:0];
+                    end
+                    total = total + length;
+                    expect_total = expect_total + 1;
+                    count = $fscanf(fd, "%d %d %d %d", length, stamp, mode, outcome);
+                end
+                $fclose(fd);
+            end
+        end
+    endtask
+
+    // device under test
+
+    wire        in_valid;
+    wire        in_ready;
+    wire [35:0] in_data;
+    wire        out_valid;
+    reg         out_ready;
+    wire [35:0] out_data;
+    wire        lk_req;
+    wire [127:0] lk_sid;
+    reg         lk_rsp;
+    reg         lk_hit;
+    reg         lk_ecc;
+    reg  [11:0] lk_entry;
+    reg  [28:0] lk_profile;
+    wire        evt;
+    wire [4:0]  evt_code;
+    wire [2:0]  evt_flags;
+    wire        evt_hit;
+    wire [11:0] evt_entry;
+    wire [13:0] evt_bytes;
+
+    egress_rewriter #(.PORT(PORT)) dut (
+        .clk(clk), .rst(rst), .port_down(port_down),
+        .in_valid(in_valid), .in_ready(in_ready), .in_data(in_data),
+        .out_valid(out_valid), .out_ready(out_ready), .out_data(out_data),
+        .lk_req(lk_req), .lk_sid(lk_sid), .lk_rsp(lk_rsp), .lk_hit(lk_hit), .lk_ecc(lk_ecc),
+        .lk_entry(lk_entry), .lk_profile(lk_profile),
+        .cfg_en(cfg_en), .cfg_node_id(cfg_node_id), .cfg_tlv_type(cfg_tlv_type),
+        .cfg_domain(cfg_domain),
+        .evt(evt), .evt_code(evt_code), .evt_flags(evt_flags), .evt_hit(evt_hit),
+        .evt_entry(evt_entry), .evt_bytes(evt_bytes)
+    );
+
+    // crossing fifo, first-word fall-through
+
+    localparam integer FIFO_DEPTH = 512;
+    reg [35:0] fifo [0:FIFO_DEPTH-1];
+    integer    fifo_frame [0:FIFO_DEPTH-1];
+    integer    fifo_position [0:FIFO_DEPTH-1];
+    integer    fifo_read, fifo_write, fifo_count, next_word;
+    integer    header_cycle [0:MAX_FRAMES-1];
+
+    assign in_valid = (fifo_count > 0);
+    assign in_data = fifo[fifo_read % FIFO_DEPTH];
+
+    always @(posedge clk) begin
+        if (rst) begin
+            fifo_read <= 0;
+            fifo_write <= 0;
+            fifo_count <= 0;
+        end else begin : fifo_step
+            integer pushed, popped;
+            pushed = 0;
+            popped = (in_valid && in_ready) ? 1 : 0;
+            if (next_word < word_total && word_cycle[next_word] <= cycle) begin
+                if (fifo_count - popped >= FIFO_DEPTH) begin
+                    $display("FAIL port %0d: crossing fifo overflow at cycle %0d", PORT, cycle);
+                    errors = errors + 1;
+                end
+                fifo[fifo_write % FIFO_DEPTH] <= word_data[next_word];
+                if (word_position[next_word] == header_word)
+                    header_cycle[word_frame[next_word]] = cycle;
+                next_word = next_word + 1;
+                pushed = 1;
+            end
+            fifo_write <= fifo_write + pushed;
+            fifo_read <= fifo_read + popped;
+            fifo_count <= fifo_count + pushed - popped;
+            if (fifo_count + pushed - popped > max_queue)
+                max_queue = fifo_count + pushed - popped;
+        end
+    end
+
+    // lookup model
+
+    integer lookup_timer;
+    reg [127:0] lookup_key;
+
+    task find_sid;
+        input [127:0] key;
+        integer index;
+        begin
+            lk_hit = 1'b0;
+            lk_ecc = 1'b0;
+            lk_entry = 12'd0;
+            lk_profile = 29'd0;
+            for (index = 0; index < MAX_SIDS; index = index + 1) begin
+                if (slot_valid[index] && slot_sid[index] == key && !lk_hit && !lk_ecc) begin
+                    lk_entry = slot_entry[index];
+                    if (slot_ecc[index] || profile_ecc[slot_entry[index]]) begin
+                        lk_ecc = 1'b1;
+                    end else begin
+                        lk_hit = 1'b1;
+                        lk_profile = {20'd0, profile[slot_entry[index]]};
+                    end
+                end
+            end
+        end
+    endtask
+
+    always @(posedge clk) begin
+        lk_rsp <= 1'b0;
+        if (rst) begin
+            lookup_timer <= 0;
+        end else begin
+            if (lk_req) begin
+                if (lookup_timer != 0) begin
+                    $display("FAIL port %0d: second lookup request while one is outstanding", PORT);
+                    errors = errors + 1;
+                end
+                lookup_key <= lk_sid;
+                lookup_timer <= lookup_delay;
+            end else if (lookup_timer == 1) begin
+                if (lk_sid != lookup_key) begin
+                    $display("FAIL port %0d: lookup sid changed before the response", PORT);
+                    errors = errors + 1;
+                end
+                find_sid(lookup_key);
+                lk_rsp <= 1'b1;
+                lookup_timer <= 0;
+            end else if (lookup_timer > 1) begin
+                lookup_timer <= lookup_timer - 1;
+            end
+        end
+    end
+
+    // events of forwarded frames, in order
+
+    integer event_code_queue [0:MAX_FRAMES-1];
+    integer event_bytes_queue [0:MAX_FRAMES-1];
+    integer event_flags_queue [0:MAX_FRAMES-1];
+    integer event_write, event_read, drop_events;
+
+    always @(posedge clk) begin
+        if (!rst && evt) begin
+            if (evt_bytes == 0) begin
+                drop_events = drop_events + 1;
+                if (verbose)
+                    $display("port %0d: dropped frame, code %0d flags %0d", PORT, evt_code, evt_flags);
+            end else begin
+                event_code_queue[event_write] = evt_code;
+                event_bytes_queue[event_write] = evt_bytes;
+                event_flags_queue[event_write] = evt_flags;
+                event_write = event_write + 1;
+            end
+        end
+    end
+
+    // output checker
+
+    reg [7:0] got_bytes [0:65535];
+    integer   got_count, out_words, last_output, frame_errors;
+    reg       got_rewritten, got_error;
+    integer   got_stamp;
+
+    task check_frame;
+        integer index, compare, start, lanes_diff;
+        begin
+            frame_errors = 0;
+            if (frames_out >= expect_total) begin
+                $display("FAIL port %0d: unexpected frame %0d, %0d bytes", PORT, frames_out, got_count);
+                frame_errors = frame_errors + 1;
+            end else begin
+                start = expect_start[frames_out];
+                if (got_count != expect_length[frames_out]) begin
+                    $display("FAIL port %0d frame %0d: length %0d, expected %0d", PORT, frames_out,
+                             got_count, expect_length[frames_out]);
+                    frame_errors = frame_errors + 1;
+                end
+                if (got_rewritten != (expect_mode[frames_out] != 0)) begin
+                    $display("FAIL port %0d frame %0d: rewritten flag %0d, fcs mode %0d", PORT, frames_out,
+                             got_rewritten, expect_mode[frames_out]);
+                    frame_errors = frame_errors + 1;
+                end
+                if (got_rewritten && got_stamp != expect_stamp[frames_out]) begin
+                    $display("FAIL port %0d frame %0d: stamp offset %0d, expected %0d", PORT, frames_out,
+                             got_stamp, expect_stamp[frames_out]);
+                    frame_errors = frame_errors + 1;
+                end
+                if (got_error != (expect_mode[frames_out] == 2)) begin
+                    $display("FAIL port %0d frame %0d: error bit %0d, fcs mode %0d", PORT, frames_out,
+                             got_error, expect_mode[frames_out]);
+                    frame_errors = frame_errors + 1;
+                end
+                compare = got_count;
+                if (expect_length[frames_out] < compare)
+                    compare = expect_length[frames_out];
+                if (expect_mode[frames_out] != 0 && compare > expect_length[frames_out] - 4)
+                    compare = expect_length[frames_out] - 4;
+                lanes_diff = 0;
+                for (index = 0; index < compare; index = index + 1) begin
+                    if (got_bytes[index] != expect_bytes[start + index]) begin
+                        if (lanes_diff < 4)
+                            $display("FAIL port %0d frame %0d: byte %0d is %02x, expected %02x", PORT,
+                                     frames_out, index, got_bytes[index], expect_bytes[start + index]);
+                        lanes_diff = lanes_diff + 1;
+                    end
+                end
+                if (lanes_diff != 0)
+                    frame_errors = frame_errors + 1;
+                if (event_read >= event_write) begin
+                    $display("FAIL port %0d frame %0d: no event", PORT, frames_out);
+                    frame_errors = frame_errors + 1;
+                end else begin
+                    if (event_code_queue[event_read] != expect_outcome[frames_out]) begin
+                        $display("FAIL port %0d frame %0d: outcome %0d, expected %0d", PORT, frames_out,
+                                 event_code_queue[event_read], expect_outcome[frames_out]);
+                        frame_errors = frame_errors + 1;
+                    end
+                    if (event_bytes_queue[event_read] != got_count) begin
+                        $display("FAIL port %0d frame %0d: event bytes %0d, sent %0d", PORT, frames_out,
+                                 event_bytes_queue[event_read], got_count);
+                        frame_errors = frame_errors + 1;
+                    end
+                    event_read = event_read + 1;
+                end
+                if (verbose)
+                    $display("port %0d frame %0d: %0d bytes, outcome %0d, %0s", PORT, frames_out, got_count,
+                             expect_outcome[frames_out], frame_errors ? "differs" : "matches");
+            end
+            errors = errors + frame_errors;
+            frames_out = frames_out + 1;
+        end
+    endtask
+
+    always @(posedge clk) begin
+        if (!rst) begin
+            out_ready <= ($random(seed) % 100 + 100) % 100 >= stall_percent;
+            if (out_valid && out_ready) begin : take
+                integer lane, lanes;
+                last_output = cycle;
+                if (out_words == 0) begin
+                    if (!out_data[32]) begin
+                        $display("FAIL port %0d: first word without its first flag", PORT);
+                        errors = errors + 1;
+                    end
+                    got_rewritten = out_data[31];
+                    got_stamp = out_data[27:16];
+                    got_count = 0;
+                    if (frames_out < MAX_FRAMES && header_cycle[frames_out] >= 0) begin
+                        if (cycle - header_cycle[frames_out] < latency_min)
+                            latency_min = cycle - header_cycle[frames_out];
+                        if (cycle - header_cycle[frames_out] > latency_max)
+                            latency_max = cycle - header_cycle[frames_out];
+                    end
+                end else if (out_words >= 2) begin
+                    lanes = out_data[35] ? out_data[34:33] + 1 : 4;
+                    for (lane = 0; lane < lanes; lane = lane + 1) begin
+                        if (out_words > 2 || lane >= 2) begin
+                            got_bytes[got_count] = out_data[31 - 8 * lane -: 8];
+                            got_count = got_count + 1;
+                        end
+                    end
+                end
+                out_words = out_words + 1;
+                if (out_data[35]) begin
+                    got_error = out_data[32];
+                    check_frame;
+                    out_words = 0;
+                end
+            end
+        end
+    end
+
+    initial begin : run
+        integer index;
+        done = 1'b0;
+        errors = 0;
+        frames_out = 0;
+        max_queue = 0;
+        latency_min = 1000000;
+        latency_max = 0;
+        next_word = 0;
+        out_words = 0;
+        event_write = 0;
+        event_read = 0;
+        drop_events = 0;
+        last_output = 0;
+        out_ready = 1'b1;
+        lk_rsp = 1'b0;
+        if (!$value$plusargs("case=%s", case_dir))
+            case_dir = "tests/cases/smoke";
+        if (!$value$plusargs("stall=%d", stall_percent))
+            stall_percent = 0;
+        if (!$value$plusargs("lookup_delay=%d", lookup_delay))
+            lookup_delay = 24;
+        if (!$value$plusargs("header_word=%d", header_word))
+            header_word = -1;
+        if (!$value$plusargs("verbose=%d", verbose))
+            verbose = 0;
+        seed = 17 + PORT;
+        for (index = 0; index < MAX_FRAMES; index = index + 1)
+            header_cycle[index] = -1;
+        load_registers;
+        load_input;
+        load_expected;
+        wait (!rst);
+        wait (next_word >= word_total && fifo_count == 0);
+        repeat (3000) @(posedge clk);
+        while (cycle - last_output < 3000)
+            @(posedge clk);
+        if (frames_out != expect_total) begin
+            $display("FAIL port %0d: %0d frames sent, %0d expected", PORT, frames_out, expect_total);
+            errors = errors + 1;
+        end
+        if (event_write != event_read) begin
+            $display("FAIL port %0d: %0d events without a frame", PORT, event_write - event_read);
+            errors = errors + 1;
+        end
+        done = 1'b1;
+    end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,414 @@
+#!/usr/bin/env python3
+"""Writes the rewriter's directed unit cases in the case-file format.
+
+Frames are built field by field here, and the expected output of each is written
+from the edit that the builder knows it asked for, not by parsing the frame.
+"""
+import argparse
+import os
+import zlib
+
+NODE_ID = 0x5A17
+TLV_TYPE = 0xFC
+DOMAIN = 0x0042
+RECORD_BASE = 0x30
+MTU = 2000
+WINDOW = 256
+
+INSERT, APPEND, TAG_ERROR, CHIP_SKIP, DISABLED, NOT_IPV6, NOT_SRV6, BEYOND_WINDOW = range(8)
+BAD_HDR_EXT_LEN, BAD_SEGMENTS_LEFT, TLV_OVERRUN, PAD1_RUN, PADDING_LONG = range(8, 13)
+BAD_TELEMETRY_TLV, TRUNCATED, LOOKUP_ECC, LOOKUP_MISS, PROFILE_OFF, TLV_FULL, MTU_CODE = range(13, 20)
+
+
+def crc8(data):
+    value = 0
+    for byte in data:
+        value ^= byte
+        for _ in range(8):
+            value = ((value << 1) ^ 0x07) & 0xFF if value & 0x80 else (value << 1) & 0xFF
+    return value
+
+
+def fcs(data):
+    return zlib.crc32(bytes(data)).to_bytes(4, "little")
+
+
+def tag(queue=0, skip=False, depth=0, first=0xA1, check=None):
+    head = bytes([first, queue << 5 | (0x10 if skip else 0), depth >> 8, depth & 0xFF, 0x12, 0x34, 0x56])
+    return head + bytes([crc8(head) if check is None else check])
+
+
+def sid(index):
+    return bytes.fromhex("fc00000000aa") + index.to_bytes(2, "big") + bytes(7) + b"\x01"
+
+
+HIT = [sid(i) for i in range(64)]
+MISS = [sid(0x100 + i) for i in range(16)]
+OFF = sid(0x200)
+
+
+def profile_of(index):
+    return 1 | ((RECORD_BASE + index) & 0xFF) << 1
+
+
+def filler(length, seed=0):
+    return bytes((seed * 31 + i * 7 + 3) & 0xFF for i in range(length))
+
+
+def pad1():
+    return b"\x00"
+
+
+def padn(length):
+    return bytes([4, length]) + bytes(length)
+
+
+def tlv(kind, data):
+    return bytes([kind, len(data)]) + bytes(data)
+
+
+def telemetry(records, free, version=1, length=None):
+    body = bytes([TLV_TYPE, 6 + 16 * (records + free) if length is None else length, version << 4,
+                  records, free, 0, DOMAIN >> 8, DOMAIN & 0xFF])
+    for index in range(records):
+        body += bytes([0x01, index, 0x20, index, 0, index, 0, 0x80]) + filler(8, index)
+    return body + bytes(16 * free)
+
+
+class Frame:
+    """One srv6 frame and the offsets that its rewrite needs."""
+
+    def __init__(self, active, segments=1, vlans=0, options=(), tlvs=b"", telemetry_at=None,
+                 payload=b"", segments_left=None, hdr_ext_len=None, last_entry=None,
+                 routing_type=4, payload_length=None, version=6):
+        eth = bytes.fromhex("020000000001020000000002")
+        for index in range(vlans):
+            eth += bytes([0x81, 0x00, 0x00, 10 + index])
+        eth += b"\x86\xdd"
+        self.l2 = len(eth)
+        segment_list = b"".join(HIT[40 + i] for i in range(segments - 1)) + active
+        if segments_left is None:
+            segments_left = segments - 1
+        srh_length = 8 + len(segment_list) + len(tlvs)
+        if hdr_ext_len is None:
+            hdr_ext_len = srh_length // 8 - 1
+        if last_entry is None:
+            last_entry = segments - 1
+        srh = bytes([59, hdr_ext_len, routing_type, segments_left, last_entry, 0, 0, 0]) + segment_list + tlvs
+        chain = b""
+        kinds = [kind for kind, _ in options] + [43]
+        for index, (kind, data) in enumerate(options):
+            header = bytes([kinds[index + 1], (len(data) + 2) // 8 - 1]) + data
+            chain += header
+        extension = chain + srh
+        first = kinds[0]
+        if payload_length is None:
+            payload_length = len(extension) + len(payload)
+        ip = bytes([version << 4, 0, 0, 0]) + payload_length.to_bytes(2, "big") + bytes([first, 64])
+        ip += bytes.fromhex("20010db8000000000000000000000099") + active
+        self.srh = self.l2 + 40 + len(chain)
+        self.segment_end = self.srh + 8 + len(segment_list)
+        self.telemetry = None if telemetry_at is None else self.segment_end + telemetry_at
+        self.payload_length = payload_length
+        self.bytes = eth + ip + extension + payload
+        self.frame = self.bytes + fcs(self.bytes)
+
+
+class Case:
+    def __init__(self, name, egress_mask=0x3F):
+        self.name = name
+        self.egress_mask = egress_mask
+        self.inputs = [[] for _ in range(6)]
+        self.outputs = [[] for _ in range(6)]
+        self.growth = [0] * 6
+        self.sids = {}
+        for index, value in enumerate(HIT):
+            self.sids[value] = profile_of(index)
+        self.sids[OFF] = profile_of(0) & ~1
+
+    def add(self, port, wire, outcome, frame=None, queue=0, depth=0, rx_error=-1, gap=None):
+        if gap is None:
+            gap = 12 + self.growth[port]
+        self.inputs[port].append((gap, bytes(wire), rx_error))
+        self.growth[port] = 0
+        body = bytes(wire[8:])
+        if len(wire) <= 8:
+            return
+        if outcome not in (INSERT, APPEND):
+            self.outputs[port].append((body, -1, 0, outcome))
+            return
+        out = bytearray(body[:-4])
+        grow = 24 if outcome == INSERT else 16
+        self.growth[port] = grow
+        record = bytes([NODE_ID >> 8, NODE_ID & 0xFF, port << 5 | queue << 2,
+                        (self.sids[active_of(frame)] >> 1) & 0xFF, depth >> 8, depth & 0xFF]) + bytes(10)
+        out[frame.l2 + 4:frame.l2 + 6] = (frame.payload_length + grow).to_bytes(2, "big")
+        out[frame.srh + 1] += grow // 8
+        if outcome == INSERT:
+            point = frame.segment_end
+            inserted = bytes([TLV_TYPE, 22, 0x10, 1, 0, 0, DOMAIN >> 8, DOMAIN & 0xFF]) + record
+            stamp = point + 15
+        else:
+            records = out[frame.telemetry + 3]
+            point = frame.telemetry + 8 + 16 * records
+            out[frame.telemetry + 1] += 16
+            out[frame.telemetry + 3] += 1
+            inserted = record
+            stamp = point + 7
+        out[point:point] = inserted
+        error = (rx_error >= 0 or fcs(body[:-4]) != body[-4:]
+                 or len(body) - 4 != frame.l2 + 40 + frame.payload_length)
+        crc = zlib.crc32(bytes(out)) ^ (0xFFFFFFFF if error else 0)
+        self.outputs[port].append((bytes(out) + crc.to_bytes(4, "little"), stamp, 2 if error else 1, outcome))
+
+    def write(self, root):
+        folder = os.path.join(root, self.name)
+        os.makedirs(folder, exist_ok=True)
+        lines = ["0 000010 %08x" % self.egress_mask, "0 000014 %08x" % NODE_ID,
+                 "0 000018 %08x" % (DOMAIN << 16 | TLV_TYPE)]
+        for slot, (value, word) in enumerate(self.sids.items()):
+            for index in range(4):
+                lines.append("0 %06x %s" % (0x040000 + 4 * index, value[4 * index:4 * index + 4].hex()))
+            lines.append("0 %06x %08x" % (0x200000 + 4 * slot, 0x80000000 | slot))
+            lines.append("0 %06x %08x" % (0x300000 + 4 * slot, word))
+        save(folder, "regs_pre.txt", lines)
+        for port in range(6):
+            lines = []
+            for gap, wire, rx_error in self.inputs[port]:
+                lines += ["%d %d %d" % (gap, len(wire), rx_error), " ".join("%02x" % b for b in wire)]
+            save(folder, "in_chip%d.txt" % port, lines)
+            lines = []
+            for data, stamp, mode, outcome in self.outputs[port]:
+                lines += ["%d %d %d %d" % (len(data), stamp, mode, outcome), " ".join("%02x" % b for b in data)]
+            save(folder, "out_phy%d.txt" % port, lines)
+
+
+def active_of(frame):
+    start = frame.l2 + 24
+    return bytes(frame.bytes[start:start + 16])
+
+
+def save(folder, name, lines):
+    with open(os.path.join(folder, name), "w") as handle:
+        handle.write("".join(line + "\n" for line in lines))
+
+
+def expect_rewrite(frame, grow):
+    # outcome the specification gives for a well-formed header that hits an enabled profile
+    if frame.srh + 8 * (frame.bytes[frame.srh + 1] + 1) > WINDOW:
+        return BEYOND_WINDOW
+    if 40 + frame.payload_length + grow > MTU:
+        return MTU_CODE
+    return INSERT if grow == 24 else APPEND
+
+
+# cases
+
+def case_insert():
+    case = Case("d_insert")
+    index = 0
+    for vlans in (0, 1, 2):
+        for segments in (1, 2, 3, 6):
+            for tlvs in (b"", tlv(0x80, filler(6, 1)), pad1() + tlv(0x81, filler(4)) + pad1()):
+                frame = Frame(HIT[index], segments, vlans, tlvs=tlvs, payload=filler(index * 5, index))
+                case.add(index % 6, tag(index % 8, depth=0x100 + index) + frame.frame, INSERT, frame,
+                         queue=index % 8, depth=0x100 + index)
+                index += 1
+    return case
+
+
+def case_append():
+    case = Case("d_append")
+    index = 0
+    # lead-in before the telemetry tlv moves its records to every byte lane
+    for lead in (b"", padn(0) + tlv(0x90, b"") + pad1(), pad1() + padn(0), tlv(0x91, filler(4)),
+                 pad1() + tlv(0x90, b"") + pad1() + padn(3)):
+        for records, free in ((0, 1), (1, 0), (2, 3), (6, 0), (0, 6)):
+            tail = b""
+            total = len(lead) + 8 + 16 * (records + free)
+            if total % 8:
+                tail = padn(8 - total % 8 - 2) if 8 - total % 8 >= 2 else pad1()
+            tlvs = lead + telemetry(records, free) + tail
+            frame = Frame(HIT[index], 1 + index % 3, index % 3, tlvs=tlvs, telemetry_at=len(lead),
+                          payload=filler(17 + index, index))
+            case.add(index % 6, tag(index % 8, depth=index * 257) + frame.frame, APPEND, frame,
+                     queue=index % 8, depth=index * 257)
+            index += 1
+    # foreign tlv behind our tlv moves with the record
+    frame = Frame(HIT[30], 2, tlvs=telemetry(1, 1) + tlv(0x84, filler(6)), telemetry_at=0, payload=filler(64))
+    case.add(0, tag() + frame.frame, APPEND, frame)
+    return case
+
+
+def case_vlans():
+    case = Case("d_vlan")
+    for vlans in (0, 1, 2):
+        frame = Frame(HIT[vlans], 1, vlans, payload=filler(40))
+        case.add(vlans, tag() + frame.frame, INSERT, frame)
+    # third tag
+    frame = Frame(HIT[3], 1, 3)
+    case.add(3, tag() + frame.frame, NOT_IPV6)
+    return case
+
+
+def case_malformed():
+    case = Case("d_malformed")
+    forms = [
+        (NOT_IPV6, Frame(HIT[0], version=4)),
+        (NOT_SRV6, Frame(HIT[0], routing_type=2)),
+        (NOT_SRV6, Frame(HIT[0], options=[(60, bytes(6)), (0, bytes(6))])),
+        (NOT_SRV6, Frame(HIT[0], options=[(0, bytes(6)), (0, bytes(6))])),
+        (BAD_HDR_EXT_LEN, Frame(HIT[0], 2, hdr_ext_len=3)),
+        (BAD_SEGMENTS_LEFT, Frame(HIT[0], 2, segments_left=2)),
+        (TLV_OVERRUN, Frame(HIT[0], tlvs=padn(5) + bytes([0x30]))),
+        (TLV_OVERRUN, Frame(HIT[0], tlvs=tlv(0x30, filler(4)) + bytes([0x31, 1]))),
+        (TLV_OVERRUN, Frame(HIT[0], tlvs=padn(2) + bytes([0x31, 5, 1, 2]))),
+        (PAD1_RUN, Frame(HIT[0], tlvs=padn(0) + pad1() + pad1() + padn(2))),
+        (PADDING_LONG, Frame(HIT[0], tlvs=padn(6))),
+        (PADDING_LONG, Frame(HIT[0], tlvs=pad1() + padn(4) + pad1())),
+        (PADDING_LONG, Frame(HIT[0], tlvs=padn(3) + pad1() + padn(0) + tlv(0x22, filler(6)))),
+        (BAD_TELEMETRY_TLV, Frame(HIT[0], tlvs=telemetry(1, 0) + telemetry(1, 0))),
+        (BAD_TELEMETRY_TLV, Frame(HIT[0], tlvs=telemetry(1, 0, version=2))),
+        (BAD_TELEMETRY_TLV, Frame(HIT[0], tlvs=telemetry(1, 0, length=38) + padn(14))),
+        (BAD_TELEMETRY_TLV, Frame(HIT[0], tlvs=tlv(TLV_TYPE, bytes(4)) + padn(0))),
+        (LOOKUP_MISS, Frame(MISS[0])),
+        (PROFILE_OFF, Frame(OFF)),
+        (NOT_SRV6, Frame(HIT[0], options=[(0, bytes(6))], routing_type=3)),
+    ]
+    for index, (outcome, frame) in enumerate(forms):
+        case.add(index % 6, tag() + frame.frame, outcome)
+        # a good frame after each, so state does not leak
+        good = Frame(HIT[index + 1], payload=filler(index))
+        case.add(index % 6, tag() + good.frame, INSERT, good)
+    return case
+
+
+def case_window():
+    case = Case("d_window")
+    index = 0
+    for vlans in (0, 1, 2):
+        for srh_bytes in range(176, 224, 8):
+            frame = Frame(HIT[index], 1, vlans, tlvs=tlv(0x41, filler(srh_bytes - 24 - 2, index)),
+                          payload=filler(30))
+            case.add(index % 6, tag() + frame.frame, expect_rewrite(frame, 24), frame)
+            index += 1
+        # options header that reaches past the window, and one that ends on it
+        for length in (176, 184, 200, 208):
+            frame = Frame(HIT[index], 1, vlans, options=[(0, bytes(length - 2))])
+            outcome = BEYOND_WINDOW if frame.srh > WINDOW else expect_rewrite(frame, 24)
+            case.add(index % 6, tag() + frame.frame, outcome, frame)
+            index += 1
+    # largest telemetry tlv inside the window, with and without a free slot
+    for records, free in ((10, 0), (9, 1), (10, 1)):
+        frame = Frame(HIT[50], 1, tlvs=telemetry(records, free), telemetry_at=0)
+        case.add(0, tag() + frame.frame, expect_rewrite(frame, 16), frame)
+    return case
+
+
+def case_mtu():
+    case = Case("d_mtu")
+    for extra in (0, 1):
+        frame = Frame(HIT[1], 1, payload=filler(2000 - 40 - 24 - 24 + extra))
+        case.add(0, tag() + frame.frame, expect_rewrite(frame, 24), frame)
+        tlvs = telemetry(1, 0)
+        frame = Frame(HIT[2], 1, tlvs=tlvs, telemetry_at=0, payload=filler(2000 - 40 - 24 - len(tlvs) - 16 + extra))
+        case.add(1, tag() + frame.frame, expect_rewrite(frame, 16), frame)
+        frame = Frame(HIT[3], 1, 2, payload=filler(2000 - 40 - 24 - 24 + extra))
+        case.add(2, tag() + frame.frame, expect_rewrite(frame, 24), frame)
+    return case
+
+
+def case_truncated():
+    case = Case("d_truncated")
+    frame = Frame(HIT[4], 2, tlvs=tlv(0x80, filler(6)), payload=filler(30))
+    whole = tag() + frame.frame
+    port = 0
+    header_end = frame.srh + 8 * (frame.bytes[frame.srh + 1] + 1)
+    for cut in (9, 10, 12, 20, 22, 23, 24, 40, 62, 63, 70, 90, 110, 111, 112, 113, 114, 115, 116, 126):
+        body = whole[8:cut]
+        outcome = TRUNCATED if len(body) - 4 < header_end else INSERT
+        if outcome == TRUNCATED:
+            case.add(port, whole[:cut], TRUNCATED)
+        else:
+            case.add(port, whole[:cut], INSERT, frame)
+        case.add(port, whole, INSERT, frame)
+        port = (port + 1) % 6
+    return case
+
+
+def case_length():
+    case = Case("d_length")
+    frame = Frame(HIT[5], 1, payload=filler(40), payload_length=24 + 30)
+    case.add(0, tag() + frame.frame, INSERT, frame)
+    frame = Frame(HIT[5], 1, payload=filler(40), payload_length=24 + 50)
+    case.add(0, tag() + frame.frame, INSERT, frame)
+    frame = Frame(HIT[6], 1, payload=filler(40))
+    case.add(1, tag() + frame.frame, INSERT, frame, rx_error=8 + 70)
+    bad = bytearray(tag() + frame.frame)
+    bad[-1] ^= 0xFF
+    case.add(1, bad, INSERT, frame, rx_error=len(bad) - 1)
+    case.add(2, bad, INSERT, frame)
+    plain = Frame(MISS[2], 1, payload=filler(40))
+    bad = bytearray(tag() + plain.frame)
+    bad[-2] ^= 0x11
+    case.add(3, bad, LOOKUP_MISS)
+    return case
+
+
+def case_tag():
+    case = Case("d_tag", egress_mask=0x3F & ~0x04)
+    frame = Frame(HIT[7], 1, payload=filler(20))
+    good = tag(3, depth=0xBEEF) + frame.frame
+    case.add(0, bytes([0xA2]) + good[1:], TAG_ERROR)
+    case.add(0, good[:7] + bytes([good[7] ^ 4]) + good[8:], TAG_ERROR)
+    case.add(0, good, INSERT, frame, queue=3, depth=0xBEEF)
+    case.add(1, tag(skip=True) + frame.frame, CHIP_SKIP)
+    case.add(1, good[:5], TAG_ERROR)
+    case.add(1, good[:8], TAG_ERROR)
+    case.add(1, good, INSERT, frame, queue=3, depth=0xBEEF)
+    case.add(2, good, DISABLED)
+    case.add(2, tag(skip=True) + frame.frame, CHIP_SKIP)
+    case.add(2, bytes([0x00]) + good[1:], TAG_ERROR)
+    return case
+
+
+def case_rate(count):
+    # back-to-back smallest srv6 frames, hits and misses, gap 12 plus growth
+    case = Case("d_rate")
+    for index in range(count):
+        for port in range(6):
+            hit = (index * 7 + port) % 5 != 0
+            frame = Frame(HIT[(index + port) % 40] if hit else MISS[port])
+            case.add(port, tag(port, depth=index & 0xFFFF) + frame.frame, INSERT if hit else LOOKUP_MISS,
+                     frame, queue=port, depth=index & 0xFFFF)
+    return case
+
+
+def case_pad_rate(count):
+    # pad1 and zero-length tlvs in turn, the slowest legal walk, back to back
+    case = Case("d_pad_rate")
+    legal = b"".join(pad1() + tlv(0x20 + i % 8, b"") for i in range(58)) + padn(0)
+    shifted = pad1() + padn(4) + b"".join(tlv(0x28 + i % 8, b"") + pad1() for i in range(55)) + padn(2)
+    for index in range(count):
+        for port in range(6):
+            frame = Frame(HIT[port], 1, tlvs=legal if port % 2 else shifted)
+            case.add(port, tag() + frame.frame, expect_rewrite(frame, 24), frame)
+    return case
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--rate-frames", type=int, default=2000)
+    args = parser.parse_args()
+    cases = [case_insert(), case_append(), case_vlans(), case_malformed(), case_window(), case_mtu(),
+             case_truncated(), case_length(), case_tag(), case_rate(args.rate_frames),
+             case_pad_rate(args.rate_frames // 4)]
+    for case in cases:
+        case.write(args.out)
+    with open(os.path.join(args.out, "list.txt"), "w") as handle:
+        handle.write("".join(case.name + "\n" for case in cases))
+
+
+if __name__ == "__main__":
+    main()
