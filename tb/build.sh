@@ -1,0 +1,54 @@
+#!/bin/sh
+# usage: tb/build.sh icarus|verilator [standin]
+# Builds the top-level testbench once into build/tb/<simulator>[_standin]/ and
+# prints the path of the result. Cases are chosen at run time by plusargs.
+set -eu
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+simulator=${1:-verilator}
+variant=${2:-}
+
+sources="$root/tb/olinda_tb.v $root/tb/traffic_path.v"
+if [ "$variant" = standin ]; then
+  sources="$sources $root/tb/dut_standin.v"
+  defines=-DSTANDIN
+  dir=$root/build/tb/${simulator}_standin
+else
+  sources="$sources $(ls $root/tb/models/*.v $root/rtl/*/*.v)"
+  defines=
+  dir=$root/build/tb/$simulator
+fi
+mkdir -p "$dir"
+
+case $simulator in
+  icarus) target=$dir/olinda_tb.vvp ;;
+  verilator) target=$dir/olinda_tb ;;
+  *) echo "unknown simulator $simulator" >&2; exit 2 ;;
+esac
+
+# rebuild only when a source is newer than the result
+if [ -x "$target" ] || [ -f "$target" ]; then
+  stale=0
+  for file in $sources "$root/tb/case_tokens.vh" "$0"; do
+    [ "$file" -nt "$target" ] && stale=1
+  done
+  if [ $stale = 0 ]; then
+    echo "$target"
+    exit 0
+  fi
+fi
+rm -f "$target"
+
+case $simulator in
+  icarus)
+    iverilog -g2012 $defines -I"$root/tb" -s olinda_tb -o "$target" $sources >"$dir/build.log" 2>&1 || {
+      cat "$dir/build.log" >&2; exit 1; }
+    ;;
+  verilator)
+    verilator --binary --timing $defines -I"$root/tb" -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+      -Wno-MULTIDRIVEN --top-module olinda_tb -Mdir "$dir/obj" -o "$target" \
+      -j "$(nproc)" -CFLAGS -O2 $sources >"$dir/build.log" 2>&1 || {
+      grep -A4 '%Error' "$dir/build.log" | head -60 >&2; exit 1; }
+    ;;
+esac
+echo "$target"

@@ -1,0 +1,719 @@
+`timescale 1ps/1ps
+
+module traffic_path #(
+  // 1: chip link in, PHY link out; 0: PHY link in, chip link out
+  parameter EGRESS = 1,
+  parameter PORT = 0
+) (
+  input  wire        go,
+  input  wire        clock_run,
+  input  wire [63:0] pps_ps,
+  input  wire [47:0] tod_sec,
+  input  wire [31:0] tod_ns,
+  input  wire [1:0]  holdover_expect,
+  input  wire        time_set_relaxed,
+  input  wire        report,
+  output reg         rxc,
+  output reg  [3:0]  rxd,
+  output reg         rx_ctl,
+  input  wire        txc,
+  input  wire [3:0]  txd,
+  input  wire        tx_ctl,
+  output reg         sent_all,
+  output reg         expect_done,
+  output reg  [31:0] error_count,
+  output reg  [63:0] last_frame_ps
+);
+
+  localparam LINK = EGRESS ? 6 + PORT : PORT;
+  localparam HEAD = 8;
+  localparam RECORDS = 1024;
+  localparam MAX_BYTES = 4096;
+  localparam PREFIX = 32;
+  localparam LATENCY_LIMIT_PS = 64'd3000000;
+  localparam STAMP_LIMIT_PS = 8000;
+  localparam MESSAGE_LIMIT = 8;
+
+  string case_dir, out_dir, label, in_kind, out_kind;
+  integer seed;
+
+  initial begin
+    if (EGRESS) begin
+      label = $sformatf("port %0d egress", PORT);
+      in_kind = "chip";
+      out_kind = "phy";
+    end else begin
+      label = $sformatf("port %0d ingress", PORT);
+      in_kind = "phy";
+      out_kind = "chip";
+    end
+    if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = ".";
+    if (!$value$plusargs("out_dir=%s", out_dir)) out_dir = ".";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+  end
+
+  // errors
+
+  integer messages;
+
+  initial begin
+    error_count = 0;
+    messages = 0;
+  end
+
+  task automatic fail(input string text);
+    begin
+      error_count = error_count + 1;
+      if (messages < MESSAGE_LIMIT)
+        $display("ERROR %0t ns %s: %s", $time / 1000, label, text);
+      else if (messages == MESSAGE_LIMIT)
+        $display("ERROR %s: further messages suppressed", label);
+      messages = messages + 1;
+      $fflush;
+    end
+  endtask
+
+  // checksums
+
+  function automatic [31:0] crc32_byte(input [31:0] crc, input [7:0] data);
+    integer i;
+    reg [31:0] c;
+    begin
+      c = crc ^ {24'd0, data};
+      for (i = 0; i < 8; i = i + 1)
+        c = c[0] ? (c >> 1) ^ 32'hEDB88320 : c >> 1;
+      crc32_byte = c;
+    end
+  endfunction
+
+  function automatic [7:0] crc8_byte(input [7:0] crc, input [7:0] data);
+    integer i;
+    reg [7:0] c;
+    begin
+      c = crc ^ data;
+      for (i = 0; i < 8; i = i + 1)
+        c = c[7] ? (c << 1) ^ 8'h07 : c << 1;
+      crc8_byte = c;
+    end
+  endfunction
+
+  // link clock and drift
+
+  reg [31:0] rng;
+  real ppm;
+  real next_edge;
+  reg drift;
+  integer half_count;
+  integer stop_count;
+
+  task automatic rng_step;
+    begin
+      rng = rng ^ (rng << 13);
+      rng = rng ^ (rng >> 17);
+      rng = rng ^ (rng << 5);
+    end
+  endtask
+
+  `include "case_tokens.vh"
+
+  initial begin : clock_setup
+    integer fd, r;
+    rng = (seed * 32'h9E3779B1) ^ ((LINK + 1) * 32'h85EBCA6B);
+    if (rng == 0) rng = 32'h1234567;
+    repeat (4) rng_step;
+    ppm = ($signed({1'b0, rng % 32'd20001}) - 10000) / 100.0;
+    drift = 1;
+    fd = $fopen({case_dir, "/links.txt"}, "r");
+    if (fd != 0) begin
+      read_fields(fd, 2, 0, r);
+      while (r == 1) begin
+        if (field[0] == LINK) begin
+          ppm = $signed(field[1]);
+          drift = 0;
+        end
+        read_fields(fd, 2, 0, r);
+      end
+      if (r != 0) fail("links.txt has an unparsed line");
+      $fclose(fd);
+    end
+    rng_step;
+    next_edge = 1000.0 + (rng % 8000);
+    half_count = 0;
+    stop_count = 0;
+  end
+
+  // The clock stops at its next edge and the pins hold. The nibble due at the edge
+  // that resumes the clock is idle, and the frame in flight ends there.
+  reg cut;
+
+  task automatic half_cycle(input level, input [3:0] nibble, input ctl);
+    begin
+      #(next_edge - $realtime);
+      if (!clock_run) begin
+        stop_count = stop_count + 1;
+        wait (clock_run);
+        next_edge = $realtime;
+        cut = 1'b1;
+      end
+      rxc = level;
+      if (cut) begin
+        rxd = 4'd0;
+        rx_ctl = 1'b0;
+      end else begin
+        rxd = nibble;
+        rx_ctl = ctl;
+      end
+      half_count = half_count + 1;
+      if (drift && half_count % 2048 == 0) begin
+        rng_step;
+        ppm = ppm + ($signed({1'b0, rng % 32'd1001}) - 500) / 1000.0;
+        if (ppm > 100.0) ppm = 200.0 - ppm;
+        if (ppm < -100.0) ppm = -200.0 - ppm;
+      end
+      next_edge = next_edge + 4000.0 / (1.0 + ppm * 1.0e-6);
+    end
+  endtask
+
+  task automatic idle_byte;
+    begin
+      half_cycle(1'b1, 4'd0, 1'b0);
+      half_cycle(1'b0, 4'd0, 1'b0);
+    end
+  endtask
+
+  // frames sent, kept for pairing with the output
+
+  reg [63:0] in_time [0:RECORDS-1];
+  integer in_length [0:RECORDS-1];
+  reg [8*PREFIX-1:0] in_prefix [0:RECORDS-1];
+  integer in_count;
+
+  reg [7:0] send_bytes [0:MAX_BYTES-1];
+
+  initial begin : source
+    integer fd, r, gap, length, error_byte, i;
+    reg [63:0] value;
+    reg [8*PREFIX-1:0] prefix;
+    rxc = 1'b0;
+    rxd = 4'd0;
+    rx_ctl = 1'b0;
+    cut = 1'b0;
+    sent_all = 1'b0;
+    in_count = 0;
+    #1;
+    fd = $fopen($sformatf("%s/in_%s%0d.txt", case_dir, in_kind, PORT), "r");
+    if (fd == 0) fail("input file missing");
+
+    while (!go) idle_byte;
+
+    if (fd != 0) begin
+      read_fields(fd, 3, 0, r);
+      while (r == 1) begin
+        gap = field[0];
+        length = field[1];
+        error_byte = field[2];
+        if (length > MAX_BYTES) begin
+          fail($sformatf("input frame of %0d bytes too long", length));
+          length = MAX_BYTES;
+        end
+        for (i = 0; i < length; i = i + 1) begin
+          read_number(fd, 1, value, r);
+          if (r != 1 || value > 255) fail("input file has a bad or missing byte");
+          send_bytes[i] = value;
+        end
+
+        repeat (gap) idle_byte;
+
+        prefix = 0;
+        for (i = 0; i < PREFIX && HEAD + i < length; i = i + 1)
+          prefix[8*(PREFIX-1-i) +: 8] = send_bytes[HEAD + i];
+        cut = 1'b0;
+        for (i = 0; i < length && !cut; i = i + 1) begin
+          half_cycle(1'b1, send_bytes[i][3:0], 1'b1);
+          if (i == HEAD && !cut) begin
+            in_time[in_count % RECORDS] = $time;
+            in_length[in_count % RECORDS] = length - HEAD;
+            in_prefix[in_count % RECORDS] = prefix;
+            in_count = in_count + 1;
+          end
+          if (!cut) half_cycle(1'b0, send_bytes[i][7:4], i != error_byte);
+        end
+        if (cut) idle_byte;
+        cut = 1'b0;
+
+        read_fields(fd, 3, 0, r);
+      end
+      if (r != 0) fail("input file has an unparsed line");
+      $fclose(fd);
+    end
+
+    sent_all = 1'b1;
+    forever idle_byte;
+  end
+
+  // expected frames
+
+  integer expect_fd;
+  reg expect_valid;
+  integer expect_length, expect_stamp, expect_fcs, expect_outcome, expect_time_valid;
+  reg expect_cut;
+  reg [7:0] expect_bytes [0:MAX_BYTES-1];
+  integer expect_count;
+
+  // expect_bytes holds the frame after the preamble (PHY link) or the tag and frame
+  // (chip link), as the output files give them
+  task automatic load_expected;
+    integer r, i;
+    reg [63:0] value;
+    begin
+      expect_valid = 1'b0;
+      if (expect_fd != 0) begin
+        read_fields(expect_fd, EGRESS ? 4 : 2, EGRESS ? 0 : 2, r);
+        expect_length = field[0];
+        // a negative length marks a frame cut at an unknown byte, given uncut
+        expect_cut = EGRESS && expect_length < 0;
+        if (expect_cut) expect_length = -expect_length;
+        if (EGRESS) begin
+          expect_stamp = field[1];
+          expect_fcs = field[2];
+          expect_outcome = field[3];
+        end else begin
+          expect_time_valid = field[1];
+        end
+        if (r == 1) begin
+          if (expect_length > MAX_BYTES || expect_length < 0) begin
+            fail($sformatf("expected frame of %0d bytes out of range", expect_length));
+            expect_length = 0;
+          end
+          for (i = 0; i < expect_length; i = i + 1) begin
+            read_number(expect_fd, 1, value, r);
+            if (r != 1 || value > 255) fail("expected file has a bad or missing byte");
+            expect_bytes[i] = value;
+          end
+          expect_valid = 1'b1;
+        end else if (r != 0) begin
+          fail("expected file has an unparsed line");
+        end
+      end
+      expect_done = !expect_valid;
+    end
+  endtask
+
+  integer obs_fd;
+
+  initial begin
+    expect_count = 0;
+    expect_valid = 1'b0;
+    expect_done = 1'b0;
+    #1;
+    expect_fd = $fopen($sformatf("%s/out_%s%0d.txt", case_dir, out_kind, PORT), "r");
+    if (expect_fd == 0) fail("expected file missing");
+    obs_fd = $fopen($sformatf("%s/obs_%s%0d.txt", out_dir, out_kind, PORT), "w");
+    if (obs_fd == 0) fail("cannot write the observed frame file");
+    load_expected;
+  end
+
+  // receiver
+
+  reg [63:0] rise_ps, change_ps, last_edge_ps, txc_delay_ps;
+  reg [3:0] low_nibble;
+  reg enable_bit;
+
+  initial begin
+    change_ps = 0;
+    last_edge_ps = 0;
+    txc_delay_ps = 0;
+  end
+
+  // setup and hold at the far-end receiver
+  localparam SETUP_PS = 1000;
+  localparam HOLD_PS = 1000;
+  reg [63:0] any_edge_ps, min_setup_ps, min_hold_ps;
+  integer timing_violations;
+
+  initial begin
+    any_edge_ps = 0;
+    min_setup_ps = 64'hFFFFFFFF;
+    min_hold_ps = 64'hFFFFFFFF;
+    timing_violations = 0;
+  end
+
+  task automatic timing_violation(input string text);
+    begin
+      if (timing_violations == 0) fail(text);
+      timing_violations = timing_violations + 1;
+    end
+  endtask
+
+  // Event waits rather than always @(...) so that Verilator keeps the times.
+  initial forever begin
+    @(txd or tx_ctl);
+    change_ps = $time;
+    if (any_edge_ps != 0) begin
+      if (change_ps - any_edge_ps < min_hold_ps) min_hold_ps = change_ps - any_edge_ps;
+      if (change_ps - any_edge_ps < HOLD_PS)
+        timing_violation($sformatf("TXD or TX_CTL changes %0d ps after a TXC edge",
+                                   change_ps - any_edge_ps));
+    end
+  end
+
+  initial forever begin
+    @(txc);
+    if (change_ps > any_edge_ps && any_edge_ps != 0) begin
+      if ($time - change_ps < min_setup_ps) min_setup_ps = $time - change_ps;
+      if ($time - change_ps < SETUP_PS)
+        timing_violation($sformatf("TXD or TX_CTL changes %0d ps before a TXC edge",
+                                   $time - change_ps));
+    end
+    any_edge_ps = $time;
+  end
+
+  // The pin time of a nibble is when it was driven, not when TXC samples it. The
+  // TXC delay is measured from the last data change before each rising edge.
+  // Data is taken 1 ps after the edge, so that data changing on the edge itself
+  // (already a setup failure) is read the same way by every simulator.
+  always @(posedge txc) begin
+    rise_ps = $time;
+    if (change_ps > last_edge_ps && rise_ps - change_ps < 4000)
+      txc_delay_ps = rise_ps - change_ps;
+    last_edge_ps = rise_ps;
+    #1;
+    low_nibble = txd;
+    enable_bit = tx_ctl;
+  end
+
+  reg [7:0] obs_bytes [0:MAX_BYTES-1];
+  integer obs_length, idle_bytes, frames, mismatched;
+  reg in_frame, seen_frame, obs_error;
+  reg [63:0] obs_first_ps;
+  reg [63:0] max_latency_ps, max_stamp_ps;
+  integer paired_next, unset_stamps, invalid_stamps;
+
+  initial begin
+    in_frame = 1'b0;
+    seen_frame = 1'b0;
+    obs_length = 0;
+    idle_bytes = 0;
+    frames = 0;
+    mismatched = 0;
+    max_latency_ps = 0;
+    max_stamp_ps = 0;
+    paired_next = 0;
+    unset_stamps = 0;
+    invalid_stamps = 0;
+    last_frame_ps = 0;
+  end
+
+  always @(negedge txc) begin : receive
+    reg [7:0] data;
+    reg error_bit;
+    #1;
+    data = {txd, low_nibble};
+    error_bit = enable_bit ^ tx_ctl;
+    if (enable_bit) begin
+      if (!in_frame) begin
+        in_frame = 1'b1;
+        obs_length = 0;
+        obs_error = 1'b0;
+        if (seen_frame && idle_bytes < 11)
+          fail($sformatf("inter-frame gap of %0d bytes", idle_bytes));
+      end
+      if (obs_length == HEAD) obs_first_ps = rise_ps - txc_delay_ps;
+      if (obs_length < MAX_BYTES) obs_bytes[obs_length] = data;
+      obs_length = obs_length + 1;
+      if (error_bit) obs_error = 1'b1;
+    end else begin
+      if (in_frame) begin
+        in_frame = 1'b0;
+        seen_frame = 1'b1;
+        idle_bytes = 0;
+        frame_end;
+      end
+      if (error_bit) fail("TX_ER asserted outside a frame");
+      idle_bytes = idle_bytes + 1;
+    end
+  end
+
+  // pairing: the expected frame is matched to the earliest unpaired input frame with
+  // the same leading bytes, so that frames the design is expected to drop are skipped
+
+  function automatic integer find_input(input integer length, input integer strict);
+    integer j, i, compare, ok;
+    reg [8*PREFIX-1:0] prefix;
+    begin
+      find_input = -1;
+      compare = EGRESS ? 12 : PREFIX;
+      if (compare > length) compare = length;
+      j = paired_next;
+      if (in_count - j > RECORDS) j = in_count - RECORDS;
+      for (; j < in_count && find_input < 0; j = j + 1) begin
+        prefix = in_prefix[j % RECORDS];
+        ok = 1;
+        for (i = 0; i < compare; i = i + 1)
+          if (prefix[8*(PREFIX-1-i) +: 8] !== expect_bytes[(EGRESS ? 0 : HEAD) + i]) ok = 0;
+        if (strict) begin
+          if (EGRESS) begin
+            if (length != in_length[j % RECORDS] && length != in_length[j % RECORDS] + 16 &&
+                length != in_length[j % RECORDS] + 24) ok = 0;
+          end else if (length != in_length[j % RECORDS]) begin
+            ok = 0;
+          end
+        end
+        if (ok) find_input = j;
+      end
+    end
+  endfunction
+
+  // true time at a pin, seconds and picoseconds into the second
+  task automatic true_time(input [63:0] at_ps, output [47:0] seconds, output [63:0] rem_ps);
+    reg [63:0] total;
+    begin
+      total = tod_ns * 64'd1000 + (at_ps - pps_ps);
+      seconds = tod_sec + total / 64'd1000000000000;
+      rem_ps = total % 64'd1000000000000;
+    end
+  endtask
+
+  task automatic check_stamp(input [63:0] at_ps, input [31:0] seconds, input integer second_bits,
+                             input [31:0] nanoseconds);
+    reg [47:0] true_seconds;
+    reg [63:0] rem_ps, error_abs;
+    reg signed [63:0] second_diff, error_ps;
+    begin
+      true_time(at_ps, true_seconds, rem_ps);
+      if (second_bits == 8) begin
+        second_diff = $signed(seconds[7:0] - true_seconds[7:0]);
+        if (second_diff > 127) second_diff = second_diff - 256;
+      end else begin
+        second_diff = $signed({{32{1'b0}}, seconds - true_seconds[31:0]});
+        if (second_diff > 64'sd2147483647) second_diff = second_diff - 64'sd4294967296;
+      end
+      if (nanoseconds > 999999999)
+        fail($sformatf("frame %0d stamp nanoseconds %0d out of range", frames, nanoseconds));
+      error_ps = second_diff * 64'sd1000000000000 + $signed({32'd0, nanoseconds}) * 1000 -
+                 $signed(rem_ps);
+      error_abs = error_ps < 0 ? -error_ps : error_ps;
+      if (error_abs > max_stamp_ps) max_stamp_ps = error_abs;
+      if (error_abs > STAMP_LIMIT_PS)
+        fail($sformatf("frame %0d stamp %0d.%09d is %0d ps from the pin time %0d.%012d",
+                       frames, seconds, nanoseconds, error_ps, true_seconds, rem_ps));
+    end
+  endtask
+
+  task automatic frame_end;
+    integer length, offset, i, j, bad, first_bad, mode, stamp, fcs_start;
+    reg [31:0] crc, fcs;
+    reg [7:0] tag_crc;
+    reg [31:0] stamp_seconds, stamp_ns;
+    reg [63:0] in_ps, latency;
+    reg header_ok;
+    begin
+      frames = frames + 1;
+      last_frame_ps = $time;
+      length = obs_length - HEAD;
+      bad = 0;
+      header_ok = 1'b1;
+      if (obs_length > MAX_BYTES) begin
+        fail($sformatf("frame %0d of %0d bytes too long", frames, obs_length));
+        obs_length = MAX_BYTES;
+        length = obs_length - HEAD;
+        bad = 1;
+      end
+      if (obs_error) begin
+        fail($sformatf("frame %0d sent with TX_ER", frames));
+        bad = 1;
+      end
+      if (length < 0) begin
+        fail($sformatf("frame %0d ends after %0d bytes, inside the preamble or tag", frames,
+                       obs_length));
+        length = 0;
+        header_ok = 1'b0;
+        bad = 1;
+      end
+
+      // preamble or tag framing
+      if (EGRESS && header_ok) begin
+        for (i = 0; i < HEAD; i = i + 1)
+          if (obs_bytes[i] !== (i == HEAD - 1 ? 8'hD5 : 8'h55)) header_ok = 1'b0;
+        if (!header_ok) begin
+          fail($sformatf("frame %0d preamble or SFD wrong", frames));
+          bad = 1;
+        end
+      end
+
+      mode = 0;
+      stamp = -1;
+      if (!expect_valid) begin
+        fail($sformatf("frame %0d of %0d bytes not expected", frames, length));
+        bad = 1;
+      end else begin
+        expect_count = expect_count + 1;
+        offset = EGRESS ? 0 : HEAD;
+        mode = EGRESS ? expect_fcs : 0;
+        stamp = EGRESS ? expect_stamp : -1;
+
+        // length and bytes, a cut frame no longer than the uncut one
+        if (expect_cut && (length > expect_length || length < 4)) begin
+          fail($sformatf("cut frame %0d length %0d, expected 4 to %0d", frames, length,
+                         expect_length));
+          bad = 1;
+        end else if (!expect_cut && length != expect_length - offset) begin
+          fail($sformatf("frame %0d length %0d, expected %0d", frames, length,
+                         expect_length - offset));
+          bad = 1;
+        end
+        fcs_start = (mode != 0 && length >= 4) ? length - 4 : length;
+        first_bad = -1;
+        for (i = 0; i < length && i < expect_length - offset; i = i + 1)
+          if (!(stamp >= 0 && i >= stamp && i < stamp + 9) && i < fcs_start &&
+              obs_bytes[HEAD + i] !== expect_bytes[offset + i] && first_bad < 0)
+            first_bad = i;
+        if (first_bad >= 0) begin
+          fail($sformatf("frame %0d byte %0d is %02x, expected %02x", frames, first_bad,
+                         obs_bytes[HEAD + first_bad], expect_bytes[offset + first_bad]));
+          bad = 1;
+        end
+
+        // fcs by mode
+        if (mode != 0 && length >= 4) begin
+          crc = 32'hFFFFFFFF;
+          for (i = 0; i < length - 4; i = i + 1) crc = crc32_byte(crc, obs_bytes[HEAD + i]);
+          crc = ~crc;
+          fcs = {obs_bytes[HEAD + length - 1], obs_bytes[HEAD + length - 2],
+                 obs_bytes[HEAD + length - 3], obs_bytes[HEAD + length - 4]};
+          if (mode == 1 && fcs !== crc) begin
+            fail($sformatf("frame %0d FCS %08x, computed %08x", frames, fcs, crc));
+            bad = 1;
+          end
+          if (mode == 2 && fcs !== ~crc) begin
+            fail($sformatf("frame %0d FCS %08x, expected stomped %08x", frames, fcs, ~crc));
+            bad = 1;
+          end
+        end
+
+        // pairing and latency
+        j = find_input(expect_length - offset, 1);
+        if (j < 0) j = find_input(expect_length - offset, 0);
+        in_ps = 0;
+        if (j < 0) begin
+          fail($sformatf("frame %0d matches no input frame", frames));
+          bad = 1;
+        end else begin
+          paired_next = j + 1;
+          in_ps = in_time[j % RECORDS];
+          if (length > 0) begin
+            latency = obs_first_ps - in_ps;
+            if (latency > max_latency_ps) max_latency_ps = latency;
+            if (latency >= LATENCY_LIMIT_PS) begin
+              fail($sformatf("frame %0d latency %0d ns", frames, latency / 1000));
+              bad = 1;
+            end
+          end
+        end
+
+        // departure stamp
+        if (EGRESS && stamp >= 0 && stamp + 9 <= fcs_start) begin
+          stamp_seconds = {obs_bytes[HEAD + stamp + 1], obs_bytes[HEAD + stamp + 2],
+                           obs_bytes[HEAD + stamp + 3], obs_bytes[HEAD + stamp + 4]};
+          stamp_ns = {obs_bytes[HEAD + stamp + 5], obs_bytes[HEAD + stamp + 6],
+                      obs_bytes[HEAD + stamp + 7], obs_bytes[HEAD + stamp + 8]};
+          if (obs_bytes[HEAD + stamp][5:0] != 0) begin
+            fail($sformatf("frame %0d stamp flags %02x", frames, obs_bytes[HEAD + stamp]));
+            bad = 1;
+          end
+          if (holdover_expect != 2 && obs_bytes[HEAD + stamp][6] != holdover_expect[0]) begin
+            fail($sformatf("frame %0d holdover flag %0d", frames, obs_bytes[HEAD + stamp][6]));
+            bad = 1;
+          end
+          if (!obs_bytes[HEAD + stamp][7]) begin
+            unset_stamps = unset_stamps + 1;
+            if (!time_set_relaxed) begin
+              fail($sformatf("frame %0d stamp without time set", frames));
+              bad = 1;
+            end
+          end else begin
+            check_stamp(obs_first_ps, stamp_seconds, 32, stamp_ns);
+          end
+        end
+
+        // arrival tag
+        if (!EGRESS && header_ok) begin
+          tag_crc = 8'd0;
+          for (i = 0; i < 7; i = i + 1) tag_crc = crc8_byte(tag_crc, obs_bytes[i]);
+          if (obs_bytes[0] !== 8'hB1 || obs_bytes[0] !== expect_bytes[0]) begin
+            fail($sformatf("frame %0d tag type %02x", frames, obs_bytes[0]));
+            bad = 1;
+          end
+          if (obs_bytes[7] !== tag_crc) begin
+            fail($sformatf("frame %0d tag check byte %02x, computed %02x", frames,
+                           obs_bytes[7], tag_crc));
+            bad = 1;
+          end
+          if (obs_bytes[1][7] != (expect_time_valid != 0) || obs_bytes[1][5:0] != 0) begin
+            fail($sformatf("frame %0d tag flags %02x, time valid expected %0d", frames,
+                           obs_bytes[1], expect_time_valid));
+            bad = 1;
+          end
+          if (holdover_expect != 2 && obs_bytes[1][6] != holdover_expect[0]) begin
+            fail($sformatf("frame %0d tag holdover flag %0d", frames, obs_bytes[1][6]));
+            bad = 1;
+          end
+          if (obs_bytes[1][7]) begin
+            if (j >= 0)
+              check_stamp(in_ps, {24'd0, obs_bytes[2]}, 8,
+                          {obs_bytes[3], obs_bytes[4], obs_bytes[5], obs_bytes[6]});
+          end else begin
+            invalid_stamps = invalid_stamps + 1;
+            if ({obs_bytes[2], obs_bytes[3], obs_bytes[4], obs_bytes[5], obs_bytes[6]} != 0) begin
+              fail($sformatf("frame %0d tag time not zero with time valid clear", frames));
+              bad = 1;
+            end
+          end
+        end
+      end
+
+      if (bad) mismatched = mismatched + 1;
+
+      // observed dump, in the expected file's format
+      if (obs_fd != 0) begin
+        if (EGRESS)
+          $fdisplay(obs_fd, "%0d %0d %0d %0d", length, stamp, mode,
+                    expect_valid ? expect_outcome : -1);
+        else
+          $fdisplay(obs_fd, "%0d %0d", obs_length, obs_bytes[1][7]);
+        for (i = EGRESS ? HEAD : 0; i < obs_length; i = i + 1)
+          if (i == obs_length - 1) $fwrite(obs_fd, "%02x", obs_bytes[i]);
+          else $fwrite(obs_fd, "%02x ", obs_bytes[i]);
+        $fwrite(obs_fd, "\n");
+      end
+
+      if (expect_valid) load_expected;
+    end
+  endtask
+
+  // summary
+
+  always @(posedge report) begin : summary
+    integer missing, r, i, value, length;
+    missing = 0;
+    if (expect_valid) begin
+      fail($sformatf("expected frame %0d never arrived", expect_count + 1));
+      missing = 1;
+      while (expect_valid) begin
+        expect_count = expect_count + 1;
+        load_expected;
+        if (expect_valid) missing = missing + 1;
+      end
+    end
+    if (in_frame) fail("frame still in progress at the end");
+    if (timing_violations > 0)
+      fail($sformatf("%0d setup or hold violations, least setup %0d ps, least hold %0d ps",
+                     timing_violations, min_setup_ps, min_hold_ps));
+    $display("%s: frames %0d, missing %0d, mismatches %0d, max latency %0d ns, max stamp error %0d ps, stamps unset %0d, txc delay %0d ps, errors %0d",
+             label, frames, missing, mismatched, max_latency_ps / 1000, max_stamp_ps,
+             EGRESS ? unset_stamps : invalid_stamps, txc_delay_ps, error_count);
+    if (obs_fd != 0) $fclose(obs_fd);
+    obs_fd = 0;
+  end
+
+endmodule
