@@ -1,7 +1,7 @@
 `default_nettype none
 
 module rgmii_rx_io #(
-    parameter integer DELAY = 0
+    parameter integer DELAY = 40
 ) (
     input  wire       rxc_pin,
     input  wire [3:0] rxd_pin,
@@ -12,8 +12,13 @@ module rgmii_rx_io #(
     output reg        rx_er
 );
 
-    // rxc drives the fabric directly, nextpnr promotes it to a global
-    assign rx_clk = rxc_pin;
+    // the global buffer's insertion delay is what centres the edge-aligned data,
+    // and DELAY trims the window on the data side
+    DCCA clock_buffer (
+        .CLKI(rxc_pin),
+        .CE(1'b1),
+        .CLKO(rx_clk)
+    );
 
     wire [4:0] pin = {rx_ctl_pin, rxd_pin};
     wire [4:0] delayed;

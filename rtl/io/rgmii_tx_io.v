@@ -1,7 +1,7 @@
 `default_nettype none
 
 module rgmii_tx_io #(
-    parameter integer TXC_DELAY = 0
+    parameter integer TXC_DELAY = 80
 ) (
     input  wire       clk,
     input  wire       rst,

@@ -110,4 +110,18 @@ module DELAYG #(
 
 endmodule
 
+
+// global clock buffer with the insertion delay assumed in the receive timing budget
+module DCCA #(
+    parameter real INSERTION_NS = 3.0
+) (
+    input  wire CLKI,
+    input  wire CE,
+    output wire CLKO
+);
+
+    assign #(INSERTION_NS) CLKO = CLKI & CE;
+
+endmodule
+
 `default_nettype wire

@@ -38,11 +38,11 @@ module tb_mac;
         forever #3.9997 phy_source_clk = !phy_source_clk;
     end
 
-    // the sources launch data on their clock and drive rxc 2 ns later, centred
+    // the sources launch data and rxc on the same edge, as plain RGMII does
     wire chip_rxc;
     wire phy_rxc;
-    assign #2.0 chip_rxc = chip_source_clk;
-    assign #2.0 phy_rxc  = phy_source_clk;
+    assign chip_rxc = chip_source_clk;
+    assign phy_rxc  = phy_source_clk;
 
     // time of day, the bus holds the time of the current cycle's edge
     reg [31:0] tx_cycle;
@@ -114,7 +114,7 @@ module tb_mac;
     wire       a_rx_dv;
     wire       a_rx_er;
 
-    rgmii_rx_io #(.DELAY(20)) a_rx_io (
+    rgmii_rx_io a_rx_io (
         .rxc_pin(chip_rxc), .rxd_pin(chip_rxd), .rx_ctl_pin(chip_rx_ctl),
         .rx_clk(a_rx_clk), .rx_data(a_rx_data), .rx_dv(a_rx_dv), .rx_er(a_rx_er)
     );
@@ -493,7 +493,7 @@ module tb_mac;
     wire       b_rx_dv;
     wire       b_rx_er;
 
-    rgmii_rx_io #(.DELAY(20)) b_rx_io (
+    rgmii_rx_io b_rx_io (
         .rxc_pin(phy_rxc), .rxd_pin(phy_rxd), .rx_ctl_pin(phy_rx_ctl),
         .rx_clk(b_rx_clk), .rx_data(b_rx_data), .rx_dv(b_rx_dv), .rx_er(b_rx_er)
     );
