@@ -677,7 +677,7 @@ module traffic_path #(
       // observed dump, in the expected file's format
       if (obs_fd != 0) begin
         if (EGRESS)
-          $fdisplay(obs_fd, "%0d %0d %0d %0d", length, stamp, mode,
+          $fdisplay(obs_fd, "%0d %0d %0d %0d", expect_cut ? -length : length, stamp, mode,
                     expect_valid ? expect_outcome : -1);
         else
           $fdisplay(obs_fd, "%0d %0d", obs_length, obs_bytes[1][7]);
