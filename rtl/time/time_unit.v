@@ -1,6 +1,9 @@
 `default_nettype none
 
-module time_unit (
+module time_unit #(
+    parameter integer ARRIVAL_LATENCY_NS = 40,
+    parameter integer UART_BIT_CYCLES    = 1085
+) (
     input  wire         clk_tx,
     input  wire         rst_time,
     input  wire         clk,
@@ -12,7 +15,9 @@ module time_unit (
 
     input  wire         rb_req,
     input  wire         rb_we,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [23:0]  rb_addr,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  wire [31:0]  rb_wdata,
     output wire         rb_ack,
     output wire [31:0]  rb_rdata,
@@ -34,6 +39,136 @@ module time_unit (
     output wire         irq_ref_lost,
     output wire         irq_locked
 );
+
+    wire [122:0] config_src;
+    wire         config_start;
+    wire         config_busy;
+    wire [122:0] config_word;
+    wire         config_strobe;
+    wire [98:0]  status_src;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire         status_busy;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [98:0]  status_word;
+    wire         status_strobe;
+    wire         lost_toggle;
+    wire         locked_toggle;
+
+    // register side
+    time_regs u_regs (
+        .clk                 (clk),
+        .rst                 (rst),
+        .rst_time            (rst_time),
+        .rb_req              (rb_req),
+        .rb_we               (rb_we),
+        .rb_addr             (rb_addr[7:0]),
+        .rb_wdata            (rb_wdata),
+        .rb_ack              (rb_ack),
+        .rb_rdata            (rb_rdata),
+        .config_word         (config_src),
+        .config_start        (config_start),
+        .config_busy         (config_busy),
+        .status_word         (status_word),
+        .status_strobe       (status_strobe),
+        .event_lost_toggle   (lost_toggle),
+        .event_locked_toggle (locked_toggle),
+        .irq_ref_lost        (irq_ref_lost),
+        .irq_locked          (irq_locked)
+    );
+
+    time_xfer #(
+        .WIDTH (123)
+    ) u_config_xfer (
+        .src_clk    (clk),
+        .src_rst    (rst),
+        .src_start  (config_start),
+        .src_data   (config_src),
+        .src_busy   (config_busy),
+        .dst_clk    (clk_tx),
+        .dst_rst    (rst_time),
+        .dst_data   (config_word),
+        .dst_strobe (config_strobe)
+    );
+
+    time_xfer #(
+        .WIDTH (99)
+    ) u_status_xfer (
+        .src_clk    (clk_tx),
+        .src_rst    (rst_time),
+        .src_start  (1'b1),
+        .src_data   (status_src),
+        .src_busy   (status_busy),
+        .dst_clk    (clk),
+        .dst_rst    (rst),
+        .dst_data   (status_word),
+        .dst_strobe (status_strobe)
+    );
+
+    // counter side
+    wire [47:0] sec;
+    wire [29:0] ns;
+    wire [31:0] frac;
+    wire [35:0] incr;
+    wire        synced;
+    wire        holdover;
+
+    time_core #(
+        .UART_BIT_CYCLES (UART_BIT_CYCLES)
+    ) u_core (
+        .clk           (clk_tx),
+        .rst           (rst_time),
+        .ref_10m       (ref_10m),
+        .pps           (pps),
+        .tod_rxd       (tod_rxd),
+        .config_word   (config_word),
+        .config_strobe (config_strobe),
+        .status_word   (status_src),
+        .sec           (sec),
+        .ns            (ns),
+        .frac          (frac),
+        .incr          (incr),
+        .synced        (synced),
+        .holdover      (holdover),
+        .lost_toggle   (lost_toggle),
+        .locked_toggle (locked_toggle)
+    );
+
+    time_dist #(
+        .PORTS (6)
+    ) u_dist (
+        .clk          (clk_tx),
+        .rst          (rst_time),
+        .sec          (sec),
+        .ns           (ns),
+        .frac         (frac),
+        .incr         (incr),
+        .synced       (synced),
+        .holdover     (holdover),
+        .tod_sec      (tod_sec),
+        .tod_ns       (tod_ns),
+        .tod_synced   (tod_synced),
+        .tod_holdover (tod_holdover)
+    );
+
+    time_arrival #(
+        .PORTS              (6),
+        .ARRIVAL_LATENCY_NS (ARRIVAL_LATENCY_NS)
+    ) u_arrival (
+        .clk       (clk_tx),
+        .rst       (rst_time),
+        .ns        (ns),
+        .sec       (sec[7:0]),
+        .synced    (synced),
+        .holdover  (holdover),
+        .frame_no  (frame_no),
+        .flush     (arr_flush),
+        .arr_valid (arr_valid),
+        .arr_frame (arr_frame),
+        .arr_sec   (arr_sec),
+        .arr_ns    (arr_ns),
+        .arr_flags (arr_flags),
+        .arr_pop   (arr_pop)
+    );
 
 endmodule
 

@@ -1,0 +1,94 @@
+`default_nettype none
+
+module time_arrival #(
+    parameter integer PORTS              = 6,
+    parameter integer ARRIVAL_LATENCY_NS = 40
+) (
+    input  wire                clk,
+    input  wire                rst,
+
+    input  wire [29:0]         ns,
+    input  wire [7:0]          sec,
+    input  wire                synced,
+    input  wire                holdover,
+
+    input  wire [4*PORTS-1:0]  frame_no,
+    input  wire [PORTS-1:0]    flush,
+
+    output wire [PORTS-1:0]    arr_valid,
+    output wire [4*PORTS-1:0]  arr_frame,
+    output wire [8*PORTS-1:0]  arr_sec,
+    output wire [30*PORTS-1:0] arr_ns,
+    output wire [2*PORTS-1:0]  arr_flags,
+    input  wire [PORTS-1:0]    arr_pop
+);
+
+    // the change is seen in the cycle after the second synchronizer flop takes
+    // it, 1.5 cycles after the receive register on average
+    localparam integer SYNC_DELAY_NS = 12;
+    localparam [30:0]  LATENCY       = ARRIVAL_LATENCY_NS[30:0] + SYNC_DELAY_NS[30:0];
+    localparam [29:0]  BILLION       = 30'd1000000000;
+
+    // stamp time, two cycles behind the counter like the queued events
+    reg  [30:0] diff_1;
+    reg  [7:0]  sec_1;
+    reg  [1:0]  flags_1;
+    reg  [29:0] stamp_ns;
+    reg  [7:0]  stamp_sec;
+    reg  [1:0]  stamp_flags;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            diff_1      <= 31'd0;
+            sec_1       <= 8'd0;
+            flags_1     <= 2'b00;
+            stamp_ns    <= 30'd0;
+            stamp_sec   <= 8'd0;
+            stamp_flags <= 2'b00;
+        end else begin
+            diff_1      <= {1'b0, ns} - LATENCY;
+            sec_1       <= sec;
+            flags_1     <= {synced, holdover};
+            stamp_ns    <= diff_1[30] ? diff_1[29:0] + BILLION : diff_1[29:0];
+            stamp_sec   <= sec_1 - {7'd0, diff_1[30]};
+            stamp_flags <= flags_1;
+        end
+    end
+
+    // frame numbers sampled during the first cycles after reset are the
+    // starting point, not an arrival
+    reg [1:0] settle;
+    wire      enable = (settle == 2'd3);
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            settle <= 2'd0;
+        else if (!enable)
+            settle <= settle + 2'd1;
+    end
+
+    genvar port;
+    generate
+        for (port = 0; port < PORTS; port = port + 1) begin : g_port
+            time_arrival_queue u_queue (
+                .clk         (clk),
+                .rst         (rst),
+                .frame_no    (frame_no[4*port +: 4]),
+                .flush       (flush[port]),
+                .enable      (enable),
+                .stamp_sec   (stamp_sec),
+                .stamp_ns    (stamp_ns),
+                .stamp_flags (stamp_flags),
+                .head_valid  (arr_valid[port]),
+                .head_frame  (arr_frame[4*port +: 4]),
+                .head_sec    (arr_sec[8*port +: 8]),
+                .head_ns     (arr_ns[30*port +: 30]),
+                .head_flags  (arr_flags[2*port +: 2]),
+                .pop         (arr_pop[port])
+            );
+        end
+    endgenerate
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,277 @@
+`default_nettype none
+
+module time_core #(
+    parameter integer UART_BIT_CYCLES = 1085
+) (
+    input  wire         clk,
+    input  wire         rst,
+
+    input  wire         ref_10m,
+    input  wire         pps,
+    input  wire         tod_rxd,
+
+    input  wire [122:0] config_word,
+    input  wire         config_strobe,
+    output wire [98:0]  status_word,
+
+    output wire [47:0]  sec,
+    output wire [29:0]  ns,
+    output wire [31:0]  frac,
+    output wire [35:0]  incr,
+    output reg          synced,
+    output wire         holdover,
+
+    output wire         lost_toggle,
+    output wire         locked_toggle
+);
+
+    // the counter takes a 1PPS load four edges after the first flop can
+    // sample the pin edge, so the load carries 2.5 cycles (20 ns) for the
+    // synchronizer and 2 cycles for the registered decision and load values
+    localparam [29:0] PPS_DELAY_NS = 30'd36;
+    localparam [29:0] BILLION      = 30'd1000000000;
+
+    // configuration from clk_proc
+    reg         discipline_en;
+    reg         uart_en;
+    reg  [31:0] incr_adj;
+    reg  [3:0]  loop_p;
+    reg  [3:0]  loop_i;
+
+    reg  [47:0] cfg_load_sec;
+    reg  [29:0] cfg_load_ns;
+    reg         cmd_snap;
+    reg         cmd_now;
+    reg         cmd_pps;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            cfg_load_sec <= 48'd0;
+            cfg_load_ns  <= 30'd0;
+            cmd_snap     <= 1'b0;
+            cmd_now      <= 1'b0;
+            cmd_pps      <= 1'b0;
+        end else begin
+            cfg_load_sec <= config_word[80:33];
+            cfg_load_ns  <= config_word[32:3];
+            cmd_snap     <= config_strobe && config_word[2];
+            cmd_now      <= config_strobe && config_word[1];
+            cmd_pps      <= config_strobe && config_word[0];
+        end
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            discipline_en <= 1'b0;
+            uart_en       <= 1'b0;
+            incr_adj      <= 32'd0;
+            loop_p        <= 4'd0;
+            loop_i        <= 4'd0;
+        end else if (config_strobe) begin
+            discipline_en <= config_word[122];
+            uart_en       <= config_word[121];
+            incr_adj      <= config_word[120:89];
+            loop_p        <= config_word[88:85];
+            loop_i        <= config_word[84:81];
+        end
+    end
+
+    wire [6:0]  phase_late;
+    wire [7:0]  frac_late;
+    wire [1:0]  state;
+    wire        ref_present;
+    wire [15:0] phase_error;
+
+    // 1PPS edge
+    reg [2:0]  pps_sync;
+    wire       pps_rise = pps_sync[1] && !pps_sync[2];
+    reg        pps_fire;
+    reg        pps_aligned;
+    reg [27:0] pps_age;
+    reg        pps_seen;
+
+    wire        label_valid;
+    wire [47:0] label_sec;
+    wire [47:0] label_sec_prev;
+
+    // a labelled edge that finds the counter within 64 ns of the label keeps
+    // the running time, so that a disciplined counter is not stepped every second
+    wire near_start = (sec == label_sec) && (ns[29:6] == 24'd0);
+    wire near_end   = (sec == label_sec_prev) && (ns[29:6] == 24'd15624999);
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            pps_sync    <= 3'b000;
+            pps_fire    <= 1'b0;
+            pps_aligned <= 1'b0;
+            pps_age     <= 28'hFFFFFFF;
+            pps_seen    <= 1'b0;
+        end else begin
+            pps_sync    <= {pps_sync[1:0], pps};
+            pps_fire    <= pps_rise;
+            pps_aligned <= near_start || near_end;
+            if (pps_rise)
+                pps_age <= 28'd0;
+            else if (pps_age != 28'hFFFFFFF)
+                pps_age <= pps_age + 28'd1;
+            pps_seen <= (pps_age != 28'hFFFFFFF);
+        end
+    end
+
+    // load preparation: delay compensation, carry into the seconds, then the
+    // phase against the 100 ns grid by restoring division, one bit a cycle
+    reg  [4:0]  prep_step;
+    reg         prep_busy;
+    reg         prep_for_pps;
+    reg  [47:0] prep_sec;
+    reg  [30:0] prep_ns;
+    reg  [29:0] prep_rest;
+    reg  [29:0] prep_divisor;
+    reg         armed;
+    reg         load_now;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            prep_step    <= 5'd0;
+            prep_busy    <= 1'b0;
+            prep_for_pps <= 1'b0;
+            prep_sec     <= 48'd0;
+            prep_ns      <= 31'd0;
+            prep_rest    <= 30'd0;
+            prep_divisor <= 30'd0;
+            armed        <= 1'b0;
+            load_now     <= 1'b0;
+        end else begin
+            load_now <= 1'b0;
+            if (cmd_now || cmd_pps) begin
+                prep_busy    <= 1'b1;
+                prep_step    <= 5'd0;
+                prep_for_pps <= cmd_pps && !cmd_now;
+                prep_sec     <= cfg_load_sec;
+                prep_ns      <= {1'b0, cfg_load_ns} + ((cmd_pps && !cmd_now) ? {1'b0, PPS_DELAY_NS} : 31'd0);
+                armed        <= 1'b0;
+            end else if (prep_busy) begin
+                prep_step <= prep_step + 5'd1;
+                if (prep_step == 5'd0) begin
+                    if (prep_ns >= {1'b0, BILLION}) begin
+                        prep_ns   <= prep_ns - {1'b0, BILLION};
+                        prep_sec  <= prep_sec + 48'd1;
+                        prep_rest <= prep_ns[29:0] - BILLION;
+                    end else begin
+                        prep_rest <= prep_ns[29:0];
+                    end
+                    prep_divisor <= 30'd100 << 23;
+                end else if (prep_step != 5'd25) begin
+                    if (prep_rest >= prep_divisor)
+                        prep_rest <= prep_rest - prep_divisor;
+                    prep_divisor <= prep_divisor >> 1;
+                end else begin
+                    prep_busy <= 1'b0;
+                    if (prep_for_pps)
+                        armed <= 1'b1;
+                    else
+                        load_now <= 1'b1;
+                end
+            end else if (pps_fire && armed) begin
+                armed <= 1'b0;
+            end
+        end
+    end
+
+    time_tod_uart #(
+        .BIT_CYCLES (UART_BIT_CYCLES)
+    ) u_uart (
+        .clk            (clk),
+        .rst            (rst),
+        .rxd            (tod_rxd),
+        .restart        (pps_fire),
+        .label_valid    (label_valid),
+        .label_sec      (label_sec),
+        .label_sec_prev (label_sec_prev)
+    );
+
+    // load selection, an armed load wins over the label
+    wire labelled = pps_fire && !armed && uart_en && label_valid;
+    wire jam      = labelled && !(synced && pps_aligned);
+
+    reg         load;
+    reg  [47:0] load_sec;
+    reg  [29:0] load_ns;
+    reg  [6:0]  load_phase;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            load       <= 1'b0;
+            load_sec   <= 48'd0;
+            load_ns    <= 30'd0;
+            load_phase <= 7'd0;
+            synced     <= 1'b0;
+        end else begin
+            load <= load_now || (pps_fire && armed) || jam;
+            if (jam && !load_now) begin
+                load_sec   <= label_sec;
+                load_ns    <= PPS_DELAY_NS;
+                load_phase <= PPS_DELAY_NS[6:0];
+            end else begin
+                load_sec   <= prep_sec;
+                load_ns    <= prep_ns[29:0];
+                load_phase <= prep_rest[6:0];
+            end
+            if (load || labelled)
+                synced <= 1'b1;
+        end
+    end
+
+    time_counter u_counter (
+        .clk        (clk),
+        .rst        (rst),
+        .incr       (incr),
+        .load       (load),
+        .load_sec   (load_sec),
+        .load_ns    (load_ns),
+        .load_phase (load_phase),
+        .sec        (sec),
+        .ns         (ns),
+        .frac       (frac),
+        .phase_late (phase_late),
+        .frac_late  (frac_late)
+    );
+
+    time_discipline u_discipline (
+        .clk           (clk),
+        .rst           (rst),
+        .ref_10m       (ref_10m),
+        .enable        (discipline_en),
+        .incr_adj      (incr_adj),
+        .loop_p        (loop_p),
+        .loop_i        (loop_i),
+        .phase_late    (phase_late),
+        .frac_late     (frac_late),
+        .incr          (incr),
+        .state         (state),
+        .ref_present   (ref_present),
+        .holdover      (holdover),
+        .phase_error   (phase_error),
+        .lost_toggle   (lost_toggle),
+        .locked_toggle (locked_toggle)
+    );
+
+    // snapshot
+    reg [47:0] snap_sec;
+    reg [29:0] snap_ns;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            snap_sec <= 48'd0;
+            snap_ns  <= 30'd0;
+        end else if (cmd_snap) begin
+            snap_sec <= sec;
+            snap_ns  <= ns;
+        end
+    end
+
+    assign status_word = {state, ref_present, pps_seen, synced, phase_error, snap_sec, snap_ns};
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,311 @@
+`default_nettype none
+
+module time_discipline (
+    input  wire        clk,
+    input  wire        rst,
+
+    input  wire        ref_10m,
+    input  wire        enable,
+    input  wire [31:0] incr_adj,
+    input  wire [3:0]  loop_p,
+    input  wire [3:0]  loop_i,
+    input  wire [6:0]  phase_late,
+    input  wire [7:0]  frac_late,
+
+    output reg  [35:0] incr,
+    output reg  [1:0]  state,
+    output wire        ref_present,
+    output reg         holdover,
+    output reg  [15:0] phase_error,
+    output reg         lost_toggle,
+    output reg         locked_toggle
+);
+
+    localparam [1:0] FREE_RUN  = 2'd0;
+    localparam [1:0] ACQUIRING = 2'd1;
+    localparam [1:0] LOCKED    = 2'd2;
+    localparam [1:0] HOLDOVER  = 2'd3;
+
+    // the edge is seen 1.5 cycles late on average (one flop stage plus half a
+    // cycle of sampling uncertainty) and the phase input is one cycle old, so
+    // 4 ns are taken off, in 2^-8 ns
+    localparam signed [15:0] SYNC_DELAY  = 16'sd1024;
+    localparam signed [15:0] HALF_PERIOD = 16'sd12800;
+    localparam signed [15:0] FULL_PERIOD = 16'sd25600;
+    localparam signed [15:0] LOCK_BOUND   = 16'sd2560;
+    localparam signed [15:0] UNLOCK_BOUND = 16'sd6400;
+    // lock takes 1,024 edges within the bound, unlock 8 beyond the other, a
+    // good reference 16 evenly spaced edges and a loss 128 cycles without an
+    // edge; each count ends on a power of two so that one bit marks it
+    localparam [7:0]   LOST_CYCLES  = 8'd128;
+
+    localparam signed [33:0] P_LIMIT = 34'sh010000000;
+    localparam signed [37:0] P_LIMIT_WIDE = 38'sh0010000000;
+    localparam signed [33:0] I_LIMIT = 34'sh004000000;
+
+    // reference edge
+    reg [2:0] ref_sync;
+    wire      ref_rise = ref_sync[1] && !ref_sync[2];
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            ref_sync <= 3'b000;
+        else
+            ref_sync <= {ref_sync[1:0], ref_10m};
+    end
+
+    // edge spacing and loss
+    reg [7:0] since_edge;
+    reg [4:0] good_count;
+    wire      interval_good = (since_edge >= 8'd10) && (since_edge <= 8'd13);
+    wire      lost = since_edge[7];
+    wire      ref_ok = good_count[4];
+
+    assign ref_present = (since_edge < LOST_CYCLES) && (good_count != 5'd0);
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            since_edge <= LOST_CYCLES;
+            good_count <= 5'd0;
+        end else if (ref_rise) begin
+            since_edge <= 8'd0;
+            if (!interval_good)
+                good_count <= 5'd0;
+            else if (!ref_ok)
+                good_count <= good_count + 5'd1;
+        end else if (since_edge != LOST_CYCLES) begin
+            since_edge <= since_edge + 8'd1;
+        end else begin
+            good_count <= 5'd0;
+        end
+    end
+
+    // phase error, counter ahead of the reference is positive
+    reg                sample_raw;
+    reg                sample;
+    reg signed [15:0]  phase_sampled;
+
+    wire signed [15:0] phase_raw  = $signed({1'b0, phase_late, frac_late}) - SYNC_DELAY;
+    wire signed [15:0] phase_wrap = (phase_sampled >= HALF_PERIOD) ? phase_sampled - FULL_PERIOD :
+                                    phase_sampled;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            phase_sampled <= 16'sd0;
+            phase_error   <= 16'd0;
+            sample_raw    <= 1'b0;
+            sample        <= 1'b0;
+        end else begin
+            sample_raw <= ref_rise && interval_good;
+            sample     <= sample_raw;
+            if (ref_rise)
+                phase_sampled <= phase_raw;
+            if (sample_raw)
+                phase_error <= phase_wrap;
+        end
+    end
+
+    // loop gains are 2^-(14 + p) and 2^-(24 + i), in nanoseconds a cycle per
+    // nanosecond of phase error; the shifter starts from the error times 2^22
+    wire [4:0] shift_p = 5'd12 + {loop_p[3], loop_p};
+    wire [4:0] shift_i = 5'd22 + {loop_i[3], loop_i};
+
+    reg  [2:0]  step;
+    reg  [4:0]  shift_amount;
+    wire signed [37:0] shift_in  = {{22{phase_error[15]}}, phase_error} <<< 22;
+    wire signed [37:0] shift_out = shift_in >>> shift_amount;
+    reg  signed [37:0] shift_value;
+    wire signed [33:0] shift_sat = (shift_value >  P_LIMIT_WIDE) ?  P_LIMIT :
+                                   (shift_value < -P_LIMIT_WIDE) ? -P_LIMIT : shift_value[33:0];
+    reg  signed [33:0] step_sat;
+
+    reg  signed [33:0] proportional;
+    reg  signed [33:0] integral;
+    reg  signed [33:0] integral_next;
+    reg  signed [33:0] correction;
+    wire signed [33:0] integral_sat  = (integral_next >  I_LIMIT) ?  I_LIMIT :
+                                       (integral_next < -I_LIMIT) ? -I_LIMIT : integral_next;
+
+    // holdover integral: a running mean of the integral term with a time
+    // constant of 1,024 edges, copied every 16 edges into a two-deep history.
+    // Holdover takes the older copy, which was made 1.6 to 3.2 us before the
+    // last good edge, so neither the loss nor a phase step just before it
+    // reaches the frozen increment. The proportional term is dropped because
+    // a momentary correction held for good becomes a frequency error
+    // (8 ns of phase at the default gain is about 60 ppm).
+    reg  signed [33:0] mean;
+    reg  signed [33:0] mean_diff;
+    reg  signed [33:0] history_new;
+    reg  signed [33:0] history_old;
+    reg  [3:0]         history_count;
+
+    reg [10:0] lock_count;
+    reg [3:0]  unlock_count;
+    wire signed [15:0] error_abs = phase_error[15] ? -$signed(phase_error) : $signed(phase_error);
+    reg                judge;
+    reg                error_small;
+    reg                error_large;
+
+    wire looping = (state == ACQUIRING) || (state == LOCKED);
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            step          <= 3'd0;
+            shift_amount  <= 5'd0;
+            shift_value   <= 38'sd0;
+            step_sat      <= 34'sd0;
+            integral_next <= 34'sd0;
+            mean_diff     <= 34'sd0;
+            proportional  <= 34'sd0;
+            integral      <= 34'sd0;
+            correction    <= 34'sd0;
+            mean          <= 34'sd0;
+            history_new   <= 34'sd0;
+            history_old   <= 34'sd0;
+            history_count <= 4'd0;
+            lock_count    <= 11'd0;
+            unlock_count  <= 4'd0;
+            judge         <= 1'b0;
+            error_small   <= 1'b0;
+            error_large   <= 1'b0;
+            state         <= FREE_RUN;
+            holdover      <= 1'b0;
+            lost_toggle   <= 1'b0;
+            locked_toggle <= 1'b0;
+        end else if (!enable) begin
+            step          <= 3'd0;
+            proportional  <= 34'sd0;
+            integral      <= 34'sd0;
+            correction    <= 34'sd0;
+            mean          <= 34'sd0;
+            history_new   <= 34'sd0;
+            history_old   <= 34'sd0;
+            history_count <= 4'd0;
+            lock_count    <= 11'd0;
+            unlock_count  <= 4'd0;
+            state         <= FREE_RUN;
+            holdover      <= 1'b0;
+        end else begin
+            // loop update, one step a cycle after each good edge
+            case (step)
+                3'd0: begin
+                    if (sample && looping) begin
+                        step         <= 3'd1;
+                        shift_amount <= shift_p;
+                    end
+                end
+                3'd1: begin
+                    shift_value  <= shift_out;
+                    shift_amount <= shift_i;
+                    step         <= 3'd2;
+                end
+                3'd2: begin
+                    step_sat    <= shift_sat;
+                    shift_value <= shift_out;
+                    step        <= 3'd3;
+                end
+                3'd3: begin
+                    proportional <= -step_sat;
+                    step_sat     <= shift_sat;
+                    step         <= 3'd4;
+                end
+                3'd4: begin
+                    integral_next <= integral - step_sat;
+                    step          <= 3'd5;
+                end
+                3'd5: begin
+                    integral <= integral_sat;
+                    step     <= 3'd6;
+                end
+                3'd6: begin
+                    correction <= proportional + integral;
+                    mean_diff  <= integral - mean;
+                    step       <= 3'd7;
+                end
+                default: begin
+                    mean          <= mean + (mean_diff >>> 10);
+                    history_count <= history_count + 4'd1;
+                    if (history_count == 4'd15) begin
+                        history_new <= mean;
+                        history_old <= history_new;
+                    end
+                    step <= 3'd0;
+                end
+            endcase
+
+            // lock and unlock counts
+            judge       <= sample && looping;
+            error_small <= (error_abs <= LOCK_BOUND);
+            error_large <= (error_abs > UNLOCK_BOUND);
+            if (judge) begin
+                if (error_small) begin
+                    if (!lock_count[10])
+                        lock_count <= lock_count + 11'd1;
+                end else begin
+                    lock_count <= 11'd0;
+                end
+                if (error_large) begin
+                    if (!unlock_count[3])
+                        unlock_count <= unlock_count + 4'd1;
+                end else begin
+                    unlock_count <= 4'd0;
+                end
+            end
+
+            case (state)
+                FREE_RUN: begin
+                    if (ref_ok)
+                        state <= ACQUIRING;
+                end
+                ACQUIRING, LOCKED: begin
+                    if (lost) begin
+                        state         <= HOLDOVER;
+                        holdover      <= 1'b1;
+                        lost_toggle   <= ~lost_toggle;
+                        step          <= 3'd0;
+                        proportional  <= 34'sd0;
+                        integral      <= history_old;
+                        correction    <= history_old;
+                        mean          <= history_old;
+                        history_new   <= history_old;
+                        lock_count    <= 11'd0;
+                        unlock_count  <= 4'd0;
+                    end else if (state == ACQUIRING && lock_count[10]) begin
+                        state         <= LOCKED;
+                        holdover      <= 1'b0;
+                        locked_toggle <= ~locked_toggle;
+                    end else if (state == LOCKED && unlock_count[3]) begin
+                        state      <= ACQUIRING;
+                        lock_count <= 11'd0;
+                    end
+                end
+                default: begin
+                    if (ref_ok) begin
+                        state        <= ACQUIRING;
+                        lock_count   <= 11'd0;
+                        unlock_count <= 4'd0;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // increment, 8 ns plus the host offset and the loop correction
+    reg  [35:0] incr_base;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [36:0] incr_sum = {1'b0, incr_base} + {{3{correction[33]}}, correction};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            incr_base <= 36'h800000000;
+            incr      <= 36'h800000000;
+        end else begin
+            incr_base <= 36'h800000000 + {{4{incr_adj[31]}}, incr_adj};
+            incr      <= incr_sum[35:0];
+        end
+    end
+
+endmodule
+
+`default_nettype wire

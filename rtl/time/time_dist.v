@@ -1,0 +1,132 @@
+`default_nettype none
+
+module time_dist #(
+    parameter integer PORTS = 6
+) (
+    input  wire                clk,
+    input  wire                rst,
+
+    input  wire [47:0]         sec,
+    input  wire [29:0]         ns,
+    input  wire [31:0]         frac,
+    input  wire [35:0]         incr,
+    input  wire                synced,
+    input  wire                holdover,
+
+    output wire [48*PORTS-1:0] tod_sec,
+    output wire [30*PORTS-1:0] tod_ns,
+    output wire [PORTS-1:0]    tod_synced,
+    output wire [PORTS-1:0]    tod_holdover
+);
+
+    // four register stages from the counter to a port, so the first stage
+    // adds four increments and the bus shows the time of its own edge
+    localparam [20:0] UPPER_BILLION = 21'd1953125;
+
+    wire [37:0] ahead = {incr, 2'b00};
+
+    // fraction
+    reg  [47:0] sec_1;
+    reg  [47:0] sec_next_1;
+    reg  [29:0] ns_1;
+    reg  [5:0]  ahead_ns_1;
+    reg         carry_1;
+    reg  [1:0]  flags_1;
+    // only the carry of the fraction sum is used
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [32:0] frac_sum = {1'b0, frac} + {1'b0, ahead[31:0]};
+    wire [30:0] ns_sum;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            sec_1      <= 48'd0;
+            sec_next_1 <= 48'd0;
+            ns_1       <= 30'd0;
+            ahead_ns_1 <= 6'd0;
+            carry_1    <= 1'b0;
+            flags_1    <= 2'b00;
+        end else begin
+            sec_1      <= sec;
+            sec_next_1 <= sec + 48'd1;
+            ns_1       <= ns;
+            ahead_ns_1 <= ahead[37:32];
+            carry_1    <= frac_sum[32];
+            flags_1    <= {synced, holdover};
+        end
+    end
+
+    // nanoseconds
+    reg  [47:0] sec_2;
+    reg  [47:0] sec_next_2;
+    reg  [29:0] ns_2;
+    reg  [1:0]  flags_2;
+    assign ns_sum = {ns_1, 1'b1} + {24'd0, ahead_ns_1, carry_1};
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            sec_2      <= 48'd0;
+            sec_next_2 <= 48'd0;
+            ns_2       <= 30'd0;
+            flags_2    <= 2'b00;
+        end else begin
+            sec_2      <= sec_1;
+            sec_next_2 <= sec_next_1;
+            ns_2       <= ns_sum[30:1];
+            flags_2    <= flags_1;
+        end
+    end
+
+    // wrap into the seconds: the sum is below 10^9 + 512, so the upper bits
+    // equal 10^9 / 512 exactly when it has passed the second
+    reg  [47:0] sec_3;
+    reg  [29:0] ns_3;
+    reg  [1:0]  flags_3;
+    wire        wrap = (ns_2[29:9] == UPPER_BILLION);
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            sec_3   <= 48'd0;
+            ns_3    <= 30'd0;
+            flags_3 <= 2'b00;
+        end else begin
+            sec_3   <= wrap ? sec_next_2 : sec_2;
+            ns_3    <= wrap ? {21'd0, ns_2[8:0]} : ns_2;
+            flags_3 <= flags_2;
+        end
+    end
+
+    // own final register per port, kept apart so that placement can move each
+    // toward its transmit MAC
+    genvar port;
+    generate
+        for (port = 0; port < PORTS; port = port + 1) begin : g_port
+            (* keep *) reg [47:0] port_sec;
+            (* keep *) reg [29:0] port_ns;
+            (* keep *) reg        port_synced;
+            (* keep *) reg        port_holdover;
+
+            always @(posedge clk or posedge rst) begin
+                if (rst) begin
+                    port_sec      <= 48'd0;
+                    port_ns       <= 30'd0;
+                    port_synced   <= 1'b0;
+                    port_holdover <= 1'b0;
+                end else begin
+                    port_sec      <= sec_3;
+                    port_ns       <= ns_3;
+                    port_synced   <= flags_3[1];
+                    port_holdover <= flags_3[0];
+                end
+            end
+
+            assign tod_sec[48*port +: 48]  = port_sec;
+            assign tod_ns[30*port +: 30]   = port_ns;
+            assign tod_synced[port]        = port_synced;
+            assign tod_holdover[port]      = port_holdover;
+        end
+    endgenerate
+
+endmodule
+
+`default_nettype wire

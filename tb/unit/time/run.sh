@@ -1,0 +1,60 @@
+#!/bin/sh
+# Time unit testbench on Icarus. --long adds the 2 ms holdover runs, lock at
+# +/-100 ppm and the time-of-day UART at its real bit rate.
+# Usage: tb/unit/time/run.sh [--long]
+set -eu
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=$root/build/time/unit
+mkdir -p "$out"
+
+for tool in iverilog vvp; do
+    if ! command -v $tool > /dev/null 2>&1; then
+        echo "FAIL: $tool not found"
+        exit 1
+    fi
+done
+
+sources="$root/tb/unit/time/tb_time_unit.v $root/rtl/time/time_xfer.v $root/rtl/time/time_regs.v \
+$root/rtl/time/time_counter.v $root/rtl/time/time_discipline.v $root/rtl/time/time_tod_uart.v \
+$root/rtl/time/time_core.v $root/rtl/time/time_dist.v $root/rtl/time/time_arrival_queue.v \
+$root/rtl/time/time_arrival.v $root/rtl/time/time_unit.v"
+
+# the short UART bit (64 cycles) keeps the CI run of the message test brief
+iverilog -g2005 -s tb_time_unit -o "$out/tb.vvp" $sources
+iverilog -g2005 -s tb_time_unit -P tb_time_unit.UART_BIT_CYCLES=64 -o "$out/tb_fast_uart.vvp" $sources
+
+status=0
+
+run() {
+    image=$1
+    name=$2
+    shift 2
+    log="$out/$name.log"
+    if vvp -n "$out/$image" "$@" > "$log" 2>&1 && grep -q '^PASS' "$log"; then
+        echo "$name: PASS"
+    else
+        echo "$name: FAIL, see $log"
+        status=1
+    fi
+}
+
+run tb.vvp load_1 +TEST=load +SEED=1
+run tb.vvp load_2 +TEST=load +SEED=2
+run tb.vvp arrival_1 +TEST=arrival +SEED=1
+run tb.vvp arrival_2 +TEST=arrival +SEED=2
+run tb.vvp lock_plus50 +TEST=lock +PPM=50 +SETTLE_US=50
+run tb.vvp lock_minus50 +TEST=lock +PPM=-50 +SETTLE_US=50
+run tb.vvp holdover_plus50 +TEST=holdover +PPM=50 +HOLD_US=300
+run tb_fast_uart.vvp uart +TEST=uart
+run tb.vvp reset +TEST=reset
+
+if [ "${1:-}" = "--long" ]; then
+    run tb.vvp holdover_plus50_long +TEST=holdover +PPM=50 +HOLD_US=2000
+    run tb.vvp holdover_minus50_long +TEST=holdover +PPM=-50 +HOLD_US=2000 +SEED=3
+    run tb.vvp lock_plus100 +TEST=lock +PPM=100 +SETTLE_US=1500
+    run tb.vvp lock_minus100 +TEST=lock +PPM=-100 +SETTLE_US=1500
+    run tb.vvp uart_full_rate +TEST=uart
+fi
+
+exit $status

@@ -1,0 +1,916 @@
+`timescale 1ns/1fs
+`default_nettype none
+
+module tb_time_unit;
+
+    parameter integer UART_BIT_CYCLES = 1085;
+
+    localparam [23:0] TIME_CTRL     = 24'h000100;
+    localparam [23:0] TIME_STATUS   = 24'h000104;
+    localparam [23:0] TIME_LOAD_SH  = 24'h000108;
+    localparam [23:0] TIME_LOAD_SL  = 24'h00010C;
+    localparam [23:0] TIME_LOAD_NS  = 24'h000110;
+    localparam [23:0] TIME_INCR_ADJ = 24'h000114;
+    localparam [23:0] TIME_SNAP_SH  = 24'h000118;
+    localparam [23:0] TIME_SNAP_SL  = 24'h00011C;
+    localparam [23:0] TIME_SNAP_NS  = 24'h000120;
+    localparam [23:0] TIME_PHASE    = 24'h000124;
+    localparam [23:0] TIME_LOOP     = 24'h000128;
+
+    // test selection
+    reg [8*16-1:0] test_name;
+    integer        seed;
+    real           osc_ppm;
+    integer        hold_us;
+    integer        settle_us;
+    integer        errors;
+    integer        random_state;
+
+    initial begin
+        if (!$value$plusargs("TEST=%s", test_name))
+            test_name = "load";
+        if (!$value$plusargs("SEED=%d", seed))
+            seed = 1;
+        if (!$value$plusargs("PPM=%f", osc_ppm))
+            osc_ppm = 0.0;
+        if (!$value$plusargs("HOLD_US=%d", hold_us))
+            hold_us = 300;
+        if (!$value$plusargs("SETTLE_US=%d", settle_us))
+            settle_us = 1500;
+        errors = 0;
+    end
+
+    // clocks from the oscillator, a fast oscillator has a short period
+    reg  clk_tx = 1'b0;
+    reg  clk    = 1'b0;
+    real tx_half;
+    real proc_half;
+
+    initial begin
+        #0.001;
+        random_state = seed * 7919 + 104729;
+        #(($random(random_state) & 32'hFFFF) / 65536.0 * 8.0);
+        tx_half   = 4.0 * (1.0 - osc_ppm * 1.0e-6);
+        proc_half = 8.0 * (1.0 - osc_ppm * 1.0e-6);
+        fork
+            forever #(tx_half) clk_tx = ~clk_tx;
+            begin
+                #(3.3);
+                forever #(proc_half) clk = ~clk;
+            end
+        join
+    end
+
+    reg rst_time = 1'b1;
+    reg rst      = 1'b1;
+
+    // device
+    reg          ref_10m = 1'b0;
+    reg          pps     = 1'b0;
+    reg          tod_rxd = 1'b1;
+    reg          rb_req  = 1'b0;
+    reg          rb_we   = 1'b0;
+    reg  [23:0]  rb_addr = 24'd0;
+    reg  [31:0]  rb_wdata = 32'd0;
+    wire         rb_ack;
+    wire [31:0]  rb_rdata;
+    wire [287:0] tod_sec;
+    wire [179:0] tod_ns;
+    wire [5:0]   tod_synced;
+    wire [5:0]   tod_holdover;
+    wire [23:0]  frame_no;
+    reg  [5:0]   arr_flush = 6'd0;
+    wire [5:0]   arr_valid;
+    wire [23:0]  arr_frame;
+    wire [47:0]  arr_sec;
+    wire [179:0] arr_ns;
+    wire [11:0]  arr_flags;
+    wire [5:0]   arr_pop;
+    wire         irq_ref_lost;
+    wire         irq_locked;
+
+    time_unit #(
+        .ARRIVAL_LATENCY_NS (40),
+        .UART_BIT_CYCLES    (UART_BIT_CYCLES)
+    ) dut (
+        .clk_tx       (clk_tx),
+        .rst_time     (rst_time),
+        .clk          (clk),
+        .rst          (rst),
+        .ref_10m      (ref_10m),
+        .pps          (pps),
+        .tod_rxd      (tod_rxd),
+        .rb_req       (rb_req),
+        .rb_we        (rb_we),
+        .rb_addr      (rb_addr),
+        .rb_wdata     (rb_wdata),
+        .rb_ack       (rb_ack),
+        .rb_rdata     (rb_rdata),
+        .tod_sec      (tod_sec),
+        .tod_ns       (tod_ns),
+        .tod_synced   (tod_synced),
+        .tod_holdover (tod_holdover),
+        .frame_no     (frame_no),
+        .arr_flush    (arr_flush),
+        .arr_valid    (arr_valid),
+        .arr_frame    (arr_frame),
+        .arr_sec      (arr_sec),
+        .arr_ns       (arr_ns),
+        .arr_flags    (arr_flags),
+        .arr_pop      (arr_pop),
+        .irq_ref_lost (irq_ref_lost),
+        .irq_locked   (irq_locked)
+    );
+
+    task fail;
+        input [8*80-1:0] message;
+        begin
+            errors = errors + 1;
+            if (errors <= 20)
+                $display("ERROR at %0.3f ns: %0s", $realtime, message);
+        end
+    endtask
+
+    // register bus
+    task reg_access;
+        input         write;
+        input  [23:0] address;
+        input  [31:0] data_in;
+        output [31:0] data_out;
+        integer       wait_cycles;
+        begin
+            @(posedge clk);
+            #0.1;
+            rb_req   = 1'b1;
+            rb_we    = write;
+            rb_addr  = address;
+            rb_wdata = data_in;
+            @(posedge clk);
+            #0.1;
+            rb_req = 1'b0;
+            wait_cycles = 1;
+            while (!rb_ack && wait_cycles < 9) begin
+                @(posedge clk);
+                #0.1;
+                wait_cycles = wait_cycles + 1;
+            end
+            if (!rb_ack)
+                fail("no register acknowledge within 8 cycles");
+            data_out = rb_rdata;
+        end
+    endtask
+
+    reg [31:0] scratch;
+
+    task reg_write;
+        input [23:0] address;
+        input [31:0] data;
+        begin
+            reg_access(1'b1, address, data, scratch);
+        end
+    endtask
+
+    task reg_read;
+        input  [23:0] address;
+        output [31:0] data;
+        begin
+            reg_access(1'b0, address, 32'd0, data);
+        end
+    endtask
+
+    task reg_expect;
+        input [23:0] address;
+        input [31:0] mask;
+        input [31:0] expected;
+        reg   [31:0] data;
+        begin
+            reg_read(address, data);
+            if ((data & mask) !== expected) begin
+                $display("  register %h read %h, expected %h under mask %h", address, data, expected, mask);
+                fail("register value");
+            end
+        end
+    endtask
+
+    // true time: base_sec and base_ns at simulation time base_time
+    reg  [47:0] base_sec;
+    real        base_ns;
+    real        base_time;
+
+    function real true_error;
+        input [47:0] sec;
+        input [29:0] ns;
+        input real   at;
+        real total;
+        real whole;
+        real sec_diff;
+        begin
+            total = base_ns + (at - base_time);
+            whole = 0.0;
+            while (total >= 1.0e9) begin
+                total = total - 1.0e9;
+                whole = whole + 1.0;
+            end
+            while (total < 0.0) begin
+                total = total + 1.0e9;
+                whole = whole - 1.0;
+            end
+            sec_diff   = $itor($signed(sec - base_sec)) - whole;
+            true_error = sec_diff * 1.0e9 + $itor(ns) - total;
+        end
+    endfunction
+
+    // error of an 8-bit seconds and nanoseconds stamp against a pin time
+    function real stamp_error;
+        input [7:0]  sec;
+        input [29:0] ns;
+        input real   at;
+        real total;
+        integer whole;
+        integer sec_diff;
+        begin
+            total = base_ns + (at - base_time);
+            whole = 0;
+            while (total >= 1.0e9) begin
+                total = total - 1.0e9;
+                whole = whole + 1;
+            end
+            sec_diff = sec - ((base_sec[7:0] + whole) & 255);
+            if (sec_diff > 127)
+                sec_diff = sec_diff - 256;
+            if (sec_diff < -128)
+                sec_diff = sec_diff + 256;
+            stamp_error = $itor(sec_diff) * 1.0e9 + $itor(ns) - total;
+        end
+    endfunction
+
+    // reference on the true 100 ns grid, with a phase step for the holdover test
+    reg  ref_enable = 1'b1;
+    real ref_next;
+    real ref_step = 0.0;
+
+    initial begin
+        wait (base_time > 0.0);
+        ref_next = base_time - 100.0 * 20.0;
+        while (ref_next < $realtime + 1.0)
+            ref_next = ref_next + 100.0;
+        forever begin
+            #(ref_next + ref_step - $realtime);
+            if (ref_enable)
+                ref_10m = 1'b1;
+            #50.0;
+            ref_10m  = 1'b0;
+            ref_next = ref_next + 100.0;
+        end
+    end
+
+    task pps_pulse;
+        begin
+            if (base_time < $realtime)
+                $fatal(1, "1PPS edge in the past");
+            #(base_time - $realtime);
+            pps = 1'b1;
+            #1000.0;
+            pps = 1'b0;
+        end
+    endtask
+
+    // bus check: every port shows the true time of each rising edge
+    real    bus_max_error;
+    real    bus_min_error;
+    integer bus_cycles;
+
+    task check_bus;
+        input integer cycles;
+        input         synced;
+        input         holdover;
+        real    edge_time;
+        real    error;
+        integer cycle;
+        integer port;
+        begin
+            bus_max_error = -1.0e18;
+            bus_min_error = 1.0e18;
+            for (cycle = 0; cycle < cycles; cycle = cycle + 1) begin
+                @(posedge clk_tx);
+                edge_time = $realtime;
+                #0.1;
+                for (port = 0; port < 6; port = port + 1) begin
+                    if (tod_sec[48*port +: 48] !== tod_sec[47:0] || tod_ns[30*port +: 30] !== tod_ns[29:0])
+                        fail("buses differ");
+                    if (tod_synced[port] !== synced || tod_holdover[port] !== holdover)
+                        fail("bus flags");
+                end
+                error = true_error(tod_sec[47:0], tod_ns[29:0], edge_time);
+                if (tod_ns[29:0] >= 30'd1000000000)
+                    fail("nanoseconds out of range");
+                if (error > bus_max_error)
+                    bus_max_error = error;
+                if (error < bus_min_error)
+                    bus_min_error = error;
+                if (error >= 8.0 || error <= -8.0) begin
+                    if (errors < 5)
+                        $display("  bus %0d.%09d error %0.3f ns", tod_sec[47:0], tod_ns[29:0], error);
+                    fail("bus time more than one cycle from the true time");
+                end
+            end
+        end
+    endtask
+
+    // one bus sample against the true time
+    real sampled_error;
+    real sampled_edge;
+
+    task sample_bus;
+        begin
+            @(posedge clk_tx);
+            sampled_edge = $realtime;
+            #0.1;
+            sampled_error = true_error(tod_sec[47:0], tod_ns[29:0], sampled_edge);
+        end
+    endtask
+
+    // time-of-day UART
+    real uart_bit;
+
+    task uart_byte;
+        input [7:0] value;
+        integer i;
+        begin
+            tod_rxd = 1'b0;
+            #(uart_bit);
+            for (i = 0; i < 8; i = i + 1) begin
+                tod_rxd = value[i];
+                #(uart_bit);
+            end
+            tod_rxd = 1'b1;
+            #(uart_bit);
+        end
+    endtask
+
+    task uart_message;
+        input [47:0] seconds;
+        input        corrupt;
+        reg   [7:0]  sum;
+        integer i;
+        begin
+            uart_byte(8'h7E);
+            sum = 8'd0;
+            for (i = 5; i >= 0; i = i - 1) begin
+                uart_byte(seconds[8*i +: 8]);
+                sum = sum + seconds[8*i +: 8];
+            end
+            uart_byte(corrupt ? ~sum : sum);
+        end
+    endtask
+
+    // interrupt counts
+    integer lost_irqs = 0;
+    integer locked_irqs = 0;
+
+    always @(posedge clk) begin
+        if (irq_ref_lost)
+            lost_irqs = lost_irqs + 1;
+        if (irq_locked)
+            locked_irqs = locked_irqs + 1;
+    end
+
+    // receive links: the first byte after the SFD is at the pins at an rx_clk
+    // edge and the frame number advances five edges (40 ns) later
+    reg     links_run = 1'b0;
+    reg     consume_run = 1'b0;
+    integer frames_per_link = 40;
+    integer lost_percent = 25;
+    integer stamps_checked = 0;
+    integer stamps_missing = 0;
+    integer stamps_holdover = 0;
+    real    arrival_max_error = 0.0;
+    real    arrival_min_error = 0.0;
+
+    genvar gp;
+    generate
+        for (gp = 0; gp < 6; gp = gp + 1) begin : link
+            reg     rxc = 1'b0;
+            real    rx_half;
+            real    link_ppm;
+            integer frame_count = 0;
+            reg [3:0] gray = 4'd0;
+            real    pin_time [0:1023];
+            reg     lost [0:1023];
+            integer generated = 0;
+            integer consumed = 0;
+            reg     pop = 1'b0;
+            integer local_seed;
+            integer gap;
+
+            assign frame_no[4*gp +: 4] = gray;
+            assign arr_pop[gp] = pop;
+
+            initial begin
+                #0.01;
+                local_seed = seed * 7907 + gp * 104723;
+                link_ppm = ($itor($random(local_seed) % 1000)) / 10.0;
+                rx_half  = 4.0 * (1.0 + link_ppm * 1.0e-6);
+                #($itor($random(local_seed) & 32'hFFFF) / 65536.0 * 8.0 + 0.5);
+                forever #(rx_half) rxc = ~rxc;
+            end
+
+            initial begin
+                forever begin
+                    wait (links_run && generated < frames_per_link);
+                    gap = 84 + ($random(local_seed) & 255);
+                    repeat (gap) @(posedge rxc);
+                    pin_time[generated] = $realtime;
+                    lost[generated]     = (($random(local_seed) & 32'h7FFFFFFF) % 100) < lost_percent;
+                    generated           = generated + 1;
+                    repeat (5) @(posedge rxc);
+                    frame_count = frame_count + 1;
+                    gray <= frame_count[3:0] ^ (frame_count[3:0] >> 1);
+                end
+            end
+
+            // chip-side consumer: pops older entries, takes the matching one
+            reg [3:0] want_bin;
+            reg [3:0] head_bin;
+            reg [3:0] distance;
+            reg       done;
+            real      error;
+
+            initial begin
+                wait (consume_run);
+                forever begin
+                    @(posedge clk_tx);
+                    #0.2;
+                    pop = 1'b0;
+                    if (consume_run && consumed < generated && $realtime > pin_time[consumed] + 1500.0) begin
+                        if (lost[consumed]) begin
+                            consumed = consumed + 1;
+                        end else begin
+                            want_bin = (consumed + 1) & 15;
+                            done = 1'b0;
+                            while (!done) begin
+                                head_bin[3] = arr_frame[4*gp+3];
+                                head_bin[2] = head_bin[3] ^ arr_frame[4*gp+2];
+                                head_bin[1] = head_bin[2] ^ arr_frame[4*gp+1];
+                                head_bin[0] = head_bin[1] ^ arr_frame[4*gp+0];
+                                distance = want_bin - head_bin;
+                                if (arr_valid[gp] && distance >= 4'd1 && distance <= 4'd7) begin
+                                    pop = 1'b1;
+                                    @(posedge clk_tx);
+                                    #0.2;
+                                    pop = 1'b0;
+                                end else if (arr_valid[gp] && distance == 4'd0) begin
+                                    error = stamp_error(arr_sec[8*gp +: 8], arr_ns[30*gp +: 30],
+                                                        pin_time[consumed]);
+                                    stamps_checked = stamps_checked + 1;
+                                    if (arr_flags[2*gp])
+                                        stamps_holdover = stamps_holdover + 1;
+                                    if (error > arrival_max_error)
+                                        arrival_max_error = error;
+                                    if (error < arrival_min_error)
+                                        arrival_min_error = error;
+                                    if (error >= 8.0 || error <= -8.0) begin
+                                        $display("  link %0d frame %0d stamp error %0.3f ns", gp, consumed, error);
+                                        fail("arrival stamp more than one cycle from the pin time");
+                                    end
+                                    pop = 1'b1;
+                                    @(posedge clk_tx);
+                                    #0.2;
+                                    pop = 1'b0;
+                                    done = 1'b1;
+                                end else begin
+                                    stamps_missing = stamps_missing + 1;
+                                    done = 1'b1;
+                                end
+                            end
+                            consumed = consumed + 1;
+                        end
+                    end
+                end
+            end
+        end
+    endgenerate
+
+    // common start: resets, then a load of the given time at the 1PPS edge
+    task start;
+        input [47:0] sec;
+        input [29:0] ns;
+        input        load_at_pps;
+        begin
+            base_sec  = sec;
+            base_ns   = ns;
+            base_time = 3200.0;
+            #100.0;
+            rst = 1'b0;
+            #20.0;
+            @(posedge clk_tx);
+            #0.5;
+            rst_time = 1'b0;
+            repeat (4) @(posedge clk);
+            if (load_at_pps) begin
+                reg_write(TIME_LOAD_SH, {16'd0, sec[47:32]});
+                reg_write(TIME_LOAD_SL, sec[31:0]);
+                reg_write(TIME_LOAD_NS, {2'b00, ns});
+                reg_write(TIME_CTRL, 32'h1);
+            end
+        end
+    endtask
+
+    // tests
+    real    drift_start;
+    real    drift_end;
+    real    loss_time;
+    real    kick_ppm;
+    real    integral_ppm;
+    real    expected_drift;
+    real    rate_ppm;
+    reg [31:0] value;
+    reg [31:0] value2;
+    integer i;
+    integer loads;
+
+    always @(posedge clk_tx)
+        if (dut.u_core.load)
+            loads = loads + 1;
+
+    initial begin
+        base_time = 0.0;
+        loads     = 0;
+        uart_bit  = 8.0 * UART_BIT_CYCLES;
+        #1;
+        $display("test %0s seed %0d oscillator %0.1f ppm", test_name, seed, osc_ppm);
+        if (test_name != "load" && test_name != "arrival" && test_name != "lock" &&
+            test_name != "holdover" && test_name != "uart" && test_name != "reset")
+            fail("unknown test");
+
+        if (test_name == "load") begin
+            // load at 1PPS close to the end of a second, carry into the seconds
+            start(48'h0001_2345_6789, 30'd999_998_000, 1'b1);
+            reg_expect(TIME_STATUS, 32'h40, 32'h0);
+            if (tod_synced !== 6'd0)
+                fail("synced before the load");
+            pps_pulse;
+            repeat (6) @(posedge clk_tx);
+            check_bus(600, 1'b1, 1'b0);
+            $display("  after the 1PPS load: bus error %0.3f to %0.3f ns", bus_min_error, bus_max_error);
+            if (tod_sec[47:0] !== 48'h0001_2345_678A)
+                fail("second carry");
+            reg_expect(TIME_STATUS, 32'h63, 32'h60);
+
+            // increment offset: 2^28 is 1/16 ns a cycle
+            sample_bus;
+            drift_start = sampled_error;
+            reg_write(TIME_INCR_ADJ, 32'h1000_0000);
+            repeat (1000) @(posedge clk_tx);
+            reg_write(TIME_INCR_ADJ, 32'h0);
+            repeat (20) @(posedge clk_tx);
+            sample_bus;
+            drift_end = sampled_error;
+            $display("  offset 2^28 gained %0.3f ns", drift_end - drift_start);
+            if (drift_end - drift_start < 61.0 || drift_end - drift_start > 68.0)
+                fail("increment offset");
+            reg_expect(TIME_INCR_ADJ, 32'hFFFFFFFF, 32'h0);
+
+            // snapshot
+            sample_bus;
+            drift_start = $realtime;
+            reg_write(TIME_CTRL, 32'h10);
+            repeat (20) @(posedge clk);
+            reg_read(TIME_SNAP_NS, value);
+            reg_read(TIME_SNAP_SL, value2);
+            sampled_error = true_error({16'h0001, value2}, value[29:0], drift_start);
+            $display("  snapshot %0d.%09d, %0.1f ns after the write (counter 62 ns ahead)",
+                     value2, value, sampled_error);
+            if (sampled_error < 62.0 || sampled_error > 62.0 + 200.0)
+                fail("snapshot time");
+            reg_expect(TIME_SNAP_SH, 32'hFFFFFFFF, 32'h0001);
+
+            // load now, close to a second boundary again
+            reg_write(TIME_LOAD_SH, 32'h0000_0000);
+            reg_write(TIME_LOAD_SL, 32'h0000_00FF);
+            reg_write(TIME_LOAD_NS, 32'd999_999_600);
+            drift_start = $realtime;
+            reg_write(TIME_CTRL, 32'h2);
+            repeat (60) @(posedge clk_tx);
+            #0.1;
+            base_sec  = 48'h0000_0000_00FF;
+            base_ns   = 999_999_600.0;
+            base_time = drift_start;
+            sampled_error = true_error(tod_sec[47:0], tod_ns[29:0], $realtime);
+            $display("  load now took effect %0.1f ns after the write", -sampled_error);
+            if (sampled_error > 0.0 || sampled_error < -400.0)
+                fail("load now");
+            repeat (80) @(posedge clk_tx);
+            #0.1;
+            if (tod_sec[47:0] !== 48'h100 || tod_synced !== 6'h3F)
+                fail("seconds after load now");
+            reg_expect(TIME_CTRL, 32'hFFFFFFFF, 32'h0);
+            reg_expect(TIME_LOOP, 32'hFFFFFFFF, 32'h0);
+            reg_write(TIME_LOOP, 32'hFFFF_FFFF);
+            reg_expect(TIME_LOOP, 32'hFFFFFFFF, 32'h0000_0F0F);
+            reg_expect(24'h0001FC, 32'hFFFFFFFF, 32'h0);
+        end
+
+        if (test_name == "arrival") begin
+            start(48'h0000_0000_00FE, 30'd999_990_000, 1'b1);
+            pps_pulse;
+            repeat (10) @(posedge clk_tx);
+            check_bus(50, 1'b1, 1'b0);
+            $display("  bus error %0.3f to %0.3f ns", bus_min_error, bus_max_error);
+            links_run   = 1'b1;
+            consume_run = 1'b1;
+            #(45000.0);
+            $display("  %0d stamps checked, %0d missing, error %0.3f to %0.3f ns",
+                     stamps_checked, stamps_missing, arrival_min_error, arrival_max_error);
+            if (stamps_checked < 100)
+                fail("too few stamps");
+            if (stamps_missing != 0)
+                fail("stamps missing");
+
+            // overflow: nine frames on link 0 with nobody popping keep the first eight
+            consume_run = 1'b0;
+            repeat (20) @(posedge clk_tx);
+            while (arr_valid[0]) begin
+                force arr_pop[0] = 1'b1;
+                @(posedge clk_tx);
+                #0.2;
+                release arr_pop[0];
+            end
+            frames_per_link = link[0].generated + 9;
+            #(9 * 3000.0);
+            value = 0;
+            value2 = arr_frame[3:0];
+            while (arr_valid[0]) begin
+                force arr_pop[0] = 1'b1;
+                @(posedge clk_tx);
+                #0.2;
+                release arr_pop[0];
+                value = value + 1;
+            end
+            $display("  overflow kept %0d of 9 entries", value);
+            if (value != 8)
+                fail("queue overflow");
+
+            // flush
+            frames_per_link = link[0].generated + 3;
+            #(3 * 3000.0);
+            if (arr_valid[0] !== 1'b1)
+                fail("no entries before the flush");
+            arr_flush[0] = 1'b1;
+            #(40.0);
+            if (arr_valid[0] !== 1'b0)
+                fail("flush");
+            frames_per_link = link[0].generated + 1;
+            #(3000.0);
+            if (arr_valid[0] !== 1'b0)
+                fail("push during flush");
+            arr_flush[0] = 1'b0;
+            frames_per_link = link[0].generated + 1;
+            #(3000.0);
+            if (arr_valid[0] !== 1'b1)
+                fail("no push after the flush");
+        end
+
+        if (test_name == "lock" || test_name == "holdover") begin
+            start(48'h0000_0000_1000, 30'd0, 1'b1);
+            pps_pulse;
+            repeat (10) @(posedge clk_tx);
+            reg_write(TIME_CTRL, 32'h4);
+            #(20000.0);
+            reg_expect(TIME_STATUS, 32'h13, 32'h11);
+            i = 0;
+            while (locked_irqs == 0 && i < 2000) begin
+                #(1000.0);
+                i = i + 1;
+            end
+            $display("  locked after %0d us", i + 20);
+            if (locked_irqs != 1)
+                fail("no lock");
+
+            // the status copy in clk_proc follows the interrupt within 0.25 us
+            #(1000.0);
+            reg_expect(TIME_STATUS, 32'h73, 32'h72);
+            #(settle_us * 1000.0);
+            check_bus(2000, 1'b1, 1'b0);
+            $display("  locked bus error %0.3f to %0.3f ns", bus_min_error, bus_max_error);
+            reg_read(TIME_PHASE, value);
+            integral_ppm = -$itor(dut.u_core.u_discipline.history_old) / 4294967296.0 / 8.0 * 1.0e6;
+            $display("  phase %0.2f ns, holdover integral %0.3f ppm against %0.1f ppm",
+                     $itor($signed(value)) / 256.0, integral_ppm, osc_ppm);
+        end
+
+        if (test_name == "holdover") begin
+            // step the reference by 20 ns so that the loss comes during a large
+            // proportional correction
+            ref_step = 20.0;
+            #(350.0);
+            wait (dut.u_core.u_discipline.step == 3'd7);
+            kick_ppm = -$itor(dut.u_core.u_discipline.proportional) / 4294967296.0 / 8.0 * 1.0e6;
+            ref_enable = 1'b0;
+            wait (dut.u_core.u_discipline.state == 2'd3);
+            loss_time = $realtime;
+            sample_bus;
+            drift_start = sampled_error;
+            integral_ppm = -$itor(dut.u_core.u_discipline.correction) / 4294967296.0 / 8.0 * 1.0e6;
+            $display("  reference lost: proportional term %0.1f ppm, holdover integral %0.3f ppm",
+                     kick_ppm, integral_ppm);
+            if (kick_ppm < 20.0 && kick_ppm > -20.0)
+                fail("loss did not meet a large proportional correction");
+            repeat (64) @(posedge clk);
+            if (lost_irqs != 1)
+                fail("reference lost interrupt");
+            reg_expect(TIME_STATUS, 32'h13, 32'h03);
+
+            // every stamp in holdover is flagged
+            stamps_holdover = 0;
+            stamps_checked  = 0;
+            frames_per_link = 6;
+            links_run   = 1'b1;
+            consume_run = 1'b1;
+            check_bus(hold_us * 125 - 200, 1'b1, 1'b1);
+            sample_bus;
+            drift_end = sampled_error;
+            expected_drift = (osc_ppm - integral_ppm) * 1.0e-6 * ($realtime - loss_time);
+            rate_ppm = (drift_end - drift_start) / ($realtime - loss_time) * 1.0e6;
+            $display("  holdover %0.0f us: drift %0.3f ns (%0.3f ppm), from the integral %0.3f ns, with the proportional kick %0.0f ns",
+                     ($realtime - loss_time) / 1000.0, drift_end - drift_start, rate_ppm,
+                     expected_drift, (osc_ppm - integral_ppm - kick_ppm) * 1.0e-6 * ($realtime - loss_time));
+            if (drift_end - drift_start - expected_drift > 1.5 || drift_end - drift_start - expected_drift < -1.5)
+                fail("holdover drift differs from the integral term");
+            if (rate_ppm > 3.0 || rate_ppm < -3.0)
+                fail("holdover frequency error above 3 ppm");
+            if (stamps_checked != stamps_holdover || stamps_checked == 0)
+                fail("arrival stamp without the holdover flag");
+
+            // return of the reference: acquiring, flag kept until lock
+            ref_step = 0.0;
+            ref_enable = 1'b1;
+            #(5000.0);
+            reg_expect(TIME_STATUS, 32'h13, 32'h11);
+            if (tod_holdover !== 6'h3F)
+                fail("holdover flag cleared before lock");
+            i = 0;
+            while (locked_irqs < 2 && i < 2000) begin
+                #(1000.0);
+                i = i + 1;
+            end
+            $display("  locked again after %0d us", i + 5);
+            repeat (10) @(posedge clk_tx);
+            #0.1;
+            if (tod_holdover !== 6'h00 || locked_irqs != 2)
+                fail("holdover flag after lock");
+        end
+
+        if (test_name == "uart") begin
+            start(48'h0000_5EC0_0000, 30'd0, 1'b0);
+            reg_write(TIME_CTRL, 32'h8);
+
+            // a labelled edge sets the time
+            base_time = $rtoi(($realtime + 80.0 * uart_bit + 3000.0) / 100.0) * 100.0;
+            fork
+                uart_message(48'h0000_5EC0_0000, 1'b0);
+                pps_pulse;
+            join
+            repeat (10) @(posedge clk_tx);
+            check_bus(200, 1'b1, 1'b0);
+            $display("  labelled 1PPS: bus error %0.3f to %0.3f ns", bus_min_error, bus_max_error);
+            if (loads != 1)
+                fail("labelled 1PPS did not set the time");
+
+            // bad check byte: the next edge is not labelled
+            drift_start = base_time;
+            base_time = $rtoi(($realtime + 80.0 * uart_bit + 3000.0) / 100.0) * 100.0;
+            fork
+                uart_message(48'h0000_5EC0_0007, 1'b1);
+                pps_pulse;
+            join
+            base_time = drift_start;
+            repeat (10) @(posedge clk_tx);
+            if (loads != 1)
+                fail("1PPS labelled by a bad message");
+            check_bus(50, 1'b1, 1'b0);
+
+            // a good label away from the second boundary steps the time
+            base_sec  = 48'h0000_5EC0_0009;
+            base_time = $rtoi(($realtime + 80.0 * uart_bit + 3000.0) / 100.0) * 100.0;
+            fork
+                uart_message(48'h0000_5EC0_0009, 1'b0);
+                pps_pulse;
+            join
+            repeat (10) @(posedge clk_tx);
+            if (loads != 2)
+                fail("labelled 1PPS after a second did not step the time");
+            check_bus(50, 1'b1, 1'b0);
+
+            // a label that the running time meets within 64 ns keeps it: the
+            // counter is put close to the end of a second and the edge comes on
+            // its boundary
+            reg_write(TIME_LOAD_SL, 32'h5EC0_0009);
+            reg_write(TIME_LOAD_NS, 1000000000 - $rtoi(80.0 * uart_bit) - 5000);
+            reg_write(TIME_CTRL, 32'hA);
+            repeat (100) @(posedge clk_tx);
+            sample_bus;
+            base_sec  = tod_sec[47:0];
+            base_ns   = tod_ns[29:0];
+            base_time = sampled_edge + (1.0e9 - base_ns);
+            base_sec  = base_sec + 1;
+            base_ns   = 0.0;
+            loads     = 0;
+            fork
+                uart_message(48'h0000_5EC0_000A, 1'b0);
+                pps_pulse;
+            join
+            repeat (10) @(posedge clk_tx);
+            if (loads != 0)
+                fail("aligned label stepped the time");
+            check_bus(50, 1'b1, 1'b0);
+            reg_expect(TIME_STATUS, 32'h60, 32'h60);
+        end
+
+        if (test_name == "reset") begin
+            start(48'h0000_0000_0042, 30'd0, 1'b1);
+            reg_write(TIME_CTRL, 32'h9);
+            reg_write(TIME_INCR_ADJ, 32'h0000_1234);
+            pps_pulse;
+            repeat (10) @(posedge clk_tx);
+            check_bus(100, 1'b1, 1'b0);
+
+            // arrival entries waiting on link 0 at the reset
+            frames_per_link = 2;
+            links_run = 1'b1;
+            #(6000.0);
+            if (arr_valid[0] !== 1'b1)
+                fail("no arrival entries before the reset");
+
+            // time unit reset alone, in mid-traffic
+            @(posedge clk_tx);
+            #1.3;
+            rst_time = 1'b1;
+            #0.5;
+            if (tod_synced !== 6'd0 || tod_holdover !== 6'd0 || arr_valid !== 6'd0)
+                fail("time unit reset: flags or queues");
+            reg_read(TIME_STATUS, value);
+            if (value !== 32'd0)
+                fail("read during the time unit reset");
+            reg_write(TIME_LOAD_SL, 32'hDEAD);
+            repeat (3) @(posedge clk_tx);
+            #0.5;
+            rst_time = 1'b0;
+            reg_read(TIME_CTRL, value);
+            $display("  access in the first cycle after the time unit reset read %h", value);
+            if (value !== 32'd0)
+                fail("first access after the time unit reset");
+            repeat (10) @(posedge clk);
+            reg_expect(TIME_LOAD_SL, 32'hFFFFFFFF, 32'h42);
+            reg_expect(TIME_CTRL, 32'hFFFFFFFF, 32'h8);
+            reg_expect(TIME_STATUS, 32'h40, 32'h0);
+            if (dut.u_core.uart_en !== 1'b1 || dut.u_core.incr_adj !== 32'h1234)
+                fail("configuration not sent again after the time unit reset");
+            if (tod_synced !== 6'd0 || tod_sec[47:0] !== 48'd0)
+                fail("bus after the time unit reset");
+            frames_per_link = 4;
+            #(6000.0);
+            if (arr_valid[0] !== 1'b1 || arr_flags[1:0] !== 2'b00)
+                fail("arrival after the time unit reset");
+
+            // clk_proc reset alone: the time keeps running
+            reg_write(TIME_LOAD_NS, 32'd500);
+            reg_write(TIME_CTRL, 32'h2);
+            repeat (100) @(posedge clk_tx);
+            base_sec  = 48'h42;
+            sample_bus;
+            drift_start = sampled_error;
+            @(posedge clk);
+            #1.1;
+            rst = 1'b1;
+            repeat (3) @(posedge clk);
+            #1.1;
+            rst = 1'b0;
+            reg_read(TIME_LOAD_NS, value);
+            $display("  access in the first cycle after the clk_proc reset read %h", value);
+            if (value !== 32'd0)
+                fail("register after the clk_proc reset");
+            repeat (10) @(posedge clk);
+            reg_expect(TIME_STATUS, 32'h43, 32'h40);
+            sample_bus;
+            if (sampled_error - drift_start > 8.0 || sampled_error - drift_start < -8.0 ||
+                tod_synced !== 6'h3F)
+                fail("time disturbed by the clk_proc reset");
+            if (dut.u_core.uart_en !== 1'b0)
+                fail("reset values not applied after the clk_proc reset");
+            if (lost_irqs != 0 || locked_irqs != 0)
+                fail("interrupt from a reset");
+        end
+
+        if (errors == 0) begin
+            $display("PASS %0s", test_name);
+            $finish;
+        end else begin
+            $display("FAIL %0s: %0d errors", test_name, errors);
+            $fatal(1, "test failed");
+        end
+    end
+
+endmodule
+
+`default_nettype wire
