@@ -254,12 +254,45 @@ Time
 ----
 
 The time-of-day counter holds 48-bit seconds, 30-bit nanoseconds and a 32-bit
-fraction, and advances by 8 ns plus ``TIME_INCR_ADJ`` and the loop's correction each
-``clk_tx`` cycle. ``TIME_CTRL`` bit 0 loads ``TIME_LOAD_*`` at the next rising
-1PPS edge, exactly as the edge passes the ``pps`` pin within one ``clk_tx`` cycle.
-Stamps carry bits 31:0 of the seconds in the telemetry record and bits 7:0 in the
-ingress tag. In holdover the loop's proportional term is dropped and the counter
-runs from the integral term saved before the reference was lost.
+fraction, and advances by 8 ns plus ``TIME_INCR_ADJ`` and the loop's correction
+each ``clk_tx`` cycle. ``TIME_CTRL`` bit 0 loads ``TIME_LOAD_*`` at the next rising
+1PPS edge, so that the time is within 4 ns of the edge at the ``pps`` pin (the
+counter takes the load value plus 36 ns, which covers the synchronizer). Load now
+and snapshot take effect about 0.3 us after their write. Stamps carry bits 31:0 of
+the seconds in the telemetry record and bits 7:0 in the ingress tag. A stamp near a
+second boundary carries into the seconds.
+
+The unit has four states:
+
+===========  ========================================================================
+State        Behaviour
+===========  ========================================================================
+free-run     after the unit's reset, or with discipline disabled; the increment is
+             8 ns plus ``TIME_INCR_ADJ``
+acquiring    discipline enabled and the 10 MHz reference present; the loop steers
+locked       1,024 reference edges in a row within 10 ns; back to acquiring after 8
+             edges beyond 25 ns
+holdover     no reference edge for 128 cycles (1.02 us) while acquiring or locked;
+             every stamp carries the holdover flag until lock returns
+===========  ========================================================================
+
+At each rising edge of the 10 MHz reference the counter's nanoseconds modulo 100,
+with the fraction, give the phase error. A proportional-integral loop steers the
+increment with gains of 2^-(14+p) and 2^-(24+i) ns per cycle per ns of phase
+error, where p and i are the signed 4-bit fields at bits 3:0 and 11:8 of
+``TIME_LOOP`` (zero gives the default gains). The 1PPS edge aligns the second, and
+with ``TIME_CTRL`` bit 3 set the time-of-day message labels it. A labelled edge sets
+the time to the label unless the time is already set and within 64 ns of it. An
+armed load wins over a label on the same edge.
+
+When the reference is lost, the proportional term is dropped and the counter runs
+from the mean of the integral term over 1,024 edges, taken from a copy made 1.6 to
+3.2 us before the last good edge, so the missing edges cannot disturb it. Freezing
+the increment with the proportional term in it would turn a momentary 8 ns phase
+error into an 8 ppm frequency error. The loop restarts from the saved value when
+the reference returns. The 8 ns sampling of the reference leaves a 4 ns dead zone,
+so the loop limit-cycles and the integral's mean settles within about 1 ppm after
+1.2 ms.
 
 Counters
 --------
