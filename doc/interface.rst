@@ -219,27 +219,27 @@ clock returned.
 Time unit
 ~~~~~~~~~
 
-========  ==================  ====  =====  =========================================
-Address   Name                Acc.  Reset  Content
-========  ==================  ====  =====  =========================================
-0x000100  ``TIME_CTRL``       RW    0      bit 0 load at next 1PPS (self-clearing),
-                                           bit 1 load now (self-clearing),
-                                           bit 2 discipline enable,
-                                           bit 3 time-of-day UART enable,
-                                           bit 4 snapshot (self-clearing)
-0x000104  ``TIME_STATUS``     RO    0      bits 1:0 state (0 free-run, 1 acquiring,
-                                           2 locked, 3 holdover), bit 4 reference
-                                           present, bit 5 1PPS seen, bit 6 time set
-0x000108  ``TIME_LOAD_SEC_H`` RW    0      bits 15:0 seconds 47:32 to load
-0x00010C  ``TIME_LOAD_SEC_L`` RW    0      seconds 31:0 to load
-0x000110  ``TIME_LOAD_NS``    RW    0      nanoseconds to load
-0x000114  ``TIME_INCR_ADJ``   RW    0      signed increment offset, 2^-32 ns units
-0x000118  ``TIME_SNAP_SEC_H`` RO    0      snapshot seconds 47:32
-0x00011C  ``TIME_SNAP_SEC_L`` RO    0      snapshot seconds 31:0
-0x000120  ``TIME_SNAP_NS``    RO    0      snapshot nanoseconds
-0x000124  ``TIME_PHASE``      RO    0      signed last 10 MHz phase error, 2^-8 ns
-0x000128  ``TIME_LOOP``       RW    0      loop gains, defined in the specification
-========  ==================  ====  =====  =========================================
+========  ===================  ====  =====  =========================================
+Address   Name                 Acc.  Reset  Content
+========  ===================  ====  =====  =========================================
+0x000100  ``TIME_CTRL``        RW    0      bit 0 load at next 1PPS (self-clearing),
+                                            bit 1 load now (self-clearing),
+                                            bit 2 discipline enable,
+                                            bit 3 time-of-day UART enable,
+                                            bit 4 snapshot (self-clearing)
+0x000104  ``TIME_STATUS``      RO    0      bits 1:0 state (0 free-run, 1 acquiring,
+                                            2 locked, 3 holdover), bit 4 reference
+                                            present, bit 5 1PPS seen, bit 6 time set
+0x000108  ``TIME_LOAD_SEC_H``  RW    0      bits 15:0 seconds 47:32 to load
+0x00010C  ``TIME_LOAD_SEC_L``  RW    0      seconds 31:0 to load
+0x000110  ``TIME_LOAD_NS``     RW    0      nanoseconds to load
+0x000114  ``TIME_INCR_ADJ``    RW    0      signed increment offset, 2^-32 ns units
+0x000118  ``TIME_SNAP_SEC_H``  RO    0      snapshot seconds 47:32
+0x00011C  ``TIME_SNAP_SEC_L``  RO    0      snapshot seconds 31:0
+0x000120  ``TIME_SNAP_NS``     RO    0      snapshot nanoseconds
+0x000124  ``TIME_PHASE``       RO    0      signed last 10 MHz phase error, 2^-8 ns
+0x000128  ``TIME_LOOP``        RW    0      loop gains, defined in the specification
+========  ===================  ====  =====  =========================================
 
 Counters
 ~~~~~~~~

@@ -12,15 +12,15 @@ Pins, tags, the TLV format and registers are given in the interface manual.
 Clocks
 ------
 
-==============  ==========  ================================================================
-Clock           Frequency   Logic
-==============  ==========  ================================================================
-``rx_clk[11:0]`` 125 MHz    RGMII capture, framing, FCS check, crossing FIFO write side
-``clk_tx``      125 MHz     transmit MACs, frame buffer read side, time-of-day unit,
-                            every stamp point
-``clk_proc``    62.5 MHz    rewriters, ingress lanes, lookup, counters, register bus
-``spi_sck``     25 MHz max  SPI shift register
-==============  ==========  ================================================================
+=================  ==========  ================================================================
+Clock              Frequency   Logic
+=================  ==========  ================================================================
+``rx_clk[11:0]``   125 MHz     RGMII capture, framing, FCS check, crossing FIFO write side
+``clk_tx``         125 MHz     transmit MACs, frame buffer read side, time-of-day unit,
+                               every stamp point
+``clk_proc``       62.5 MHz    rewriters, ingress lanes, lookup, counters, register bus
+``spi_sck``        25 MHz max  SPI shift register
+=================  ==========  ================================================================
 
 ``clk_tx`` and ``clk_proc`` come from one EHXPLLL fed by the 25 MHz oscillator (VCO
 625 MHz). Every crossing between any two clocks is asynchronous.
