@@ -1,5 +1,5 @@
 #!/bin/sh
-# out-of-context synthesis and placement of one egress rewriter
+# out-of-context synthesis and placement of one egress rewriter, a third above clk_proc
 set -e
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -8,14 +8,34 @@ mkdir -p "$out"
 export TMPDIR=${TMPDIR:-/tmp}
 
 yosys -q -l "$out/synth.log" -p "
-read_verilog $root/rtl/egress/egress_header_store.v $root/rtl/egress/egress_tlv_step.v $root/rtl/egress/egress_rewriter.v
+read_verilog $root/rtl/egress/egress_header_store.v $root/rtl/egress/egress_tlv_start.v $root/rtl/egress/egress_rewriter.v
 synth_ecp5 -nowidelut -top egress_rewriter -json $out/egress_rewriter.json
 tee -o $out/stat.txt stat
 "
 
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 83 \
-    --json "$out/egress_rewriter.json" --report "$out/report.json" \
-    --log "$out/pnr.log" --seed 1
+# nextpnr is single-threaded, so the seeds run side by side
+seeds=${SEEDS:-1 2 3}
+for seed in $seeds; do
+    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 83 \
+        --json "$out/egress_rewriter.json" --report "$out/report$seed.json" \
+        --log "$out/pnr$seed.log" --seed "$seed" > /dev/null 2>&1 &
+done
+set +e
+wait
 
-grep -A 30 "Device utilisation" "$out/pnr.log" | grep -E "TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_RAMW"
-grep "Max frequency" "$out/pnr.log" | tail -1
+failed=0
+for seed in $seeds; do
+    line=$(grep "Max frequency for clock 'clk'" "$out/pnr$seed.log" 2>/dev/null | tail -1)
+    if [ -z "$line" ]; then
+        echo "FAIL seed $seed: no frequency in $out/pnr$seed.log"
+        failed=1
+    elif echo "$line" | grep -q "PASS at"; then
+        echo "PASS seed $seed: ${line#*Max frequency for clock }"
+    else
+        echo "FAIL seed $seed: ${line#*Max frequency for clock }"
+        failed=1
+    fi
+done
+first=$(echo "$seeds" | cut -d' ' -f1)
+grep -A 30 "Device utilisation" "$out/pnr$first.log" | grep -E "TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_RAMW"
+exit $failed

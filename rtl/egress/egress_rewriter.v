@@ -45,6 +45,10 @@ module egress_rewriter #(
     localparam [4:0] BEYOND_WINDOW = 5'd7;
     localparam [4:0] BAD_HDR_EXT_LEN = 5'd8;
     localparam [4:0] BAD_SEGMENTS_LEFT = 5'd9;
+    localparam [4:0] TLV_OVERRUN = 5'd10;
+    localparam [4:0] PAD1_RUN = 5'd11;
+    localparam [4:0] PADDING_LONG = 5'd12;
+    localparam [4:0] BAD_TELEMETRY_TLV = 5'd13;
     localparam [4:0] TRUNCATED = 5'd14;
     localparam [4:0] LOOKUP_ECC = 5'd15;
     localparam [4:0] LOOKUP_MISS = 5'd16;
@@ -158,13 +162,16 @@ module egress_rewriter #(
     reg [15:0] bank_depth [0:1];
     reg [3:0]  bank_ip [0:1];
     reg [15:0] bank_payload [0:1];
+    reg [16:0] bank_expected [0:1];
+    reg [1:0]  bank_mtu_insert;
+    reg [1:0]  bank_mtu_append;
+    reg [1:0]  bank_full;
     reg [6:0]  bank_srh [0:1];
     reg [7:0]  bank_srh_length [0:1];
     reg [6:0]  bank_segment_end [0:1];
     reg [9:0]  bank_telemetry_at [0:1];
     reg [7:0]  bank_telemetry_length [0:1];
     reg [7:0]  bank_records [0:1];
-    reg [7:0]  bank_free [0:1];
     reg [11:0] bank_entry [0:1];
     reg [8:0]  bank_profile [0:1];
 
@@ -184,12 +191,13 @@ module egress_rewriter #(
     reg [6:0]  srh_word;
     reg [6:0]  feed_start;
     reg [6:0]  feed_end;
-    reg [9:0]  tlv_position;
     reg [9:0]  header_end;
-    reg        after_pad1;
-    reg [2:0]  padding_run;
-    reg        telemetry_seen;
     reg [95:0] sid_head;
+    reg        verdict_pending;
+    reg        verdict_bank;
+    reg        verdict_bad;
+    reg        verdict_skip;
+    reg        verdict_disabled;
 
     reg          lookup_pending;
     reg          lookup_bank;
@@ -206,159 +214,249 @@ module egress_rewriter #(
     wire       body_full;
     wire [9:0] word_byte = {word_index[7:0], 2'b00};
 
-    // tlv walker, fed from its own queue so that the reader never waits on the walk
+    // The tlv walk runs in stages behind the reader. Each word is decoded together with the
+    // next one, the walk follows the tlv starts through the decoded words, and the pad and
+    // telemetry rules are applied a cycle later, so that no rule sits in the position loop.
 
-    reg [33:0] walk0;
-    reg [33:0] walk1;
-    reg [33:0] walk2;
-    reg [33:0] walk3;
-    reg [2:0]  walk_count;
-    reg [1:0]  walk_state;
-    reg        walk_bank;
-    reg [7:0]  walk_word;
-    wire       walk_push;
-    wire       walk_pop;
-    wire       walk_flush;
-    wire       feed_tail = (word_index == {4'd0, feed_end}) || head_last;
-    wire [33:0] walk_input = {feed_tail, head_last, head_data};
+    reg         hold_valid;
+    reg         hold_tail;
+    reg  [31:0] hold_data;
+    reg  [7:0]  hold_word;
+    reg  [6:0]  hold_left;
+    reg         pair_valid;
+    reg         pair_tail;
+    reg  [63:0] pair_data;
+    reg  [7:0]  pair_word;
+    reg  [6:0]  pair_left;
+    wire        walk_push;
+    wire        feed_tail = (word_index == {4'd0, feed_end}) || head_last;
 
+    // the last word is paired with zeros, which no decision inside the header depends on
     always @(posedge clk) begin
-        if (rst || walk_flush)
-            walk_count <= 3'd0;
-        else
-            walk_count <= walk_count + {2'd0, walk_push} - {2'd0, walk_pop};
-
-        if (walk_pop) begin
-            walk0 <= (walk_count >= 3'd2) ? walk1 : walk_input;
-            walk1 <= (walk_count >= 3'd3) ? walk2 : walk_input;
-            walk2 <= (walk_count == 3'd4) ? walk3 : walk_input;
-            walk3 <= walk_input;
-        end else if (walk_push) begin
-            if (walk_count == 3'd0)
-                walk0 <= walk_input;
-            if (walk_count == 3'd1)
-                walk1 <= walk_input;
-            if (walk_count == 3'd2)
-                walk2 <= walk_input;
-            if (walk_count == 3'd3)
-                walk3 <= walk_input;
+        if (rst || port_down) begin
+            hold_valid <= 1'b0;
+            pair_valid <= 1'b0;
+        end else begin
+            pair_valid <= 1'b0;
+            if (walk_push) begin
+                hold_valid <= 1'b1;
+                hold_tail <= feed_tail;
+                hold_data <= head_data;
+                hold_word <= word_index[7:0];
+                hold_left <= feed_end - word_index[6:0];
+                pair_valid <= hold_valid;
+                pair_tail <= 1'b0;
+                pair_data <= {hold_data, head_data};
+                pair_word <= hold_word;
+                pair_left <= hold_left;
+            end else if (hold_valid && hold_tail) begin
+                hold_valid <= 1'b0;
+                pair_valid <= 1'b1;
+                pair_tail <= 1'b1;
+                pair_data <= {hold_data, 32'd0};
+                pair_word <= hold_word;
+                pair_left <= hold_left;
+            end
         end
     end
 
-    wire [9:0]  walk_base = {walk_word, 2'b00};
-    // past the frame end the lookahead is stale, which is harmless because a decision
-    // taken on those bytes lies beyond the frame and becomes TRUNCATED
-    wire [31:0] lookahead = walk1[31:0];
-    wire [95:0] window = {walk0[31:0], lookahead, 32'd0};
+    // start decode at byte offsets 0 to 6 of the pair, against the header end
+    wire [6:0]  start_pad1;
+    wire [6:0]  start_padn;
+    wire [6:0]  start_telemetry;
+    wire [6:0]  start_overrun_here;
+    wire [6:0]  start_overrun_after;
+    wire [6:0]  start_reaches_end;
+    wire [6:0]  start_before_end;
+    wire [27:0] start_amount;
+    wire [13:0] start_fault;
+    wire [69:0] start_next;
 
-    wire       first_decided;
-    wire [4:0] first_code;
-    wire [9:0] first_at;
-    wire [9:0] first_next;
-    wire       first_after_pad1;
-    wire [2:0] first_run;
-    wire       first_telemetry;
-    wire [7:0] first_length;
-    wire [7:0] first_records;
-    wire [7:0] first_free;
-
-    // unused step outputs are left open
-    /* verilator lint_off PINCONNECTEMPTY */
-    egress_tlv_step first_step (
-        .window(window),
-        .offset({1'b0, tlv_position[1:0]}),
-        .position(tlv_position),
-        .header_end(header_end),
-        .after_pad1(after_pad1),
-        .padding_run(padding_run),
-        .telemetry_seen(telemetry_seen),
-        .telemetry_type(cfg_tlv_type),
-        .decided(first_decided),
-        .code(first_code),
-        .decided_at(first_at),
-        .next_position(first_next),
-        .next_after_pad1(first_after_pad1),
-        .next_padding_run(first_run),
-        .is_telemetry(),
-        .telemetry_found(first_telemetry),
-        .telemetry_length(first_length),
-        .record_count(first_records),
-        .free_slots(first_free)
-    );
-
-
-    // the second start can only sit at offsets 1 to 6 of the window, so every one of them
-    // is walked at once and the first step's result picks one
-    wire [5:0]  option_decided;
-    wire [29:0] option_code;
-    wire [59:0] option_at;
-    wire [59:0] option_next;
-    wire [5:0]  option_after_pad1;
-    wire [17:0] option_run;
-    wire [5:0]  option_is_telemetry;
-
-    genvar option;
+    genvar start;
     generate
-        for (option = 1; option <= 6; option = option + 1) begin : second_step
-            localparam [9:0] DISTANCE = option;
-
-            egress_tlv_step step (
-                .window(window),
-                .offset(DISTANCE[2:0]),
-                .position(walk_base + DISTANCE),
-                .header_end(header_end),
-                .after_pad1(first_after_pad1),
-                .padding_run(first_run),
-                .telemetry_seen(telemetry_seen),
+        for (start = 0; start < 7; start = start + 1) begin : decode
+            egress_tlv_start #(.OFFSET(start)) unit (
+                .window(pair_data),
+                .header_end({pair_left, 2'b00}),
                 .telemetry_type(cfg_tlv_type),
-                .decided(option_decided[option - 1]),
-                .code(option_code[5 * option - 1 -: 5]),
-                .decided_at(option_at[10 * option - 1 -: 10]),
-                .next_position(option_next[10 * option - 1 -: 10]),
-                .next_after_pad1(option_after_pad1[option - 1]),
-                .next_padding_run(option_run[3 * option - 1 -: 3]),
-                .is_telemetry(option_is_telemetry[option - 1]),
-                .telemetry_found(),
-                .telemetry_length(),
-                .record_count(),
-                .free_slots()
+                .pad1(start_pad1[start]),
+                .padn(start_padn[start]),
+                .telemetry(start_telemetry[start]),
+                .overrun_here(start_overrun_here[start]),
+                .overrun_after(start_overrun_after[start]),
+                .amount(start_amount[4 * start +: 4]),
+                .fault(start_fault[2 * start +: 2]),
+                .next_position(start_next[10 * start +: 10]),
+                .reaches_end(start_reaches_end[start]),
+                .before_end(start_before_end[start])
             );
         end
     endgenerate
-    /* verilator lint_on PINCONNECTEMPTY */
 
-    wire [9:0] second_offset = first_next - walk_base;
-    wire [2:0] pick = second_offset[2:0] - 3'd1;
-    wire       second_decided = option_decided[pick];
-    wire [4:0] second_code = option_code[5 * pick +: 5];
-    wire [9:0] second_at = option_at[10 * pick +: 10];
-    wire [9:0] second_next = option_next[10 * pick +: 10];
-    wire       second_after_pad1 = option_after_pad1[pick];
-    wire [2:0] second_run = option_run[3 * pick +: 3];
-    wire       second_is_telemetry = option_is_telemetry[pick];
+    // facts of one start, from bit 10 down (pad1, padn, telemetry, overrun at the start,
+    // overrun at the length byte, padding amount, telemetry fault)
+    reg [76:0] pair_facts;
+    integer fact_index;
 
-    // a telemetry tlv is left for the next cycle, where its fields fit the window
-    wire second_enable = !first_decided && (first_next < header_end) && (second_offset < 10'd7) && (second_offset != 10'd0) &&
-                         !second_is_telemetry;
-    wire       walk_decided = first_decided || (second_enable && second_decided);
-    wire [4:0] walk_code = first_decided ? first_code : second_code;
-    wire [9:0] walk_at = first_decided ? first_at : second_at;
-    wire [9:0] walk_next = second_enable ? second_next : first_next;
-    wire       walk_end = !walk_decided && (walk_next >= header_end);
-    wire       tlv_here = (walk_word == tlv_position[9:2]);
-    wire       walk_ready = (walk_state == W_WALK) && ((walk_count >= 3'd2) || (walk_count == 3'd1 && walk0[32]));
-    wire       walk_step = walk_ready && tlv_here;
-    assign walk_pop = (walk_ready && (!tlv_here || walk_decided || walk_end ||
-                                      (walk_next[9:2] != tlv_position[9:2]))) ||
-                      ((walk_state == W_FLUSH) && (walk_count != 3'd0));
-    wire       walk_tail = walk_pop && walk0[33];
+    always @* begin
+        for (fact_index = 0; fact_index < 7; fact_index = fact_index + 1)
+            pair_facts[11 * fact_index +: 11] = {start_pad1[fact_index], start_padn[fact_index],
+                                                 start_telemetry[fact_index], start_overrun_here[fact_index],
+                                                 start_overrun_after[fact_index], start_amount[4 * fact_index +: 4],
+                                                 start_fault[2 * fact_index +: 2]};
+    end
+
+    // Moves from a first start at offsets 0 to 3 (stay, offset, words to skip, end, second
+    // taken, second start). A second start at offsets 1 to 6 is taken in the same cycle
+    // unless it is telemetry, whose fields need the next window.
+    reg [59:0] pair_moves;
+    reg [9:0]  first_position;
+    reg [9:0]  final_position;
+    reg [2:0]  second_start;
+    reg        second_taken;
+    integer move_index;
+
+    always @* begin
+        for (move_index = 0; move_index < 4; move_index = move_index + 1) begin
+            first_position = start_next[10 * move_index +: 10];
+            second_start = first_position[2:0];
+            second_taken = (first_position[9:3] == 7'd0) && (second_start != 3'd0) && (second_start != 3'd7) &&
+                           start_before_end[second_start] && !start_telemetry[second_start];
+            final_position = second_taken ? start_next[10 * second_start +: 10] : first_position;
+            pair_moves[15 * move_index +: 15] = {final_position[9:2] == 8'd0, final_position[1:0],
+                                                 final_position[8:2] - 7'd1,
+                                                 second_taken ? start_reaches_end[second_start] :
+                                                                start_reaches_end[move_index],
+                                                 second_taken, second_start};
+        end
+    end
+
+    // decoded words, held in distributed ram
+    reg  [201:0] walk_memory [0:7];
+    reg  [2:0]   walk_write;
+    reg  [2:0]   walk_read;
+    reg  [3:0]   walk_count;
+    wire         walk_pop;
+
+    always @(posedge clk) begin
+        if (pair_valid)
+            walk_memory[walk_write] <= {pair_tail, pair_word, pair_data[55:0], pair_facts, pair_moves};
+        if (rst || port_down) begin
+            walk_write <= 3'd0;
+            walk_read <= 3'd0;
+            walk_count <= 4'd0;
+        end else begin
+            walk_write <= walk_write + {2'd0, pair_valid};
+            walk_read <= walk_read + {2'd0, walk_pop};
+            walk_count <= walk_count + {3'd0, pair_valid} - {3'd0, walk_pop};
+        end
+    end
+
+    wire [201:0] walk_entry = walk_memory[walk_read];
+    wire         entry_tail = walk_entry[201];
+    wire [7:0]   entry_word = walk_entry[200:193];
+    wire [55:0]  entry_bytes = walk_entry[192:137];
+    wire [76:0]  entry_facts = walk_entry[136:60];
+    wire [59:0]  entry_moves = walk_entry[59:0];
+
+    // walk through the decoded words
+    reg  [1:0]  walk_state;
+    reg         walk_bank;
+    reg  [1:0]  walk_offset;
+    reg  [6:0]  walk_skip;
+    wire        walk_have = (walk_count != 4'd0);
+    wire [14:0] move = entry_moves[15 * walk_offset +: 15];
+    wire        move_stay = move[14];
+    wire        move_end = move[4];
+    wire        move_second = move[3];
+    wire [2:0]  move_start = move[2:0];
+    wire        skipping = (walk_skip != 7'd0);
+    wire        walk_step = (walk_state == W_WALK) && walk_have && !skipping;
+    assign walk_pop = walk_have && ((walk_state == W_FLUSH) ||
+                                    ((walk_state == W_WALK) && (skipping || !move_stay)));
+    wire        walk_tail = walk_pop && entry_tail;
+
+    // check stage
+    reg         check_step;
+    reg         check_tail;
+    reg         check_end;
+    reg         check_second;
+    reg  [1:0]  check_first_start;
+    reg  [2:0]  check_second_start;
+    reg  [10:0] check_first_facts;
+    reg  [10:0] check_second_facts;
+    reg  [7:0]  check_word;
+    reg  [7:0]  check_length;
+    reg  [7:0]  check_records;
+    reg  [7:0]  check_free;
+    reg         check_stopped;
+    reg         after_pad1;
+    reg  [2:0]  padding_run;
+    reg         telemetry_seen;
+
+    // result from bit 13 down (decided, code, offset of the deciding byte, after pad1,
+    // padding run, telemetry found)
+    function [13:0] check_start;
+        input [10:0] facts;
+        input        previous_pad1;
+        input [2:0]  run;
+        input        seen;
+        reg   [4:0]  sum;
+        begin
+            sum = {2'd0, run} + {1'b0, facts[5:2]};
+            if (facts[10])
+                check_start = {previous_pad1 || (run == 3'd7), previous_pad1 ? PAD1_RUN : PADDING_LONG, 3'd0,
+                               1'b1, run + 3'd1, 1'b0};
+            else if (facts[7])
+                check_start = {1'b1, TLV_OVERRUN, 3'd0, 4'd0, 1'b0};
+            else if (facts[8] && seen)
+                check_start = {1'b1, BAD_TELEMETRY_TLV, 3'd0, 4'd0, 1'b0};
+            else if (facts[6])
+                check_start = {1'b1, TLV_OVERRUN, 3'd1, 4'd0, 1'b0};
+            else if (facts[9])
+                check_start = {sum > 5'd7, PADDING_LONG, 3'd1, 1'b0, sum[2:0], 1'b0};
+            else if (facts[8])
+                check_start = {facts[1:0] != 2'd0, BAD_TELEMETRY_TLV,
+                               (facts[1:0] == 2'd3) ? 3'd4 : {1'b0, facts[1:0]}, 4'd0, facts[1:0] == 2'd0};
+            else
+                check_start = {1'b0, TLV_OVERRUN, 3'd0, 4'd0, 1'b0};
+        end
+    endfunction
+
+    wire [13:0] first_check = check_start(check_first_facts, after_pad1, padding_run, telemetry_seen);
+    wire [13:0] second_check = check_start(check_second_facts, first_check[4], first_check[3:1],
+                                           telemetry_seen || first_check[0]);
+    wire        first_decided = first_check[13];
+    wire        check_decided = check_step && (first_decided || (check_second && second_check[13]));
+    wire [4:0]  check_code = first_decided ? first_check[12:8] : second_check[12:8];
+    wire [3:0]  check_offset = first_decided ? {2'd0, check_first_start} + {1'b0, first_check[7:5]} :
+                                               {1'b0, check_second_start} + {1'b0, second_check[7:5]};
+    wire        check_found = check_step && first_check[0];
+    wire        check_live = !check_stopped && (check_step || check_tail);
+
+    // results into the bank state
+    reg         result_valid;
+    reg         result_decided;
+    reg         result_end;
+    reg         result_finish;
+    reg         result_found;
+    reg  [4:0]  result_code;
+    reg  [9:0]  result_at;
+    reg  [9:0]  result_position;
+    reg  [7:0]  result_length;
+    reg  [7:0]  result_records;
+    reg         result_full;
+
+    wire walk_idle = (walk_state == W_IDLE) && !check_step && !check_tail && !result_valid;
 
     // frame word pop
+    // A feed word needs room for three decoded words behind the count (the pair in flight,
+    // its own pair and the tail pair), so the reader waits above five of the eight.
     wire at_request = (parse_state == P_SID) && (word_index == {7'd0, ip_word} + 11'd9);
     wire feed_word = (parse_state == P_TLV) && (word_index >= {4'd0, feed_start});
     wire parse_allows = at_request ? !lookup_pending :
-                        (parse_state == P_SRH1) ? (walk_state == W_IDLE) :
-                        feed_word ? (walk_count != 3'd4) : 1'b1;
+                        (parse_state == P_SRH1) ? walk_idle :
+                        feed_word ? (walk_count <= 4'd5) : 1'b1;
     wire frame_pop = (reader_state == R_FRAME) && head_valid && parse_allows &&
                      ((word_index < BANK_WORDS) || !body_full);
     wire tag0_pop = (reader_state == R_TAG0) && head_valid && !bank_busy[read_bank];
@@ -366,7 +464,6 @@ module egress_rewriter #(
     wire discard_pop = (reader_state == R_DISCARD) && head_valid && !(queue0[32] && !queue0[35]);
 
     assign walk_push = frame_pop && feed_word;
-    assign walk_flush = port_down;
 
     assign queue_pop = !port_down && (tag0_pop || tag1_pop || frame_pop || discard_pop);
 
@@ -406,6 +503,10 @@ module egress_rewriter #(
             bank_lookup_done <= 2'b00;
             bank_walking <= 2'b00;
             walk_state <= W_IDLE;
+            check_step <= 1'b0;
+            check_tail <= 1'b0;
+            result_valid <= 1'b0;
+            verdict_pending <= 1'b0;
         end else begin
             request <= 1'b0;
 
@@ -424,36 +525,73 @@ module egress_rewriter #(
             if (emit_release)
                 bank_busy[emit_bank] <= 1'b0;
 
+            verdict_pending <= 1'b0;
+
             // tlv walk
             if (walk_step) begin
-                tlv_position <= walk_next;
-                after_pad1 <= second_enable ? second_after_pad1 : first_after_pad1;
-                padding_run <= second_enable ? second_run : first_run;
-                if (first_telemetry) begin
+                walk_offset <= move[13:12];
+                walk_skip <= move_stay ? 7'd0 : move[11:5];
+            end else if (walk_pop && skipping) begin
+                walk_skip <= walk_skip - 7'd1;
+            end
+            if (walk_tail)
+                walk_state <= W_IDLE;
+            else if (walk_state == W_WALK && ((walk_step && move_end) || (result_valid && result_decided)))
+                walk_state <= W_FLUSH;
+
+            check_step <= walk_step;
+            check_tail <= walk_tail && (walk_state == W_WALK);
+            check_end <= walk_step && move_end;
+            check_second <= move_second;
+            check_first_start <= walk_offset;
+            check_second_start <= move_start;
+            check_first_facts <= entry_facts[11 * walk_offset +: 11];
+            check_second_facts <= entry_facts[11 * move_start +: 11];
+            check_word <= entry_word;
+            check_length <= entry_bytes[55 - 8 * walk_offset -: 8];
+            check_records <= entry_bytes[39 - 8 * walk_offset -: 8];
+            check_free <= entry_bytes[31 - 8 * walk_offset -: 8];
+
+            if (check_step && !check_stopped) begin
+                after_pad1 <= check_second ? second_check[4] : first_check[4];
+                padding_run <= check_second ? second_check[3:1] : first_check[3:1];
+                if (first_check[0])
                     telemetry_seen <= 1'b1;
+            end
+            if (check_live && (check_decided || check_end || check_tail))
+                check_stopped <= 1'b1;
+
+            result_valid <= check_live;
+            result_decided <= check_decided;
+            result_end <= check_end;
+            result_finish <= check_decided || check_end || check_tail;
+            result_found <= check_found;
+            result_code <= check_code;
+            result_at <= {check_word, 2'b00} + {6'd0, check_offset};
+            result_position <= {check_word, check_first_start};
+            result_length <= check_length;
+            result_records <= check_records;
+            result_full <= ({1'b0, check_records} + {1'b0, check_free}) >= 9'd15;
+
+            if (result_valid) begin
+                if (result_found) begin
                     bank_telemetry[walk_bank] <= 1'b1;
-                    bank_telemetry_at[walk_bank] <= tlv_position;
-                    bank_telemetry_length[walk_bank] <= first_length;
-                    bank_records[walk_bank] <= first_records;
-                    bank_free[walk_bank] <= first_free;
+                    bank_telemetry_at[walk_bank] <= result_position;
+                    bank_telemetry_length[walk_bank] <= result_length;
+                    bank_records[walk_bank] <= result_records;
+                    bank_full[walk_bank] <= result_full;
                 end
-                if (walk_decided) begin
+                if (result_decided) begin
                     bank_pass[walk_bank] <= 1'b1;
-                    bank_code[walk_bank] <= walk_code;
-                    bank_at[walk_bank] <= walk_at;
-                end else if (walk_end) begin
+                    bank_code[walk_bank] <= result_code;
+                    bank_at[walk_bank] <= result_at;
+                end else if (result_end) begin
                     bank_walked[walk_bank] <= 1'b1;
                     bank_at[walk_bank] <= header_end - 10'd1;
                 end
+                if (result_finish)
+                    bank_walking[walk_bank] <= 1'b0;
             end
-            if (walk_pop)
-                walk_word <= walk_word + 8'd1;
-            if (walk_state == W_WALK && (walk_tail || (walk_step && (walk_decided || walk_end)))) begin
-                bank_walking[walk_bank] <= 1'b0;
-                walk_state <= walk_tail ? W_IDLE : W_FLUSH;
-            end
-            if (walk_state == W_FLUSH && walk_tail)
-                walk_state <= W_IDLE;
 
             if (port_down) begin
                 // cut the frame in flight; the emitter ends or drops it
@@ -467,6 +605,9 @@ module egress_rewriter #(
                 reader_state <= R_DISCARD;
                 parse_state <= P_DONE;
                 walk_state <= W_IDLE;
+                check_step <= 1'b0;
+                check_tail <= 1'b0;
+                result_valid <= 1'b0;
                 bank_walking[walk_bank] <= 1'b0;
             end else begin
                 case (reader_state)
@@ -507,12 +648,11 @@ module egress_rewriter #(
                             target <= 8'd3;
                             vlan_count <= 2'd0;
                             word_index <= 11'd0;
-                            if (tag_bad || tag_head[20] || !cfg_en) begin
-                                bank_pass[read_bank] <= 1'b1;
-                                bank_final[read_bank] <= 1'b1;
-                                bank_code[read_bank] <= tag_bad ? TAG_ERROR : tag_head[20] ? CHIP_SKIP : DISABLED;
-                                parse_state <= P_DONE;
-                            end
+                            verdict_pending <= 1'b1;
+                            verdict_bank <= read_bank;
+                            verdict_bad <= tag_bad;
+                            verdict_skip <= tag_head[20];
+                            verdict_disabled <= !cfg_en;
                             if (head_last) begin
                                 bank_ended[read_bank] <= 1'b1;
                                 bank_error[read_bank] <= queue0[32];
@@ -573,6 +713,9 @@ module egress_rewriter #(
                                     if (word_index[7:0] == target) begin
                                         bank_ip[read_bank] <= ip_word;
                                         bank_payload[read_bank] <= {field0, field1};
+                                        bank_expected[read_bank] <= {11'd0, ip_word, 2'b00} + {1'b0, field0, field1} + 17'd44;
+                                        bank_mtu_insert[read_bank] <= ({field0, field1} > 16'd1936);
+                                        bank_mtu_append[read_bank] <= ({field0, field1} > 16'd1944);
                                         current_header <= field2;
                                         target <= target + 8'd5;
                                         parse_state <= P_SID;
@@ -642,15 +785,16 @@ module egress_rewriter #(
                                 P_SRH1: begin
                                     if (word_index[7:0] == target) begin
                                         bank_segment_end[read_bank] <= segment_list_end[6:0];
-                                        tlv_position <= {segment_list_end[7:0], 2'b00};
                                         header_end <= {srh_end_word[7:0], 2'b00};
+                                        feed_start <= segment_list_end[6:0];
+                                        feed_end <= srh_end_word[6:0];
+                                        walk_bank <= read_bank;
+                                        walk_offset <= 2'd0;
+                                        walk_skip <= 7'd0;
+                                        check_stopped <= 1'b0;
                                         after_pad1 <= 1'b0;
                                         padding_run <= 3'd0;
                                         telemetry_seen <= 1'b0;
-                                        feed_start <= segment_list_end[6:0];
-                                        feed_end <= srh_end_word[6:0];
-                                        walk_word <= segment_list_end[7:0];
-                                        walk_bank <= read_bank;
                                         parse_state <= P_TLV;
                                         if (segment_list_end > srh_end_word) begin
                                             bank_pass[read_bank] <= 1'b1;
@@ -689,6 +833,14 @@ module egress_rewriter #(
                         end
                     end
                 endcase
+            end
+
+            // tag verdict, a cycle after the tag so that its check byte is off the bank state path
+            if (verdict_pending && (verdict_bad || verdict_skip || verdict_disabled)) begin
+                bank_pass[verdict_bank] <= 1'b1;
+                bank_final[verdict_bank] <= 1'b1;
+                bank_code[verdict_bank] <= verdict_bad ? TAG_ERROR : verdict_skip ? CHIP_SKIP : DISABLED;
+                parse_state <= P_DONE;
             end
         end
     end
@@ -743,13 +895,12 @@ module egress_rewriter #(
     wire [15:0] emit_bytes = bank_bytes[emit_bank];
     wire [9:0]  emit_at = bank_at[emit_bank];
     wire        emit_telemetry = bank_telemetry[emit_bank];
-    wire [8:0]  emit_sum = {1'b0, bank_records[emit_bank]} + {1'b0, bank_free[emit_bank]};
-    wire [16:0] emit_grown = {1'b0, bank_payload[emit_bank]} + (emit_telemetry ? 17'd16 : 17'd24);
+    wire [15:0] emit_grown = bank_payload[emit_bank] + (emit_telemetry ? 16'd16 : 16'd24);
     wire [4:0]  lookup_code = bank_ecc[emit_bank] ? LOOKUP_ECC :
                               !bank_hit[emit_bank] ? LOOKUP_MISS :
                               !bank_profile[emit_bank][0] ? PROFILE_OFF :
-                              (emit_telemetry && emit_sum >= 9'd15) ? TLV_FULL :
-                              (emit_grown > 17'd1960) ? MTU :
+                              (emit_telemetry && bank_full[emit_bank]) ? TLV_FULL :
+                              (emit_telemetry ? bank_mtu_append[emit_bank] : bank_mtu_insert[emit_bank]) ? MTU :
                               emit_telemetry ? REWRITE_APPEND : REWRITE_INSERT;
     wire        emit_truncated = ({6'd0, emit_at} + 16'd4 >= emit_bytes);
     wire        emit_confirmed = emit_ended ? !emit_truncated :
@@ -770,8 +921,7 @@ module egress_rewriter #(
                             TRUNCATED;
     wire        emit_hit = emit_lookup_ready && bank_hit[emit_bank] && !bank_ecc[emit_bank] &&
                            !emit_truncated;
-    wire [16:0] emit_expected = {11'd0, bank_ip[emit_bank], 2'b00} + {1'b0, bank_payload[emit_bank]} + 17'd44;
-    wire        emit_mismatch = {1'b0, emit_bytes} != emit_expected;
+    wire        emit_mismatch = {1'b0, emit_bytes} != bank_expected[emit_bank];
 
     // edit list of the frame being emitted
 
@@ -826,7 +976,8 @@ module egress_rewriter #(
     wire        insert_last = (phase == PH_INSERT) && (insert_index == growth_words);
     wire [10:0] source_word = insert_last ? {4'd0, insert_word} : fetch_word;
     wire        needs_source = (phase == PH_TAIL) || insert_last || (in_head && (!at_insert || insert_lane != 2'd0));
-    wire        from_body = source_word >= BANK_WORDS;
+    reg         fetch_body;
+    wire        from_body = !insert_last && fetch_body;
     wire        source_ready = from_body ? (body_count != 3'd0) : (source_word < emit_words);
     wire        source_last = from_body ? body_head[35] :
                               (emit_ended && (source_word + 11'd1 == emit_words));
@@ -940,7 +1091,7 @@ module egress_rewriter #(
                         insert_lane <= insert_point[1:0];
                         stamp_offset <= {2'b00, insert_point} - 12'd2 + (emit_telemetry ? 12'd7 : 12'd15);
                         payload_word <= {3'd0, bank_ip[emit_bank]} + 7'd1;
-                        payload_value <= emit_grown[15:0];
+                        payload_value <= emit_grown;
                         srh_patch_word <= bank_srh[emit_bank];
                         srh_patch_value <= bank_srh_length[emit_bank] + (emit_telemetry ? 8'd2 : 8'd3);
                         length_patch_word <= length_byte[9:2];
@@ -973,6 +1124,7 @@ module egress_rewriter #(
                         emit_state <= E_RUN;
                         phase <= rewrite ? PH_HEAD : PH_TAIL;
                         fetch_word <= 11'd0;
+                        fetch_body <= 1'b0;
                         insert_index <= 3'd1;
                         sent_bytes <= 15'd0;
                     end
@@ -999,18 +1151,21 @@ module egress_rewriter #(
                                     insert_index <= 3'd1;
                                 end else begin
                                     fetch_word <= fetch_word + 11'd1;
+                                    fetch_body <= (fetch_word >= BANK_WORDS - 11'd1);
                                 end
                             end
                             PH_INSERT: begin
                                 if (insert_last) begin
                                     phase <= PH_TAIL;
                                     fetch_word <= {4'd0, insert_word} + 11'd1;
+                                    fetch_body <= ({4'd0, insert_word} >= BANK_WORDS - 11'd1);
                                 end else begin
                                     insert_index <= insert_index + 3'd1;
                                 end
                             end
                             default: begin
                                 fetch_word <= fetch_word + 11'd1;
+                                fetch_body <= (fetch_word >= BANK_WORDS - 11'd1);
                             end
                         endcase
 
@@ -1088,6 +1243,10 @@ module egress_rewriter #(
     assign evt_hit = event_hit;
     assign evt_entry = event_entry;
     assign evt_bytes = event_bytes;
+
+    // profile bits this release does not use, a body word's own error bit (the frame's error
+    // is taken from the bank state), and the found flag of a second start, which is never telemetry
+    wire unused_bits = &{1'b0, lk_profile[28:9], body_head[32], second_check[0]};
 
 endmodule
 

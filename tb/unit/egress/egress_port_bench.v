@@ -12,6 +12,7 @@ module egress_port_bench #(
     output integer frames_in,
     output integer frames_out,
     output integer max_queue,
+    output integer walk_peak,
     output integer latency_min,
     output integer latency_max
 );
@@ -155,9 +156,89 @@ module egress_port_bench #(
         end
     endtask
 
+    // Receive clock stops of this port's chip link (link 6 + port). Event times count from the
+    // 1PPS edge and traffic starts 1 us after it, at byte time 200, and byte time b is on the
+    // lane at cycle b / 2 + 4.
+    localparam integer MAX_STOPS = 8;
+    localparam integer TRAFFIC_START_NS = 1000;
+    localparam integer DETECT_NS = 8000;
+    localparam integer RELEASE_NS = 100000;
+    integer stop_byte [0:MAX_STOPS-1];
+    integer release_byte [0:MAX_STOPS-1];
+    integer down_from [0:MAX_STOPS-1];
+    integer down_until [0:MAX_STOPS-1];
+    integer stop_count;
+
+    task load_events;
+        integer fd, count, at, link, index, line;
+        reg [8*16-1:0] name;
+        reg [1023:0] path;
+        begin
+            stop_count = 0;
+            $sformat(path, "%0s/events.txt", case_dir);
+            fd = $fopen(path, "r");
+            if (fd != 0) begin
+                line = 1;
+                count = $fscanf(fd, "%d %s %d", at, name, link);
+                while (count == 3) begin
+                    if (name == "clock_stop" && link == 6 + PORT) begin
+                        if (stop_count == MAX_STOPS) begin
+                            $display("FAIL port %0d: more than %0d clock stops", PORT, MAX_STOPS);
+                            errors = errors + 1;
+                        end else begin
+                            stop_byte[stop_count] = (at - TRAFFIC_START_NS) / 8 + 200;
+                            down_from[stop_count] = (at + DETECT_NS - TRAFFIC_START_NS) / 16 + 104;
+                            release_byte[stop_count] = -1;
+                            stop_count = stop_count + 1;
+                        end
+                    end else if (name == "clock_start" && link == 6 + PORT) begin
+                        if (stop_count == 0 || release_byte[stop_count - 1] >= 0) begin
+                            $display("FAIL port %0d: clock_start without a clock_stop", PORT);
+                            errors = errors + 1;
+                        end else begin
+                            release_byte[stop_count - 1] = (at + RELEASE_NS - TRAFFIC_START_NS) / 8 + 200;
+                            down_until[stop_count - 1] = (at + RELEASE_NS - TRAFFIC_START_NS) / 16 + 104;
+                        end
+                    end else if (name != "clock_stop" && name != "clock_start") begin
+                        $display("FAIL port %0d: event %0s is not modelled by this testbench", PORT, name);
+                        errors = errors + 1;
+                    end
+                    line = line + 1;
+                    count = $fscanf(fd, "%d %s %d", at, name, link);
+                end
+                // a partial line is an error, an empty scan at the end of the file is not
+                if (count > 0 || (count == 0 && !$feof(fd))) begin
+                    $display("FAIL port %0d: events.txt line %0d unparsed", PORT, line);
+                    errors = errors + 1;
+                end
+                $fclose(fd);
+                for (index = 0; index < stop_count; index = index + 1) begin
+                    if (release_byte[index] < 0) begin
+                        $display("FAIL port %0d: clock stop without a clock_start", PORT);
+                        errors = errors + 1;
+                        release_byte[index] = 32'h7FFFFFFF;
+                        down_until[index] = 32'h7FFFFFFF;
+                    end
+                end
+            end
+        end
+    endtask
+
+    function word_lost;
+        input integer last_time;
+        input integer frame_start;
+        integer index;
+        begin
+            word_lost = 1'b0;
+            for (index = 0; index < stop_count; index = index + 1)
+                if (last_time >= stop_byte[index] && frame_start < release_byte[index])
+                    word_lost = 1'b1;
+        end
+    endfunction
+
     task load_input;
         integer fd, gap, length, rx_error, count, index, frame, byte_time, last_time;
-        integer stream, words, lane, value, position;
+        integer stream, words, lane, value, position, frame_start;
         reg [31:0] fcs;
         reg error;
         reg [35:0] word;
@@ -180,6 +261,7 @@ module egress_port_bench #(
                         wire_bytes[index] = value[7:0];
                     end
                     byte_time = byte_time + gap;
+                    frame_start = byte_time;
 
                     // receive mac packing, two pad bytes ahead of the frame
                     error = (rx_error >= 0) && (rx_error < length);
@@ -229,11 +311,14 @@ module egress_port_bench #(
                             last_time = byte_time + 8 + 4 * (index - 2) + 1;
                         if (last_time > byte_time + length - 1)
                             last_time = byte_time + length - 1;
-                        word_data[word_total] = word;
-                        word_cycle[word_total] = last_time / 2 + 4;
-                        word_frame[word_total] = frame;
-                        word_position[word_total] = index;
-                        word_total = word_total + 1;
+                        // words the stopped clock never delivers
+                        if (!word_lost(last_time, frame_start)) begin
+                            word_data[word_total] = word;
+                            word_cycle[word_total] = last_time / 2 + 4;
+                            word_frame[word_total] = frame;
+                            word_position[word_total] = index;
+                            word_total = word_total + 1;
+                        end
                     end
                     byte_time = byte_time + length;
                     frame = frame + 1;
@@ -264,6 +349,9 @@ module egress_port_bench #(
                     expect_stamp[expect_total] = stamp;
                     expect_mode[expect_total] = mode;
                     expect_outcome[expect_total] = outcome;
+                    // a negative length marks a cut frame, its uncut bytes follow
+                    if (length < 0)
+                        length = -length;
                     for (index = 0; index < length; index = index + 1) begin
                         count = $fscanf(fd, "%h", value);
                         expect_bytes[total + index] = value[7:0];
@@ -299,8 +387,19 @@ module egress_port_bench #(
     wire [11:0] evt_entry;
     wire [13:0] evt_bytes;
 
+    // port_down from 8 us after a clock stop until 100 us after the clock returns
+    reg     link_down;
+    integer stop_index;
+
+    always @(posedge clk) begin
+        link_down <= 1'b0;
+        for (stop_index = 0; stop_index < stop_count; stop_index = stop_index + 1)
+            if (cycle + 1 >= down_from[stop_index] && cycle + 1 < down_until[stop_index])
+                link_down <= 1'b1;
+    end
+
     egress_rewriter #(.PORT(PORT)) dut (
-        .clk(clk), .rst(rst), .port_down(port_down),
+        .clk(clk), .rst(rst), .port_down(port_down || link_down),
         .in_valid(in_valid), .in_ready(in_ready), .in_data(in_data),
         .out_valid(out_valid), .out_ready(out_ready), .out_data(out_data),
         .lk_req(lk_req), .lk_sid(lk_sid), .lk_rsp(lk_rsp), .lk_hit(lk_hit), .lk_ecc(lk_ecc),
@@ -320,7 +419,7 @@ module egress_port_bench #(
     integer    fifo_read, fifo_write, fifo_count, next_word;
     integer    header_cycle [0:MAX_FRAMES-1];
 
-    assign in_valid = (fifo_count > 0);
+    assign in_valid = (fifo_count > 0) && !link_down;
     assign in_data = fifo[fifo_read % FIFO_DEPTH];
 
     always @(posedge clk) begin
@@ -328,6 +427,15 @@ module egress_port_bench #(
             fifo_read <= 0;
             fifo_write <= 0;
             fifo_count <= 0;
+        end else if (link_down) begin
+            // the crossing fifo is held empty on both sides
+            fifo_read <= fifo_write;
+            fifo_count <= 0;
+            if (next_word < word_total && word_cycle[next_word] <= cycle) begin
+                $display("FAIL port %0d: input word %0d arrives while the port is down", PORT, next_word);
+                errors = errors + 1;
+                next_word = next_word + 1;
+            end
         end else begin : fifo_step
             integer pushed, popped;
             pushed = 0;
@@ -404,6 +512,11 @@ module egress_port_bench #(
         end
     end
 
+    // the walk keeps up with the input when its queue of decoded words stays short
+    always @(posedge clk)
+        if (!rst && dut.walk_count > walk_peak)
+            walk_peak = dut.walk_count;
+
     // events of forwarded frames, in order
 
     integer event_code_queue [0:MAX_FRAMES-1];
@@ -434,7 +547,8 @@ module egress_port_bench #(
     integer   got_stamp;
 
     task check_frame;
-        integer index, compare, start, lanes_diff;
+        integer index, compare, start, lanes_diff, whole;
+        reg cut;
         begin
             frame_errors = 0;
             if (frames_out >= expect_total) begin
@@ -442,14 +556,17 @@ module egress_port_bench #(
                 frame_errors = frame_errors + 1;
             end else begin
                 start = expect_start[frames_out];
-                if (got_count != expect_length[frames_out]) begin
-                    $display("FAIL port %0d frame %0d: length %0d, expected %0d", PORT, frames_out,
-                             got_count, expect_length[frames_out]);
+                cut = expect_length[frames_out] < 0;
+                whole = cut ? -expect_length[frames_out] : expect_length[frames_out];
+                if (cut ? (got_count < 4 || got_count > whole) : (got_count != whole)) begin
+                    $display("FAIL port %0d frame %0d: length %0d, expected %0s%0d", PORT, frames_out,
+                             got_count, cut ? "4 to " : "", whole);
                     frame_errors = frame_errors + 1;
                 end
-                if (got_rewritten != (expect_mode[frames_out] != 0)) begin
-                    $display("FAIL port %0d frame %0d: rewritten flag %0d, fcs mode %0d", PORT, frames_out,
-                             got_rewritten, expect_mode[frames_out]);
+                // a rewritten frame has a stamp offset, a cut pass-through frame a stomped fcs too
+                if (got_rewritten != (expect_stamp[frames_out] >= 0)) begin
+                    $display("FAIL port %0d frame %0d: rewritten flag %0d, stamp offset %0d", PORT, frames_out,
+                             got_rewritten, expect_stamp[frames_out]);
                     frame_errors = frame_errors + 1;
                 end
                 if (got_rewritten && got_stamp != expect_stamp[frames_out]) begin
@@ -462,11 +579,14 @@ module egress_port_bench #(
                              got_error, expect_mode[frames_out]);
                     frame_errors = frame_errors + 1;
                 end
+                // a cut frame's own last four bytes become the stomped fcs
                 compare = got_count;
-                if (expect_length[frames_out] < compare)
-                    compare = expect_length[frames_out];
-                if (expect_mode[frames_out] != 0 && compare > expect_length[frames_out] - 4)
-                    compare = expect_length[frames_out] - 4;
+                if (whole < compare)
+                    compare = whole;
+                if (cut)
+                    compare = got_count - 4;
+                else if (expect_mode[frames_out] != 0 && compare > whole - 4)
+                    compare = whole - 4;
                 lanes_diff = 0;
                 for (index = 0; index < compare; index = index + 1) begin
                     if (got_bytes[index] != expect_bytes[start + index]) begin
@@ -548,6 +668,7 @@ module egress_port_bench #(
         errors = 0;
         frames_out = 0;
         max_queue = 0;
+        walk_peak = 0;
         latency_min = 1000000;
         latency_max = 0;
         next_word = 0;
@@ -572,6 +693,7 @@ module egress_port_bench #(
         for (index = 0; index < MAX_FRAMES; index = index + 1)
             header_cycle[index] = -1;
         load_registers;
+        load_events;
         load_input;
         load_expected;
         wait (!rst);

@@ -13,6 +13,7 @@ TLV_TYPE = 0xFC
 DOMAIN = 0x0042
 RECORD_BASE = 0x30
 MTU = 2000
+TRAFFIC_START_NS = 1000
 WINDOW = 256
 
 INSERT, APPEND, TAG_ERROR, CHIP_SKIP, DISABLED, NOT_IPV6, NOT_SRV6, BEYOND_WINDOW = range(8)
@@ -125,6 +126,7 @@ class Case:
         for index, value in enumerate(HIT):
             self.sids[value] = profile_of(index)
         self.sids[OFF] = profile_of(0) & ~1
+        self.events = []
 
     def add(self, port, wire, outcome, frame=None, queue=0, depth=0, rx_error=-1, gap=None):
         if gap is None:
@@ -161,9 +163,29 @@ class Case:
         crc = zlib.crc32(bytes(out)) ^ (0xFFFFFFFF if error else 0)
         self.outputs[port].append((bytes(out) + crc.to_bytes(4, "little"), stamp, 2 if error else 1, outcome))
 
+    def stop(self, port, wire, outcome, frame, at, started):
+        # the chip link clock stops at byte `at` of this frame and returns 20 us later, so the
+        # frame is dropped, or cut with a stomped fcs when its output had started
+        start = sum(gap + len(data) for gap, data, _ in self.inputs[port])
+        count = len(self.outputs[port])
+        self.add(port, wire, outcome, frame)
+        start += self.inputs[port][-1][0]
+        stop_ns = TRAFFIC_START_NS + 8 * (start + at)
+        self.events += [(stop_ns, "clock_stop", 6 + port), (stop_ns + 20000, "clock_start", 6 + port)]
+        if started:
+            data, stamp, _, code = self.outputs[port][-1]
+            crc = zlib.crc32(data[:-4]) ^ 0xFFFFFFFF
+            self.outputs[port][-1] = (data[:-4] + crc.to_bytes(4, "little"), stamp, 2, code, True)
+        else:
+            del self.outputs[port][count:]
+        # the next frame starts after the port is released, 100 us after the clock returns
+        self.growth[port] = 20000
+
     def write(self, root):
         folder = os.path.join(root, self.name)
         os.makedirs(folder, exist_ok=True)
+        if self.events:
+            save(folder, "events.txt", ["%d %s %d" % event for event in sorted(self.events)])
         lines = ["0 000010 %08x" % self.egress_mask, "0 000014 %08x" % NODE_ID,
                  "0 000018 %08x" % (DOMAIN << 16 | TLV_TYPE)]
         for slot, (value, word) in enumerate(self.sids.items()):
@@ -178,8 +200,9 @@ class Case:
                 lines += ["%d %d %d" % (gap, len(wire), rx_error), " ".join("%02x" % b for b in wire)]
             save(folder, "in_chip%d.txt" % port, lines)
             lines = []
-            for data, stamp, mode, outcome in self.outputs[port]:
-                lines += ["%d %d %d %d" % (len(data), stamp, mode, outcome), " ".join("%02x" % b for b in data)]
+            for data, stamp, mode, outcome, *cut in self.outputs[port]:
+                length = -len(data) if cut else len(data)
+                lines += ["%d %d %d %d" % (length, stamp, mode, outcome), " ".join("%02x" % b for b in data)]
             save(folder, "out_phy%d.txt" % port, lines)
 
 
@@ -372,6 +395,25 @@ def case_tag():
     return case
 
 
+def case_port_down():
+    # a receive clock stop on every port, at a different point of the frame
+    case = Case("d_port_down")
+    long_tlv = tlv(0x41, filler(150, 3))
+    for port, (at, outcome, started) in enumerate([(4, INSERT, False), (30, INSERT, False),
+                                                    (130, INSERT, False), (60, NOT_IPV6, True),
+                                                    (600, INSERT, True), (600, LOOKUP_MISS, True)]):
+        for index in range(2):
+            frame = Frame(HIT[port + index], 1, payload=filler(20 + index))
+            case.add(port, tag() + frame.frame, INSERT, frame)
+        frame = Frame(HIT[8 + port] if outcome != LOOKUP_MISS else MISS[port], 1, tlvs=long_tlv + padn(4),
+                      payload=filler(900, port), version=4 if outcome == NOT_IPV6 else 6)
+        case.stop(port, tag() + frame.frame, outcome, frame, at, started)
+        for index in range(3):
+            frame = Frame(HIT[16 + port + index], 1 + index, payload=filler(40 + index))
+            case.add(port, tag() + frame.frame, INSERT, frame)
+    return case
+
+
 def case_rate(count):
     # back-to-back smallest srv6 frames, hits and misses, gap 12 plus growth
     case = Case("d_rate")
@@ -402,7 +444,7 @@ def main():
     parser.add_argument("--rate-frames", type=int, default=2000)
     args = parser.parse_args()
     cases = [case_insert(), case_append(), case_vlans(), case_malformed(), case_window(), case_mtu(),
-             case_truncated(), case_length(), case_tag(), case_rate(args.rate_frames),
+             case_truncated(), case_length(), case_tag(), case_port_down(), case_rate(args.rate_frames),
              case_pad_rate(args.rate_frames // 4)]
     for case in cases:
         case.write(args.out)

@@ -1,48 +1,124 @@
 #!/bin/sh
-# rewriter unit tests: directed cases, then every model case found in tests/cases
+# rewriter unit tests against directed cases, random tlv areas and the model cases
+# usage: tb/unit/egress/run.sh [--ci], with SIM=verilator to run in Verilator
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/rewriter/unit
+mode=full
+if [ "$1" = "--ci" ]; then
+    mode=ci
+elif [ -n "$1" ]; then
+    echo "FAIL unknown option $1"
+    exit 1
+fi
+out=${OUT:-$root/build/rewriter/unit}
+jobs=${JOBS:-$(nproc)}
+limit_seconds=${TIME_LIMIT:-1800}
 mkdir -p "$out"
-cd "$root"
+rm -f "$out"/*.result "$out/runs.txt"
+cd "$root" || exit 1
 
-iverilog -g2012 -o "$out/tb.vvp" tb/unit/egress/tb_egress_cases.v tb/unit/egress/egress_port_bench.v \
-    rtl/egress/egress_header_store.v rtl/egress/egress_tlv_step.v rtl/egress/egress_rewriter.v || exit 1
-python3 tb/unit/egress/make_directed.py --out "$out/directed" --rate-frames ${RATE_FRAMES:-600} || exit 1
+sources="tb/unit/egress/tb_egress_cases.v tb/unit/egress/egress_port_bench.v rtl/egress/egress_header_store.v
+    rtl/egress/egress_tlv_start.v rtl/egress/egress_rewriter.v"
+simulator=${SIM:-icarus}
+case $simulator in
+    icarus)
+        iverilog -g2012 -o "$out/tb.vvp" $sources || exit 1
+        command="vvp -n $out/tb.vvp"
+        ;;
+    verilator)
+        rm -rf "$out/obj"
+        verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_egress_cases \
+            -Mdir "$out/obj" -o tb_egress -j "$jobs" -CFLAGS -O1 $sources > "$out/verilator.log" 2>&1 || {
+            grep -A4 "%Error" "$out/verilator.log" | head -40
+            echo "FAIL verilator build"
+            exit 1
+        }
+        command="$out/obj/tb_egress"
+        ;;
+    *)
+        echo "FAIL unknown simulator $simulator"
+        exit 1
+        ;;
+esac
 
-failed=0
-run() {
-    name=$1
-    shift
-    if vvp -n "$out/tb.vvp" "$@" > "$out/$name.log" 2>&1 && grep -q "^PASS" "$out/$name.log"; then
-        echo "PASS $name"
-    else
-        echo "FAIL $name"
-        grep "FAIL" "$out/$name.log" | head -5
-        failed=$((failed + 1))
-    fi
-}
+# ci runs shorter rate and random cases, and stalls only a few model cases
+if [ "$mode" = ci ]; then
+    rate_frames=${RATE_FRAMES:-300}
+    fuzz_frames=${FUZZ_FRAMES:-600}
+    stalled="insert append pad1 six_sids vlan2 foreign_tlvs clock_stop"
+    full_size="live_update_full"
+else
+    rate_frames=${RATE_FRAMES:-2000}
+    fuzz_frames=${FUZZ_FRAMES:-3000}
+    stalled=all
+    full_size=
+fi
+rm -rf "$out/directed"
+python3 tb/unit/egress/make_directed.py --out "$out/directed" --rate-frames "$rate_frames" || exit 1
+rm -rf "$out/fuzz"
+python3 -B tb/unit/egress/make_fuzz.py --out "$out" --frames "$fuzz_frames" || exit 1
 
+# one run a line: name, then plusargs
 for name in $(cat "$out/directed/list.txt"); do
-    run "$name" +case="$out/directed/$name" +limit=40000000
+    case $name in
+        d_rate|d_pad_rate) ;;
+        *) echo "$name +case=$out/directed/$name +limit=40000000" >> "$out/runs.txt" ;;
+    esac
 done
+
 # smallest srv6 frames back to back: the input queue must stay within a few words
-run d_rate_bound +case="$out/directed/d_rate" +header_word=21 +queue_bound=4 +limit=40000000
-run d_rate_stall +case="$out/directed/d_rate" +stall=20 +lookup_delay=24 +limit=40000000
-grep "port 0" "$out/d_rate_bound.log"
+echo "d_rate_bound +case=$out/directed/d_rate +header_word=21 +queue_bound=4 +limit=40000000" >> "$out/runs.txt"
+echo "d_rate_stall +case=$out/directed/d_rate +stall=20 +lookup_delay=24 +limit=40000000" >> "$out/runs.txt"
+
+# pad1 and zero-length tlvs in turn: the walk must keep up with the input
+echo "d_pad_rate_bound +case=$out/directed/d_pad_rate +header_word=65 +queue_bound=4 +walk_bound=2 +limit=40000000" \
+    >> "$out/runs.txt"
+
+# random tlv areas against the model
+echo "fuzz +case=$out/fuzz +limit=80000000" >> "$out/runs.txt"
+echo "fuzz_stall +case=$out/fuzz +stall=30 +lookup_delay=7 +limit=80000000" >> "$out/runs.txt"
 
 cases=$(ls -d tests/cases/*/ 2>/dev/null)
 if [ -z "$cases" ]; then
     echo "FAIL no case folders in tests/cases"
-    failed=$((failed + 1))
+    exit 1
 fi
 for folder in $cases; do
     name=$(basename "$folder")
-    run "case_$name" +case="$folder"
-    run "case_${name}_stall" +case="$folder" +stall=30 +lookup_delay=7
+    if echo " $full_size " | grep -q " $name "; then
+        echo "NOTE case_$name is a full-size case and runs only without --ci"
+        continue
+    fi
+    echo "case_$name +case=$folder" >> "$out/runs.txt"
+    if [ "$stalled" = all ] || echo " $stalled " | grep -q " $name "; then
+        echo "case_${name}_stall +case=$folder +stall=30 +lookup_delay=7" >> "$out/runs.txt"
+    fi
 done
 
+export out limit_seconds command
+xargs -P "$jobs" -L 1 sh -c '
+    name=$0
+    if timeout "$limit_seconds" $command "$@" > "$out/$name.log" 2>&1 && grep -q "^PASS" "$out/$name.log"; then
+        echo PASS > "$out/$name.result"
+    else
+        echo FAIL > "$out/$name.result"
+    fi
+' < "$out/runs.txt"
+
+failed=0
+while read -r name arguments; do
+    result=$(cat "$out/$name.result" 2>/dev/null)
+    if [ "$result" = PASS ]; then
+        echo "PASS $name"
+    else
+        echo "FAIL $name"
+        grep "FAIL" "$out/$name.log" 2>/dev/null | head -5
+        failed=$((failed + 1))
+    fi
+done < "$out/runs.txt"
+grep "^port 0" "$out/d_rate_bound.log" "$out/d_pad_rate_bound.log" 2>/dev/null
+
 if [ "$failed" -ne 0 ]; then
-    echo "FAIL $failed runs"
+    echo "FAIL $failed of $(wc -l < "$out/runs.txt") runs"
     exit 1
 fi
-echo "PASS all"
+echo "PASS all $(wc -l < "$out/runs.txt") runs ($mode, $simulator)"

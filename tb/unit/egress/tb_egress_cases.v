@@ -14,6 +14,7 @@ module tb_egress_cases;
     integer frames_in [0:5];
     integer frames_out [0:5];
     integer max_queue [0:5];
+    integer walk_peak [0:5];
     integer latency_min [0:5];
     integer latency_max [0:5];
 
@@ -23,13 +24,13 @@ module tb_egress_cases;
             egress_port_bench #(.PORT(port)) unit (
                 .clk(clk), .rst(rst), .port_down(port_down), .done(done[port]),
                 .errors(errors[port]), .frames_in(frames_in[port]), .frames_out(frames_out[port]),
-                .max_queue(max_queue[port]), .latency_min(latency_min[port]),
+                .max_queue(max_queue[port]), .walk_peak(walk_peak[port]), .latency_min(latency_min[port]),
                 .latency_max(latency_max[port])
             );
         end
     endgenerate
 
-    integer index, total, queue_bound, limit;
+    integer index, total, queue_bound, walk_bound, limit;
     reg [1023:0] case_dir;
 
     initial begin
@@ -37,6 +38,8 @@ module tb_egress_cases;
             case_dir = "tests/cases/smoke";
         if (!$value$plusargs("queue_bound=%d", queue_bound))
             queue_bound = 1000000;
+        if (!$value$plusargs("walk_bound=%d", walk_bound))
+            walk_bound = 1000000;
         if (!$value$plusargs("limit=%d", limit))
             limit = 4000000;
         repeat (10) @(posedge clk);
@@ -51,13 +54,18 @@ module tb_egress_cases;
         total = 0;
         for (index = 0; index < 6; index = index + 1) begin
             if (frames_in[index] != 0)
-                $display("port %0d: %0d frames in, %0d out, %0d errors, input queue peak %0d words, latency %0d to %0d cycles",
-                         index, frames_in[index], frames_out[index], errors[index], max_queue[index],
+                $display("port %0d: %0d frames in, %0d out, %0d errors, input queue peak %0d words, walk queue peak %0d words, latency %0d to %0d cycles",
+                         index, frames_in[index], frames_out[index], errors[index], max_queue[index], walk_peak[index],
                          latency_min[index] <= latency_max[index] ? latency_min[index] : 0, latency_max[index]);
             total = total + errors[index];
             if (max_queue[index] > queue_bound) begin
                 $display("FAIL port %0d: input queue reached %0d words, bound %0d", index, max_queue[index],
                          queue_bound);
+                total = total + 1;
+            end
+            if (walk_peak[index] > walk_bound) begin
+                $display("FAIL port %0d: walk queue reached %0d words, bound %0d", index, walk_peak[index],
+                         walk_bound);
                 total = total + 1;
             end
         end
