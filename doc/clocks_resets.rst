@@ -1,0 +1,469 @@
+Clock and reset plan
+====================
+
+The design has fifteen clocks in four kinds. Each receive clock comes from its link,
+``clk_tx`` and ``clk_proc`` come from one PLL fed by the 25 MHz oscillator, and
+``spi_sck`` comes from the host. Every pair of clocks is treated as asynchronous,
+``clk_tx`` and ``clk_proc`` included, so no crossing relies on a phase relation
+that nextpnr-ecp5 does not analyse. Every domain has its own reset, asserted
+asynchronously and released synchronously in its own clock. The frequencies and the
+work of each domain are those of the specification, section Clocks.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 10 18 38
+
+   * - Clock
+     - Source
+     - Frequency
+     - Buffer
+     - Clocks
+   * - ``rx_clk[5:0]``
+     - ``phy_rxc[p]``, PCLK pin
+     - 125 MHz
+     - primary clock network
+     - IDDRX1F and output register of ``rgmii_rx_io``, ``mac_rx``, crossing FIFO write side, receive reset synchronizer, power-on shift and divider
+   * - ``rx_clk[11:6]``
+     - ``chip_rxc[p]``, PCLK pin
+     - 125 MHz
+     - primary clock network
+     - the same for the chip links
+   * - ``clk_tx``
+     - EHXPLLL CLKOP
+     - 125 MHz
+     - primary clock network, also the PLL feedback
+     - ODDRX1F of ``rgmii_tx_io``, ``mac_tx``, frame buffer read side, ``time_core``, ``time_dist``, ``time_arrival``, ``rst_tx`` and ``rst_time`` synchronizers
+   * - ``clk_proc``
+     - EHXPLLL CLKOS
+     - 62.5 MHz
+     - primary clock network
+     - rewriters, ingress lanes, lookup, counters, register bus, frame buffer write side, crossing FIFO read side, clock monitors, soft reset stretchers
+   * - ``spi_sck``
+     - host, PCLKT1_1
+     - 25 MHz at most
+     - primary clock network
+     - ``spi_slave`` shift register (rising edge) and read shift register (falling edge)
+   * - ``osc_25m``
+     - oscillator, ULC_GPLL1T_IN
+     - 25 MHz
+     - dedicated PLL input
+     - PLL reference only, no logic
+
+``rgmii_rx_io`` passes the RXC pin straight to the fabric as ``rx_clk`` and
+nextpnr-ecp5 promotes it to a global, as it does ``clk_tx``, ``clk_proc`` and
+``spi_sck``. The design places no DCC or clock buffer of its own. Fifteen of the
+sixteen primary clocks are used, and nextpnr-ecp5 placed 15 DCCA when it packed the
+synthesized working tree. ``spi_sck`` and ``spi_cs_n`` are the only clock
+and reset of the SPI shift logic, so that logic works while ``clk_proc`` is
+stopped or in reset.
+
+The LPF declares every clock with a ``FREQUENCY`` statement (the receive clocks and
+``spi_sck`` on their ports, ``clk_tx`` and ``clk_proc`` on their nets), so
+nextpnr-ecp5 times every path inside one domain. Between two clocks it only reports
+the longest path of each pair (``Max delay`` in its log) and checks none of them.
+
+PLL
+~~~
+
+The PLL settings as implemented in ``rtl/top/olinda_top.v``:
+
+==========================  ========  ========================================
+Parameter                   Value     Result
+==========================  ========  ========================================
+``CLKI_DIV``                1         phase detector at 25 MHz
+``CLKFB_DIV``               5         CLKOP = 25 MHz x 5 / 1 = 125 MHz
+``FEEDBK_PATH``             CLKOP     feedback through ``clk_tx``
+``CLKOP_DIV``               5         VCO = 125 MHz x 5 = 625 MHz
+``CLKOP_CPHASE``            4         no phase offset (``CLKOP_DIV`` - 1)
+``CLKOS_DIV``               10        CLKOS = 625 MHz / 10 = 62.5 MHz
+``CLKOS_CPHASE``            9         no phase offset (``CLKOS_DIV`` - 1)
+``CLKOP_FPHASE``            0         no fine phase
+``CLKOS_FPHASE``            0         no fine phase
+``ICP_CURRENT``             12        charge pump, attribute
+``LPF_RESISTOR``            8         loop filter, attribute
+``MFG_GMCREF_SEL``          2         attribute
+``MFG_ENABLE_FILTEROPAMP``  1         attribute
+``PLLRST_ENA``              DISABLED  ``RST`` tied low, the PLL is never reset
+``STDBY_ENABLE``            DISABLED  ``STDBY`` tied low
+``DPHASE_SOURCE``           DISABLED  no dynamic phase shift
+==========================  ========  ========================================
+
+The 625 MHz VCO lies inside the ECP5 range of 400 to 800 MHz. ``LOCK`` goes to the
+reset unit, where a loss of lock resets every domain. CLKOS2, CLKOS3 and the
+enable inputs are unused.
+
+Crossings
+---------
+
+Every crossing in the RTL is listed below. Bits of one bus and the copies for each
+port or link are one row. The synchronizer kinds are:
+
+* two-flop: a single-bit level or toggle passes two flip-flops in the destination
+  clock, and a third where an edge is detected;
+* Gray pointer: a counter crosses in Gray code through two flip-flops per bit, and
+  the RAM words behind it are read only after their pointer has crossed;
+* held data: a bus is written in the source clock together with a toggle or a
+  request, stays unchanged until the destination has taken it, and is sampled in
+  the destination clock when the synchronized toggle or request changes;
+* reset synchronizer: the reset is asserted asynchronously on every stage of a
+  short shift register and released through it.
+
+The first stage of every synchronizer is named ``*_meta``, ``*_sync1``,
+``*_sync_1`` or bit 0 of a ``*_sync`` shift register. ``scripts/list_crossings.py``
+relies on this convention.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 11 24 10 16 28
+
+   * - From
+     - To
+     - Signal
+     - Kind
+     - File in ``rtl/``
+     - Bound that makes it safe
+   * - ``rx_clk[l]``
+     - ``clk_proc``
+     - ``wr_gray`` to ``wr_gray_meta``, 10 bits
+     - Gray pointer
+     - ``mac/async_fifo.v``
+     - one bit changes per write, at most once per 8 ns
+   * - ``clk_proc``
+     - ``rx_clk[l]``
+     - ``rd_gray`` to ``rd_gray_meta``, 10 bits
+     - Gray pointer
+     - ``mac/async_fifo.v``
+     - one bit changes per read, at most once per 16 ns
+   * - ``rx_clk[l]``
+     - ``clk_proc``
+     - ``mem``, 512 x 36 RAM
+     - Gray pointer
+     - ``mac/async_fifo.v``
+     - a word is read only after its write pointer has crossed, at least two ``clk_proc`` cycles after the write
+   * - ``clk_proc``
+     - ``clk_tx``
+     - ``wr_gray`` and ``frames_gray`` to ``wr_gray_meta`` and ``frames_gray_meta``
+     - Gray pointer
+     - ``mac/tx_buffer.v``
+     - one bit changes per word or frame, at most once per 16 ns. The frame count moves two cycles after the last word of its frame
+   * - ``clk_tx``
+     - ``clk_proc``
+     - ``rel_gray`` to ``rel_gray_meta``
+     - Gray pointer
+     - ``mac/tx_buffer.v``
+     - ``rd_release`` advances by at most one word a cycle
+   * - ``clk_proc``
+     - ``clk_tx``
+     - bank RAMs, 16 KB on the PHY side, 4 KB on the chip side
+     - Gray pointer
+     - ``mac/tx_buffer.v``
+     - a word is read only below the synchronized ``wr_level``, two ``clk_tx`` cycles after its pointer crossed
+   * - ``rx_clk[p]``, PHY links
+     - ``clk_tx``
+     - ``frame_gray`` to ``frame_sync_1``, 4 bits
+     - Gray pointer
+     - ``mac/mac_rx.v``, ``time/time_arrival_queue.v``
+     - one step per frame, frames at least 72 byte times (576 ns) apart
+   * - ``rx_clk[l]``
+     - ``clk_proc``
+     - ``stat_toggle`` to ``rx_sync1``, with ``stat_word`` (20 bits)
+     - held data
+     - ``mac/mac_rx.v``, ``regs/counters.v``
+     - word written one cycle before the toggle and held for at least 16 ``rx_clk`` cycles (128 ns) after it, taken two to three ``clk_proc`` cycles after the toggle arrives
+   * - ``clk_tx``
+     - ``clk_proc``
+     - ``stat_toggle`` to ``tx_sync1``, with ``stat_word`` (18 bits)
+     - held data
+     - ``mac/mac_tx.v``, ``regs/counters.v``
+     - word written one cycle before the toggle and held until the next frame ends, at least 72 cycles later
+   * - ``spi_sck``
+     - ``clk_proc``
+     - ``req_toggle`` to ``toggle_sync1``, with ``req_write``, ``req_addr`` and ``req_wdata``
+     - held data
+     - ``regs/spi_slave.v``
+     - requests at least 32 ``spi_sck`` periods (1.28 us at 25 MHz) apart
+   * - ``spi_sck``
+     - ``clk_proc``
+     - ``spi_cs_n`` to ``select_sync1``
+     - two-flop
+     - ``regs/spi_slave.v``
+     - level, low for at least one command byte (320 ns)
+   * - ``clk_proc``
+     - ``spi_sck``, falling edge
+     - ``read_data`` to ``out``, 32 bits
+     - held data
+     - ``regs/spi_slave.v``
+     - fetched 8.5 ``spi_sck`` periods (340 ns) before it is loaded, written at most 13 ``clk_proc`` cycles (208 ns) after the request
+   * - ``clk_proc``
+     - ``clk_tx``
+     - time configuration, 123 bits, with ``req`` to ``req_sync[0]`` and ``ack`` to ``ack_sync[0]``
+     - held data
+     - ``time/time_xfer.v``
+     - four-phase handshake, ``hold`` unchanged from ``req`` rising until ``ack`` has been seen
+   * - ``clk_tx``
+     - ``clk_proc``
+     - time status, 99 bits, the same handshake
+     - held data
+     - ``time/time_xfer.v``
+     - as above
+   * - ``clk_tx``
+     - ``clk_proc``
+     - ``lost_toggle`` and ``locked_toggle`` to ``lost_sync[0]`` and ``locked_sync[0]``
+     - two-flop
+     - ``time/time_regs.v``
+     - toggles, one change per reference event
+   * - ``clk_proc``
+     - ``clk_tx``
+     - ``port_down[p]`` to ``flush_sync[0]``
+     - two-flop
+     - ``time/time_arrival_queue.v``
+     - level, held for at least 15 ``clk_proc`` cycles
+   * - ``clk_proc``
+     - ``clk_tx``
+     - ``cfg_ingress_en`` to ``stamp_en_sync[0]`` of the chip links (unused on the PHY links)
+     - two-flop
+     - ``mac/mac_tx.v``
+     - quasi-static, each bit alone
+   * - ``rx_clk[l]``
+     - ``clk_proc``
+     - ``divider[3]`` to ``toggle_sync[0]``
+     - two-flop
+     - ``top/reset_ctrl.v``
+     - toggles every 64 ns, four ``clk_proc`` cycles
+   * - ``rx_clk[l]``
+     - ``clk_proc``
+     - ``rst_rx[l]`` to ``rx_rst_seen``
+     - reset synchronizer
+     - ``top/reset_ctrl.v``
+     - released by two ``clk_proc`` edges
+   * - ``clk_proc``
+     - ``rx_clk[l]``, ``clk_tx``
+     - ``lost`` and ``soft_hold`` to ``rx_sync``, ``tx_sync`` and ``time_sync``
+     - reset synchronizer
+     - ``top/reset_ctrl.v``
+     - released by three edges of the destination
+   * - ``rx_clk[l]``, ``clk_proc``
+     - ``clk_proc``, ``rx_clk[l]``
+     - ``either_rst`` to ``wr_hold``, ``rd_hold`` and ``wr_busy_flag``
+     - reset synchronizer
+     - ``mac/async_fifo.v``
+     - released by two edges of each side
+   * - ``clk_proc``, ``clk_tx``
+     - ``clk_tx``, ``clk_proc``
+     - ``either_rst`` to ``wr_hold`` and ``rd_hold``
+     - reset synchronizer
+     - ``mac/tx_buffer.v``
+     - released by two edges of each side
+   * - ``clk_tx``
+     - ``clk_proc``
+     - ``rst_time`` to ``time_reset_sync``
+     - reset synchronizer
+     - ``time/time_regs.v``
+     - released by two ``clk_proc`` edges
+
+The asynchronous inputs are sampled in the same way: ``ref_10m`` by ``ref_sync``,
+``pps`` by ``pps_sync`` and ``tod_rxd`` by ``rxd_sync``, each three flip-flops in
+``clk_tx``, and ``rst_n`` and the PLL ``LOCK`` by the reset synchronizers below.
+``spi_mosi`` and ``spi_cs_n`` belong to ``spi_sck``, and the RGMII inputs are
+captured by their IDDRX1F in their own receive clock. Their timing is in the timing
+budgets.
+
+``wr_busy_flag`` in the crossing FIFO takes ``either_rst`` on its asynchronous reset
+without being a synchronizer stage. Its input is ``wr_hold[0]``, which is reset by
+the same net to the same value, so the flip-flop cannot change as the reset is
+released.
+
+Routed delay bounds
+~~~~~~~~~~~~~~~~~~~
+
+nextpnr-ecp5 does not constrain a path between two unrelated clocks, and its
+``set_false_path`` has no effect, so a crossing's delay is neither checked nor
+limited by place and route. The bound is checked after routing instead, by
+``scripts/list_crossings.py``. The script reads a flattened JSON netlist, finds the
+clock of every flip-flop, RAM port and I/O register by tracing its clock pin back
+through clock buffers to a pin or a PLL output, and walks back from every
+flip-flop input through the combinational cells to the registers that start the
+path. It lists every pair whose start and end are in different clocks, and it fails
+when a crossing ends on a flip-flop that is not one of these:
+
+* the first stage of a synchronizer by the naming convention above, fed straight
+  from the other clock's flip-flop or pin with no logic between;
+* for held data, a flip-flop whose inputs include the second stage of a
+  synchronizer of its own clock (``*_sync2``, ``*_sync_2`` or bit 1 of a ``*_sync``
+  register);
+* on an asynchronous reset pin, a stage of a ``*_sync``, ``*_hold`` or ``*_seen``
+  register, or a flip-flop whose input is a flip-flop with the same clock, reset
+  and reset value.
+
+A dual-clock RAM passes when a Gray pointer synchronizer sits in the same instance,
+and an IDDRX1F or ODDRX1F is left to the timing budgets. yosys gives about a third
+of the flip-flops names that it makes up from the surrounding cells, and the
+register's own name is then lost. For such a flip-flop the script accepts the shape
+of a first stage instead (fed straight from another clock, feeding only flip-flops
+of its own clock) and marks the row "by structure". One crossing is accepted by its
+clocks, with its reason printed: any path from ``clk_proc`` to a falling-edge
+``spi_sck`` flip-flop, which is ``read_data`` to ``out`` in ``spi_slave``. No
+structure in the netlist shows it to be safe, and its bound is the protocol's,
+given in the table above.
+
+Given an SDF of the routed netlist, the script adds each crossing's delay from the
+source clock edge to the target pin (clock to output, routing and the delay of any
+logic on the worst path), and fails when a data crossing exceeds the bound
+(``--bound``, 8 ns by default, the period of the fastest clock). The bound keeps the
+bits of a Gray pointer in order (each pointer changes at most once per 8 ns), keeps
+a held word ahead of the sample that takes it (the word is written at least one
+source cycle before its toggle and taken at least one destination cycle after the
+toggle arrives), and keeps the route of the frame number, which the arrival stamp
+does not compensate, inside one ``clk_tx`` cycle.
+
+``flow/pnr.sh`` writes ``routed.json`` under ``build/pnr/seed-N/`` but no SDF.
+nextpnr-ecp5 writes one from the routed netlist without placing or routing again:
+
+.. code-block:: sh
+
+   nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json routed.json \
+       --no-pack --no-place --no-route --sdf routed.sdf
+   python3 scripts/list_crossings.py routed.json --sdf routed.sdf \
+       --names build/synth/olinda.json
+
+nextpnr renames nets in the routed netlist, so the script names its flip-flops after
+the same cells of the synthesized netlist given with ``--names``. Without an SDF the
+script still lists and checks the crossings and says that no delays were checked.
+With ``--require-delays``, as a release run must give it, a missing SDF or a
+crossing from a flip-flop without a delay fails. ``scripts/test_list_crossings.py``
+runs the script on small netlists written in the test, among them an unsynchronized
+crossing, logic ahead of a first stage, a reset into a plain flip-flop and a
+crossing over the bound, each of which must fail. The per-net figures of nextpnr's
+``--detailed-timing-report`` are not used, because they are arrival times rather
+than net delays and leave out some nets that only cross between clocks.
+
+Checked crossings
+~~~~~~~~~~~~~~~~~
+
+The netlist that ``flow/synth.sh`` (yosys 0.69) made from the working tree over
+commit e7fb132, with the RTL changes then in progress, passes the check with every
+crossing synchronized. An earlier netlist, over commit d6da1d3, gave the same counts.
+
+=================================================  =========
+Crossing bits, by kind                             Count
+=================================================  =========
+Gray pointer bits                                  672
+two-flop synchronizers                             78
+held data bits                                     803
+dual-clock RAMs                                    72
+RGMII inputs to IDDRX1F                            60
+reset synchronizer stages                          168
+reset synchronizer stages renamed by synthesis,    84
+``wr_busy_flag`` and ``flush``
+accepted by clocks (``read_data`` to ``out``)      32
+unsynchronized                                     0
+=================================================  =========
+
+No row needed the structural fallback, although 32 % of the flip-flops (9,821 of
+30,355) carry made-up names. Of the twelve ``stamp_en_sync`` registers in the RTL,
+synthesis keeps one: the six of the PHY links are unused and removed, and the six of
+the chip links sample the same ``cfg_ingress_en`` and are merged.
+
+That netlist was then placed and routed whole by nextpnr-ecp5 0.11.1 (seed 1,
+static placer, router2, ``constraints/olinda.lpf``, with ``--timing-allow-fail``
+because the design does not meet its clocks yet: ``clk_tx`` reached 86.16 MHz,
+``clk_proc`` 57.25 MHz and ``phy_rxc[2]`` 122.43 MHz). It used 15 DCCA and 175
+DP16KD. On its routed netlist and SDF the check passes with ``--require-delays``:
+every one of the 1,581 data crossings that start at a flip-flop has a routed delay,
+and none exceeds the bound.
+
+==============================  =========  =================================================
+Kind                            Worst      Path
+==============================  =========  =================================================
+Gray pointer                    2.04 ns    ``wr_gray[4]`` to ``wr_gray_meta[4]``, chip link
+                                           4 crossing FIFO
+two-flop                        2.17 ns    ``port_down[5]`` to ``flush_sync[0]``
+held data                       2.66 ns    ``req_write`` to a ``clk_proc`` register of
+                                           ``spi_slave``
+reset assertion, not bounded    9.77 ns    PLL ``LOCK`` to ``rx_sync[0]`` of PHY link 5
+==============================  =========  =================================================
+
+The delays agree with nextpnr's own report. Its longest path from ``clk_proc`` to
+``clk_tx`` (``rst_proc`` through ``either_rst`` to the asynchronous reset of
+``rd_hold``, 8.65 ns before setup) is the delay that the script gives for the same
+path. For 41 of the 53 pairs of clocks in the nextpnr log, the longest path is such
+a reset assertion, which the synchronizer then releases in the destination clock. The
+RGMII inputs to their IDDRX1F and the 72 dual-clock RAMs have no delay bound of
+their own.
+
+Resets
+------
+
+``reset_ctrl`` builds every reset from three kinds of source: the board reset
+(``rst_n`` low or PLL ``LOCK`` low, combined as ``board_rst``), the soft resets
+that ``RESET_CTRL`` pulses, and the loss of a receive clock. Each reset is asserted
+asynchronously by its sources and released by a shift register in its own clock.
+
+==============  =============  ====================================  ===================  =====================================
+Reset           Clock          Sources                               Release              Resets
+==============  =============  ====================================  ===================  =====================================
+``base_rst``    ``clk_proc``   board                                 3 edges              clock monitors, soft reset
+                                                                                          stretchers, ``port_down``
+``rst_proc``    ``clk_proc``   board, ``RESET_CTRL`` bit 0           3 edges              rewriters, lanes, lookup, counters,
+                                                                                          register bus, time registers, FIFO
+                                                                                          read and buffer write sides
+``rst_tx``      ``clk_tx``     board, ``RESET_CTRL`` bit 1           3 edges              ``mac_tx``, ``rgmii_tx_io``, frame
+                                                                                          buffer read sides
+``rst_time``    ``clk_tx``     board, ``RESET_CTRL`` bit 2           3 edges              ``clk_tx`` side of the time unit
+``rst_rx[l]``   ``rx_clk[l]``  board, clock loss of link l,          3 edges              ``mac_rx`` and the crossing FIFO
+                               ``RESET_CTRL`` bit 16 + l                                  write side of link l
+``port_down``   ``clk_proc``   clock loss, ``rst_rx[l]`` seen in     3 edges after        rewriter or ingress lane abort,
+                               ``clk_proc``                          ``rst_rx[l]`` ends   FIFO read side, arrival queue flush
+==============  =============  ====================================  ===================  =====================================
+
+``reg_bus`` pulses ``soft_rst_proc`` for 16 ``clk_proc`` cycles, starting after the
+write to ``RESET_CTRL`` has been acknowledged, and the other soft resets for 15
+cycles. ``reset_ctrl`` stretches each pulse by eight more cycles. The
+stretchers are reset by ``base_rst`` alone and the ``clk_proc`` pulse counter in
+``reg_bus`` by nothing, because a ``clk_proc`` soft reset would otherwise clear the
+logic that issued it.
+
+A crossing FIFO or frame buffer is emptied by a reset of either side. Its
+``either_rst`` asserts the reset of both sides at once, and each side releases
+through its own two-flop ``*_hold`` register, so the pointers are never left apart.
+The read side of a receive crossing FIFO is held in reset while ``port_down`` is
+high (``rx_read_rst`` in ``olinda_top``).
+
+Receive clock loss
+~~~~~~~~~~~~~~~~~~
+
+Each receive clock drives a 4-bit divider whose top bit toggles every 64 ns. The
+toggle is synchronized into ``clk_proc`` by ``toggle_sync``. A link is declared lost
+after 502 ``clk_proc`` cycles without a toggle, which is 8.0 to 8.1 us after its last
+clock edge, and found again after 6,250 cycles (100 us) in which no gap between
+toggles exceeded 16 cycles. Loss asserts ``rst_rx`` of the link at once (the
+assertion is asynchronous, so it does not need the stopped clock) and
+``port_down`` one ``clk_proc`` edge later. When the link is found again, ``rst_rx``
+is released by three edges of the returned clock. The ``PORT_STATUS`` bit and the
+two interrupts follow the lost state.
+
+Exceptions
+~~~~~~~~~~
+
+Three registers per receive link are not reset by ``rst_rx``, because they must
+keep running while the link is held in reset:
+
+================  ========================  ===============================================
+Register          File                      Reset
+================  ========================  ===============================================
+``por_shift``     ``top/reset_ctrl.v``      none, starts at zero from the configuration
+                                            and fills with ones in four ``rx_clk`` cycles
+``divider``       ``top/reset_ctrl.v``      ``por_rx`` only, the power-on reset made by
+                                            ``por_shift``
+``frame_gray``    ``mac/mac_rx.v``          ``por_rx`` only, so that a receive reset can
+                                            neither create nor lose an arrival event
+================  ========================  ===============================================
+
+The synchronizers of ``counters`` and the ``clk_proc`` side of ``spi_slave`` have no
+reset and start from their configuration values, so that a toggle that changed
+during a reset is dropped rather than seen when the reset ends. The SPI shift
+register is reset by ``spi_cs_n`` high. The ``clk_tx`` side of the time unit has
+its own reset, ``rst_time``, and is not reset by ``rst_tx``.

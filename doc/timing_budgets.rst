@@ -1,0 +1,216 @@
+Timing budgets
+==============
+
+The RGMII links and the host SPI are source-synchronous, each sampled by a clock
+that arrives with its data. The timing module, the board reset and the interrupt are
+asynchronous to every clock of the design. nextpnr-ecp5 times only paths between
+registers of one clock, takes no input or output delay and gives the global clock
+nets zero delay, so none of these budgets is checked by place and route. Each
+figure below is marked by its source:
+
+* RGMII, a figure of the RGMII specification, version 2.0, section Timing
+  Specifics;
+* spec, a figure of this project's specification or interface manual;
+* RTL, a value set in the RTL as it stands;
+* Trellis, a cell delay from the Project Trellis timing database for the ECP5 at
+  speed grade 8, the data that nextpnr-ecp5 times with, given as the range over its
+  three corners;
+* routed, a delay from the SDF that nextpnr-ecp5 wrote for the routed whole design,
+  the run given in the clock and reset plan, section Checked crossings (largest
+  corner);
+* assumed, a figure of the board or of a far end that has not been measured;
+* unknown, a figure that the budget needs and that could not be found.
+
+The pins, banks and standards are in the pin assignment, and the clocks in the clock
+and reset plan.
+
+RGMII receive
+-------------
+
+Each PHY and the forwarding chip send RGMII without internal delay (assumed, as the
+interface manual states), so RXD and RX_CTL change at the RXC edges at their source.
+The FPGA has to move the sampling point into the data eye itself. RXC enters on a
+PCLK pin and reaches the IDDRX1F of every data pin through the primary clock
+network, and each data pin passes a DELAYF with a fixed tap value before its
+IDDRX1F.
+
+=====================================================  ===============  ========
+Term                                                   Value            Source
+=====================================================  ===============  ========
+shortest half period at 125 MHz, 45 % duty cycle       3.6 ns           RGMII
+data to clock skew at the source (TskewT)              -0.5 to +0.5 ns  RGMII
+data to clock skew added by the board                  -0.1 to +0.1 ns  assumed
+input buffer, LVCMOS18 (PHY links)                     1.145 to 1.237   Trellis
+                                                       ns
+input buffer, LVCMOS25 (chip links)                    0.826 to 0.876   Trellis
+                                                       ns
+IDDRX1F setup of DI to CLK                             0.305 ns         Trellis
+IDDRX1F hold of DI after CLK                           0.197 ns         Trellis
+``DELAYF`` tap value (``DEL_VALUE``)                   0                RTL
+delay of one DELAYF tap                                not known        unknown
+RXC buffer to IDDRX1F clock, primary network           not known        unknown
+data buffer to IDDRX1F input through DELAYF at tap 0   not known        unknown
+=====================================================  ===============  ========
+
+At the pins, the data of each half period is valid from 0.6 ns after an RXC edge
+(source and board skew) to 3.0 ns after it (the shortest half period less the same
+skews), a window of 2.4 ns. The IDDRX1F needs 0.305 ns of it before its clock edge
+and 0.197 ns after, so its sampling point, counted from the RXC edge at the pins,
+must fall between 0.905 and 2.803 ns. Because RXC and its data pins use the same
+kind of input buffer, the sampling point is the clock's path from its buffer through the
+primary network less the data's path from its buffer through the DELAYF, and every
+tap moves it earlier by one tap delay.
+
+``rgmii_rx_io`` takes its tap value from the parameter ``DELAY``, whose default is
+0, and ``olinda_top`` does not set it. Neither the primary clock insertion nor the
+DELAYF delays are in the Trellis timing database or in the nextpnr-ecp5 SDF, so
+the sampling point of the design as it stands is not known, and the receive budget
+cannot be closed from the figures available here. The tap value must be derived
+from the vendor's data sheet figures for the clock insertion and the tap delay, or
+measured, and then set in ``olinda_top``. A clock insertion 1.85 ns longer than the
+data path (the middle of 0.905 and 2.803 ns) would need no taps. Taps can only move
+the sampling point earlier, so a clock insertion less than 0.905 ns longer than the
+data path cannot be corrected by the DELAYF at all.
+
+RGMII transmit
+--------------
+
+Every transmit link drives TXD and TX_CTL from ODDRX1F cells clocked by ``clk_tx``,
+and TXC from one more ODDRX1F (high in the first half, low in the second) through a
+DELAYG. The far end runs RGMII without internal delay (assumed), so it needs the
+clock delayed against the data at its own pins.
+
+=====================================================  ===============  ========
+Term                                                   Value            Source
+=====================================================  ===============  ========
+clock to data skew the far end needs (TskewR)          1.0 to 2.6 ns    RGMII
+data to clock skew added by the board                  -0.1 to +0.1 ns  assumed
+ODDRX1F clock to output                                0.739 to 0.743   Trellis
+                                                       ns
+output buffer, LVCMOS18 (PHY links)                    1.441 to 1.734   Trellis
+                                                       ns
+output buffer, LVCMOS25 (chip links)                   1.736 to 1.766   Trellis
+                                                       ns
+``clk_tx`` skew between the IOLOGIC of one link        not known        unknown
+``DELAYG`` tap value (``TXC_DELAY``)                   0                RTL
+delay of one DELAYG tap                                not known        unknown
+=====================================================  ===============  ========
+
+Data and clock leave through the same cells, so they are edge-aligned at the pins
+but for the clock skew between the IOLOGIC sites of one link (its pins span up to
+28 I/O rows, given in the pin assignment) and the DELAYG on TXC. The corner spread of
+the buffers does not count, because all pins of a link see the same corner.
+``olinda_top`` leaves ``TXC_DELAY`` at its default of 0, so the far end sees about
+the intrinsic delay of the DELAYG and the skew of the clock network, and not the
+1.0 to 2.6 ns it needs, less the 0.1 ns of the board at each end (1.1 to 2.5 ns).
+The transmit budget stays open until the tap value has been derived from the tap
+delay and set.
+
+Host SPI
+--------
+
+The host drives ``spi_sck`` at up to 25 MHz in mode 0. It changes ``spi_mosi`` on the
+falling edge and samples ``spi_miso`` on the rising edge, and the FPGA does the
+opposite. ``spi_sck`` enters on PCLKT1_1 and clocks the shift registers through the
+primary clock network. The read shift register ``out`` in ``spi_slave`` is clocked on
+the falling edge and drives ``spi_miso`` through an output buffer that is enabled
+while ``spi_cs_n`` is low.
+
+MISO is budgeted from the falling edge at the host to the host's next rising edge:
+
+=====================================================  ===============  ========
+Term                                                   Value            Source
+=====================================================  ===============  ========
+half period at 25 MHz                                  20.0 ns          spec
+``spi_sck`` board delay, host to FPGA                  1.0 ns           assumed
+input buffer, LVCMOS33                                 0.921 to 0.970   Trellis
+                                                       ns
+primary clock network to ``out``                       not known        unknown
+flip-flop clock to output                              0.329 to 0.395   Trellis
+                                                       ns
+route from ``out`` to the I/O                          2.19 ns          routed
+output buffer, LVCMOS33                                1.819 to 2.193   Trellis
+                                                       ns
+``spi_miso`` board delay, FPGA to host                 1.0 ns           assumed
+host setup time                                        5.0 ns           assumed
+left for the primary clock network                     7.25 ns
+=====================================================  ===============  ========
+
+The last line is the half period less every other term at its largest. A primary
+clock insertion of up to 7.25 ns keeps MISO inside the host's setup. The insertion
+of the ECP5 primary network is not in the Trellis database, so the margin is not
+known. Should the budget fail on the board, the host can run a slower clock.
+
+MOSI is budgeted from the host's falling edge to the FPGA's next rising edge. The
+host's clock to output (assumed 10 ns at most) and the MOSI board delay bring the
+data to the pin 11 ns after the falling edge, and the rising edge reaches the pin
+21 ns after it, so 10 ns remain at the pins. Inside the FPGA the data takes the
+input buffer (0.97 ns) and at most 4.44 ns of routing and logic to the shift
+register (routed), while the clock takes the same kind of buffer and the primary
+network, whose delay only adds to the margin. Setup therefore holds with at least
+5.5 ns to spare. Hold is safe unless the primary network delays ``spi_sck`` by more
+than about 19 ns, because the host changes MOSI half a period after the sampling
+edge.
+
+The host lowers ``spi_cs_n`` at least half a period before the first rising edge
+(assumed). That gives the asynchronous reset of the shift register 20 ns to be
+released before its first clock. It reaches the asynchronous resets in at most 4.18
+ns (routed), and the recovery time is 0.187 to 0.287 ns (the LSR setup of a slice
+flip-flop, Trellis). The crossing of each request into ``clk_proc`` and the time in
+which a read word must be fetched are in the clock and reset plan, section
+Crossings.
+
+Timing module
+-------------
+
+The 10 MHz reference, 1PPS and the time-of-day line are asynchronous to every clock
+of the design. Each is sampled by three flip-flops in ``clk_tx`` (``ref_sync``,
+``pps_sync``, ``rxd_sync``), and its edge is taken between the second and the third,
+so the resolution of every timing module input is one ``clk_tx`` period.
+
+=====================================================  ===============  ========
+Term                                                   Value            Source
+=====================================================  ===============  ========
+sampling period, ``clk_tx``                            8 ns             spec
+edge seen, after the pin edge                          2 to 3 cycles    RTL
+1PPS load compensation (``PPS_DELAY_NS``)              28 ns            RTL
+input buffer, LVCMOS33                                 0.921 to 0.970   Trellis
+                                                       ns
+route from the buffer to ``pps_sync[0]``               1.84 ns          routed
+lag of the loaded time behind the 1PPS pin edge        -1.2 to +6.8 ns
+10 MHz period                                          12.5 cycles      spec
+shortest 1PPS or 10 MHz level that is always seen      16 ns
+=====================================================  ===============  ========
+
+A rising 1PPS edge is seen 2 to 3 cycles after it passes the pin, uniformly spread,
+and the load adds 2.5 cycles plus the registered decision cycle (28 ns) to the
+loaded time. The buffer and the route to the first flip-flop add 2.8 ns that the
+compensation leaves out, so the loaded time runs 1.2 ns ahead of to 6.8 ns behind
+the time of the pin edge. The routes of ``ref_10m`` (1.83 ns) and ``tod_rxd`` (0.98
+ns) are of the same size (routed). The 10 MHz reference has 12.5 ``clk_tx`` cycles a
+period, so its sampled edge alternates between two phases 8 ns apart, and the loop
+of ``time_discipline`` averages them. A level shorter than two cycles can fall
+between two samples and be missed.
+
+The time-of-day UART runs at 115,200 baud with 1,085 ``clk_tx`` cycles a bit
+(8.680 us against 8.681 us, 0.006 % slow). It samples each bit in its middle from
+the start edge. The stop bit is sampled 9.5 bit times after the start edge, so the
+sender's rate can differ from the receiver's by up to 5 % before the last sample
+leaves its bit, less two cycles of synchronizer uncertainty, which is negligible.
+
+Reset and interrupt
+-------------------
+
+``rst_n`` is asynchronous. It asserts every reset at once through the asynchronous
+set of the reset synchronizers and is released in each domain by three edges of
+that domain's clock, as the clock and reset plan gives. It has no glitch filter, so
+a pulse that the flip-flops' asynchronous set can see resets the design. At power-up
+the PLL ``LOCK`` holds every reset until ``clk_tx`` and ``clk_proc`` are stable, so
+``rst_n`` need not be held low for any time after the oscillator starts.
+
+``irq_n`` is an open-drain level, driven low while any enabled bit of
+``IRQ_STATUS`` is set and released when the host clears it. It is driven from a
+``clk_proc`` register, so it falls within a few cycles of the event. Its release is
+set by the board pull-up and the line capacitance (assumed 4.7 kOhm and 20 pF, about
+0.1 us to 63 %). The host takes the low level as the interrupt, so the slow release
+needs no budget.
