@@ -69,7 +69,12 @@ module mac_tx #(
     reg               skipping;
     reg               stale;
     reg [1:0]         prep;
-    reg               match_wait;
+    reg  [1:0]        match_wait;
+    reg               arr_valid_q;
+    reg  [3:0]        arr_frame_q;
+    reg  [7:0]        arr_sec_q;
+    reg  [29:0]       arr_ns_q;
+    reg  [1:0]        arr_flags_q;
     reg               sending;
 
     reg               desc_rewritten;
@@ -109,7 +114,17 @@ module mac_tx #(
         gray_to_bin = {gray[3], ^gray[3:2], ^gray[3:1], ^gray[3:0]};
     endfunction
 
-    wire [3:0] distance = gray_to_bin(desc_frame) - gray_to_bin(arr_frame);
+    wire [3:0] distance = gray_to_bin(desc_frame) - gray_to_bin(arr_frame_q);
+
+    // the queue head is registered here because it comes from the time unit's LUT RAM
+    // across the device, so a pop is seen two cycles later
+    always @(posedge clk) begin
+        arr_valid_q <= arr_valid;
+        arr_frame_q <= arr_frame;
+        arr_sec_q   <= arr_sec;
+        arr_ns_q    <= arr_ns;
+        arr_flags_q <= arr_flags;
+    end
 
     always @(posedge clk or posedge flush)
         if (flush) begin
@@ -127,7 +142,7 @@ module mac_tx #(
             skipping       <= 1'b0;
             stale          <= 1'b1;
             prep           <= P_W0;
-            match_wait     <= 1'b0;
+            match_wait     <= 2'd0;
             sending        <= 1'b0;
             start_ok       <= 1'b0;
             short_ok       <= 1'b0;
@@ -199,20 +214,20 @@ module mac_tx #(
 
                 P_MATCH:
                     // match only once the frame is startable, so its stamp is queued by then
-                    if (match_wait) begin
-                        match_wait <= 1'b0;
+                    if (match_wait != 2'd0) begin
+                        match_wait <= match_wait - 2'd1;
                     end else if (start_ok) begin
-                        if (arr_valid && distance == 4'd0) begin
-                            tag_valid    <= stamp_en_sync[1] && arr_flags[1];
-                            tag_holdover <= stamp_en_sync[1] && arr_flags[1] && arr_flags[0];
-                            tag_sec      <= arr_sec;
-                            tag_ns       <= arr_ns;
+                        if (arr_valid_q && distance == 4'd0) begin
+                            tag_valid    <= stamp_en_sync[1] && arr_flags_q[1];
+                            tag_holdover <= stamp_en_sync[1] && arr_flags_q[1] && arr_flags_q[0];
+                            tag_sec      <= arr_sec_q;
+                            tag_ns       <= arr_ns_q;
                             arr_pop      <= 1'b1;
                             prep         <= P_READY;
-                        end else if (arr_valid && distance != 4'd0 && !distance[3]) begin
+                        end else if (arr_valid_q && distance != 4'd0 && !distance[3]) begin
                             // older entry, drop it and look again after the queue moves
                             arr_pop    <= 1'b1;
-                            match_wait <= 1'b1;
+                            match_wait <= 2'd2;
                         end else begin
                             prep <= P_READY;
                         end
