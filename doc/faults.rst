@@ -4,7 +4,8 @@ Planted faults
 CI plants faults into copies of the repository and fails unless the project's own
 checks catch each one. The faults are listed in ``tests/faults/table.txt``, one row
 per fault, and the table is committed before it is run. A script draws the lines
-and picks each fault from a fixed list of operators, so no row is chosen by hand.
+and picks each fault from a fixed list of operators, so no line or fault is chosen
+by hand.
 
 Rows
 ----
@@ -34,8 +35,7 @@ Drawing rows
 
 ``tests/faults/targets.txt`` lists the files that rows may be drawn from, each with
 the check that must catch a fault in it. An RTL file is listed only when it holds
-real logic and a unit testbench exercises it, so that its check means something
-and takes seconds. The LPF is checked by the pin checker (``scripts/check_pins.py``).
+real logic and is exercised by a unit testbench that passes on the clean tree. The LPF is checked by the pin checker (``scripts/check_pins.py``).
 
 .. code-block:: sh
 
@@ -105,7 +105,7 @@ Result             Meaning
 ``broken row``     the anchor was not found exactly once, the fault is not what
                    the operator makes of the anchor, or the copy does not build
 ``no baseline``    the check fails on a clean copy, so the row proves nothing
-``timeout``        the check ran past the time limit (300 s by default)
+``timeout``        the check ran past the time limit (1800 s by default)
 ``equivalent``     listed and not run
 =================  ===========================================================
 
@@ -136,23 +136,56 @@ depends on the rest of the file.
 A row leaves the table only when its fault does not build or the logic it was
 planted in is deleted. A fault that is shown to change no behaviour stays in the
 table with status ``equivalent`` and a note giving the reason, and another row is
-drawn from the same file to replace it. A fault that is not caught and is not
+drawn from the same files to replace it. A fault that is not caught and is not
 equivalent stays active and fails CI until a check catches it.
 
+Files not drawn from
+--------------------
+
 Flow scripts are not drawn from yet. The only checks that run them, synthesis and
-packing, take longer than the three minutes that the fault run is given in CI.
+packing, take far longer than the three minutes that the fault run is given in CI.
+The rewriter (``rtl/egress/``) is not listed either, because its unit testbench
+took 12.5 minutes and failed its two clock-stop cases on the clean tree when the
+rows were drawn, so a row there would have had no baseline. The I/O wrappers,
+``time_unit`` and ``olinda_top`` hold wiring and vendor cells, not logic that a
+unit testbench checks.
 
 Current table
 -------------
 
-Results of ``python3 scripts/faults/run.py --allow-uncommitted`` on the working tree
-before the table was first committed (7.6 s wall time on 15 cores).
+Results of ``python3 scripts/faults/run.py --allow-uncommitted`` on the working
+tree before the table was first committed. The run took 902 s on 15 cores that
+other jobs kept at a load of 9 to 28.
 
-=====  ==========================  ======================  ===============================  ========
-Row    File                        Operator                Check                            Result
-=====  ==========================  ======================  ===============================  ========
-F001   ``constraints/olinda.lpf``  ``remove-line``         ``scripts/check_pins.py``        caught
-F002   ``constraints/olinda.lpf``  ``remove-line``         ``scripts/check_pins.py``        caught
-F003   ``rtl/top/reset_ctrl.v``    ``invert-condition``    ``tb/unit/top/run.sh``           caught
-F004   ``rtl/top/reset_ctrl.v``    ``stuck-reset-value``   ``tb/unit/top/run.sh``           caught
-=====  ==========================  ======================  ===============================  ========
+====  =================================  =====================  =========================  =====  ===========
+Row   File                               Operator               Check                      Time   Result
+====  =================================  =====================  =========================  =====  ===========
+F001  ``constraints/olinda.lpf``         ``remove-line``        ``scripts/check_pins.py``  0 s    caught
+F002  ``constraints/olinda.lpf``         ``remove-line``        ``scripts/check_pins.py``  0 s    caught
+F003  ``rtl/top/reset_ctrl.v``           ``invert-condition``   ``tb/unit/top/run.sh``     4 s    caught
+F004  ``rtl/top/reset_ctrl.v``           ``stuck-reset-value``  ``tb/unit/top/run.sh``     6 s    caught
+F005  ``rtl/mac/crc32_byte.v``           ``drop-term``          ``tb/unit/mac/run.sh``     58 s   caught
+F006  ``rtl/mac/tx_buffer.v``            ``hold-register``      ``tb/unit/mac/run.sh``     813 s  caught
+F007  ``rtl/regs/counter_rows.v``        ``hold-register``      ``tb/unit/regs/run.sh``    8 s    caught
+F008  ``rtl/regs/reg_bus.v``             ``change-constant``    ``tb/unit/regs/run.sh``    217 s  caught
+F009  ``rtl/lookup/sid_lookup.v``        ``hold-register``      ``tb/unit/lookup/run.sh``  468 s  no baseline
+F010  ``rtl/time/time_arrival_queue.v``  ``hold-register``      ``tb/unit/time/run.sh``    25 s   caught
+F011  ``rtl/time/time_arrival.v``        ``stuck-reset-value``  ``tb/unit/time/run.sh``           equivalent
+F012  ``rtl/time/time_dist.v``           ``hold-register``      ``tb/unit/time/run.sh``    24 s   caught
+====  =================================  =====================  =========================  =====  ===========
+
+The checks on the clean copies took 9 s (``tb/unit/top``), 0 s (pin checker), 58 s
+(``tb/unit/mac``), 511 s (``tb/unit/regs``) and 26 s (``tb/unit/time``). The clean
+lookup testbench ran past the 900 s limit of that run, so F009 had no baseline and
+the run failed. F009 was then run alone (``--only F009``) at a load of 5 to 14. The
+clean lookup testbench passed in 891 s and F009 was caught in 488 s. The limit is
+now 1800 s.
+
+F011 was not caught when it was first run. It is equivalent, because ``stamp_ns`` is loaded
+on every clock, and the first push into an arrival queue comes at least four clocks
+after the reset ends, so its reset value never reaches a queue entry or an output.
+F012 was drawn to replace it.
+
+The run misses its three-minute CI target. The clean lookup and register
+testbenches alone take longer, and F006 stops the transmit buffer's output, so
+every seed of the link-layer testbench runs to its 5 ms watchdog before it fails.
