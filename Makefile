@@ -1,0 +1,99 @@
+BUILD ?= build
+SEED := $(shell cat flow/seed)
+OTHER_SEEDS := 11 23 57
+RTL := $(shell find rtl -name '*.v' | sort)
+PYTHON ?= python3
+PYTEST_DIRS := $(wildcard model checker scripts flow)
+UNIT_BENCHES := $(sort $(wildcard tb/unit/*/run.sh))
+CI_SHORT := lint pytest pins
+CI_LONG := unit tb pack
+
+export BUILD
+export TMPDIR ?= /tmp
+
+.PHONY: test lint pytest unit tb pins synth pack pnr pnr-seeds all-results pinout
+
+# The long steps (unit testbenches, top-level testbench, synthesis and pack) run
+# side by side, each into its own log, which is printed when it ends.
+test:
+	@mkdir -p $(BUILD)/test-logs; \
+	start=$$(date +%s); status=0; summary=""; \
+	for step in $(CI_LONG); do \
+	    ( begin=$$(date +%s); $(MAKE) --no-print-directory $$step > $(BUILD)/test-logs/$$step.log 2>&1; \
+	      echo "$$? $$(( $$(date +%s) - begin ))" > $(BUILD)/test-logs/$$step.status ) & \
+	done; \
+	for step in $(CI_SHORT); do \
+	    echo "=== $$step"; begin=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then result=pass; else result=FAIL; status=1; fi; \
+	    summary="$$summary$$(printf '%-8s %-4s %5d s' $$step $$result $$(( $$(date +%s) - begin )))\n"; \
+	done; \
+	wait; \
+	for step in $(CI_LONG); do \
+	    echo "=== $$step"; cat $(BUILD)/test-logs/$$step.log; \
+	    read code seconds < $(BUILD)/test-logs/$$step.status || code=1; \
+	    if [ "$$code" = 0 ]; then result=pass; else result=FAIL; status=1; fi; \
+	    summary="$$summary$$(printf '%-8s %-4s %5d s' $$step $$result $$seconds)\n"; \
+	done; \
+	printf "=== summary, %d s in all\n$$summary" $$(( $$(date +%s) - start )); \
+	exit $$status
+
+# lint against the vendor cell black boxes of the installed yosys
+lint:
+	verilator --lint-only --top-module olinda_top $(RTL) -v $$(yosys-config --datdir)/ecp5/cells_bb.v
+
+pytest:
+	$(PYTHON) -m pytest -q $(PYTEST_DIRS)
+
+# Unit testbenches run side by side, each into its own log, which is printed
+# whole when the bench fails.
+unit:
+	@test -n "$(UNIT_BENCHES)" || { echo "no unit testbenches"; exit 1; }
+	@mkdir -p $(BUILD)/unit-logs; \
+	for bench in $(UNIT_BENCHES); do \
+	    name=$$(basename $$(dirname $$bench)); \
+	    ( begin=$$(date +%s); bash $$bench > $(BUILD)/unit-logs/$$name.log 2>&1; \
+	      echo "$$? $$(( $$(date +%s) - begin ))" > $(BUILD)/unit-logs/$$name.status ) & \
+	done; \
+	wait; \
+	failed=""; \
+	for bench in $(UNIT_BENCHES); do \
+	    name=$$(basename $$(dirname $$bench)); \
+	    read code seconds < $(BUILD)/unit-logs/$$name.status || code=1; \
+	    if [ "$$code" != 0 ]; then cat $(BUILD)/unit-logs/$$name.log; failed="$$failed $$name"; fi; \
+	    echo "--- $$bench: exit $$code, $$seconds s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "unit testbenches failed:$$failed"; exit 1; fi
+
+tb:
+	@test -x tb/run_ci.sh || { echo "tb/run_ci.sh is missing"; exit 1; }
+	JOBS=$${JOBS:-8} tb/run_ci.sh
+
+pins:
+	$(PYTHON) scripts/check_pins.py
+
+pinout:
+	$(PYTHON) scripts/make_pinout.py -o constraints/olinda.lpf
+
+synth:
+	flow/synth.sh $(BUILD)/synth
+
+pack: synth
+	flow/pack.sh $(BUILD)/synth/olinda.json $(BUILD)/pack
+
+pnr: synth
+	flow/pnr.sh $(BUILD)/synth/olinda.json $(BUILD)/pnr/seed-$(SEED) $(SEED)
+
+pnr-seed-%: synth
+	flow/pnr.sh $(BUILD)/synth/olinda.json $(BUILD)/pnr/seed-$* $*
+
+pnr-seeds: synth
+	$(MAKE) -k -j4 $(addprefix pnr-seed-,$(SEED) $(OTHER_SEEDS)); \
+	status=$$?; \
+	$(PYTHON) flow/pnr_summary.py --table $(addprefix $(BUILD)/pnr/seed-,$(SEED) $(OTHER_SEEDS)); \
+	exit $$status
+
+all-results:
+	status=0; \
+	$(MAKE) test || status=1; \
+	$(MAKE) pnr-seeds || status=1; \
+	exit $$status

@@ -1,0 +1,131 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import re
+import sys
+
+# report name, bel type in the nextpnr report
+RESOURCES = [("LUT4", "TRELLIS_COMB"), ("FF", "TRELLIS_FF"), ("EBR", "DP16KD"),
+             ("globals", "DCCA"), ("PLL", "EHXPLLL"), ("IO", "TRELLIS_IO"),
+             ("MULT18", "MULT18X18D")]
+
+# every clock the constraints name, as a pattern on the nextpnr clock net name
+CLOCKS = [("clk_tx", r"clk_tx"), ("clk_proc", r"clk_proc"), ("spi_sck", r"spi_sck")]
+CLOCKS += [("rx_clk[%d]" % link, r"(rx_clk\[%d\]|g_rx\[%d\]\.|%s_rxc\[%d\])" % (
+    link, link, "phy" if link < 6 else "chip", link % 6)) for link in range(12)]
+
+
+def load(run):
+    report_path = os.path.join(run, "report.json")
+    log_path = os.path.join(run, "pnr.log")
+    for path in (report_path, log_path):
+        if not os.path.isfile(path):
+            raise FileNotFoundError("missing %s" % path)
+    with open(report_path) as handle:
+        report = json.load(handle)
+    for section in ("utilization", "fmax"):
+        if section not in report:
+            raise KeyError("%s has no %s section" % (report_path, section))
+    log = open(log_path).read()
+    return report, log
+
+
+def clock_rows(report):
+    rows = []
+    fmax = report["fmax"]
+    for label, pattern in CLOCKS:
+        names = [name for name in fmax if re.search(pattern, name)]
+        if len(names) != 1:
+            rows.append((label, None, None, None, "%d nets match" % len(names)))
+            continue
+        entry = fmax[names[0]]
+        achieved, target = entry["achieved"], entry["constraint"]
+        slack = 1000.0 / target - 1000.0 / achieved
+        rows.append((label, target, achieved, slack, "pass" if achieved >= target else "FAIL"))
+    return rows
+
+
+def summarize(run, seed, status):
+    report, log = load(run)
+    lines = ["seed %s, nextpnr-ecp5 exit status %s" % (seed, status)]
+
+    # utilization
+    usage = report["utilization"]
+    parts = []
+    for label, bel in RESOURCES:
+        if bel not in usage:
+            raise KeyError("report has no utilization of %s" % bel)
+        parts.append("%s %d/%d" % (label, usage[bel]["used"], usage[bel]["available"]))
+    lines.append("utilization: " + ", ".join(parts))
+
+    # clocks
+    lines.append("%-12s %10s %12s %9s  %s" % ("clock", "target MHz", "achieved MHz", "slack ns", "result"))
+    problems = 0
+    for label, target, achieved, slack, result in clock_rows(report):
+        if target is None:
+            lines.append("%-12s %10s %12s %9s  %s" % (label, "-", "-", "-", "MISSING, " + result))
+            problems += 1
+        else:
+            lines.append("%-12s %10.2f %12.2f %9.3f  %s" % (label, target, achieved, slack, result))
+            problems += result != "pass"
+
+    # hold, printed by nextpnr only when violations exist, as an error that fails the run
+    hold = re.findall(r"(\d+) Hold/min time violations", log)
+    if hold:
+        lines.append("hold: %s violations" % hold[-1])
+        problems += 1
+    elif "Program finished normally" in log:
+        lines.append("hold: no violation reported")
+    else:
+        lines.append("hold: unknown, nextpnr did not finish")
+        problems += 1
+
+    errors = [line for line in log.splitlines() if line.startswith("ERROR")]
+    for line in errors[:5]:
+        lines.append(line)
+    lines.append("result: %s" % ("PASS" if status == "0" and problems == 0 and not errors else "FAIL"))
+    return "\n".join(lines)
+
+
+def table(runs):
+    rows = {}
+    for run in runs:
+        try:
+            report, _ = load(run)
+            rows[run] = {label: achieved for label, _, achieved, _, _ in clock_rows(report)}
+        except (OSError, KeyError, ValueError) as error:
+            rows[run] = {"error": str(error)}
+    labels = [label for label, _ in CLOCKS]
+    print("%-12s" % "clock" + "".join("%14s" % os.path.basename(run) for run in runs))
+    for label in labels:
+        cells = []
+        for run in runs:
+            value = rows[run].get(label)
+            cells.append("%14s" % ("-" if value is None else "%.2f" % value))
+        print("%-12s" % label + "".join(cells))
+    failed = [run for run in runs if "error" in rows[run]]
+    for run in failed:
+        print("%s: %s" % (run, rows[run]["error"]))
+    return 1 if failed else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("runs", nargs="+")
+    parser.add_argument("--seed", default="?")
+    parser.add_argument("--status", default="?")
+    parser.add_argument("--table", action="store_true")
+    args = parser.parse_args()
+    if args.table:
+        return table(args.runs)
+    try:
+        print(summarize(args.runs[0], args.seed, args.status))
+    except (OSError, KeyError, ValueError) as error:
+        print("pnr_summary: %s" % error)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,157 @@
+import json
+import os
+import struct
+import subprocess
+import sys
+import zlib
+
+FLOW = os.path.dirname(os.path.abspath(__file__))
+CLOCK_NETS = (["$glbnet$clk_tx", "$glbnet$clk_proc", "$glbnet$spi_sck$TRELLIS_IO_IN"] +
+              ["$glbnet$phy_rxc[%d]$TRELLIS_IO_IN" % link for link in range(6)] +
+              ["$glbnet$chip_rxc[%d]$TRELLIS_IO_IN" % link for link in range(6)])
+TARGETS = {"$glbnet$clk_proc": 62.5, "$glbnet$spi_sck$TRELLIS_IO_IN": 25.0}
+
+
+def run(script, *args):
+    result = subprocess.run([sys.executable, os.path.join(FLOW, script), *map(str, args)],
+                            capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def write_run(folder, achieved=None, log_extra="", drop=None):
+    fmax = {}
+    for net in CLOCK_NETS:
+        if net == drop:
+            continue
+        target = TARGETS.get(net, 125.0)
+        fmax[net] = {"achieved": (achieved or {}).get(net, target * 1.2), "constraint": target}
+    utilization = {bel: {"used": 10, "available": 100} for bel in
+                   ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "DCCA", "EHXPLLL", "TRELLIS_IO",
+                    "MULT18X18D")}
+    folder.mkdir(exist_ok=True)
+    (folder / "report.json").write_text(json.dumps({"utilization": utilization, "fmax": fmax}))
+    (folder / "pnr.log").write_text("Info: routing done\n" + log_extra + "Info: Program finished normally.\n")
+    return folder
+
+
+def test_summary_passes_a_clean_run(tmp_path):
+    code, output = run("pnr_summary.py", "--status", "0", write_run(tmp_path / "run"))
+    assert code == 0, output
+    assert "result: PASS" in output
+    assert "hold: no violation reported" in output
+
+
+def test_summary_fails_a_slow_clock(tmp_path):
+    folder = write_run(tmp_path / "run", achieved={"$glbnet$clk_proc": 42.2})
+    code, output = run("pnr_summary.py", "--status", "1", folder)
+    assert code == 0
+    assert "clk_proc" in output and "FAIL" in output
+    assert "result: FAIL" in output
+
+
+def test_summary_fails_a_hold_violation(tmp_path):
+    folder = write_run(tmp_path / "run", log_extra="Info: 3 Hold/min time violations (showing 10 worst paths):\n")
+    code, output = run("pnr_summary.py", "--status", "0", folder)
+    assert "hold: 3 violations" in output
+    assert "result: FAIL" in output
+
+
+def test_summary_flags_a_missing_clock(tmp_path):
+    folder = write_run(tmp_path / "run", drop="$glbnet$chip_rxc[4]$TRELLIS_IO_IN")
+    code, output = run("pnr_summary.py", "--status", "0", folder)
+    assert "rx_clk[10]" in output and "MISSING" in output
+    assert "result: FAIL" in output
+
+
+def test_summary_fails_without_report(tmp_path):
+    (tmp_path / "run").mkdir()
+    code, output = run("pnr_summary.py", "--status", "0", tmp_path / "run")
+    assert code == 1
+    assert "missing" in output
+
+
+def routed_netlist(path, cells):
+    netnames = {"g_port[0].u_egress.state": {"bits": [2], "hide_name": 0},
+                "u_time.second": {"bits": [3], "hide_name": 0}}
+    module = {"cells": cells, "netnames": netnames}
+    path.write_text(json.dumps({"modules": {"olinda_top": module}}))
+    return path
+
+
+def test_placement_png_draws_tiles(tmp_path):
+    cells = {"a": {"type": "TRELLIS_FF", "attributes": {"NEXTPNR_BEL": "X3/Y4/SLICEA"},
+                   "connections": {"Q": [2]}},
+             "b": {"type": "TRELLIS_FF", "attributes": {"NEXTPNR_BEL": "X10/Y7/SLICEB"},
+                   "connections": {"Q": [3]}}}
+    picture = tmp_path / "placement.png"
+    code, output = run("placement_png.py", routed_netlist(tmp_path / "routed.json", cells), picture)
+    assert code == 0, output
+    data = picture.read_bytes()
+    assert data[:8] == b"\x89PNG\r\n\x1a\n"
+    width, height = struct.unpack(">II", data[16:24])
+    assert (width, height) == (11 * 4, 8 * 4)
+    length = struct.unpack(">I", data[33:37])[0]
+    assert data[37:41] == b"IDAT"
+    raw = zlib.decompress(data[41:41 + length])
+    assert len(raw) == height * (1 + 3 * width)
+    assert "egress rewriter" in output and "time unit" in output
+
+
+def test_placement_png_fails_without_placement(tmp_path):
+    cells = {"a": {"type": "TRELLIS_FF", "attributes": {}, "connections": {"Q": [2]}}}
+    code, output = run("placement_png.py", routed_netlist(tmp_path / "routed.json", cells),
+                       tmp_path / "placement.png")
+    assert code != 0
+    assert "no placed cells" in output
+
+
+def test_check_instances_fails_on_a_removed_instance(tmp_path):
+    netnames = {}
+    cells = {}
+    prefixes = ["u_reset", "u_spi", "u_regs", "u_time", "u_lookup", "u_counters"]
+    prefixes += ["g_rx[%d].u_io" % link for link in range(12)]
+    prefixes += ["g_rx[%d].u_port" % link for link in range(12)]
+    prefixes += ["g_tx[%d].u_io" % link for link in range(12)]
+    prefixes += ["g_port[%d].%s" % (port, name) for port in range(6)
+                 for name in ("u_egress", "u_phy_tx", "u_ingress", "u_chip_tx")]
+    for index, prefix in enumerate(prefixes):
+        netnames[prefix + ".q"] = {"bits": [index + 10]}
+        cells["ff%d" % index] = {"type": "TRELLIS_FF", "port_directions": {"Q": "output"},
+                                 "connections": {"Q": [index + 10]}}
+    cells["pll"] = {"type": "EHXPLLL", "port_directions": {}, "connections": {}}
+    netlist = tmp_path / "olinda.json"
+
+    netlist.write_text(json.dumps({"modules": {"olinda_top": {"cells": cells, "netnames": netnames}}}))
+    code, output = run("check_instances.py", netlist)
+    assert code == 0, output
+
+    del netnames["g_port[3].u_ingress.q"]
+    netlist.write_text(json.dumps({"modules": {"olinda_top": {"cells": cells, "netnames": netnames}}}))
+    code, output = run("check_instances.py", netlist)
+    assert code == 1
+    assert "g_port[3].u_ingress" in output.splitlines()[-1]
+
+
+def stage(tmp_path, command):
+    script = "source %s; %s" % (os.path.join(FLOW, "stage.sh"), command)
+    return subprocess.run(["bash", "-c", script], cwd=tmp_path, capture_output=True, text=True)
+
+
+def test_stage_hash_follows_content_not_dates(tmp_path):
+    (tmp_path / "input.v").write_text("module a; endmodule\n")
+    first = stage(tmp_path, "stage_hash 'echo tool 1' input.v").stdout
+    os.utime(tmp_path / "input.v", (1, 1))
+    assert stage(tmp_path, "stage_hash 'echo tool 1' input.v").stdout == first
+    (tmp_path / "input.v").write_text("module b; endmodule\n")
+    assert stage(tmp_path, "stage_hash 'echo tool 1' input.v").stdout != first
+    assert stage(tmp_path, "stage_hash 'echo tool 2' input.v").stdout != first
+
+
+def test_stage_current_needs_stamp_and_outputs(tmp_path):
+    (tmp_path / "out.json").write_text("{}")
+    assert stage(tmp_path, "stage_current stamp abc out.json").returncode != 0
+    (tmp_path / "stamp").write_text("abc\n")
+    assert stage(tmp_path, "stage_current stamp abc out.json").returncode == 0
+    assert stage(tmp_path, "stage_current stamp abd out.json").returncode != 0
+    (tmp_path / "out.json").write_text("")
+    assert stage(tmp_path, "stage_current stamp abc out.json").returncode != 0
