@@ -25,6 +25,687 @@ module sid_lookup (
     output wire [23:0]  ecc_addr
 );
 
+    localparam BUCKET_DATA  = 15;
+    localparam BUCKET_CHECK = 5;
+    localparam BUCKET_CODE  = BUCKET_DATA + BUCKET_CHECK + 1;
+    localparam SLOT_DATA    = 141;
+    localparam SLOT_CHECK   = 8;
+    localparam SLOT_CODE    = SLOT_DATA + SLOT_CHECK + 1;
+    localparam ENTRY_DATA   = 29;
+    localparam ENTRY_CHECK  = 6;
+    localparam ENTRY_CODE   = ENTRY_DATA + ENTRY_CHECK + 1;
+
+    localparam [1:0] TARGET_NONE    = 2'd0;
+    localparam [1:0] TARGET_BUCKET  = 2'd1;
+    localparam [1:0] TARGET_SLOT    = 2'd2;
+    localparam [1:0] TARGET_PROFILE = 2'd3;
+
+    integer k;
+
+    // request capture and round robin
+    reg [5:0] pending;
+    reg [2:0] pointer;
+    reg [2:0] pick;
+    reg       pick_valid;
+    reg [3:0] sum;
+    reg [2:0] candidate;
+
+    always @(*) begin
+        pick = 3'd0;
+        pick_valid = 1'b0;
+        for (k = 5; k >= 0; k = k - 1) begin
+            sum = {1'b0, pointer} + k[3:0];
+            candidate = (sum >= 4'd6) ? sum[2:0] - 3'd6 : sum[2:0];
+            if (pending[candidate]) begin
+                pick = candidate;
+                pick_valid = 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            pending <= 6'd0;
+            pointer <= 3'd0;
+        end else begin
+            pending <= (pending & ~({5'd0, pick_valid} << pick)) | lk_req;
+            if (pick_valid)
+                pointer <= (pick == 3'd5) ? 3'd0 : pick + 3'd1;
+        end
+
+    // issue
+    reg         s1_valid;
+    reg [2:0]   s1_port;
+    reg [127:0] s1_sid;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            s1_valid <= 1'b0;
+        else
+            s1_valid <= pick_valid;
+
+    always @(posedge clk) begin
+        s1_port <= pick;
+        s1_sid  <= lk_sid[128 * pick +: 128];
+    end
+
+    // hash
+    wire [31:0] hash_a;
+    wire [31:0] hash_b;
+
+    sid_hash u_hash (
+        .clk    (clk),
+        .sid    (s1_sid),
+        .hash_a (hash_a),
+        .hash_b (hash_b)
+    );
+
+    reg       s2_valid, s3_valid, s4_valid, s5_valid, s6_valid, s7_valid;
+    reg       s8_valid, s9_valid, s10_valid, s11_valid, s12_valid;
+    reg [2:0] s2_port, s3_port, s4_port, s5_port, s6_port, s7_port;
+    reg [2:0] s8_port, s9_port, s10_port, s11_port, s12_port;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            {s2_valid, s3_valid, s4_valid, s5_valid, s6_valid, s7_valid,
+             s8_valid, s9_valid, s10_valid, s11_valid, s12_valid} <= 11'd0;
+        else
+            {s2_valid, s3_valid, s4_valid, s5_valid, s6_valid, s7_valid,
+             s8_valid, s9_valid, s10_valid, s11_valid, s12_valid} <=
+            {s1_valid, s2_valid, s3_valid, s4_valid, s5_valid, s6_valid,
+             s7_valid, s8_valid, s9_valid, s10_valid, s11_valid};
+
+    always @(posedge clk) begin
+        s2_port  <= s1_port;
+        s3_port  <= s2_port;
+        s4_port  <= s3_port;
+        s5_port  <= s4_port;
+        s6_port  <= s5_port;
+        s7_port  <= s6_port;
+        s8_port  <= s7_port;
+        s9_port  <= s8_port;
+        s10_port <= s9_port;
+        s11_port <= s10_port;
+        s12_port <= s11_port;
+    end
+
+    // host access, address decode and encode
+    reg                   h1_valid;
+    reg                   h1_we;
+    reg  [1:0]            h1_target;
+    reg                   h1_stage;
+    reg  [12:0]           h1_index;
+    reg  [31:0]           h1_wdata;
+    reg  [1:0]            h1_inject;
+    reg  [127:0]          sid_stage;
+
+    wire rb_is_stage   = rb_addr[23:4] == 20'h04000;
+    wire rb_is_bucket  = rb_addr[23:13] == 11'b0001_0000_000;
+    wire rb_is_slot    = rb_addr[23:15] == 9'b0010_0000_0;
+    wire rb_is_profile = rb_addr[23:14] == 10'b0011_0000_00;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            h1_valid <= 1'b0;
+        else
+            h1_valid <= rb_req;
+
+    always @(posedge clk)
+        if (rb_req) begin
+            h1_we     <= rb_we;
+            h1_stage  <= rb_is_stage;
+            h1_target <= rb_is_bucket  ? TARGET_BUCKET :
+                         rb_is_slot    ? TARGET_SLOT :
+                         rb_is_profile ? TARGET_PROFILE : TARGET_NONE;
+            h1_index  <= rb_addr[14:2];
+            h1_wdata  <= rb_wdata;
+            h1_inject <= ecc_inject;
+        end
+
+    wire [BUCKET_CODE-1:0] bucket_encoded;
+    wire [SLOT_CODE-1:0]   slot_encoded;
+    wire [ENTRY_CODE-1:0]  profile_encoded;
+
+    secded_encode #(.DATA(BUCKET_DATA), .CHECK(BUCKET_CHECK)) u_bucket_encode (
+        .data (h1_wdata[14:0]),
+        .code (bucket_encoded)
+    );
+
+    secded_encode #(.DATA(SLOT_DATA), .CHECK(SLOT_CHECK)) u_slot_encode (
+        .data ({h1_wdata[31], h1_wdata[11:0], sid_stage}),
+        .code (slot_encoded)
+    );
+
+    secded_encode #(.DATA(ENTRY_DATA), .CHECK(ENTRY_CHECK)) u_profile_encode (
+        .data (h1_wdata[28:0]),
+        .code (profile_encoded)
+    );
+
+    // ecc_inject bit 1 flips data bits 0 and 1, bit 0 flips data bit 0
+    wire [1:0] flip = h1_inject[1] ? 2'b11 : h1_inject[0] ? 2'b01 : 2'b00;
+
+    reg                   h2_valid;
+    reg                   h2_we_bucket, h2_we_slot, h2_we_profile;
+    reg  [1:0]            h2_target;
+    reg                   h2_stage;
+    reg  [1:0]            h2_word;
+    reg  [12:0]           h2_index;
+    reg  [BUCKET_CODE-1:0] h2_bucket_code;
+    reg  [SLOT_CODE-1:0]   h2_slot_code;
+    reg  [ENTRY_CODE-1:0]  h2_profile_code;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            h2_valid      <= 1'b0;
+            h2_we_bucket  <= 1'b0;
+            h2_we_slot    <= 1'b0;
+            h2_we_profile <= 1'b0;
+        end else begin
+            h2_valid      <= h1_valid;
+            h2_we_bucket  <= h1_valid && h1_we && h1_target == TARGET_BUCKET;
+            h2_we_slot    <= h1_valid && h1_we && h1_target == TARGET_SLOT;
+            h2_we_profile <= h1_valid && h1_we && h1_target == TARGET_PROFILE;
+        end
+
+    always @(posedge clk) begin
+        h2_target       <= h1_we ? TARGET_NONE : h1_target;
+        h2_stage        <= h1_stage;
+        h2_word         <= h1_index[1:0];
+        h2_index        <= h1_index;
+        h2_bucket_code  <= bucket_encoded  ^ {{(BUCKET_CODE-2){1'b0}}, flip};
+        h2_slot_code    <= slot_encoded    ^ {{(SLOT_CODE-2){1'b0}}, flip};
+        h2_profile_code <= profile_encoded ^ {{(ENTRY_CODE-2){1'b0}}, flip};
+    end
+
+    // tables
+    reg  [12:0]            s6_slot;
+    reg  [11:0]            s10_entry;
+    wire [BUCKET_CODE-1:0] bucket_a, bucket_b;
+    wire [SLOT_CODE-1:0]   slot_a, slot_b;
+    wire [ENTRY_CODE-1:0]  profile_a, profile_b;
+
+    table_ram #(.DEPTH_BITS(11), .WIDTH(BUCKET_CODE)) u_bucket_ram (
+        .clk     (clk),
+        .addr_a  (hash_a[10:0]),
+        .data_a  (bucket_a),
+        .we_b    (h2_we_bucket),
+        .addr_b  (h2_index[10:0]),
+        .wdata_b (h2_bucket_code),
+        .data_b  (bucket_b)
+    );
+
+    table_ram #(.DEPTH_BITS(13), .WIDTH(SLOT_CODE)) u_slot_ram (
+        .clk     (clk),
+        .addr_a  (s6_slot),
+        .data_a  (slot_a),
+        .we_b    (h2_we_slot),
+        .addr_b  (h2_index),
+        .wdata_b (h2_slot_code),
+        .data_b  (slot_b)
+    );
+
+    table_ram #(.DEPTH_BITS(12), .WIDTH(ENTRY_CODE)) u_profile_ram (
+        .clk     (clk),
+        .addr_a  (s10_entry),
+        .data_a  (profile_a),
+        .we_b    (h2_we_profile),
+        .addr_b  (h2_index[11:0]),
+        .wdata_b (h2_profile_code),
+        .data_b  (profile_b)
+    );
+
+    // a host write and a lookup read of one word at one edge: the ram gives no
+    // defined read data, so the lookup takes the word being written instead
+    reg                   bucket_forward, slot_forward, profile_forward;
+    reg [BUCKET_CODE-1:0] bucket_written;
+    reg [SLOT_CODE-1:0]   slot_written;
+    reg [ENTRY_CODE-1:0]  profile_written;
+
+    always @(posedge clk) begin
+        bucket_forward  <= h2_we_bucket  && h2_index[10:0] == hash_a[10:0];
+        slot_forward    <= h2_we_slot    && h2_index == s6_slot;
+        profile_forward <= h2_we_profile && h2_index[11:0] == s10_entry;
+        bucket_written  <= h2_bucket_code;
+        slot_written    <= h2_slot_code;
+        profile_written <= h2_profile_code;
+    end
+
+    // slot hashes
+    reg [51:0] s4_hashes, s5_hashes;
+    reg [10:0] s4_bucket, s5_bucket, s6_bucket;
+
+    always @(posedge clk) begin
+        s4_hashes <= {hash_b[31:26], hash_a[31:25], hash_b[25:13], hash_b[12:0], hash_a[23:11]};
+        s5_hashes <= s4_hashes;
+        s4_bucket <= hash_a[10:0];
+        s5_bucket <= s4_bucket;
+        s6_bucket <= s5_bucket;
+    end
+
+    // bucket check
+    wire [BUCKET_CODE-1:0]  bucket_word = bucket_forward ? bucket_written : bucket_a;
+    wire [BUCKET_CHECK-1:0] bucket_syndrome;
+    wire                    bucket_parity;
+
+    secded_check #(.DATA(BUCKET_DATA), .CHECK(BUCKET_CHECK)) u_bucket_check (
+        .code     (bucket_word),
+        .syndrome (bucket_syndrome),
+        .parity   (bucket_parity)
+    );
+
+    reg [BUCKET_DATA-1:0]  s5_bucket_data;
+    reg [BUCKET_CHECK-1:0] s5_bucket_syndrome;
+    reg                    s5_bucket_parity;
+
+    always @(posedge clk) begin
+        s5_bucket_data     <= bucket_word[BUCKET_DATA-1:0];
+        s5_bucket_syndrome <= bucket_syndrome;
+        s5_bucket_parity   <= bucket_parity;
+    end
+
+    // bucket correct, slot address
+    wire [BUCKET_DATA-1:0] bucket_fixed;
+    wire                   bucket_single, bucket_double;
+
+    secded_correct #(.DATA(BUCKET_DATA), .CHECK(BUCKET_CHECK)) u_bucket_correct (
+        .data     (s5_bucket_data),
+        .syndrome (s5_bucket_syndrome),
+        .parity   (s5_bucket_parity),
+        .fixed    (bucket_fixed),
+        .single   (bucket_single),
+        .double   (bucket_double)
+    );
+
+    wire [12:0] slot_hash = s5_hashes[13 * bucket_fixed[14:13] +: 13];
+
+    reg s6_bucket_single, s6_bucket_double;
+
+    always @(posedge clk) begin
+        s6_slot          <= slot_hash ^ bucket_fixed[12:0];
+        s6_bucket_single <= bucket_single;
+        s6_bucket_double <= bucket_double;
+    end
+
+    // slot word
+    reg [SLOT_CODE-1:0] s8_slot_code;
+    reg [12:0]          s7_slot, s8_slot, s9_slot, s10_slot;
+    reg                 s7_dead, s8_dead, s9_dead, s10_dead;
+
+    always @(posedge clk) begin
+        s8_slot_code <= slot_forward ? slot_written : slot_a;
+        s7_slot      <= s6_slot;
+        s8_slot      <= s7_slot;
+        s9_slot      <= s8_slot;
+        s10_slot     <= s9_slot;
+        s7_dead      <= s6_bucket_double;
+        s8_dead      <= s7_dead;
+        s9_dead      <= s8_dead;
+        s10_dead     <= s9_dead;
+    end
+
+    // slot check
+    wire [SLOT_CHECK-1:0] slot_syndrome;
+    wire                  slot_parity;
+
+    secded_check #(.DATA(SLOT_DATA), .CHECK(SLOT_CHECK)) u_slot_check (
+        .code     (s8_slot_code),
+        .syndrome (slot_syndrome),
+        .parity   (slot_parity)
+    );
+
+    reg [SLOT_DATA-1:0]  s9_slot_data;
+    reg [SLOT_CHECK-1:0] s9_slot_syndrome;
+    reg                  s9_slot_parity;
+
+    always @(posedge clk) begin
+        s9_slot_data     <= s8_slot_code[SLOT_DATA-1:0];
+        s9_slot_syndrome <= slot_syndrome;
+        s9_slot_parity   <= slot_parity;
+    end
+
+    // slot correct; the requester still holds its sid, so it is fetched again here
+    wire [SLOT_DATA-1:0] slot_fixed;
+    wire                 slot_single, slot_double;
+
+    secded_correct #(.DATA(SLOT_DATA), .CHECK(SLOT_CHECK)) u_slot_correct (
+        .data     (s9_slot_data),
+        .syndrome (s9_slot_syndrome),
+        .parity   (s9_slot_parity),
+        .fixed    (slot_fixed),
+        .single   (slot_single),
+        .double   (slot_double)
+    );
+
+    reg [127:0] s10_slot_sid;
+    reg [127:0] s10_sid;
+    reg         s10_slot_valid;
+    reg         s10_slot_single, s10_slot_double;
+
+    always @(posedge clk) begin
+        s10_slot_sid    <= slot_fixed[127:0];
+        s10_entry       <= slot_fixed[139:128];
+        s10_slot_valid  <= slot_fixed[140];
+        s10_slot_single <= slot_single;
+        s10_slot_double <= slot_double;
+        s10_sid         <= lk_sid[128 * s9_port +: 128];
+    end
+
+    // compare in eight pieces
+    reg [7:0]  s11_equal;
+    integer    piece;
+    reg        s11_slot_valid, s11_ecc, s11_dead;
+    reg [11:0] s11_entry;
+
+    always @(posedge clk) begin
+        for (piece = 0; piece < 8; piece = piece + 1)
+            s11_equal[piece] <= s10_slot_sid[16 * piece +: 16] == s10_sid[16 * piece +: 16];
+        s11_slot_valid <= s10_slot_valid && !s10_slot_double;
+        s11_ecc        <= s10_dead || s10_slot_double;
+        s11_dead       <= s10_dead;
+        s11_entry      <= s10_entry;
+    end
+
+    // profile check
+    wire [ENTRY_CODE-1:0]  profile_word = profile_forward ? profile_written : profile_a;
+    wire [ENTRY_CHECK-1:0] profile_syndrome;
+    wire                   profile_parity;
+
+    secded_check #(.DATA(ENTRY_DATA), .CHECK(ENTRY_CHECK)) u_profile_check (
+        .code     (profile_word),
+        .syndrome (profile_syndrome),
+        .parity   (profile_parity)
+    );
+
+    reg [ENTRY_DATA-1:0]  s12_profile_data;
+    reg [ENTRY_CHECK-1:0] s12_profile_syndrome;
+    reg                   s12_profile_parity;
+    reg                   s12_match, s12_ecc;
+    reg [11:0]            s12_entry;
+
+    always @(posedge clk) begin
+        s12_profile_data     <= profile_word[ENTRY_DATA-1:0];
+        s12_profile_syndrome <= profile_syndrome;
+        s12_profile_parity   <= profile_parity;
+        s12_match            <= s11_slot_valid && !s11_dead && &s11_equal;
+        s12_ecc              <= s11_ecc;
+        s12_entry            <= s11_entry;
+    end
+
+    // profile correct, response
+    wire [ENTRY_DATA-1:0] profile_fixed;
+    wire                  profile_single, profile_double;
+
+    secded_correct #(.DATA(ENTRY_DATA), .CHECK(ENTRY_CHECK)) u_profile_correct (
+        .data     (s12_profile_data),
+        .syndrome (s12_profile_syndrome),
+        .parity   (s12_profile_parity),
+        .fixed    (profile_fixed),
+        .single   (profile_single),
+        .double   (profile_double)
+    );
+
+    reg [5:0]  response;
+    reg        response_hit, response_ecc;
+    reg [11:0] response_entry;
+    reg [28:0] response_profile;
+    reg        s13_profile_single, s13_profile_double;
+    reg [11:0] s13_entry;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            response <= 6'd0;
+        else
+            response <= {5'd0, s12_valid} << s12_port;
+
+    always @(posedge clk) begin
+        response_hit       <= s12_match && !profile_double;
+        response_ecc       <= s12_ecc || (s12_match && profile_double);
+        response_entry     <= s12_entry;
+        response_profile   <= profile_fixed;
+        s13_profile_single <= s12_valid && s12_match && profile_single;
+        s13_profile_double <= s12_valid && s12_match && profile_double;
+        s13_entry          <= s12_entry;
+    end
+
+    assign lk_rsp     = response;
+    assign lk_hit     = response_hit;
+    assign lk_ecc     = response_ecc;
+    assign lk_entry   = response_entry;
+    assign lk_profile = response_profile;
+
+    // host read, the ram output is registered before its check
+    reg [1:0]  h3_target, hr_target, h4_target;
+    reg        h3_valid, hr_valid, h4_valid, h3_stage, hr_stage, h4_stage;
+    reg [1:0]  h3_word, hr_word, h4_word;
+    reg [12:0] h3_index, hr_index, h4_index;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            h3_valid <= 1'b0;
+            hr_valid <= 1'b0;
+            h4_valid <= 1'b0;
+        end else begin
+            h3_valid <= h2_valid;
+            hr_valid <= h3_valid;
+            h4_valid <= hr_valid;
+        end
+
+    always @(posedge clk) begin
+        h3_target <= h2_target;
+        hr_target <= h3_target;
+        h4_target <= hr_target;
+        h3_stage  <= h2_stage;
+        hr_stage  <= h3_stage;
+        h4_stage  <= hr_stage;
+        h3_word   <= h2_word;
+        hr_word   <= h3_word;
+        h4_word   <= hr_word;
+        h3_index  <= h2_index;
+        hr_index  <= h3_index;
+        h4_index  <= hr_index;
+    end
+
+    reg [BUCKET_CODE-1:0] host_bucket_word;
+    reg [SLOT_CODE-1:0]   host_slot_word;
+    reg [ENTRY_CODE-1:0]  host_profile_word;
+
+    always @(posedge clk) begin
+        host_bucket_word  <= bucket_b;
+        host_slot_word    <= slot_b;
+        host_profile_word <= profile_b;
+    end
+
+    wire [BUCKET_CHECK-1:0] host_bucket_syndrome;
+    wire                    host_bucket_parity;
+    wire [SLOT_CHECK-1:0]   host_slot_syndrome;
+    wire                    host_slot_parity;
+    wire [ENTRY_CHECK-1:0]  host_profile_syndrome;
+    wire                    host_profile_parity;
+
+    secded_check #(.DATA(BUCKET_DATA), .CHECK(BUCKET_CHECK)) u_host_bucket_check (
+        .code     (host_bucket_word),
+        .syndrome (host_bucket_syndrome),
+        .parity   (host_bucket_parity)
+    );
+
+    secded_check #(.DATA(SLOT_DATA), .CHECK(SLOT_CHECK)) u_host_slot_check (
+        .code     (host_slot_word),
+        .syndrome (host_slot_syndrome),
+        .parity   (host_slot_parity)
+    );
+
+    secded_check #(.DATA(ENTRY_DATA), .CHECK(ENTRY_CHECK)) u_host_profile_check (
+        .code     (host_profile_word),
+        .syndrome (host_profile_syndrome),
+        .parity   (host_profile_parity)
+    );
+
+    reg [BUCKET_DATA-1:0]  h4_bucket_data;
+    reg [BUCKET_CHECK-1:0] h4_bucket_syndrome;
+    reg                    h4_bucket_parity;
+    reg [SLOT_DATA-1:0]    h4_slot_data;
+    reg [SLOT_CHECK-1:0]   h4_slot_syndrome;
+    reg                    h4_slot_parity;
+    reg [ENTRY_DATA-1:0]   h4_profile_data;
+    reg [ENTRY_CHECK-1:0]  h4_profile_syndrome;
+    reg                    h4_profile_parity;
+
+    always @(posedge clk) begin
+        h4_bucket_data      <= host_bucket_word[BUCKET_DATA-1:0];
+        h4_bucket_syndrome  <= host_bucket_syndrome;
+        h4_bucket_parity    <= host_bucket_parity;
+        h4_slot_data        <= host_slot_word[SLOT_DATA-1:0];
+        h4_slot_syndrome    <= host_slot_syndrome;
+        h4_slot_parity      <= host_slot_parity;
+        h4_profile_data     <= host_profile_word[ENTRY_DATA-1:0];
+        h4_profile_syndrome <= host_profile_syndrome;
+        h4_profile_parity   <= host_profile_parity;
+    end
+
+    // host read correct, reply
+    wire [BUCKET_DATA-1:0] host_bucket_fixed;
+    wire [SLOT_DATA-1:0]   host_slot_fixed;
+    wire [ENTRY_DATA-1:0]  host_profile_fixed;
+    wire                   host_bucket_single, host_bucket_double;
+    wire                   host_slot_single, host_slot_double;
+    wire                   host_profile_single, host_profile_double;
+
+    secded_correct #(.DATA(BUCKET_DATA), .CHECK(BUCKET_CHECK)) u_host_bucket_correct (
+        .data     (h4_bucket_data),
+        .syndrome (h4_bucket_syndrome),
+        .parity   (h4_bucket_parity),
+        .fixed    (host_bucket_fixed),
+        .single   (host_bucket_single),
+        .double   (host_bucket_double)
+    );
+
+    secded_correct #(.DATA(SLOT_DATA), .CHECK(SLOT_CHECK)) u_host_slot_correct (
+        .data     (h4_slot_data),
+        .syndrome (h4_slot_syndrome),
+        .parity   (h4_slot_parity),
+        .fixed    (host_slot_fixed),
+        .single   (host_slot_single),
+        .double   (host_slot_double)
+    );
+
+    secded_correct #(.DATA(ENTRY_DATA), .CHECK(ENTRY_CHECK)) u_host_profile_correct (
+        .data     (h4_profile_data),
+        .syndrome (h4_profile_syndrome),
+        .parity   (h4_profile_parity),
+        .fixed    (host_profile_fixed),
+        .single   (host_profile_single),
+        .double   (host_profile_double)
+    );
+
+    // sid_stage[0] holds sid bits 127:96
+    wire [1:0] stage_write = ~h1_index[1:0];
+    wire [1:0] stage_read  = ~h4_word;
+
+    reg        ack;
+    reg [31:0] rdata;
+    reg        h5_single, h5_double;
+    reg [23:0] h5_addr;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            ack       <= 1'b0;
+            h5_single <= 1'b0;
+            h5_double <= 1'b0;
+            sid_stage <= 128'd0;
+        end else begin
+            ack       <= h4_valid;
+            h5_single <= 1'b0;
+            h5_double <= 1'b0;
+            if (h1_valid && h1_we && h1_stage)
+                sid_stage[{stage_write, 5'd0} +: 32] <= h1_wdata;
+            if (h4_valid)
+                case (h4_target)
+                    TARGET_BUCKET: begin
+                        h5_single <= host_bucket_single;
+                        h5_double <= host_bucket_double;
+                    end
+                    TARGET_SLOT: begin
+                        h5_single <= host_slot_single;
+                        h5_double <= host_slot_double;
+                        sid_stage <= host_slot_fixed[127:0];
+                    end
+                    TARGET_PROFILE: begin
+                        h5_single <= host_profile_single;
+                        h5_double <= host_profile_double;
+                    end
+                    default: ;
+                endcase
+        end
+
+    always @(posedge clk) begin
+        h5_addr <= {2'b00, h4_target, 5'd0, h4_index, 2'b00};
+        case (h4_target)
+            TARGET_BUCKET:  rdata <= {17'd0, host_bucket_fixed};
+            TARGET_SLOT:    rdata <= {host_slot_fixed[140], 19'd0, host_slot_fixed[139:128]};
+            TARGET_PROFILE: rdata <= {3'd0, host_profile_fixed};
+            default:        rdata <= h4_stage ? sid_stage[{stage_read, 5'd0} +: 32] : 32'd0;
+        endcase
+    end
+
+    assign rb_ack   = ack;
+    assign rb_rdata = rdata;
+
+    // ecc report, double errors first
+    reg        report_single, report_double;
+    reg [23:0] report_addr;
+
+    wire bucket_report_single  = s6_valid && s6_bucket_single;
+    wire bucket_report_double  = s6_valid && s6_bucket_double;
+    wire slot_report_single    = s10_valid && !s10_dead && s10_slot_single;
+    wire slot_report_double    = s10_valid && !s10_dead && s10_slot_double;
+    wire [23:0] bucket_address  = {4'h1, 7'd0, s6_bucket, 2'b00};
+    wire [23:0] slot_address    = {4'h2, 5'd0, s10_slot, 2'b00};
+    wire [23:0] profile_address = {4'h3, 6'd0, s13_entry, 2'b00};
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            report_single <= 1'b0;
+            report_double <= 1'b0;
+            report_addr   <= 24'd0;
+        end else begin
+            report_single <= 1'b0;
+            report_double <= 1'b0;
+            if (h5_double) begin
+                report_double <= 1'b1;
+                report_addr   <= h5_addr;
+            end else if (bucket_report_double) begin
+                report_double <= 1'b1;
+                report_addr   <= bucket_address;
+            end else if (slot_report_double) begin
+                report_double <= 1'b1;
+                report_addr   <= slot_address;
+            end else if (s13_profile_double) begin
+                report_double <= 1'b1;
+                report_addr   <= profile_address;
+            end else if (h5_single) begin
+                report_single <= 1'b1;
+                report_addr   <= h5_addr;
+            end else if (bucket_report_single) begin
+                report_single <= 1'b1;
+                report_addr   <= bucket_address;
+            end else if (slot_report_single) begin
+                report_single <= 1'b1;
+                report_addr   <= slot_address;
+            end else if (s13_profile_single) begin
+                report_single <= 1'b1;
+                report_addr   <= profile_address;
+            end
+        end
+
+    // address bits 1:0 are zero on the bus, and a[24] is in no slot hash
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire unused = &{1'b0, rb_addr[1:0], hash_a[24]};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign ecc_single = report_single;
+    assign ecc_double = report_double;
+    assign ecc_addr   = report_addr;
+
 endmodule
 
 `default_nettype wire

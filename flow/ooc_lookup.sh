@@ -1,0 +1,27 @@
+#!/bin/sh
+# out-of-context synthesis, placement and routing of sid_lookup and counters at
+# 83 MHz; exits non-zero if either misses it or a tool fails
+root=$(cd "$(dirname "$0")/.." && pwd)
+build="$root/build/lookup/ooc"
+mkdir -p "$build"
+export TMPDIR=/tmp
+status=0
+
+run() {
+    top=$1
+    shift
+    yosys -q -l "$build/$top.yosys.log" \
+        -p "read_verilog $*; synth_ecp5 -nowidelut -top $top -json $build/$top.json" || return 1
+    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 83 --seed 1 \
+        --json "$build/$top.json" --log "$build/$top.nextpnr.log" --quiet
+    result=$?
+    echo "$top:"
+    grep -E "TRELLIS_COMB:|TRELLIS_FF:|DP16KD:|TRELLIS_RAMW:" "$build/$top.nextpnr.log" | tail -4
+    grep "Max frequency for clock" "$build/$top.nextpnr.log" | tail -1
+    grep -q "Max frequency for clock" "$build/$top.nextpnr.log" || return 1
+    return $result
+}
+
+run sid_lookup "$root"/rtl/lookup/*.v || status=1
+run counters "$root/rtl/regs/counters.v" "$root"/rtl/regs/counter_*.v || status=1
+exit $status

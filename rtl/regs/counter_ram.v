@@ -1,0 +1,113 @@
+`default_nettype none
+
+// counters in block ram with a three-stage read-modify-write; the two writes still
+// in flight when a read leaves the ram are forwarded over it, so back-to-back
+// updates of one counter are never lost. a nonzero SPLIT breaks the carry there
+module counter_ram #(
+    parameter ADDR_BITS = 12,
+    parameter WIDTH     = 72,
+    parameter SPLIT     = 40
+) (
+    input  wire                 clk,
+    input  wire                 rst,
+
+    input  wire                 op_valid,
+    input  wire                 op_read,
+    input  wire                 op_clear,
+    input  wire [ADDR_BITS-1:0] op_addr,
+    input  wire [WIDTH-1:0]     op_inc,
+
+    output reg                  read_valid,
+    output reg  [WIDTH-1:0]     read_value
+);
+
+    (* no_rw_check *)
+    reg [WIDTH-1:0] mem [0:(1 << ADDR_BITS)-1];
+
+    integer word_index;
+    initial
+        for (word_index = 0; word_index < (1 << ADDR_BITS); word_index = word_index + 1)
+            mem[word_index] = {WIDTH{1'b0}};
+
+    // read
+    reg                 r_valid, r_read, r_clear;
+    reg [ADDR_BITS-1:0] r_addr;
+    reg [WIDTH-1:0]     r_inc;
+    reg [WIDTH-1:0]     ram_q;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            r_valid <= 1'b0;
+        else
+            r_valid <= op_valid;
+
+    always @(posedge clk) begin
+        r_read  <= op_read;
+        r_clear <= op_clear;
+        r_addr  <= op_addr;
+        r_inc   <= op_inc;
+    end
+
+    always @(posedge clk)
+        ram_q <= mem[r_addr];
+
+    // modify
+    reg                 m_valid, m_read, m_clear;
+    reg [ADDR_BITS-1:0] m_addr;
+    reg [WIDTH-1:0]     m_inc;
+    reg                 w_valid, x_valid;
+    reg [ADDR_BITS-1:0] w_addr, x_addr;
+    reg [WIDTH-1:0]     w_data, x_data;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            m_valid <= 1'b0;
+        else
+            m_valid <= r_valid;
+
+    always @(posedge clk) begin
+        m_read  <= r_read;
+        m_clear <= r_clear;
+        m_addr  <= r_addr;
+        m_inc   <= r_inc;
+    end
+
+    wire [WIDTH-1:0] old = (w_valid && w_addr == m_addr) ? w_data :
+                           (x_valid && x_addr == m_addr) ? x_data : ram_q;
+    wire [WIDTH-1:0] sum;
+
+    generate
+        if (SPLIT == 0) begin : g_whole
+            assign sum = old + m_inc;
+        end else begin : g_split
+            assign sum = {old[WIDTH-1:SPLIT] + m_inc[WIDTH-1:SPLIT], old[SPLIT-1:0] + m_inc[SPLIT-1:0]};
+        end
+    endgenerate
+
+    // write
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            w_valid    <= 1'b0;
+            x_valid    <= 1'b0;
+            read_valid <= 1'b0;
+        end else begin
+            w_valid    <= m_valid && !m_read;
+            x_valid    <= w_valid;
+            read_valid <= m_valid && m_read;
+        end
+
+    always @(posedge clk) begin
+        w_addr     <= m_addr;
+        w_data     <= m_clear ? {WIDTH{1'b0}} : sum;
+        x_addr     <= w_addr;
+        x_data     <= w_data;
+        read_value <= old;
+    end
+
+    always @(posedge clk)
+        if (w_valid)
+            mem[w_addr] <= w_data;
+
+endmodule
+
+`default_nettype wire

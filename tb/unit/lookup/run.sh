@@ -1,0 +1,26 @@
+#!/bin/sh
+# unit testbench of sid_lookup; the second run plants two table writes inside one
+# lookup window and must fail
+set -e
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+build="$root/build/lookup/unit"
+mkdir -p "$build"
+
+iverilog -g2005-sv -Wall -Wno-timescale -o "$build/tb_secded" -s tb_secded \
+    "$here/tb_secded.v" "$root"/rtl/lookup/secded_*.v
+iverilog -g2005-sv -Wall -Wno-timescale -o "$build/tb_sid_lookup" -s tb_sid_lookup \
+    "$here/tb_sid_lookup.v" "$root"/rtl/lookup/*.v
+
+cd "$here"
+vvp -n "$build/tb_secded" | tee "$build/tb_secded.log"
+grep -q "^PASS tb_secded" "$build/tb_secded.log"
+vvp -n "$build/tb_sid_lookup" | tee "$build/tb_sid_lookup.log"
+grep -q "^PASS tb_sid_lookup" "$build/tb_sid_lookup.log"
+
+if vvp -n "$build/tb_sid_lookup" +plant_close_writes > "$build/tb_sid_lookup_planted.log" 2>&1; then
+    echo "FAIL: planted close table writes were not caught"
+    exit 1
+fi
+grep -q "two table writes between one lookup" "$build/tb_sid_lookup_planted.log"
+echo "planted close table writes caught"

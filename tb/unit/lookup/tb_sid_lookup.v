@@ -1,0 +1,664 @@
+`timescale 1ns/1ps
+`default_nettype none
+
+module tb_sid_lookup;
+
+    reg clk = 1'b0;
+    reg rst = 1'b1;
+    always #8 clk = ~clk;
+
+    reg  [5:0]   lk_req = 6'd0;
+    reg  [767:0] lk_sid = 768'd0;
+    wire [5:0]   lk_rsp;
+    wire         lk_hit, lk_ecc;
+    wire [11:0]  lk_entry;
+    wire [28:0]  lk_profile;
+    reg          rb_req = 1'b0;
+    reg          rb_we = 1'b0;
+    reg  [23:0]  rb_addr = 24'd0;
+    reg  [31:0]  rb_wdata = 32'd0;
+    wire         rb_ack;
+    wire [31:0]  rb_rdata;
+    reg  [1:0]   ecc_inject = 2'd0;
+    wire         ecc_single, ecc_double;
+    wire [23:0]  ecc_addr;
+
+    sid_lookup dut (
+        .clk (clk), .rst (rst),
+        .lk_req (lk_req), .lk_sid (lk_sid), .lk_rsp (lk_rsp), .lk_hit (lk_hit),
+        .lk_ecc (lk_ecc), .lk_entry (lk_entry), .lk_profile (lk_profile),
+        .rb_req (rb_req), .rb_we (rb_we), .rb_addr (rb_addr), .rb_wdata (rb_wdata),
+        .rb_ack (rb_ack), .rb_rdata (rb_rdata),
+        .ecc_inject (ecc_inject), .ecc_single (ecc_single), .ecc_double (ecc_double),
+        .ecc_addr (ecc_addr)
+    );
+
+    integer errors = 0;
+    integer cycle = 0;
+    always @(posedge clk) cycle <= cycle + 1;
+
+    task fail;
+        input [1023:0] text;
+        begin
+            errors = errors + 1;
+            $display("FAIL %0t: %0s", $time, text);
+        end
+    endtask
+
+    // vectors and table model
+    localparam MAX_VECTORS = 256;
+    reg [127:0] vec_sid [0:MAX_VECTORS-1];
+    reg [10:0]  vec_bucket [0:MAX_VECTORS-1];
+    reg [12:0]  vec_g [0:4*MAX_VECTORS-1];
+    reg         vec_present [0:MAX_VECTORS-1];
+    reg [12:0]  vec_slot [0:MAX_VECTORS-1];
+    integer     vectors;
+
+    reg [14:0]  model_bucket [0:2047];
+    reg         bucket_used [0:2047];
+    reg         slot_used [0:8191];
+    reg [28:0]  model_profile [0:4095];
+
+    // ecc events
+    integer single_count = 0, double_count = 0;
+    reg [23:0] last_ecc_addr = 24'd0;
+    always @(posedge clk) begin
+        if (ecc_single) single_count = single_count + 1;
+        if (ecc_double) double_count = double_count + 1;
+        if (ecc_single || ecc_double) last_ecc_addr = ecc_addr;
+    end
+
+    // host bus
+    task host_access;
+        input         write;
+        input  [23:0] address;
+        input  [31:0] data;
+        output [31:0] result;
+        integer wait_cycles;
+        begin
+            @(posedge clk);
+            rb_req <= 1'b1; rb_we <= write; rb_addr <= address; rb_wdata <= data;
+            @(posedge clk);
+            rb_req <= 1'b0;
+            wait_cycles = 1;
+            while (!rb_ack && wait_cycles < 20) begin
+                @(posedge clk);
+                wait_cycles = wait_cycles + 1;
+            end
+            if (!rb_ack || wait_cycles > 8)
+                fail("host ack later than 8 cycles");
+            result = rb_rdata;
+        end
+    endtask
+
+    reg [31:0] scratch;
+
+    task host_write;
+        input [23:0] address;
+        input [31:0] data;
+        begin
+            host_access(1'b1, address, data, scratch);
+        end
+    endtask
+
+    task host_read;
+        input  [23:0] address;
+        output [31:0] data;
+        begin
+            host_access(1'b0, address, 32'd0, data);
+        end
+    endtask
+
+    task write_slot;
+        input [12:0]  slot;
+        input [127:0] sid;
+        input         valid;
+        input [11:0]  entry;
+        begin
+            host_write(24'h040000, sid[127:96]);
+            host_write(24'h040004, sid[95:64]);
+            host_write(24'h040008, sid[63:32]);
+            host_write(24'h04000C, sid[31:0]);
+            host_write(24'h200000 + 4 * slot, {valid, 19'd0, entry});
+        end
+    endtask
+
+    // lookups on all ports, each checked against the model
+    reg  [5:0]   expect_hit;
+    reg  [5:0]   expect_ecc;
+    reg  [11:0]  expect_entry [0:5];
+    reg  [28:0]  expect_profile [0:5];
+    integer      max_latency = 0;
+
+    task lookup_ports;
+        input [5:0] ports;
+        integer start, p;
+        reg [5:0] seen;
+        begin
+            @(posedge clk);
+            lk_req <= ports;
+            start = cycle;
+            @(posedge clk);
+            lk_req <= 6'd0;
+            seen = 6'd0;
+            while (seen != ports && cycle - start < 40) begin
+                @(negedge clk);
+                for (p = 0; p < 6; p = p + 1)
+                    if (lk_rsp[p]) begin
+                        if (!ports[p] || seen[p])
+                            fail("unexpected response");
+                        seen[p] = 1'b1;
+                        if (cycle - start > max_latency) max_latency = cycle - start;
+                        if (cycle - start > 24) fail("response later than 24 cycles");
+                        if (lk_hit !== expect_hit[p] || lk_ecc !== expect_ecc[p]) begin
+                            $display("port %0d hit %b ecc %b expected %b %b", p, lk_hit, lk_ecc,
+                                     expect_hit[p], expect_ecc[p]);
+                            fail("lookup result");
+                        end else if (expect_hit[p] && (lk_entry !== expect_entry[p] ||
+                                                       lk_profile !== expect_profile[p])) begin
+                            $display("port %0d entry %h profile %h expected %h %h", p, lk_entry,
+                                     lk_profile, expect_entry[p], expect_profile[p]);
+                            fail("lookup entry or profile");
+                        end
+                    end
+                @(posedge clk);
+            end
+            if (seen != ports) begin
+                $display("ports %b seen %b", ports, seen);
+                fail("missing response");
+            end
+        end
+    endtask
+
+    task set_port;
+        input integer port;
+        input integer vector;
+        begin
+            lk_sid[128 * port +: 128] = vec_sid[vector];
+            expect_hit[port] = vec_present[vector];
+            expect_ecc[port] = 1'b0;
+            expect_entry[port] = vector;
+            expect_profile[port] = model_profile[vector];
+        end
+    endtask
+
+    task set_port_random;
+        input integer port;
+        begin
+            lk_sid[128 * port +: 128] = {$random, $random, $random, $random};
+            expect_hit[port] = 1'b0;
+            expect_ecc[port] = 1'b0;
+        end
+    endtask
+
+    // bucket to slot interval, checked against the host table write spacing
+    localparam WRITE_SPACING = 160;
+    integer last_table_write = -100000;
+    integer writes_in_window [0:31];
+    integer bucket_cycle [0:31];
+    integer window_head = 0, window_tail = 0, w;
+    integer max_interval = 0;
+    integer close_writes = 0;
+
+    always @(posedge clk) if (!rst) begin
+        if (dut.h2_we_bucket || dut.h2_we_slot) begin
+            for (w = window_head; w != window_tail; w = (w + 1) % 32)
+                writes_in_window[w] = writes_in_window[w] + 1;
+        end
+        if (dut.s3_valid) begin
+            bucket_cycle[window_tail] = cycle;
+            writes_in_window[window_tail] = 0;
+            window_tail = (window_tail + 1) % 32;
+        end
+        if (dut.s6_valid) begin
+            if (cycle - bucket_cycle[window_head] > max_interval)
+                max_interval = cycle - bucket_cycle[window_head];
+            if (cycle - bucket_cycle[window_head] >= WRITE_SPACING)
+                fail("bucket to slot interval not below the table write spacing");
+            if (writes_in_window[window_head] > 1) begin
+                close_writes = close_writes + 1;
+                fail("two table writes between one lookup's bucket and slot reads");
+            end
+            window_head = (window_head + 1) % 32;
+        end
+    end
+
+    // test sequence
+    integer fd, status, i, p, round, tries;
+    reg [127:0] sid_value;
+    reg [31:0]  b_value, g0, g1, g2, g3;
+    reg [31:0]  word;
+    reg [1:0]   select;
+    reg [12:0]  displacement, slot;
+    integer     placed;
+    reg [31:0]  hash_errors;
+    reg         plant_close;
+
+    initial begin
+        plant_close = $test$plusargs("plant_close_writes");
+        for (i = 0; i < 2048; i = i + 1) begin model_bucket[i] = 0; bucket_used[i] = 0; end
+        for (i = 0; i < 8192; i = i + 1) slot_used[i] = 0;
+
+        fd = $fopen("../../../tests/cases/hash_vectors.txt", "r");
+        if (fd == 0) begin
+            $display("FAIL: cannot open tests/cases/hash_vectors.txt");
+            $finish_and_return(1);
+        end
+        vectors = 0;
+        status = $fscanf(fd, "%h %h %h %h %h %h", sid_value, b_value, g0, g1, g2, g3);
+        while (status == 6 && vectors < MAX_VECTORS) begin
+            vec_sid[vectors] = sid_value;
+            vec_bucket[vectors] = b_value[10:0];
+            vec_g[4 * vectors + 0] = g0[12:0];
+            vec_g[4 * vectors + 1] = g1[12:0];
+            vec_g[4 * vectors + 2] = g2[12:0];
+            vec_g[4 * vectors + 3] = g3[12:0];
+            vectors = vectors + 1;
+            status = $fscanf(fd, "%h %h %h %h %h %h", sid_value, b_value, g0, g1, g2, g3);
+        end
+        $fclose(fd);
+        if (vectors < 8) begin
+            $display("FAIL: only %0d hash vectors read", vectors);
+            $finish_and_return(1);
+        end
+        $display("read %0d hash vectors", vectors);
+
+        repeat (4) @(posedge clk);
+        rst <= 1'b0;
+        repeat (2) @(posedge clk);
+
+        // hash against the vectors, through the pipeline registers
+        hash_errors = 0;
+        for (i = 0; i < vectors; i = i + 1) begin
+            lk_sid[127:0] = vec_sid[i];
+            @(posedge clk); lk_req <= 6'd1;
+            @(posedge clk); lk_req <= 6'd0;
+            while (!dut.s4_valid) @(posedge clk);
+            #1;
+            if (dut.s4_hashes !== {vec_g[4 * i + 3], vec_g[4 * i + 2], vec_g[4 * i + 1], vec_g[4 * i]}
+                || dut.s4_bucket !== vec_bucket[i]) begin
+                hash_errors = hash_errors + 1;
+                $display("hash mismatch for %h", vec_sid[i]);
+            end
+            repeat (20) @(posedge clk);
+        end
+        if (hash_errors) fail("hash vectors");
+        else $display("hash: %0d vectors match", vectors);
+
+        // place every vector sid, entry = vector index
+        placed = 0;
+        for (i = 0; i < vectors; i = i + 1) begin
+            vec_present[i] = 1'b0;
+            model_profile[i] = {$random} & 29'h1FFFFFFF;
+            if (!bucket_used[vec_bucket[i]]) begin
+                tries = 0;
+                while (!vec_present[i] && tries < 100) begin
+                    select = $random;
+                    displacement = $random;
+                    slot = vec_g[4 * i + select] ^ displacement;
+                    if (!slot_used[slot]) begin
+                        bucket_used[vec_bucket[i]] = 1'b1;
+                        model_bucket[vec_bucket[i]] = {select, displacement};
+                        vec_present[i] = 1'b1;
+                    end
+                    tries = tries + 1;
+                end
+            end else begin
+                select = model_bucket[vec_bucket[i]][14:13];
+                slot = vec_g[4 * i + select] ^ model_bucket[vec_bucket[i]][12:0];
+                vec_present[i] = !slot_used[slot];
+            end
+            if (vec_present[i]) begin
+                slot_used[slot] = 1'b1;
+                vec_slot[i] = slot;
+                write_slot(slot, vec_sid[i], 1'b1, i);
+                host_write(24'h100000 + 4 * vec_bucket[i], model_bucket[vec_bucket[i]]);
+                host_write(24'h300000 + 4 * i, model_profile[i]);
+                placed = placed + 1;
+            end
+        end
+        $display("placed %0d sids", placed);
+
+        // host read back
+        for (i = 0; i < vectors; i = i + 1) if (vec_present[i]) begin
+            host_read(24'h200000 + 4 * vec_slot[i], word);
+            if (word !== {1'b1, 19'd0, i[11:0]}) fail("slot read back");
+            host_read(24'h040000, word); if (word !== vec_sid[i][127:96]) fail("sid stage 0 after slot read");
+            host_read(24'h04000C, word); if (word !== vec_sid[i][31:0]) fail("sid stage 3 after slot read");
+            host_read(24'h300000 + 4 * i, word);
+            if (word !== {3'd0, model_profile[i]}) fail("profile read back");
+            host_read(24'h100000 + 4 * vec_bucket[i], word);
+            if (word !== {17'd0, model_bucket[vec_bucket[i]]}) fail("bucket read back");
+        end
+        host_read(24'h0400F0, word); if (word !== 0) fail("unlisted table address");
+        if (single_count || double_count) fail("ecc event on clean tables");
+
+        // all six ports at once
+        for (round = 0; round < 200; round = round + 1) begin
+            for (p = 0; p < 6; p = p + 1)
+                if ($random & 3) set_port(p, {$random} % vectors);
+                else set_port_random(p);
+            lookup_ports(6'h3F);
+        end
+        for (round = 0; round < 100; round = round + 1) begin
+            for (p = 0; p < 6; p = p + 1) set_port(p, {$random} % vectors);
+            lookup_ports($random);
+        end
+        $display("lookups: worst latency %0d cycles", max_latency);
+
+        // single-bit errors, one per table
+        for (i = 0; i < vectors && !vec_present[i]; i = i + 1) ;
+        ecc_inject = 2'd1;
+        host_write(24'h300000 + 4 * i, model_profile[i]);
+        ecc_inject = 2'd0;
+        set_port(0, i);
+        single_count = 0;
+        lookup_ports(6'h01);
+        repeat (4) @(posedge clk);
+        if (single_count != 1 || last_ecc_addr !== 24'h300000 + 4 * i) fail("profile single error report");
+
+        ecc_inject = 2'd1;
+        write_slot(vec_slot[i], vec_sid[i], 1'b1, i);
+        ecc_inject = 2'd0;
+        single_count = 0;
+        lookup_ports(6'h01);
+        repeat (4) @(posedge clk);
+        if (single_count != 2) fail("slot single error count");
+
+        ecc_inject = 2'd1;
+        host_write(24'h100000 + 4 * vec_bucket[i], model_bucket[vec_bucket[i]]);
+        ecc_inject = 2'd0;
+        single_count = 0;
+        lookup_ports(6'h01);
+        repeat (4) @(posedge clk);
+        if (single_count != 3) fail("bucket single error count");
+        single_count = 0;
+        host_read(24'h100000 + 4 * vec_bucket[i], word);
+        repeat (4) @(posedge clk);
+        if (word !== {17'd0, model_bucket[vec_bucket[i]]} || single_count != 1 ||
+            last_ecc_addr !== 24'h100000 + 4 * vec_bucket[i]) fail("host read of a corrected bucket");
+        host_write(24'h100000 + 4 * vec_bucket[i], model_bucket[vec_bucket[i]]);
+        write_slot(vec_slot[i], vec_sid[i], 1'b1, i);
+        host_write(24'h300000 + 4 * i, model_profile[i]);
+        $display("secded: single errors corrected and reported");
+
+        // double-bit errors
+        double_count = 0;
+        ecc_inject = 2'd2;
+        host_write(24'h300000 + 4 * i, model_profile[i]);
+        ecc_inject = 2'd0;
+        expect_hit[0] = 1'b0; expect_ecc[0] = 1'b1;
+        lookup_ports(6'h01);
+        repeat (4) @(posedge clk);
+        if (double_count != 1 || last_ecc_addr !== 24'h300000 + 4 * i) fail("profile double error report");
+        host_write(24'h300000 + 4 * i, model_profile[i]);
+
+        ecc_inject = 2'd2;
+        write_slot(vec_slot[i], vec_sid[i], 1'b1, i);
+        ecc_inject = 2'd0;
+        lookup_ports(6'h01);
+        repeat (4) @(posedge clk);
+        if (double_count != 2 || last_ecc_addr !== 24'h200000 + 4 * vec_slot[i]) fail("slot double error report");
+        write_slot(vec_slot[i], vec_sid[i], 1'b1, i);
+
+        ecc_inject = 2'd2;
+        host_write(24'h100000 + 4 * vec_bucket[i], model_bucket[vec_bucket[i]]);
+        ecc_inject = 2'd0;
+        lookup_ports(6'h01);
+        repeat (4) @(posedge clk);
+        if (double_count != 3 || last_ecc_addr !== 24'h100000 + 4 * vec_bucket[i]) fail("bucket double error report");
+        host_write(24'h100000 + 4 * vec_bucket[i], model_bucket[vec_bucket[i]]);
+        set_port(0, i);
+        lookup_ports(6'h01);
+        $display("secded: double errors give a miss with lk_ecc");
+
+        // host write meeting a lookup read on one word: the lookup takes the new word
+        collide_profile(i);
+        collide_slot(i);
+        collide_bucket(i);
+
+        // hitless moves while every port looks up
+        hitless_moves;
+
+        if (plant_close) begin
+            set_port(0, i);
+            fork
+                lookup_ports(6'h01);
+                begin
+                    repeat (2) @(posedge clk);
+                    host_write(24'h300000 + 4 * i, model_profile[i]);
+                    host_write(24'h300000 + 4 * i, model_profile[i]);
+                end
+            join
+            // back-to-back writes inside one window are what the check must catch
+            for (round = 0; round < 8; round = round + 1) begin
+                fork
+                    lookup_ports(6'h3F);
+                    begin
+                        repeat (round) @(posedge clk);
+                        rb_req <= 1'b1; rb_we <= 1'b1; rb_addr <= 24'h100000 + 4 * vec_bucket[i];
+                        rb_wdata <= model_bucket[vec_bucket[i]];
+                        @(posedge clk); rb_req <= 1'b0;
+                        @(posedge clk); rb_req <= 1'b1;
+                        @(posedge clk); rb_req <= 1'b0;
+                    end
+                join
+            end
+        end
+
+        $display("bucket to slot read interval: at most %0d cycles, table write spacing %0d",
+                 max_interval, WRITE_SPACING);
+        if (errors == 0) begin
+            $display("PASS tb_sid_lookup");
+            $finish_and_return(0);
+        end else begin
+            $display("FAIL tb_sid_lookup: %0d errors", errors);
+            $finish_and_return(1);
+        end
+    end
+
+    // a host write swept across one lookup, offset by offset
+    integer offset;
+    reg     forwarded;
+
+    task collide_profile;
+        input integer vector;
+        reg [28:0] old_profile, new_profile;
+        reg        saw_new, saw_forward;
+        begin
+            saw_forward = 1'b0;
+            for (offset = 0; offset < 20; offset = offset + 1) begin
+                old_profile = model_profile[vector];
+                new_profile = ~old_profile;
+                set_port(0, vector);
+                forwarded = 1'b0;
+                fork
+                    begin
+                        @(posedge clk); lk_req <= 6'd1;
+                        @(posedge clk); lk_req <= 6'd0;
+                        while (!lk_rsp[0]) @(posedge clk);
+                        #1;
+                        if (lk_profile !== old_profile && lk_profile !== new_profile) fail("profile mix");
+                        saw_new = lk_profile === new_profile;
+                    end
+                    begin
+                        repeat (offset) @(posedge clk);
+                        host_write(24'h300000 + 4 * vector, new_profile);
+                    end
+                    begin
+                        repeat (30) begin
+                            @(posedge clk);
+                            if (dut.profile_forward && dut.s11_valid) forwarded = 1'b1;
+                        end
+                    end
+                join
+                if (forwarded) begin
+                    saw_forward = 1'b1;
+                    if (!saw_new) fail("profile write and read in one cycle gave the old word");
+                end
+                model_profile[vector] = new_profile;
+                repeat (4) @(posedge clk);
+            end
+            if (!saw_forward) fail("profile collision never produced");
+            else $display("collision: profile write meeting a lookup gives the new word");
+        end
+    endtask
+
+    task collide_slot;
+        input integer vector;
+        reg saw_forward;
+        reg new_valid;
+        begin
+            saw_forward = 1'b0;
+            new_valid = 1'b1;
+            for (offset = 0; offset < 24; offset = offset + 1) begin
+                set_port(0, vector);
+                forwarded = 1'b0;
+                new_valid = !new_valid;
+                host_write(24'h040000, vec_sid[vector][127:96]);
+                host_write(24'h040004, vec_sid[vector][95:64]);
+                host_write(24'h040008, vec_sid[vector][63:32]);
+                host_write(24'h04000C, vec_sid[vector][31:0]);
+                fork
+                    begin
+                        @(posedge clk); lk_req <= 6'd1;
+                        @(posedge clk); lk_req <= 6'd0;
+                        while (!lk_rsp[0]) @(posedge clk);
+                        #1;
+                        if (forwarded && lk_hit !== new_valid) fail("slot write and read in one cycle gave the old word");
+                    end
+                    begin
+                        repeat (offset) @(posedge clk);
+                        host_write(24'h200000 + 4 * vec_slot[vector], {new_valid, 19'd0, vector[11:0]});
+                    end
+                    begin
+                        repeat (30) begin
+                            @(posedge clk);
+                            if (dut.slot_forward && dut.s7_valid) forwarded = 1'b1;
+                        end
+                    end
+                join
+                if (forwarded) saw_forward = 1'b1;
+                repeat (4) @(posedge clk);
+            end
+            write_slot(vec_slot[vector], vec_sid[vector], 1'b1, vector);
+            if (!saw_forward) fail("slot collision never produced");
+            else $display("collision: slot write meeting a lookup gives the new word");
+        end
+    endtask
+
+    task collide_bucket;
+        input integer vector;
+        reg saw_forward;
+        reg [14:0] good, bad;
+        reg use_bad;
+        begin
+            saw_forward = 1'b0;
+            good = model_bucket[vec_bucket[vector]];
+            bad = good ^ 15'h0001;
+            use_bad = 1'b0;
+            for (offset = 0; offset < 24; offset = offset + 1) begin
+                set_port(0, vector);
+                forwarded = 1'b0;
+                use_bad = !use_bad;
+                fork
+                    begin
+                        @(posedge clk); lk_req <= 6'd1;
+                        @(posedge clk); lk_req <= 6'd0;
+                        while (!lk_rsp[0]) @(posedge clk);
+                        #1;
+                        if (forwarded && lk_hit !== !use_bad) fail("bucket write and read in one cycle gave the old word");
+                    end
+                    begin
+                        repeat (offset) @(posedge clk);
+                        host_write(24'h100000 + 4 * vec_bucket[vector], use_bad ? bad : good);
+                    end
+                    begin
+                        repeat (30) begin
+                            @(posedge clk);
+                            if (dut.bucket_forward && dut.s4_valid) forwarded = 1'b1;
+                        end
+                    end
+                join
+                if (forwarded) saw_forward = 1'b1;
+                repeat (4) @(posedge clk);
+            end
+            host_write(24'h100000 + 4 * vec_bucket[vector], good);
+            if (!saw_forward) fail("bucket collision never produced");
+            else $display("collision: bucket write meeting a lookup gives the new word");
+        end
+    endtask
+
+    // move each placed bucket to a new displacement as the host driver does,
+    // with table writes paced as the spi allows, while all ports look up
+    reg moving_done;
+    integer moves;
+
+    task paced_write;
+        input [23:0] address;
+        input [31:0] data;
+        begin
+            while (cycle - last_table_write < WRITE_SPACING + 1) @(posedge clk);
+            host_write(address, data);
+            last_table_write = cycle;
+        end
+    endtask
+
+    task hitless_moves;
+        integer v, u, q;
+        reg [12:0] new_slot, new_displacement;
+        reg        ok;
+        begin
+            moving_done = 1'b0;
+            moves = 0;
+            fork
+                begin
+                    for (v = 0; v < vectors; v = v + 1) if (vec_present[v]) begin
+                        // new placement of every sid of this bucket on free slots
+                        ok = 1'b0;
+                        while (!ok) begin
+                            new_displacement = $random;
+                            ok = 1'b1;
+                            for (u = 0; u < vectors; u = u + 1)
+                                if (vec_present[u] && vec_bucket[u] == vec_bucket[v]) begin
+                                    new_slot = vec_g[4 * u + model_bucket[vec_bucket[v]][14:13]] ^ new_displacement;
+                                    if (slot_used[new_slot]) ok = 1'b0;
+                                end
+                        end
+                        for (u = 0; u < vectors; u = u + 1)
+                            if (vec_present[u] && vec_bucket[u] == vec_bucket[v]) begin
+                                new_slot = vec_g[4 * u + model_bucket[vec_bucket[v]][14:13]] ^ new_displacement;
+                                slot_used[new_slot] = 1'b1;
+                                paced_write(24'h040000, vec_sid[u][127:96]);
+                                paced_write(24'h040004, vec_sid[u][95:64]);
+                                paced_write(24'h040008, vec_sid[u][63:32]);
+                                paced_write(24'h04000C, vec_sid[u][31:0]);
+                                paced_write(24'h200000 + 4 * new_slot, {1'b1, 19'd0, u[11:0]});
+                            end
+                        model_bucket[vec_bucket[v]][12:0] = new_displacement;
+                        paced_write(24'h100000 + 4 * vec_bucket[v], model_bucket[vec_bucket[v]]);
+                        for (u = 0; u < vectors; u = u + 1)
+                            if (vec_present[u] && vec_bucket[u] == vec_bucket[v]) begin
+                                paced_write(24'h200000 + 4 * vec_slot[u], 32'd0);
+                                slot_used[vec_slot[u]] = 1'b0;
+                                vec_slot[u] = vec_g[4 * u + model_bucket[vec_bucket[v]][14:13]] ^ new_displacement;
+                            end
+                        moves = moves + 1;
+                        if (moves == 12) v = vectors;
+                    end
+                    moving_done = 1'b1;
+                end
+                begin
+                    while (!moving_done) begin
+                        for (q = 0; q < 6; q = q + 1) set_port(q, {$random} % vectors);
+                        lookup_ports(6'h3F);
+                    end
+                end
+            join
+            $display("hitless: %0d buckets moved under lookups on six ports", moves);
+        end
+    endtask
+
+endmodule
+
+`default_nettype wire

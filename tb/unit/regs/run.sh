@@ -1,0 +1,33 @@
+#!/bin/sh
+# unit testbenches of counters, spi_slave and reg_bus; the planted runs overload
+# the counter events and answer a register read late, and must fail
+set -e
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+build="$root/build/lookup/unit"
+mkdir -p "$build"
+
+iverilog -g2005-sv -Wall -Wno-timescale -Wno-sensitivity-entire-array -o "$build/tb_counters" -s tb_counters \
+    "$here/tb_counters.v" "$root/rtl/regs/counters.v" "$root"/rtl/regs/counter_*.v
+iverilog -g2005-sv -Wall -Wno-timescale -Wno-sensitivity-entire-array -o "$build/tb_spi_regs" -s tb_spi_regs \
+    "$here/tb_spi_regs.v" "$root"/rtl/regs/*.v "$root"/rtl/lookup/*.v
+
+cd "$here"
+vvp -n "$build/tb_counters" | tee "$build/tb_counters.log"
+grep -q "^PASS tb_counters" "$build/tb_counters.log"
+vvp -n "$build/tb_spi_regs" | tee "$build/tb_spi_regs.log"
+grep -q "^PASS tb_spi_regs" "$build/tb_spi_regs.log"
+
+if vvp -n "$build/tb_counters" +plant_overload > "$build/tb_counters_planted.log" 2>&1; then
+    echo "FAIL: planted counter overload was not caught"
+    exit 1
+fi
+grep -q "counter event lost" "$build/tb_counters_planted.log"
+echo "planted counter overload caught"
+
+if vvp -n "$build/tb_spi_regs" +plant_slow_time > "$build/tb_spi_regs_planted.log" 2>&1; then
+    echo "FAIL: planted late read data was not caught"
+    exit 1
+fi
+grep -q "read data not back before its first bit" "$build/tb_spi_regs_planted.log"
+echo "planted late read data caught"
