@@ -11,7 +11,7 @@ CI_LONG := unit tb pack
 export BUILD
 export TMPDIR ?= /tmp
 
-.PHONY: test lint pytest unit tb pins synth pack pnr pnr-seeds all-results pinout
+.PHONY: test lint pytest unit tb pins synth pack pnr pnr-seeds long all-results pinout
 
 # The long steps (unit testbenches, top-level testbench, synthesis and pack) run
 # side by side, each into its own log, which is printed when it ends.
@@ -92,8 +92,13 @@ pnr-seeds: synth
 	$(PYTHON) flow/pnr_summary.py --table $(addprefix $(BUILD)/pnr/seed-,$(SEED) $(OTHER_SEEDS)); \
 	exit $$status
 
+# full-rate runs at the clock-offset extremes, outside CI
+long:
+	tb/long/run_long.sh
+
 all-results:
 	status=0; \
 	$(MAKE) test || status=1; \
 	$(MAKE) pnr-seeds || status=1; \
+	$(MAKE) long || status=1; \
 	exit $$status

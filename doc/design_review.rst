@@ -44,12 +44,16 @@ First review
      - serious
      - Every transmitter shortens the gap by one byte while the next frame is
        queued (specification, Inter-frame gap).
-     - Not yet run: the long Verilator run at plus and minus 100 ppm.
+     - Long Verilator runs ``rate_ppm_fast`` and ``rate_ppm_slow`` (``make long``): 8 ms
+       at line rate on all twelve links 200 ppm fast or slow, no drop, egress
+       backlog flat at 308 bytes, latency at most 2,538 ns. The run records are in
+       ``runs/long/``.
    * - R4
      - The ingress gap threshold at half of a 2 KB FIFO held 8.2 us of data.
      - serious
      - Same gap rule as R3 on every transmitter.
-     - Not yet run: the R3 run, ingress direction.
+     - The R3 runs, ingress direction: backlog held at 76 bytes, latency at most
+       714 ns.
    * - R5
      - A receive reset after an odd number of frames flipped the arrival event
        toggle, so every later tag carried the previous frame's time.

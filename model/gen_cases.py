@@ -726,6 +726,80 @@ def case_smoke():
     return case
 
 
+# long full-rate cases
+
+class RateCase(Case):
+    def __init__(self, name, link_ppm):
+        super().__init__(name)
+        self.link_ppm = link_ppm
+
+    def write(self, root):
+        super().write(root)
+        with open(os.path.join(root, self.name, "links.txt"), "w") as handle:
+            handle.write("".join("%d %d\n" % (link, self.link_ppm) for link in range(12)))
+
+
+def rate_min(index):
+    return srv6(HIT[index % 16], 1, dst=0x020000000100 + index % 256)
+
+
+def rate_long(index):
+    # two vlan tags and growth 24 make 2,026 bytes out, the longest frame
+    vlans = ((ETH_QINQ, index % 4096), (ETH_VLAN, 7))
+    return srv6(HIT[index % 16], 1, vlans=vlans, payload=payload(1912, index),
+                dst=0x020000000100 + index % 256)
+
+
+def rate_edge(index, vlan_count):
+    # header ends at byte 254, the last end inside the window
+    vlans = ((ETH_QINQ, 5), (ETH_VLAN, 6))[:vlan_count]
+    tlvs = pad(6) + tlv(0x41, payload(200 - 4 * vlan_count - 32, index))
+    return srv6(HIT[index % 16], 1, tlvs=tlvs, vlans=vlans, payload=payload(24, index),
+                dst=0x020000000100 + index % 256)
+
+
+def rate_miss(index):
+    return srv6(MISS[index % 8], 1, payload=payload(index % 40, index),
+                dst=0x020000000100 + index % 256)
+
+
+RATE_PATTERN = (["min"] * 8 + ["long", "edge0"] + ["min"] * 6 + ["long", "long", "edge2"]
+                + ["min"] * 6 + ["miss", "miss"])
+RATE_INGRESS_LENGTHS = (64, 64, 64, 64, 65, 128, 256, 512, 1024, 1518, 2026, 2026)
+
+
+def case_rate_ppm(name, link_ppm, span_ns):
+    # every link sends back to back for span_ns, gap 12 plus the growth of the frame before
+    case = RateCase(name, link_ppm)
+    case.load(standard_profiles())
+    builders = {"min": rate_min, "long": rate_long, "miss": rate_miss,
+                "edge0": lambda i: rate_edge(i, 0), "edge2": lambda i: rate_edge(i, 2)}
+    for port in range(6):
+        index = 0
+        while BYTE_NS * port_bytes(case, port) < span_ns:
+            kind = RATE_PATTERN[(index + 5 * port) % len(RATE_PATTERN)]
+            case.chip(port, tagged(builders[kind](index), queue=index % 8, depth=index & 0xFFFF))
+            index += 1
+    rng = random.Random(link_ppm + 1000)
+    for port in range(6):
+        index = 0
+        elapsed = 0
+        while BYTE_NS * elapsed < span_ns:
+            length = rng.choice(RATE_INGRESS_LENGTHS)
+            frame = plain_frame(length, seed=port * 16 + index % 64,
+                                ethertype=rng.choice((0x0800, 0x86DD, 0x88F7)))
+            wire = phy_wire(frame)
+            case.phy(port, wire)
+            elapsed += case.base_gap + len(wire)
+            index += 1
+    return case
+
+
+RATE_SPAN_NS = 8000000
+LONG_BUILDERS = [lambda: case_rate_ppm("rate_ppm_fast", 200, RATE_SPAN_NS),
+                 lambda: case_rate_ppm("rate_ppm_slow", -200, RATE_SPAN_NS)]
+
+
 BUILDERS = [case_one_sid, case_six_sids, case_foreign_tlvs, lambda: case_vlan(0),
             lambda: case_vlan(1), lambda: case_vlan(2), case_insert, case_append, case_malformed,
             case_mtu_edge, case_tlv_full, case_header_end, case_pad1, case_back_to_back_min,
@@ -734,12 +808,12 @@ BUILDERS = [case_one_sid, case_six_sids, case_foreign_tlvs, lambda: case_vlan(0)
             case_ingress, case_smoke, case_live_update, case_live_update_full, case_clock_stop]
 
 
-# loading 4,096 sids takes about 26,000 spi writes, too long for ci
-OUTSIDE_CI = ("live_update_full",)
+# too long for ci: 26,000 spi writes load 4,096 sids, or 8 ms of traffic at full rate
+OUTSIDE_CI = ("live_update_full", "rate_ppm_fast", "rate_ppm_slow")
 
 
-def build_all():
-    return [builder() for builder in BUILDERS]
+def build_all(long=False):
+    return [builder() for builder in BUILDERS + (LONG_BUILDERS if long else [])]
 
 
 def summary(case):
@@ -754,12 +828,13 @@ def main():
     parser.add_argument("--out", default=CASES_DIR)
     parser.add_argument("--hash-only", action="store_true")
     parser.add_argument("--list", action="store_true")
+    parser.add_argument("--long", action="store_true", help="also write the long full-rate cases")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     write_hash_vectors(args.out)
     if args.hash_only:
         return
-    cases = build_all()
+    cases = build_all(args.long)
     for case in cases:
         case.write(args.out)
         if args.list:
@@ -786,9 +861,24 @@ hash_vectors.txt lists one SID a line with its table hashes, all in hexadecimal:
 the SID (s0 first), the bucket, then the slot hashes g0, g1, g2 and g3.
 
 ci.txt names the cases of the top-level run in CI. Every case is in it except
-live_update_full, whose regs_pre.txt loads 4,096 SIDs in about 26,000 SPI writes,
-which is about 70 ms of simulated time before the traffic starts. It is a
-full-size case and is run outside CI.
+live_update_full, rate_ppm_fast and rate_ppm_slow. The regs_pre.txt of
+live_update_full loads 4,096 SIDs in about 26,000 SPI writes, which is about 70 ms
+of simulated time before the traffic starts. It is a full-size case and is run
+outside CI.
+
+rate_ppm_fast and rate_ppm_slow are written only when the generator is also given
+--long, because each holds about 70 MB. They are not kept here: tb/long/run_long.sh
+writes them into build/long/cases with --long --out and runs them from there. Every
+link sends back to back for 8 ms of its own clock, the chip links with a gap of 12
+bytes plus the growth of the frame before. links.txt sets every link 200 ppm fast
+(rate_ppm_fast) or 200 ppm slow (rate_ppm_slow) against the nominal oscillator,
+which is the difference between links at 100 ppm one way and an oscillator at 100
+ppm the other way. The oscillator itself is not offset, because the PLL model
+rounds each half period of clk_tx to 1 ps, which takes out any oscillator offset
+under 125 ppm. The egress frames repeat a pattern of smallest SRv6 frames with
+hits, frames with two VLAN tags that grow to 2,026 bytes, headers that end at byte
+254 followed by smallest frames, and a few lookup misses. The ingress frames are
+64 to 2,026 bytes long, drawn at random.
 
 live_update and live_update_full change the table in regs_mid.txt while traffic
 flows, in the host driver's order (the profile, the bucket's new slots, the bucket

@@ -119,52 +119,62 @@ module EHXPLLL #(
     // The phase delay can be zero, which Verilator flags unless told.
     /* verilator lint_off ZERODLY */
 
-    // output dividers, phase is CPHASE + 1 vco cycles modulo DIV plus FPHASE eighths
+    // output dividers, phase is CPHASE + 1 vco cycles modulo DIV plus FPHASE eighths.
+    // Edges are scheduled on absolute times, so that rounding each delay to the time
+    // precision does not take out a small oscillator offset.
+    real op_next;
     initial begin
         wait (running);
-        #(vco_period * ((CLKOP_CPHASE + 1) % CLKOP_DIV + CLKOP_FPHASE / 8.0));
+        op_next = $realtime + vco_period * ((CLKOP_CPHASE + 1) % CLKOP_DIV + CLKOP_FPHASE / 8.0);
         forever begin
+            #(op_next - $realtime);
             if (running)
                 op = !op;
             else
                 op = 1'b0;
-            #(vco_period * CLKOP_DIV / 2.0 + (running ? 0.0 : 1.0));
+            op_next = op_next + vco_period * CLKOP_DIV / 2.0 + (running ? 0.0 : 1.0);
         end
     end
 
+    real os_next;
     initial begin
         wait (running);
-        #(vco_period * ((CLKOS_CPHASE + 1) % CLKOS_DIV + CLKOS_FPHASE / 8.0));
+        os_next = $realtime + vco_period * ((CLKOS_CPHASE + 1) % CLKOS_DIV + CLKOS_FPHASE / 8.0);
         forever begin
+            #(os_next - $realtime);
             if (running)
                 os = !os;
             else
                 os = 1'b0;
-            #(vco_period * CLKOS_DIV / 2.0 + (running ? 0.0 : 1.0));
+            os_next = os_next + vco_period * CLKOS_DIV / 2.0 + (running ? 0.0 : 1.0);
         end
     end
 
+    real os2_next;
     initial begin
         wait (running);
-        #(vco_period * ((CLKOS2_CPHASE + 1) % CLKOS2_DIV + CLKOS2_FPHASE / 8.0));
+        os2_next = $realtime + vco_period * ((CLKOS2_CPHASE + 1) % CLKOS2_DIV + CLKOS2_FPHASE / 8.0);
         forever begin
+            #(os2_next - $realtime);
             if (running)
                 os2 = !os2;
             else
                 os2 = 1'b0;
-            #(vco_period * CLKOS2_DIV / 2.0 + (running ? 0.0 : 1.0));
+            os2_next = os2_next + vco_period * CLKOS2_DIV / 2.0 + (running ? 0.0 : 1.0);
         end
     end
 
+    real os3_next;
     initial begin
         wait (running);
-        #(vco_period * ((CLKOS3_CPHASE + 1) % CLKOS3_DIV + CLKOS3_FPHASE / 8.0));
+        os3_next = $realtime + vco_period * ((CLKOS3_CPHASE + 1) % CLKOS3_DIV + CLKOS3_FPHASE / 8.0);
         forever begin
+            #(os3_next - $realtime);
             if (running)
                 os3 = !os3;
             else
                 os3 = 1'b0;
-            #(vco_period * CLKOS3_DIV / 2.0 + (running ? 0.0 : 1.0));
+            os3_next = os3_next + vco_period * CLKOS3_DIV / 2.0 + (running ? 0.0 : 1.0);
         end
     end
 

@@ -1,11 +1,11 @@
 #!/bin/sh
 # rewriter unit tests against directed cases, random tlv areas and the model cases
-# usage: tb/unit/egress/run.sh [--ci], with SIM=verilator to run in Verilator
+# usage: tb/unit/egress/run.sh [--full], with SIM=verilator to run in Verilator
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-mode=full
-if [ "$1" = "--ci" ]; then
-    mode=ci
-elif [ -n "$1" ]; then
+mode=ci
+if [ "${1:-}" = "--full" ]; then
+    mode=full
+elif [ -n "${1:-}" ]; then
     echo "FAIL unknown option $1"
     exit 1
 fi
@@ -85,7 +85,7 @@ fi
 for folder in $cases; do
     name=$(basename "$folder")
     if echo " $full_size " | grep -q " $name "; then
-        echo "NOTE case_$name is a full-size case and runs only without --ci"
+        echo "NOTE case_$name is a full-size case and runs only with --full"
         continue
     fi
     echo "case_$name +case=$folder" >> "$out/runs.txt"

@@ -1,0 +1,98 @@
+#!/bin/sh
+# usage: tb/long/run_long.sh
+# Runs the long full-rate cases on Verilator, both at once, and fails if either fails.
+# The cases are generated into build/long/cases first. Results go to build/long/<case>/.
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out_root=${LONG_OUT:-$root/build/long}
+cases="rate_ppm_fast rate_ppm_slow"
+
+# build, the design's testbench under a wrapper that watches gaps and frame buffers
+dir=$out_root/verilator
+binary=$dir/long_tb
+sources="$root/tb/long/long_tb.v $root/tb/long/link_watch.v $root/tb/olinda_tb.v
+  $root/tb/traffic_path.v $(ls $root/tb/models/*.v $root/rtl/*/*.v)"
+mkdir -p "$dir"
+stale=1
+if [ -x "$binary" ]; then
+  stale=0
+  for file in $sources "$root/tb/case_tokens.vh" "$0"; do
+    [ "$file" -nt "$binary" ] && stale=1
+  done
+fi
+if [ $stale = 1 ]; then
+  rm -f "$binary"
+  verilator --binary --timing -I"$root/tb" -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+    -Wno-MULTIDRIVEN --top-module long_tb -Mdir "$dir/obj" -o "$binary" \
+    -j "$(nproc)" -CFLAGS -O2 $sources >"$dir/build.log" 2>&1 || {
+    grep -A4 '%Error' "$dir/build.log" | head -60
+    echo "FAIL: build failed"
+    exit 1
+  }
+fi
+
+# cases, too large to keep in tests/cases
+python3 "$root/model/gen_cases.py" --long --out "$out_root/cases" >"$out_root/gen.log" 2>&1 || {
+  cat "$out_root/gen.log"
+  echo "FAIL: case generation failed"
+  exit 1
+}
+
+run_case() {
+  name=$1
+  case_dir=$out_root/cases/$name
+  out=$out_root/$name
+  rm -rf "$out"
+  mkdir -p "$out"
+  if [ ! -f "$case_dir/links.txt" ]; then
+    echo "FAIL $name: no case folder with links.txt in tests/cases" >"$out/verdict.txt"
+    return
+  fi
+
+  start=$(date +%s)
+  timeout "${TIME_LIMIT:-3600}" "$binary" +case_dir="$case_dir" +out_dir="$out" +case="$name" \
+    +seed="${SEED:-1}" >"$out/log.txt" 2>&1
+  status=$?
+  echo "$name: simulation exit $status after $(( $(date +%s) - start )) s" >"$out/verdict.txt"
+  verdict=pass
+  if [ $status -eq 124 ]; then
+    echo "FAIL $name: simulation killed after ${TIME_LIMIT:-3600} s" >>"$out/verdict.txt"
+    verdict=fail
+  elif [ $status -ne 0 ] || ! grep -q "^PASS $name\$" "$out/log.txt"; then
+    first=$(grep -m1 '^ERROR' "$out/log.txt")
+    echo "FAIL $name: testbench, exit $status, ${first:-no error line}" >>"$out/verdict.txt"
+    verdict=fail
+  fi
+
+  # length decoder on the recorded phy-side frames
+  mkdir -p "$out/decode"
+  for port in 0 1 2 3 4 5; do
+    ln -sf "../obs_phy$port.txt" "$out/decode/out_phy$port.txt"
+  done
+  if ! (cd "$root" && python3 -m checker "$out/decode" --inputs "$case_dir") >"$out/decode.txt" 2>&1; then
+    echo "FAIL $name: length decoder, $(head -1 "$out/decode.txt")" >>"$out/verdict.txt"
+    verdict=fail
+  fi
+
+  # a log without every summary line fails here too
+  if ! python3 "$root/tb/long/figures.py" "$out/log.txt" >"$out/figures.txt" 2>&1; then
+    echo "FAIL $name: figures, $(head -1 "$out/figures.txt")" >>"$out/verdict.txt"
+    verdict=fail
+  fi
+
+  [ $verdict = pass ] && echo "PASS $name" >>"$out/verdict.txt"
+}
+
+for name in $cases; do
+  run_case "$name" &
+done
+wait
+
+failed=0
+for name in $cases; do
+  cat "$out_root/$name/verdict.txt" 2>/dev/null || echo "FAIL $name: no verdict"
+  grep -qs '^FAIL' "$out_root/$name/figures.txt" || cat "$out_root/$name/figures.txt" 2>/dev/null
+  grep -q "^PASS $name\$" "$out_root/$name/verdict.txt" 2>/dev/null || failed=1
+done
+exit $failed
