@@ -13,17 +13,29 @@ if stage_current "$out/synth.stamp" "$hash" "$out/olinda.json"; then
 fi
 rm -f "$out/synth.stamp"
 
+# The hierarchy is kept, because a flat netlist lets yosys merge the identical
+# configuration registers of the six ports into one, whose fan-out then spans the
+# device. The flat copy is for the checks that read instance names.
 export TMPDIR=${TMPDIR:-/tmp}
 yosys -q -l "$out/synth.log" -p "
     read_verilog $(echo $sources)
-    synth_ecp5 -top olinda_top -nowidelut -json $out/olinda.json
+    synth_ecp5 -top olinda_top -nowidelut -noflatten -json $out/olinda.json
+    flatten
+    write_json $out/olinda_flat.json
     tee -o $out/utilization.txt stat
 "
 
 grep -E 'Number of cells|LUT4|TRELLIS_FF|DP16KD|PDPW16KD|MULT18|EHXPLLL|IDDRX1F|ODDRX1F|DELAY' "$out/utilization.txt" | head -20
 
+# the design has no multipliers in its budget, so an inferred one is a coding slip
+multipliers=$(awk '$2 == "MULT18X18D" { count = $1 } END { print count + 0 }' "$out/utilization.txt")
+if [ "$multipliers" -ne 0 ]; then
+    echo "synth: FAIL, $multipliers MULT18X18D inferred"
+    exit 1
+fi
+
 # an instance whose outputs reach no pin or register is removed whole by yosys
-python3 flow/check_instances.py "$out/olinda.json" > "$out/instances.txt" || {
+python3 flow/check_instances.py "$out/olinda_flat.json" > "$out/instances.txt" || {
     tail -1 "$out/instances.txt"
     exit 1
 }

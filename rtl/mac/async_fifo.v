@@ -83,7 +83,11 @@ module async_fifo #(
     reg  [ADDR_BITS:0] rd_bin_w;
     wire [ADDR_BITS:0] used    = wr_bin - rd_bin_w;
     wire [ADDR_BITS:0] afull_level = AFULL_USED[ADDR_BITS:0];
-    wire               full    = used[ADDR_BITS];
+    wire [ADDR_BITS:0] full_level  = DEPTH - 2;
+
+    // Full is registered and set two words early, which covers the one write that can
+    // land while it is a cycle old, so the write enable does not wait on the subtract.
+    reg                full;
     wire               wr_take = wr_en && !full && !wr_side_rst;
 
     always @(posedge wr_clk)
@@ -98,6 +102,7 @@ module async_fifo #(
             rd_gray_sync <= {(ADDR_BITS + 1){1'b0}};
             rd_bin_w     <= {(ADDR_BITS + 1){1'b0}};
             wr_afull     <= 1'b1;
+            full         <= 1'b1;
         end else begin
             if (wr_take) begin
                 wr_bin  <= wr_bin + 1'b1;
@@ -107,6 +112,7 @@ module async_fifo #(
             rd_gray_sync <= rd_gray_meta;
             rd_bin_w     <= from_gray(rd_gray_sync);
             wr_afull     <= used >= afull_level;
+            full         <= used >= full_level;
         end
 
     // read side, first word fall-through

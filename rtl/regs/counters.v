@@ -236,7 +236,8 @@ module counters (
         for (port_scan = 5; port_scan >= 0; port_scan = port_scan - 1)
             if (port_bits[port_scan])
                 pick_kind = port_scan[2:0];
-        egress_pick = {3'd0, pick_port} * 6'd6 + {3'd0, pick_kind};
+        // times six as shifts, so that no multiplier is inferred
+        egress_pick = {2'd0, pick_port, 1'b0} + {1'd0, pick_port, 2'b0} + {3'd0, pick_kind};
         case (pick_kind)
             3'd0:    egress_pick_addr = {pick_port, egress_code[pick_port]};
             3'd1:    egress_pick_addr = {pick_port, 5'd21};
