@@ -59,3 +59,29 @@ versions, and is redone only when that hash changes. Place and route is not
 part of CI because it takes longer than a CI run allows.
 
 ## Status
+
+Each figure names the run or commit that made it. The known issues list in
+`doc/known_issues.rst` gives every open item with its reason.
+
+### Met
+
+| Item | Figure | Where |
+|---|---|---|
+| Model cases at the top level | 28 of 28 CI cases pass, every frame bit-exact against the model, stamps within 8 ns, latency under 3 us, gaps at least 11 | `make tb`, commit 39c94e1 and later |
+| Length decoder | passes every frame the testbench observed | `make tb` |
+| Line rate at the clock-offset extremes | 8 ms on twelve links 200 ppm fast or slow: no drop, egress latency at most 2,538 ns, ingress 714 ns, stamps within 5 ns | `runs/long/`, commit 93b5965 |
+| SID table placement | 4,096 random SIDs placed on 1,000 random sets, 1,000 hitless updates at full load checked write by write | model tests |
+| Out-of-context timing, a third above the clock | rewriter 90.0 to 94.1 MHz (83 target), lookup 96.9 MHz (83), counters 89.0 MHz (83), time unit 180 to 184 MHz (167), PHY tx_port 179 MHz (167), rx_port 198 to 216 MHz | unit records, commits e4f3c81, 39c94e1, cad0760, d6da1d3 |
+| Pins and banks | 154 ports checked against the Trellis package data | `make pins` |
+| Synthesis and pack | 175 of 208 EBRs, 15 globals, pack within the device | `make pack` |
+| Planted faults | 11 of 11 active rows caught, one listed as equivalent | `python3 scripts/faults/run.py` |
+
+### Open
+
+| Item | State |
+|---|---|
+| Full place and route | run `pnr-a` (commit 39c94e1) fails clk_tx at 89.9 to 98.5 MHz, clk_proc at 54.7 to 64.6 MHz and PHY receive clocks down to 111 MHz on all four seeds; record in `runs/pnr-a/` |
+| Release checks | coverage, netlist smoke test, four-state run and bitstream not run |
+| Domain resets in mid-traffic at the top level | unit level only, apart from a receive clock stop |
+
+The design review table is in `doc/design_review.rst`.
