@@ -1,5 +1,6 @@
 #!/bin/sh
-# out-of-context synthesis and placement of one egress rewriter, a third above clk_proc
+# out-of-context synthesis and placement of one egress rewriter, well above clk_proc
+# because routing in the full device costs far more per logic level than here
 set -e
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -16,7 +17,7 @@ tee -o $out/stat.txt stat
 # nextpnr is single-threaded, so the seeds run side by side
 seeds=${SEEDS:-1 2 3}
 for seed in $seeds; do
-    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 83 \
+    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq ${FREQ:-110} \
         --json "$out/egress_rewriter.json" --report "$out/report$seed.json" \
         --log "$out/pnr$seed.log" --seed "$seed" > /dev/null 2>&1 &
 done
@@ -35,6 +36,7 @@ for seed in $seeds; do
         echo "FAIL seed $seed: ${line#*Max frequency for clock }"
         failed=1
     fi
+    python3 "$root/flow/critical_path.py" "$out/pnr$seed.log" clk | sed 's/^/    /' || failed=1
 done
 first=$(echo "$seeds" | cut -d' ' -f1)
 grep -A 30 "Device utilisation" "$out/pnr$first.log" | grep -E "TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_RAMW"

@@ -82,6 +82,7 @@ module egress_rewriter #(
     localparam [2:0] E_DESC1 = 3'd2;
     localparam [2:0] E_RUN = 3'd3;
     localparam [2:0] E_DRAIN = 3'd4;
+    localparam [2:0] E_EVENT = 3'd5;
 
     localparam [1:0] PH_HEAD = 2'd0;
     localparam [1:0] PH_INSERT = 2'd1;
@@ -180,16 +181,20 @@ module egress_rewriter #(
     reg [1:0]  reader_state;
     reg        read_bank;
     reg [10:0] word_index;
-    reg [31:0] tag_head;
+    reg        tag_marker_bad;
+    reg        tag_skip;
     reg [2:0]  parse_state;
     reg [7:0]  target;
     reg [1:0]  vlan_count;
     reg [3:0]  ip_word;
     reg [7:0]  current_header;
-    reg [7:0]  srh_length;
+    reg [6:0]  srh_length;
     reg [7:0]  segments_left;
     reg [6:0]  srh_word;
-    reg [6:0]  feed_start;
+    reg [6:0]  feed_before;
+    reg        feeding;
+    reg [7:0]  request_word;
+    reg        in_bank;
     reg [6:0]  feed_end;
     reg [9:0]  header_end;
     reg [95:0] sid_head;
@@ -260,17 +265,29 @@ module egress_rewriter #(
         end
     end
 
+    // Local copy of the telemetry type. The configuration register is far away in the full
+    // device, so it is retimed here before it fans out into the seven decoders.
+    reg [7:0] telemetry_type;
+    reg       telemetry_enable;
+
+    always @(posedge clk) begin
+        telemetry_type <= cfg_tlv_type;
+        telemetry_enable <= (cfg_tlv_type != 8'd0) && (cfg_tlv_type != 8'd4);
+    end
+
     // start decode at byte offsets 0 to 6 of the pair, against the header end
     wire [6:0]  start_pad1;
     wire [6:0]  start_padn;
     wire [6:0]  start_telemetry;
     wire [6:0]  start_overrun_here;
     wire [6:0]  start_overrun_after;
+    wire [6:0]  start_stays;
     wire [6:0]  start_reaches_end;
     wire [6:0]  start_before_end;
     wire [27:0] start_amount;
     wire [13:0] start_fault;
     wire [69:0] start_next;
+    wire [48:0] start_skip;
 
     genvar start;
     generate
@@ -278,7 +295,8 @@ module egress_rewriter #(
             egress_tlv_start #(.OFFSET(start)) unit (
                 .window(pair_data),
                 .header_end({pair_left, 2'b00}),
-                .telemetry_type(cfg_tlv_type),
+                .telemetry_type(telemetry_type),
+                .telemetry_enable(telemetry_enable),
                 .pad1(start_pad1[start]),
                 .padn(start_padn[start]),
                 .telemetry(start_telemetry[start]),
@@ -287,6 +305,8 @@ module egress_rewriter #(
                 .amount(start_amount[4 * start +: 4]),
                 .fault(start_fault[2 * start +: 2]),
                 .next_position(start_next[10 * start +: 10]),
+                .stays(start_stays[start]),
+                .skip_words(start_skip[7 * start +: 7]),
                 .reaches_end(start_reaches_end[start]),
                 .before_end(start_before_end[start])
             );
@@ -306,28 +326,56 @@ module egress_rewriter #(
                                                  start_fault[2 * fact_index +: 2]};
     end
 
+    // decode register, so that the moves below start from flops
+    reg         decoded_valid;
+    reg         decoded_tail;
+    reg  [7:0]  decoded_word;
+    reg  [55:0] decoded_bytes;
+    reg  [76:0] decoded_facts;
+    reg  [69:0] decoded_next;
+    reg  [48:0] decoded_skip;
+    reg  [6:0]  decoded_stays;
+    reg  [6:0]  decoded_reaches_end;
+    reg  [6:0]  decoded_before_end;
+    reg  [6:0]  decoded_telemetry;
+
+    always @(posedge clk) begin
+        if (rst || port_down)
+            decoded_valid <= 1'b0;
+        else
+            decoded_valid <= pair_valid;
+        decoded_tail <= pair_tail;
+        decoded_word <= pair_word;
+        decoded_bytes <= pair_data[55:0];
+        decoded_facts <= pair_facts;
+        decoded_next <= start_next;
+        decoded_skip <= start_skip;
+        decoded_stays <= start_stays;
+        decoded_reaches_end <= start_reaches_end;
+        decoded_before_end <= start_before_end;
+        decoded_telemetry <= start_telemetry;
+    end
+
     // Moves from a first start at offsets 0 to 3 (stay, offset, words to skip, end, second
     // taken, second start). A second start at offsets 1 to 6 is taken in the same cycle
     // unless it is telemetry, whose fields need the next window.
     reg [59:0] pair_moves;
     reg [9:0]  first_position;
-    reg [9:0]  final_position;
     reg [2:0]  second_start;
     reg        second_taken;
+    reg [2:0]  final_start;
     integer move_index;
 
     always @* begin
         for (move_index = 0; move_index < 4; move_index = move_index + 1) begin
-            first_position = start_next[10 * move_index +: 10];
+            first_position = decoded_next[10 * move_index +: 10];
             second_start = first_position[2:0];
             second_taken = (first_position[9:3] == 7'd0) && (second_start != 3'd0) && (second_start != 3'd7) &&
-                           start_before_end[second_start] && !start_telemetry[second_start];
-            final_position = second_taken ? start_next[10 * second_start +: 10] : first_position;
-            pair_moves[15 * move_index +: 15] = {final_position[9:2] == 8'd0, final_position[1:0],
-                                                 final_position[8:2] - 7'd1,
-                                                 second_taken ? start_reaches_end[second_start] :
-                                                                start_reaches_end[move_index],
-                                                 second_taken, second_start};
+                           decoded_before_end[second_start] && !decoded_telemetry[second_start];
+            final_start = second_taken ? second_start : move_index[2:0];
+            pair_moves[15 * move_index +: 15] = {decoded_stays[final_start], decoded_next[10 * final_start +: 2],
+                                                 decoded_skip[7 * final_start +: 7],
+                                                 decoded_reaches_end[final_start], second_taken, second_start};
         end
     end
 
@@ -336,19 +384,23 @@ module egress_rewriter #(
     reg  [2:0]   walk_write;
     reg  [2:0]   walk_read;
     reg  [3:0]   walk_count;
+    reg          walk_room;
     wire         walk_pop;
+    wire [3:0]   walk_count_next = walk_count + {3'd0, decoded_valid} - {3'd0, walk_pop};
 
     always @(posedge clk) begin
-        if (pair_valid)
-            walk_memory[walk_write] <= {pair_tail, pair_word, pair_data[55:0], pair_facts, pair_moves};
+        if (decoded_valid)
+            walk_memory[walk_write] <= {decoded_tail, decoded_word, decoded_bytes, decoded_facts, pair_moves};
         if (rst || port_down) begin
             walk_write <= 3'd0;
             walk_read <= 3'd0;
             walk_count <= 4'd0;
+            walk_room <= 1'b1;
         end else begin
-            walk_write <= walk_write + {2'd0, pair_valid};
+            walk_write <= walk_write + {2'd0, decoded_valid};
             walk_read <= walk_read + {2'd0, walk_pop};
-            walk_count <= walk_count + {3'd0, pair_valid} - {3'd0, walk_pop};
+            walk_count <= walk_count_next;
+            walk_room <= (walk_count_next <= 4'd4);
         end
     end
 
@@ -450,15 +502,16 @@ module egress_rewriter #(
     wire walk_idle = (walk_state == W_IDLE) && !check_step && !check_tail && !result_valid;
 
     // frame word pop
-    // A feed word needs room for three decoded words behind the count (the pair in flight,
-    // its own pair and the tail pair), so the reader waits above five of the eight.
-    wire at_request = (parse_state == P_SID) && (word_index == {7'd0, ip_word} + 11'd9);
-    wire feed_word = (parse_state == P_TLV) && (word_index >= {4'd0, feed_start});
+    // A feed word needs room for four decoded words behind the count (the pair and the
+    // decoded word in flight, its own pair and the tail pair), so the reader waits above
+    // four of the eight.
+    wire at_request = (parse_state == P_SID) && (word_index[7:0] == request_word);
+    wire feed_word = (parse_state == P_TLV) && feeding;
     wire parse_allows = at_request ? !lookup_pending :
                         (parse_state == P_SRH1) ? walk_idle :
-                        feed_word ? (walk_count <= 4'd5) : 1'b1;
+                        feed_word ? walk_room : 1'b1;
     wire frame_pop = (reader_state == R_FRAME) && head_valid && parse_allows &&
-                     ((word_index < BANK_WORDS) || !body_full);
+                     (in_bank || !body_full);
     wire tag0_pop = (reader_state == R_TAG0) && head_valid && !bank_busy[read_bank];
     wire tag1_pop = (reader_state == R_TAG1) && head_valid;
     wire discard_pop = (reader_state == R_DISCARD) && head_valid && !(queue0[32] && !queue0[35]);
@@ -468,10 +521,11 @@ module egress_rewriter #(
     assign queue_pop = !port_down && (tag0_pop || tag1_pop || frame_pop || discard_pop);
 
     // tag check over bytes 0 to 6
-    wire [7:0] tag_crc = crc8_byte(crc8_byte(crc8_byte(crc8_byte(crc8_byte(crc8_byte(crc8_byte(8'd0,
-                         tag_head[31:24]), tag_head[23:16]), tag_head[15:8]), tag_head[7:0]),
-                         head_data[31:24]), head_data[23:16]), head_data[15:8]);
-    wire tag_bad = (tag_head[31:24] != 8'hA1) || (tag_crc != head_data[7:0]);
+    // the first four bytes are folded into the check when the first tag word is popped
+    reg  [7:0] tag_crc_head;
+    wire [7:0] tag_crc = crc8_byte(crc8_byte(crc8_byte(tag_crc_head, head_data[31:24]), head_data[23:16]),
+                                   head_data[15:8]);
+    wire tag_bad = tag_marker_bad || (tag_crc != head_data[7:0]);
 
     // fixed header fields of the popped word
     wire [15:0] ethertype = head_data[15:0];
@@ -480,10 +534,20 @@ module egress_rewriter #(
     wire [7:0]  field1 = head_data[23:16];
     wire [7:0]  field2 = head_data[15:8];
     wire [7:0]  field3 = head_data[7:0];
-    wire [11:0] extension_end = {2'b00, word_byte} + {1'b0, field1, 3'b000} + 12'd8;
-    wire        extension_beyond = extension_end > 12'd258;
-    wire [11:0] segment_list_end = {1'b0, word_index} + 12'd1 + {2'b00, field0, 2'b00} + 12'd4;
-    wire [11:0] srh_end_word = {5'd0, srh_word} + {3'd0, srh_length, 1'b0} + 12'd2;
+    // Room left in the 258-byte window behind an extension header starting at this word,
+    // less its first eight bytes. It is counted down with the word index, so that the
+    // header length is compared against a flop.
+    reg  [11:0] extension_room;
+    wire        extension_beyond = extension_room[11] || ({field1, 3'b000} > extension_room[10:0]);
+
+    // The segment list ends past the routing header when 2 x last entry + 2 exceeds its
+    // length (in 8-byte units past the first), and ends with it when they are equal.
+    reg  [7:0]  segment_limit;
+    reg         segment_short;
+    wire        segment_beyond = segment_short || ({field0, 1'b0} > {1'b0, segment_limit});
+    wire        segment_exact = !segment_short && ({field0, 1'b0} == {1'b0, segment_limit});
+    wire [6:0]  segment_list_end = word_index[6:0] + 7'd5 + {field0[4:0], 2'b00};
+    wire [7:0]  srh_end_word = {1'b0, srh_word} + {srh_length, 1'b0} + 8'd2;
 
     wire [12:0] last_bytes = {word_index, 2'b00} + {11'd0, queue0[34:33]} + 13'd1;
 
@@ -618,7 +682,10 @@ module egress_rewriter #(
 
                     R_TAG0: begin
                         if (tag0_pop) begin
-                            tag_head <= head_data;
+                            tag_marker_bad <= (head_data[31:24] != 8'hA1);
+                            tag_skip <= head_data[20];
+                            tag_crc_head <= crc8_byte(crc8_byte(crc8_byte(crc8_byte(8'd0, head_data[31:24]),
+                                                      head_data[23:16]), head_data[15:8]), head_data[7:0]);
                             bank_busy[read_bank] <= 1'b1;
                             bank_ended[read_bank] <= head_last;
                             bank_abort[read_bank] <= 1'b0;
@@ -648,10 +715,12 @@ module egress_rewriter #(
                             target <= 8'd3;
                             vlan_count <= 2'd0;
                             word_index <= 11'd0;
+                            in_bank <= 1'b1;
+                            extension_room <= 12'd250;
                             verdict_pending <= 1'b1;
                             verdict_bank <= read_bank;
                             verdict_bad <= tag_bad;
-                            verdict_skip <= tag_head[20];
+                            verdict_skip <= tag_skip;
                             verdict_disabled <= !cfg_en;
                             if (head_last) begin
                                 bank_ended[read_bank] <= 1'b1;
@@ -667,6 +736,11 @@ module egress_rewriter #(
                     default: begin
                         if (frame_pop) begin
                             word_index <= word_index + 11'd1;
+                            in_bank <= (word_index < BANK_WORDS - 11'd1);
+                            if (word_index[6:0] == feed_before)
+                                feeding <= 1'b1;
+                            if (!extension_room[11])
+                                extension_room <= extension_room - 12'd4;
                             bank_words[read_bank] <= word_index + 11'd1;
                             if (head_last) begin
                                 bank_ended[read_bank] <= 1'b1;
@@ -684,6 +758,7 @@ module egress_rewriter #(
                                             parse_state <= P_IP0;
                                             target <= target + 8'd1;
                                             ip_word <= target[3:0] + 4'd1;
+                                            request_word <= {4'd0, target[3:0]} + 8'd10;
                                         end else if (is_vlan && vlan_count != 2'd2) begin
                                             vlan_count <= vlan_count + 2'd1;
                                             target <= target + 8'd1;
@@ -747,7 +822,9 @@ module egress_rewriter #(
                                     if (word_index[7:0] == target) begin
                                         if (current_header == 8'd43) begin
                                             srh_word <= word_index[6:0];
-                                            srh_length <= field1;
+                                            srh_length <= field1[6:0];
+                                            segment_limit <= field1 - 8'd2;
+                                            segment_short <= (field1 < 8'd2);
                                             segments_left <= field3;
                                             bank_srh[read_bank] <= word_index[6:0];
                                             bank_srh_length[read_bank] <= field1;
@@ -786,7 +863,8 @@ module egress_rewriter #(
                                     if (word_index[7:0] == target) begin
                                         bank_segment_end[read_bank] <= segment_list_end[6:0];
                                         header_end <= {srh_end_word[7:0], 2'b00};
-                                        feed_start <= segment_list_end[6:0];
+                                        feed_before <= segment_list_end - 7'd1;
+                                        feeding <= 1'b0;
                                         feed_end <= srh_end_word[6:0];
                                         walk_bank <= read_bank;
                                         walk_offset <= 2'd0;
@@ -796,7 +874,7 @@ module egress_rewriter #(
                                         padding_run <= 3'd0;
                                         telemetry_seen <= 1'b0;
                                         parse_state <= P_TLV;
-                                        if (segment_list_end > srh_end_word) begin
+                                        if (segment_beyond) begin
                                             bank_pass[read_bank] <= 1'b1;
                                             bank_code[read_bank] <= BAD_HDR_EXT_LEN;
                                             bank_at[read_bank] <= word_byte;
@@ -806,7 +884,7 @@ module egress_rewriter #(
                                             bank_code[read_bank] <= BAD_SEGMENTS_LEFT;
                                             bank_at[read_bank] <= word_byte;
                                             parse_state <= P_DONE;
-                                        end else if (segment_list_end == srh_end_word) begin
+                                        end else if (segment_exact) begin
                                             bank_walked[read_bank] <= 1'b1;
                                             bank_at[read_bank] <= {srh_end_word[7:0], 2'b00} - 10'd1;
                                             parse_state <= P_DONE;
@@ -847,7 +925,7 @@ module egress_rewriter #(
 
     // header store
 
-    wire        store_write = frame_pop && (word_index < BANK_WORDS);
+    wire        store_write = frame_pop && in_bank;
     wire [7:0]  store_read_address;
     wire [31:0] store_read_data;
 
@@ -866,7 +944,7 @@ module egress_rewriter #(
     reg [1:0]  body_write;
     reg [1:0]  body_read;
     reg [2:0]  body_count;
-    wire       body_push = frame_pop && (word_index >= BANK_WORDS);
+    wire       body_push = frame_pop && !in_bank;
     wire       body_pop;
     wire [35:0] body_head = body_queue[body_read];
 
@@ -947,7 +1025,7 @@ module egress_rewriter #(
     reg [10:0] fetch_word;
     reg [2:0]  insert_index;
     reg [10:0] drain_count;
-    reg [14:0] sent_bytes;
+    reg [15:0] sent_bytes;
 
     wire [9:0]  append_point = bank_telemetry_at[emit_bank] + 10'd8 + {bank_records[emit_bank][5:0], 4'b0000};
     wire [9:0]  insert_point = emit_telemetry ? append_point : {1'b0, bank_segment_end[emit_bank], 2'b00};
@@ -970,20 +1048,37 @@ module egress_rewriter #(
 
     wire space = ({1'b0, out_count} + {3'd0, stage_valid}) <= 4'd3;
 
-    // word sequencing
-    wire        in_head = (phase == PH_HEAD);
-    wire        at_insert = in_head && (fetch_word[6:0] == insert_word) && rewrite;
-    wire        insert_last = (phase == PH_INSERT) && (insert_index == growth_words);
-    wire [10:0] source_word = insert_last ? {4'd0, insert_word} : fetch_word;
-    wire        needs_source = (phase == PH_TAIL) || insert_last || (in_head && (!at_insert || insert_lane != 2'd0));
+    // Word sequencing. The source word is always fetch_word, which rests on the insert word
+    // while the inserted words go out. Whether that word has arrived, is the last one, or
+    // never comes after a cut is kept in registers, looked up one cycle ahead against
+    // the bank state of that cycle. The bank word count only grows while the frame is
+    // emitted, so the lagging view can only hold a word back by one cycle.
+    reg         at_insert;
+    reg         insert_last;
     reg         fetch_body;
-    wire        from_body = !insert_last && fetch_body;
-    wire        source_ready = from_body ? (body_count != 3'd0) : (source_word < emit_words);
-    wire        source_last = from_body ? body_head[35] :
-                              (emit_ended && (source_word + 11'd1 == emit_words));
-    wire        abort_now = needs_source && !source_ready && emit_ended && bank_abort[emit_bank];
+    reg  [10:0] fetch_next;
+    reg  [10:0] fetch_after;
+    reg         word_ready;
+    reg         word_last;
+    reg         word_abort;
+    wire        in_head = (phase == PH_HEAD);
+    wire [7:0]  source_word = fetch_word[7:0];
+    wire        needs_source = (phase == PH_TAIL) || insert_last || (in_head && (!at_insert || insert_lane != 2'd0));
+    wire        from_body = fetch_body;
+    wire        source_ready = from_body ? (body_count != 3'd0) : word_ready;
+    wire        source_last = from_body ? body_head[35] : word_last;
+    wire        abort_now = needs_source && !source_ready && word_abort;
     wire        run_issue = (emit_state == E_RUN) && space && (!needs_source || source_ready || abort_now);
     wire        frame_last = run_issue && (abort_now || (needs_source && source_last && !at_insert));
+    wire        fetch_advance = (in_head && !at_insert) || insert_last || (phase == PH_TAIL);
+    wire        next_at_insert = in_head && !at_insert && rewrite && (fetch_next[6:0] == insert_word);
+
+    // arrival of the next source word, for each way fetch_word can move
+    wire        ready_stay = fetch_word < emit_words;
+    wire        ready_step = fetch_next < emit_words;
+    wire        last_stay = emit_ended && (fetch_next == emit_words);
+    wire        last_step = emit_ended && (fetch_after == emit_words);
+    wire        last_first = emit_ended && (emit_words == 11'd1);
 
     assign body_pop = (run_issue && needs_source && from_body && !abort_now) ||
                       ((emit_state == E_DRAIN) && (drain_count != 11'd0) && (body_count != 3'd0));
@@ -1047,15 +1142,28 @@ module egress_rewriter #(
     reg [11:0] event_entry;
     reg [13:0] event_bytes;
 
-    wire finish_drop = (emit_state == E_IDLE) && bank_busy[emit_bank] && emit_drop &&
-                       (emit_words <= BANK_WORDS);
+    // The start of a frame is decided from the bank state of the cycle before, so that the
+    // lookup and confirmation terms reach only a few flops. The decision is taken only if
+    // the emitter was idle on the same bank in that cycle.
+    reg decide_valid;
+    reg decide_drop;
+    reg decide_go;
+    reg decide_rewrite;
+
+    wire start_drop = (emit_state == E_IDLE) && decide_valid && decide_drop;
+    wire start_go = (emit_state == E_IDLE) && decide_valid && !decide_drop && decide_go;
+    wire finish_drop = start_drop && (emit_words <= BANK_WORDS);
     wire finish_drain = (emit_state == E_DRAIN) && (drain_count == 11'd0);
     assign emit_release = frame_last || finish_drop || finish_drain;
 
     wire [1:0]  last_lanes = abort_now ? 2'd0 : from_body ? body_head[34:33] : bank_last_lanes[emit_bank];
     wire        last_error = abort_now || (rewrite && (bank_error[emit_bank] || emit_mismatch));
-    wire [14:0] final_bytes = sent_bytes + {13'd0, last_lanes} + 15'd1;
-    wire [14:0] frame_bytes = (final_bytes >= 15'd2) ? final_bytes - 15'd2 : 15'd0;
+
+    // The event leaves a cycle after the frame, from the bank state that is still held. The
+    // reader can refill the bank at the earliest in that cycle, and its writes land after it.
+    reg         finish_sent;
+    reg  [1:0]  finish_lanes;
+    wire [15:0] frame_bytes = sent_bytes + {14'd0, finish_lanes};
 
     always @(posedge clk) begin
         if (rst) begin
@@ -1063,44 +1171,47 @@ module egress_rewriter #(
             emit_bank <= 1'b0;
             stage_valid <= 1'b0;
             event_valid <= 1'b0;
+            decide_valid <= 1'b0;
         end else begin
             stage_valid <= 1'b0;
             event_valid <= 1'b0;
+            decide_valid <= (emit_state == E_IDLE);
+            decide_drop <= bank_busy[emit_bank] && emit_drop;
+            decide_go <= bank_busy[emit_bank] && emit_go;
+            decide_rewrite <= emit_rewrite;
+            word_ready <= ready_stay;
+            word_last <= last_stay;
+            word_abort <= emit_ended && bank_abort[emit_bank];
 
             case (emit_state)
                 E_IDLE: begin
-                    if (bank_busy[emit_bank] && emit_drop) begin
+                    append <= emit_telemetry;
+                    growth_words <= emit_telemetry ? 3'd4 : 3'd6;
+                    insert_word <= insert_point[8:2];
+                    insert_lane <= insert_point[1:0];
+                    stamp_offset <= {2'b00, insert_point} - 12'd2 + (emit_telemetry ? 12'd7 : 12'd15);
+                    payload_word <= {3'd0, bank_ip[emit_bank]} + 7'd1;
+                    payload_value <= emit_grown;
+                    srh_patch_word <= bank_srh[emit_bank];
+                    srh_patch_value <= bank_srh_length[emit_bank] + (emit_telemetry ? 8'd2 : 8'd3);
+                    length_patch_word <= length_byte[9:2];
+                    length_patch_lane <= length_byte[1:0];
+                    length_patch_value <= bank_telemetry_length[emit_bank] + 8'd16;
+                    count_patch_word <= count_byte[9:2];
+                    count_patch_lane <= count_byte[1:0];
+                    count_patch_value <= bank_records[emit_bank] + 8'd1;
+                    insert_bytes <= lane_bytes;
+                    rewrite <= decide_rewrite;
+                    if (start_drop) begin
                         // never started, so nothing leaves
+                        finish_sent <= 1'b0;
                         if (emit_words > BANK_WORDS) begin
                             drain_count <= emit_words - BANK_WORDS;
                             emit_state <= E_DRAIN;
                         end else begin
-                            emit_bank <= ~emit_bank;
-                            event_valid <= 1'b1;
-                            event_code <= emit_code;
-                            event_flags <= {bank_abort[emit_bank], 1'b0, bank_error[emit_bank]};
-                            event_hit <= 1'b0;
-                            event_entry <= bank_entry[emit_bank];
-                            event_bytes <= 14'd0;
+                            emit_state <= E_EVENT;
                         end
-                    end else if (bank_busy[emit_bank] && emit_go) begin
-                        rewrite <= emit_rewrite;
-                        append <= emit_telemetry;
-                        growth_words <= emit_telemetry ? 3'd4 : 3'd6;
-                        insert_word <= insert_point[8:2];
-                        insert_lane <= insert_point[1:0];
-                        stamp_offset <= {2'b00, insert_point} - 12'd2 + (emit_telemetry ? 12'd7 : 12'd15);
-                        payload_word <= {3'd0, bank_ip[emit_bank]} + 7'd1;
-                        payload_value <= emit_grown;
-                        srh_patch_word <= bank_srh[emit_bank];
-                        srh_patch_value <= bank_srh_length[emit_bank] + (emit_telemetry ? 8'd2 : 8'd3);
-                        length_patch_word <= length_byte[9:2];
-                        length_patch_lane <= length_byte[1:0];
-                        length_patch_value <= bank_telemetry_length[emit_bank] + 8'd16;
-                        count_patch_word <= count_byte[9:2];
-                        count_patch_lane <= count_byte[1:0];
-                        count_patch_value <= bank_records[emit_bank] + 8'd1;
-                        insert_bytes <= lane_bytes;
+                    end else if (start_go) begin
                         emit_state <= E_DESC0;
                     end
                 end
@@ -1116,6 +1227,8 @@ module egress_rewriter #(
                 end
 
                 E_DESC1: begin
+                    word_ready <= (emit_words != 11'd0);
+                    word_last <= last_first;
                     if (space) begin
                         stage_valid <= 1'b1;
                         stage_constant <= 1'b1;
@@ -1123,10 +1236,15 @@ module egress_rewriter #(
                         stage_flags <= 4'b0110;
                         emit_state <= E_RUN;
                         phase <= rewrite ? PH_HEAD : PH_TAIL;
+                        at_insert <= rewrite && (insert_word == 7'd0);
+                        insert_last <= 1'b0;
                         fetch_word <= 11'd0;
+                        fetch_next <= 11'd1;
+                        fetch_after <= 11'd2;
                         fetch_body <= 1'b0;
                         insert_index <= 3'd1;
-                        sent_bytes <= 15'd0;
+                        // five below zero, so that the sum at the event is the frame length
+                        sent_bytes <= 16'hFFFB;
                     end
                 end
 
@@ -1142,59 +1260,64 @@ module egress_rewriter #(
                         stage_patch_enable <= patch_enable;
                         stage_patch_value <= patch_value;
                         stage_flags <= frame_last ? {1'b1, last_lanes, last_error} : 4'b0110;
-                        sent_bytes <= sent_bytes + 15'd4;
+                        sent_bytes <= sent_bytes + 16'd4;
+                        at_insert <= next_at_insert;
+
+                        if (fetch_advance) begin
+                            fetch_word <= fetch_next;
+                            fetch_next <= fetch_after;
+                            fetch_after <= fetch_after + 11'd1;
+                            fetch_body <= (fetch_word >= BANK_WORDS - 11'd1);
+                            word_ready <= ready_step;
+                            word_last <= last_step;
+                        end
 
                         case (phase)
                             PH_HEAD: begin
                                 if (at_insert) begin
                                     phase <= PH_INSERT;
                                     insert_index <= 3'd1;
-                                end else begin
-                                    fetch_word <= fetch_word + 11'd1;
-                                    fetch_body <= (fetch_word >= BANK_WORDS - 11'd1);
+                                    insert_last <= (growth_words == 3'd1);
                                 end
                             end
                             PH_INSERT: begin
                                 if (insert_last) begin
                                     phase <= PH_TAIL;
-                                    fetch_word <= {4'd0, insert_word} + 11'd1;
-                                    fetch_body <= ({4'd0, insert_word} >= BANK_WORDS - 11'd1);
+                                    insert_last <= 1'b0;
                                 end else begin
                                     insert_index <= insert_index + 3'd1;
+                                    insert_last <= (insert_index + 3'd1 == growth_words);
                                 end
                             end
                             default: begin
-                                fetch_word <= fetch_word + 11'd1;
-                                fetch_body <= (fetch_word >= BANK_WORDS - 11'd1);
                             end
                         endcase
 
                         if (frame_last) begin
-                            emit_state <= E_IDLE;
-                            emit_bank <= ~emit_bank;
-                            event_valid <= 1'b1;
-                            event_code <= rewrite ? (append ? REWRITE_APPEND : REWRITE_INSERT) : emit_code;
-                            event_flags <= {bank_abort[emit_bank], rewrite && emit_mismatch, bank_error[emit_bank]};
-                            event_hit <= emit_hit;
-                            event_entry <= bank_entry[emit_bank];
-                            event_bytes <= (frame_bytes > 15'd16383) ? 14'h3FFF : frame_bytes[13:0];
+                            finish_sent <= 1'b1;
+                            finish_lanes <= last_lanes;
+                            emit_state <= E_EVENT;
                         end
                     end
                 end
 
-                default: begin
-                    if (drain_count == 11'd0) begin
-                        emit_state <= E_IDLE;
-                        emit_bank <= ~emit_bank;
-                        event_valid <= 1'b1;
-                        event_code <= emit_code;
-                        event_flags <= {bank_abort[emit_bank], 1'b0, bank_error[emit_bank]};
-                        event_hit <= 1'b0;
-                        event_entry <= bank_entry[emit_bank];
-                        event_bytes <= 14'd0;
-                    end else if (body_count != 3'd0) begin
+                E_DRAIN: begin
+                    if (drain_count == 11'd0)
+                        emit_state <= E_EVENT;
+                    else if (body_count != 3'd0)
                         drain_count <= drain_count - 11'd1;
-                    end
+                end
+
+                default: begin
+                    emit_state <= E_IDLE;
+                    emit_bank <= ~emit_bank;
+                    event_valid <= 1'b1;
+                    event_code <= (finish_sent && rewrite) ? (append ? REWRITE_APPEND : REWRITE_INSERT) : emit_code;
+                    event_flags <= {bank_abort[emit_bank], finish_sent && rewrite && emit_mismatch, bank_error[emit_bank]};
+                    event_hit <= finish_sent && emit_hit;
+                    event_entry <= bank_entry[emit_bank];
+                    event_bytes <= (!finish_sent || frame_bytes[15]) ? 14'd0 :
+                                   frame_bytes[14] ? 14'h3FFF : frame_bytes[13:0];
                 end
             endcase
         end

@@ -6,6 +6,7 @@ module egress_tlv_start #(
     input  wire [63:0] window,
     input  wire [8:0]  header_end,
     input  wire [7:0]  telemetry_type,
+    input  wire        telemetry_enable,
 
     output wire        pad1,
     output wire        padn,
@@ -15,6 +16,8 @@ module egress_tlv_start #(
     output wire [3:0]  amount,
     output wire [1:0]  fault,
     output wire [9:0]  next_position,
+    output wire        stays,
+    output wire [6:0]  skip_words,
     output wire        reaches_end,
     output wire        before_end
 );
@@ -31,11 +34,13 @@ module egress_tlv_start #(
 
     assign pad1 = (kind == 8'd0);
     assign padn = (kind == 8'd4);
-    assign telemetry = (kind == telemetry_type) && !padn && !pad1;
+    assign telemetry = (kind == telemetry_type) && telemetry_enable;
     assign overrun_here = (START + 10'd1 >= limit);
     assign overrun_after = (tlv_end > limit);
     assign amount = (length > 8'd5) ? 4'd8 : length[3:0] + 4'd2;
     assign next_position = pad1 ? START + 10'd1 : tlv_end;
+    assign stays = (next_position[9:2] == 8'd0);
+    assign skip_words = next_position[8:2] - 7'd1;
     assign reaches_end = (next_position >= limit);
     assign before_end = (START < limit);
 
