@@ -12,19 +12,19 @@ sources="$root/rtl/mac/crc32_byte.v $root/rtl/mac/crc8_byte.v $root/rtl/mac/mac_
 $root/rtl/mac/async_fifo.v $root/rtl/mac/rx_port.v $root/rtl/mac/tx_buffer.v \
 $root/rtl/mac/mac_tx.v $root/rtl/mac/tx_port.v"
 
-# name, top, parameters, fast clock, slow clock
+# name, top, parameters, fast clock, its target in MHz
 place() {
     name=$1
     top=$2
     params=$3
     fast=$4
-    slow=$5
+    target=$5
 
     yosys -q -l "$out/$name.yosys.log" -p "read_verilog $sources; chparam $params $top; \
         synth_ecp5 -nowidelut -top $top -json $out/$name.json"
 
     cat > "$out/$name.clocks.py" <<PY
-ctx.addClock("$fast", 167)
+ctx.addClock("$fast", $target)
 ctx.addClock("clk", 83)
 PY
 
@@ -35,15 +35,26 @@ PY
     fi
 
     grep "Max frequency for clock" "$out/$name.nextpnr.log" | tail -n 2
-    grep -A 12 "Device utilisation" "$out/$name.nextpnr.log" | grep -E "TRELLIS_COMB|TRELLIS_FF|DP16KD|PDPW16KD" || true
+    grep -A 40 "Device utilisation" "$out/$name.nextpnr.log" | grep -E "TRELLIS_COMB|TRELLIS_FF|DP16KD|PDPW16KD" || true
+
+    # LUTs and carry cells on the worst path of the fast clock
+    sed -n "/Critical path report for clock '$fast'/,/ns routing/p" "$out/$name.nextpnr.log" > "$out/$name.critical.txt"
+    if ! grep -q "ns routing" "$out/$name.critical.txt"; then
+        echo "$name: no critical path report for $fast"
+        failed="$failed $name"
+    fi
+    echo "$name: worst $fast path: $(grep -c ' logic .*\.F$' "$out/$name.critical.txt") LUT, \
+$(grep -c ' logic .*CCU2.*\.\(S[01]\|COUT\)$' "$out/$name.critical.txt") carry, $(tail -n 1 "$out/$name.critical.txt" | sed 's/^Info: //')"
 }
 
 failed=""
 
-place rx_phy rx_port "-set CHIP_LINK 0" rx_clk clk
-place rx_chip rx_port "-set CHIP_LINK 1" rx_clk clk
-place tx_phy tx_port "-set CHIP_LINK 0 -set SIZE_LOG2 14" tx_clk clk
-place tx_chip tx_port "-set CHIP_LINK 1 -set SIZE_LOG2 12" tx_clk clk
+# The transmit ports are placed at 200 MHz, well above the 125 MHz clk_tx, because
+# the full device spreads every port over the EBR rows and adds routing to each level.
+place rx_phy rx_port "-set CHIP_LINK 0" rx_clk 167
+place rx_chip rx_port "-set CHIP_LINK 1" rx_clk 167
+place tx_phy tx_port "-set CHIP_LINK 0 -set SIZE_LOG2 14" tx_clk 200
+place tx_chip tx_port "-set CHIP_LINK 1 -set SIZE_LOG2 12" tx_clk 200
 
 if [ -n "$failed" ]; then
     echo "timing or place and route failed:$failed"

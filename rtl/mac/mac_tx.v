@@ -57,25 +57,32 @@ module mac_tx #(
             stamp_en_sync <= {stamp_en_sync[0], cfg_stamp_en};
 
     // Word queue behind the three-cycle buffer read. Slot 0 is being sent and slot 1
-    // is the lookahead that finds the last four bytes.
+    // is the lookahead that finds the last four bytes. occ marks the full slots from
+    // slot 0 up, and an empty slot simply follows rd_data.
     reg [ADDR_BITS:0] fetch_ptr;
+    reg [ADDR_BITS:0] fetch_plus;
+    reg [ADDR_BITS:0] backlog;
+    reg               fetch;
+    reg [2:0]         credit;
+    reg               consumed;
     reg [ADDR_BITS:0] cons_ptr;
+    reg [ADDR_BITS:0] cons_plus;
     reg [ADDR_BITS:0] frame_start;
     reg [ADDR_BITS:0] frames_done;
     reg [35:0]        slot [0:3];
-    reg [2:0]         count;
-    reg [1:0]         in_flight;
-    reg [1:0]         q0_index;
+    reg [3:0]         occ;
+    reg               at_head;
     reg               skipping;
     reg               stale;
-    reg [1:0]         prep;
-    reg  [1:0]        match_wait;
-    reg               arr_valid_q;
-    reg  [3:0]        arr_frame_q;
-    reg  [7:0]        arr_sec_q;
-    reg  [29:0]       arr_ns_q;
-    reg  [1:0]        arr_flags_q;
     reg               sending;
+    reg               live;
+    reg [1:0]         prep;
+    reg [1:0]         match_wait;
+    reg               arr_valid_q;
+    reg [3:0]         arr_frame_q;
+    reg [7:0]         arr_sec_q;
+    reg [29:0]        arr_ns_q;
+    reg [1:0]         arr_flags_q;
 
     reg               desc_rewritten;
     reg [11:0]        desc_offset;
@@ -85,26 +92,44 @@ module mac_tx #(
     reg [7:0]         tag_sec;
     reg [29:0]        tag_ns;
 
-    wire consume_send;
-    wire sender_start;
-    wire skip_request;
+    // sender byte flags for the current lane and slot 0, made one cycle ahead
+    reg               p_end;
+    reg               p_need;
+    reg               p_last;
+    reg               p_none;
 
-    wire [35:0] q0       = slot[0];
-    wire [35:32] q1      = slot[1][35:32];
-    wire        q0_valid = count != 3'd0;
-    wire        q1_valid = count[2] || count[1];
+    reg  [1:0]   state;
+    wire         sender_start;
+    wire         data_next;
 
-    wire consume_prep = (prep == P_W0 && q0_index == 2'd0 && !skipping) || prep == P_W1;
-    wire consume      = q0_valid && (consume_prep || consume_send || skipping);
-    wire [2:0] kept   = count - {2'b00, consume};
+    wire [35:0]  q0       = slot[0];
+    wire [35:32] q1       = slot[1][35:32];
+    wire         q0_last  = q0[35];
+    wire [1:0]   q0_lanes = q0[34:33];
+    wire [1:0]   q1_lanes = q1[34:33];
 
-    assign rd_en      = fetch_ptr != wr_level && {1'b0, count} + {2'b00, in_flight} < 4'd4;
+    wire send_ok   = live && occ[0] && !(p_need && !occ[1]);
+    wire prep_take = (prep == P_W0 && at_head && !skipping) || prep == P_W1;
+    wire consume   = occ[0] && (prep_take || skipping || (send_ok && p_end));
+
+    assign rd_en      = fetch;
     assign rd_addr    = fetch_ptr[ADDR_BITS-1:0];
     assign rd_release = cons_ptr;
 
-    // start and gap levels of the frame at frame_start, registered for timing
-    wire [ADDR_BITS:0] buffered = wr_level - frame_start;
-    wire               has_end  = wr_frames != frames_done;
+    // Reads are issued from registered state only. A consumed slot is returned to
+    // the credit one cycle late, and backlog uses the wr_level of the cycle before,
+    // so both can only hold a read back, never issue one too many.
+    wire [2:0]         credit_now     = credit - {2'b00, fetch} + {2'b00, consumed};
+    wire [ADDR_BITS:0] fetch_ptr_next = fetch ? fetch_plus : fetch_ptr;
+    wire               backlog_two    = backlog[ADDR_BITS:1] != 0;
+    wire               fetch_ok       = (backlog_two || (backlog[0] && !fetch)) && credit_now != 3'd0;
+
+    // Start and gap levels of the frame at frame_start, in two register stages for
+    // timing. The gap decision is taken one cycle later to match, so it still uses
+    // the levels of the gap's first cycle.
+    reg [ADDR_BITS:0]  buffered;
+    reg                has_end;
+    reg                was_skipping;
     reg                start_ok;
     reg                short_ok;
 
@@ -114,7 +139,20 @@ module mac_tx #(
         gray_to_bin = {gray[3], ^gray[3:2], ^gray[3:1], ^gray[3:0]};
     endfunction
 
+    // equal gray numbers are a match, so the wide tag load waits on no subtraction
     wire [3:0] distance = gray_to_bin(desc_frame) - gray_to_bin(arr_frame_q);
+
+    // byte flags of a word at a lane: {end, need, last, none}
+    function [3:0] lane_flags;
+        input [1:0] at;
+        input [2:0] word;
+        begin
+            lane_flags[3] = at == 2'd3 || (word[2] && at >= word[1:0]);
+            lane_flags[2] = !word[2] && at != 2'd0;
+            lane_flags[1] = word[2] && at == word[1:0];
+            lane_flags[0] = word[2] && at > word[1:0];
+        end
+    endfunction
 
     // the queue head is registered here because it comes from the time unit's LUT RAM
     // across the device, so a pop is seen two cycles later
@@ -126,24 +164,35 @@ module mac_tx #(
         arr_flags_q <= arr_flags;
     end
 
+    wire [3:0] occ_kept = consume ? {1'b0, occ[3:1]} : occ;
+
     always @(posedge clk or posedge flush)
         if (flush) begin
             fetch_ptr      <= {(ADDR_BITS + 1){1'b0}};
+            fetch_plus     <= {{ADDR_BITS{1'b0}}, 1'b1};
+            backlog        <= {(ADDR_BITS + 1){1'b0}};
+            fetch          <= 1'b0;
+            credit         <= 3'd4;
+            consumed       <= 1'b0;
             cons_ptr       <= {(ADDR_BITS + 1){1'b0}};
+            cons_plus      <= {{ADDR_BITS{1'b0}}, 1'b1};
             frame_start    <= {(ADDR_BITS + 1){1'b0}};
             frames_done    <= {(ADDR_BITS + 1){1'b0}};
             slot[0]        <= 36'h0;
             slot[1]        <= 36'h0;
             slot[2]        <= 36'h0;
             slot[3]        <= 36'h0;
-            count          <= 3'd0;
-            in_flight      <= 2'd0;
-            q0_index       <= 2'd0;
+            occ            <= 4'b0000;
+            at_head        <= 1'b1;
             skipping       <= 1'b0;
             stale          <= 1'b1;
+            sending        <= 1'b0;
+            live           <= 1'b0;
             prep           <= P_W0;
             match_wait     <= 2'd0;
-            sending        <= 1'b0;
+            buffered       <= {(ADDR_BITS + 1){1'b0}};
+            has_end        <= 1'b0;
+            was_skipping   <= 1'b0;
             start_ok       <= 1'b0;
             short_ok       <= 1'b0;
             arr_pop        <= 1'b0;
@@ -155,47 +204,55 @@ module mac_tx #(
             tag_sec        <= 8'h0;
             tag_ns         <= 30'h0;
         end else begin
-            arr_pop  <= 1'b0;
-            start_ok <= buffered >= 11 || has_end;
-            short_ok <= (buffered >= 15 || has_end) && !skipping;
+            arr_pop      <= 1'b0;
+            buffered     <= wr_level - frame_start;
+            has_end      <= wr_frames != frames_done;
+            was_skipping <= skipping;
+            start_ok     <= buffered >= 11 || has_end;
+            short_ok     <= (buffered >= 15 || has_end) && !was_skipping;
 
-            // queue refill, reads in flight count against free slots
-            if (rd_en)
-                fetch_ptr <= fetch_ptr + 1'b1;
-            in_flight <= in_flight + {1'b0, rd_en} - {1'b0, rd_valid};
-            count     <= kept + {2'b00, rd_valid};
-
-            if (consume) begin
-                slot[0] <= slot[1];
-                slot[1] <= slot[2];
-                slot[2] <= slot[3];
+            // refill
+            credit   <= credit_now;
+            consumed <= consume;
+            fetch    <= fetch_ok;
+            backlog  <= wr_level - fetch_ptr_next;
+            if (fetch) begin
+                fetch_ptr  <= fetch_plus;
+                fetch_plus <= fetch_plus + 1'b1;
             end
-            if (rd_valid)
-                slot[kept[1:0]] <= rd_data;
+
+            // queue, the new word lands in the lowest empty slot
+            occ <= occ_kept | (rd_valid ? ~occ_kept & {occ_kept[2:0], 1'b1} : 4'b0000);
+            slot[0] <= consume ? (occ[1] ? slot[1] : rd_data) : (occ[0] ? slot[0] : rd_data);
+            slot[1] <= consume ? (occ[2] ? slot[2] : rd_data) : (occ[1] ? slot[1] : rd_data);
+            slot[2] <= consume ? (occ[3] ? slot[3] : rd_data) : (occ[2] ? slot[2] : rd_data);
+            slot[3] <= (!consume && occ[3]) ? slot[3] : rd_data;
 
             if (consume) begin
-                cons_ptr <= cons_ptr + 1'b1;
-                if (q0[35]) begin
+                cons_ptr  <= cons_plus;
+                cons_plus <= cons_plus + 1'b1;
+                at_head   <= q0_last;
+                if (q0_last) begin
                     frames_done <= frames_done + 1'b1;
-                    frame_start <= cons_ptr + 1'b1;
-                    q0_index    <= 2'd0;
-                    skipping    <= 1'b0;
-                end else if (q0_index != 2'd3) begin
-                    q0_index <= q0_index + 2'd1;
+                    frame_start <= cons_plus;
                 end
             end
 
-            if (skip_request && !stale)
+            // while skipping nothing else consumes, so the end needs no consume term
+            if (skipping && occ[0] && q0_last)
+                skipping <= 1'b0;
+            if (state == T_DATA && !send_ok && !stale)
                 skipping <= 1'b1;
 
             // a flush in mid-frame leaves the sender nothing to read
             if (sender_start)
                 sending <= 1'b1;
+            live <= data_next && sending;
 
             // descriptor and arrival stamp of the next frame
             case (prep)
                 P_W0:
-                    if (q0_valid && q0_index == 2'd0 && !skipping) begin
+                    if (occ[0] && at_head && !skipping) begin
                         desc_rewritten <= q0[31];
                         desc_offset    <= q0[27:16];
                         desc_frame     <= q0[3:0];
@@ -204,7 +261,7 @@ module mac_tx #(
                     end
 
                 P_W1:
-                    if (q0_valid) begin
+                    if (occ[0]) begin
                         tag_valid    <= 1'b0;
                         tag_holdover <= 1'b0;
                         tag_sec      <= 8'h0;
@@ -217,7 +274,7 @@ module mac_tx #(
                     if (match_wait != 2'd0) begin
                         match_wait <= match_wait - 2'd1;
                     end else if (start_ok) begin
-                        if (arr_valid_q && distance == 4'd0) begin
+                        if (arr_valid_q && desc_frame == arr_frame_q) begin
                             tag_valid    <= stamp_en_sync[1] && arr_flags_q[1];
                             tag_holdover <= stamp_en_sync[1] && arr_flags_q[1] && arr_flags_q[0];
                             tag_sec      <= arr_sec_q;
@@ -240,16 +297,22 @@ module mac_tx #(
         end
 
     // sender, stage A picks each byte and its treatment
-    reg  [1:0]  state;
     reg  [3:0]  gap_count;
     reg  [3:0]  gap_need;
+    reg         gap_ok;
     reg  [2:0]  pre_index;
     reg  [1:0]  lane;
     reg  [13:0] frame_byte;
+    reg         frame_full;
+    reg         first_byte;
     reg  [1:0]  stomp_index;
+    reg  [11:0] to_stamp;
+    reg         stamp_armed;
+    reg         stamp_due;
     reg         stamp_on;
     reg  [3:0]  stamp_index;
     reg         frame_stomped;
+    reg  [47:0] tag_word;
 
     reg         a_en;
     reg  [7:0]  a_byte;
@@ -262,82 +325,67 @@ module mac_tx #(
     reg         a_first;
 
     // departure stamp, phy side
-    reg         stamp_synced;
     reg         stamp_holdover;
-    reg  [31:0] stamp_sec;
-    reg  [29:0] stamp_ns;
+    reg  [71:0] stamp_word;
 
     // status report
     reg         done;
     reg  [17:0] done_word;
 
+    wire in_pre  = state == T_PRE;
+    wire in_data = state == T_DATA;
+
     wire [7:0] q0_byte  = q0[31 - 8 * lane -: 8];
-    wire [1:0] q0_lanes = q0[34:33];
-    wire [1:0] q1_lanes = q1[34:33];
-    wire       q0_last  = q0[35];
-    wire       dry      = !sending || !q0_valid || (!q0_last && lane != 2'd0 && !q1_valid);
 
     // last four bytes of the frame, found from the lookahead word
-    wire       q1_last   = q1_valid && q1[35];
+    wire       q1_last   = occ[1] && q1[35];
     wire       fcs_here  = q0_last || (q1_last && lane > q1_lanes);
     wire [1:0] fcs_index = q0_last ? lane - q0_lanes + 2'd3 : lane - q1_lanes - 2'd1;
     wire       frame_err = q0_last ? q0[32] : q1[32];
-    wire       last_byte = q0_last && lane == q0_lanes;
-    wire       no_byte   = q0_last && lane > q0_lanes;
 
-    wire       stamp_start = desc_rewritten && (CHIP_LINK == 0) && !stamp_on && frame_byte == {2'b00, desc_offset};
-    wire       stamp_now   = stamp_on || stamp_start;
-    wire [3:0] stamp_pick  = stamp_on ? stamp_index : 4'd0;
-    reg  [7:0] stamp_byte;
+    wire       stamp_now = stamp_on || stamp_due;
 
-    always @* begin
-        case (stamp_pick)
-            4'd0:    stamp_byte = {stamp_synced, stamp_holdover, 6'b000000};
-            4'd1:    stamp_byte = stamp_sec[31:24];
-            4'd2:    stamp_byte = stamp_sec[23:16];
-            4'd3:    stamp_byte = stamp_sec[15:8];
-            4'd4:    stamp_byte = stamp_sec[7:0];
-            4'd5:    stamp_byte = {2'b00, stamp_ns[29:24]};
-            4'd6:    stamp_byte = stamp_ns[23:16];
-            4'd7:    stamp_byte = stamp_ns[15:8];
-            default: stamp_byte = stamp_ns[7:0];
-        endcase
-    end
+    assign sender_start = state == T_IDLE && gap_ok && prep == P_READY && start_ok;
+    assign data_next    = (in_pre && pre_index == 3'd7) || (in_data && send_ok && !p_last && !p_none);
 
-    reg [7:0] tag_byte;
+    wire [1:0]  lane_next       = in_pre ? 2'd2 : lane + 2'd1;
+    wire [13:0] byte_count_next = frame_full ? frame_byte : frame_byte + 14'd1;
+    wire        frame_end       = in_data && send_ok && (p_last || p_none);
+    wire        gap_end         = frame_end || (state == T_STOMP && stomp_index == 2'd3);
 
-    always @* begin
-        case (pre_index)
-            3'd1:    tag_byte = {tag_valid, tag_holdover, 6'b000000};
-            3'd2:    tag_byte = tag_valid ? tag_sec : 8'h00;
-            3'd3:    tag_byte = tag_valid ? {2'b00, tag_ns[29:24]} : 8'h00;
-            3'd4:    tag_byte = tag_valid ? tag_ns[23:16] : 8'h00;
-            3'd5:    tag_byte = tag_valid ? tag_ns[15:8] : 8'h00;
-            3'd6:    tag_byte = tag_valid ? tag_ns[7:0] : 8'h00;
-            default: tag_byte = 8'h00;
-        endcase
-    end
+    // flags of the next cycle: after a consume in T_DATA slot 1 is next at lane 0
+    wire [3:0] flags_next = consume ? lane_flags(2'd0, slot[1][35:33])
+                                    : lane_flags(lane_next, occ[0] ? q0[35:33] : rd_data[35:33]);
 
-    wire in_data_state = state == T_DATA;
-
-    assign sender_start = state == T_IDLE && gap_count >= gap_need && prep == P_READY && start_ok;
-    assign consume_send = in_data_state && !dry && (lane == 2'd3 || last_byte || no_byte);
-    assign skip_request = in_data_state && dry;
-
-    wire [13:0] byte_count_next = (frame_byte == 14'h3FFF) ? frame_byte : frame_byte + 14'd1;
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            p_end  <= 1'b0;
+            p_need <= 1'b0;
+            p_last <= 1'b0;
+            p_none <= 1'b0;
+        end else begin
+            {p_end, p_need, p_last, p_none} <= flags_next;
+        end
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             state          <= T_IDLE;
             gap_count      <= 4'd15;
             gap_need       <= 4'd12;
+            gap_ok         <= 1'b1;
             pre_index      <= 3'd0;
             lane           <= 2'd0;
             frame_byte     <= 14'd0;
+            frame_full     <= 1'b0;
+            first_byte     <= 1'b0;
             stomp_index    <= 2'd0;
+            to_stamp       <= 12'd0;
+            stamp_armed    <= 1'b0;
+            stamp_due      <= 1'b0;
             stamp_on       <= 1'b0;
             stamp_index    <= 4'd0;
             frame_stomped  <= 1'b0;
+            tag_word       <= 48'h0;
             a_en           <= 1'b0;
             a_byte         <= 8'h00;
             a_crc          <= 1'b0;
@@ -360,76 +408,101 @@ module mac_tx #(
             a_tag_check <= 1'b0;
             a_first     <= 1'b0;
             done        <= 1'b0;
+            lane        <= lane_next;
+
+            // The gap is fixed by the levels seen in its first cycle, which reach
+            // short_ok two cycles later. gap_ok is gap_count >= gap_need, kept one
+            // cycle ahead.
+            if (gap_end) begin
+                gap_count <= 4'd0;
+                gap_ok    <= 1'b0;
+            end else if (state == T_IDLE) begin
+                if (gap_count != 4'd15)
+                    gap_count <= gap_count + 4'd1;
+                if (gap_count == 4'd2)
+                    gap_need <= short_ok ? 4'd11 : 4'd12;
+                gap_ok <= gap_count == 4'd15 || (gap_count != 4'd2 && gap_count + 4'd1 >= gap_need);
+            end
+
+            // the frame byte count saturates at 16,383
+            if (in_data || state == T_STOMP) begin
+                frame_byte <= byte_count_next;
+                if (frame_byte == 14'h3FFE)
+                    frame_full <= 1'b1;
+            end
+
+            // stamp position, counted down over the data bytes
+            if (in_data) begin
+                to_stamp  <= to_stamp - 12'd1;
+                stamp_due <= stamp_armed && !stamp_due && to_stamp == 12'd1;
+                if (stamp_due)
+                    stamp_armed <= 1'b0;
+            end else begin
+                stamp_due <= stamp_armed && to_stamp == 12'd0;
+            end
 
             case (state)
-                T_IDLE: begin
-                    if (gap_count != 4'd15)
-                        gap_count <= gap_count + 4'd1;
-
-                    // The gap is fixed by the levels seen in its first cycle, which
-                    // reach short_ok one cycle later.
-                    if (gap_count == 4'd1)
-                        gap_need <= short_ok ? 4'd11 : 4'd12;
-
+                T_IDLE:
                     if (sender_start) begin
-                        a_en           <= 1'b1;
-                        a_byte         <= (CHIP_LINK != 0) ? 8'hB1 : 8'h55;
-                        a_tag          <= CHIP_LINK != 0;
-                        pre_index      <= 3'd1;
-                        frame_byte     <= 14'd0;
-                        stamp_on       <= 1'b0;
-                                    frame_stomped  <= 1'b0;
-                        state          <= T_PRE;
+                        a_en          <= 1'b1;
+                        a_byte        <= (CHIP_LINK != 0) ? 8'hB1 : 8'h55;
+                        a_tag         <= CHIP_LINK != 0;
+                        pre_index     <= 3'd1;
+                        frame_byte    <= 14'd0;
+                        frame_full    <= 1'b0;
+                        to_stamp      <= desc_offset;
+                        stamp_armed   <= desc_rewritten && (CHIP_LINK == 0);
+                        stamp_on      <= 1'b0;
+                        frame_stomped <= 1'b0;
+                        tag_word      <= {tag_valid, tag_holdover, 6'b000000,
+                                          tag_valid ? {tag_sec, 2'b00, tag_ns} : 40'h0};
+                        state         <= T_PRE;
                     end
-                end
 
                 T_PRE: begin
                     a_en      <= 1'b1;
                     pre_index <= pre_index + 3'd1;
                     if (CHIP_LINK != 0) begin
-                        a_byte      <= tag_byte;
+                        a_byte      <= tag_word[47:40];
+                        tag_word    <= {tag_word[39:0], 8'h00};
                         a_tag       <= pre_index != 3'd7;
                         a_tag_check <= pre_index == 3'd7;
                     end else begin
                         a_byte <= (pre_index == 3'd7) ? 8'hD5 : 8'h55;
                     end
-                    if (pre_index == 3'd7) begin
-                        lane  <= 2'd2;
+                    first_byte <= 1'b1;
+                    if (pre_index == 3'd7)
                         state <= T_DATA;
-                    end
                 end
 
-                T_DATA:
-                    if (dry) begin
+                T_DATA: begin
+                    first_byte <= 1'b0;
+                    if (!send_ok) begin
                         // buffer ran dry: close at once with the inverted crc
-                        a_en           <= 1'b1;
-                        a_fcs          <= 1'b1;
-                        a_inv          <= 1'b1;
-                        a_index        <= 2'd0;
-                        stomp_index    <= 2'd1;
-                        frame_byte     <= byte_count_next;
-                        frame_stomped  <= 1'b1;
-                        state          <= T_STOMP;
-                    end else if (no_byte) begin
+                        a_en          <= 1'b1;
+                        a_fcs         <= 1'b1;
+                        a_inv         <= 1'b1;
+                        a_index       <= 2'd0;
+                        stomp_index   <= 2'd1;
+                        frame_stomped <= 1'b1;
+                        state         <= T_STOMP;
+                    end else if (p_none) begin
                         done      <= 1'b1;
                         done_word <= {4'b0000, frame_byte};
-                        gap_count <= 4'd0;
                         state     <= T_IDLE;
                     end else begin
-                        a_en       <= 1'b1;
-                        a_byte     <= stamp_now ? stamp_byte : q0_byte;
-                        a_crc      <= !fcs_here;
-                        a_fcs      <= fcs_here && (desc_rewritten || frame_err);
-                        a_inv      <= frame_err;
-                        a_index    <= fcs_index;
-                        a_first    <= frame_byte == 14'd0;
-                        frame_byte <= byte_count_next;
-                        lane       <= lane + 2'd1;
+                        a_en    <= 1'b1;
+                        a_byte  <= stamp_now ? stamp_word[71:64] : q0_byte;
+                        a_crc   <= !fcs_here;
+                        a_fcs   <= fcs_here && (desc_rewritten || frame_err);
+                        a_inv   <= frame_err;
+                        a_index <= fcs_index;
+                        a_first <= first_byte;
 
                         if (fcs_here && frame_err)
                             frame_stomped <= 1'b1;
 
-                        if (stamp_start) begin
+                        if (stamp_due) begin
                             stamp_on    <= 1'b1;
                             stamp_index <= 4'd1;
                         end else if (stamp_on) begin
@@ -438,15 +511,15 @@ module mac_tx #(
                                 stamp_on <= 1'b0;
                         end
 
-                        if (last_byte) begin
+                        if (p_last) begin
                             done      <= 1'b1;
                             done_word <= {(CHIP_LINK != 0) && !tag_valid,
                                           (CHIP_LINK != 0) ? tag_holdover : desc_rewritten && stamp_holdover,
                                           frame_stomped || frame_err, 1'b0, byte_count_next};
-                            gap_count <= 4'd0;
                             state     <= T_IDLE;
                         end
                     end
+                end
 
                 default: begin
                     a_en        <= 1'b1;
@@ -454,13 +527,11 @@ module mac_tx #(
                     a_inv       <= 1'b1;
                     a_index     <= stomp_index;
                     stomp_index <= stomp_index + 2'd1;
-                    frame_byte  <= byte_count_next;
                     if (stomp_index == 2'd3) begin
                         done      <= 1'b1;
                         done_word <= {(CHIP_LINK != 0) && !tag_valid,
                                       (CHIP_LINK != 0) ? tag_holdover : desc_rewritten && stamp_holdover,
                                       1'b1, 1'b1, byte_count_next};
-                        gap_count <= 4'd0;
                         state     <= T_IDLE;
                     end
                 end
@@ -517,23 +588,22 @@ module mac_tx #(
     // Departure stamp. DA byte 0 is in stage A in cycle n, in tx_data in n+1, in the
     // rgmii_tx_io register in n+2, and the ODDRX1F drives its low nibble from the
     // edge that starts n+3. The bus holds that edge's time during n+3, so it is
-    // registered at the end of n+3.
+    // registered at the end of n+3. The record bytes are then shifted out from the
+    // top, which assumes the record starts at frame byte 3 or later.
     reg [2:0] first_delay;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             first_delay    <= 3'b000;
-            stamp_synced   <= 1'b0;
             stamp_holdover <= 1'b0;
-            stamp_sec      <= 32'h0;
-            stamp_ns       <= 30'h0;
+            stamp_word     <= 72'h0;
         end else begin
             first_delay <= {first_delay[1:0], a_first};
             if (first_delay[2]) begin
-                stamp_synced   <= tod_synced;
                 stamp_holdover <= tod_holdover;
-                stamp_sec      <= tod_sec[31:0];
-                stamp_ns       <= tod_ns;
+                stamp_word     <= {tod_synced, tod_holdover, 6'b000000, tod_sec[31:0], 2'b00, tod_ns};
+            end else if (in_data && stamp_now) begin
+                stamp_word <= {stamp_word[63:0], 8'h00};
             end
         end
 

@@ -32,14 +32,13 @@ module tx_buffer #(
         to_gray = value ^ (value >> 1);
     endfunction
 
+    // each bit is a reduction of its own, so that it maps to a tree of LUTs
+    // rather than a chain through the bits above it
     function [ADDR_BITS:0] from_gray;
         input [ADDR_BITS:0] value;
         integer i;
-        begin
-            from_gray[ADDR_BITS] = value[ADDR_BITS];
-            for (i = ADDR_BITS - 1; i >= 0; i = i - 1)
-                from_gray[i] = from_gray[i + 1] ^ value[i];
-        end
+        for (i = 0; i <= ADDR_BITS; i = i + 1)
+            from_gray[i] = ^(value >> i);
     endfunction
 
     // either reset flushes the whole buffer, as in async_fifo
@@ -140,7 +139,9 @@ module tx_buffer #(
     reg [ADDR_BITS:0] frames_gray_sync;
 
     // One 512-word bank per EBR. The EBR has no output register here, so every bank
-    // output is registered in the fabric before the bank select to meet 167 MHz.
+    // output is registered in the fabric before the bank select. The banks read on
+    // every cycle, so rd_en never has to reach the EBR rows. Only valid_pipe marks
+    // the words that were asked for.
     localparam integer BANKS = 1 << (ADDR_BITS - 9);
 
     wire [35:0] bank_out [0:BANKS-1];
@@ -157,8 +158,7 @@ module tx_buffer #(
                     mem[wr_bin[8:0]] <= in_data;
 
             always @(posedge tx_clk)
-                if (rd_en)
-                    out <= mem[rd_addr[8:0]];
+                out <= mem[rd_addr[8:0]];
 
             assign bank_out[b] = out;
 

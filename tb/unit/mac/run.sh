@@ -1,10 +1,10 @@
 #!/bin/sh
-# Link-layer unit testbench: Icarus on three seeds, then Verilator if asked.
+# Link-layer unit testbench: Icarus on three seeds in parallel, then Verilator if asked.
 # Usage: tb/unit/mac/run.sh [--verilator]
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/mac/unit
+out=${MAC_UNIT_OUT:-$root/build/mac/unit}
 mkdir -p "$out"
 
 sources="$root/tb/unit/mac/tb_mac.v $root/tb/unit/mac/rgmii_sink.v $root/tb/unit/mac/gap_monitor.v \
@@ -17,7 +17,12 @@ status=0
 
 iverilog -g2012 -o "$out/tb_mac.vvp" -s tb_mac $sources
 for seed in 1 2 3; do
-    vvp -n "$out/tb_mac.vvp" +seed=$seed > "$out/icarus_$seed.log" 2>&1 || true
+    rm -f "$out/icarus_$seed.log"
+    vvp -n "$out/tb_mac.vvp" +seed=$seed > "$out/icarus_$seed.log" 2>&1 &
+done
+wait
+
+for seed in 1 2 3; do
     if grep -q '^PASS' "$out/icarus_$seed.log"; then
         echo "icarus seed $seed: PASS"
     else

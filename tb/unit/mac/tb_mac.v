@@ -1170,8 +1170,41 @@ module tb_mac;
         end
     endtask
 
+    // A seed stops at its first error. A passing seed ends by 0.4 ms, so the
+    // watchdog is set at twice that.
+    integer error_sum;
+
+    always @(posedge clk_tx) begin
+        error_sum = errors + a_gap.errors + b_gap.errors + a_sink.errors + b_sink.errors
+                    + c_sink.errors + lat_errors;
+        if (error_sum != 0) begin
+            #200;
+            $display("FAIL: stopped at the first error, %0t", $time);
+            $fatal(1);
+        end
+    end
+
+    // A seed with no frame at any output for 50 us has stalled. The longest quiet
+    // time of a passing seed is a 16 us feeder stall.
+    integer progress_mark;
+    real    progress_time;
+
     initial begin
-        #5000000;
+        progress_mark = 0;
+        progress_time = 0.0;
+    end
+
+    always @(posedge clk_tx)
+        if (a_sink.frames + b_sink.frames + c_sink.frames != progress_mark) begin
+            progress_mark = a_sink.frames + b_sink.frames + c_sink.frames;
+            progress_time = $realtime;
+        end else if (go && !(chip_done && phy_done && direct_done) && $realtime - progress_time > 50000.0) begin
+            $display("FAIL: no frame at any output for 50 us, %0t", $time);
+            $fatal(1);
+        end
+
+    initial begin
+        #800000;
         $display("FAIL: timeout");
         $fatal(1);
     end
