@@ -3,15 +3,15 @@ SEED := $(shell cat flow/seed)
 OTHER_SEEDS := 11 23 57
 RTL := $(shell find rtl -name '*.v' | sort)
 PYTHON ?= python3
-PYTEST_DIRS := $(wildcard model checker scripts flow)
+PYTEST_DIRS := $(wildcard model checker scripts flow tests/faults)
 UNIT_BENCHES := $(sort $(wildcard tb/unit/*/run.sh))
-CI_SHORT := lint pytest pins
-CI_LONG := unit tb pack
+CI_SHORT := lint pytest pins docs
+CI_LONG := unit tb pack faults
 
 export BUILD
 export TMPDIR ?= /tmp
 
-.PHONY: test lint pytest unit tb pins synth pack pnr pnr-seeds long all-results pinout
+.PHONY: test lint pytest unit tb pins docs faults synth pack pnr pnr-seeds long all-results pinout
 
 # The long steps (unit testbenches, top-level testbench, synthesis and pack) run
 # side by side, each into its own log, which is printed when it ends.
@@ -70,6 +70,13 @@ tb:
 
 pins:
 	$(PYTHON) scripts/check_pins.py
+
+docs:
+	$(PYTHON) scripts/check_docs.py
+
+# planted faults, each must be caught by its check
+faults:
+	$(PYTHON) scripts/faults/run.py
 
 pinout:
 	$(PYTHON) scripts/make_pinout.py -o constraints/olinda.lpf
