@@ -153,39 +153,32 @@ unit testbench checks.
 Current table
 -------------
 
-Results of ``python3 scripts/faults/run.py --allow-uncommitted`` on the working
-tree before the table was first committed. The run took 902 s on 15 cores that
-other jobs kept at a load of 9 to 28.
+Results of ``make faults`` (``python3 scripts/faults/run.py``) at commit 51d58af,
+30 s on 15 cores.
 
 ====  =================================  =====================  =========================  =====  ===========
 Row   File                               Operator               Check                      Time   Result
 ====  =================================  =====================  =========================  =====  ===========
 F001  ``constraints/olinda.lpf``         ``remove-line``        ``scripts/check_pins.py``  0 s    caught
 F002  ``constraints/olinda.lpf``         ``remove-line``        ``scripts/check_pins.py``  0 s    caught
-F003  ``rtl/top/reset_ctrl.v``           ``invert-condition``   ``tb/unit/top/run.sh``     4 s    caught
-F004  ``rtl/top/reset_ctrl.v``           ``stuck-reset-value``  ``tb/unit/top/run.sh``     6 s    caught
-F005  ``rtl/mac/crc32_byte.v``           ``drop-term``          ``tb/unit/mac/run.sh``     58 s   caught
-F006  ``rtl/mac/tx_buffer.v``            ``hold-register``      ``tb/unit/mac/run.sh``     813 s  caught
+F003  ``rtl/top/reset_ctrl.v``           ``invert-condition``   ``tb/unit/top/run.sh``     5 s    caught
+F004  ``rtl/top/reset_ctrl.v``           ``stuck-reset-value``  ``tb/unit/top/run.sh``     4 s    caught
+F005  ``rtl/mac/crc32_byte.v``           ``drop-term``          ``tb/unit/mac/run.sh``     5 s    caught
+F006  ``rtl/mac/tx_buffer.v``            ``hold-register``      ``tb/unit/mac/run.sh``     9 s    caught
 F007  ``rtl/regs/counter_rows.v``        ``hold-register``      ``tb/unit/regs/run.sh``    8 s    caught
-F008  ``rtl/regs/reg_bus.v``             ``change-constant``    ``tb/unit/regs/run.sh``    217 s  caught
-F009  ``rtl/lookup/sid_lookup.v``        ``hold-register``      ``tb/unit/lookup/run.sh``  468 s  no baseline
-F010  ``rtl/time/time_arrival_queue.v``  ``hold-register``      ``tb/unit/time/run.sh``    25 s   caught
+F008  ``rtl/regs/reg_bus.v``             ``change-constant``    ``tb/unit/regs/run.sh``    9 s    caught
+F009  ``rtl/lookup/sid_lookup.v``        ``hold-register``      ``tb/unit/lookup/run.sh``  10 s   caught
+F010  ``rtl/time/time_arrival_queue.v``  ``hold-register``      ``tb/unit/time/run.sh``    24 s   caught
 F011  ``rtl/time/time_arrival.v``        ``stuck-reset-value``  ``tb/unit/time/run.sh``           equivalent
 F012  ``rtl/time/time_dist.v``           ``hold-register``      ``tb/unit/time/run.sh``    24 s   caught
 ====  =================================  =====================  =========================  =====  ===========
 
-The checks on the clean copies took 9 s (``tb/unit/top``), 0 s (pin checker), 58 s
-(``tb/unit/mac``), 511 s (``tb/unit/regs``) and 26 s (``tb/unit/time``). The clean
-lookup testbench ran past the 900 s limit of that run, so F009 had no baseline and
-the run failed. F009 was then run alone (``--only F009``) at a load of 5 to 14. The
-clean lookup testbench passed in 891 s and F009 was caught in 488 s. The limit is
-now 1800 s.
+The first run, before the table was committed, took 902 s. The clean lookup and
+register testbenches then took 891 s and 511 s, and with F006 in place every seed
+of the link-layer testbench ran to its 5 ms watchdog. Those testbenches now run in
+16 to 27 s, and a link-layer seed stops 200 ns after its first error.
 
 F011 was not caught when it was first run. It is equivalent, because ``stamp_ns`` is loaded
 on every clock, and the first push into an arrival queue comes at least four clocks
 after the reset ends, so its reset value never reaches a queue entry or an output.
 F012 was drawn to replace it.
-
-The run misses its three-minute CI target. The clean lookup and register
-testbenches alone take longer, and F006 stops the transmit buffer's output, so
-every seed of the link-layer testbench runs to its 5 ms watchdog before it fails.
