@@ -217,7 +217,11 @@ Resets and clock loss
 ---------------------
 
 ``reset_ctrl`` gives ``rst_proc``, ``rst_tx``, ``rst_time`` (``clk_tx`` domain of
-the time unit), ``rst_rx[11:0]`` and ``rst_spi``. A monitor in ``clk_proc`` watches
+the time unit), ``rst_rx[11:0]`` and the power-on-only ``por_rx[11:0]``. The SPI
+slave's ``clk_proc`` side takes ``rst_proc``, and its shift register is reset by
+``spi_cs_n`` high. ``port_down`` is raised by a clock loss and also whenever the
+link's ``rst_rx`` is asserted, by the board, a soft reset or a loss. A monitor in
+``clk_proc`` watches
 a divide-by-16 toggle of each receive clock, reset only at power-on. After 8 us
 without a toggle, it asserts ``rst_rx`` of that link and ``port_down[link]`` in
 ``clk_proc``. When the clock has toggled steadily for 100 us it releases both.
