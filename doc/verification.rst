@@ -54,7 +54,14 @@ excepted, and end in the stomped FCS of its own bytes.
 ``out_chip<p>.txt`` holds the frames expected on the chip link of port p. Each is a
 line ``<length, decimal> <time valid>`` followed by the tag and the frame's bytes.
 Tag bytes 1 to 7 are zero in the file; the testbench checks the flags, the arrival
-time against its own record of the pin time, and the check byte.
+time against its own record of the pin time, and the check byte. A negative length
+marks a cut frame as in ``out_phy<p>.txt``, and the rule applies to the frame after
+the tag.
+
+``unset_phy<p>.txt``, where present, lists frames of ``out_phy<p>.txt`` whose stamp
+must show time set clear, one frame number a line (decimal, counting from 1 in file
+order, ascending). The time in such a stamp is not checked. Every other stamp must
+show time set.
 
 ``links.txt``, where present, gives each link's clock offset: ``<link, decimal>
 <offset in ppm, decimal>``. Links not listed take a seeded random offset within

@@ -7,9 +7,13 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from olinda.case import Case
-from olinda.crc import sid_hashes, sid_hashes_np
-from olinda.egress import OUTCOMES
+from olinda.case import (CTRL, NODE_ID, PORT_STATUS, TIME_CTRL, TIME_LOAD_SEC_L, TLV_CFG, Case,
+                         byte_line)
+from olinda.counters import (FIFO_OVERFLOW, FRAMING, LINK_BASE, OUTCOME_BASE, RX_COUNTERS, STOMPED,
+                             TX_BYTES, TX_FRAMES, UNDERRUNS)
+from olinda.crc import crc32_eth, sid_hashes, sid_hashes_np
+from olinda.egress import FCS_STOMPED, INPUT_ERROR, LENGTH_MISMATCH, OUTCOMES, PORT_ABORT
+from olinda.ingress import chip_expected, ingress
 from olinda.frames import (ETH_QINQ, ETH_VLAN, NH_DEST, NH_HBH, NH_TCP, NH_UDP, egress_tag,
                            ethernet, hmac_tlv, ipv6, options_header, pad, pad1, padn, phy_wire,
                            record, srv6_frame, telemetry_tlv, tlv, with_fcs)
@@ -726,6 +730,314 @@ def case_smoke():
     return case
 
 
+
+# domain resets in mid-traffic
+
+# spi accesses at 25 mhz as the testbench makes them, 134 half periods a write and 150 a
+# read, and a write takes effect at its last rising sck edge
+SPI_WRITE_EXACT_NS = 2680
+SPI_READ_NS = 3000
+SPI_WRITE_EFFECT_NS = 2560
+
+ID = 0x000000
+SCRATCH = 0x000008
+IRQ_STATUS = 0x000020
+RESET_CTRL = 0x000044
+TIME_SNAP_SEC_H = 0x000118
+TIME_SNAP_SEC_L = 0x00011C
+
+
+class ResetCase(Case):
+    def __init__(self, name, **options):
+        super().__init__(name, **options)
+        self.mid_lines = []
+        self.mid_ns = TRAFFIC_START_NS
+        self.egress_off = False
+        self.time_set = True
+        self.unset = [[] for _ in range(6)]
+        self.cut_chip = set()
+        self.scratch = 0x5A5AC3C3
+
+    # regs_mid.txt, timed from the start of the traffic
+
+    def mid_write(self, address, data):
+        effect = self.mid_ns + SPI_WRITE_EFFECT_NS
+        self.mid_lines.append((0, address, data))
+        self.mid_ns += SPI_WRITE_EXACT_NS
+        return effect
+
+    def mid_read(self, address, data):
+        self.mid_lines.append((1, address, data))
+        self.mid_ns += SPI_READ_NS
+
+    def event_reset(self, mask):
+        # a domain_reset event during the access before, which the testbench lets in ahead of
+        # the next access of regs_mid.txt within one sck period
+        self.event(self.mid_ns - 500, "domain_reset", "%x" % mask)
+        effect = self.mid_ns + SPI_WRITE_EFFECT_NS
+        self.mid_ns += SPI_WRITE_EXACT_NS + 40
+        return effect
+
+    def mid_pad(self, until_ns):
+        # reads of ID until the next access starts at or after until_ns
+        while self.mid_ns < until_ns:
+            self.mid_read(ID, 0x4F494F41)
+
+    def config(self, port):
+        config = super().config(port)
+        if self.egress_off:
+            config.enabled = False
+        return config
+
+    def chip(self, port, wire, rx_error=-1, gap=None, idle=0):
+        result = super().chip(port, wire, rx_error, gap, idle)
+        if result.forwarded and result.stamp_offset >= 0 and not self.time_set:
+            self.unset[port].append(len(self.out_phy[port]))
+        return result
+
+    def phy(self, port, wire, rx_error=-1, gap=None):
+        wire = bytes(wire)
+        if gap is None:
+            gap = self.base_gap
+        self.in_phy[port].append((gap, wire, rx_error))
+        stamps = self.ingress_stamps and not self.egress_off
+        result = ingress(wire, rx_error, stamps, self.time_set)
+        if result.forwarded:
+            self.out_chip[port].append(result)
+        self.counters.ingress(port, wire, rx_error, result)
+        return result
+
+    def chip_reset_cut(self, port, wire, gap):
+        # receive reset inside this rewritten frame: cut at an unknown byte and stomped,
+        # by the port abort or by an underrun just before it
+        result = self.chip(port, wire, gap=gap)
+        if not result.forwarded or result.stamp_offset < 0:
+            raise ValueError("the cut frame must be a rewrite")
+        self.cut_frames.add((port, len(self.out_phy[port]) - 1))
+        counters = self.counters
+        counters.outcome[port][PORT_ABORT] += 1
+        if result.fcs_mode != FCS_STOMPED:
+            counters.link[port][STOMPED] += 1
+        counters.sid_uncertain.add(result.entry)
+        unknown = [OUTCOME_BASE + 0x100 * port + 8 * code
+                   for code in (INPUT_ERROR, LENGTH_MISMATCH)]
+        unknown += [LINK_BASE + 0x100 * port + 8 * index for index in (TX_BYTES, UNDERRUNS)]
+        unknown += [LINK_BASE + 0x100 * (6 + port) + 8 * index
+                    for index in RX_COUNTERS + (FIFO_OVERFLOW, FRAMING)]
+        counters.unknown.update(unknown)
+        return result
+
+    def phy_reset_cut(self, port, wire, gap):
+        result = self.phy(port, wire, gap=gap)
+        if not result.forwarded or result.fcs_error:
+            raise ValueError("the cut frame must be a good frame")
+        self.cut_chip.add((port, len(self.out_chip[port]) - 1))
+        counters = self.counters
+        counters.link[6 + port][STOMPED] += 1
+        unknown = [LINK_BASE + 0x100 * (6 + port) + 8 * index for index in (TX_BYTES, UNDERRUNS)]
+        unknown += [LINK_BASE + 0x100 * port + 8 * index
+                    for index in RX_COUNTERS + (FIFO_OVERFLOW, FRAMING)]
+        counters.unknown.update(unknown)
+        return result
+
+    def write(self, root):
+        super().write(root)
+        folder = os.path.join(root, self.name)
+
+        def save(name, lines):
+            with open(os.path.join(folder, name), "w") as handle:
+                handle.write("".join(line + "\n" for line in lines))
+
+        save("regs_mid.txt", ["%d %06x %08x" % line for line in self.mid_lines])
+        for port in range(6):
+            if self.unset[port]:
+                save("unset_phy%d.txt" % port, ["%d" % number for number in self.unset[port]])
+            lines = []
+            for index, result in enumerate(self.out_chip[port]):
+                data = chip_expected(result)
+                length = len(data)
+                if (port, index) in self.cut_chip:
+                    length = -length
+                    data = data[:-4] + (crc32_eth(data[8:-4]) ^ 0xFFFFFFFF).to_bytes(4, "little")
+                lines += ["%d %d" % (length, 1 if result.time_valid else 0), byte_line(data)]
+            save("out_chip%d.txt" % port, lines)
+
+
+def phy_bytes(case, port):
+    return sum(gap + len(wire) for gap, wire, _ in case.in_phy[port])
+
+
+def link_ns(elapsed):
+    return TRAFFIC_START_NS + BYTE_NS * elapsed
+
+
+def gap_to(elapsed, least, start_ns):
+    # idle bytes that start the next frame at start_ns, or least if that is later
+    return max(least, (start_ns - TRAFFIC_START_NS) // BYTE_NS - elapsed)
+
+
+def reset_kinds(case, rng):
+    return [
+        lambda i: srv6(HIT[i % 8], 1 + i % 3, payload=payload(rng.randrange(0, 200), i)),
+        lambda i: srv6(HIT[8 + i % 8], 2, tlvs=our_tlv(1, i % 2, case), payload=payload(30, i)),
+        lambda i: srv6(MISS[i % 8], 1, payload=payload(40, i)),
+        lambda i: plain_frame(rng.choice((64, 300, 900)), i),
+        lambda i: srv6(HIT[i % 16], 1, vlans=((ETH_VLAN, i % 4096),), payload=payload(90, i)),
+    ]
+
+
+def fill_chip(case, port, rng, start_ns, end_ns, idles=(20, 100, 300)):
+    # frames from start_ns that end by end_ns
+    kinds = reset_kinds(case, rng)
+    index = len(case.in_chip[port])
+    first = True
+    while True:
+        wire = tagged(kinds[index % len(kinds)](index), queue=index % 8, depth=index * 5)
+        least = case.base_gap + case.last_growth[port] + rng.choice(idles)
+        gap = gap_to(port_bytes(case, port), least, start_ns) if first else least
+        if link_ns(port_bytes(case, port) + gap + len(wire)) > end_ns:
+            return
+        case.chip(port, wire, gap=gap)
+        first = False
+        index += 1
+
+
+def fill_phy(case, port, rng, start_ns, end_ns, idles=(12, 200, 800)):
+    index = len(case.in_phy[port])
+    first = True
+    while True:
+        length = rng.choice((64, 65, 128, 256, 512, 1024, 1518))
+        wire = phy_wire(plain_frame(length, seed=port * 16 + index % 16,
+                                    ethertype=rng.choice((0x0800, 0x86DD))))
+        least = case.base_gap + rng.choice(idles)
+        gap = gap_to(phy_bytes(case, port), least, start_ns) if first else least
+        if link_ns(phy_bytes(case, port) + gap + len(wire)) > end_ns:
+            return
+        case.phy(port, wire, gap=gap)
+        first = False
+        index += 1
+
+
+def fill_all(case, rng, start_ns, end_ns, skip=()):
+    for port in range(6):
+        if 6 + port not in skip:
+            fill_chip(case, port, rng, start_ns, end_ns)
+        if port not in skip:
+            fill_phy(case, port, rng, start_ns, end_ns)
+
+
+# traffic ends this long before a reset takes effect and starts again this long after
+QUIET_BEFORE_NS = 5000
+QUIET_AFTER_NS = 3000
+
+
+def case_reset_rx():
+    case = ResetCase("reset_rx", node_id=0x0B02)
+    case.load(standard_profiles())
+    rng = random.Random(61)
+    chip_port, phy_port = 3, 1
+
+    # the chip link's reset falls 5 us into a 1,500-byte rewritten frame
+    case.mid_pad(TRAFFIC_START_NS + 30000)
+    chip_reset_ns = case.mid_write(RESET_CTRL, 1 << (16 + 6 + chip_port))
+    case.mid_read(PORT_STATUS, 0xFFF)
+    case.mid_read(IRQ_STATUS, 0)
+    case.mid_pad(TRAFFIC_START_NS + 70000)
+    phy_reset_ns = case.mid_write(RESET_CTRL, 1 << (16 + phy_port))
+    case.mid_read(PORT_STATUS, 0xFFF)
+    case.mid_read(IRQ_STATUS, 0)
+    end_ns = case.mid_ns + 20000
+
+    long_chip = tagged(srv6(HIT[9], 1, payload=payload(1400, 9)), queue=6, depth=0x3333)
+    cut_start = chip_reset_ns - 5000
+    fill_chip(case, chip_port, rng, TRAFFIC_START_NS, cut_start - 200)
+    least = case.base_gap + case.last_growth[chip_port]
+    gap = gap_to(port_bytes(case, chip_port), least, cut_start)
+    case.chip_reset_cut(chip_port, long_chip, gap)
+    # the rest of the cut frame is ignored, and the link runs on after it
+    fill_chip(case, chip_port, rng, chip_reset_ns + 10000, end_ns)
+
+    long_phy = phy_wire(plain_frame(1518, seed=77, ethertype=0x86DD))
+    cut_start = phy_reset_ns - 5000
+    fill_phy(case, phy_port, rng, TRAFFIC_START_NS, cut_start - 200)
+    gap = gap_to(phy_bytes(case, phy_port), case.base_gap, cut_start)
+    case.phy_reset_cut(phy_port, long_phy, gap)
+    fill_phy(case, phy_port, rng, phy_reset_ns + 10000, end_ns)
+
+    fill_all(case, rng, TRAFFIC_START_NS, end_ns, skip=(6 + chip_port, phy_port))
+    case.post.append((PORT_STATUS, 0xFFF))
+    return case
+
+
+def quiet_reset_case(name, mask, after, seed, event=False):
+    # traffic on every link, quiet around the reset, then traffic again; after() writes
+    # the accesses that follow the reset in regs_mid.txt and returns when traffic may resume
+    case = ResetCase(name, node_id=0x0C03, tlv_type=0x7C, domain=0x1234)
+    case.load(standard_profiles())
+    rng = random.Random(seed)
+    case.mid_write(SCRATCH, case.scratch)
+    case.mid_read(SCRATCH, case.scratch)
+    case.mid_pad(TRAFFIC_START_NS + 30000)
+    if event:
+        reset_ns = case.event_reset(mask)
+    else:
+        reset_ns = case.mid_write(RESET_CTRL, mask)
+    fill_all(case, rng, TRAFFIC_START_NS, reset_ns - QUIET_BEFORE_NS)
+    resume_ns = after(case, rng, reset_ns)
+    fill_all(case, rng, resume_ns, resume_ns + 40000)
+    case.mid_read(SCRATCH, case.scratch)
+    return case
+
+
+def case_reset_proc():
+    def after(case, rng, reset_ns):
+        # every clk_proc register is back at its reset value
+        case.mid_read(CTRL, 0)
+        case.mid_read(NODE_ID, 0)
+        case.mid_read(TLV_CFG, 0x000000FC)
+        case.mid_read(SCRATCH, 0)
+        case.mid_read(TIME_CTRL, 0)
+        case.mid_read(TIME_LOAD_SEC_L, 0)
+        ctrl_ns = case.mid_write(CTRL, 0x100 | case.egress_mask)
+        # telemetry and ingress stamps are off until CTRL is written again
+        case.egress_off = True
+        fill_all(case, rng, reset_ns + QUIET_AFTER_NS, ctrl_ns - 2000)
+        case.egress_off = False
+        case.mid_write(NODE_ID, case.node_id)
+        done_ns = case.mid_write(TLV_CFG, case.domain << 16 | case.tlv_type)
+        case.mid_read(CTRL, 0x100 | case.egress_mask)
+        case.scratch = 0
+        return done_ns + 2000
+
+    return quiet_reset_case("reset_proc", 0x1, after, 71, event=True)
+
+
+def case_reset_tx():
+    def after(case, rng, reset_ns):
+        # registers and counters keep their values
+        case.mid_read(SCRATCH, case.scratch)
+        case.mid_read(TIME_LOAD_SEC_L, case.seconds & 0xFFFFFFFF)
+        for link in range(12):
+            case.mid_read(LINK_BASE + 0x100 * link + 8 * TX_FRAMES,
+                          case.counters.link[link][TX_FRAMES])
+        return case.mid_ns + 1000
+
+    return quiet_reset_case("reset_tx", 0x2, after, 81)
+
+
+def case_reset_time():
+    def after(case, rng, reset_ns):
+        # the counter runs again from zero, and the clk_proc registers keep their values
+        case.mid_write(TIME_CTRL, 0x10)
+        case.mid_read(TIME_SNAP_SEC_H, 0)
+        case.mid_read(TIME_SNAP_SEC_L, 0)
+        case.mid_read(TIME_LOAD_SEC_L, case.seconds & 0xFFFFFFFF)
+        case.time_set = False
+        return reset_ns + QUIET_AFTER_NS
+
+    return quiet_reset_case("reset_time", 0x4, after, 91)
+
+
 # long full-rate cases
 
 class RateCase(Case):
@@ -805,7 +1117,8 @@ BUILDERS = [case_one_sid, case_six_sids, case_foreign_tlvs, lambda: case_vlan(0)
             case_mtu_edge, case_tlv_full, case_header_end, case_pad1, case_back_to_back_min,
             case_runt_abort, case_fcs_error, case_lookup_miss, case_profile_off, case_chip_skip,
             case_tag_error, case_disabled, case_non_ipv6, case_hbh_dest_opts, case_lookup_ecc,
-            case_ingress, case_smoke, case_live_update, case_live_update_full, case_clock_stop]
+            case_ingress, case_smoke, case_live_update, case_live_update_full, case_clock_stop,
+            case_reset_rx, case_reset_proc, case_reset_tx, case_reset_time]
 
 
 # too long for ci: 26,000 spi writes load 4,096 sids, or 8 ms of traffic at full rate
@@ -902,6 +1215,40 @@ must be the stomped FCS of the bytes before them. regs_post.txt leaves
 out the counters that depend on where the frame was cut: the receive statistics of
 link 8, the bytes sent on link 2, INPUT_ERROR and LENGTH_MISMATCH of port 2 and
 the per-SID counters of the cut frame's entry.
+
+reset_rx, reset_proc, reset_tx and reset_time reset one domain alone through
+RESET_CTRL in the middle of the traffic. The reset is a write in regs_mid.txt,
+except in reset_proc, where it is a domain_reset event in events.txt timed to go in
+between two accesses of regs_mid.txt. The length decoder takes the configuration
+from regs_pre.txt only when there is no events.txt, and reset_proc changes it. Every
+access takes a fixed time (2,680 ns a write and 3,000 ns a read at 25 MHz), and a
+write takes effect 2,560 ns after it starts, so the reset time follows from the
+accesses ahead of it. The accesses right after each reset read registers whose value
+the reset must set or keep. An access in the first cycle after a reset is tested at
+the unit level only, because the SPI cannot place an access that close.
+
+In reset_rx the receive reset of chip link 9 (port 3) falls 5 us into a 1,500-byte
+rewritten frame, and that of PHY link 1 5 us into a 1,526-byte ingress frame. Both
+frames have begun to leave, so each is expected cut with a negative length, the
+ingress one in out_chip1.txt. The rest of each frame must be ignored, and the next
+frame starts 10 us after the reset. The other links run throughout. regs_post.txt leaves
+out the counters that depend on the cut: the receive statistics of the reset links,
+the bytes sent and underruns of their transmit links, INPUT_ERROR and
+LENGTH_MISMATCH of port 3 and the per-SID counters of the cut frame's entry.
+
+In reset_proc, reset_tx and reset_time every link is quiet from 5 us before the
+reset until at least 3 us after it, so that no frame is in flight, buffered or
+stamped near the reset. In reset_proc the registers read their reset values after
+the reset, and frames that arrive before CTRL is written again leave unchanged as
+DISABLED, with time valid clear in their ingress tags. CTRL, NODE_ID and TLV_CFG are
+then written again, and the traffic that starts 2 us later is rewritten from the
+tables loaded before the reset. In reset_tx the traffic starts again after the frame
+counters of the traffic before the reset have been read back. Counters keep their
+values through every reset, so regs_post.txt reads the totals of the whole case. In
+reset_time the time counter restarts from zero, which a snapshot shows, and no time
+is loaded again because the testbench gives one 1PPS edge only. Every stamped frame
+after the reset is listed in unset_phy<p>.txt, and every ingress tag after it has
+time valid clear.
 """
 
 

@@ -136,7 +136,7 @@ module olinda_tb;
   `include "case_tokens.vh"
 
   // host spi, mode 0
-  reg spi_busy;
+  reg spi_busy, spi_event_wait;
 
   task automatic spi_bits(input integer count, input [63:0] out_bits, output [63:0] in_bits);
     integer i;
@@ -198,6 +198,8 @@ module olinda_tb;
           address = field[1];
           data = field[2];
           line = line + 1;
+          // a domain_reset write goes in ahead of the next access
+          while (spi_event_wait) #(spi_half_ps);
           spi_access(kind == 0, address[23:0], data[31:0], value);
           if (kind != 0 && value !== data[31:0]) begin
             reg_errors = reg_errors + 1;
@@ -330,7 +332,9 @@ module olinda_tb;
   initial forever begin : domain_reset
     reg [31:0] unused;
     @(domain_request);
+    spi_event_wait = 1'b1;
     spi_access(1'b1, 24'h000044, reset_mask[31:0], unused);
+    spi_event_wait = 1'b0;
   end
 
   initial forever begin
@@ -385,6 +389,7 @@ module olinda_tb;
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
     spi_busy = 1'b0;
+    spi_event_wait = 1'b0;
     reg_errors = 0;
     rst_n = 1'b0;
 

@@ -17,6 +17,12 @@ python3 "$root/tb/standin_case.py" "$root/tests/cases/smoke" "$work/case" || exi
 cp -r "$work/case" "$work/garbled"
 echo "zz" >>"$work/garbled/out_phy0.txt"
 
+# copies that expect time set clear in a stamp, and a cut ingress frame, where neither is
+cp -r "$work/case" "$work/unset"
+echo 1 >"$work/unset/unset_phy0.txt"
+cp -r "$work/case" "$work/uncut"
+sed -i '1s/^/-/' "$work/uncut/out_chip0.txt"
+
 run() {
   mkdir -p "$work/$1"
   case $simulator in
@@ -33,9 +39,9 @@ else
   status=1
 fi
 
-for fault in byte drop extra stamp arrival gap latency fcs tagcrc spi hang skew garbled; do
-  if [ $fault = garbled ]; then
-    run $fault "$work/garbled" ""
+for fault in byte drop extra stamp arrival gap latency fcs tagcrc spi hang skew garbled unset uncut; do
+  if [ $fault = garbled ] || [ $fault = unset ] || [ $fault = uncut ]; then
+    run $fault "$work/$fault" ""
   else
     run $fault "$work/case" "+standin_fault=$fault +timeout_us=2000"
   fi

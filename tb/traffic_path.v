@@ -271,7 +271,7 @@ module traffic_path #(
         read_fields(expect_fd, EGRESS ? 4 : 2, EGRESS ? 0 : 2, r);
         expect_length = field[0];
         // a negative length marks a frame cut at an unknown byte, given uncut
-        expect_cut = EGRESS && expect_length < 0;
+        expect_cut = expect_length < 0;
         if (expect_cut) expect_length = -expect_length;
         if (EGRESS) begin
           expect_stamp = field[1];
@@ -299,7 +299,40 @@ module traffic_path #(
     end
   endtask
 
+  // frames whose stamp must show time set clear, numbered from 1 in out_phy<p>.txt
+  integer unset_fd, unset_next;
+  reg expect_unset;
+
+  task automatic next_unset;
+    integer r;
+    reg [63:0] value;
+    begin
+      unset_next = 0;
+      if (unset_fd != 0) begin
+        read_number(unset_fd, 0, value, r);
+        if (r == 1 && (value <= expect_count || value > 32'h7FFFFFFF)) r = -1;
+        if (r == 1) unset_next = value;
+        if (r == -1) fail("unset list has a bad or unordered number");
+        if (r != 1) begin
+          $fclose(unset_fd);
+          unset_fd = 0;
+        end
+      end
+    end
+  endtask
+
   integer obs_fd;
+
+  initial begin
+    unset_fd = 0;
+    unset_next = 0;
+    expect_unset = 1'b0;
+    #1;
+    if (EGRESS) begin
+      unset_fd = $fopen($sformatf("%s/unset_phy%0d.txt", case_dir, PORT), "r");
+      next_unset;
+    end
+  end
 
   initial begin
     expect_count = 0;
@@ -549,13 +582,20 @@ module traffic_path #(
       end else begin
         expect_count = expect_count + 1;
         offset = EGRESS ? 0 : HEAD;
-        mode = EGRESS ? expect_fcs : 0;
+        mode = EGRESS ? expect_fcs : expect_cut ? 2 : 0;
         stamp = EGRESS ? expect_stamp : -1;
+        expect_unset = 1'b0;
+        if (EGRESS && unset_next == expect_count) begin
+          expect_unset = 1'b1;
+          next_unset;
+          if (stamp < 0)
+            fail($sformatf("unset list names frame %0d, which has no stamp", expect_count));
+        end
 
         // length and bytes, a cut frame no longer than the uncut one
-        if (expect_cut && (length > expect_length || length < 4)) begin
+        if (expect_cut && (length > expect_length - offset || length < 4)) begin
           fail($sformatf("cut frame %0d length %0d, expected 4 to %0d", frames, length,
-                         expect_length));
+                         expect_length - offset));
           bad = 1;
         end else if (!expect_cut && length != expect_length - offset) begin
           fail($sformatf("frame %0d length %0d, expected %0d", frames, length,
@@ -625,7 +665,14 @@ module traffic_path #(
             fail($sformatf("frame %0d holdover flag %0d", frames, obs_bytes[HEAD + stamp][6]));
             bad = 1;
           end
-          if (!obs_bytes[HEAD + stamp][7]) begin
+          if (expect_unset) begin
+            if (obs_bytes[HEAD + stamp][7]) begin
+              fail($sformatf("frame %0d stamp with time set, expected clear", frames));
+              bad = 1;
+            end else begin
+              unset_stamps = unset_stamps + 1;
+            end
+          end else if (!obs_bytes[HEAD + stamp][7]) begin
             unset_stamps = unset_stamps + 1;
             if (!time_set_relaxed) begin
               fail($sformatf("frame %0d stamp without time set", frames));
@@ -680,7 +727,7 @@ module traffic_path #(
           $fdisplay(obs_fd, "%0d %0d %0d %0d", expect_cut ? -length : length, stamp, mode,
                     expect_valid ? expect_outcome : -1);
         else
-          $fdisplay(obs_fd, "%0d %0d", obs_length, obs_bytes[1][7]);
+          $fdisplay(obs_fd, "%0d %0d", expect_cut ? -obs_length : obs_length, obs_bytes[1][7]);
         for (i = EGRESS ? HEAD : 0; i < obs_length; i = i + 1)
           if (i == obs_length - 1) $fwrite(obs_fd, "%02x", obs_bytes[i]);
           else $fwrite(obs_fd, "%02x ", obs_bytes[i]);
@@ -705,6 +752,7 @@ module traffic_path #(
         if (expect_valid) missing = missing + 1;
       end
     end
+    if (unset_next != 0) fail($sformatf("unset list names frame %0d, not checked", unset_next));
     if (in_frame) fail("frame still in progress at the end");
     if (timing_violations > 0)
       fail($sformatf("%0d setup or hold violations, least setup %0d ps, least hold %0d ps",

@@ -28,7 +28,7 @@ def read_frames(path, header_fields):
         length_field = 1 if header_fields == 3 else 0
         # a negative length marks a frame cut at an unknown byte
         assert abs(fields[length_field]) == len(data), path
-        assert fields[length_field] > 0 or header_fields == 4, path
+        assert fields[length_field] > 0 or header_fields in (2, 4), path
         frames.append((fields, data))
     return frames
 
@@ -84,12 +84,21 @@ def test_case_files(name):
         inputs = read_frames(os.path.join(folder, "in_chip%d.txt" % port), 3)
         outputs = read_frames(os.path.join(folder, "out_phy%d.txt" % port), 4)
         read_frames(os.path.join(folder, "in_phy%d.txt" % port), 3)
-        read_frames(os.path.join(folder, "out_chip%d.txt" % port), 2)
+        for (length, _), _ in read_frames(os.path.join(folder, "out_chip%d.txt" % port), 2):
+            assert length > 0 or name == "reset_rx"
         copied = [data[8:] for _, data in inputs]
+        unset = os.path.join(folder, "unset_phy%d.txt" % port)
+        if os.path.exists(unset):
+            with open(unset) as handle:
+                numbers = [int(token) for token in handle.read().split()]
+            assert numbers == sorted(set(numbers))
+            assert 0 < numbers[0] and numbers[-1] <= len(outputs)
+            assert all(outputs[number - 1][0][1] >= 0 for number in numbers)
         for (length, stamp, mode, outcome), data in outputs:
             assert 0 <= outcome < 20
             if length < 0:
-                assert mode == eg.FCS_STOMPED and stamp >= 0 and name == "clock_stop"
+                assert mode == eg.FCS_STOMPED and stamp >= 0
+                assert name in ("clock_stop", "reset_rx")
             if mode == eg.FCS_COPIED:
                 assert stamp == -1 and data in copied
                 continue
@@ -111,8 +120,11 @@ def test_case_files(name):
         with open(os.path.join(folder, "events.txt")) as handle:
             for line in handle:
                 at, event, argument = line.split()
-                assert int(at) > 0 and event in ("clock_stop", "clock_start")
-                assert 0 <= int(argument) < 12
+                assert int(at) > 0 and event in ("clock_stop", "clock_start", "domain_reset")
+                if event == "domain_reset":
+                    assert int(argument, 16) & ~0x0FFF0007 == 0
+                else:
+                    assert 0 <= int(argument) < 12
 
 
 def test_rewritten_frames_walk_cleanly():
