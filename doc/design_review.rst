@@ -61,15 +61,18 @@ First review
      - 4-bit Gray frame number, reset only at power-on, travels with the event and
        with the frame. The tag builder drops older stamps and clears time valid when
        none matches.
-     - Time unit and MAC unit tests of queue matching. Top-level receive reset in
-       mid-traffic: not yet run.
+     - Time unit and MAC unit tests of queue matching. Cases ``reset_rx`` (receive
+       resets mid-frame on a chip and a PHY link) and ``reset_time`` at the top
+       level.
    * - R6
      - A chip link stops 200 bytes into a cut-through frame. The transmitter waits
        inside the frame until the 8 us detector acts, and the buffer then looks full.
      - serious
      - On underrun the frame ends at once with a stomped FCS and the rest of it is
        discarded as it arrives.
-     - MAC unit test of underrun. Top-level clock stop mid-frame: not yet run.
+     - MAC unit test of underrun. Case ``clock_stop``: a chip link's clock stops
+       inside a 1,490-byte rewritten frame, the frame leaves cut with a stomped FCS,
+       the other links are exact and the port resumes after the clock returns.
    * - R7
      - A frame aborted 20 bytes after the tag never reaches the 32-byte start level
        and blocks its port.
