@@ -21,6 +21,7 @@ module async_fifo #(
 
     localparam integer DEPTH = 1 << ADDR_BITS;
     localparam integer AFULL_USED = DEPTH - AFULL_FREE;
+    localparam integer FULL_USED  = DEPTH - 2;
 
     function [ADDR_BITS:0] to_gray;
         input [ADDR_BITS:0] value;
@@ -75,15 +76,22 @@ module async_fifo #(
 
     reg  [ADDR_BITS:0] rd_gray;
 
-    // write side
+    // Write side. The write is registered once before the RAM and the published
+    // pointer, so wr_en and wr_data each have a single load and the writer can be
+    // placed away from the RAM. wr_bin counts words as they are taken, so used,
+    // wr_afull and full see exactly the words the writer has handed over. wr_put
+    // follows one cycle behind and is the only pointer the reader sees.
     reg  [ADDR_BITS:0] wr_bin;
+    reg  [ADDR_BITS:0] wr_put;
     reg  [ADDR_BITS:0] wr_gray;
     reg  [ADDR_BITS:0] rd_gray_meta;
     reg  [ADDR_BITS:0] rd_gray_sync;
     reg  [ADDR_BITS:0] rd_bin_w;
+    reg                put_en;
+    reg  [WIDTH-1:0]   put_data;
     wire [ADDR_BITS:0] used    = wr_bin - rd_bin_w;
     wire [ADDR_BITS:0] afull_level = AFULL_USED[ADDR_BITS:0];
-    wire [ADDR_BITS:0] full_level  = DEPTH - 2;
+    wire [ADDR_BITS:0] full_level  = FULL_USED[ADDR_BITS:0];
 
     // Full is registered and set two words early, which covers the one write that can
     // land while it is a cycle old, so the write enable does not wait on the subtract.
@@ -91,22 +99,30 @@ module async_fifo #(
     wire               wr_take = wr_en && !full && !wr_side_rst;
 
     always @(posedge wr_clk)
-        if (wr_take)
-            mem[wr_bin[ADDR_BITS-1:0]] <= wr_data;
+        put_data <= wr_data;
+
+    always @(posedge wr_clk)
+        if (put_en)
+            mem[wr_put[ADDR_BITS-1:0]] <= put_data;
 
     always @(posedge wr_clk or posedge wr_side_rst)
         if (wr_side_rst) begin
             wr_bin       <= {(ADDR_BITS + 1){1'b0}};
+            wr_put       <= {(ADDR_BITS + 1){1'b0}};
             wr_gray      <= {(ADDR_BITS + 1){1'b0}};
+            put_en       <= 1'b0;
             rd_gray_meta <= {(ADDR_BITS + 1){1'b0}};
             rd_gray_sync <= {(ADDR_BITS + 1){1'b0}};
             rd_bin_w     <= {(ADDR_BITS + 1){1'b0}};
             wr_afull     <= 1'b1;
             full         <= 1'b1;
         end else begin
-            if (wr_take) begin
-                wr_bin  <= wr_bin + 1'b1;
-                wr_gray <= to_gray(wr_bin + 1'b1);
+            put_en <= wr_take;
+            if (wr_take)
+                wr_bin <= wr_bin + 1'b1;
+            if (put_en) begin
+                wr_put  <= wr_put + 1'b1;
+                wr_gray <= to_gray(wr_put + 1'b1);
             end
             rd_gray_meta <= rd_gray;
             rd_gray_sync <= rd_gray_meta;

@@ -337,9 +337,13 @@ module olinda_top (
     wire [11:0]  lk_entry;
     wire [28:0]  lk_profile;
 
+    wire rst_lookup;
+
+    reset_stage u_rst_lookup (.clk(clk_proc), .rst_in(rst_proc), .rst_out(rst_lookup));
+
     sid_lookup u_lookup (
         .clk        (clk_proc),
-        .rst        (rst_proc),
+        .rst        (rst_lookup),
         .lk_req     (lk_req),
         .lk_sid     (lk_sid),
         .lk_rsp     (lk_rsp),
@@ -383,12 +387,27 @@ module olinda_top (
             wire        in_ready;
             wire [35:0] in_data;
 
+            // local resets
+            wire rst_egress;
+            wire rst_ingress;
+            wire rst_phy_write;
+            wire rst_phy_line;
+            wire rst_chip_write;
+            wire rst_chip_line;
+
+            reset_stage u_rst_egress     (.clk(clk_proc), .rst_in(rst_proc), .rst_out(rst_egress));
+            reset_stage u_rst_ingress    (.clk(clk_proc), .rst_in(rst_proc), .rst_out(rst_ingress));
+            reset_stage u_rst_phy_write  (.clk(clk_proc), .rst_in(rst_proc), .rst_out(rst_phy_write));
+            reset_stage u_rst_phy_line   (.clk(clk_tx),   .rst_in(rst_tx),   .rst_out(rst_phy_line));
+            reset_stage u_rst_chip_write (.clk(clk_proc), .rst_in(rst_proc), .rst_out(rst_chip_write));
+            reset_stage u_rst_chip_line  (.clk(clk_tx),   .rst_in(rst_tx),   .rst_out(rst_chip_line));
+
             // egress, chip link to phy link
             egress_rewriter #(
                 .PORT (port)
             ) u_egress (
                 .clk          (clk_proc),
-                .rst          (rst_proc),
+                .rst          (rst_egress),
                 .port_down    (port_down[6 + port]),
                 .in_valid     (rx_out_valid[6 + port]),
                 .in_ready     (rx_out_ready[6 + port]),
@@ -420,13 +439,13 @@ module olinda_top (
                 .SIZE_LOG2 (14)
             ) u_phy_tx (
                 .clk          (clk_proc),
-                .rst          (rst_proc),
+                .rst          (rst_phy_write),
                 .in_valid     (eg_valid),
                 .in_ready     (eg_ready),
                 .in_data      (eg_data),
                 .drop         (fb_drop[port]),
                 .tx_clk       (clk_tx),
-                .tx_rst       (rst_tx),
+                .tx_rst       (rst_phy_line),
                 .tod_sec      (tod_sec[48*port +: 48]),
                 .tod_ns       (tod_ns[30*port +: 30]),
                 .tod_synced   (tod_synced[port]),
@@ -448,7 +467,7 @@ module olinda_top (
             // ingress, phy link to chip link
             ingress_lane u_ingress (
                 .clk       (clk_proc),
-                .rst       (rst_proc),
+                .rst       (rst_ingress),
                 .port_down (port_down[port]),
                 .in_valid  (rx_out_valid[port]),
                 .in_ready  (rx_out_ready[port]),
@@ -463,13 +482,13 @@ module olinda_top (
                 .SIZE_LOG2 (12)
             ) u_chip_tx (
                 .clk          (clk_proc),
-                .rst          (rst_proc),
+                .rst          (rst_chip_write),
                 .in_valid     (in_valid),
                 .in_ready     (in_ready),
                 .in_data      (in_data),
                 .drop         (fb_drop[6 + port]),
                 .tx_clk       (clk_tx),
-                .tx_rst       (rst_tx),
+                .tx_rst       (rst_chip_line),
                 .tod_sec      (tod_sec[48*port +: 48]),
                 .tod_ns       (tod_ns[30*port +: 30]),
                 .tod_synced   (tod_synced[port]),
@@ -507,9 +526,13 @@ module olinda_top (
     endgenerate
 
     // counters
+    wire rst_counters;
+
+    reset_stage u_rst_counters (.clk(clk_proc), .rst_in(rst_proc), .rst_out(rst_counters));
+
     counters u_counters (
         .clk            (clk_proc),
-        .rst            (rst_proc),
+        .rst            (rst_counters),
         .eg_evt         (eg_evt),
         .eg_evt_code    (eg_evt_code),
         .eg_evt_flags   (eg_evt_flags),
