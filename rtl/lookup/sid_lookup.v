@@ -73,6 +73,19 @@ module sid_lookup (
                 pointer <= (pick == 3'd5) ? 3'd0 : pick + 3'd1;
         end
 
+    // Each port's SID is taken into a register here on its request, so the pick
+    // multiplexer reads local flops and not the six rewriters across the device.
+    reg [767:0] held_sid;
+
+    genvar held_port;
+    generate
+        for (held_port = 0; held_port < 6; held_port = held_port + 1) begin : g_held
+            always @(posedge clk)
+                if (lk_req[held_port])
+                    held_sid[128 * held_port +: 128] <= lk_sid[128 * held_port +: 128];
+        end
+    endgenerate
+
     // issue
     reg         s1_valid;
     reg [2:0]   s1_port;
@@ -86,7 +99,7 @@ module sid_lookup (
 
     always @(posedge clk) begin
         s1_port <= pick;
-        s1_sid  <= lk_sid[128 * pick +: 128];
+        s1_sid  <= held_sid[128 * pick +: 128];
     end
 
     // hash
@@ -387,7 +400,7 @@ module sid_lookup (
         s10_slot_valid  <= slot_fixed[140];
         s10_slot_single <= slot_single;
         s10_slot_double <= slot_double;
-        s10_sid         <= lk_sid[128 * s9_port +: 128];
+        s10_sid         <= held_sid[128 * s9_port +: 128];
     end
 
     // compare in eight pieces
