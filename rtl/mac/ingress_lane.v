@@ -12,6 +12,25 @@ module ingress_lane (
     output wire [35:0] out_data
 );
 
+    // the lane's output is registered, because the crossing FIFO's RAM output and
+    // the frame buffer's admission logic are in different parts of the device
+    wire        lane_valid;
+    wire        lane_ready;
+    wire [35:0] lane_data;
+
+    stream_slice #(
+        .WIDTH (36)
+    ) u_slice (
+        .clk       (clk),
+        .rst       (rst),
+        .in_valid  (lane_valid),
+        .in_ready  (lane_ready),
+        .in_data   (lane_data),
+        .out_valid (out_valid),
+        .out_ready (out_ready),
+        .out_data  (out_data)
+    );
+
     localparam [1:0] L_WAIT  = 2'd0;
     localparam [1:0] L_PASS  = 2'd1;
     localparam [1:0] L_CLOSE = 2'd2;
@@ -31,12 +50,12 @@ module ingress_lane (
     // closing pads to word 2 and ends with one lane and error
     wire [35:0] close_word = (words == 2'd2) ? {1'b1, 2'd0, 1'b1, 32'h0} : {1'b0, 2'd3, 1'b0, 32'h0};
 
-    assign out_valid = closing || ((pass || start) && in_valid);
+    assign lane_valid = closing || ((pass || start) && in_valid);
     // a receive error is not stomped, because ingress frames are copied as received
     wire [35:0] copy_word = is_last ? {in_data[35:33], 1'b0, in_data[31:0]} : in_data;
 
-    assign out_data  = closing ? close_word : copy_word;
-    assign in_ready  = !rst && !closing && (pass || start ? out_ready : state == L_WAIT);
+    assign lane_data  = closing ? close_word : copy_word;
+    assign in_ready  = !rst && !closing && (pass || start ? lane_ready : state == L_WAIT);
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -45,7 +64,7 @@ module ingress_lane (
         end else begin
             case (state)
                 L_WAIT:
-                    if (start && out_ready) begin
+                    if (start && lane_ready) begin
                         state <= L_PASS;
                         words <= 2'd1;
                     end
@@ -53,7 +72,7 @@ module ingress_lane (
                 L_PASS:
                     if (port_down) begin
                         state <= L_CLOSE;
-                    end else if (in_valid && out_ready) begin
+                    end else if (in_valid && lane_ready) begin
                         if (is_last)
                             state <= L_WAIT;
                         else if (words != 2'd2)
@@ -61,7 +80,7 @@ module ingress_lane (
                     end
 
                 default:
-                    if (out_ready) begin
+                    if (lane_ready) begin
                         if (words == 2'd2)
                             state <= L_WAIT;
                         else

@@ -59,6 +59,9 @@ module mac_rx #(
     reg [1:0]  flush_lanes;
     reg [31:0] crc;
 
+    // state == S_BODY && bytes == 0, registered
+    reg        body_first;
+
     wire [31:0] crc_next;
 
     crc32_byte crc_unit (
@@ -71,12 +74,13 @@ module mac_rx #(
     wire        fcs_bad   = crc != RESIDUE;
     wire [13:0] bytes_inc = (bytes == 14'h3FFF) ? bytes : bytes + 14'd1;
 
-    // frame number, cleared only at power-on
+    // Frame number, cleared only at power-on. The advance is decoded from registers
+    // in one LUT, because the placer pulls frame_gray toward the time unit.
     reg  [3:0] frame_bin;
     reg  [3:0] frame_gray;
     wire [3:0] bin_next  = frame_bin + 4'd1;
     wire [3:0] gray_next = bin_next ^ {1'b0, bin_next[3:1]};
-    wire       advance   = (CHIP_LINK == 0) && state == S_BODY && in_dv && !fifo_busy && bytes == 14'd0;
+    wire       advance   = (CHIP_LINK == 0) && body_first && in_dv && !fifo_busy;
 
     always @(posedge clk or posedge por)
         if (por) begin
@@ -108,14 +112,16 @@ module mac_rx #(
             overflow    <= 1'b0;
             flush_lanes <= 2'd0;
             crc         <= 32'hFFFFFFFF;
+            body_first  <= 1'b0;
             fifo_wr     <= 1'b0;
             fifo_data   <= 36'h0;
             done        <= 1'b0;
             done_flags  <= 6'h0;
             done_bytes  <= 14'd0;
         end else begin
-            fifo_wr <= 1'b0;
-            done    <= 1'b0;
+            fifo_wr    <= 1'b0;
+            done       <= 1'b0;
+            body_first <= 1'b0;
 
             case (state)
                 S_IDLE:
@@ -143,8 +149,9 @@ module mac_rx #(
                         end else if (in_byte == 8'h55) begin
                             state <= S_PRE;
                         end else if (in_byte == 8'hD5) begin
-                            lane  <= 2'd2;
-                            state <= S_BODY;
+                            lane       <= 2'd2;
+                            body_first <= 1'b1;
+                            state      <= S_BODY;
                         end else begin
                             done_flags <= 6'b100000;
                             state      <= S_DISCARD;
@@ -158,8 +165,9 @@ module mac_rx #(
                         done_bytes <= 14'd0;
                         state      <= S_IDLE;
                     end else if (in_byte == 8'hD5) begin
-                        lane  <= 2'd2;
-                        state <= S_BODY;
+                        lane       <= 2'd2;
+                        body_first <= 1'b1;
+                        state      <= S_BODY;
                     end else if (in_byte != 8'h55) begin
                         done_flags <= 6'b100000;
                         state      <= S_DISCARD;
@@ -189,8 +197,9 @@ module mac_rx #(
                         end
 
                         if (head_count == 3'd7) begin
-                            lane  <= 2'd2;
-                            state <= S_BODY;
+                            lane       <= 2'd2;
+                            body_first <= 1'b1;
+                            state      <= S_BODY;
                         end else begin
                             lane <= lane + 2'd1;
                         end
@@ -220,7 +229,7 @@ module mac_rx #(
                         crc     <= crc_next;
                         er_seen <= er_seen | in_er;
 
-                        if (CHIP_LINK == 0 && bytes == 14'd0) begin
+                        if (CHIP_LINK == 0 && body_first) begin
                             fifo_wr   <= 1'b1;
                             fifo_data <= {1'b0, 2'd3, 1'b1, 28'h0, gray_next};
                             words     <= 2'd1;
@@ -243,7 +252,7 @@ module mac_rx #(
                             acc <= acc_with;
                         end
                         lane <= lane + 2'd1;
-                    end else if (CHIP_LINK == 0 && bytes == 14'd0) begin
+                    end else if (CHIP_LINK == 0 && body_first) begin
                         // nothing after the sfd
                         done       <= 1'b1;
                         done_flags <= 6'b100000;
@@ -319,18 +328,14 @@ module mac_rx #(
             stat_next   <= 20'h0;
             stat_arm    <= 1'b0;
             stat_gap    <= 5'd31;
-            stat_toggle <= 1'b0;
-            stat_word   <= 32'h0;
         end else begin
             if (stat_gap != 5'd31)
                 stat_gap <= stat_gap + 5'd1;
 
             if (stat_arm) begin
-                stat_toggle <= ~stat_toggle;
                 stat_arm    <= 1'b0;
                 stat_gap    <= 5'd0;
             end else if (stat_pend && stat_gap >= 5'd16) begin
-                stat_word <= {12'h0, stat_next};
                 stat_arm  <= 1'b1;
                 stat_pend <= 1'b0;
             end
@@ -340,6 +345,21 @@ module mac_rx #(
                 stat_next <= {done_flags, done_bytes};
                 stat_pend <= 1'b1;
             end
+        end
+
+    // The toggle and its word keep their values through a receive reset, because
+    // the counters would count a toggle that falls back to zero as a frame.
+    initial begin
+        stat_toggle = 1'b0;
+        stat_word   = 32'h0;
+    end
+
+    always @(posedge clk)
+        if (!rst) begin
+            if (stat_arm)
+                stat_toggle <= ~stat_toggle;
+            else if (stat_pend && stat_gap >= 5'd16)
+                stat_word <= {12'h0, stat_next};
         end
 
 endmodule

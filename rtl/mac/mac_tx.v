@@ -113,7 +113,6 @@ module mac_tx #(
     wire consume   = occ[0] && (prep_take || skipping || (send_ok && p_end));
 
     assign rd_en      = fetch;
-    assign rd_addr    = fetch_ptr[ADDR_BITS-1:0];
     assign rd_release = cons_ptr;
 
     // Reads are issued from registered state only. A consumed slot is returned to
@@ -123,6 +122,9 @@ module mac_tx #(
     wire [ADDR_BITS:0] fetch_ptr_next = fetch ? fetch_plus : fetch_ptr;
     wire               backlog_two    = backlog[ADDR_BITS:1] != 0;
     wire               fetch_ok       = (backlog_two || (backlog[0] && !fetch)) && credit_now != 3'd0;
+
+    // the buffer takes the address one cycle ahead of rd_en
+    assign rd_addr = fetch_ptr_next[ADDR_BITS-1:0];
 
     // Start and gap levels of the frame at frame_start, in two register stages for
     // timing. The gap decision is taken one cycle later to match, so it still uses
@@ -611,17 +613,24 @@ module mac_tx #(
     reg done_armed;
 
     always @(posedge clk or posedge rst)
-        if (rst) begin
-            stat_toggle <= 1'b0;
-            stat_word   <= 32'h0;
-            done_armed  <= 1'b0;
-        end else begin
+        if (rst)
+            done_armed <= 1'b0;
+        else
             done_armed <= done;
-            if (done)
-                stat_word <= {14'h0, done_word};
-            if (done_armed)
-                stat_toggle <= ~stat_toggle;
-        end
+
+    // The toggle and its word keep their values through a reset of this domain,
+    // because the counters would count a toggle that falls back to zero as a frame.
+    initial begin
+        stat_toggle = 1'b0;
+        stat_word   = 32'h0;
+    end
+
+    always @(posedge clk) begin
+        if (done && !rst)
+            stat_word <= {14'h0, done_word};
+        if (done_armed && !rst)
+            stat_toggle <= ~stat_toggle;
+    end
 
 endmodule
 

@@ -138,14 +138,17 @@ module tx_buffer #(
     reg [ADDR_BITS:0] frames_gray_meta;
     reg [ADDR_BITS:0] frames_gray_sync;
 
-    // One 512-word bank per EBR. The EBR has no output register here, so every bank
-    // output is registered in the fabric before the bank select. The banks read on
-    // every cycle, so rd_en never has to reach the EBR rows. Only valid_pipe marks
-    // the words that were asked for.
+    // One 512-word bank per EBR. The EBR has no output register here, so each bank
+    // output goes through two fabric registers before the bank select. The first has
+    // a single load and is placed at its EBR, which takes the slow EBR clock-to-out
+    // off the long route to the select. rd_addr arrives one cycle ahead of rd_en to
+    // pay for the extra stage. The banks read on every cycle, so rd_en never has to
+    // reach the EBR rows and only valid_pipe marks the words that were asked for.
     localparam integer BANKS = 1 << (ADDR_BITS - 9);
 
-    wire [35:0] bank_out [0:BANKS-1];
-    reg  [35:0] bank_q   [0:BANKS-1];
+    wire [35:0] bank_out  [0:BANKS-1];
+    reg  [35:0] bank_near [0:BANKS-1];
+    reg  [35:0] bank_q    [0:BANKS-1];
 
     genvar b;
     generate
@@ -162,19 +165,23 @@ module tx_buffer #(
 
             assign bank_out[b] = out;
 
-            always @(posedge tx_clk)
-                bank_q[b] <= bank_out[b];
+            always @(posedge tx_clk) begin
+                bank_near[b] <= bank_out[b];
+                bank_q[b]    <= bank_near[b];
+            end
         end
     endgenerate
 
     reg [ADDR_BITS-10:0] select_0;
     reg [ADDR_BITS-10:0] select_1;
+    reg [ADDR_BITS-10:0] select_2;
     reg [2:0]            valid_pipe;
 
     always @(posedge tx_clk) begin
         select_0 <= rd_addr[ADDR_BITS-1:9];
         select_1 <= select_0;
-        rd_data  <= bank_q[select_1];
+        select_2 <= select_1;
+        rd_data  <= bank_q[select_2];
     end
 
     always @(posedge tx_clk or posedge rd_side_rst)

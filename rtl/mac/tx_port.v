@@ -33,6 +33,19 @@ module tx_port #(
 
     localparam integer ADDR_BITS = SIZE_LOG2 - 2;
 
+    // Local copy of the transmit reset, asserted at once and released two cycles
+    // later, so that each port drives its reset pins from its own flops instead of
+    // from one flop across the device.
+    reg [1:0] tx_rst_hold;
+
+    always @(posedge tx_clk or posedge tx_rst)
+        if (tx_rst)
+            tx_rst_hold <= 2'b11;
+        else
+            tx_rst_hold <= {tx_rst_hold[0], 1'b0};
+
+    wire tx_rst_local = tx_rst_hold[1];
+
     wire                 flush;
     wire                 rd_en;
     wire [ADDR_BITS-1:0] rd_addr;
@@ -52,7 +65,7 @@ module tx_port #(
         .in_data(in_data),
         .drop(drop),
         .tx_clk(tx_clk),
-        .tx_rst(tx_rst),
+        .tx_rst(tx_rst_local),
         .tx_flush(flush),
         .rd_en(rd_en),
         .rd_addr(rd_addr),
@@ -68,7 +81,7 @@ module tx_port #(
         .ADDR_BITS(ADDR_BITS)
     ) mac (
         .clk(tx_clk),
-        .rst(tx_rst),
+        .rst(tx_rst_local),
         .flush(flush),
         .rd_en(rd_en),
         .rd_addr(rd_addr),

@@ -11,7 +11,7 @@ sources="$root/tb/unit/mac/tb_mac.v $root/tb/unit/mac/rgmii_sink.v $root/tb/unit
 $root/tb/models/ecp5_io_models.v $root/rtl/io/rgmii_rx_io.v $root/rtl/io/rgmii_tx_io.v \
 $root/rtl/mac/crc32_byte.v $root/rtl/mac/crc8_byte.v $root/rtl/mac/mac_rx.v $root/rtl/mac/async_fifo.v \
 $root/rtl/mac/rx_port.v $root/rtl/mac/tx_buffer.v $root/rtl/mac/mac_tx.v $root/rtl/mac/tx_port.v \
-$root/rtl/mac/ingress_lane.v"
+$root/rtl/mac/ingress_lane.v $root/rtl/mac/stream_slice.v"
 
 status=0
 

@@ -612,6 +612,19 @@ module tb_mac;
         pin_tail = 0;
     end
 
+    // body_first is a registered copy of state == S_BODY && bytes == 0 in mac_rx
+    always @(posedge a_rx_clk)
+        if (a_rx.mac.body_first !== (a_rx.mac.state == a_rx.mac.S_BODY && a_rx.mac.bytes == 14'd0)) begin
+            errors = errors + 1;
+            $display("ERROR chip rx body_first out of step at %0t", $time);
+        end
+
+    always @(posedge b_rx_clk)
+        if (b_rx.mac.body_first !== (b_rx.mac.state == b_rx.mac.S_BODY && b_rx.mac.bytes == 14'd0)) begin
+            errors = errors + 1;
+            $display("ERROR phy rx body_first out of step at %0t", $time);
+        end
+
     integer lat_launch;
     integer lat_errors;
     integer lat_checked;
