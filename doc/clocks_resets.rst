@@ -426,6 +426,19 @@ stretchers are reset by ``base_rst`` alone and the ``clk_proc`` pulse counter in
 ``reg_bus`` by nothing, because a ``clk_proc`` soft reset would otherwise clear the
 logic that issued it.
 
+Every unit instance takes ``rst_proc`` or ``rst_tx`` through a ``reset_stage`` of
+its own in ``olinda_top`` (two flops, asserted at once, released two edges later),
+and each ``tx_port`` adds a local two-flop stage (``tx_rst_hold``) on its transmit
+side. The synchronous uses of a reset inside a unit therefore load a local flop.
+A single source flop for the whole device gave 8.8 to 15.6 ns of route in the full
+place and route, run C. A unit is released two edges after ``reset_ctrl`` releases
+its domain, and every unit of a domain in the same edge.
+
+The MAC status toggles and their words are not reset with their domain. They start
+at zero from the configuration and keep their level through a domain reset,
+because the counters' synchronizer would count a toggle that falls back to zero as
+a frame.
+
 A crossing FIFO or frame buffer is emptied by a reset of either side. Its
 ``either_rst`` asserts the reset of both sides at once, and each side releases
 through its own two-flop ``*_hold`` register, so the pointers are never left apart.
