@@ -29,12 +29,17 @@ Open
      - Line coverage of 90%, the smoke test on the synthesized netlist, the four-
        state Icarus run after reset and the bitstream (packed only once timing is
        met) have not been run.
-   * - Resets in mid-traffic at the top level
-     - Each domain's reset alone is tested at the unit level (reset control, time
-       unit, registers, MACs), and a receive clock stop in mid-frame at the top
-       level (``clock_stop``). No top-level case yet resets ``clk_proc``, ``clk_tx``
-       or the time unit alone in mid-traffic, although the testbench supports the
-       events.
+   * - Domain resets with frames in flight
+     - ``reset_rx`` cuts frames in flight with a receive reset. ``reset_proc``,
+       ``reset_tx`` and ``reset_time`` reset their domains with every link idle
+       around the reset and traffic before and after, because which frames a
+       ``clk_proc`` or ``clk_tx`` reset cuts or empties from the buffers is not
+       fixed by the specification. An access in the first cycle after each reset
+       is tested at the unit level only, because SPI cannot time it to a cycle.
+   * - Routing of run C, seed 1
+     - Router2 did not converge: overused wires fell to 740 at iteration 20 and
+       rose to 4,100 by iteration 104. The other three seeds routed. The cause
+       was not investigated.
    * - Full-load live table update
      - ``live_update_full`` (4,096 SIDs, about 70 ms of simulated set-up) has not
        been run at the top level. ``live_update`` (38 SIDs) runs in CI, and the host
