@@ -289,3 +289,37 @@ Address                     Acc.  Content
 
 A table write takes effect in one ``clk_proc`` cycle across the whole word, so a
 lookup sees the whole old word or the whole new word, never a mix.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+=============================================  ======================================================
+Requests                                       Outcome
+=============================================  ======================================================
+host table write and a lookup read of the      the lookup sees the new word (the written word is
+same word in one cycle                         forwarded over the RAM output)
+host table accesses and lookups                host accesses use the RAMs' second port and never
+                                               delay a lookup; every table access is acknowledged
+                                               6 cycles after its request
+a lookup's bucket read and slot read           3 cycles apart, against at least 160 cycles between
+                                               two host table writes, so one lookup never sees two
+                                               writes (asserted in the lookup unit testbench)
+host counter read and an update of the same    ordered by issue: a read issued in the cycle of the
+counter                                        update's event returns the value before it; the
+                                               update is never lost and no read is torn
+counter clear and updates                      an event that lands on a counter not yet swept is
+                                               cleared with it, one that lands on a swept counter
+                                               stays; the sweep takes at least 4,096 cycles
+SPI access while ``clk_proc`` is in reset      a write has no effect and a read returns zero; a
+                                               request made during the reset is dropped, not
+                                               served later
+first access after a reset ends                served normally
+=============================================  ======================================================
+
+Reads over SPI are fetched 8 bits ahead, so a read transaction also fetches the
+word after its last one. Reading a counter's low word latches its high word, and
+that extra fetch can be the next counter's low word, which latches the next
+counter's high word. A host must therefore read a counter's high word in the same
+transaction as its low word. A read transaction whose last two words were slot
+words reads the last slot again, so ``SID_STAGE`` holds the SID of the last slot
+that the host received.

@@ -294,6 +294,35 @@ the reference returns. The 8 ns sampling of the reference leaves a 4 ns dead zon
 so the loop limit-cycles and the integral's mean settles within about 1 ppm after
 1.2 ms.
 
+Stamp points
+~~~~~~~~~~~~
+
+Every stamp is taken from a time bus that holds, in each ``clk_tx`` cycle, the time
+of that cycle's rising edge. The time unit runs its distribution pipeline ahead by
+its own latency, so no stamp point adds a correction that could carry into the
+seconds.
+
+===========  ==========================================================================
+Stamp        Point and compensation
+===========  ==========================================================================
+departure    The transmit MAC takes the bus in the cycle whose edge puts the first
+             nibble of the destination MAC address into the ODDRX1F, which drives it
+             on ``phy_txd`` at that edge. The output buffer's delay is not
+             compensated. The stamp is exact to the cycle.
+arrival      The receive MAC advances the frame number 4 receive clock edges after
+             the edge that samples the first nibble after the SFD. The time unit
+             takes the time when the change has passed its two-flop synchronizer and
+             subtracts 40 ns (``ARRIVAL_LATENCY_NS``, five receive cycles) and its own
+             12 ns, borrowing from the seconds. The synchronizer leaves up to one
+             ``clk_tx`` cycle of uncertainty.
+1PPS load    The counter takes the load value plus 36 ns, which covers the
+             synchronizer, so the time is within 4 ns of the edge at the pin.
+===========  ==========================================================================
+
+In simulation the receive clock buffer's insertion delay is taken as 3 ns
+(assumed), and the top-level runs measured departure and arrival stamps within 5 ns
+of the true pin time (run records in ``runs/long/``).
+
 Counters
 --------
 
