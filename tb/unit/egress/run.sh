@@ -88,6 +88,11 @@ for folder in $cases; do
         echo "NOTE case_$name is a full-size case and runs only with --full"
         continue
     fi
+    # domain resets reach the rewriter through reset_ctrl, which this bench does not hold
+    if grep -qs "domain_reset" "$folder/events.txt" || grep -qsE "^0 0*44 " "$folder/regs_mid.txt"; then
+        echo "NOTE case_$name resets a domain over RESET_CTRL, which only the top-level testbench models; not run here"
+        continue
+    fi
     echo "case_$name +case=$folder" >> "$out/runs.txt"
     if [ "$stalled" = all ] || echo " $stalled " | grep -q " $name "; then
         echo "case_${name}_stall +case=$folder +stall=30 +lookup_delay=7" >> "$out/runs.txt"
