@@ -146,6 +146,9 @@ module tx_buffer #(
     // reach the EBR rows and only valid_pipe marks the words that were asked for.
     localparam integer BANKS = 1 << (ADDR_BITS - 9);
 
+    reg  [ADDR_BITS-10:0] select_0;
+    reg  [ADDR_BITS-10:0] select_1;
+
     wire [35:0] bank_out  [0:BANKS-1];
     reg  [35:0] bank_near [0:BANKS-1];
     reg  [35:0] bank_q    [0:BANKS-1];
@@ -165,23 +168,29 @@ module tx_buffer #(
 
             assign bank_out[b] = out;
 
+            // the bank select is applied here, beside the bank, so that only an OR
+            // of the banks has to cross to rd_data
             always @(posedge tx_clk) begin
                 bank_near[b] <= bank_out[b];
-                bank_q[b]    <= bank_near[b];
+                bank_q[b]    <= (select_1 == b) ? bank_near[b] : 36'h0;
             end
         end
     endgenerate
 
-    reg [ADDR_BITS-10:0] select_0;
-    reg [ADDR_BITS-10:0] select_1;
-    reg [ADDR_BITS-10:0] select_2;
     reg [2:0]            valid_pipe;
+    reg [35:0]           bank_any;
+    integer              bank_index;
+
+    always @(*) begin
+        bank_any = 36'h0;
+        for (bank_index = 0; bank_index < BANKS; bank_index = bank_index + 1)
+            bank_any = bank_any | bank_q[bank_index];
+    end
 
     always @(posedge tx_clk) begin
         select_0 <= rd_addr[ADDR_BITS-1:9];
         select_1 <= select_0;
-        select_2 <= select_1;
-        rd_data  <= bank_q[select_2];
+        rd_data  <= bank_any;
     end
 
     always @(posedge tx_clk or posedge rd_side_rst)
