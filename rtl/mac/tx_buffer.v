@@ -139,18 +139,16 @@ module tx_buffer #(
     reg [ADDR_BITS:0] frames_gray_sync;
 
     // One 512-word bank per EBR. The EBR has no output register here, so each bank
-    // output goes through two fabric registers before the bank select. The first has
-    // a single load and is placed at its EBR, which takes the slow EBR clock-to-out
-    // off the long route to the select. rd_addr arrives one cycle ahead of rd_en to
-    // pay for the extra stage. The banks read on every cycle, so rd_en never has to
-    // reach the EBR rows and only valid_pipe marks the words that were asked for.
+    // output is taken by a fabric register beside it, gated by its own select, and
+    // the banks are joined by an OR and two more registers. rd_addr arrives one cycle
+    // ahead of rd_en to pay for the extra stage. The banks read on every cycle, so
+    // rd_en never has to reach the EBR rows and only valid_pipe marks the words that
+    // were asked for.
     localparam integer BANKS = 1 << (ADDR_BITS - 9);
 
     reg  [ADDR_BITS-10:0] select_0;
-    reg  [ADDR_BITS-10:0] select_1;
 
     wire [35:0] bank_out  [0:BANKS-1];
-    reg  [35:0] bank_near [0:BANKS-1];
     reg  [35:0] bank_q    [0:BANKS-1];
 
     genvar b;
@@ -169,11 +167,9 @@ module tx_buffer #(
             assign bank_out[b] = out;
 
             // the bank select is applied here, beside the bank, so that only an OR
-            // of the banks has to cross to rd_data
-            always @(posedge tx_clk) begin
-                bank_near[b] <= bank_out[b];
-                bank_q[b]    <= (select_1 == b) ? bank_near[b] : 36'h0;
-            end
+            // of the banks has to cross to the output registers
+            always @(posedge tx_clk)
+                bank_q[b] <= (select_0 == b) ? bank_out[b] : 36'h0;
         end
     endgenerate
 
@@ -187,10 +183,14 @@ module tx_buffer #(
             bank_any = bank_any | bank_q[bank_index];
     end
 
+    // two registers after the OR keep the read latency and let the last one sit
+    // at the transmit MAC
+    reg [35:0] bank_joined;
+
     always @(posedge tx_clk) begin
-        select_0 <= rd_addr[ADDR_BITS-1:9];
-        select_1 <= select_0;
-        rd_data  <= bank_any;
+        select_0    <= rd_addr[ADDR_BITS-1:9];
+        bank_joined <= bank_any;
+        rd_data     <= bank_joined;
     end
 
     always @(posedge tx_clk or posedge rd_side_rst)
