@@ -21,10 +21,12 @@ Open
      - A frame that arrives with an HMAC TLV off its 8n alignment is not refused.
        It is rewritten and keeps the misalignment, and the length decoder fails it.
    * - Timing not met in the full device
-     - Run ``pnr-a`` (commit 39c94e1) failed clk_tx (89.9 to 98.5 MHz against 125),
-       clk_proc (54.7 to 64.6 MHz against 62.5) and the PHY receive clocks (down to
-       111 MHz) on all four seeds. Causes and fixes are in ``runs/pnr-a/record.md``.
-       The later runs are listed in the README.
+     - clk_tx misses 125 MHz in every routed run. The best is run D, seed 1
+       (commit 8cf1ca8): clk_tx 110.53 MHz, with clk_proc (70.50 MHz) and every
+       receive clock met. Runs A to D each removed the cause that the previous run
+       showed (transmit MAC logic depth, merged configuration registers, reset
+       fan-out, frame buffer RAM outputs and bank select). The records are in
+       ``runs/pnr-a`` to ``runs/pnr-e``.
    * - Release checks not run
      - Line coverage of 90%, the smoke test on the synthesized netlist, the four-
        state Icarus run after reset and the bitstream (packed only once timing is
@@ -36,10 +38,12 @@ Open
        ``clk_proc`` or ``clk_tx`` reset cuts or empties from the buffers is not
        fixed by the specification. An access in the first cycle after each reset
        is tested at the unit level only, because SPI cannot time it to a cycle.
-   * - Routing of run C, seed 1
-     - Router2 did not converge: overused wires fell to 740 at iteration 20 and
-       rose to 4,100 by iteration 104. The other three seeds routed. The cause
-       was not investigated.
+   * - Routing convergence
+     - Router2 did not converge on one of four seeds in run C, three of four in run
+       D and all six in run E: overused wires fall and then grow again. Runs C to E
+       each added logic beside the frame buffers' EBRs, whose rows are 84% used,
+       which is the suspected cause. The router's reports give no positions, so the
+       congestion was not located.
    * - Full-load live table update
      - ``live_update_full`` (4,096 SIDs, about 70 ms of simulated set-up) has not
        been run at the top level. ``live_update`` (38 SIDs) runs in CI, and the host

@@ -60,28 +60,42 @@ part of CI because it takes longer than a CI run allows.
 
 ## Status
 
-Each figure names the run or commit that made it. The known issues list in
-`doc/known_issues.rst` gives every open item with its reason.
+Each figure names the run or commit that made it. `doc/known_issues.rst` gives every
+open item with its reason, and `doc/design_review.rst` the review findings and what
+covers each.
 
 ### Met
 
 | Item | Figure | Where |
 |---|---|---|
-| Model cases at the top level | 28 of 28 CI cases pass, every frame bit-exact against the model, stamps within 8 ns, latency under 3 us, gaps at least 11 | `make tb`, commit 39c94e1 and later |
+| Top-level testbench against the model | 32 of 32 CI cases pass: every frame bit-exact, stamps within 8 ns, latency under 3 us, gaps at least 11, each domain reset alone, a receive clock stop mid-frame, live table updates | `make tb`, commit db9bc37 |
 | Length decoder | passes every frame the testbench observed | `make tb` |
 | Line rate at the clock-offset extremes | 8 ms on twelve links 200 ppm fast or slow: no drop, egress latency at most 2,538 ns, ingress 714 ns, stamps within 5 ns | `runs/long/`, commit 93b5965 |
-| SID table placement | 4,096 random SIDs placed on 1,000 random sets, 1,000 hitless updates at full load checked write by write | model tests |
-| Out-of-context timing, a third above the clock | rewriter 90.0 to 94.1 MHz (83 target), lookup 96.9 MHz (83), counters 89.0 MHz (83), time unit 180 to 184 MHz (167), PHY tx_port 179 MHz (167), rx_port 198 to 216 MHz | unit records, commits e4f3c81, 39c94e1, cad0760, d6da1d3 |
+| SID table placement | 4,096 random SIDs on 1,000 random sets, 1,000 hitless updates at full load checked write by write | model tests |
+| Out-of-context timing, a third above the clock | rewriter 113.6 to 114.9 MHz (target 110, clock 62.5), lookup 96.9 MHz (83), counters 89.0 MHz (83), time unit 180 to 184 MHz (167), rx_port 206 to 212 MHz (167), tx_port 168.6 to 190.9 MHz (167) | commits d11efd4, 39c94e1, cad0760, 8cf1ca8 |
 | Pins and banks | 154 ports checked against the Trellis package data | `make pins` |
-| Synthesis and pack | 175 of 208 EBRs, 15 globals, pack within the device | `make pack` |
-| Planted faults | 11 of 11 active rows caught, one listed as equivalent | `python3 scripts/faults/run.py` |
+| Synthesis and pack | 42,838 LUT4, 38,880 flip-flops, 175 of 208 EBRs, 15 globals, no multiplier | `make pack`, run E's netlist |
+| Planted faults | 11 of 11 active rows caught, one listed as equivalent | `make faults` |
+| CI | `.ci/run` from a clean checkout with an empty HOME in 5 min 49 s on this machine, with four place-and-route jobs running beside it | commit e5b6e28 |
 
 ### Open
 
 | Item | State |
 |---|---|
-| Full place and route | run `pnr-a` (commit 39c94e1) fails clk_tx at 89.9 to 98.5 MHz, clk_proc at 54.7 to 64.6 MHz and PHY receive clocks down to 111 MHz on all four seeds; record in `runs/pnr-a/` |
-| Release checks | coverage, netlist smoke test, four-state run and bitstream not run |
-| Domain resets in mid-traffic at the top level | unit level only, apart from a receive clock stop |
+| clk_tx in the full device | best run D, seed 1 (commit 8cf1ca8): 110.53 MHz against 125; clk_proc 70.50 MHz and every receive clock pass there. Records in `runs/pnr-a` to `runs/pnr-e` |
+| Routing convergence | router2 diverged on three of four seeds in run D and on all six in run E; frame-buffer logic beside the EBR rows is the suspected cause |
+| Release checks | line coverage, the smoke test on the synthesized netlist, the four-state Icarus run and the bitstream (packed only once timing is met) have not been run |
+| Full-load live update at the top level | `live_update_full` (4,096 SIDs) not run |
 
-The design review table is in `doc/design_review.rst`.
+### Place and route runs
+
+| Run | Commit | clk_tx (MHz) | clk_proc (MHz) | worst receive clock (MHz) | Routed seeds |
+|---|---|---|---|---|---|
+| A | 39c94e1 | 89.94 to 98.45 | 54.68 to 64.64 | 111.45 to 127.05 | 4 of 4 |
+| B | be838ca | 69.80 to 111.62 | 62.58 to 68.06 | 112.74 to 133.21 | 3 of 3 run |
+| C | 9b80993 | 85.84 to 103.06 | 59.68 to 73.62 | 119.80 to 146.26 | 3 of 4 |
+| D | 8cf1ca8 | 110.53 | 70.50 | 142.76 | 1 of 4 |
+| E | 9a34e12 | none | none | none | 0 of 6 |
+
+Targets: clk_tx and every receive clock 125 MHz, clk_proc 62.5 MHz, spi_sck 25 MHz
+(met on every routed seed of every run).
