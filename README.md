@@ -74,9 +74,9 @@ covers each.
 | SID table placement | 4,096 random SIDs on 1,000 random sets, 1,000 hitless updates at full load checked write by write | model tests |
 | Out-of-context timing, a third above the clock | rewriter 113.6 to 114.9 MHz (target 110, clock 62.5), lookup 96.9 MHz (83), counters 89.0 MHz (83), time unit 180 to 184 MHz (167), rx_port 206 to 212 MHz (167), tx_port 168.6 to 190.9 MHz (167) | commits d11efd4, 39c94e1, cad0760, 8cf1ca8 |
 | Pins and banks | 154 ports checked against the Trellis package data | `make pins` |
-| Synthesis and pack | 42,838 LUT4, 38,880 flip-flops, 175 of 208 EBRs, 15 globals, no multiplier | `make pack`, run E's netlist |
+| Synthesis and pack | 42,838 LUT4, 37,128 flip-flops, 175 of 208 EBRs, 15 globals, no multiplier | `make pack`, commit db9bc37 |
 | Planted faults | 11 of 11 active rows caught, one listed as equivalent | `make faults` |
-| CI | `.ci/run` from a clean checkout with an empty HOME in 5 min 49 s on this machine, with four place-and-route jobs running beside it | commit e5b6e28 |
+| CI | `.ci/run` from a clean checkout with an empty HOME: 6 min 9 s on this machine, with six place-and-route jobs running beside it | commit db9bc37 |
 
 ### Open
 
