@@ -21,12 +21,14 @@ Open
      - A frame that arrives with an HMAC TLV off its 8n alignment is not refused.
        It is rewritten and keeps the misalignment, and the length decoder fails it.
    * - Timing not met in the full device
-     - clk_tx misses 125 MHz in every routed run. The best is run D, seed 1
-       (commit 8cf1ca8): clk_tx 110.53 MHz, with clk_proc (70.50 MHz) and every
-       receive clock met. Runs A to D each removed the cause that the previous run
-       showed (transmit MAC logic depth, merged configuration registers, reset
-       fan-out, frame buffer RAM outputs and bank select). The records are in
-       ``runs/pnr-a`` to ``runs/pnr-e``.
+     - clk_tx misses 125 MHz in every routed run. The best is run F, seed 1
+       (commit db9bc37): clk_tx 113.21 MHz, with clk_proc (67.74 MHz) and every
+       receive clock met and no hold violation. Runs A to F each removed the cause
+       that the previous run showed (transmit MAC logic depth, merged configuration
+       registers, reset fan-out, frame buffer RAM outputs and bank select). The
+       paths left are the time unit's reset, taken from the single source flop,
+       and the chip-side transmit MAC's end-of-frame status. The records are in
+       ``runs/pnr-a`` to ``runs/pnr-f``.
    * - Release checks not run
      - Line coverage of 90%, the smoke test on the synthesized netlist, the four-
        state Icarus run after reset and the bitstream (packed only once timing is
@@ -40,7 +42,8 @@ Open
        is tested at the unit level only, because SPI cannot time it to a cycle.
    * - Routing convergence
      - Router2 did not converge on one of four seeds in run C, three of four in run
-       D and all six in run E: overused wires fall and then grow again. Runs C to E
+       D, all six in run E and four of six in run F: overused wires fall and then
+       grow again. Runs C to E
        each added logic beside the frame buffers' EBRs, whose rows are 84% used,
        which is the suspected cause. The router's reports give no positions, so the
        congestion was not located.

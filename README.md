@@ -78,7 +78,7 @@ covers each.
 | Length decoder | passes every frame the testbench observed | `make tb` |
 | Line rate at the clock-offset extremes | 8 ms on twelve links 200 ppm fast or slow: no drop, egress latency at most 2,538 ns, ingress 714 ns, stamps within 5 ns | `runs/long/`, commit 93b5965 |
 | SID table placement | 4,096 random SIDs on 1,000 random sets, 1,000 hitless updates at full load checked write by write | model tests |
-| Out-of-context timing, a third above the clock | rewriter 113.6 to 114.9 MHz (target 110, clock 62.5), lookup 96.9 MHz (83), counters 89.0 MHz (83), time unit 180 to 184 MHz (167), rx_port 206 to 212 MHz (167), tx_port 168.6 to 190.9 MHz (167) | commits d11efd4, 39c94e1, cad0760, 8cf1ca8 |
+| Out-of-context timing, a third above the clock | rewriter 113.6 to 114.9 MHz (target 110, clock 62.5), lookup 96.9 MHz (83), counters 89.0 MHz (83), time unit 180 to 184 MHz (167), rx_port 205.9 to 211.6 MHz (167), tx_port 174.0 to 180.6 MHz (167) | commits d11efd4, 39c94e1, cad0760, 8cf1ca8 (the frame buffer changed after 8cf1ca8 and was not timed out of context again) |
 | Pins and banks | 154 ports checked against the Trellis package data | `make pins` |
 | Synthesis and pack | 42,838 LUT4, 37,128 flip-flops, 175 of 208 EBRs, 15 globals, no multiplier | `make pack`, commit db9bc37 |
 | Planted faults | 11 of 11 active rows caught, one listed as equivalent | `make faults` |
@@ -88,8 +88,8 @@ covers each.
 
 | Item | State |
 |---|---|
-| clk_tx in the full device | best run D, seed 1 (commit 8cf1ca8): 110.53 MHz against 125; clk_proc 70.50 MHz and every receive clock pass there. Records in `runs/pnr-a` to `runs/pnr-e` |
-| Routing convergence | router2 diverged on three of four seeds in run D and on all six in run E; frame-buffer logic beside the EBR rows is the suspected cause |
+| clk_tx in the full device | best run F, seed 1 (commit db9bc37): 113.21 MHz against 125; clk_proc 67.74 MHz and every receive clock pass there, with no hold violation. Records in `runs/pnr-a` to `runs/pnr-f` |
+| Routing convergence | router2 converged on two of six seeds in run F (one of four in run D, none of six in run E); frame-buffer logic beside the EBR rows is the suspected cause |
 | Release checks | line coverage, the smoke test on the synthesized netlist, the four-state Icarus run and the bitstream (packed only once timing is met) have not been run |
 | Full-load live update at the top level | `live_update_full` (4,096 SIDs) not run |
 
@@ -102,6 +102,7 @@ covers each.
 | C | 9b80993 | 85.84 to 103.06 | 59.68 to 73.62 | 119.80 to 146.26 | 3 of 4 |
 | D | 8cf1ca8 | 110.53 | 70.50 | 142.76 | 1 of 4 |
 | E | 9a34e12 | none | none | none | 0 of 6 |
+| F | db9bc37 | 107.63 to 113.21 | 66.74 to 67.74 | 133.14 to 145.79 | 2 of 6 |
 
 Targets: clk_tx and every receive clock 125 MHz, clk_proc 62.5 MHz, spi_sck 25 MHz
 (met on every routed seed of every run).
