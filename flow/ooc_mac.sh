@@ -24,7 +24,8 @@ place() {
     bar=$6
 
     yosys -q -l "$out/$name.yosys.log" -p "read_verilog $sources; ${params:+chparam $params $top;} \
-        synth_ecp5 -nowidelut -top $top -json $out/$name.json"
+        synth_ecp5 -nowidelut -top $top -run begin:map_gates; \
+        techmap -map $root/flow/short_arith_map.v; synth_ecp5 -nowidelut -top $top -json $out/$name.json -run map_gates:"
 
     cat > "$out/$name.clocks.py" <<PY
 ctx.addClock("$fast", $target)

@@ -19,7 +19,9 @@ yosys -q -l "$out/synth.log" -p "
     read_verilog $root/rtl/time/time_dist.v $root/rtl/time/time_arrival_queue.v $root/rtl/time/time_arrival_front.v
     read_verilog $root/rtl/time/time_arrival.v $root/rtl/time/time_unit.v
     read_verilog $root/rtl/mac/ebr_512x36.v
-    synth_ecp5 -nowidelut -top time_unit -json $out/time_unit.json
+    synth_ecp5 -nowidelut -top time_unit -run begin:map_gates
+    techmap -map $root/flow/short_arith_map.v
+    synth_ecp5 -nowidelut -top time_unit -json $out/time_unit.json -run map_gates:
     tee -o $out/synth_stat.txt stat
 "
 
