@@ -6,7 +6,7 @@ source flow/stage.sh
 out=${1:-build/synth}
 mkdir -p "$out"
 sources=$(find rtl -name '*.v' | sort)
-hash=$(stage_hash "yosys -V" flow/synth.sh flow/stage.sh flow/check_instances.py flow/short_arith_map.v $sources)
+hash=$(stage_hash "yosys -V" flow/synth.sh flow/stage.sh flow/check_instances.py flow/short_arith_map.v flow/carry_out.py $sources)
 if stage_current "$out/synth.stamp" "$hash" "$out/olinda.json"; then
     echo "synth: up to date ($out/olinda.json)"
     exit 0
@@ -29,6 +29,9 @@ yosys -q -l "$out/synth.log" -p "
     write_json $out/olinda_flat.json
     tee -o $out/utilization.txt stat
 "
+
+# a carry out that nothing reads would cost a feed-out cell at pack
+python3 flow/carry_out.py "$out/olinda.json"
 
 grep -E 'Number of cells|LUT4|TRELLIS_FF|DP16KD|PDPW16KD|MULT18|EHXPLLL|IDDRX1F|ODDRX1F|DELAY' "$out/utilization.txt" | head -20
 
