@@ -56,7 +56,7 @@ output. Every product is written under `build/`.
 | `make tb` | short top-level testbench against the model |
 | `make pins` | pin and bank check against the Trellis package data, and the same pins and clocks as the golden commit |
 | `make flash` | flash image of the golden and the operational bitstream with its check (two place-and-route runs, outside CI) |
-| `make synth` | yosys `synth_ecp5`, netlist in `build/synth/olinda.json` |
+| `make synth` | yosys `synth_ecp5`, with short arithmetic in LUTs outside the rewriter and counters (`flow/short_arith_map.v`), netlist in `build/synth/olinda.json` |
 | `make pack` | `nextpnr-ecp5 --pack-only` |
 | `make pnr` | full place and route on the committed seed (`flow/seed`), reports in `build/pnr/seed-N/` |
 | `make pnr-seeds` | the committed seed and three others side by side |
