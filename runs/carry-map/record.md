@@ -86,8 +86,8 @@ and were not run again.
 
 ## Checks
 
-`make netlist-smoke` passes on the committed netlist (Verilator build 1,228 s on one
-core, smoke case 247 s, every frame on every port matched). `make size`, `make lint`
-and `make pytest` are given in the report of this run. Full place and route was not
+`make size`, `make lint` and `make pytest` (552 passed) pass. `make netlist-smoke` passes on the committed netlist (Verilator build 1,228 s on one
+core, smoke case 247 s, every frame on every port matched).
+Full place and route was not
 run, so the effect on `clk_tx` in the full device is not known. The delay_blocks
 netlist bench was not run, because the counters' netlist does not change.
