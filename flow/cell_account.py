@@ -5,6 +5,7 @@ import argparse
 import json
 import re
 import sys
+from pathlib import Path
 from collections import Counter, defaultdict
 
 
@@ -385,31 +386,63 @@ COUNTER_SUBUNITS = {
 CELL_SUFFIX = re.compile(r"_(?:LUT4|TRELLIS_FF|CCU2C|TRELLIS_DPR16X4|PFUMX|L6MUX21|DP16KD)(?:_|\$|$)|\$")
 
 
+GENERATE_PREFIX = re.compile(r"(?:g_\w+\[\d+\]\.)+")
+ASSIGNED = re.compile(r"\s*(?:wire\s*(?:\[[^\]]*\])?\s*)?(\w+)\s*(?:\[[^\]]*\]\s*)*<?=[^=]")
+SOURCE_LINES = {}
+
+
+def source_signal(account, name):
+    # a carry cell's src names the adder's line, and the signal assigned there
+    # names its function better than the neighbour that yosys named the cell after
+    source = account.cells[name].get("attributes", {}).get("src", "")
+    match = re.match(r"(rtl/regs/counters\.v):(\d+)\.", source)
+    if not match:
+        return None
+    path = Path(__file__).resolve().parent.parent / match[1]
+    if path not in SOURCE_LINES:
+        try:
+            SOURCE_LINES[path] = path.read_text().splitlines()
+        except OSError as error:
+            raise AccountError(f"cannot read {path} for the src of {name!r}: {error}")
+    line = int(match[2])
+    if line > len(SOURCE_LINES[path]):
+        raise AccountError(f"src of {name!r} is past the end of {path}")
+    assigned = ASSIGNED.match(SOURCE_LINES[path][line - 1])
+    if not assigned:
+        return None
+    # a signal of a generate block is known by its scope, which the line does not give
+    if any(pattern.match(assigned[1]) for _, pattern in COUNTER_FUNCTIONS):
+        return assigned[1]
+    prefix = GENERATE_PREFIX.match(name[len("u_counters."):])
+    return (prefix[0] if prefix else "") + assigned[1]
+
+
 def counter_function(account, name):
     row = account.unit[name]
     if row in COUNTER_SUBUNITS:
-        return COUNTER_SUBUNITS[row]
+        return COUNTER_SUBUNITS[row], "instance"
     if name.startswith(FEED_PREFIX):
-        name = account.feeds[comb_base(name)[0]][1]
-    signal = CELL_SUFFIX.split(name[len("u_counters."):])[0]
-    for label, pattern in COUNTER_FUNCTIONS:
-        if pattern.match(signal):
-            return label
-    # a carry cell's src gives the line of its adder in counters.v
-    source = account.cells[name].get("attributes", {}).get("src", "") if name in account.cells else ""
-    match = re.match(r"rtl/regs/counters\.v:(\d+)", source)
-    if match:
-        return f"counters.v line {match[1]}"
-    return None
+        name = account.feeds[comb_base(name)[0]][1] + "$CCU2_COMB0"
+    for signal, method in ((source_signal(account, name), "src"),
+                           (CELL_SUFFIX.split(name[len("u_counters."):])[0], "name")):
+        if signal is None:
+            continue
+        for label, pattern in COUNTER_FUNCTIONS:
+            if pattern.match(signal):
+                return label, method
+    return None, None
 
 
 def print_functions(account):
     counts = defaultdict(Counter)
+    methods = Counter()
     for name, row in account.unit.items():
         if not row.startswith("counters"):
             continue
         cell = account.cells[name]
-        label = counter_function(account, name) or "not attributed"
+        label, method = counter_function(account, name)
+        label = label or "not attributed"
+        methods[method] += 1
         if cell["type"] == "TRELLIS_FF":
             counts[label]["ff"] += 1
             continue
@@ -418,7 +451,6 @@ def print_functions(account):
             kind = "feed" if name.startswith(FEED_PREFIX) else "ccu2c"
         counts[label][kind] += 1
     labels = [label for label, _ in COUNTER_FUNCTIONS] + ["counter_rows", "counter_ram", "counter_delay"]
-    labels += sorted(label for label in counts if label not in labels and label != "not attributed")
     labels.append("not attributed")
     print("\n| Counters function | Logic LUT4 | CCU2C cells | Feed cells | DPRAM and RAMW | TRELLIS_COMB | FF |")
     print("|---|---|---|---|---|---|---|")
@@ -432,6 +464,8 @@ def print_functions(account):
             total[key] += value
     print("| total | " + " | ".join(str(total[key]) for key in ["logic", "ccu2c", "feed", "ram", "comb", "ff"])
           + " |")
+    print(f"\nCells placed by instance {methods['instance']}, by the src line {methods['src']}, "
+          f"by the cell name {methods['name']}, not attributed {methods[None]}.")
 
 
 def main():
