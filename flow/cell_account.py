@@ -363,6 +363,12 @@ def print_chains(account):
     print("| all | " + " | ".join(str(sum(table[label][kind] for label in table)) for kind in KINDS) +
           f" | {total['chains']} | {total['ccu2c']} | {total['feeds']} | {total['ccu2c'] + total['feeds']} "
           f"| {total['estimate']} |")
+    read = Counter()
+    for base, (kind, _) in account.feeds.items():
+        if kind == "feed-out":
+            net = bit(account.cells[base + "$CCU2_COMB0"], "F")
+            read[net is not None and account.users[net] > 0] += 1
+    print(f"\nFeed-outs whose carry is read: {read[True]}, whose carry is read by nothing: {read[False]}.")
 
 # counters' own logic by function, from the signal that names each cell
 COUNTER_FUNCTIONS = [
