@@ -42,6 +42,8 @@ UNIT_RULES = [
     (r"u_spi\.", lambda m: "host SPI", "register bus"),
     (r"u_reset\.", lambda m: "reset control", "other"),
     (r"(?:g_port\[[0-5]\]\.|g_tx\[\d+\]\.)?u_rst_[a-z_]+\.", lambda m: "reset stages", "other"),
+    # cells of the top level's generate blocks, which a flat synthesis names there
+    (r"g_(?:port|rx|tx)\[\d+\]\.(?!u_)", lambda m: "top level", "other"),
 ]
 UNIT_RULES = [(re.compile(pattern), row, kind) for pattern, row, kind in UNIT_RULES]
 
