@@ -242,11 +242,12 @@ transmit MACs (17,250 cells) and reset control (1,068 cells in 36 carry chains a
 ## Not run or not checked
 
 Nothing here was placed and routed in the full device except the release's own seed 1,
-so no full-device timing or congestion figure exists for any of the changes above.
-The flat netlists were not simulated. Every flat synthesis of the counters, with or
-without the added `proc`, warns of conflicting drivers (the loop variable `link_index`,
-which three always blocks assign, and 32-bit flops with constant bits), where the
-synthesis with the hierarchy kept warns of none. The warnings were not looked into. The small-adder synthesis was timed out of
-context on the chip transmit port (one seed) and the rewriter (three seeds), not on
-the time unit, counters or receive MACs, and it was not checked for equivalence. The
-LUT-only estimate in the chain table is a model, not a synthesis.
+so no full-device timing or congestion figure exists for any of the changes above. The
+flat netlists were not simulated. Every flat synthesis of the counters, with or
+without the added `proc`, warns of conflicting drivers (the loop variable
+`link_index`, which three always blocks assign, and 32-bit flops with constant bits),
+where the synthesis with the hierarchy kept warns of none. The warnings were not
+looked into. The small-adder synthesis was timed out of context on the chip transmit
+port (one seed) and the rewriter (three seeds), not on the time unit, counters or
+receive MACs, and it was not checked for equivalence. The LUT-only estimate in the
+chain table is a model, not a synthesis.
