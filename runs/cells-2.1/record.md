@@ -80,12 +80,13 @@ one, every MAC row holds six ports).
 | total | 51711 | 12828 | 2292 | 2306 | 3864 | 1932 | 74933 | 43518 | 1932 | 362 | 968 |
 
 On the routed seed 23 every count is the same except the flip-flops without a LUT,
-2,033 in all. The six rewriters hold 44 % of the logic cells and the twelve transmit and receive
-MACs 34 %. Carry cells are 17,426 (23 %), of which 4,598 are the packer's feed cells.
-Distributed RAM takes 5,796 cells. Per memory, in TRELLIS_DPR16X4: `walk_memory` 51 in
-each rewriter (1,836 cells in all), the counter rows' `mem` 96 and 84 (1,080 cells),
-the arrival queues' `ahead` 78, the receive MACs' `stat_queue` 60, the rewriters'
-`body_queue` and `out_queue` 54 each and their `bank_*` arrays 9 to 36 each.
+2,033 in all. The six rewriters hold 44 % of the logic cells and the twelve transmit
+and receive MACs 34 %. Carry cells are 17,426 (23 %), of which 4,598 are the packer's
+feed cells. Distributed RAM takes 5,796 cells. Per memory, in TRELLIS_DPR16X4:
+`walk_memory` 51 in each rewriter (1,836 cells in all), the counter rows' `mem` 96 and
+84 (1,080 cells), the arrival queues' `ahead` 78, the receive MACs' `stat_queue` 60,
+the rewriters' `body_queue` and `out_queue` 54 each and their `bank_*` arrays 9 to 36
+each.
 
 ## Carry chains
 
