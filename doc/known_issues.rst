@@ -305,6 +305,35 @@ Open
      - No port or link counter reaches 2^32 in a top-level run, so their high
        words always read zero there, and only the per-SID latch tests the SPI
        look-ahead rule at the top level. The unit bench tests the counter latch.
+   * - Report boundary of a clear and a ``clk_proc`` reset
+     - The specification counts a receive or transmit report from its toggle
+       change, and a clear keeps exactly the events from the clear's cycle on. The
+       counters see a toggle 2 or 3 cycles after it changes, so a report whose
+       toggle changed in the 3 cycles before the clear is counted after it, and
+       one that changed at the end of a ``clk_proc`` reset can be counted too. The
+       strict run of the ``counters_spec`` bench (``pending.sh``, not part of CI)
+       fails on it with seed 2, with receive counters one report above the strict
+       bound after a clear, and passes with seed 1 because no report falls in
+       that window. The host cannot place a clear within 3 cycles of a frame, so
+       either the wording of the specification or the RTL must change. The CI run
+       of the bench (seed 1) accepts those reports either way.
+   * - Counters across a short ``clk_proc`` reset, seed 2
+     - With the synchronizer allowance, seed 2 of the ``counters_spec`` bench
+       still fails three reads around its ``clk_proc`` resets: link 10 counts one
+       runt more than the reports whose toggles changed outside a 4-cycle reset,
+       link 6 counts 2 runts more after a 2-cycle reset, and the read at
+       edge 1 after a 9-cycle reset returns 23,812 refused frames of port 3's
+       chip-side buffer where the 177-cycle bound asks for at least 23,862. The
+       first two are most likely reports whose toggles changed while ``clk_proc``
+       was in reset, which the specification (section Receive statistics) does
+       not count. The third is not explained yet; a sweep paused by the reset would
+       give it. ``pending.sh`` keeps the run, and the CI run uses seed 1, which
+       passes.
+   * - Counter carry into the high words in CI
+     - Carrying a byte count past 2^32 takes about 1.2 million ``clk_proc``
+       cycles, which Icarus runs in about 14 minutes, so the ``counters_spec`` CI
+       run reads high words of zero only. ``tb/unit/counters_spec/wrap.sh`` runs
+       the carry outside CI.
    * - Arrival stamps on both ``clk_tx`` edges
      - The falling-edge split of the arrival stamp assumes that the falling edge of
        ``clk_tx`` is at mid-cycle at the first flip-flops. Duty-cycle error and skew

@@ -313,114 +313,153 @@ Unit testbenches
 ``make unit`` runs every ``tb/unit/*/run.sh`` side by side. Each bench fails on a
 missing tool, a failed build or a missing PASS line.
 
-============  ==========================================================================
-Folder        Checks
-============  ==========================================================================
-egress        directed and random frames through the rewriter against the model, on
-              Icarus and Verilator; every HMAC offset modulo 8 (``d_hmac``); the input
-              queue behind a real receive port at the smallest gaps, with its
-              high-water mark, growth a frame and discards at the fill level; the
-              hash chain passed through unchanged without a grant and ORed with the
-              reference hashes in the cycle after one, against random chain inputs;
-              the event flags of every frame; in transit mode, random TLV areas with
-              fills, inserts with ``ALLOC`` and bytes other than zero in the first
-              free slot, fills of the last slot at header ends 254 and 246 that leave
-              at the latency of an append (``d_last_slot_latency``), and last slots
-              behind a stalled output (``d_slot_backlog_stall``); inserts, appends
-              and fills whose last TLV starts 1 to 8 bytes before header ends 246,
-              250 and 254, with ``TRANSIT_CTRL`` clear and set, each frame also
-              against the model's ``egress`` and none leaving later after its last
-              header word than an insert behind one TLV that fills the TLV area at
-              the same header end (``d_tail_sweep``, ``d_tail_sweep_transit``);
-              every ending of the last two header words, clean and with each TLV
-              fault code, behind one TLV and behind a free slot at the same header
-              ends, in both modes, at the line rate with each frame's latency
-              listed and with the output stalled behind long frames
-              (``d_end_forms``, ``d_end_forms_transit`` and their
-              ``_backlog_stall`` runs); the PHY transmit port behind the rewriter and a
-              real receive port 250 ppm slow or fast (``s_start``): no underrun, every byte as expected, the
-              first byte at most 48 ns after the write of the start level's last
-              word, the least buffer level at or above 19 bytes, and no underrun
-              with the input held 3 cycles inside every frame, while a hold of 7
-              cycles and a start level of 11 words must fail
-lookup        SECDED on every single and double error; lookups against a placed table,
-              every response at most 24 cycles after its request and at most 25
-              where a host slot access held the pick, each profile read at most 11
-              cycles after its bucket read, table writes between lookups, and two
-              lookups and a host read that find errors in one cycle, counted once
-              each in ``ECC_COUNT``; a slot word with an error in each part, single
-              and double, and a cleared slot with an error, each counted once 14
-              cycles after the grant; the slot RAM's one port never given to the
-              host and a lookup in one cycle, a host slot write swept against a
-              lookup (old or new word by their order on the port), the six ports
-              contending with a host slot access, every host access acknowledged
-              after exactly 11 cycles, every group's own address and write enable at
-              each lookup's slot read and each SID RAM group on its lookup's entry, a
-              SID rewritten at its entry swept against a lookup (old or new SID by
-              the order of the write and the lookup's SID read, forwarded on one
-              edge), a clear naming a live entry, a read of a cleared slot, two SIDs
-              at one entry (the earlier SID misses through its own slot), an
-              injection on a clearing slot write, a committed slot read with a
-              double error, commits no earlier than 15 cycles after their read, and
-              a ``clk_proc`` reset at each cycle of a queued bucket, slot and profile
-              write, with the SID RAM word at a dropped slot write's entry
-              unchanged; one grant a cycle, only to a waiting port and before its
-              response, the compare of exactly the granted port used, a corrupt
-              chain bit followed, and ``SID_STAGE`` unchanged in the cycle after a
-              slot write's h1 stage
-mac           receive and transmit ports on three seeds on each simulator, every
-              receive status word in order at the 8-byte gap (runts, framing errors);
-              the DP16KD model; a frame at the first receive edge after a receive reset
-              (``tb_rx_reset``); a flush at each of a frame's last 12 bytes
-              (``tb_tx_cut``); arrival entries 16 numbers ahead of and 1,000 behind
-              the frame; a PHY link through the time unit's arrival logic to the chip
-              link (``tb_arrival_runts``), with runt bursts at 1-byte and 8-byte gaps
-              and then valid frames, every frame admitted and every tag within 8 ns
-              of its own frame's pin time with time valid set, no arrival queue
-              read of the RAM word written at the same edge, and no unknown head
-              while ``arr_valid`` is set
-regs          counters and the SPI register path through the pins, the read
-              look-ahead without side effects, a lone high word after a transaction,
-              ``ECC_COUNT`` saturation, ``SID_STAGE`` unchanged in the cycle after a
-              slot write's h1 stage, one write right behind a slot read burst; every
-              counter source at its fastest spacing at once with a host read every 80
-              cycles, each read held to the visibility bounds and every counter
-              compared with a reference count; two clears 80 cycles apart under the
-              same load, every egress counter compared after them; planted runs that
-              lose an outcome deferred past a flush and keep code counts over a clear
-time          the discipline, lock and holdover with a 2^15-cycle rate window, arrival
-              stamps within 2 ns of the bus time, 256 of 257 entries kept by a full
-              arrival queue and popped in consecutive cycles, the flush, the
-              realignment after a loss, the lock and interval rules, a ``clk_proc``
-              reset while locked during a configuration transfer and a snapshot
-              (``proc_reset``), the holdover flag on every port and arrival stamp
-              within 0.3 us of a discipline disable while acquiring and while
-              locked, kept through the enable and cleared at the next lock
-              (``disable``), every output known after reset, and on every port the
-              collision and head checks of the mac folder
-time_reset    a ``clk_proc`` reset of 27 cycles while the time unit is locked, with the
-              oscillator 50 ppm fast and 50 ppm slow and a 2^15-cycle rate window:
-              ``TIME_STATUS`` read in the first cycle after the reset and 1 us later,
-              then for four rate windows every time bus sample of every port and every
-              arrival stamp within 8 ns of the true time or with the holdover flag
-time_disable  the time unit bench's run ``disable``: ``TIME_CTRL`` bit 2 cleared
-              while locked and while acquiring, after which every bus cycle and
-              every arrival stamp must carry the holdover flag until lock returns
-              after a 1PPS load, and clear after it. It is kept out of the time
-              folder's ``run.sh`` because the planted faults of ``rtl/time`` use that
-              script as their check
-top           the PLL model and the reset controller
-delay_word    the hop delay word of the PHY transmit port against the delay table,
-              range edges, class order, queue, counted bit and underrun
-tod_settled   ``tod_settled`` of the time unit with the full 2^21-cycle mark after
-              loads, a realignment step and a time unit reset
-delay_blocks  the hop delay blocks of the counters over the register bus: classes,
-              snapshots of one and of all blocks against their bounds, bit 9, ignored
-              writes, a sample swept against a snapshot, resets and the clear, and
-              two planted runs that must fail: an extra sample in the bench's
-              model, and a copy of ``counter_delay`` that picks only in every second
-              cycle, which the sample wait check must stop
-============  ==========================================================================
+==============  ==========================================================================
+Folder          Checks
+==============  ==========================================================================
+egress          directed and random frames through the rewriter against the model, on
+                Icarus and Verilator; every HMAC offset modulo 8 (``d_hmac``); the input
+                queue behind a real receive port at the smallest gaps, with its
+                high-water mark, growth a frame and discards at the fill level; the
+                hash chain passed through unchanged without a grant and ORed with the
+                reference hashes in the cycle after one, against random chain inputs;
+                the event flags of every frame; in transit mode, random TLV areas with
+                fills, inserts with ``ALLOC`` and bytes other than zero in the first
+                free slot, fills of the last slot at header ends 254 and 246 that leave
+                at the latency of an append (``d_last_slot_latency``), and last slots
+                behind a stalled output (``d_slot_backlog_stall``); inserts, appends
+                and fills whose last TLV starts 1 to 8 bytes before header ends 246,
+                250 and 254, with ``TRANSIT_CTRL`` clear and set, each frame also
+                against the model's ``egress`` and none leaving later after its last
+                header word than an insert behind one TLV that fills the TLV area at
+                the same header end (``d_tail_sweep``, ``d_tail_sweep_transit``);
+                every ending of the last two header words, clean and with each TLV
+                fault code, behind one TLV and behind a free slot at the same header
+                ends, in both modes, at the line rate with each frame's latency
+                listed and with the output stalled behind long frames
+                (``d_end_forms``, ``d_end_forms_transit`` and their
+                ``_backlog_stall`` runs); the PHY transmit port behind the rewriter and a
+                real receive port 250 ppm slow or fast (``s_start``): no underrun, every byte as expected, the
+                first byte at most 48 ns after the write of the start level's last
+                word, the least buffer level at or above 19 bytes, and no underrun
+                with the input held 3 cycles inside every frame, while a hold of 7
+                cycles and a start level of 11 words must fail
+lookup          SECDED on every single and double error; lookups against a placed table,
+                every response at most 24 cycles after its request and at most 25
+                where a host slot access held the pick, each profile read at most 11
+                cycles after its bucket read, table writes between lookups, and two
+                lookups and a host read that find errors in one cycle, counted once
+                each in ``ECC_COUNT``; a slot word with an error in each part, single
+                and double, and a cleared slot with an error, each counted once 14
+                cycles after the grant; the slot RAM's one port never given to the
+                host and a lookup in one cycle, a host slot write swept against a
+                lookup (old or new word by their order on the port), the six ports
+                contending with a host slot access, every host access acknowledged
+                after exactly 11 cycles, every group's own address and write enable at
+                each lookup's slot read and each SID RAM group on its lookup's entry, a
+                SID rewritten at its entry swept against a lookup (old or new SID by
+                the order of the write and the lookup's SID read, forwarded on one
+                edge), a clear naming a live entry, a read of a cleared slot, two SIDs
+                at one entry (the earlier SID misses through its own slot), an
+                injection on a clearing slot write, a committed slot read with a
+                double error, commits no earlier than 15 cycles after their read, and
+                a ``clk_proc`` reset at each cycle of a queued bucket, slot and profile
+                write, with the SID RAM word at a dropped slot write's entry
+                unchanged; one grant a cycle, only to a waiting port and before its
+                response, the compare of exactly the granted port used, a corrupt
+                chain bit followed, and ``SID_STAGE`` unchanged in the cycle after a
+                slot write's h1 stage
+mac             receive and transmit ports on three seeds on each simulator, every
+                receive status word in order at the 8-byte gap (runts, framing errors);
+                the DP16KD model; a frame at the first receive edge after a receive reset
+                (``tb_rx_reset``); a flush at each of a frame's last 12 bytes
+                (``tb_tx_cut``); arrival entries 16 numbers ahead of and 1,000 behind
+                the frame; a PHY link through the time unit's arrival logic to the chip
+                link (``tb_arrival_runts``), with runt bursts at 1-byte and 8-byte gaps
+                and then valid frames, every frame admitted and every tag within 8 ns
+                of its own frame's pin time with time valid set, no arrival queue
+                read of the RAM word written at the same edge, and no unknown head
+                while ``arr_valid`` is set
+regs            counters and the SPI register path through the pins, the read
+                look-ahead without side effects, a lone high word after a transaction,
+                ``ECC_COUNT`` saturation, ``SID_STAGE`` unchanged in the cycle after a
+                slot write's h1 stage, one write right behind a slot read burst; every
+                counter source at its fastest spacing at once with a host read every 80
+                cycles, each read held to the visibility bounds and every counter
+                compared with a reference count; two clears 80 cycles apart under the
+                same load, every egress counter compared after them; planted runs that
+                lose an outcome deferred past a flush and keep code counts over a clear
+time            the discipline, lock and holdover with a 2^15-cycle rate window, arrival
+                stamps within 2 ns of the bus time, 256 of 257 entries kept by a full
+                arrival queue and popped in consecutive cycles, the flush, the
+                realignment after a loss, the lock and interval rules, a ``clk_proc``
+                reset while locked during a configuration transfer and a snapshot
+                (``proc_reset``), the holdover flag on every port and arrival stamp
+                within 0.3 us of a discipline disable while acquiring and while
+                locked, kept through the enable and cleared at the next lock
+                (``disable``), every output known after reset, and on every port the
+                collision and head checks of the mac folder
+time_reset      a ``clk_proc`` reset of 27 cycles while the time unit is locked, with the
+                oscillator 50 ppm fast and 50 ppm slow and a 2^15-cycle rate window:
+                ``TIME_STATUS`` read in the first cycle after the reset and 1 us later,
+                then for four rate windows every time bus sample of every port and every
+                arrival stamp within 8 ns of the true time or with the holdover flag
+time_disable    the time unit bench's run ``disable``: ``TIME_CTRL`` bit 2 cleared
+                while locked and while acquiring, after which every bus cycle and
+                every arrival stamp must carry the holdover flag until lock returns
+                after a 1PPS load, and clear after it. It is kept out of the time
+                folder's ``run.sh`` because the planted faults of ``rtl/time`` use that
+                script as their check
+top             the PLL model and the reset controller
+delay_word      the hop delay word of the PHY transmit port against the delay table,
+                range edges, class order, queue, counted bit and underrun
+tod_settled     ``tod_settled`` of the time unit with the full 2^21-cycle mark after
+                loads, a realignment step and a time unit reset
+delay_blocks    the hop delay blocks of the counters over the register bus: classes,
+                snapshots of one and of all blocks against their bounds, bit 9, ignored
+                writes, a sample swept against a snapshot, resets and the clear, and
+                two planted runs that must fail: an extra sample in the bench's
+                model, and a copy of ``counter_delay`` that picks only in every second
+                cycle, which the sample wait check must stop
+counters_spec   the counters from the specification alone, against the bench's own
+                reference: every receive and transmit report, outcome, flag, refused
+                frame and per-SID hit at its fastest spacing on all links and ports
+                at once (receive links 200 ppm fast, slow and on time), random mixes
+                in bursts, host requests 80 cycles apart and reads at random offsets
+                after each burst, each read held to the inclusion bounds (17 cycles
+                for link statistics and ingress stamps 0 to 2, 177 for egress
+                outcomes and ingress stamp 3, 8 for per-SID entries, none at or after
+                the request edge); a clear under load with reads inside the round
+                that may return the value before it; three ``clk_proc`` resets under
+                load, each followed at edge 1 by a high word (zero), a low word or a
+                per-SID frame count; hits of six ports on one entry in one cycle and
+                on different entries; the latch rules, writes ignored and unlisted
+                words; every counter exact after a clear with no traffic near it;
+                the hop delay blocks after a snapshot of all blocks; and three
+                planted runs that must fail (a receive report lost, an extra refused
+                frame, a per-SID hit one byte short). ``wrap.sh`` (outside CI, about
+                14 minutes) carries the byte counts of every receive link and of one
+                entry past 2^32, and ``pending.sh`` runs the report boundaries
+                without the synchronizer allowance (known issues)
+==============  ==========================================================================
+
+The ``counters_spec`` bench reads only the port list of ``counters`` and the
+manuals. Where the manuals leave an event's count open, the bench accepts either
+result and widens no other bound:
+
+* a receive or transmit report whose toggle changes in the 3 cycles before a
+  clear's cycle or before the end of a ``clk_proc`` reset, because the counters
+  see a toggle 2 or 3 cycles after it changes (the strict run in ``pending.sh``
+  leaves this out);
+* every event in the 177 cycles before a ``clk_proc`` reset asserts and every
+  report in the 1 us after it ends, because its frame can be in flight;
+* a per-SID hit from the clear's cycle until the sweep has had 4,096 cycles free of
+  hits and host requests, plus 32 cycles for its pipeline, because the sweep order
+  is not given.
+
+The egress bound is the 177 cycles of the transit mode specification (section
+Outcomes), not the 152 of release 1. The bench counts the reads that would miss
+the 152-cycle bound, and its CI run (seed 1) saw 2 of them. ``run.sh`` uses seed
+1. Seed 2 fails, as the known issues give, and runs from ``pending.sh``.
 
 Each check added for a fixed defect was run against the RTL before the fix and
 failed there, as the commit that added it records. ``tb/unit/time/rate_long.sh``

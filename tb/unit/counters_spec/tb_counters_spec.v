@@ -1134,6 +1134,15 @@ module tb_counters_spec;
             for (burst = 0; burst < 4; burst = burst + 1)
                 read_counter(EGRESS_ID + 28 * random_below(6) + random_below(28), 1'b0);
             random_reads(30);
+
+            // every link's frame counts once the round after the clear has settled
+            sync_mode = MODE_OFF;
+            async_mode = MODE_OFF;
+            wait_cycles(300);
+            for (burst = 0; burst < 12; burst = burst + 1) begin
+                read_counter(LINK_ID + 12 * burst, 1'b0);
+                read_counter(LINK_ID + 12 * burst + 8, 1'b0);
+            end
             random_bursts(6);
         end
 
