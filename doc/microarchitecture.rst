@@ -776,6 +776,23 @@ buffer to the chip-side transmitter. A flush sets ``written_ptr``, ``read_ptr`` 
 read in flight is discarded. The slots start at zero from the configuration,
 because the head is read while the queue is empty.
 
+The counter adds the increment to the low nine nanosecond bits and the fraction
+as one 41-bit sum. The clock enables of the upper 21 nanosecond bits and of the
+seconds are taken straight from the carry chain, each as the carry out of its own
+copy of that sum with one or two more bit positions on top. A position that holds
+``load`` against a constant 1 generates the enable on a load and otherwise passes
+the carry. For the seconds, a position that holds ``upper_last`` against a 0 below
+it passes the carry only in the last 512 ns of the second. No LUT stands between
+the sum and the 70 enables. The fraction carry that the phase step needs is
+recovered from bit 32 of the sum.
+
+``time_dist`` registers the wrap of its bus sum (``wrap_2``) with the sum itself.
+It is taken from the carry out of the sum's low nine bits, which picks one of two
+compares of ``ns_1[29:9]``, with 10^9/512 and with 10^9/512 - 1. The wrap stage is
+then one multiplexer in front of each of its 78 registers. The counter and the
+distribution are proved equal to a reference time (verification manual, section
+Unit testbenches).
+
 The counter's ``step`` register (the integer part of the last increment) resets to
 zero, as after a load, so that the phase modulo 100 trails the nanoseconds by one
 cycle from the first edge after reset. A reset value of 8 would put the phase level

@@ -397,7 +397,8 @@ time          the discipline, lock and holdover with a 2^15-cycle rate window, a
               within 0.3 us of a discipline disable while acquiring and while
               locked, kept through the enable and cleared at the next lock
               (``disable``), every output known after reset, and on every port the
-              collision and head checks of the mac folder
+              collision and head checks of the mac folder; the proof of the time
+              counter and bus below
 time_reset    a ``clk_proc`` reset of 27 cycles while the time unit is locked, with the
               oscillator 50 ppm fast and 50 ppm slow and a 2^15-cycle rate window:
               ``TIME_STATUS`` read in the first cycle after the reset and 1 us later,
@@ -435,6 +436,18 @@ have it. ``tb/unit/delay_blocks/prove.sh`` proves the same bound on the logic th
 synthesis builds, by k-induction with SymbiYosys, for a port's counted changes 10
 and 9 cycles apart, and checks that the proof's assertion fails on the copy that
 picks in every second cycle. It runs outside CI, for about 20 minutes.
+
+``tb/unit/time/prove.sh``, run at the end of the time folder's ``run.sh``, proves
+by k-induction (depth 6) that ``time_counter`` and ``time_dist`` equal a reference
+time in ``time_bus_check.sv``, which keeps the nanoseconds and fraction as one sum
+wrapped at 10^9. The counter's seconds, nanoseconds, fraction, ``frac_late`` and
+``phase_late`` must equal the reference in every cycle, and every port's bus
+(both sides, with the three flags) the reference time four increments ahead of
+the counter, four edges later. The proof assumes loads inside the second with
+their phase modulo 100, as the core prepares them, and increments below 15 ns,
+which the 4-bit phase step needs. The script then plants a bus wrap that misses
+the carry of the low nine bits, and a bounded run of 12 steps must fail. It takes
+about a minute.
 
 Holdover runs
 -------------

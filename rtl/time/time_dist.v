@@ -69,7 +69,18 @@ module time_dist #(
     reg  [47:0] sec_next_2;
     reg  [29:0] ns_2;
     reg  [2:0]  flags_2;
+    reg         wrap_2;
     assign ns_sum = {ns_1, 1'b1} + {24'd0, ahead_ns_1, carry_1};
+
+    // The sum is below 10^9 + 512, so it has passed the second exactly when its
+    // upper bits equal 10^9 / 512. The wrap is registered with the sum, from the
+    // carry out of its low nine bits and two compares on ns_1, because the compare
+    // on ns_2 ahead of the 78 multiplexers of the next stage set a worst path.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [10:0] low_sum = {1'b0, ns_1[8:0], 1'b1} + {3'd0, ahead_ns_1, carry_1};
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        at_last = (ns_1[29:9] == UPPER_BILLION - 21'd1);
+    wire        at_wrap = (ns_1[29:9] == UPPER_BILLION);
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -77,20 +88,20 @@ module time_dist #(
             sec_next_2 <= 48'd0;
             ns_2       <= 30'd0;
             flags_2    <= 3'b000;
+            wrap_2     <= 1'b0;
         end else begin
             sec_2      <= sec_1;
             sec_next_2 <= sec_next_1;
             ns_2       <= ns_sum[30:1];
             flags_2    <= flags_1;
+            wrap_2     <= low_sum[10] ? at_last : at_wrap;
         end
     end
 
-    // wrap into the seconds: the sum is below 10^9 + 512, so the upper bits
-    // equal 10^9 / 512 exactly when it has passed the second
+    // wrap into the seconds
     reg  [47:0] sec_3;
     reg  [29:0] ns_3;
     reg  [2:0]  flags_3;
-    wire        wrap = (ns_2[29:9] == UPPER_BILLION);
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -98,8 +109,8 @@ module time_dist #(
             ns_3    <= 30'd0;
             flags_3 <= 3'b000;
         end else begin
-            sec_3   <= wrap ? sec_next_2 : sec_2;
-            ns_3    <= wrap ? {21'd0, ns_2[8:0]} : ns_2;
+            sec_3   <= wrap_2 ? sec_next_2 : sec_2;
+            ns_3    <= wrap_2 ? {21'd0, ns_2[8:0]} : ns_2;
             flags_3 <= flags_2;
         end
     end

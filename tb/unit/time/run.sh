@@ -1,6 +1,7 @@
 #!/bin/sh
-# Time unit testbench on Icarus. --long adds the 2 ms holdover runs, lock at
-# +/-100 ppm and the time-of-day UART at its real bit rate.
+# Time unit testbench on Icarus, then the proof of the time counter and bus.
+# --long adds the 2 ms holdover runs, lock at +/-100 ppm and the time-of-day UART
+# at its real bit rate.
 # Usage: tb/unit/time/run.sh [--long]
 set -eu
 
@@ -73,6 +74,14 @@ if [ "${1:-}" = "--long" ]; then
     run tb.vvp uart_full_rate +TEST=uart
 fi
 wait
+
+# counter and bus against the reference time, a proof of about a minute
+names="$names prove"
+if sh "$root/tb/unit/time/prove.sh" > "$out/prove.log" 2>&1; then
+    echo "prove: PASS" > "$out/prove.result"
+else
+    echo "prove: FAIL, see $out/prove.log" > "$out/prove.result"
+fi
 
 status=0
 for name in $names; do
