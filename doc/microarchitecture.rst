@@ -739,42 +739,51 @@ and not as arrivals.
 
 Each queue keeps its 256 entries of 52 bits in two ``ebr_512x36`` block RAMs, the
 lower 36 bits in one and the upper 16 in the other, both written and read in
-``clk_tx``. Only words 0 to 255 are used, and the six queues take 12 EBRs. A small
-prefetch stage hides the two-edge read of the RAM (address register and output
-register) from ``mac_tx``:
+``clk_tx``. Only words 0 to 255 are used, and the six queues take 12 EBRs. The
+head entry is the RAMs' output register, and the entry behind it waits in their
+read latch, so no entry is held outside the block RAMs. The read enable (CEB)
+loads the latch from the word at ``fetch_ptr``, and the output enable (OCEA and
+OCEB together, one for each half of the word) loads the output register from the
+latch:
 
 =================  ==========================================================
 Register           Use
 =================  ==========================================================
 ``write_ptr``      next word to write, 9 bits with the wrap bit
-``written_ptr``    ``write_ptr`` one edge later
-``fetch_ptr``      next word to read into the prefetch slots
-``read_ptr``       oldest entry not yet popped, the full test uses it
-``fetch_1``        read in the RAM's address register
-``fetch_2``        read in the RAM's output register
-``ahead``          four slots of 52 bits in distributed RAM
-``ahead_count``    slots holding an entry, the head is valid when nonzero
+``written_ptr``    ``write_ptr`` two edges later
+``fetch_ptr``      next word to read into the latch
+``read_ptr``       the head's word, the full test uses it
+``latched``        the latch holds the entry behind the head
+``head_held``      the output register holds the head, ``arr_valid``
 =================  ==========================================================
 
-A read is started when ``fetch_ptr`` differs from ``written_ptr`` and the slots
-together with the reads in flight number fewer than four. A word is therefore read
-two edges after its write at the earliest, and no read meets the write of the same
-word at one edge, which the EBR leaves undefined. One edge would do in the device.
-The second keeps the DP16KD model of the testbenches, which compares real times,
-from taking a read one period after the write for a collision by a rounding error.
-With one edge, the ``holdover_plus50`` run of the time unit bench saw unknown heads
-from 1.79 ms on (working tree over 3349e40). The read enable is held low when no
-read is started, because with it tied high the RAM would read the word under
-``write_ptr`` as the queue fills from empty.
+A pop is taken while ``head_held`` is set. The output enable (``advance``) is
+asserted while the latch holds an entry and the head is empty or taken, and a read
+(``fetch``) is started while ``fetch_ptr`` differs from ``written_ptr`` and the
+latch is empty or advancing. A pop with an entry latched therefore shows the next
+entry at the next edge, and a pop in every cycle is carried without a gap. A word
+is read two edges after its write at the earliest, and no read meets the write of
+the same word at one edge, which the EBR leaves undefined. One edge would do in
+the device. The second keeps the DP16KD model of the testbenches, which compares
+real times, from taking a read one period after the write for a collision by a
+rounding error. With one edge, the ``holdover_plus50`` run of the time unit bench
+saw unknown heads from 1.79 ms on (working tree over 3349e40). The read enable is
+held low when no read is started, because with it tied high the RAM would read the
+word under ``write_ptr`` as the queue fills from empty. The latched word is never
+written, because the full test counts from ``read_ptr``.
 
-Four slots carry one pop a cycle without a gap, and the pop does not reach the read
-enable. The head is the slot under ``ahead_read``, and ``arr_valid`` comes from a
-register. An entry pushed into an empty queue is at the head five ``clk_tx`` edges
-after the push, far sooner than its frame can cross the receive FIFO and the frame
-buffer to the chip-side transmitter. A flush sets ``written_ptr``, ``read_ptr`` and
-``fetch_ptr`` to ``write_ptr`` and empties the slots and both read stages, so a
-read in flight is discarded. The slots start at zero from the configuration,
-because the head is read while the queue is empty.
+An entry pushed into an empty queue is at the head four ``clk_tx`` edges after the
+push, far sooner than its frame can cross the receive FIFO and the frame buffer to
+the chip-side transmitter. A flush sets ``written_ptr``, ``read_ptr`` and
+``fetch_ptr`` to ``write_ptr`` and clears ``latched`` and ``head_held``, so a read
+in flight is discarded. The output register starts at zero from the
+configuration, because the head is read while the queue is empty.
+
+The pop now reaches both enables, whose setup times (0.26 ns for CEB and 0.20 ns
+for OCEB in the speed grade 8 tables of nextpnr) stand where a flip-flop's stood,
+and the head leaves the output register 0.72 ns after the edge. The four prefetch
+slots of 52 bits in distributed RAM that this replaces took 13 TRELLIS_DPR16X4 a
+queue (78 logic cells).
 
 The counter adds the increment to the low nine nanosecond bits and the fraction
 as one 41-bit sum. The clock enables of the upper 21 nanosecond bits and of the
