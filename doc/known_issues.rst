@@ -153,27 +153,18 @@ Open
        full-size case ``live_update_full`` (4,096 SIDs, removals and additions at
        full load) and the long rate cases on the new storage.
    * - Time unit out of context
-     - ``flow/ooc_time.sh`` gives 177.18, 175.41 and 168.10 MHz on seeds 1 to 3 for
-       the release's time unit (files of bc75328), above the 167 MHz bar, seed 3 by
-       1.4 MHz. With the 256-entry queues in block RAM but before their entry
-       register and the three load parts (255bd86), seed 1 gave 163.32 MHz, below
-       the bar, its worst path the distribution's fraction sum. The spread between
-       seeds is about 9 MHz, so a seed can fall below the bar. With transit mode's
-       ``tod_settled`` (merged tree before 7fbfcce) seed 2 gave 166.06 MHz, its
-       worst path the rate unit's start from a compare on the edge counter, which
-       7fbfcce registers. Seeds 1 to 3 then give 184.6, 169.1 and 165.6 MHz: seed 3
-       misses the bar by 1.1 MHz on the time counter's 42-bit fraction carry into
-       its wrap (2.70 ns logic, 3.34 ns route), a path that transit mode does not
-       change. With the holdover flag on a discipline disable (456a62c) seeds 1 to
-       3 give 177.0, 178.5 and 153.9 MHz, seed 3 12.8 MHz below the bar on the same
-       path with 3.80 ns of route. Seeds 4 to 9, run on both commits to tell the
-       change from the placement spread, give means over nine seeds of 167.8 MHz
-       before and 168.0 MHz after (``runs/ooc-time``). With each port's final time
-       bus register copied for each side's transmit MAC (b5eb893), seeds 1 to 3
-       give 172.92, 160.13 and 163.08 MHz, seeds 2 and 3 below the bar on the
-       distribution's fraction and nanosecond sums (6.24 and 6.13 ns, 4 LUT levels
-       and 3.3 to 3.6 ns of route), which the copy does not change but whose
-       outputs now feed twelve registers in place of six. Not attempted further.
+     - ``flow/ooc_time.sh`` gives 180.93, 171.88 and 182.65 MHz for ``clk_tx`` on
+       seeds 1 to 3 (commit 8985683), above the 167 MHz bar, and seeds 4 to 9 give
+       168.52 to 185.74 MHz (``runs/ooc-time``). Before it, seeds 2 and 3 missed the
+       bar at 160.13 and 163.08 MHz. The misses were given to the distribution's
+       sums, whose net names the path carries, but on every seed the path ran from
+       the time counter's 42-bit low sum through three LUTs into its upper bits.
+       The enables of the upper bits and seconds now come out of the carry chain,
+       and the distribution registers its wrap with its sum. The margin of seed 2
+       is 5.2 MHz and of seed 8 1.9 MHz, on ``time_core``'s load selection (six
+       LUTs), which was not changed, and the spread between seeds is about 17 MHz,
+       so another seed can still fall below the bar. The full device was not placed
+       again with the change.
    * - Rewriter out of context
      - ``flow/ooc_rewriter.sh`` gave 120.67, 118.84 and 106.77 MHz on seeds 1 to 3
        (commit e5dbd66), seed 3 below the 110 MHz bar that the script sets for the
