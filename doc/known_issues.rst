@@ -165,6 +165,21 @@ Open
        LUTs), which was not changed, and the spread between seeds is about 17 MHz,
        so another seed can still fall below the bar. The full device was not placed
        again with the change.
+   * - Arrival queue head in block RAM, not reviewed
+     - Each arrival queue holds its head in the output register of its block RAMs
+       and the entry behind it in their read latch (microarchitecture manual,
+       section Time unit), in place of four prefetch slots in distributed RAM. The
+       synthesized time unit falls from 4,431 to 3,838 logic cells after packing
+       (78 TRELLIS_DPR16X4 and 123 LUT4 fewer) and from 3,535 to 3,493 flip-flops,
+       and ``flow/ooc_time.sh`` gives 181.75, 171.91 and 171.70 MHz on seeds 1 to 3,
+       seed 3 on a queue's read enable (six LUTs from ``fetch_ptr``). The change
+       has not been through a design review with the specification. The pop from
+       the chip transmit MAC now reaches the RAMs' read and output enables, and the
+       head leaves the RAM's output register for that MAC, two paths that cross
+       the device and that the unit's out-of-context run does not time, because
+       they end at its ports. The full device was not placed with the change. The
+       behaviour of the output enable in 36-bit mode is taken from the DP16KD
+       model of the testbenches and was not tried on a device.
    * - Rewriter out of context
      - ``flow/ooc_rewriter.sh`` gave 120.67, 118.84 and 106.77 MHz on seeds 1 to 3
        (commit e5dbd66), seed 3 below the 110 MHz bar that the script sets for the

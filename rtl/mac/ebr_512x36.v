@@ -8,13 +8,14 @@ module ebr_512x36 (
 
     input  wire        read_clk,
     input  wire        read_en,
+    input  wire        read_out_en,
     input  wire [8:0]  read_addr,
     output wire [35:0] read_data
 );
 
-    // The pins are tied as synth_ecp5 ties them for an inferred 36-bit RAM. OCEA and
-    // RSTA are tied like OCEB and RSTB, because in this mode port B also reads the
-    // DOA half.
+    // The pins are tied as synth_ecp5 ties them for an inferred 36-bit RAM, but for
+    // the output register's enable. OCEA takes it with OCEB, and RSTA is tied like
+    // RSTB, because in this mode port B also reads the DOA half.
     DP16KD #(
         .DATA_WIDTH_A(36),
         .DATA_WIDTH_B(36),
@@ -29,7 +30,7 @@ module ebr_512x36 (
         .GSR("AUTO")
     ) ram (
         // write port, ADA3 to ADA0 are the byte enables
-        .CLKA(write_clk), .CEA(write_en), .WEA(1'b1), .OCEA(1'b1), .RSTA(1'b0),
+        .CLKA(write_clk), .CEA(write_en), .WEA(1'b1), .OCEA(read_out_en), .RSTA(1'b0),
         .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
         .ADA13(write_addr[8]), .ADA12(write_addr[7]), .ADA11(write_addr[6]),
         .ADA10(write_addr[5]), .ADA9(write_addr[4]), .ADA8(write_addr[3]),
@@ -49,7 +50,7 @@ module ebr_512x36 (
         .DIB2(write_data[20]), .DIB1(write_data[19]), .DIB0(write_data[18]),
 
         // read port
-        .CLKB(read_clk), .CEB(read_en), .WEB(1'b0), .OCEB(1'b1), .RSTB(1'b0),
+        .CLKB(read_clk), .CEB(read_en), .WEB(1'b0), .OCEB(read_out_en), .RSTB(1'b0),
         .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
         .ADB13(read_addr[8]), .ADB12(read_addr[7]), .ADB11(read_addr[6]),
         .ADB10(read_addr[5]), .ADB9(read_addr[4]), .ADB8(read_addr[3]),

@@ -170,7 +170,7 @@ module mac_tx #(
         end
     endfunction
 
-    // the queue head is registered here because it comes from the time unit's LUT RAM
+    // the queue head is registered here because it comes from the time unit's block RAM
     // across the device, so a pop is seen two cycles later
     always @(posedge clk) begin
         arr_valid_q <= arr_valid;

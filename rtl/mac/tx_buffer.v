@@ -163,6 +163,7 @@ module tx_buffer #(
                 .write_data(in_data),
                 .read_clk(tx_clk),
                 .read_en(1'b1),
+                .read_out_en(1'b1),
                 .read_addr(rd_addr[8:0]),
                 .read_data(bank_out[b])
             );

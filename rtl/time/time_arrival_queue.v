@@ -73,54 +73,42 @@ module time_arrival_queue (
     // A read starts only below written_ptr, two edges behind write_ptr, so no word
     // is read at the edge that writes it or at the next. One edge would do in the
     // device, and the second keeps the DP16KD model, which compares real times,
-    // from taking a read one period after its write for a collision. Four slots
-    // ahead of the two-edge RAM read keep one pop a cycle going.
+    // from taking a read one period after its write for a collision. The head is
+    // the RAMs' output register and the entry behind it waits in their read latch.
     reg  [8:0]  written_0;
     reg  [8:0]  written_ptr;
-    reg         fetch_1;
-    reg         fetch_2;
-    reg  [2:0]  ahead_count;
-    wire        fetch = (fetch_ptr != written_ptr) && !flush_2
-                        && (ahead_count + fetch_1 + fetch_2 < 3'd4);
+    reg         latched;
+    reg         head_held;
+    wire        take    = pop && head_held;
+    wire        advance = latched && (!head_held || take);
+    wire        fetch   = (fetch_ptr != written_ptr) && !flush_2 && (!latched || advance);
     wire [71:0] ram_data;
 
     ebr_512x36 u_ram_low (
-        .write_clk  (clk),
-        .write_en   (push_3),
-        .write_addr ({1'b0, write_addr_3}),
-        .write_data (entry_3[35:0]),
-        .read_clk   (clk),
-        .read_en    (fetch),
-        .read_addr  ({1'b0, fetch_ptr[7:0]}),
-        .read_data  (ram_data[35:0])
+        .write_clk   (clk),
+        .write_en    (push_3),
+        .write_addr  ({1'b0, write_addr_3}),
+        .write_data  (entry_3[35:0]),
+        .read_clk    (clk),
+        .read_en     (fetch),
+        .read_out_en (advance),
+        .read_addr   ({1'b0, fetch_ptr[7:0]}),
+        .read_data   (ram_data[35:0])
     );
 
     ebr_512x36 u_ram_high (
-        .write_clk  (clk),
-        .write_en   (push_3),
-        .write_addr ({1'b0, write_addr_3}),
-        .write_data ({20'd0, entry_3[51:36]}),
-        .read_clk   (clk),
-        .read_en    (fetch),
-        .read_addr  ({1'b0, fetch_ptr[7:0]}),
-        .read_data  (ram_data[71:36])
+        .write_clk   (clk),
+        .write_en    (push_3),
+        .write_addr  ({1'b0, write_addr_3}),
+        .write_data  ({20'd0, entry_3[51:36]}),
+        .read_clk    (clk),
+        .read_en     (fetch),
+        .read_out_en (advance),
+        .read_addr   ({1'b0, fetch_ptr[7:0]}),
+        .read_data   (ram_data[71:36])
     );
 
-    // Slots ahead of the head. They start at zero, because the head is read while
-    // the queue is empty and would otherwise be unknown in simulation.
-    reg  [51:0] ahead [0:3];
-    reg  [1:0]  ahead_write;
-    reg  [1:0]  ahead_read;
-    wire        take = pop && (ahead_count != 3'd0);
-    integer     index;
-
-    initial
-        for (index = 0; index < 4; index = index + 1)
-            ahead[index] = 52'd0;
-
     always @(posedge clk) begin
-        if (fetch_2)
-            ahead[ahead_write] <= ram_data[51:0];
         write_addr_3 <= write_ptr[7:0];
         entry_3      <= entry;
     end
@@ -133,22 +121,16 @@ module time_arrival_queue (
             written_ptr <= 9'd0;
             read_ptr    <= 9'd0;
             fetch_ptr   <= 9'd0;
-            fetch_1     <= 1'b0;
-            fetch_2     <= 1'b0;
-            ahead_count <= 3'd0;
-            ahead_write <= 2'd0;
-            ahead_read  <= 2'd0;
+            latched     <= 1'b0;
+            head_held   <= 1'b0;
         end else if (flush_2) begin
             push_3      <= 1'b0;
             written_0   <= write_ptr;
             written_ptr <= write_ptr;
             read_ptr    <= write_ptr;
             fetch_ptr   <= write_ptr;
-            fetch_1     <= 1'b0;
-            fetch_2     <= 1'b0;
-            ahead_count <= 3'd0;
-            ahead_write <= 2'd0;
-            ahead_read  <= 2'd0;
+            latched     <= 1'b0;
+            head_held   <= 1'b0;
         end else begin
             push_3 <= push;
             if (push)
@@ -157,21 +139,16 @@ module time_arrival_queue (
             written_ptr <= written_0;
             if (fetch)
                 fetch_ptr <= fetch_ptr + 9'd1;
-            fetch_1 <= fetch;
-            fetch_2 <= fetch_1;
-            if (fetch_2)
-                ahead_write <= ahead_write + 2'd1;
-            if (take) begin
-                read_ptr   <= read_ptr + 9'd1;
-                ahead_read <= ahead_read + 2'd1;
-            end
-            ahead_count <= ahead_count + fetch_2 - take;
+            if (take)
+                read_ptr <= read_ptr + 9'd1;
+            latched   <= fetch || (latched && !advance);
+            head_held <= advance || (head_held && !take);
         end
     end
 
-    wire [51:0] head = ahead[ahead_read];
+    wire [51:0] head = ram_data[51:0];
 
-    assign head_valid = (ahead_count != 3'd0);
+    assign head_valid = head_held;
     assign head_frame = head[51:40];
     assign head_sec   = head[39:32];
     assign head_ns    = head[31:2];

@@ -63,7 +63,8 @@ module dp16kd_model_tb;
 
     ebr_512x36 wrapped (
         .write_clk(clk_write), .write_en(write_en), .write_addr(write_addr),
-        .write_data(write_data), .read_clk(clk_read), .read_en(1'b1), .read_addr(read_addr),
+        .write_data(write_data), .read_clk(clk_read), .read_en(1'b1), .read_out_en(1'b1),
+        .read_addr(read_addr),
         .read_data(wrapped_data)
     );
 

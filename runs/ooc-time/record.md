@@ -110,3 +110,34 @@ synthesized or placed again.
 The time unit bench (13 runs and the proof), `time_disable`, `time_reset`,
 `tod_settled` and `make lint` pass on 8985683. `make tb` and `make holdover` were
 not run for this change.
+
+# Arrival queue head in block RAM
+
+Each arrival queue held four prefetch slots of 52 bits in distributed RAM ahead of
+its two-edge block RAM read, 13 TRELLIS_DPR16X4 (78 logic cells) a queue. The head
+is now the block RAMs' output register and the entry behind it waits in their read
+latch, loaded by the read and output enables (microarchitecture manual, section
+Time unit). Before is 8985683 (the same RTL as the after column of the run above),
+after is the working tree over 9a99296 that became the next commit, with
+`flow/ooc_time.sh` and the same tools.
+
+| | Seed 1 | Seed 2 | Seed 3 | Logic cells | Flip-flops | DPR16X4 | DP16KD |
+|---|---|---|---|---|---|---|---|
+| Before | 180.93 MHz | 171.88 MHz | 182.65 MHz | 4,431 | 3,535 | 78 | 12 |
+| After | 181.75 MHz | 171.91 MHz | 171.70 MHz | 3,838 | 3,493 | 0 | 12 |
+
+Logic cells are TRELLIS_COMB after packing. The 593 cells are the 468 of the
+distributed RAMs and 123 LUT4 of their pointers, count and read. Seed 3 after ends
+on a queue's read enable:
+
+```
+fetch_ptr -> 6 LUT (fetch_ptr != written_ptr, advance) -> fetch -> u_ram_high CEB  1.73 ns logic, 4.09 ns routing
+```
+
+The pop input and the head outputs are ports of the unit, so the out-of-context
+run does not time the paths from the chip transmit MAC to the RAMs' enables and
+from the output register to that MAC. The full device was not placed. The time
+unit bench with its proof, `time_disable`, `time_reset`, the mac folder's benches
+(both simulators, three seeds each, `tb_arrival_runts`), `make lint` and
+`make tb` (49 of 49 cases on Verilator, 1,679 s) pass on the change. `make
+holdover` and the netlist smoke test were not run.
