@@ -129,6 +129,7 @@ records its run.
 | Start from the flash | dual boot from address 0 with the golden image at 0x800000 behind the factory jump command (transit mode specification, section Flash image and upgrade); the fallback, the reload time (6.4 s, up to 34.0 s behind a blank slot, computed) and the board wiring are untried on a device |
 | Walk's late end | the rewriter still decides a header whose last TLV starts in its last two words 2 to 4 cycles after the best form, 5 with a fault there; the PHY start level takes it inside 3 us, but the unit runs `d_tail_sweep` and `d_tail_sweep_transit` fail and run only from the pending bench `tb/unit/egress_tail` |
 | Time unit out of context | met on seeds 1 to 9 since 8985683: 180.93, 171.88 and 182.65 MHz on seeds 1 to 3 against 167 MHz, seed 8 lowest at 168.52 MHz on `time_core`'s load selection (`runs/ooc-time`); the full device was not placed again |
+| Arrival queue head in block RAM | the queues hold no entry outside their block RAMs since 3d0ce94 (593 logic cells fewer in the time unit out of context); the change has not been reviewed with the specification and the full device was not placed with it (known issues) |
 | One entry per SID | an entry holds one SID, which release 1.2 did not require; two SIDs at one entry serve the last written (transit mode specification, section Enabling) |
 | Interface timing | the RXC clock insertion (3 ns) and the DELAYF and DELAYG tap delays (25 ps) are assumed (`doc/timing_budgets.rst`) |
 
