@@ -398,7 +398,7 @@ time            the discipline, lock and holdover with a 2^15-cycle rate window,
                 locked, kept through the enable and cleared at the next lock
                 (``disable``), every output known after reset, and on every port the
                 collision and head checks of the mac folder; the proof of the time
-counter and bus below
+                counter and bus below
 time_reset      a ``clk_proc`` reset of 27 cycles while the time unit is locked, with the
                 oscillator 50 ppm fast and 50 ppm slow and a 2^15-cycle rate window:
                 ``TIME_STATUS`` read in the first cycle after the reset and 1 us later,
