@@ -1741,3 +1741,52 @@ in a corner, and low a text that contradicts itself or leaves an outcome unstate
        3,019 ns.
      - Recomputed from the measured 2,571 and 2,491 ns of ``rate_ppm_slow``,
        no run added.
+
+Time counter and arrival queue review
+-------------------------------------
+
+The changes of commits 8985683 (the counter's upper bits and seconds enabled by the
+carry out of the low sum, the distribution's wrap registered with its sum) and
+3d0ce94 (each arrival queue's head held in the block RAMs' output register and the
+entry behind it in their read latch, in place of four slots in distributed RAM)
+were reviewed against the specification's time-of-day sections, the clock and reset
+plan and ``rtl/time``, without any part in their writing. The nanosecond wrap with
+steps of 7, 8 and 9 ns and the rates of +100 and -100 ppm, a 1PPS load at a wrap,
+loads of 999,999,999 and 999,999,487, the queue's head and latch through a pop every
+cycle, a read two edges after a write, a full and an empty queue at the fastest rate,
+a flush with a write in flight and resets in mid-traffic were worked through and
+hold. The time unit's proof (``tb/unit/time/prove.sh``) was run again on a copy and
+proves the counter and bus, and a queue testbench written for the review with a
+reference FIFO, not committed, passes on three seeds on the RTL and two on the
+netlist model and fails on three planted faults. No top-level run and no place and
+route were run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The out-of-context record of the queue change gives the 593 cells saved as
+       the 468 of the distributed RAMs and 123 LUT4, which add up to 591.
+     - low
+     - The record names the other 2 as cells that the packer adds, not traced.
+     - Synthesis counts of both commits, 123 LUT4 and 78 DPR16X4 fewer.
+   * - Q2
+     - The word prefetch is left in the reset table of the microarchitecture
+       manual and in a comment of the time unit testbench after the slots went.
+     - low
+     - Both read head now.
+     - Text.
+   * - Q3
+     - The specification's row for the arrival queues among the dual-port RAMs
+       covers the read edge only, while a word can now wait in the read latch for
+       any number of cycles.
+     - low
+     - The row says that a waiting word is not written before it is popped,
+       because a push needs fewer than 256 entries in the queue.
+     - Reasoning, and the review's queue testbench.

@@ -698,7 +698,7 @@ distribution          ``time_dist``                          ``u_rst_dist``     
 port bus p            final register of ``time_dist``        ``g_rst[p].u_rst_port``    bus register of port p
 arrival               ``time_arrival``                       ``u_rst_arrival``          stamp time, two cycles behind the counter
 front p               ``time_arrival_front``                 ``g_rst[p].u_rst_front``   frame number synchronizers, settle count, event
-queue p               ``time_arrival_queue``                 ``g_rst[p].u_rst_queue``   event register, stamp choice, queue and prefetch
+queue p               ``time_arrival_queue``                 ``g_rst[p].u_rst_queue``   event register, stamp choice, queue and head
                                                                                             of port p
 ====================  =====================================  =========================  ==================================================
 

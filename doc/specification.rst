@@ -1052,8 +1052,9 @@ gives.
      - no
      - A word is fetched only below ``written_ptr``, which trails the entry's
        write into the RAM by one edge, so no word is read at the edge that writes
-       it or at the next. The
-       DP16KD model makes such a read unknown.
+       it or at the next. A word waiting in the read latch is not written before
+       it is popped, because a push needs fewer than 256 entries in the queue.
+       The DP16KD model makes such a read unknown.
    * - distributed RAMs (receive statistics queue, rewriter bank fields, walk,
        body and output queues, ``counter_rows``, egress code counts)
      - one clock each

@@ -861,7 +861,7 @@ module tb_time_unit;
                 fail("stamps missing");
 
             // Overflow: 257 frames on link 0 with nobody popping keep the first 256. The
-            // drain pops in every cycle, so a stall of the prefetch ends it early.
+            // drain pops in every cycle, so a stall of the head refill ends it early.
             consume_run = 1'b0;
             repeat (20) @(posedge clk_tx);
             while (arr_valid[0]) begin

@@ -126,8 +126,9 @@ after is the working tree over 9a99296 that became the next commit, with
 | Before | 180.93 MHz | 171.88 MHz | 182.65 MHz | 4,431 | 3,535 | 78 | 12 |
 | After | 181.75 MHz | 171.91 MHz | 171.70 MHz | 3,838 | 3,493 | 0 | 12 |
 
-Logic cells are TRELLIS_COMB after packing. The 593 cells are the 468 of the
-distributed RAMs and 123 LUT4 of their pointers, count and read. Seed 3 after ends
+Logic cells are TRELLIS_COMB after packing. Of the 593 cells, 468 are those of the
+distributed RAMs and 123 LUT4 of their pointers, count and read; the other 2 are
+cells that the packer adds, not traced. Seed 3 after ends
 on a queue's read enable:
 
 ```
