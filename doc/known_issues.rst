@@ -37,9 +37,9 @@ Open
        clearing before the last snapshot word of one block is written (V3), on
        commit 12a821d. They are fixed in 1016be3 and 2bfdf6f, with runs T10 to T12
        of the ``delay_blocks`` bench that fail on the previous RTL, and the
-       release 2.0 run (afedaaa) holds the fix. The longest sample wait is
-       measured (7 cycles in the bench), not proven, against the 9 that the
-       derivation allows.
+       release 2.0 run (afedaaa) holds the fix. The longest sample wait, 7 cycles
+       in the bench, is bounded at 9 by the proof given under Longest wait of a
+       hop delay sample.
    * - Counters of transit mode
      - ``make size`` on commit 2bfdf6f gives the counters 4,851 LUT4 against the
        bound of 4,852 (a tenth over 4,411), so 1 LUT4 remains. The hop delay

@@ -46,7 +46,9 @@ shortened and the backlog held at 76 bytes. This raises the latency from 515 ns
 ingress.
 
 The largest latency, 2,538 ns, fits the hold-back of a header that ends at byte 254
-(2,048 ns) plus 490 ns, and is 462 ns inside the 3 us limit (S1). No gap on any
+(2,048 ns) plus 490 ns, and is 462 ns inside the 3 us limit (S1). The 2,048 ns
+predate design review P4; the specification's section Latency budget now gives
+2,032 ns for the largest header end of 254, and 506 ns for the rest. No gap on any
 link was under 11 (S2).
 
 Not covered: an oscillator offset on `clk_tx` itself, so the time counter and its

@@ -29,3 +29,8 @@ bytes later than other headers (known issues, Latency of a header that ends in a
 short TLV). Measured as the budget measures it, the pipeline term would read 606 ns
 (2,654 ns less the 2,048 ns hold-back of a header that ends at byte 254), and the sum
 3,054 ns, above the limit, although no frame of this run reached it.
+
+The 2,048 ns above is the hold-back figure from before design review P4. The
+specification's section Latency budget now gives 2,032 ns for a header that ends at
+byte 254, the largest that can occur, which makes that pipeline term 622 ns and the
+sum unchanged.
