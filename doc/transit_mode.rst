@@ -549,7 +549,7 @@ Global
 ========  ================  ====  ==========  ========================================
 Address   Name              Acc.  Reset       Content
 ========  ================  ====  ==========  ========================================
-0x000004  ``VERSION``       RO    0x00020001  major 16 bits, minor 16 bits (2.1)
+0x000004  ``VERSION``       RO    0x00020002  major 16 bits, minor 16 bits (2.2)
 0x000048  ``TRANSIT_CTRL``  RW    0           bit 0 transit mode (fill, ``ALLOC``,
                                               ``FIXED`` and the free-slot check),
                                               bits 13:8 hop delay enable of ports
@@ -871,7 +871,7 @@ A read-back that differs in step 3 or step 4 sends the upgrade back to step 1, w
 no reload. A second difference ends the upgrade as failed, and sector 0 is erased
 once more so that the next start configures the golden image. The upgrade has
 succeeded only when ``DONE`` fell and rose again in step 5 and ``VERSION`` then
-reads the value of the release written (0x00020001 for release 2.1). Every other
+reads the value of the release written (0x00020002 for release 2.2). Every other
 outcome of step 5 is a failed upgrade, which the host reports:
 
 ===========================  ==================================================
@@ -911,7 +911,7 @@ The host tells the image from ``VERSION``:
 =========================  ====================================================
 0x00010002                 golden image, release 1.2, transit mode absent
 0x00020000 to 0x0002FFFF   operational image, release 2.n with n in bits 15:0
-                           (0x00020001 for release 2.1)
+                           (0x00020002 for release 2.2)
 =========================  ====================================================
 
 At any start other than step 5, 0x00010002 means that the operational slot is

@@ -210,7 +210,7 @@ module reg_bus (
             if (rb_req && !rb_we && page_zero)
                 case (offset)
                     8'h00: global_rdata <= 32'h4F494F41;
-                    8'h04: global_rdata <= 32'h00020001;
+                    8'h04: global_rdata <= 32'h00020002;
                     8'h08: global_rdata <= scratch;
                     8'h10: global_rdata <= {23'd0, ingress_en, 2'd0, egress_en};
                     8'h14: global_rdata <= {16'd0, node_id};

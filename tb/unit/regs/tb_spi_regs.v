@@ -377,7 +377,7 @@ module tb_spi_regs;
 
         // globals
         expect_read(24'h000000, 32'h4F494F41, "ID");
-        expect_read(24'h000004, 32'h00020001, "VERSION");
+        expect_read(24'h000004, 32'h00020002, "VERSION");
         expect_read(24'h000018, 32'h000000FC, "TLV_CFG reset value");
         expect_read(24'h000050, 32'h0, "unlisted global address");
         expect_read(24'h0F0000, 32'h0, "unlisted address");
