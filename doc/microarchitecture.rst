@@ -317,28 +317,38 @@ Transmit word queue
 -------------------
 
 ``mac_tx`` holds up to four buffer words in ``slot`` 0 to 3, with ``occ`` marking
-the full ones from slot 0 up. ``consume`` removes slot 0 in the cycle in which it is
-high. It is a register, loaded from its own next value (``consume_next``), which
-takes the descriptor words at a frame head, every word while ``skipping`` and the
-word whose last byte the sender is at. In the routed release 2.1 netlist the one
-``consume`` register drove the slot shifts, ``cons_ptr``, ``cons_plus``,
-``frame_start``, ``frames_done`` and the queue's control, and was itself an input
-of ``consume_next`` through ``head_next``, ``occ_next`` and ``flags_next``, so the
-loop crossed the MAC twice.
+the full ones from slot 0 up. Slot 0 leaves the queue at the edge that ends a cycle
+in which ``consume`` is high. ``consume`` takes the descriptor words at a frame head,
+every word while ``skipping`` and the word whose last byte the sender is at. It is a
+register, loaded from its own next value, so that the queue's wide enables start
+from a flip-flop.
 
-The loop is closed in one place instead. ``consume_next`` is formed as
-``consume ? consume_taken : consume_kept``, where ``consume_taken`` and
-``consume_kept`` are the same expression with ``consume`` set to 1 and to 0. They
-depend only on registers other than ``consume``, so the path from ``consume`` back
-to itself is one LUT, and so are its paths to ``occ``, ``at_head`` and the byte
-flags. A second register (``consume_data``), loaded with the same value, drives the
-slot shifts and the read pointers, so the loop register has only the queue's control
-as loads. ``send_ok`` becomes a register (``send_ready``) loaded with the value it
-will have in the next cycle, which ``consume_next`` already forms, so the sender's
-stage A enables and ``skipping_next`` no longer start from ``live``, ``occ`` and
-``p_need``. Every register of the MAC keeps its value in every cycle, so the bytes
-on the pins, the tag, the preamble, the gap, the departure stamp point and the
-status word are unchanged to the cycle and no latency is added.
+Every next value that depends on ``consume`` is formed as a choice between its
+two results, with ``consume`` set and clear. For ``consume`` itself these are
+``consume_taken`` and ``consume_kept``, which read no copy of ``consume``, so the
+loop from ``consume`` back to itself and to ``occ``, ``at_head`` and the byte flags
+is one LUT. The cone in front of that LUT starts from registers only:
+
+================  ==============================================  ==========================================
+Register          Loads                                           Loaded with
+================  ==============================================  ==========================================
+``consume``       ``occ``, ``at_head``, ``p_last``, ``p_none``,   ``consume ? consume_taken : consume_kept``
+                  ``send_ok``, itself
+``consume_data``  slot shifts, ``cons_ptr``, ``cons_plus``,       ``consume_data ? consume_taken :
+                  ``frame_start``, ``frames_done``,               consume_kept``
+                  ``consumed``, itself
+``send_ok``       sender stage A, ``skipping_next``,              ``live && occ[0] && !(p_need && !occ[1])``
+                  ``data_next``                                   of the next cycle
+``lane_next``     byte flags, ``lane``                            ``lane`` of the next cycle
+================  ==============================================  ==========================================
+
+``consume`` and ``consume_data`` hold the same value in every cycle. The copy
+selects with its own output, so that it is a one-LUT loop beside the slots and
+yosys does not merge it with ``consume``. ``send_ok`` was formed from the
+registers ``live`` and ``p_need``, which it replaces. Every other register keeps
+its value in every cycle, so the bytes on the pins, the tag, the preamble, the
+gap, the departure stamp point and the status word are unchanged to the cycle and
+no latency is added.
 
 Lookup port
 -----------

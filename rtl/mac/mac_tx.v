@@ -67,6 +67,7 @@ module mac_tx #(
     reg               fetch;
     reg [2:0]         credit;
     reg               consume;
+    reg               consume_data;
     reg               consumed;
     reg [ADDR_BITS:0] cons_ptr;
     reg [ADDR_BITS:0] cons_plus;
@@ -78,7 +79,6 @@ module mac_tx #(
     reg               skipping;
     reg               stale;
     reg               sending;
-    reg               live;
     reg [1:0]         prep;
     reg [1:0]         match_wait;
     reg               arr_valid_q;
@@ -103,8 +103,6 @@ module mac_tx #(
     reg [29:0]        tag_ns;
 
     // sender byte flags for the current lane and slot 0, made one cycle ahead
-    reg               p_end;
-    reg               p_need;
     reg               p_last;
     reg               p_none;
 
@@ -118,7 +116,7 @@ module mac_tx #(
     wire [1:0]   q0_lanes = q0[34:33];
     wire [1:0]   q1_lanes = q1[34:33];
 
-    wire send_ok   = live && occ[0] && !(p_need && !occ[1]);
+    reg  send_ok;
     wire prep_head = prep == P_W0 && occ[0] && at_head && !skipping;
 
     assign rd_en      = fetch;
@@ -186,8 +184,11 @@ module mac_tx #(
         arr_flags_m  <= arr_flags_q;
     end
 
-    wire [3:0] occ_kept  = consume ? {1'b0, occ[3:1]} : occ;
-    wire [3:0] occ_next  = occ_kept | (rd_valid ? ~occ_kept & {occ_kept[2:0], 1'b1} : 4'b0000);
+    // queue occupancy after a consume and without one
+    wire [3:0] occ_shift = {1'b0, occ[3:1]};
+    wire [3:0] occ_taken = occ_shift | (rd_valid ? ~occ_shift & {occ_shift[2:0], 1'b1} : 4'b0000);
+    wire [3:0] occ_kept  = occ | (rd_valid ? ~occ & {occ[2:0], 1'b1} : 4'b0000);
+    wire [3:0] occ_next  = consume ? occ_taken : occ_kept;
     wire       head_next = consume ? q0_last : at_head;
 
     // while skipping nothing else consumes, so the end needs no consume term
@@ -215,7 +216,6 @@ module mac_tx #(
             skipping       <= 1'b0;
             stale          <= 1'b1;
             sending        <= 1'b0;
-            live           <= 1'b0;
             prep           <= P_W0;
             match_wait     <= 2'd0;
             buffered       <= {(ADDR_BITS + 1){1'b0}};
@@ -242,7 +242,7 @@ module mac_tx #(
 
             // refill
             credit   <= credit_now;
-            consumed <= consume;
+            consumed <= consume_data;
             fetch    <= fetch_ok;
             backlog  <= wr_level - fetch_ptr_next;
             if (fetch) begin
@@ -252,13 +252,13 @@ module mac_tx #(
 
             // queue, the new word lands in the lowest empty slot
             occ <= occ_next;
-            slot[0] <= consume ? (occ[1] ? slot[1] : rd_data) : (occ[0] ? slot[0] : rd_data);
-            slot[1] <= consume ? (occ[2] ? slot[2] : rd_data) : (occ[1] ? slot[1] : rd_data);
-            slot[2] <= consume ? (occ[3] ? slot[3] : rd_data) : (occ[2] ? slot[2] : rd_data);
-            slot[3] <= (!consume && occ[3]) ? slot[3] : rd_data;
+            slot[0] <= consume_data ? (occ[1] ? slot[1] : rd_data) : (occ[0] ? slot[0] : rd_data);
+            slot[1] <= consume_data ? (occ[2] ? slot[2] : rd_data) : (occ[1] ? slot[1] : rd_data);
+            slot[2] <= consume_data ? (occ[3] ? slot[3] : rd_data) : (occ[2] ? slot[2] : rd_data);
+            slot[3] <= (!consume_data && occ[3]) ? slot[3] : rd_data;
 
             at_head <= head_next;
-            if (consume) begin
+            if (consume_data) begin
                 cons_ptr  <= cons_plus;
                 cons_plus <= cons_plus + 1'b1;
                 if (q0_last) begin
@@ -272,7 +272,6 @@ module mac_tx #(
             // a flush in mid-frame leaves the sender nothing to read
             if (sender_start)
                 sending <= 1'b1;
-            live <= data_next && sending;
 
             // The stamp is copied on every cycle of P_MATCH, so that its 38 enables
             // come from the state alone. Only the matched copy is sent, because
@@ -332,6 +331,7 @@ module mac_tx #(
     reg         gap_ok;
     reg  [2:0]  pre_index;
     reg  [1:0]  lane;
+    reg  [1:0]  lane_next;
     reg  [13:0] frame_byte;
     reg         frame_full;
     reg         first_byte;
@@ -391,40 +391,58 @@ module mac_tx #(
     assign sender_start = state == T_IDLE && gap_ok && prep == P_READY && start_ok;
     assign data_next    = (in_pre && pre_index == 3'd7) || (in_data && send_ok && !p_last && !p_none);
 
-    wire [1:0]  lane_next       = in_pre ? 2'd2 : lane + 2'd1;
+    wire        pre_next        = (state == T_IDLE && sender_start) || (in_pre && pre_index != 3'd7);
     wire [13:0] byte_count_next = frame_full ? frame_byte : frame_byte + 14'd1;
     wire        frame_end       = in_data && send_ok && (p_last || p_none);
     wire        gap_end         = frame_end ||
                                   (stomp_index == 2'd3 && (state == T_STOMP || (in_data && !send_ok)));
 
     // flags of the next cycle: after a consume in T_DATA slot 1 is next at lane 0
-    wire [3:0] flags_next = consume ? lane_flags(2'd0, slot[1][35:33])
-                                    : lane_flags(lane_next, occ[0] ? q0[35:33] : rd_data[35:33]);
+    wire [3:0] flags_taken = lane_flags(2'd0, slot[1][35:33]);
+    wire [3:0] flags_kept  = lane_flags(lane_next, occ[0] ? q0[35:33] : rd_data[35:33]);
+    wire [3:0] flags_next  = consume ? flags_taken : flags_kept;
 
-    // consume sets the enables of the slots, the read pointers and frame_start, so it
-    // is a register, loaded from the next values of the registers it depends on. Only
-    // flush clears it, which is enough because tx_buffer asserts flush with every rst.
-    wire live_next    = data_next && sending;
-    wire w0_next      = (prep == P_W0) ? !prep_head : prep == P_READY && sender_start;
-    wire w1_next      = (prep == P_W0) ? prep_head : prep == P_W1 && !occ[0];
-    wire take_next    = (w0_next && head_next && !skipping_next) || w1_next;
-    wire send_next    = live_next && occ_next[0] && !(flags_next[2] && !occ_next[1]);
-    wire consume_next = occ_next[0] && (take_next || skipping_next || (send_next && flags_next[3]));
+    // consume and send_ok are registers, loaded from the next values of the
+    // registers they depend on. Each next value is a choice between the results
+    // with and without a consume in this cycle. The two results of consume are
+    // kept as nets, so that the loop through consume is the final multiplexer
+    // alone. consume_data is a copy for the slot shifts and read pointers, which
+    // holds the same value in every cycle. It selects with its own output so that
+    // it stays a one-LUT loop beside its loads and is not merged with consume.
+    // Only flush clears these registers, which is enough because tx_buffer
+    // asserts flush with every rst.
+    wire live_next = data_next && sending;
+    wire w0_next   = (prep == P_W0) ? !prep_head : prep == P_READY && sender_start;
+    wire w1_next   = (prep == P_W0) ? prep_head : prep == P_W1 && !occ[0];
+
+    wire send_taken = live_next && occ_taken[0] && !(flags_taken[2] && !occ_taken[1]);
+    wire send_kept  = live_next && occ_kept[0] && !(flags_kept[2] && !occ_kept[1]);
+
+    (* keep *) wire consume_taken = occ_taken[0] &&
+        ((w0_next && q0_last && !skipping_next) || w1_next || skipping_next || (send_taken && flags_taken[3]));
+    (* keep *) wire consume_kept  = occ_kept[0] &&
+        ((w0_next && at_head && !skipping_next) || w1_next || skipping_next || (send_kept && flags_kept[3]));
+
+    wire send_next    = consume ? send_taken : send_kept;
+    wire consume_next = consume ? consume_taken : consume_kept;
 
     always @(posedge clk or posedge flush)
-        if (flush)
-            consume <= 1'b0;
-        else
-            consume <= consume_next;
+        if (flush) begin
+            consume      <= 1'b0;
+            consume_data <= 1'b0;
+            send_ok      <= 1'b0;
+        end else begin
+            consume      <= consume_next;
+            consume_data <= consume_data ? consume_taken : consume_kept;
+            send_ok      <= send_next;
+        end
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            p_end  <= 1'b0;
-            p_need <= 1'b0;
             p_last <= 1'b0;
             p_none <= 1'b0;
         end else begin
-            {p_end, p_need, p_last, p_none} <= flags_next;
+            {p_last, p_none} <= flags_next[1:0];
         end
 
     always @(posedge clk or posedge rst)
@@ -435,6 +453,7 @@ module mac_tx #(
             gap_ok         <= 1'b1;
             pre_index      <= 3'd0;
             lane           <= 2'd0;
+            lane_next      <= 2'd1;
             frame_byte     <= 14'd0;
             frame_full     <= 1'b0;
             first_byte     <= 1'b0;
@@ -475,7 +494,9 @@ module mac_tx #(
             done        <= 1'b0;
             done_empty  <= 1'b0;
             done_cut    <= 1'b0;
+            // lane_next is a register because the byte flags of the consume cone start from it
             lane        <= lane_next;
+            lane_next   <= pre_next ? 2'd2 : lane_next + 2'd1;
 
             // The gap is fixed by the levels seen in its first cycle, which reach
             // short_ok two cycles later. gap_ok is gap_count >= gap_need, kept one
