@@ -121,6 +121,13 @@ Open
        against 69,982 in release 1.2, so the MAC halves need room that lets the
        MACs spread, and the lookup's box keeps the overuse that decides which
        seeds converge.
+   * - Transmit MAC consume cone
+     - The loop from ``consume`` back to itself is one LUT, but the cone into
+       ``consume`` and ``consume_data`` is five LUT levels out of context, where the
+       aim was about two. One place and route of the full device with the change
+       (seed 1) did not converge in 3,600 s (least overuse 269 wires), so its effect
+       on ``clk_tx`` there is not known. ``make tb`` was not run to the end on it,
+       and the egress and delay word unit benches were not run (``runs/ooc-mac``).
    * - SID table held at its entry
      - The lookup holds each SID once, at its entry (specification, section SID
        table), in place of a full SID in each of the 8,192 slots, so its block

@@ -263,3 +263,81 @@ being 13 at iteration 91, in the lookup's box as before. Run P took 19 and 22
 minutes on these seeds, so the limit was short, and the change's effect on the full
 device's `clk_tx` is not known. The stamp change has no proof, only the trace
 comparison and the testbenches.
+
+# Consume loop of the transmit MAC through one LUT
+
+## Cause
+
+Both routed seeds of release 2.1 miss `clk_tx` inside port 3's chip transmit MAC.
+On seed 1 the path runs from `consume` back to `consume_next`:
+
+    clk-to-q  0.40  0.40 Source g_port[3].u_chip_tx.mac.consume_TRELLIS_FF_Q.Q
+     routing  5.17  5.57 Net g_port[3].u_chip_tx.mac.consume (102,78) -> (121,59)
+     routing  2.12  9.05 Net ..._LUT4_C_Z_LUT4_C_Z[1] (120,59) -> (102,78)
+       setup  0.00  9.26 Source g_port[3].u_chip_tx.mac.consume_TRELLIS_FF_Q.DI
+
+`consume` was both an input of its own next value (through `head_next`,
+`occ_next` and `flags_next`) and the enable of the slots and read pointers, so it
+was placed beside the slots and the loop crossed the MAC twice. Out of context the
+loop was four LUT levels and the deepest cone into `consume` six.
+
+## Fix
+
+Each next value that depends on `consume` is a choice between its results with
+`consume` set and clear (section Transmit word queue of the microarchitecture
+manual). `consume_data`, a copy that selects with its own output, drives the slot
+shifts and pointers. `send_ok` and `lane_next` are registers loaded one cycle
+ahead. A yosys proof (`equiv_make`, `equiv_simple -seq 5`, `equiv_induct -seq 5`,
+`equiv_status -assert`, `flush` driven as `flush | rst`) shows the new `mac_tx`
+equal to that of 56d49bb at both link types and widths (1,609 and 1,677 cells). It
+fails on each of four planted copies: `q0_last` replaced by `at_head` in
+`consume_taken`, `send_ok` not cleared by `flush`, `lane_next` counted from `lane`,
+and the two results of `consume_data` swapped. The proof is not in the repository.
+
+## Timing and levels out of context
+
+`flow/ooc_mac.sh` on seed 1 before (56d49bb) and after (efe223d), then the same
+yosys and nextpnr-ecp5 commands for the two transmit ports alone on seeds 1 to 3.
+The two columns of seed 1 differ because the script reads more files, which
+changes the netlist's names and the placement.
+
+| Port | Clock | Run | Before | After |
+|---|---|---|---|---|
+| tx_port, chip, 4 KB | tx_clk | script, seed 1 | 194.70 | 218.82 |
+| tx_port, PHY, 16 KB | tx_clk | script, seed 1 | 199.40 | 208.81 |
+| tx_port, chip, 4 KB | tx_clk | ports alone, seeds 1 to 3 | 217.58, 196.00, 194.78 | 199.28, 198.49, 204.62 |
+| tx_port, PHY, 16 KB | tx_clk | ports alone, seeds 1 to 3 | 215.89, 219.30, 220.75 | 223.66, 225.23, 202.84 |
+| tx_port, chip, 4 KB | clk | ports alone, seeds 1 to 3 | 171.47 to 155.52 | 151.31 to 169.35 |
+| tx_port, PHY, 16 KB | clk | ports alone, seeds 1 to 3 | 143.86 to 158.81 | 144.20 to 159.03 |
+
+All figures are MHz, against bars of 167 (`tx_clk`) and 83 (`clk`), and every
+run meets both. LUT levels counted on the synthesized port netlists:
+
+| Path | Before | After |
+|---|---|---|
+| `consume` to itself | 4 | 1 |
+| deepest cone into `consume` (and `consume_data`) | 6 | 5 |
+| MAC register inputs at 6 levels, chip and PHY port | 4 and 2 | 1 and 1 |
+| MAC register inputs at 5 levels, chip and PHY port | 50 and 27 | 44 and 7 |
+
+The worst `tx_clk` path of the ports is now a five-LUT cone into the sender's
+stage A or into `consume_data`. `make synth` gives 51,821 LUT4 and 43,542
+flip-flops against 51,707 and 43,518 for release 2.1, about 10 LUT4 and 2
+flip-flops more in each of the twelve MACs.
+
+## Full device
+
+`flow/pnr.sh` on seed 1 of the new `make synth` netlist, stopped by its limit of
+3,600 s. router2 did not converge: least overuse 269 wires at iteration 37, 15,311
+at iteration 95. Release 2.1 converged on this seed, so the loop's effect on the
+full device's `clk_tx` is not known from this run.
+
+## Not checked
+
+The goal of at most about two LUT levels from any register into `consume` is not
+met (five). No out-of-context run held the port in a region as wide as a MAC half.
+The link-layer unit testbench passes (Icarus and Verilator, seeds 1 to 3, and the
+reset, cut and runt benches), and `make lint` passes. `make tb` had passed 17
+cases when it was stopped for the deadline. The egress and delay word unit
+benches, which also read `mac_tx` by name, were not run. No design review of the
+change was held.
