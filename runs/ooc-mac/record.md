@@ -307,7 +307,7 @@ changes the netlist's names and the placement.
 | tx_port, PHY, 16 KB | tx_clk | script, seed 1 | 199.40 | 208.81 |
 | tx_port, chip, 4 KB | tx_clk | ports alone, seeds 1 to 3 | 217.58, 196.00, 194.78 | 199.28, 198.49, 204.62 |
 | tx_port, PHY, 16 KB | tx_clk | ports alone, seeds 1 to 3 | 215.89, 219.30, 220.75 | 223.66, 225.23, 202.84 |
-| tx_port, chip, 4 KB | clk | ports alone, seeds 1 to 3 | 171.47 to 155.52 | 151.31 to 169.35 |
+| tx_port, chip, 4 KB | clk | ports alone, seeds 1 to 3 | 155.52 to 171.47 | 151.31 to 169.35 |
 | tx_port, PHY, 16 KB | clk | ports alone, seeds 1 to 3 | 143.86 to 158.81 | 144.20 to 159.03 |
 
 All figures are MHz, against bars of 167 (`tx_clk`) and 83 (`clk`), and every
@@ -337,7 +337,7 @@ full device's `clk_tx` is not known from this run.
 The goal of at most about two LUT levels from any register into `consume` is not
 met (five). No out-of-context run held the port in a region as wide as a MAC half.
 The link-layer unit testbench passes (Icarus and Verilator, seeds 1 to 3, and the
-reset, cut and runt benches), and `make lint` passes. `make tb` had passed 17
-cases when it was stopped for the deadline. The egress and delay word unit
+reset, cut and runt benches), and `make lint` passes. `make tb` (one job) had passed 28
+of its 49 cases, with none failed, when it was stopped for the deadline. The egress and delay word unit
 benches, which also read `mac_tx` by name, were not run. No design review of the
 change was held.
