@@ -337,7 +337,7 @@ full device's `clk_tx` is not known from this run.
 The goal of at most about two LUT levels from any register into `consume` is not
 met (five). No out-of-context run held the port in a region as wide as a MAC half.
 The link-layer unit testbench passes (Icarus and Verilator, seeds 1 to 3, and the
-reset, cut and runt benches), and `make lint` passes. `make tb` (one job) had passed 28
+reset, cut and runt benches), and `make lint` passes. `make tb` (one job) had passed 30
 of its 49 cases, with none failed, when it was stopped for the deadline. The egress and delay word unit
 benches, which also read `mac_tx` by name, were not run. No design review of the
 change was held.
