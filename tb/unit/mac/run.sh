@@ -1,7 +1,7 @@
 #!/bin/sh
 # Link-layer unit testbench on Icarus and on Verilator, three seeds each, after the
-# testbench of the DP16KD model, the two reset benches, the runt burst bench and a
-# planted early FIFO read on Icarus.
+# testbench of the DP16KD model, the two reset benches, the runt burst bench, the
+# equivalence proof of mac_tx and a planted early FIFO read on Icarus.
 # Usage: tb/unit/mac/run.sh
 set -eu
 
@@ -72,6 +72,15 @@ for bench in tb_rx_reset tb_tx_cut tb_arrival_runts; do
         status=1
     fi
 done
+
+# mac_tx against the one before the consume loop rework, with its planted mutant
+if MAC_EQUIV_OUT="$out/equiv" sh "$root/tb/unit/mac/prove_equiv.sh" > "$out/prove_equiv.log" 2>&1; then
+    sed 's/^/mac_tx equivalence: /' "$out/prove_equiv.log"
+else
+    cat "$out/prove_equiv.log"
+    echo "mac_tx equivalence: FAIL, see $out/prove_equiv.log"
+    status=1
+fi
 
 # Icarus seeds beside a single-job Verilator build, four jobs in all
 iverilog -g2012 -o "$out/tb_mac.vvp" -s tb_mac $sources
