@@ -94,6 +94,15 @@ else
     echo "planted early FIFO read: FAIL, not caught, see $out/plant_fifo_early.log"
     status=1
 fi
+# a transmit reset that flush does not cover must stop the run
+rm -f "$out/plant_flush_low.log"
+vvp -n "$out/tb_mac.vvp" +seed=1 +plant_flush_low > "$out/plant_flush_low.log" 2>&1 || true
+if grep -q "transmit rst without flush" "$out/plant_flush_low.log" && ! grep -q '^PASS' "$out/plant_flush_low.log"; then
+    echo "planted flush held low: caught"
+else
+    echo "planted flush held low: FAIL, not caught, see $out/plant_flush_low.log"
+    status=1
+fi
 for seed in 1 2 3; do
     vvp -n "$out/tb_mac.vvp" +seed=$seed > "$out/icarus_$seed.log" 2>&1 &
 done

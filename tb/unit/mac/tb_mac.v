@@ -1524,6 +1524,19 @@ module tb_mac;
         end
     endtask
 
+    // The transmit MAC clears consume and send_ok with flush alone, which is
+    // correct only while tx_port asserts flush with every rst of its mac_tx.
+    integer flush_errors;
+
+    initial flush_errors = 0;
+
+    always @(posedge clk_tx)
+        if ((a_tx.mac.rst && !a_tx.mac.flush) || (b_tx.mac.rst && !b_tx.mac.flush)
+            || (c_tx.mac.rst && !c_tx.mac.flush)) begin
+            flush_errors = flush_errors + 1;
+            $display("transmit rst without flush at %0t", $time);
+        end
+
     // ------------------------------------------------------------------
 
     integer i;
@@ -1541,6 +1554,9 @@ module tb_mac;
         // without its synchronizer, so a word can be read as it is written
         if ($test$plusargs("plant_fifo_early"))
             force a_rx.fifo.wr_gray_sync = a_rx.fifo.wr_gray;
+        // +plant_flush_low holds the PHY transmit port's flush low through its resets
+        if ($test$plusargs("plant_flush_low"))
+            force a_tx.flush = 1'b0;
         errors = 0;
         go = 0;
         chip_done = 0;
@@ -1696,7 +1712,7 @@ module tb_mac;
             check_sent(c_tx_status.count, sent_bytes(2), c_sink.frames, c_pin_bytes, "direct");
             errors = errors + a_gap.errors + b_gap.errors + a_sink.errors + b_sink.errors + c_sink.errors + lat_errors
                      + a_status.errors + b_status.errors + d_status.errors + e_status.errors + queue_errors
-                     + a_tx_status.errors + b_tx_status.errors + c_tx_status.errors;
+                     + a_tx_status.errors + b_tx_status.errors + c_tx_status.errors + flush_errors;
             $display("egress: %0d frames, %0d stamped, %0d stomped, %0d underruns, gaps 11/12: %0d/%0d, min gap at pins %0d",
                      a_checked, a_stamps, a_stomped, a_underruns, a_gap.short_gaps, a_gap.long_gaps, a_sink.min_gap);
             $display("ingress: %0d frames, %0d valid tags, gaps 11/12: %0d/%0d, frame number latency checked %0d times",
@@ -1721,7 +1737,8 @@ module tb_mac;
     always @(posedge clk_tx) begin
         error_sum = errors + a_gap.errors + b_gap.errors + a_sink.errors + b_sink.errors
                     + c_sink.errors + lat_errors + a_status.errors + b_status.errors + d_status.errors
-                    + e_status.errors + queue_errors + a_tx_status.errors + b_tx_status.errors + c_tx_status.errors;
+                    + e_status.errors + queue_errors + a_tx_status.errors + b_tx_status.errors + c_tx_status.errors
+                    + flush_errors;
         if (error_sum != 0) begin
             #200;
             $display("FAIL: stopped at the first error, %0t", $time);
