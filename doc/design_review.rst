@@ -1741,3 +1741,64 @@ in a corner, and low a text that contradicts itself or leaves an outcome unstate
        3,019 ns.
      - Recomputed from the measured 2,571 and 2,491 ns of ``rate_ppm_slow``,
        no run added.
+
+Transmit word queue review
+--------------------------
+
+The change that forms ``consume`` in ``mac_tx`` as a choice between its two
+results, adds the copy ``consume_data`` and loads ``send_ok`` and ``lane_next`` a
+cycle ahead (section Transmit word queue of the microarchitecture manual) was
+reviewed against the specification, with ``mac_tx`` before and after, ``tx_port``
+and the reset wiring of ``tx_buffer`` read, apart from the work that made it. The
+two results of ``consume`` were substituted into the former expression, the copy
+and the new ``send_ok`` and ``lane_next`` registers were checked by induction
+against the former nets, and back-to-back frames at the shortest gap, underruns in
+mid-frame and inside the FCS, a skipped frame, the first word after ``rst``, after
+a flush and after a link clock restart, the departure stamp point and the status
+word were worked through with no failing input found. The review's own yosys runs
+matched every net by name and did not tie ``flush`` to ``rst``. No simulation was
+run for the review, and the change of LUT levels was not recomputed. Severities are
+as in the transit mode review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The equivalence proof quoted for the change was not in the repository and
+       its setup was not recorded, so it could not be run again. Run with
+       ``equiv_make`` matching every net by name, ``equiv_status -assert`` left 11
+       cells unproven (``occ_kept``, ``occ_next``, ``consume_next``,
+       ``send_next``), because ``occ_kept`` kept its name and changed meaning
+       and the other nets changed form. The function itself holds.
+     - low
+     - ``tb/unit/mac/prove_equiv.sh`` proves the current ``mac_tx`` against that
+       of commit 56d49bb for both link types at the widths of ``tx_port``, with
+       ``flush`` driven as ``flush | rst``. Only ports, registers, ``send_ok``
+       and ``lane_next`` are matched. An eight-cycle bounded run from reset is
+       the base case and ``equiv_induct`` the step, and any unproven cell fails
+       the script.
+     - The link-layer testbench (``tb/unit/mac/run.sh``) runs the script. Both
+       link types pass with 123 matched signals (1,084 and 1,064 ``$equiv``
+       cells), and a copy with ``lane_next`` reset to 0 fails the base case and
+       leaves one cell unproven in the induction.
+   * - M2
+     - At the ports of ``mac_tx`` alone, ``rst`` asserted with ``flush`` low in
+       ``T_DATA`` with ``live`` set, ``occ`` of 0001 and ``p_need`` set makes
+       the former ``send_ok`` rise once ``rst`` clears ``p_need``, while the new
+       one stays low. The equality holds only while ``flush`` covers every
+       ``rst``, which ``tx_port`` guarantees and the manual did not state. The
+       pins of ``tx_port`` are not affected.
+     - low
+     - The section Transmit word queue of the microarchitecture manual states
+       the condition and how ``tx_port`` meets it.
+     - The link-layer testbench stops at any ``clk_tx`` edge at which one of its
+       three ``mac_tx`` instances sees ``rst`` without ``flush``, and stops a
+       planted run with the PHY port's ``flush`` held low. The equivalence
+       script with ``flush`` not tied leaves ``send_ok`` unproven (run by
+       hand, not part of the script).

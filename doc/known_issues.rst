@@ -128,6 +128,14 @@ Open
        (seed 1) did not converge in 3,600 s (least overuse 269 wires), so its effect
        on ``clk_tx`` there is not known. ``make tb`` was not run to the end on it,
        and the egress and delay word unit benches were not run (``runs/ooc-mac``).
+   * - Transmit MAC equivalence proof
+     - ``tb/unit/mac/prove_equiv.sh`` reads the former ``mac_tx`` from commit
+       56d49bb, so the link-layer testbench fails in a clone whose history lacks
+       it. The base case starts every register of both sides at zero, so it
+       assumes that registers without a reset power up equal on both sides. The
+       proof is of ``mac_tx`` alone with ``flush`` tied to ``flush | rst``. That
+       ``tx_port`` meets the tie is checked by the link-layer testbench's
+       assertion in simulation only, not proven.
    * - SID table held at its entry
      - The lookup holds each SID once, at its entry (specification, section SID
        table), in place of a full SID in each of the 8,192 slots, so its block

@@ -350,6 +350,27 @@ its value in every cycle, so the bytes on the pins, the tag, the preamble, the
 gap, the departure stamp point and the status word are unchanged to the cycle and
 no latency is added.
 
+This equality assumes that ``flush`` is asserted whenever ``rst`` is. ``consume``,
+``consume_data`` and ``send_ok`` are cleared by ``flush`` alone, while ``p_need``
+was cleared by ``rst``, so with ``rst`` asserted and ``flush`` low the new
+``send_ok`` can stay low in a cycle in which the old one was high. ``tx_port``
+meets the assumption because ``tx_buffer`` asserts ``flush`` asynchronously with
+every transmit reset and releases it two ``clk_tx`` edges after the reset. The
+link-layer testbench stops at any ``clk_tx`` edge at which a ``mac_tx`` sees
+``rst`` without ``flush``.
+
+``tb/unit/mac/prove_equiv.sh``, which the link-layer testbench runs, proves the
+equality with yosys against ``mac_tx`` of release 2.1 (commit 56d49bb), for both
+link types at the widths that ``tx_port`` gives them. Each side is wrapped so that
+``flush`` is driven as ``flush | rst``. Ports, registers, ``send_ok`` and
+``lane_next`` are matched by name. No other net is, because ``occ_kept``,
+``occ_next``, ``consume_next`` and ``send_next`` kept their names and changed
+meaning. The base case is an eight-cycle bounded run from a reset with every
+register of both sides at zero, so registers without a reset start equal. The
+induction step is ``equiv_simple`` and ``equiv_induct`` over five cycles. Every
+matched signal must be proven, and the script fails unless a copy with
+``lane_next`` reset to 0 fails both halves.
+
 Lookup port
 -----------
 

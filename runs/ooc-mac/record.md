@@ -292,7 +292,15 @@ ahead. A yosys proof (`equiv_make`, `equiv_simple -seq 5`, `equiv_induct -seq 5`
 equal to that of 56d49bb at both link types and widths (1,609 and 1,677 cells). It
 fails on each of four planted copies: `q0_last` replaced by `at_head` in
 `consume_taken`, `send_ok` not cleared by `flush`, `lane_next` counted from `lane`,
-and the two results of `consume_data` swapped. The proof is not in the repository.
+and the two results of `consume_data` swapped. That proof was not committed and
+could not be run again as recorded, because a run that matches every net by name
+leaves 11 cells unproven on nets that kept their names and changed meaning.
+`tb/unit/mac/prove_equiv.sh` now holds it (design review, M1), matching only ports,
+registers, `send_ok` and `lane_next`, with an eight-cycle bounded run from reset
+as its base case. On this tree both link types pass with 123 matched signals
+(1,084 and 1,064 `$equiv` cells), and a copy with `lane_next` reset to 0 fails.
+The same script with `flush` not tied leaves `send_ok` unproven (design review,
+M2). The four planted copies above were not run again.
 
 ## Timing and levels out of context
 
