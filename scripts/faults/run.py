@@ -86,6 +86,8 @@ def run_check(copy, command, log, timeout):
     environment = dict(os.environ)
     environment.pop("BUILD", None)
     environment.setdefault("TMPDIR", "/tmp")
+    # the copy has no history, so the mac_tx proof reads the former RTL from here
+    environment.setdefault("MAC_EQUIV_REPO", ROOT)
     start = time.time()
     with open(log, "w") as handle:
         process = subprocess.Popen(["bash", "-c", command], cwd=copy, stdout=handle,

@@ -16,11 +16,14 @@ if ! command -v yosys > /dev/null; then
     exit 1
 fi
 
-# previous mac_tx and its CRC units from git, the MAC renamed
+# Previous mac_tx and its CRC units from git, the MAC renamed. A copy of the tree
+# without its history, such as those of the planted faults, names the checkout in
+# MAC_EQUIV_REPO.
 previous=56d49bb
+repo=${MAC_EQUIV_REPO:-$root}
 mkdir -p "$out/previous"
 for file in mac_tx crc32_byte crc8_byte; do
-    if ! git -C "$root" show "$previous:rtl/mac/$file.v" > "$out/previous/$file.v"; then
+    if ! git -C "$repo" show "$previous:rtl/mac/$file.v" > "$out/previous/$file.v"; then
         echo "FAIL: rtl/mac/$file.v of $previous not found in git"
         exit 1
     fi
