@@ -93,7 +93,9 @@ the working tree. A planted RTL file must still be read by ``yosys read_verilog`
 and a planted shell script must pass ``bash -n``. Every check is then run once on a
 clean copy, where it must pass, and once on each copy with a fault, where it must
 fail. All runs go in parallel, and each check's output is kept in
-``build/faults/<id>.log``.
+``build/faults/<id>.log``. Because the copies have no history, the checks run with
+``MAC_EQUIV_REPO`` set to the working tree, from which the equivalence proof of
+``mac_tx`` reads the former RTL.
 
 One line is printed per row:
 

@@ -130,8 +130,9 @@ Open
        and the egress and delay word unit benches were not run (``runs/ooc-mac``).
    * - Transmit MAC equivalence proof
      - ``tb/unit/mac/prove_equiv.sh`` reads the former ``mac_tx`` from commit
-       56d49bb, so the link-layer testbench fails in a clone whose history lacks
-       it. The base case starts every register of both sides at zero, so it
+       56d49bb (or from the checkout named in ``MAC_EQUIV_REPO``, which the
+       planted-fault runner sets for its copies), so the link-layer testbench
+       fails in a clone whose history lacks it. The base case starts every register of both sides at zero, so it
        assumes that registers without a reset power up equal on both sides. The
        proof is of ``mac_tx`` alone with ``flush`` tied to ``flush | rst``. That
        ``tx_port`` meets the tie is checked by the link-layer testbench's
