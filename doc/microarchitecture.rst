@@ -313,6 +313,64 @@ read-clock period before it, so the four-state simulations show any use of such 
 read. On Verilator the model returns the inverted word instead, which a use would
 carry into a frame that the testbench then rejects.
 
+Transmit word queue
+-------------------
+
+``mac_tx`` holds up to four buffer words in ``slot`` 0 to 3, with ``occ`` marking
+the full ones from slot 0 up. Slot 0 leaves the queue at the edge that ends a cycle
+in which ``consume`` is high. ``consume`` takes the descriptor words at a frame head,
+every word while ``skipping`` and the word whose last byte the sender is at. It is a
+register, loaded from its own next value, so that the queue's wide enables start
+from a flip-flop.
+
+Every next value that depends on ``consume`` is formed as a choice between its
+two results, with ``consume`` set and clear. For ``consume`` itself these are
+``consume_taken`` and ``consume_kept``, which read no copy of ``consume``, so the
+loop from ``consume`` back to itself and to ``occ``, ``at_head`` and the byte flags
+is one LUT. The cone in front of that LUT starts from registers only:
+
+================  ==============================================  ==========================================
+Register          Loads                                           Loaded with
+================  ==============================================  ==========================================
+``consume``       ``occ``, ``at_head``, ``p_last``, ``p_none``,   ``consume ? consume_taken : consume_kept``
+                  ``send_ok``, itself
+``consume_data``  slot shifts, ``cons_ptr``, ``cons_plus``,       ``consume_data ? consume_taken :
+                  ``frame_start``, ``frames_done``,               consume_kept``
+                  ``consumed``, itself
+``send_ok``       sender stage A, ``skipping_next``,              ``live && occ[0] && !(p_need && !occ[1])``
+                  ``data_next``                                   of the next cycle
+``lane_next``     byte flags, ``lane``                            ``lane`` of the next cycle
+================  ==============================================  ==========================================
+
+``consume`` and ``consume_data`` hold the same value in every cycle. The copy
+selects with its own output, so that it is a one-LUT loop beside the slots and
+yosys does not merge it with ``consume``. ``send_ok`` was formed from the
+registers ``live`` and ``p_need``, which it replaces. Every other register keeps
+its value in every cycle, so the bytes on the pins, the tag, the preamble, the
+gap, the departure stamp point and the status word are unchanged to the cycle and
+no latency is added.
+
+This equality assumes that ``flush`` is asserted whenever ``rst`` is. ``consume``,
+``consume_data`` and ``send_ok`` are cleared by ``flush`` alone, while ``p_need``
+was cleared by ``rst``, so with ``rst`` asserted and ``flush`` low the new
+``send_ok`` can stay low in a cycle in which the old one was high. ``tx_port``
+meets the assumption because ``tx_buffer`` asserts ``flush`` asynchronously with
+every transmit reset and releases it two ``clk_tx`` edges after the reset. The
+link-layer testbench stops at any ``clk_tx`` edge at which a ``mac_tx`` sees
+``rst`` without ``flush``.
+
+``tb/unit/mac/prove_equiv.sh``, which the link-layer testbench runs, proves the
+equality with yosys against ``mac_tx`` of release 2.1 (commit 56d49bb), for both
+link types at the widths that ``tx_port`` gives them. Each side is wrapped so that
+``flush`` is driven as ``flush | rst``. Ports, registers, ``send_ok`` and
+``lane_next`` are matched by name. No other net is, because ``occ_kept``,
+``occ_next``, ``consume_next`` and ``send_next`` kept their names and changed
+meaning. The base case is an eight-cycle bounded run from a reset with every
+register of both sides at zero, so registers without a reset start equal. The
+induction step is ``equiv_simple`` and ``equiv_induct`` over five cycles. Every
+matched signal must be proven, and the script fails unless a copy with
+``lane_next`` reset to 0 fails both halves.
+
 Lookup port
 -----------
 

@@ -1,7 +1,7 @@
 #!/bin/sh
 # Link-layer unit testbench on Icarus and on Verilator, three seeds each, after the
-# testbench of the DP16KD model, the two reset benches, the runt burst bench and a
-# planted early FIFO read on Icarus.
+# testbench of the DP16KD model, the two reset benches, the runt burst bench, the
+# equivalence proof of mac_tx and a planted early FIFO read on Icarus.
 # Usage: tb/unit/mac/run.sh
 set -eu
 
@@ -73,6 +73,15 @@ for bench in tb_rx_reset tb_tx_cut tb_arrival_runts; do
     fi
 done
 
+# mac_tx against the one before the consume loop rework, with its planted mutant
+if MAC_EQUIV_OUT="$out/equiv" sh "$root/tb/unit/mac/prove_equiv.sh" > "$out/prove_equiv.log" 2>&1; then
+    sed 's/^/mac_tx equivalence: /' "$out/prove_equiv.log"
+else
+    cat "$out/prove_equiv.log"
+    echo "mac_tx equivalence: FAIL, see $out/prove_equiv.log"
+    status=1
+fi
+
 # Icarus seeds beside a single-job Verilator build, four jobs in all
 iverilog -g2012 -o "$out/tb_mac.vvp" -s tb_mac $sources
 
@@ -83,6 +92,15 @@ if grep -q "read too soon after its write" "$out/plant_fifo_early.log" && ! grep
     echo "planted early FIFO read: caught"
 else
     echo "planted early FIFO read: FAIL, not caught, see $out/plant_fifo_early.log"
+    status=1
+fi
+# a transmit reset that flush does not cover must stop the run
+rm -f "$out/plant_flush_low.log"
+vvp -n "$out/tb_mac.vvp" +seed=1 +plant_flush_low > "$out/plant_flush_low.log" 2>&1 || true
+if grep -q "transmit rst without flush" "$out/plant_flush_low.log" && ! grep -q '^PASS' "$out/plant_flush_low.log"; then
+    echo "planted flush held low: caught"
+else
+    echo "planted flush held low: FAIL, not caught, see $out/plant_flush_low.log"
     status=1
 fi
 for seed in 1 2 3; do
