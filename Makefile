@@ -131,7 +131,8 @@ netlist-smoke: synth
 fourstate:
 	tb/fourstate/run.sh
 
-# growth of each unit over the golden image, synthesized from that commit's own files
+# growth of each unit over the golden commit's RTL through this tree's flow, with the
+# LUT4 of that commit's own synthesis beside it
 size: synth
 	flow/unit_size.sh $(BUILD)/size
 
