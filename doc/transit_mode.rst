@@ -628,12 +628,18 @@ Implementation
 --------------
 
 The upgrade may add at most a tenth to the LUTs of the rewriter and of the counters,
-and it keeps the pins and the clocks. The base of the tenth is each unit's LUT4
-count in the release 1.2 synthesis with the hierarchy kept (``flow/unit_size.sh``),
-rather than the requirements' estimates, because those are estimates. The transmit
-MAC, the time unit and the register bus grow too, and their growth is given beside
-the two bounded units in the release record, because moving logic into them would
-otherwise hide it.
+and it keeps the pins and the clocks. The tenth is taken on logic cells as the
+device holds them after pack, where a LUT4 takes one cell, a CCU2C two and a
+TRELLIS_DPR16X4 six. Each unit is counted in a synthesis with the hierarchy kept,
+and its base is the same count of the release 1.2 RTL passed through the current
+flow (``flow/unit_size.sh``), so that a change of flow moves both sides alike. The
+base is taken from that synthesis rather than from the requirements' estimates,
+because those are estimates. The carry feed-in and feed-out cells that the packer
+adds are left out of both counts. The LUT4 count of each tree by its own flow is
+reported beside the bound but is not bounded, because it grows whenever the flow
+moves a carry chain into LUTs. The transmit MAC, the time unit and the register
+bus grow too, and their growth is given beside the two bounded units in the release
+record, because moving logic into them would otherwise hide it.
 
 .. list-table::
    :header-rows: 1

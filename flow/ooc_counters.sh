@@ -11,7 +11,9 @@ export TMPDIR=${TMPDIR:-/tmp}
 
 yosys -q -l "$out/synth.log" -p "
 read_verilog $root/rtl/regs/counters.v $root/rtl/regs/counter_delay.v $root/rtl/regs/counter_ram.v $root/rtl/regs/counter_rows.v
-synth_ecp5 -nowidelut -noflatten -top counters -json $out/counters.json
+synth_ecp5 -nowidelut -noflatten -top counters -run begin:map_gates
+techmap -map $root/flow/short_arith_map.v
+synth_ecp5 -nowidelut -noflatten -top counters -json $out/counters.json -run map_gates:
 tee -o $out/stat.txt stat
 "
 

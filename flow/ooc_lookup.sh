@@ -15,12 +15,9 @@ status=0
 run() {
     top=$1
     shift
-    # the counters keep their carry chains, as in flow/synth.sh
-    short_arith="techmap -map $root/flow/short_arith_map.v;"
-    [ "$top" = counters ] && short_arith=""
     yosys -q -l "$build/$top.yosys.log" \
         -p "read_verilog $*; synth_ecp5 -nowidelut -noflatten -top $top -run begin:map_gates; \
-        $short_arith synth_ecp5 -nowidelut -noflatten -top $top -json $build/$top.json -run map_gates:" || return 1
+        techmap -map $root/flow/short_arith_map.v; synth_ecp5 -nowidelut -noflatten -top $top -json $build/$top.json -run map_gates:" || return 1
     nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 83 --seed "$seed" \
         --json "$build/$top.json" --log "$build/$top.nextpnr.log" --quiet
     result=$?

@@ -11,7 +11,9 @@ export TMPDIR=${TMPDIR:-/tmp}
 
 yosys -q -l "$out/synth.log" -p "
 read_verilog $root/rtl/egress/egress_header_store.v $root/rtl/egress/egress_tlv_start.v $root/rtl/egress/egress_rewriter.v $root/rtl/egress/sid_hash.v
-synth_ecp5 -nowidelut -top egress_rewriter -json $out/egress_rewriter.json
+synth_ecp5 -nowidelut -top egress_rewriter -run begin:map_gates
+techmap -map $root/flow/short_arith_map.v
+synth_ecp5 -nowidelut -top egress_rewriter -json $out/egress_rewriter.json -run map_gates:
 tee -o $out/stat.txt stat
 "
 

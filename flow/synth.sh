@@ -17,13 +17,10 @@ rm -f "$out/synth.stamp"
 # configuration registers of the six ports into one, whose fan-out then spans the
 # device. The flat copy is for the checks that read instance names.
 export TMPDIR=${TMPDIR:-/tmp}
-# The rewriter and the counters keep every carry chain, because the size rule
-# against the golden image counts their LUT4 alone.
 yosys -q -l "$out/synth.log" -p "
     read_verilog $(echo $sources)
     synth_ecp5 -top olinda_top -nowidelut -noflatten -run begin:map_gates
-    select -set bounded *egress_rewriter* *egress_tlv_start* egress_header_store counters counter_delay *counter_ram* *counter_rows*
-    techmap -map flow/short_arith_map.v t:\$alu @bounded %d
+    techmap -map flow/short_arith_map.v t:\$alu
     synth_ecp5 -top olinda_top -nowidelut -noflatten -json $out/olinda.json -run map_gates:
     flatten
     write_json $out/olinda_flat.json

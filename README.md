@@ -56,7 +56,7 @@ output. Every product is written under `build/`.
 | `make tb` | short top-level testbench against the model |
 | `make pins` | pin and bank check against the Trellis package data, and the same pins and clocks as the golden commit |
 | `make flash` | flash image of the golden and the operational bitstream with its check (two place-and-route runs, outside CI) |
-| `make synth` | yosys `synth_ecp5`, with short arithmetic in LUTs outside the rewriter and counters (`flow/short_arith_map.v`), netlist in `build/synth/olinda.json` |
+| `make synth` | yosys `synth_ecp5`, with short arithmetic in LUTs (`flow/short_arith_map.v`), netlist in `build/synth/olinda.json` |
 | `make pack` | `nextpnr-ecp5 --pack-only` |
 | `make pnr` | full place and route on the committed seed (`flow/seed`), reports in `build/pnr/seed-N/` |
 | `make pnr-seeds` | the committed seed and three others side by side |
@@ -65,6 +65,7 @@ output. Every product is written under `build/`.
 | `make holdover` | holdover runs of the time unit alone at +100, -100 and +37.3 ppm on Verilator |
 | `make coverage` | line coverage of `rtl/` by the top-level testbench over the CI cases, at least 90% |
 | `make netlist-smoke` | the smoke case on the synthesized netlist with the ECP5 cell models |
+| `make size` | logic cells of each unit against those of the golden commit's RTL through this flow, with the bound of a tenth on the rewriter and the counters (transit mode specification, section Implementation) |
 | `make fourstate` | a short Icarus run that fails on any unknown control output after reset |
 | `make prerequisites` | the tools, the Trellis device database and the Python modules, for `python3` and for `PYTHON` |
 | `make all-results` | every result above from the committed files: the prerequisites and synthesis, then the place-and-route seeds followed by the flash image, the long runs and the test command with the release checks side by side |
