@@ -96,9 +96,11 @@ for variant in fault fault_2 fault_4; do
 done
 
 # flat Verilog netlist of the whole design
+python3 "$root/tb/netlist/carry_nets.py" "$json" "$work/olinda_read.json" >>"$report" ||
+  fail "carry outs of $json"
 netlist=$work/olinda_netlist.v
 yosys -q -l "$work/netlist.log" -p "
-    read_json $json
+    read_json $work/olinda_read.json
     hierarchy -top olinda_top
     flatten
     delete t:\$scopeinfo
