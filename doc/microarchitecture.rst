@@ -516,18 +516,97 @@ window and 16 ns after it for the skew between the toggle and the word. The queu
 only by ``por_rx``, so the reports in it outlive a receive reset.
 
 Inside ``counters`` the sampled words and the registered egress pulses feed
-accumulators, one row of them for each receive and transmit link and 29 for each
-port. The flush position advances one step in every cycle that the host's read
-does not take, and the egress position steps through the ports first and the
-counters second. It is held in one-hot rings, 12 bits for each row sweep and 6 by
-29 bits for the egress sweep, so that each accumulator decodes its own flush from
-two ring bits and the host term. The rows reach ``counter_rows`` and the port
-counters ``counter_ram`` through and-or multiplexers on the same ring bits. An op
-marked clear writes its increment in place of the sum, which is how the round
-after a clear overwrites the counters. The accumulators have no reset, so counts
-held at a ``clk_proc`` reset are flushed after it. ``event_lost`` flags an
-accumulator that would wrap, an outcome that meets a deferred one, or a hit
-landing on one still waiting, for the unit testbench, and drives no logic.
+accumulators, one for every receive and transmit counter of each link and 29 for
+each port. Every counter RAM has one read-modify-write adder and takes one flush or
+one host read a cycle:
+
+==================  ===============  ==================  ==========  ============  ==========
+RAM                 Address          Counters            Flushes a   Round, with   Block RAMs
+                                                         round       host reads
+==================  ===============  ==================  ==========  ============  ==========
+``u_rx_ram``        8 x link + i     receive index i     96          98 cycles     2
+                                     (0 to 7)
+``u_tx_ram``        8 x link + i     transmit index i    66          67 cycles     2
+                                     (0 frames, 1 bytes,
+                                     2 underruns, 3
+                                     stomped, 4 to 6
+                                     stamps)
+``u_egress_ram``    32 x port + c    egress code c       174         177 cycles    2
+``u_sid_ram``       entry            per-SID             clear sweep only          16
+==================  ===============  ==================  ==========  ============  ==========
+
+The three link and port RAMs are ``counter_ram`` instances of 48 bits, which
+replace the two ``counter_rows`` of distributed RAM with their whole-row adders
+(180 DPR16X4 and 15 adders of 48 bits), and take 4 of the device's free DP16KD
+(29 in the counters, 176 in the image). The stamp counters of the PHY links (rows
+0 to 5, indexes 4 to 6) have no host address, so they have neither accumulator
+nor flush. A round is its flushes plus the host reads of that RAM that fall in it,
+at most 2 for 96 flushes and 1 for 66, since host requests are at least 80 cycles
+apart.
+
+The flush position of each sweep is held in two one-hot rings, the link (or port)
+ring and the index (or slot) ring, so that each accumulator decodes its own flush
+from two ring bits and the host term. The link ring steps at every flush and the
+index ring when the link ring wraps. The transmit sweep visits indexes 0 to 3 on
+links 0 to 11 and indexes 4 to 6 on links 6 to 11 only, so its link ring restarts
+at link 6 for those indexes. The accumulators reach their RAM through and-or
+multiplexers on the same ring bits, first over the indexes of a link and then over
+the links. The flush of an accumulator adds its count to the counter and restarts
+it from the event of that cycle, as before.
+
+``counter_ram`` runs each op through four stages:
+
+==========  ==========================================================================
+Stage       Work
+==========  ==========================================================================
+op          flush or host read presented with its address and increment
+read        address registered, block RAM read at the next edge
+modify      old word forwarded or taken from the RAM, sum formed
+write       sum written (or the increment alone for a clear op), host word returned
+==========  ==========================================================================
+
+An op reads the RAM one edge before the op just ahead of it writes, and at the
+same edge as the op two ahead writes, which the device leaves undefined. The
+modify stage therefore takes the word in the write stage if its address matches,
+else the word written at its read edge if that matches, else the RAM's word, so a
+host read sees every flush issued before it and back-to-back updates of one
+counter add up. The link sweeps never flush one address twice within 3 cycles, but
+a host read can follow a flush of its counter at any distance.
+
+A host read of a link counter presents ``{h_row, h_index}`` to its RAM in place of
+that cycle's flush. The word comes back 4 cycles after the request is sampled,
+one cycle later than from ``counter_rows``, and feeds the same low word and
+high-word latch as the egress counters.
+
+A clear zeroes every accumulator, and the next full round of each sweep (96, 66
+and 174 flushes) marks its ops clear, so each counter is written with its
+increment in place of the sum. The egress code entries keep their epoch.
+
+The longer link rounds widen the accumulators. The window of one accumulator is
+its round plus 32 ns for the toggle synchronizer:
+
+=================  ==============================  =======  ==============================
+Source             Window                          Reports  Accumulator bits
+=================  ==============================  =======  ==============================
+receive, a link    98 x 16 + 32 = 1,600 ns         23       frames and flags 5, bytes 19
+                   (a report every 71.99 ns)                (23 x 16,383 = 376,809)
+transmit, a link   67 x 16 + 32 = 1,104 ns         7        frames and flags 3, bytes 17
+                   (a report every 160 ns)                  (7 x 16,383 = 114,681)
+=================  ==============================  =======  ==============================
+
+A report reaches an accumulator 4 cycles after its toggle changes, so a read
+includes every receive report that reached the counters 98 + 4 = 102 cycles
+(1,632 ns) before it and every transmit report 67 + 4 = 71 cycles (1,136 ns)
+before it, in place of 17 cycles for both. The specification's widths table and
+read-inclusion table change by these figures and no other. A receive report
+reaches the counters within 360 ns of its frame's end, so its counts are exact
+1,992 ns after the last frame, and the 3 us rule for exact counts still holds.
+The egress and per-SID rows are unchanged.
+
+``event_lost`` flags an accumulator that would wrap, an outcome that meets a
+deferred one, or a hit landing on one still waiting, for the unit testbench, and
+drives no logic. The accumulators have no reset, so counts held at a ``clk_proc``
+reset are flushed after it.
 
 The egress outcome RAM holds the counter of code c of port p at row 32p + c for
 the codes 0 to 23, the refused frames of the chip-side buffer (ingress stamp index
