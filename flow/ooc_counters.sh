@@ -10,7 +10,7 @@ mkdir -p "$out"
 export TMPDIR=${TMPDIR:-/tmp}
 
 yosys -q -l "$out/synth.log" -p "
-read_verilog $root/rtl/regs/counters.v $root/rtl/regs/counter_delay.v $root/rtl/regs/counter_ram.v $root/rtl/regs/counter_rows.v
+read_verilog $root/rtl/regs/counters.v $root/rtl/regs/counter_delay.v $root/rtl/regs/counter_ram.v
 synth_ecp5 -nowidelut -noflatten -top counters -json $out/counters.json
 tee -o $out/stat.txt stat
 "

@@ -22,7 +22,7 @@ module counter_ram #(
     output reg  [WIDTH-1:0]     read_value
 );
 
-    (* no_rw_check *)
+    (* ram_style = "block", no_rw_check *)
     reg [WIDTH-1:0] mem [0:(1 << ADDR_BITS)-1];
 
     integer word_index;

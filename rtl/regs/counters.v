@@ -146,14 +146,17 @@ module counters (
 
     genvar row, port, slot;
 
-    // receive statistics: frames, bytes, fcs, rx_er, runt, oversize, overflow, framing
+    // receive statistics at {link, index}: frames, bytes, fcs, rx_er, runt,
+    // oversize, overflow, framing
     reg  [11:0] rx_take;
-    reg  [11:0] rx_ring;
+    reg  [11:0] rx_link_ring;
+    reg  [7:0]  rx_index_ring;
     reg  [3:0]  rx_flush_link;
-    reg  [3:0]  rx_clearing;
+    reg  [2:0]  rx_flush_index;
+    reg  [6:0]  rx_clearing;
     reg  [19:0] rx_word [0:11];
-    wire [127:0] rx_held [0:11];
-    wire [11:0] rx_overflow;
+    wire [18:0] rx_link_value [0:11];
+    wire [95:0] rx_overflow;
 
     wire rx_host  = h_counter && h_target == TARGET_RX;
     wire rx_flush = running && !rx_host;
@@ -163,167 +166,152 @@ module counters (
             wire [19:0] status  = rx_word[row];
             wire        framing = status[19];
             wire        take    = rx_take[row];
-            wire        flush   = rx_flush && rx_ring[row];
+            wire [18:0] held [0:7];
 
             // a frame with a framing error counts only there, its length is not known
-            wire        add_frame = !framing;
-            wire [15:0] add_bytes = framing ? 16'd0 : {2'd0, status[13:0]};
-            wire [5:0]  add_flags = {framing, status[18:14] & {5{!framing}}};
+            wire [13:0] add_bytes = framing ? 14'd0 : status[13:0];
+            wire [7:0]  add_one   = {framing, status[18:14] & {5{!framing}}, 1'b0, !framing};
 
-            reg  [2:0]  frames;
-            reg  [15:0] bytes;
-            reg  [17:0] flags;
-            reg  [23:0] flag_sums;
-            integer     flag;
+            for (slot = 0; slot < 8; slot = slot + 1) begin : g_count
+                localparam integer WIDTH = slot == 1 ? 19 : 5;
 
-            initial begin
-                frames = 3'd0;
-                bytes  = 16'd0;
-                flags  = 18'd0;
-            end
-
-            wire [3:0]  frame_sum = {1'd0, frames} + {3'd0, add_frame};
-            wire [16:0] byte_sum  = {1'd0, bytes} + {1'd0, add_bytes};
-
-            always @(*)
-                for (flag = 0; flag < 6; flag = flag + 1)
-                    flag_sums[4 * flag +: 4] = {1'd0, flags[3 * flag +: 3]} + {3'd0, add_flags[flag]};
-
-            always @(posedge clk)
-                if (clear) begin
-                    frames <= 3'd0;
-                    bytes  <= 16'd0;
-                    flags  <= 18'd0;
-                end else if (flush) begin
-                    frames <= {2'd0, take && add_frame};
-                    bytes  <= take ? add_bytes : 16'd0;
-                    for (flag = 0; flag < 6; flag = flag + 1)
-                        flags[3 * flag +: 3] <= {2'd0, take && add_flags[flag]};
-                end else if (take) begin
-                    frames <= frame_sum[2:0];
-                    bytes  <= byte_sum[15:0];
-                    for (flag = 0; flag < 6; flag = flag + 1)
-                        flags[3 * flag +: 3] <= flag_sums[4 * flag +: 3];
+                wire [WIDTH-1:0] add;
+                if (slot == 1) begin : g_bytes
+                    assign add = {5'd0, add_bytes};
+                end else begin : g_events
+                    assign add = {4'd0, add_one[slot]};
                 end
 
-            assign rx_held[row] = {13'd0, flags[17:15], 13'd0, flags[14:12], 13'd0, flags[11:9],
-                                   13'd0, flags[8:6], 13'd0, flags[5:3], 13'd0, flags[2:0],
-                                   bytes, 13'd0, frames};
-            assign rx_overflow[row] = !clear && !flush && take &&
-                                      (frame_sum[3] || byte_sum[16] || flag_sums[3] || flag_sums[7] ||
-                                       flag_sums[11] || flag_sums[15] || flag_sums[19] || flag_sums[23]);
+                wire flush = rx_flush && rx_link_ring[row] && rx_index_ring[slot];
+
+                reg  [WIDTH-1:0] count;
+                wire [WIDTH:0]   sum = {1'b0, count} + {1'b0, add};
+
+                initial count = {WIDTH{1'b0}};
+
+                always @(posedge clk)
+                    if (clear)
+                        count <= {WIDTH{1'b0}};
+                    else if (flush)
+                        count <= take ? add : {WIDTH{1'b0}};
+                    else if (take)
+                        count <= sum[WIDTH-1:0];
+
+                assign held[slot] = {{(19-WIDTH){1'b0}}, count} & {19{rx_index_ring[slot]}};
+                assign rx_overflow[8 * row + slot] = !clear && !flush && take && sum[WIDTH];
+            end
+
+            assign rx_link_value[row] = held[0] | held[1] | held[2] | held[3] |
+                                        held[4] | held[5] | held[6] | held[7];
         end
     endgenerate
 
     // flush multiplexers are and-or over the one-hot rings
-    reg [127:0] rx_flush_value;
+    reg [18:0] rx_flush_value;
 
     always @(*) begin
-        rx_flush_value = 128'd0;
+        rx_flush_value = 19'd0;
         for (rx_index = 0; rx_index < 12; rx_index = rx_index + 1)
-            rx_flush_value = rx_flush_value | (rx_held[rx_index] & {128{rx_ring[rx_index]}});
+            rx_flush_value = rx_flush_value | (rx_link_value[rx_index] & {19{rx_link_ring[rx_index]}});
     end
 
     wire        rx_read_valid;
     wire [47:0] rx_read_value;
 
-    counter_rows #(.ROW_BITS(4), .COUNT(8), .INC(16)) u_rx_rows (
+    counter_ram #(.ADDR_BITS(7), .WIDTH(48), .SPLIT(0)) u_rx_ram (
         .clk        (clk),
         .rst        (rst),
         .op_valid   (rx_host || rx_flush),
         .op_read    (rx_host),
-        .op_clear   (rx_flush && rx_clearing != 4'd0),
-        .op_row     (rx_host ? h_row : rx_flush_link),
-        .op_inc     (rx_flush_value),
-        .op_index   (h_index),
+        .op_clear   (rx_flush && rx_clearing != 7'd0),
+        .op_addr    (rx_host ? {h_row, h_index[2:0]} : {rx_flush_link, rx_flush_index}),
+        .op_inc     ({29'd0, rx_flush_value}),
         .read_valid (rx_read_valid),
         .read_value (rx_read_value)
     );
 
-    // transmit statistics: frames, bytes, underrun, stomped, then the stamps of
-    // the chip links (valid, invalid, holdover)
+    // transmit statistics at {link, index}: frames, bytes, underrun, stomped, then
+    // the stamps of the chip links (valid, invalid, holdover). the PHY links have
+    // no stamp counters
     reg  [11:0] tx_take;
-    reg  [11:0] tx_ring;
+    reg  [11:0] tx_link_ring;
+    reg  [6:0]  tx_index_ring;
     reg  [3:0]  tx_flush_link;
-    reg  [3:0]  tx_clearing;
+    reg  [2:0]  tx_flush_index;
+    reg  [6:0]  tx_clearing;
     reg  [17:0] tx_word [0:11];
-    wire [111:0] tx_held [0:11];
-    wire [11:0] tx_overflow;
+    wire [16:0] tx_link_value [0:11];
+    wire [83:0] tx_overflow;
 
     wire tx_host  = h_counter && h_target == TARGET_TX;
     wire tx_flush = running && !tx_host;
 
     generate
         for (row = 0; row < 12; row = row + 1) begin : g_tx
+            localparam integer SLOTS = row < 6 ? 4 : 7;
+
             wire [17:0] status = tx_word[row];
             wire        take   = tx_take[row];
-            wire        flush  = tx_flush && tx_ring[row];
-            wire [4:0]  add_flags = {status[16], status[17], !status[17], status[15], status[14]};
+            wire [16:0] held [0:6];
+            wire [6:0]  add_one = {status[16], status[17], !status[17], status[15], status[14], 1'b0, 1'b1};
 
-            reg  [1:0]  frames;
-            reg  [14:0] bytes;
-            reg  [9:0]  flags;
-            reg  [14:0] flag_sums;
-            integer     flag;
+            for (slot = 0; slot < 7; slot = slot + 1) begin : g_count
+                if (slot < SLOTS) begin : g_used
+                    localparam integer WIDTH = slot == 1 ? 17 : 3;
 
-            initial begin
-                frames = 2'd0;
-                bytes  = 15'd0;
-                flags  = 10'd0;
+                    wire [WIDTH-1:0] add;
+                    if (slot == 1) begin : g_bytes
+                        assign add = {3'd0, status[13:0]};
+                    end else begin : g_events
+                        assign add = {2'd0, add_one[slot]};
+                    end
+
+                    wire flush = tx_flush && tx_link_ring[row] && tx_index_ring[slot];
+
+                    reg  [WIDTH-1:0] count;
+                    wire [WIDTH:0]   sum = {1'b0, count} + {1'b0, add};
+
+                    initial count = {WIDTH{1'b0}};
+
+                    always @(posedge clk)
+                        if (clear)
+                            count <= {WIDTH{1'b0}};
+                        else if (flush)
+                            count <= take ? add : {WIDTH{1'b0}};
+                        else if (take)
+                            count <= sum[WIDTH-1:0];
+
+                    assign held[slot] = {{(17-WIDTH){1'b0}}, count} & {17{tx_index_ring[slot]}};
+                    assign tx_overflow[7 * row + slot] = !clear && !flush && take && sum[WIDTH];
+                end else begin : g_none
+                    assign held[slot] = 17'd0;
+                    assign tx_overflow[7 * row + slot] = 1'b0;
+                end
             end
 
-            wire [2:0]  frame_sum = {1'd0, frames} + 3'd1;
-            wire [15:0] byte_sum  = {1'd0, bytes} + {2'd0, status[13:0]};
-
-            always @(*)
-                for (flag = 0; flag < 5; flag = flag + 1)
-                    flag_sums[3 * flag +: 3] = {1'd0, flags[2 * flag +: 2]} + {2'd0, add_flags[flag]};
-
-            always @(posedge clk)
-                if (clear) begin
-                    frames <= 2'd0;
-                    bytes  <= 15'd0;
-                    flags  <= 10'd0;
-                end else if (flush) begin
-                    frames <= {1'd0, take};
-                    bytes  <= take ? {1'd0, status[13:0]} : 15'd0;
-                    for (flag = 0; flag < 5; flag = flag + 1)
-                        flags[2 * flag +: 2] <= {1'd0, take && add_flags[flag]};
-                end else if (take) begin
-                    frames <= frame_sum[1:0];
-                    bytes  <= byte_sum[14:0];
-                    for (flag = 0; flag < 5; flag = flag + 1)
-                        flags[2 * flag +: 2] <= flag_sums[3 * flag +: 2];
-                end
-
-            assign tx_held[row] = {14'd0, flags[9:8], 14'd0, flags[7:6], 14'd0, flags[5:4],
-                                   14'd0, flags[3:2], 14'd0, flags[1:0], 1'd0, bytes, 14'd0, frames};
-            assign tx_overflow[row] = !clear && !flush && take &&
-                                      (frame_sum[2] || byte_sum[15] || flag_sums[2] || flag_sums[5] ||
-                                       flag_sums[8] || flag_sums[11] || flag_sums[14]);
+            assign tx_link_value[row] = held[0] | held[1] | held[2] | held[3] | held[4] | held[5] | held[6];
         end
     endgenerate
 
-    reg [111:0] tx_flush_value;
+    reg [16:0] tx_flush_value;
 
     always @(*) begin
-        tx_flush_value = 112'd0;
+        tx_flush_value = 17'd0;
         for (tx_index = 0; tx_index < 12; tx_index = tx_index + 1)
-            tx_flush_value = tx_flush_value | (tx_held[tx_index] & {112{tx_ring[tx_index]}});
+            tx_flush_value = tx_flush_value | (tx_link_value[tx_index] & {17{tx_link_ring[tx_index]}});
     end
 
     wire        tx_read_valid;
     wire [47:0] tx_read_value;
 
-    counter_rows #(.ROW_BITS(4), .COUNT(7), .INC(16)) u_tx_rows (
+    counter_ram #(.ADDR_BITS(7), .WIDTH(48), .SPLIT(0)) u_tx_ram (
         .clk        (clk),
         .rst        (rst),
         .op_valid   (tx_host || tx_flush),
         .op_read    (tx_host),
-        .op_clear   (tx_flush && tx_clearing != 4'd0),
-        .op_row     (tx_host ? h_row : tx_flush_link),
-        .op_inc     (tx_flush_value),
-        .op_index   (h_index),
+        .op_clear   (tx_flush && tx_clearing != 7'd0),
+        .op_addr    (tx_host ? {h_row, h_index[2:0]} : {tx_flush_link, tx_flush_index}),
+        .op_inc     ({31'd0, tx_flush_value}),
         .read_valid (tx_read_valid),
         .read_value (tx_read_value)
     );
@@ -509,29 +497,51 @@ module counters (
         if (rst) begin
             rx_take           <= 12'd0;
             tx_take           <= 12'd0;
-            rx_ring           <= 12'd1;
+            rx_link_ring      <= 12'd1;
+            rx_index_ring     <= 8'd1;
             rx_flush_link     <= 4'd0;
-            tx_ring           <= 12'd1;
+            rx_flush_index    <= 3'd0;
+            tx_link_ring      <= 12'd1;
+            tx_index_ring     <= 7'd1;
             tx_flush_link     <= 4'd0;
+            tx_flush_index    <= 3'd0;
             egress_port_ring  <= 6'd1;
             egress_slot_ring  <= 29'd1;
             egress_flush_port <= 3'd0;
             egress_flush_slot <= 5'd0;
-            rx_clearing       <= 4'd0;
-            tx_clearing       <= 4'd0;
+            rx_clearing       <= 7'd0;
+            tx_clearing       <= 7'd0;
             egress_clearing   <= 8'd0;
         end else begin
             rx_take <= rx_change;
             tx_take <= tx_change;
 
             if (rx_flush) begin
-                rx_ring       <= {rx_ring[10:0], rx_ring[11]};
+                rx_link_ring  <= {rx_link_ring[10:0], rx_link_ring[11]};
                 rx_flush_link <= rx_flush_link == 4'd11 ? 4'd0 : rx_flush_link + 4'd1;
+                if (rx_link_ring[11]) begin
+                    rx_index_ring  <= {rx_index_ring[6:0], rx_index_ring[7]};
+                    rx_flush_index <= rx_flush_index + 3'd1;
+                end
             end
+
+            // the stamp indexes 4 to 6 are visited on the chip links 6 to 11 only
             if (tx_flush) begin
-                tx_ring       <= {tx_ring[10:0], tx_ring[11]};
-                tx_flush_link <= tx_flush_link == 4'd11 ? 4'd0 : tx_flush_link + 4'd1;
+                tx_link_ring  <= {tx_link_ring[10:0], tx_link_ring[11]};
+                tx_flush_link <= tx_flush_link + 4'd1;
+                if (tx_link_ring[11]) begin
+                    tx_index_ring  <= {tx_index_ring[5:0], tx_index_ring[6]};
+                    tx_flush_index <= tx_index_ring[6] ? 3'd0 : tx_flush_index + 3'd1;
+                    if (tx_index_ring[3] || tx_index_ring[4] || tx_index_ring[5]) begin
+                        tx_link_ring  <= 12'h040;
+                        tx_flush_link <= 4'd6;
+                    end else begin
+                        tx_link_ring  <= 12'h001;
+                        tx_flush_link <= 4'd0;
+                    end
+                end
             end
+
             if (egress_flush) begin
                 egress_port_ring  <= {egress_port_ring[4:0], egress_port_ring[5]};
                 egress_flush_port <= egress_flush_port == 3'd5 ? 3'd0 : egress_flush_port + 3'd1;
@@ -542,13 +552,13 @@ module counters (
             end
 
             if (clear)
-                rx_clearing <= 4'd12;
-            else if (rx_flush && rx_clearing != 4'd0)
-                rx_clearing <= rx_clearing - 4'd1;
+                rx_clearing <= 7'd96;
+            else if (rx_flush && rx_clearing != 7'd0)
+                rx_clearing <= rx_clearing - 7'd1;
             if (clear)
-                tx_clearing <= 4'd12;
-            else if (tx_flush && tx_clearing != 4'd0)
-                tx_clearing <= tx_clearing - 4'd1;
+                tx_clearing <= 7'd66;
+            else if (tx_flush && tx_clearing != 7'd0)
+                tx_clearing <= tx_clearing - 7'd1;
             if (clear)
                 egress_clearing <= 8'd174;
             else if (egress_flush && egress_clearing != 8'd0)
@@ -660,7 +670,7 @@ module counters (
     always @(posedge clk or posedge rst)
         if (rst)
             event_lost <= 1'b0;
-        else if (rx_overflow != 12'd0 || tx_overflow != 12'd0 || egress_overflow != 42'd0 ||
+        else if (rx_overflow != 96'd0 || tx_overflow != 84'd0 || egress_overflow != 42'd0 ||
                  (sid_pending & sid_new) != 6'd0 || delay_lost)
             event_lost <= 1'b1;
 

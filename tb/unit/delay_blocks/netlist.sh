@@ -11,7 +11,7 @@ cells=$(yosys-config --datdir)/ecp5
 export TMPDIR=${TMPDIR:-/tmp}
 
 yosys -q -l "$build/synth.log" -p "
-read_verilog $root/rtl/regs/counters.v $root/rtl/regs/counter_delay.v $root/rtl/regs/counter_ram.v $root/rtl/regs/counter_rows.v
+read_verilog $root/rtl/regs/counters.v $root/rtl/regs/counter_delay.v $root/rtl/regs/counter_ram.v
 synth_ecp5 -nowidelut -top counters
 write_verilog -noattr $build/counters_netlist.v
 "

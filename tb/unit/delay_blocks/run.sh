@@ -34,7 +34,7 @@ if ! grep -q "pick_turn" "$plant/counter_delay.v"; then
 fi
 iverilog -g2012 -Wall -Wno-timescale -Wno-sensitivity-entire-array -o "$plant/tb_delay_blocks" -s tb_delay_blocks \
     "$here/tb_delay_blocks.v" "$root/rtl/regs/counters.v" "$root/rtl/regs/counter_ram.v" \
-    "$root/rtl/regs/counter_rows.v" "$plant/counter_delay.v" 2> "$plant/build.log" || {
+    "$plant/counter_delay.v" 2> "$plant/build.log" || {
     cat "$plant/build.log"
     exit 1
 }

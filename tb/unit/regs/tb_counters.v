@@ -68,7 +68,8 @@ module tb_counters;
     );
 
     // visibility bounds of the specification, in clk_proc edges
-    localparam integer ROW_BOUND    = 17;
+    localparam integer RX_BOUND     = 102;
+    localparam integer TX_BOUND     = 71;
     localparam integer EGRESS_BOUND = 178;
 
     integer errors = 0;
@@ -565,8 +566,8 @@ module tb_counters;
             join
             // cycle counts the edges before it, so taken is the edge that took the request
             case (kind)
-                0: begin oldest = rx_history[(taken - ROW_BOUND) % 1024]; newest = rx_history[taken % 1024]; end
-                1: begin oldest = tx_history[(taken - ROW_BOUND) % 1024]; newest = tx_history[taken % 1024]; end
+                0: begin oldest = rx_history[(taken - RX_BOUND) % 1024]; newest = rx_history[taken % 1024]; end
+                1: begin oldest = tx_history[(taken - TX_BOUND) % 1024]; newest = tx_history[taken % 1024]; end
                 default: begin
                     oldest = egress_history[(taken - EGRESS_BOUND) % 1024];
                     newest = egress_history[taken % 1024];
@@ -659,6 +660,8 @@ module tb_counters;
         if ($test$plusargs("plant_no_bypass")) begin
             force dut.u_sid_ram.old = dut.u_sid_ram.ram_word;
             force dut.u_egress_ram.old = dut.u_egress_ram.ram_word;
+            force dut.u_rx_ram.old = dut.u_rx_ram.ram_word;
+            force dut.u_tx_ram.old = dut.u_tx_ram.ram_word;
         end
         model_clear;
         for (i = 0; i < 24; i = i + 1) stamp_count[i] = 0;
