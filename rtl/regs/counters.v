@@ -146,6 +146,35 @@ module counters (
 
     genvar row, port, slot;
 
+    // Narrow event counts are xnor shift registers (4, 5 or 6 bits), which need no
+    // carry chain. A count of zero is state zero, and the flush multiplexer of each
+    // ram turns the state back into a number.
+    function [5:0] step;
+        input [5:0] state;
+        input integer width;
+        case (width)
+            4:       step = {2'd0, state[2:0], ~(state[3] ^ state[2])};
+            5:       step = {1'd0, state[3:0], ~(state[4] ^ state[2])};
+            default: step = {state[4:0], ~(state[5] ^ state[4])};
+        endcase
+    endfunction
+
+    function [5:0] number;
+        input [5:0] state;
+        input integer width;
+        integer n;
+        reg [5:0] walk;
+        begin
+            number = 6'd0;
+            walk   = 6'd0;
+            for (n = 0; n < 63; n = n + 1) begin
+                if (n < (1 << width) - 1 && walk == state)
+                    number = n[5:0];
+                walk = step(walk, width);
+            end
+        end
+    endfunction
+
     // receive statistics at {link, index}: frames, bytes, fcs, rx_er, runt,
     // oversize, overflow, framing
     reg  [11:0] rx_take;
@@ -173,32 +202,42 @@ module counters (
             wire [7:0]  add_one   = {framing, status[18:14] & {5{!framing}}, 1'b0, !framing};
 
             for (slot = 0; slot < 8; slot = slot + 1) begin : g_count
-                localparam integer WIDTH = slot == 1 ? 19 : 5;
-
-                wire [WIDTH-1:0] add;
-                if (slot == 1) begin : g_bytes
-                    assign add = {5'd0, add_bytes};
-                end else begin : g_events
-                    assign add = {4'd0, add_one[slot]};
-                end
-
                 wire flush = rx_flush && rx_link_ring[row] && rx_index_ring[slot];
 
-                reg  [WIDTH-1:0] count;
-                wire [WIDTH:0]   sum = {1'b0, count} + {1'b0, add};
+                if (slot == 1) begin : g_bytes
+                    reg  [18:0] count;
+                    wire [19:0] sum = {1'b0, count} + {6'd0, add_bytes};
 
-                initial count = {WIDTH{1'b0}};
+                    initial count = 19'd0;
 
-                always @(posedge clk)
-                    if (clear)
-                        count <= {WIDTH{1'b0}};
-                    else if (flush)
-                        count <= take ? add : {WIDTH{1'b0}};
-                    else if (take)
-                        count <= sum[WIDTH-1:0];
+                    always @(posedge clk)
+                        if (clear)
+                            count <= 19'd0;
+                        else if (flush)
+                            count <= take ? {5'd0, add_bytes} : 19'd0;
+                        else if (take)
+                            count <= sum[18:0];
 
-                assign held[slot] = {{(19-WIDTH){1'b0}}, count} & {19{rx_index_ring[slot]}};
-                assign rx_overflow[8 * row + slot] = !clear && !flush && take && sum[WIDTH];
+                    assign held[slot] = count & {19{rx_index_ring[slot]}};
+                    assign rx_overflow[8 * row + slot] = !clear && !flush && take && sum[19];
+                end else begin : g_events
+                    wire      add = take && add_one[slot];
+                    reg  [4:0] state;
+                    wire [5:0] next = step({1'd0, state}, 5);
+
+                    initial state = 5'd0;
+
+                    always @(posedge clk)
+                        if (clear)
+                            state <= 5'd0;
+                        else if (flush)
+                            state <= {4'd0, add};
+                        else if (add)
+                            state <= next[4:0];
+
+                    assign held[slot] = {14'd0, state} & {19{rx_index_ring[slot]}};
+                    assign rx_overflow[8 * row + slot] = !clear && !flush && add && number({1'd0, state}, 5) == 6'd30;
+                end
             end
 
             assign rx_link_value[row] = held[0] | held[1] | held[2] | held[3] |
@@ -215,6 +254,7 @@ module counters (
             rx_flush_value = rx_flush_value | (rx_link_value[rx_index] & {19{rx_link_ring[rx_index]}});
     end
 
+    wire [5:0]  rx_flush_number = number({1'd0, rx_flush_value[4:0]}, 5);
     wire        rx_read_valid;
     wire [47:0] rx_read_value;
 
@@ -225,7 +265,7 @@ module counters (
         .op_read    (rx_host),
         .op_clear   (rx_flush && rx_clearing != 7'd0),
         .op_addr    (rx_host ? {h_row, h_index[2:0]} : {rx_flush_link, rx_flush_index}),
-        .op_inc     ({29'd0, rx_flush_value}),
+        .op_inc     ({29'd0, rx_flush_value[18:5], rx_index_ring[1] ? rx_flush_value[4:0] : rx_flush_number[4:0]}),
         .read_valid (rx_read_valid),
         .read_value (rx_read_value)
     );
@@ -256,33 +296,41 @@ module counters (
             wire [6:0]  add_one = {status[16], status[17], !status[17], status[15], status[14], 1'b0, 1'b1};
 
             for (slot = 0; slot < 7; slot = slot + 1) begin : g_count
-                if (slot < SLOTS) begin : g_used
-                    localparam integer WIDTH = slot == 1 ? 17 : 3;
+                wire flush = tx_flush && tx_link_ring[row] && tx_index_ring[slot];
 
-                    wire [WIDTH-1:0] add;
-                    if (slot == 1) begin : g_bytes
-                        assign add = {3'd0, status[13:0]};
-                    end else begin : g_events
-                        assign add = {2'd0, add_one[slot]};
-                    end
+                if (slot == 1) begin : g_bytes
+                    reg  [16:0] count;
+                    wire [17:0] sum = {1'b0, count} + {4'd0, status[13:0]};
 
-                    wire flush = tx_flush && tx_link_ring[row] && tx_index_ring[slot];
-
-                    reg  [WIDTH-1:0] count;
-                    wire [WIDTH:0]   sum = {1'b0, count} + {1'b0, add};
-
-                    initial count = {WIDTH{1'b0}};
+                    initial count = 17'd0;
 
                     always @(posedge clk)
                         if (clear)
-                            count <= {WIDTH{1'b0}};
+                            count <= 17'd0;
                         else if (flush)
-                            count <= take ? add : {WIDTH{1'b0}};
+                            count <= take ? {3'd0, status[13:0]} : 17'd0;
                         else if (take)
-                            count <= sum[WIDTH-1:0];
+                            count <= sum[16:0];
 
-                    assign held[slot] = {{(17-WIDTH){1'b0}}, count} & {17{tx_index_ring[slot]}};
-                    assign tx_overflow[7 * row + slot] = !clear && !flush && take && sum[WIDTH];
+                    assign held[slot] = count & {17{tx_index_ring[slot]}};
+                    assign tx_overflow[7 * row + slot] = !clear && !flush && take && sum[17];
+                end else if (slot < SLOTS) begin : g_events
+                    wire      add = take && add_one[slot];
+                    reg  [3:0] state;
+                    wire [5:0] next = step({2'd0, state}, 4);
+
+                    initial state = 4'd0;
+
+                    always @(posedge clk)
+                        if (clear)
+                            state <= 4'd0;
+                        else if (flush)
+                            state <= {3'd0, add};
+                        else if (add)
+                            state <= next[3:0];
+
+                    assign held[slot] = {13'd0, state} & {17{tx_index_ring[slot]}};
+                    assign tx_overflow[7 * row + slot] = !clear && !flush && add && number({2'd0, state}, 4) == 6'd14;
                 end else begin : g_none
                     assign held[slot] = 17'd0;
                     assign tx_overflow[7 * row + slot] = 1'b0;
@@ -301,6 +349,7 @@ module counters (
             tx_flush_value = tx_flush_value | (tx_link_value[tx_index] & {17{tx_link_ring[tx_index]}});
     end
 
+    wire [5:0]  tx_flush_number = number({2'd0, tx_flush_value[3:0]}, 4);
     wire        tx_read_valid;
     wire [47:0] tx_read_value;
 
@@ -311,7 +360,7 @@ module counters (
         .op_read    (tx_host),
         .op_clear   (tx_flush && tx_clearing != 7'd0),
         .op_addr    (tx_host ? {h_row, h_index[2:0]} : {tx_flush_link, tx_flush_index}),
-        .op_inc     ({31'd0, tx_flush_value}),
+        .op_inc     ({31'd0, tx_flush_value[16:4], tx_index_ring[1] ? tx_flush_value[3:0] : tx_flush_number[3:0]}),
         .read_valid (tx_read_valid),
         .read_value (tx_read_value)
     );
@@ -394,13 +443,13 @@ module counters (
             wire [4:0] code_addr  = code_flush ? flush_entry : outcome ? egress_code[5 * port +: 5] : 5'd27;
             wire [7:0] code_word  = codes[code_addr];
             wire [5:0] code_count = code_word[7:6] == egress_epoch ? code_word[5:0] : 6'd0;
-            wire [6:0] code_sum   = {1'b0, code_count} + 7'd1;
+            wire [5:0] code_next  = step(code_count, 6);
 
             always @(posedge clk)
                 if (code_flush)
                     codes[code_addr] <= {egress_epoch, 6'd0};
                 else if (outcome || cut)
-                    codes[code_addr] <= {egress_epoch, code_sum[5:0]};
+                    codes[code_addr] <= {egress_epoch, code_next};
 
             // a deferred outcome from the cycle of a clear is dropped, as the
             // register accumulators drop theirs
@@ -418,35 +467,44 @@ module counters (
             wire [7:0] held [20:24];
 
             for (slot = 20; slot < 25; slot = slot + 1) begin : g_slot
-                // a drop can come every cycle, an outcome at most every third
-                localparam integer WIDTH = (slot == 20 || slot == 24) ? 8 : 6;
-
-                wire add;
-                if (slot == 20) begin : g_phy_drop
-                    assign add = egress_drop[port];
-                end else if (slot < 24) begin : g_flag
-                    assign add = egress_evt[port] && egress_flags[3 * port + slot - 21];
-                end else begin : g_chip_drop
-                    assign add = egress_drop[6 + port];
-                end
-
                 wire flush = egress_flush && egress_port_ring[port] && egress_slot_ring[slot];
 
-                reg  [WIDTH-1:0] count;
-                wire [WIDTH:0]   sum = {1'b0, count} + {{WIDTH{1'b0}}, add};
+                // a drop can come every cycle, an outcome at most every third
+                if (slot == 20 || slot == 24) begin : g_drop
+                    wire       add = egress_drop[slot == 20 ? port : 6 + port];
+                    reg  [7:0] count;
+                    wire [8:0] sum = {1'b0, count} + {8'd0, add};
 
-                initial count = {WIDTH{1'b0}};
+                    initial count = 8'd0;
 
-                always @(posedge clk)
-                    if (clear)
-                        count <= {WIDTH{1'b0}};
-                    else if (flush)
-                        count <= {{(WIDTH-1){1'b0}}, add};
-                    else
-                        count <= sum[WIDTH-1:0];
+                    always @(posedge clk)
+                        if (clear)
+                            count <= 8'd0;
+                        else if (flush)
+                            count <= {7'd0, add};
+                        else
+                            count <= sum[7:0];
 
-                assign held[slot] = {{(8-WIDTH){1'b0}}, count};
-                assign egress_overflow[7 * port + slot - 20] = !clear && !flush && sum[WIDTH];
+                    assign held[slot] = count;
+                    assign egress_overflow[7 * port + slot - 20] = !clear && !flush && sum[8];
+                end else begin : g_flag
+                    wire       add = egress_evt[port] && egress_flags[3 * port + slot - 21];
+                    reg  [5:0] state;
+                    wire [5:0] next = step(state, 6);
+
+                    initial state = 6'd0;
+
+                    always @(posedge clk)
+                        if (clear)
+                            state <= 6'd0;
+                        else if (flush)
+                            state <= {5'd0, add};
+                        else if (add)
+                            state <= next;
+
+                    assign held[slot] = {2'd0, state};
+                    assign egress_overflow[7 * port + slot - 20] = !clear && !flush && add && number(state, 6) == 6'd62;
+                end
             end
 
             assign egress_port_held[port] = (slot_code ? {2'd0, code_count} : 8'd0) |
@@ -455,7 +513,7 @@ module counters (
                                             ({8{egress_slot_ring[22]}} & held[22]) |
                                             ({8{egress_slot_ring[23]}} & held[23]) |
                                             ({8{egress_slot_ring[24]}} & held[24]);
-            assign egress_overflow[7 * port + 5] = (!code_flush && (outcome || cut) && code_sum[6]) ||
+            assign egress_overflow[7 * port + 5] = (!code_flush && (outcome || cut) && number(code_count, 6) == 6'd62) ||
                                                    (egress_pending[port] && (egress_evt[port] || code_flush));
             assign egress_overflow[7 * port + 6] = egress_cut_pending[port] && !cut && egress_evt[port] &&
                                                    egress_cut[port];
@@ -471,6 +529,8 @@ module counters (
                                  (egress_port_held[port_index] & {8{egress_port_ring[port_index]}});
     end
 
+    wire [5:0]  egress_flush_number = number(egress_flush_value[5:0], 6);
+    wire        egress_drop_slot    = egress_slot_ring[20] || egress_slot_ring[24];
     wire        egress_read_valid;
     wire [47:0] egress_read_value;
 
@@ -481,7 +541,7 @@ module counters (
         .op_read    (egress_host),
         .op_clear   (egress_flush && egress_clearing != 8'd0),
         .op_addr    (egress_host ? h_egress : {egress_flush_port, egress_flush_slot}),
-        .op_inc     ({40'd0, egress_flush_value}),
+        .op_inc     ({40'd0, egress_drop_slot ? egress_flush_value : {2'd0, egress_flush_number}}),
         .read_valid (egress_read_valid),
         .read_value (egress_read_value)
     );
