@@ -7,7 +7,8 @@
 module counter_ram #(
     parameter ADDR_BITS = 12,
     parameter WIDTH     = 72,
-    parameter SPLIT     = 40
+    parameter SPLIT     = 40,
+    parameter CODED     = 0
 ) (
     input  wire                 clk,
     input  wire                 rst,
@@ -16,6 +17,7 @@ module counter_ram #(
     input  wire                 op_read,
     input  wire                 op_clear,
     input  wire [ADDR_BITS-1:0] op_addr,
+    input  wire                 op_coded,
     input  wire [WIDTH-1:0]     op_inc,
 
     output reg                  read_valid,
@@ -31,7 +33,7 @@ module counter_ram #(
             mem[word_index] = {WIDTH{1'b0}};
 
     // read
-    reg                 r_valid, r_read, r_clear;
+    reg                 r_valid, r_read, r_clear, r_coded;
     reg [ADDR_BITS-1:0] r_addr;
     reg [WIDTH-1:0]     r_inc;
     reg [WIDTH-1:0]     ram_q;
@@ -45,12 +47,48 @@ module counter_ram #(
     always @(posedge clk) begin
         r_read  <= op_read;
         r_clear <= op_clear;
+        r_coded <= op_coded;
         r_addr  <= op_addr;
         r_inc   <= op_inc;
     end
 
     always @(posedge clk)
         ram_q <= mem[r_addr];
+
+    // An increment marked coded holds in its low CODED bits the state of an xnor
+    // shift register of that width (the counters' narrow accumulators), which is
+    // turned back into a number here, a stage before the adder.
+    wire [WIDTH-1:0] r_increment;
+
+    generate
+        if (CODED == 0) begin : g_plain
+            assign r_increment = r_inc;
+
+            wire unused = &{1'b0, r_coded};
+        end else begin : g_coded
+            localparam integer TAP = CODED == 6 ? 4 : 2;
+
+            function [CODED-1:0] step;
+                input [CODED-1:0] state;
+                step = {state[CODED-2:0], ~(state[CODED-1] ^ state[TAP])};
+            endfunction
+
+            reg [CODED-1:0] number, walk;
+            integer n;
+
+            always @(*) begin
+                number = {CODED{1'b0}};
+                walk   = {CODED{1'b0}};
+                for (n = 0; n < (1 << CODED) - 1; n = n + 1) begin
+                    if (walk == r_inc[CODED-1:0])
+                        number = n[CODED-1:0];
+                    walk = step(walk);
+                end
+            end
+
+            assign r_increment = r_coded ? {r_inc[WIDTH-1:CODED], number} : r_inc;
+        end
+    endgenerate
 
     // modify
     reg                 m_valid, m_read, m_clear;
@@ -70,7 +108,7 @@ module counter_ram #(
         m_read  <= r_read;
         m_clear <= r_clear;
         m_addr  <= r_addr;
-        m_inc   <= r_inc;
+        m_inc   <= r_increment;
     end
 
     // A read that meets the write of its own word at one edge is undefined in the

@@ -147,8 +147,8 @@ module counters (
     genvar row, port, slot;
 
     // Narrow event counts are xnor shift registers (4, 5 or 6 bits), which need no
-    // carry chain. A count of zero is state zero, and the flush multiplexer of each
-    // ram turns the state back into a number.
+    // carry chain. A count of zero is state zero, a register would wrap when its next
+    // state is zero again, and counter_ram turns a flushed state back into a number.
     function [5:0] step;
         input [5:0] state;
         input integer width;
@@ -159,22 +159,6 @@ module counters (
         endcase
     endfunction
 
-    function [5:0] number;
-        input [5:0] state;
-        input integer width;
-        integer n;
-        reg [5:0] walk;
-        begin
-            number = 6'd0;
-            walk   = 6'd0;
-            for (n = 0; n < 63; n = n + 1) begin
-                if (n < (1 << width) - 1 && walk == state)
-                    number = n[5:0];
-                walk = step(walk, width);
-            end
-        end
-    endfunction
-
     // receive statistics at {link, index}: frames, bytes, fcs, rx_er, runt,
     // oversize, overflow, framing
     reg  [11:0] rx_take;
@@ -183,6 +167,8 @@ module counters (
     reg  [3:0]  rx_flush_link;
     reg  [2:0]  rx_flush_index;
     reg  [6:0]  rx_clearing;
+    reg  [11:0] rx_late;
+    reg  [7:0]  rx_index_last;
     reg  [19:0] rx_word [0:11];
     wire [18:0] rx_link_value [0:11];
     wire [95:0] rx_overflow;
@@ -197,46 +183,46 @@ module counters (
             wire        take    = rx_take[row];
             wire [18:0] held [0:7];
 
-            // a frame with a framing error counts only there, its length is not known
-            wire [13:0] add_bytes = framing ? 14'd0 : status[13:0];
-            wire [7:0]  add_one   = {framing, status[18:14] & {5{!framing}}, 1'b0, !framing};
+            // A report taken in the cycle that flushes one of its counters is added to
+            // that counter in the next cycle, so a flush is a plain synchronous reset.
+            // The status word holds for 4 cycles and the next report is at least that
+            // far away.
+            wire       late = rx_late[row];
+            wire [7:0] add_one = {framing, status[18:14] & {5{!framing}}, !framing, !framing};
 
             for (slot = 0; slot < 8; slot = slot + 1) begin : g_count
                 wire flush = rx_flush && rx_link_ring[row] && rx_index_ring[slot];
+                wire add   = (take || (late && rx_index_last[slot])) && add_one[slot];
 
                 if (slot == 1) begin : g_bytes
+                    // a frame with a framing error counts only there, its length is not known
                     reg  [18:0] count;
-                    wire [19:0] sum = {1'b0, count} + {6'd0, add_bytes};
+                    wire [19:0] sum = {1'b0, count} + {6'd0, status[13:0]};
 
                     initial count = 19'd0;
 
                     always @(posedge clk)
-                        if (clear)
+                        if (clear || flush)
                             count <= 19'd0;
-                        else if (flush)
-                            count <= take ? {5'd0, add_bytes} : 19'd0;
-                        else if (take)
+                        else if (add)
                             count <= sum[18:0];
 
                     assign held[slot] = count & {19{rx_index_ring[slot]}};
-                    assign rx_overflow[8 * row + slot] = !clear && !flush && take && sum[19];
+                    assign rx_overflow[8 * row + slot] = !clear && !flush && add && sum[19];
                 end else begin : g_events
-                    wire      add = take && add_one[slot];
                     reg  [4:0] state;
                     wire [5:0] next = step({1'd0, state}, 5);
 
                     initial state = 5'd0;
 
                     always @(posedge clk)
-                        if (clear)
+                        if (clear || flush)
                             state <= 5'd0;
-                        else if (flush)
-                            state <= {4'd0, add};
                         else if (add)
                             state <= next[4:0];
 
                     assign held[slot] = {14'd0, state} & {19{rx_index_ring[slot]}};
-                    assign rx_overflow[8 * row + slot] = !clear && !flush && add && number({1'd0, state}, 5) == 6'd30;
+                    assign rx_overflow[8 * row + slot] = !clear && !flush && add && next[4:0] == 5'd0;
                 end
             end
 
@@ -254,18 +240,18 @@ module counters (
             rx_flush_value = rx_flush_value | (rx_link_value[rx_index] & {19{rx_link_ring[rx_index]}});
     end
 
-    wire [5:0]  rx_flush_number = number({1'd0, rx_flush_value[4:0]}, 5);
     wire        rx_read_valid;
     wire [47:0] rx_read_value;
 
-    counter_ram #(.ADDR_BITS(7), .WIDTH(48), .SPLIT(0)) u_rx_ram (
+    counter_ram #(.ADDR_BITS(7), .WIDTH(48), .SPLIT(0), .CODED(5)) u_rx_ram (
         .clk        (clk),
         .rst        (rst),
         .op_valid   (rx_host || rx_flush),
         .op_read    (rx_host),
         .op_clear   (rx_flush && rx_clearing != 7'd0),
         .op_addr    (rx_host ? {h_row, h_index[2:0]} : {rx_flush_link, rx_flush_index}),
-        .op_inc     ({29'd0, rx_flush_value[18:5], rx_index_ring[1] ? rx_flush_value[4:0] : rx_flush_number[4:0]}),
+        .op_coded   (!rx_index_ring[1]),
+        .op_inc     ({29'd0, rx_flush_value}),
         .read_valid (rx_read_valid),
         .read_value (rx_read_value)
     );
@@ -279,6 +265,8 @@ module counters (
     reg  [3:0]  tx_flush_link;
     reg  [2:0]  tx_flush_index;
     reg  [6:0]  tx_clearing;
+    reg  [11:0] tx_late;
+    reg  [6:0]  tx_index_last;
     reg  [17:0] tx_word [0:11];
     wire [16:0] tx_link_value [0:11];
     wire [83:0] tx_overflow;
@@ -293,10 +281,12 @@ module counters (
             wire [17:0] status = tx_word[row];
             wire        take   = tx_take[row];
             wire [16:0] held [0:6];
-            wire [6:0]  add_one = {status[16], status[17], !status[17], status[15], status[14], 1'b0, 1'b1};
+            wire        late   = tx_late[row];
+            wire [6:0]  add_one = {status[16], status[17], !status[17], status[15], status[14], 1'b1, 1'b1};
 
             for (slot = 0; slot < 7; slot = slot + 1) begin : g_count
                 wire flush = tx_flush && tx_link_ring[row] && tx_index_ring[slot];
+                wire add   = (take || (late && tx_index_last[slot])) && add_one[slot];
 
                 if (slot == 1) begin : g_bytes
                     reg  [16:0] count;
@@ -305,32 +295,27 @@ module counters (
                     initial count = 17'd0;
 
                     always @(posedge clk)
-                        if (clear)
+                        if (clear || flush)
                             count <= 17'd0;
-                        else if (flush)
-                            count <= take ? {3'd0, status[13:0]} : 17'd0;
-                        else if (take)
+                        else if (add)
                             count <= sum[16:0];
 
                     assign held[slot] = count & {17{tx_index_ring[slot]}};
-                    assign tx_overflow[7 * row + slot] = !clear && !flush && take && sum[17];
+                    assign tx_overflow[7 * row + slot] = !clear && !flush && add && sum[17];
                 end else if (slot < SLOTS) begin : g_events
-                    wire      add = take && add_one[slot];
                     reg  [3:0] state;
                     wire [5:0] next = step({2'd0, state}, 4);
 
                     initial state = 4'd0;
 
                     always @(posedge clk)
-                        if (clear)
+                        if (clear || flush)
                             state <= 4'd0;
-                        else if (flush)
-                            state <= {3'd0, add};
                         else if (add)
                             state <= next[3:0];
 
                     assign held[slot] = {13'd0, state} & {17{tx_index_ring[slot]}};
-                    assign tx_overflow[7 * row + slot] = !clear && !flush && add && number({2'd0, state}, 4) == 6'd14;
+                    assign tx_overflow[7 * row + slot] = !clear && !flush && add && next[3:0] == 4'd0;
                 end else begin : g_none
                     assign held[slot] = 17'd0;
                     assign tx_overflow[7 * row + slot] = 1'b0;
@@ -349,18 +334,18 @@ module counters (
             tx_flush_value = tx_flush_value | (tx_link_value[tx_index] & {17{tx_link_ring[tx_index]}});
     end
 
-    wire [5:0]  tx_flush_number = number({2'd0, tx_flush_value[3:0]}, 4);
     wire        tx_read_valid;
     wire [47:0] tx_read_value;
 
-    counter_ram #(.ADDR_BITS(7), .WIDTH(48), .SPLIT(0)) u_tx_ram (
+    counter_ram #(.ADDR_BITS(7), .WIDTH(48), .SPLIT(0), .CODED(4)) u_tx_ram (
         .clk        (clk),
         .rst        (rst),
         .op_valid   (tx_host || tx_flush),
         .op_read    (tx_host),
         .op_clear   (tx_flush && tx_clearing != 7'd0),
         .op_addr    (tx_host ? {h_row, h_index[2:0]} : {tx_flush_link, tx_flush_index}),
-        .op_inc     ({31'd0, tx_flush_value[16:4], tx_index_ring[1] ? tx_flush_value[3:0] : tx_flush_number[3:0]}),
+        .op_coded   (!tx_index_ring[1]),
+        .op_inc     ({31'd0, tx_flush_value}),
         .read_valid (tx_read_valid),
         .read_value (tx_read_value)
     );
@@ -469,21 +454,27 @@ module counters (
             for (slot = 20; slot < 25; slot = slot + 1) begin : g_slot
                 wire flush = egress_flush && egress_port_ring[port] && egress_slot_ring[slot];
 
-                // a drop can come every cycle, an outcome at most every third
+                // An event in the cycle of its counter's flush is added in the next
+                // cycle, as on the links. A drop can come every cycle, so it may then
+                // add two, and an outcome comes at most every third cycle.
+                reg late;
+
+                initial late = 1'b0;
+
                 if (slot == 20 || slot == 24) begin : g_drop
                     wire       add = egress_drop[slot == 20 ? port : 6 + port];
                     reg  [7:0] count;
-                    wire [8:0] sum = {1'b0, count} + {8'd0, add};
+                    wire [8:0] sum = {1'b0, count} + {7'd0, add && late, add ^ late};
 
                     initial count = 8'd0;
 
-                    always @(posedge clk)
-                        if (clear)
+                    always @(posedge clk) begin
+                        late <= flush && add && !clear;
+                        if (clear || flush)
                             count <= 8'd0;
-                        else if (flush)
-                            count <= {7'd0, add};
-                        else
+                        else if (add || late)
                             count <= sum[7:0];
+                    end
 
                     assign held[slot] = count;
                     assign egress_overflow[7 * port + slot - 20] = !clear && !flush && sum[8];
@@ -494,16 +485,17 @@ module counters (
 
                     initial state = 6'd0;
 
-                    always @(posedge clk)
-                        if (clear)
+                    always @(posedge clk) begin
+                        late <= flush && add && !clear;
+                        if (clear || flush)
                             state <= 6'd0;
-                        else if (flush)
-                            state <= {5'd0, add};
-                        else if (add)
+                        else if (add || late)
                             state <= next;
+                    end
 
                     assign held[slot] = {2'd0, state};
-                    assign egress_overflow[7 * port + slot - 20] = !clear && !flush && add && number(state, 6) == 6'd62;
+                    assign egress_overflow[7 * port + slot - 20] = !clear && !flush &&
+                        ((add && late) || ((add || late) && next == 6'd0));
                 end
             end
 
@@ -513,7 +505,7 @@ module counters (
                                             ({8{egress_slot_ring[22]}} & held[22]) |
                                             ({8{egress_slot_ring[23]}} & held[23]) |
                                             ({8{egress_slot_ring[24]}} & held[24]);
-            assign egress_overflow[7 * port + 5] = (!code_flush && (outcome || cut) && number(code_count, 6) == 6'd62) ||
+            assign egress_overflow[7 * port + 5] = (!code_flush && (outcome || cut) && code_next == 6'd0) ||
                                                    (egress_pending[port] && (egress_evt[port] || code_flush));
             assign egress_overflow[7 * port + 6] = egress_cut_pending[port] && !cut && egress_evt[port] &&
                                                    egress_cut[port];
@@ -529,19 +521,19 @@ module counters (
                                  (egress_port_held[port_index] & {8{egress_port_ring[port_index]}});
     end
 
-    wire [5:0]  egress_flush_number = number(egress_flush_value[5:0], 6);
     wire        egress_drop_slot    = egress_slot_ring[20] || egress_slot_ring[24];
     wire        egress_read_valid;
     wire [47:0] egress_read_value;
 
-    counter_ram #(.ADDR_BITS(8), .WIDTH(48), .SPLIT(0)) u_egress_ram (
+    counter_ram #(.ADDR_BITS(8), .WIDTH(48), .SPLIT(0), .CODED(6)) u_egress_ram (
         .clk        (clk),
         .rst        (rst),
         .op_valid   (egress_host || egress_flush),
         .op_read    (egress_host),
         .op_clear   (egress_flush && egress_clearing != 8'd0),
         .op_addr    (egress_host ? h_egress : {egress_flush_port, egress_flush_slot}),
-        .op_inc     ({40'd0, egress_drop_slot ? egress_flush_value : {2'd0, egress_flush_number}}),
+        .op_coded   (!egress_drop_slot),
+        .op_inc     ({40'd0, egress_flush_value}),
         .read_valid (egress_read_valid),
         .read_value (egress_read_value)
     );
@@ -549,6 +541,8 @@ module counters (
     initial begin
         rx_take = 12'd0;
         tx_take = 12'd0;
+        rx_late = 12'd0;
+        tx_late = 12'd0;
     end
 
     // flush sweeps. a clear zeroes every accumulator, and the next full round of a
@@ -557,6 +551,8 @@ module counters (
         if (rst) begin
             rx_take           <= 12'd0;
             tx_take           <= 12'd0;
+            rx_late           <= 12'd0;
+            tx_late           <= 12'd0;
             rx_link_ring      <= 12'd1;
             rx_index_ring     <= 8'd1;
             rx_flush_link     <= 4'd0;
@@ -575,6 +571,8 @@ module counters (
         end else begin
             rx_take <= rx_change;
             tx_take <= tx_change;
+            rx_late <= rx_take & rx_link_ring & {12{rx_flush && !clear}};
+            tx_late <= tx_take & tx_link_ring & {12{tx_flush && !clear}};
 
             if (rx_flush) begin
                 rx_link_ring  <= {rx_link_ring[10:0], rx_link_ring[11]};
@@ -625,6 +623,11 @@ module counters (
                 egress_clearing <= egress_clearing - 8'd1;
         end
 
+    always @(posedge clk) begin
+        rx_index_last <= rx_index_ring;
+        tx_index_last <= tx_index_ring;
+    end
+
     always @(posedge clk)
         for (link_index = 0; link_index < 12; link_index = link_index + 1) begin
             if (rx_change[link_index])
@@ -661,13 +664,14 @@ module counters (
     wire        sid_read_valid;
     wire [71:0] sid_read_value;
 
-    counter_ram #(.ADDR_BITS(12), .WIDTH(72), .SPLIT(40)) u_sid_ram (
+    counter_ram #(.ADDR_BITS(12), .WIDTH(72), .SPLIT(40), .CODED(0)) u_sid_ram (
         .clk        (clk),
         .rst        (rst),
         .op_valid   (sid_host || sid_event || sid_sweep),
         .op_read    (sid_host),
         .op_clear   (sid_sweep),
         .op_addr    (sid_host ? h_entry : sid_event ? sid_entry[sid_pick] : sweep_entry),
+        .op_coded   (1'b0),
         .op_inc     (sid_event ? {32'd1, 26'd0, sid_bytes[sid_pick]} : 72'd0),
         .read_valid (sid_read_valid),
         .read_value (sid_read_value)
@@ -730,7 +734,8 @@ module counters (
     always @(posedge clk or posedge rst)
         if (rst)
             event_lost <= 1'b0;
-        else if (rx_overflow != 96'd0 || tx_overflow != 84'd0 || egress_overflow != 42'd0 ||
+        else if (rx_overflow != 96'd0 || tx_overflow != 84'd0 || (rx_take & rx_late) != 12'd0 ||
+                 (tx_take & tx_late) != 12'd0 || egress_overflow != 42'd0 ||
                  (sid_pending & sid_new) != 6'd0 || delay_lost)
             event_lost <= 1'b1;
 

@@ -121,6 +121,7 @@ module ram_check (
         .op_read    (count_read),
         .op_clear   (count_clear),
         .op_addr    (count_addr),
+        .op_coded   (1'b0),
         .op_inc     (count_inc),
         .read_valid (count_read_valid),
         .read_value (count_read_value)
@@ -133,6 +134,7 @@ module ram_check (
         .op_read    (egress_read),
         .op_clear   (egress_clear),
         .op_addr    (egress_addr),
+        .op_coded   (1'b0),
         .op_inc     (egress_inc),
         .read_valid (egress_read_valid),
         .read_value (egress_read_value)

@@ -1,8 +1,8 @@
 #!/bin/sh
 # unit testbenches of counters, spi_slave and reg_bus; the planted runs overload
-# the counter events, drop the counter bypass, lose an outcome deferred past a
-# flush, never count ALLOC_CUT, keep code counts over a clear and answer a
-# register read late, and must fail
+# the counter events, drop the counter bypass, lose an outcome or a report
+# deferred past a flush, never count ALLOC_CUT, keep code counts over a clear and
+# answer a register read late, and must fail
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
@@ -41,6 +41,13 @@ if vvp -n "$build/tb_counters" +plant_no_defer > "$build/tb_counters_no_defer.lo
 fi
 grep -q "FAIL .*: counter values" "$build/tb_counters_no_defer.log"
 echo "planted outcome lost at a flush caught"
+
+if vvp -n "$build/tb_counters" +plant_no_late > "$build/tb_counters_no_late.log" 2>&1; then
+    echo "FAIL: planted report lost at its counter's flush was not caught"
+    exit 1
+fi
+grep -q "FAIL .*: counter values" "$build/tb_counters_no_late.log"
+echo "planted report lost at its counter's flush caught"
 
 if vvp -n "$build/tb_counters" +plant_no_cut > "$build/tb_counters_no_cut.log" 2>&1; then
     echo "FAIL: planted ALLOC_CUT never counted was not caught"

@@ -655,6 +655,11 @@ module tb_counters;
         // +plant_no_epoch keeps the code entries of before a clear
         if ($test$plusargs("plant_no_epoch"))
             force dut.egress_epoch = 2'd0;
+        // +plant_no_late drops a report taken in the cycle that flushes its counter
+        if ($test$plusargs("plant_no_late")) begin
+            force dut.rx_late = 12'd0;
+            force dut.tx_late = 12'd0;
+        end
         // +plant_no_bypass lets an update take the ram's own read where the write of
         // the same counter meets it
         if ($test$plusargs("plant_no_bypass")) begin
