@@ -73,20 +73,32 @@ module counter_ram #(
                 step = {state[CODED-2:0], ~(state[CODED-1] ^ state[TAP])};
             endfunction
 
-            reg [CODED-1:0] number, walk;
-            integer n;
-
-            always @(*) begin
-                number = {CODED{1'b0}};
-                walk   = {CODED{1'b0}};
-                for (n = 0; n < (1 << CODED) - 1; n = n + 1) begin
-                    if (walk == r_inc[CODED-1:0])
-                        number = n[CODED-1:0];
-                    walk = step(walk);
+            // the number of every state, as a table of constants
+            function [CODED-1:0] number;
+                input [CODED-1:0] state;
+                reg   [CODED-1:0] walk;
+                integer n;
+                begin
+                    number = {CODED{1'b0}};
+                    walk   = {CODED{1'b0}};
+                    for (n = 0; n < (1 << CODED) - 1; n = n + 1) begin
+                        if (walk == state)
+                            number = n[CODED-1:0];
+                        walk = step(walk);
+                    end
                 end
+            endfunction
+
+            wire [CODED-1:0] numbers [0:(1 << CODED) - 1];
+
+            genvar entry;
+            for (entry = 0; entry < (1 << CODED); entry = entry + 1) begin : g_number
+                localparam [CODED-1:0] STATE = entry[CODED-1:0];
+
+                assign numbers[entry] = number(STATE);
             end
 
-            assign r_increment = r_coded ? {r_inc[WIDTH-1:CODED], number} : r_inc;
+            assign r_increment = r_coded ? {r_inc[WIDTH-1:CODED], numbers[r_inc[CODED-1:0]]} : r_inc;
         end
     endgenerate
 
