@@ -165,7 +165,7 @@ F003  ``rtl/top/reset_ctrl.v``           ``invert-condition``   ``tb/unit/top/ru
 F004  ``rtl/top/reset_ctrl.v``           ``stuck-reset-value``  ``tb/unit/top/run.sh``     4 s    caught
 F005  ``rtl/mac/crc32_byte.v``           ``drop-term``          ``tb/unit/mac/run.sh``     5 s    caught
 F006  ``rtl/mac/tx_buffer.v``            ``hold-register``      ``tb/unit/mac/run.sh``     9 s    caught
-F007  ``rtl/regs/counter_rows.v``        ``hold-register``      ``tb/unit/regs/run.sh``    8 s    caught
+F007  ``rtl/regs/counter_ram.v``         ``hold-register``      ``tb/unit/regs/run.sh``    26 s   caught
 F008  ``rtl/regs/reg_bus.v``             ``change-constant``    ``tb/unit/regs/run.sh``    9 s    caught
 F009  ``rtl/lookup/sid_lookup.v``        ``hold-register``      ``tb/unit/lookup/run.sh``  10 s   caught
 F010  ``rtl/time/time_arrival_queue.v``  ``hold-register``      ``tb/unit/time/run.sh``    24 s   caught
@@ -182,3 +182,9 @@ F011 was not caught when it was first run. It is equivalent, because ``stamp_ns`
 on every clock, and the first push into an arrival queue comes at least four clocks
 after the reset ends, so its reset value never reaches a queue entry or an output.
 F012 was drawn to replace it.
+
+F007 was drawn on the clear register of ``counter_rows``, which held the link
+counters. Those counters moved into ``counter_ram``, so the row follows the same
+register there (``r_clear``). Its result above is from ``scripts/faults/run.py
+--only F007`` at commit 9646aff, with the clean register testbenches passing in
+162 s. The other rows were not run again.

@@ -57,7 +57,9 @@ Open
        model on the RTL of 64a59a1 (the commands of
        ``tb/unit/delay_blocks/netlist.sh``, 20 minutes on Icarus), without its
        planted run. The egress round grows from 150 to
-       174 flushes, and the counter bound from 152 to 177 cycles.
+       174 flushes, and the counter bound from 152 to 177 cycles. The restructured
+       counters of b2e7ef9 give 3,911 LUT4 in ``make size``, 11.3% below the
+       base of 4,411.
    * - Longest wait of a hop delay sample
      - A sample must be picked within 9 ``clk_proc`` cycles of its change, before
        its port's next frame can end at the shortest spacing. The wait is proved:
@@ -427,16 +429,25 @@ Open
        ends at 254 budgets 3,083 ns for them and an append 3,019 ns. Found by
        reasoning in the transit mode review, no case.
    * - Size against the estimates
-     - The counters (about 7,500 logic cells out of context, about 4,800 before
-       their accumulators) and the time unit (about 3,200) are larger than the
-       requirements' estimates of 1,500 and 2,400 LUTs. Neither was sized to match
-       them. Holding the egress code accumulators in distributed RAM took the
-       counters down from about 9,700 cells. In that netlist (the run given under
-       counters out of context), ``counters`` itself has 2,616 LUT4 and 327 CCU2C (the accumulators, flush multiplexers, status
-       capture and host path), and the two ``counter_rows`` have 1,252 LUT4 and
-       360 CCU2C.
+     - The counters (5,197 logic cells out of context, run ``counters-ebr``) and
+       the time unit (about 3,200) are larger than the requirements' estimates of
+       1,500 and 2,400 LUTs. Neither was sized to match them. The counters were
+       restructured after release 2.1: the link counters moved from distributed
+       RAM rows into two block RAMs with one adder each, the narrow counts became
+       shift registers and a flush became a synchronous reset. That took them
+       from 8,040 cells to 5,197 and the packed image from 74,933 to 72,080
+       logic cells. ``counters`` itself still has 2,509 LUT4 and 304 CCU2C (the
+       accumulators, flush multiplexers, status capture and host path), and
+       ``counter_delay`` 383 LUT4 and 52 CCU2C.
    * - Counters out of context
-     - ``flow/ooc_lookup.sh`` gives 92.73 MHz for the counters with the egress code
-       accumulators in distributed RAM on seed 1 (7,459 logic cells, 3,096
-       flip-flops, 204 DPR16X4, 18 DP16KD, commit 3383c69), against 102.93 MHz
-       before the accumulators (21297ce). Only seed 1 was run.
+     - ``flow/ooc_counters.sh`` gives 90.60 and 87.49 MHz on seeds 1 and 2 against
+       83 MHz for the restructured counters (5,197 logic cells, 4,292
+       flip-flops, 24 DPR16X4, 29 DP16KD, commit b2e7ef9, run ``counters-ebr``),
+       against 87.51 and 91.19 MHz for release 2.1. The worst path on both seeds
+       is the per-SID RAM's read into its adder, which did not change.
+   * - Restructured counters, checks not run
+     - The netlist smoke test, the block RAM check and place and route of the
+       full image were not run on the restructured counters, and the block RAM
+       check does not yet hold the link RAMs. The unit bench's stress run never
+       meets two host reads in one round of the receive RAM, which the round of
+       98 cycles allows for. The plan of the change awaits its design review.

@@ -521,28 +521,38 @@ each port. Every counter RAM has one read-modify-write adder and takes one flush
 one host read a cycle:
 
 ==================  ===============  ==================  ==========  ============  ==========
-RAM                 Address          Counters            Flushes a   Round, with   Block RAMs
+RAM                 Address          Counters            Flushes a   Round, with   DP16KD
                                                          round       host reads
 ==================  ===============  ==================  ==========  ============  ==========
 ``u_rx_ram``        8 x link + i     receive index i     96          98 cycles     2
                                      (0 to 7)
 ``u_tx_ram``        8 x link + i     transmit index i    66          67 cycles     2
-                                     (0 frames, 1 bytes,
-                                     2 underruns, 3
-                                     stomped, 4 to 6
-                                     stamps)
+                                     (0 to 6)
 ``u_egress_ram``    32 x port + c    egress code c       174         177 cycles    2
-``u_sid_ram``       entry            per-SID             clear sweep only          16
+``u_sid_ram``       entry            per-SID             none        none          16
 ==================  ===============  ==================  ==========  ============  ==========
 
-The three link and port RAMs are ``counter_ram`` instances of 48 bits, which
-replace the two ``counter_rows`` of distributed RAM with their whole-row adders
-(180 DPR16X4 and 15 adders of 48 bits), and take 4 of the device's free DP16KD
-(29 in the counters, 176 in the image). The stamp counters of the PHY links (rows
-0 to 5, indexes 4 to 6) have no host address, so they have neither accumulator
-nor flush. A round is its flushes plus the host reads of that RAM that fall in it,
-at most 2 for 96 flushes and 1 for 66, since host requests are at least 80 cycles
-apart.
+All four are ``counter_ram`` instances, 48 bits wide except the per-SID one, which
+takes the waiting hits directly and is swept only after a clear. Transmit
+indexes 0 to 3 are link statistics 8 to 11 and indexes 4 to 6 ingress stamps 0
+to 2. The stamp counters of the PHY links (rows 0 to 5, indexes 4 to 6) have no host
+address, so they have neither accumulator nor flush. A round is its flushes plus
+the host reads of that RAM that fall in it, at most 2 for 96 flushes and 1 for 66,
+since host requests are at least 80 cycles apart.
+
+The window of one link accumulator is its round plus 32 ns for the toggle
+synchronizer, which sets its width:
+
+=================  ==============================  =======  ==============================
+Source             Window                          Reports  Accumulator
+=================  ==============================  =======  ==============================
+receive, a link    98 x 16 + 32 = 1,600 ns         23       frames and flags 5-bit shift
+                   (a report every 71.99 ns)                registers, bytes 19 bits
+                                                            (23 x 16,383 = 376,809)
+transmit, a link   67 x 16 + 32 = 1,104 ns         7        frames and flags 4-bit shift
+                   (a report every 160 ns)                  registers, bytes 17 bits
+                                                            (7 x 16,383 = 114,681)
+=================  ==============================  =======  ==============================
 
 The flush position of each sweep is held in two one-hot rings, the link (or port)
 ring and the index (or slot) ring, so that each accumulator decodes its own flush
@@ -551,8 +561,36 @@ index ring when the link ring wraps. The transmit sweep visits indexes 0 to 3 on
 links 0 to 11 and indexes 4 to 6 on links 6 to 11 only, so its link ring restarts
 at link 6 for those indexes. The accumulators reach their RAM through and-or
 multiplexers on the same ring bits, first over the indexes of a link and then over
-the links. The flush of an accumulator adds its count to the counter and restarts
-it from the event of that cycle, as before.
+the links.
+
+A flush is a synchronous reset of its accumulator. A report taken in the cycle
+that flushes one of its link's counters sets ``rx_late`` or ``tx_late`` of the
+link, and is added in the next cycle to the counter that ``rx_index_last`` or
+``tx_index_last`` names, from the same status word, which holds for at least 4
+cycles. The next report of a link comes at least 4 cycles later, so a late add
+never meets a take. The flag and refused-frame registers of the egress sweep do
+the same with a ``late`` bit of their own, and a refused-frame register adds two
+when a late drop meets a new one. The flush therefore still carries every event
+of the cycles before it and none of its own cycle, and a late add is dropped by a
+clear in its cycle, as the event would have been.
+
+The byte accumulators and refused-frame registers are binary. The other link
+accumulators, the egress flags and the egress code entries count in xnor shift
+registers (feedback from bits 3 and 2 for 4 bits, 4 and 2 for 5 bits, 5 and 4
+for 6 bits), whose step needs one LUT and no carry chain. State zero is a count
+of zero, and the period of 2^n - 1 states covers the bound of a round (23, 7 and
+51 events in 31, 15 and 63 states). A register would wrap when its next state is
+zero. The flush op marks such an increment coded, and ``counter_ram`` turns the
+low bits back into a number in its read stage, off the flush multiplexers' path:
+
+================  ==========  ==================================
+RAM               Coded bits  Plain increments
+================  ==========  ==================================
+``u_rx_ram``      5           bytes (index 1)
+``u_tx_ram``      4           bytes (index 1)
+``u_egress_ram``  6           refused frames (slots 20 and 24)
+``u_sid_ram``     none        every increment
+================  ==========  ==================================
 
 ``counter_ram`` runs each op through four stages:
 
@@ -560,7 +598,8 @@ it from the event of that cycle, as before.
 Stage       Work
 ==========  ==========================================================================
 op          flush or host read presented with its address and increment
-read        address registered, block RAM read at the next edge
+read        op registered, block RAM read at the next edge, a coded increment
+            turned into a number
 modify      old word forwarded or taken from the RAM, sum formed
 write       sum written (or the increment alone for a clear op), host word returned
 ==========  ==========================================================================
@@ -573,40 +612,26 @@ host read sees every flush issued before it and back-to-back updates of one
 counter add up. The link sweeps never flush one address twice within 3 cycles, but
 a host read can follow a flush of its counter at any distance.
 
-A host read of a link counter presents ``{h_row, h_index}`` to its RAM in place of
-that cycle's flush. The word comes back 4 cycles after the request is sampled,
-one cycle later than from ``counter_rows``, and feeds the same low word and
-high-word latch as the egress counters.
+A host read of a port or link counter presents ``{h_row, h_index}`` or
+``h_egress`` to its RAM in place of that cycle's flush. The word comes back 4
+cycles after the request is sampled and feeds the low word and the high-word
+latch.
 
 A clear zeroes every accumulator, and the next full round of each sweep (96, 66
 and 174 flushes) marks its ops clear, so each counter is written with its
-increment in place of the sum. The egress code entries keep their epoch.
-
-The longer link rounds widen the accumulators. The window of one accumulator is
-its round plus 32 ns for the toggle synchronizer:
-
-=================  ==============================  =======  ==============================
-Source             Window                          Reports  Accumulator bits
-=================  ==============================  =======  ==============================
-receive, a link    98 x 16 + 32 = 1,600 ns         23       frames and flags 5, bytes 19
-                   (a report every 71.99 ns)                (23 x 16,383 = 376,809)
-transmit, a link   67 x 16 + 32 = 1,104 ns         7        frames and flags 3, bytes 17
-                   (a report every 160 ns)                  (7 x 16,383 = 114,681)
-=================  ==============================  =======  ==============================
+increment in place of the sum. The egress code entries are zeroed by their epoch.
 
 A report reaches an accumulator 4 cycles after its toggle changes, so a read
 includes every receive report that reached the counters 98 + 4 = 102 cycles
 (1,632 ns) before it and every transmit report 67 + 4 = 71 cycles (1,136 ns)
-before it, in place of 17 cycles for both. The specification's widths table and
-read-inclusion table change by these figures and no other. A receive report
-reaches the counters within 360 ns of its frame's end, so its counts are exact
-1,992 ns after the last frame, and the 3 us rule for exact counts still holds.
-The egress and per-SID rows are unchanged.
+before it. A receive report reaches the counters within 360 ns of its frame's
+end, so its counts are exact 1,992 ns after the last frame, inside the 3 us of
+the specification's rule for exact counts.
 
-``event_lost`` flags an accumulator that would wrap, an outcome that meets a
-deferred one, or a hit landing on one still waiting, for the unit testbench, and
-drives no logic. The accumulators have no reset, so counts held at a ``clk_proc``
-reset are flushed after it.
+``event_lost`` flags an accumulator that would wrap, a late add that meets a
+take, an outcome that meets a deferred one, or a hit landing on one still
+waiting, for the unit testbench, and drives no logic. The accumulators have no
+reset, so counts held at a ``clk_proc`` reset are flushed after it.
 
 The egress outcome RAM holds the counter of code c of port p at row 32p + c for
 the codes 0 to 23, the refused frames of the chip-side buffer (ingress stamp index
@@ -615,17 +640,17 @@ visits these 29 rows of each port, 174 flushes a round, so a round takes at most
 177 cycles with the host reads.
 
 The 24 code accumulators of a port (codes 0 to 19 and 24 to 27) are a 32 by 8
-distributed RAM (``codes``, four DPR16X4), each entry holding a 6-bit count and a
-2-bit epoch, with code c at entry c. One address serves the asynchronous read and
+distributed RAM (``codes``, four DPR16X4), each entry holding a 6-bit shift
+register count and a 2-bit epoch, with code c at entry c. One address serves the asynchronous read and
 the synchronous write, and each cycle does at most one of three operations on it:
 
 =============================  ============================  =========================
 Cycle                          Address                       Written
 =============================  ============================  =========================
 flush of a code of this port   flush code                    zero, current epoch
-outcome or deferred outcome    outcome code                  count plus one, current
+outcome or deferred outcome    outcome code                  next state, current
                                                              epoch
-waiting ``ALLOC_CUT``, RAM     27                            count plus one, current
+waiting ``ALLOC_CUT``, RAM     27                            next state, current
 free                                                         epoch
 =============================  ============================  =========================
 

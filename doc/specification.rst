@@ -890,11 +890,12 @@ Each counter RAM takes one update a ``clk_proc`` cycle, fewer than its sources c
 deliver at once, so every source adds into a small accumulator of its own. A sweep
 flushes one accumulator a cycle into its RAM, adding its count to the counter and
 restarting it from the event of that cycle, so no event is lost. A host read of a
-RAM takes that cycle from its sweep. The receive and transmit statistics are swept
-link by link (12 flushes a round, each flush writing a whole row of the link), and
-the egress outcomes counter by counter (25 counters of 6 ports, 150 flushes a
-round, the port changing at every flush). Host requests are at least 80 cycles
-apart, so a round takes at most 13 and 152 cycles.
+RAM takes that cycle from its sweep. Every sweep goes counter by counter, the link
+or port changing at every flush: the receive statistics (8 counters of 12 links,
+96 flushes a round), the transmit statistics and ingress stamps 0 to 2 (4 counters
+of 12 links and 3 of the 6 chip links, 66 flushes) and the egress outcomes (25
+counters of 6 ports, 150 flushes). Host requests are at least 80 cycles apart, so
+a round takes at most 98, 67 and 152 cycles.
 
 An egress outcome adds to exactly one of the codes 0 to 19, so the code
 accumulators of a port are entries of a small RAM that takes one read-modify-write
@@ -914,10 +915,10 @@ The widths follow from the fastest event spacing of each source:
 ==============================  ===========================  ======================  ==================
 Source                          Fastest events               Most in one round       Accumulator bits
 ==============================  ===========================  ======================  ==================
-receive report, each link       one every 9 receive cycles   4                       frames and flags 3,
-                                (71.99 ns at 200 ppm fast)                           bytes 16
-transmit report, each link      one every 20 ``clk_tx``      2                       frames and flags 2,
-                                cycles (160 ns)                                      bytes 15
+receive report, each link       one every 9 receive cycles   23                      frames and flags 5,
+                                (71.99 ns at 200 ppm fast)                           bytes 19
+transmit report, each link      one every 20 ``clk_tx``      7                       frames and flags 4,
+                                cycles (160 ns)                                      bytes 17
 egress outcome, each port       one every 3 cycles           51                      6 (codes 0 to 19 and
                                                                                      21 to 23)
 refused frame, each buffer      one a cycle                  152                     8 (codes 20 and 24)
@@ -925,10 +926,14 @@ per-SID hit, each port          one every 26 cycles          one waiting        
 ==============================  ===========================  ======================  ==================
 
 A receive or transmit toggle is seen 2 or 3 cycles after it changes, so the reports
-that one round collects changed within 13 cycles plus 32 ns (240 ns). At most 4
-receive reports fit in that time, and at most 2 transmit reports, which start,
-send 7 preamble or tag bytes, an empty frame and 11 gap bytes. The byte counts of a
-report saturate at 16,383, so 4 of them need 16 bits and 2 of them 15. An egress
+that one round collects changed within 98 cycles plus 32 ns (1,600 ns) on a
+receive link and 67 cycles plus 32 ns (1,104 ns) on a transmit link. At most 23
+receive reports fit in 1,600 ns, and at most 7 transmit reports in 1,104 ns,
+each of which starts, sends 7 preamble or tag bytes, an empty frame and 11 gap
+bytes. The byte counts of a report saturate at 16,383, so 23 of them need 19 bits
+(376,809) and 7 of them 17 (114,681). The frame and flag counts are held in shift
+registers of 2^n - 1 states (microarchitecture, section Counter events),
+so 23 needs 5 bits and 7 needs 4. An egress
 outcome comes one cycle after the emitter's event state, which is at least 3 cycles
 after the previous one, so one round holds at most 51 and each flag counts at most
 once an outcome. A refused frame is counted as if one could come every cycle. A
@@ -944,7 +949,9 @@ request:
 Counter                                     Includes every event that reached the
                                             counters at least
 ==========================================  =========================================
-link statistics, ingress stamps 0 to 2      17 cycles (272 ns) before it
+receive statistics (link indexes 0 to 7)    102 cycles (1,632 ns) before it
+transmit statistics (link indexes 8 to      71 cycles (1,136 ns) before it
+11), ingress stamps 0 to 2
 egress outcomes, ingress stamp 3            152 cycles (2,432 ns) before it
 per-SID frames and bytes                    8 cycles before it
 ==========================================  =========================================
@@ -1024,7 +1031,7 @@ gives.
      - A slot write with valid set and a lookup read of the same entry in one
        cycle. The written word is forwarded over the RAM output. The read is
        unknown in simulation.
-   * - per-SID and egress counters (``counter_ram``)
+   * - per-SID, link and egress counters (``counter_ram``)
      - ``clk_proc``
      - yes
      - A read of a counter whose update is written at that edge. The two writes in
@@ -1055,12 +1062,12 @@ gives.
        it or at the next. The
        DP16KD model makes such a read unknown.
    * - distributed RAMs (receive statistics queue, rewriter bank fields, walk,
-       body and output queues, ``counter_rows``, egress code counts)
+       body and output queues, egress code counts)
      - one clock each
      - write and read of one word in one cycle
      - The write is synchronous and the read asynchronous. Before the write edge
-       the read gives the old word, which the read-modify-writes of ``counter_rows``
-       and of the egress code counts and the queues (head read while empty, not
+       the read gives the old word, which the read-modify-writes of the egress code
+       counts and the queues (head read while empty, not
        marked valid) expect, and the new word is used only in a later cycle. The design relies on the path from the
        write clock to the read output meeting the cycle, as for any register.
 
