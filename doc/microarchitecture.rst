@@ -566,8 +566,10 @@ the links.
 A flush is a synchronous reset of its accumulator. A report taken in the cycle
 that flushes one of its link's counters sets ``rx_late`` or ``tx_late`` of the
 link, and is added in the next cycle to the counter that ``rx_index_last`` or
-``tx_index_last`` names, from the same status word, which holds for at least 4
-cycles. The next report of a link comes at least 4 cycles later, so a late add
+``tx_index_last`` names, from the same status word, which ``rx_word`` or
+``tx_word`` holds until the link's next change. Receive reports change their
+toggle at least 4.5 cycles apart, and the synchronizer can see one of them a cycle
+late, so the next take of a link comes at least 3 cycles later and a late add
 never meets a take. The flag and refused-frame registers of the egress sweep do
 the same with a ``late`` bit of their own, and a refused-frame register adds two
 when a late drop meets a new one. The flush therefore still carries every event

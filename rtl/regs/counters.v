@@ -185,8 +185,8 @@ module counters (
 
             // A report taken in the cycle that flushes one of its counters is added to
             // that counter in the next cycle, so a flush is a plain synchronous reset.
-            // The status word holds for 4 cycles and the next report is at least that
-            // far away.
+            // The status word holds until the next change, which is taken at least 3
+            // cycles later.
             wire       late = rx_late[row];
             wire [7:0] add_one = {framing, status[18:14] & {5{!framing}}, !framing, !framing};
 
