@@ -66,9 +66,8 @@ the read stage of `counter_ram` and gave 91.20 and 87.88 MHz.
 `bash tb/unit/regs/run.sh` passes on b2e7ef9 with every planted run caught,
 including a new one (`+plant_no_late`) that drops the report deferred past its
 counter's flush (4 counter mismatches). `make tb` passed 49 of 49 cases on the RTL
-of b14629d (1,615 s, 2 jobs). Run again on the RTL of b2e7ef9, it had passed 47
-of 49 with none failed when this record was written, and the last two cases had
-not ended. `make lint` passes. The table decode of b2e7ef9
+of b14629d (1,615 s, 2 jobs). Run again on the RTL of b2e7ef9, it passed 49 of 49
+(2,210 s, 2 jobs). `make lint` passes. The table decode of b2e7ef9
 gives the same number as the compare chain of b14629d for every state of 4, 5 and
 6 bits (an exhaustive simulation of both, which finds 61 mismatches when the
 6-bit feedback tap is moved). Fault F007 follows the clear register into
