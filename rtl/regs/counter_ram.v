@@ -34,15 +34,34 @@ module counter_ram #(
 
     // read
     reg                 r_valid, r_read, r_clear, r_coded;
+    reg                 m_valid, w_valid, x_valid;
     reg [ADDR_BITS-1:0] r_addr;
     reg [WIDTH-1:0]     r_inc;
     reg [WIDTH-1:0]     ram_q;
 
+    // The valid bits of the pipeline have no reset, so the updates in flight at a
+    // reset are still written. Their accumulators have already restarted, and the
+    // sources issue no op while in reset. Only the read result is reset.
+    reg r_host, m_host;
+
+    initial begin
+        r_valid = 1'b0;
+        m_valid = 1'b0;
+        w_valid = 1'b0;
+        x_valid = 1'b0;
+    end
+
+    always @(posedge clk)
+        r_valid <= op_valid;
+
     always @(posedge clk or posedge rst)
-        if (rst)
-            r_valid <= 1'b0;
-        else
-            r_valid <= op_valid;
+        if (rst) begin
+            r_host <= 1'b0;
+            m_host <= 1'b0;
+        end else begin
+            r_host <= op_valid && op_read;
+            m_host <= r_host;
+        end
 
     always @(posedge clk) begin
         r_read  <= op_read;
@@ -103,20 +122,14 @@ module counter_ram #(
     endgenerate
 
     // modify
-    reg                 m_valid, m_read, m_clear;
+    reg                 m_read, m_clear;
     reg [ADDR_BITS-1:0] m_addr;
     reg [WIDTH-1:0]     m_inc;
-    reg                 w_valid, x_valid;
     reg [ADDR_BITS-1:0] w_addr, x_addr;
     reg [WIDTH-1:0]     w_data, x_data;
 
-    always @(posedge clk or posedge rst)
-        if (rst)
-            m_valid <= 1'b0;
-        else
-            m_valid <= r_valid;
-
     always @(posedge clk) begin
+        m_valid <= r_valid;
         m_read  <= r_read;
         m_clear <= r_clear;
         m_addr  <= r_addr;
@@ -155,17 +168,14 @@ module counter_ram #(
 
     // write
     always @(posedge clk or posedge rst)
-        if (rst) begin
-            w_valid    <= 1'b0;
-            x_valid    <= 1'b0;
+        if (rst)
             read_valid <= 1'b0;
-        end else begin
-            w_valid    <= m_valid && !m_read;
-            x_valid    <= w_valid;
-            read_valid <= m_valid && m_read;
-        end
+        else
+            read_valid <= m_host;
 
     always @(posedge clk) begin
+        w_valid    <= m_valid && !m_read;
+        x_valid    <= w_valid;
         w_addr     <= m_addr;
         w_data     <= m_clear ? m_inc : sum;
         x_addr     <= w_addr;

@@ -539,76 +539,78 @@ module counters (
     );
 
     initial begin
-        rx_take = 12'd0;
-        tx_take = 12'd0;
-        rx_late = 12'd0;
-        tx_late = 12'd0;
+        rx_take           = 12'd0;
+        tx_take           = 12'd0;
+        rx_late           = 12'd0;
+        tx_late           = 12'd0;
+        rx_link_ring      = 12'd1;
+        rx_index_ring     = 8'd1;
+        rx_flush_link     = 4'd0;
+        rx_flush_index    = 3'd0;
+        tx_link_ring      = 12'd1;
+        tx_index_ring     = 7'd1;
+        tx_flush_link     = 4'd0;
+        tx_flush_index    = 3'd0;
+        egress_port_ring  = 6'd1;
+        egress_slot_ring  = 29'd1;
+        egress_flush_port = 3'd0;
+        egress_flush_slot = 5'd0;
     end
 
-    // flush sweeps. a clear zeroes every accumulator, and the next full round of a
-    // sweep writes its counters in place of adding to them
+    // Takes, late adds and the sweep positions have no reset. A reset would send the
+    // sweeps back to their first counter while the accumulators keep their counts,
+    // so one could collect for almost two rounds and wrap. The sweeps pause while
+    // running is low instead, and a report taken before the reset is still added.
+    always @(posedge clk) begin
+        rx_take <= rx_change & {12{running}};
+        tx_take <= tx_change & {12{running}};
+        rx_late <= rx_take & rx_link_ring & {12{rx_flush && !clear}};
+        tx_late <= tx_take & tx_link_ring & {12{tx_flush && !clear}};
+
+        if (rx_flush) begin
+            rx_link_ring  <= {rx_link_ring[10:0], rx_link_ring[11]};
+            rx_flush_link <= rx_flush_link == 4'd11 ? 4'd0 : rx_flush_link + 4'd1;
+            if (rx_link_ring[11]) begin
+                rx_index_ring  <= {rx_index_ring[6:0], rx_index_ring[7]};
+                rx_flush_index <= rx_flush_index + 3'd1;
+            end
+        end
+
+        // the stamp indexes 4 to 6 are visited on the chip links 6 to 11 only
+        if (tx_flush) begin
+            tx_link_ring  <= {tx_link_ring[10:0], tx_link_ring[11]};
+            tx_flush_link <= tx_flush_link + 4'd1;
+            if (tx_link_ring[11]) begin
+                tx_index_ring  <= {tx_index_ring[5:0], tx_index_ring[6]};
+                tx_flush_index <= tx_index_ring[6] ? 3'd0 : tx_flush_index + 3'd1;
+                if (tx_index_ring[3] || tx_index_ring[4] || tx_index_ring[5]) begin
+                    tx_link_ring  <= 12'h040;
+                    tx_flush_link <= 4'd6;
+                end else begin
+                    tx_link_ring  <= 12'h001;
+                    tx_flush_link <= 4'd0;
+                end
+            end
+        end
+
+        if (egress_flush) begin
+            egress_port_ring  <= {egress_port_ring[4:0], egress_port_ring[5]};
+            egress_flush_port <= egress_flush_port == 3'd5 ? 3'd0 : egress_flush_port + 3'd1;
+            if (egress_flush_port == 3'd5) begin
+                egress_slot_ring  <= {egress_slot_ring[27:0], egress_slot_ring[28]};
+                egress_flush_slot <= egress_flush_slot == 5'd28 ? 5'd0 : egress_flush_slot + 5'd1;
+            end
+        end
+    end
+
+    // a clear zeroes every accumulator, and the next full round of a sweep writes
+    // its counters in place of adding to them
     always @(posedge clk or posedge rst)
         if (rst) begin
-            rx_take           <= 12'd0;
-            tx_take           <= 12'd0;
-            rx_late           <= 12'd0;
-            tx_late           <= 12'd0;
-            rx_link_ring      <= 12'd1;
-            rx_index_ring     <= 8'd1;
-            rx_flush_link     <= 4'd0;
-            rx_flush_index    <= 3'd0;
-            tx_link_ring      <= 12'd1;
-            tx_index_ring     <= 7'd1;
-            tx_flush_link     <= 4'd0;
-            tx_flush_index    <= 3'd0;
-            egress_port_ring  <= 6'd1;
-            egress_slot_ring  <= 29'd1;
-            egress_flush_port <= 3'd0;
-            egress_flush_slot <= 5'd0;
-            rx_clearing       <= 7'd0;
-            tx_clearing       <= 7'd0;
-            egress_clearing   <= 8'd0;
+            rx_clearing     <= 7'd0;
+            tx_clearing     <= 7'd0;
+            egress_clearing <= 8'd0;
         end else begin
-            rx_take <= rx_change;
-            tx_take <= tx_change;
-            rx_late <= rx_take & rx_link_ring & {12{rx_flush && !clear}};
-            tx_late <= tx_take & tx_link_ring & {12{tx_flush && !clear}};
-
-            if (rx_flush) begin
-                rx_link_ring  <= {rx_link_ring[10:0], rx_link_ring[11]};
-                rx_flush_link <= rx_flush_link == 4'd11 ? 4'd0 : rx_flush_link + 4'd1;
-                if (rx_link_ring[11]) begin
-                    rx_index_ring  <= {rx_index_ring[6:0], rx_index_ring[7]};
-                    rx_flush_index <= rx_flush_index + 3'd1;
-                end
-            end
-
-            // the stamp indexes 4 to 6 are visited on the chip links 6 to 11 only
-            if (tx_flush) begin
-                tx_link_ring  <= {tx_link_ring[10:0], tx_link_ring[11]};
-                tx_flush_link <= tx_flush_link + 4'd1;
-                if (tx_link_ring[11]) begin
-                    tx_index_ring  <= {tx_index_ring[5:0], tx_index_ring[6]};
-                    tx_flush_index <= tx_index_ring[6] ? 3'd0 : tx_flush_index + 3'd1;
-                    if (tx_index_ring[3] || tx_index_ring[4] || tx_index_ring[5]) begin
-                        tx_link_ring  <= 12'h040;
-                        tx_flush_link <= 4'd6;
-                    end else begin
-                        tx_link_ring  <= 12'h001;
-                        tx_flush_link <= 4'd0;
-                    end
-                end
-            end
-
-            if (egress_flush) begin
-                egress_port_ring  <= {egress_port_ring[4:0], egress_port_ring[5]};
-                egress_flush_port <= egress_flush_port == 3'd5 ? 3'd0 : egress_flush_port + 3'd1;
-                if (egress_flush_port == 3'd5) begin
-                    egress_slot_ring  <= {egress_slot_ring[27:0], egress_slot_ring[28]};
-                    egress_flush_slot <= egress_flush_slot == 5'd28 ? 5'd0 : egress_flush_slot + 5'd1;
-                end
-            end
-
             if (clear)
                 rx_clearing <= 7'd96;
             else if (rx_flush && rx_clearing != 7'd0)

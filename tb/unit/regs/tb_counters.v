@@ -165,6 +165,7 @@ module tb_counters;
     // mac status sources, each in its own clock
     reg traffic = 1'b0;
     reg stress = 1'b0;
+    reg link_stress = 1'b0;
     reg [31:0] rx_events = 0, tx_events = 0;
 
     genvar link;
@@ -186,7 +187,7 @@ module tb_counters;
             // the toggle, as the receive MAC sends them
             always begin
                 @(posedge rx_clk);
-                if (stress) begin
+                if (stress || link_stress) begin
                     rx_value = $random;
                     rx_value[13:0] = {$random} % 16384;
                     rx_stat_toggle[link] = ~rx_stat_toggle[link];
@@ -227,7 +228,7 @@ module tb_counters;
             // tag bytes, an empty frame and an 11-byte gap)
             always begin
                 @(posedge tx_clk);
-                if (stress) begin
+                if (stress || link_stress) begin
                     tx_value = $random;
                     tx_value[13:0] = {$random} % 16384;
                     tx_stat_word[32 * link +: 32] = {14'd0, tx_value};
@@ -642,6 +643,103 @@ module tb_counters;
         end
     endtask
 
+
+    // A clk_proc reset in the cycle that presents the flush of one link counter.
+    // Every link reports at its fastest spacing, paused from 4 cycles before the
+    // reset to 4 cycles after it, so every report sent must be counted.
+    task reset_mid_round;
+        input        transmit;
+        input  [6:0] previous;
+        input  [6:0] address;
+        begin
+            link_stress = 1'b1;
+            repeat (300) @(posedge clk);
+            @(negedge clk);
+            while (!(transmit ? dut.u_tx_ram.op_valid && !dut.u_tx_ram.op_read && dut.u_tx_ram.op_addr == previous
+                              : dut.u_rx_ram.op_valid && !dut.u_rx_ram.op_read && dut.u_rx_ram.op_addr == previous))
+                @(negedge clk);
+            link_stress = 1'b0;
+            while (!(transmit ? dut.u_tx_ram.op_valid && !dut.u_tx_ram.op_read && dut.u_tx_ram.op_addr == address
+                              : dut.u_rx_ram.op_valid && !dut.u_rx_ram.op_read && dut.u_rx_ram.op_addr == address))
+                @(negedge clk);
+            rst = 1'b1;
+            repeat (16) @(posedge clk);
+            rst <= 1'b0;
+            repeat (4) @(posedge clk);
+            link_stress = 1'b1;
+            repeat (300) @(posedge clk);
+            link_stress = 1'b0;
+            repeat (400) @(posedge clk);
+            check_all;
+            if (!mismatches)
+                $display("reset_mid_round: %0s flush of address %0d met by a reset, every counter matches",
+                         transmit ? "transmit" : "receive", address);
+        end
+    endtask
+
+    // A clk_proc reset 1 to 4 edges after the flush that carries five events of one
+    // counter, on a receive, a transmit and an egress code counter.
+    integer distance, sent;
+
+    task reset_after_flush;
+        input [1:0] source;
+        begin
+            for (distance = 1; distance <= 4; distance = distance + 1) begin
+                read48(source == 2'd0 ? 24'h010000 : source == 2'd1 ? 24'h010040 : 24'h011018, value_before);
+                for (sent = 0; sent < 5; sent = sent + 1) begin
+                    repeat (12) @(posedge clk);
+                    case (source)
+                        2'd0: begin
+                            rx_stat_word[19:0] = 20'd64 + sent;
+                            #4 rx_stat_toggle[0] = ~rx_stat_toggle[0];
+                            link_count[0] = link_count[0] + 1;
+                            link_count[1] = link_count[1] + 64 + sent;
+                        end
+                        2'd1: begin
+                            tx_stat_word[17:0] = 18'd64 + sent;
+                            #4 tx_stat_toggle[0] = ~tx_stat_toggle[0];
+                            link_count[8] = link_count[8] + 1;
+                            link_count[9] = link_count[9] + 64 + sent;
+                        end
+                        default: begin
+                            eg_evt_code[4:0] <= 5'd3;
+                            eg_evt_flags[2:0] <= 3'd0;
+                            eg_evt[0] <= 1'b1;
+                            @(posedge clk) eg_evt[0] <= 1'b0;
+                            egress_count[3] = egress_count[3] + 1;
+                        end
+                    endcase
+                end
+                repeat (8) @(posedge clk);
+                @(negedge clk);
+                while (!(source == 2'd0 ? dut.u_rx_ram.r_valid && !dut.u_rx_ram.r_read && dut.u_rx_ram.r_addr == 7'd0 &&
+                                          dut.u_rx_ram.r_inc != 0 :
+                         source == 2'd1 ? dut.u_tx_ram.r_valid && !dut.u_tx_ram.r_read && dut.u_tx_ram.r_addr == 7'd0 &&
+                                          dut.u_tx_ram.r_inc != 0 :
+                                          dut.u_egress_ram.r_valid && !dut.u_egress_ram.r_read &&
+                                          dut.u_egress_ram.r_addr == 8'd3 && dut.u_egress_ram.r_inc != 0))
+                    @(negedge clk);
+                if (distance > 1) begin
+                    repeat (distance - 1) @(posedge clk);
+                    #1;
+                end
+                rst = 1'b1;
+                repeat (16) @(posedge clk);
+                rst <= 1'b0;
+                repeat (400) @(posedge clk);
+                read48(source == 2'd0 ? 24'h010000 : source == 2'd1 ? 24'h010040 : 24'h011018, value_after);
+                if (value_after !== value_before + 5) begin
+                    $display("reset_after_flush: %0s, reset %0d edges after the flush, grew by %0d",
+                             source == 2'd0 ? "receive" : source == 2'd1 ? "transmit" : "egress code",
+                             distance, value_after - value_before);
+                    fail("counter values");
+                end
+            end
+            $display("reset_after_flush: %0s counter checked with resets 1 to 4 edges after its flush",
+                     source == 2'd0 ? "receive" : source == 2'd1 ? "transmit" : "egress code");
+        end
+    endtask
+
     integer round;
 
     initial begin
@@ -715,6 +813,15 @@ module tb_counters;
         repeat (1000) @(posedge clk);
         check_all;
         $display("clear: counting again after the sweep");
+
+        reset_mid_round(1'b0, 7'd63, 7'd95);
+        reset_mid_round(1'b1, 7'd60, 7'd92);
+        reset_after_flush(2'd0);
+        reset_after_flush(2'd1);
+        reset_after_flush(2'd2);
+        check_all;
+        if (!mismatches)
+            $display("resets: every counter matches");
 
         if (errors == 0) begin
             $display("PASS tb_counters");
