@@ -386,8 +386,13 @@ regs            counters and the SPI register path through the pins, the read
                 counter source at its fastest spacing at once with a host read every 80
                 cycles, each read held to the visibility bounds and every counter
                 compared with a reference count; two clears 80 cycles apart under the
-                same load, every egress counter compared after them; planted runs that
-                lose an outcome deferred past a flush and keep code counts over a clear
+                same load, every egress counter compared after them; a ``clk_proc``
+                reset in the cycle that presents a receive or a transmit link flush
+                with every link at its fastest spacing (``reset_mid_round``), and
+                resets 1 to 4 edges after the flush of a receive, a transmit and an
+                egress code counter (``reset_after_flush``), every count exact after
+                them; planted runs that lose an outcome deferred past a flush and keep
+                code counts over a clear
 time            the discipline, lock and holdover with a 2^15-cycle rate window, arrival
                 stamps within 2 ns of the bus time, 256 of 257 entries kept by a full
                 arrival queue and popped in consecutive cycles, the flush, the
@@ -426,10 +431,10 @@ counters_spec   the counters from the specification alone, against the bench's o
                 frame and per-SID hit at its fastest spacing on all links and ports
                 at once (receive links 200 ppm fast, slow and on time), random mixes
                 in bursts, host requests 80 cycles apart and reads at random offsets
-                after each burst, each read held to the inclusion bounds (17 cycles
-                for link statistics and ingress stamps 0 to 2, 177 for egress
-                outcomes and ingress stamp 3, 8 for per-SID entries, none at or after
-                the request edge); a clear under load with reads inside the round
+                after each burst, each read held to the inclusion bounds (102
+                cycles for receive statistics, 71 for transmit statistics and
+                ingress stamps 0 to 2, 177 for egress outcomes and ingress stamp 3,
+                8 for per-SID entries, none at or after the request edge); a clear under load with reads inside the round
                 that may return the value before it; three ``clk_proc`` resets under
                 load, each followed at edge 1 by a high word (zero), a low word or a
                 per-SID frame count; hits of six ports on one entry in one cycle and

@@ -6,7 +6,8 @@ module tb_counters_spec;
     // clocks and limits
     localparam real PROC = 16.0;
     localparam real TX = 8.0;
-    localparam integer LINK_BOUND = 17;
+    localparam integer RX_BOUND = 102;
+    localparam integer TX_BOUND = 71;
     localparam integer EGRESS_BOUND = 177;
     localparam integer BASE_EGRESS_BOUND = 152;
     localparam integer SID_BOUND = 8;
@@ -157,10 +158,10 @@ module tb_counters_spec;
             bound_of = SID_BOUND;
         else if (id >= EGRESS_ID && id < STAMP_ID)
             bound_of = EGRESS_BOUND;
-        else if (id >= STAMP_ID && (id - STAMP_ID) % 4 == 3)
-            bound_of = EGRESS_BOUND;
+        else if (id >= STAMP_ID)
+            bound_of = (id - STAMP_ID) % 4 == 3 ? EGRESS_BOUND : TX_BOUND;
         else
-            bound_of = LINK_BOUND;
+            bound_of = id % 12 < 8 ? RX_BOUND : TX_BOUND;
     endfunction
 
     function integer width_of(input integer id);
@@ -803,11 +804,15 @@ module tb_counters_spec;
             @(posedge clk);
             clear <= 1'b0;
             clear_edge = $realtime;
-            ring_after_all(clear_edge - LINK_BOUND * PROC, clear_edge - 0.001);
+            ring_after_all(clear_edge - TX_BOUND * PROC, clear_edge - 0.001);
             for (n = 0; n < PORT_COUNTERS; n = n + 1) begin
                 old_lo[n] = total_lo[n] - scan_lo[n] - base_lo[n];
                 old_hi[n] = total_hi[n] - scan_hi[n] - base_hi[n];
             end
+            ring_after_all(clear_edge - RX_BOUND * PROC, clear_edge - 0.001);
+            for (n = 0; n < PORT_COUNTERS; n = n + 1)
+                if (bound_of(n) == RX_BOUND)
+                    old_lo[n] = total_lo[n] - scan_lo[n] - base_lo[n];
             ring_after_all(clear_edge - EGRESS_BOUND * PROC, clear_edge - 0.001);
             for (n = 0; n < PORT_COUNTERS; n = n + 1) begin
                 if (bound_of(n) == EGRESS_BOUND)
