@@ -1741,3 +1741,72 @@ in a corner, and low a text that contradicts itself or leaves an outcome unstate
        3,019 ns.
      - Recomputed from the measured 2,571 and 2,491 ns of ``rate_ppm_slow``,
        no run added.
+
+Counter block RAM review
+------------------------
+
+The plan that moves the link statistics into two block RAM read-modify-write units
+(4a3f6b1) and its first RTL (9646aff) were reviewed afresh against the
+specification, the interface and microarchitecture manuals and the RTL, apart from
+the work that made them. The review simulated the sweep order of both link RAMs, a
+host read 1 to 5 cycles after a flush of the same counter, the low and high word
+latch on preloaded counters and two ``clk_proc`` reset cases, with Icarus benches
+written for the review that are not part of the repository. It recomputed the
+accumulator widths, the rounds of 98 and 67 cycles, the read-inclusion bounds of
+102 and 71 cycles and the block RAM count, and ran ``flow/ooc_counters.sh`` on seed
+1 (90.19 MHz against 83). A clear that meets a flush and a host read was worked
+through by reasoning with no fault found. A clear cut short by a ``clk_proc`` reset
+and a first access at edge 1 after a reset were reasoned through and not simulated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - A ``clk_proc`` reset sent the link and index rings back to link 0 while
+       the accumulators kept their counts, so a counter that the sweep was about
+       to flush collected for almost two rounds. Link 11 receiving a framing
+       error every 9 receive cycles and sending a frame with a valid stamp every
+       20 ``clk_tx`` cycles, with ``rst`` asserted in the cycle that presents the
+       receive flush of link 11, index 7, lost 32 of 173 framing errors and 8 of
+       78 valid stamps and raised ``event_lost``. The read-inclusion bounds after
+       a reset failed by the same mechanism, and the egress sweep restarted in
+       the same way.
+     - high
+     - The rings, flush positions, takes and late adds of all three sweeps have
+       no reset. The sweeps pause while ``running`` is low, and no report is
+       taken in reset. The specification, section Counter service, states the
+       reset case of the widths.
+     - ``reset_mid_round`` of the counters unit testbench, with the reset on the
+       receive flush of address 95 and on the transmit flush of address 92. It
+       fails on the RTL before the fix.
+   * - B2
+     - The valid bits of the read, modify and write stages of ``counter_ram``
+       were reset, so a flush in one of those stages when ``rst`` rose was lost
+       after its accumulator had restarted. Five frames sent on link 0 and a
+       reset 1 ns after the edge that took their flush left the frame count 0 in
+       place of 5. On the release 2.1 counters the same fault dropped a whole row
+       (reasoning only).
+     - high
+     - The stage valid bits have no reset and only ``read_valid`` is reset, so
+       the three updates in flight are written within the first 3 edges of the
+       reset. The sources issue no op in reset.
+     - ``reset_after_flush`` of the counters unit testbench, a reset 1 to 4 edges
+       after the flush on a receive, a transmit and an egress code counter, each
+       checked to grow by exactly 5. It fails on the RTL before the fix.
+   * - B3
+     - The plan named only the widths and read-inclusion tables as changes to the
+       specification. The section Counter service still gave 12 flushes a round,
+       rounds of 13 and 152 cycles and a 240 ns window, and the section Dual-port
+       RAMs named ``counter_rows`` and left the link statistics out of the
+       ``counter_ram`` row.
+     - low
+     - Both sections give the 96 and 66 flushes, the 98 and 67 cycle rounds and
+       windows of 1,600 and 1,104 ns, and the ``counter_ram`` row holds the link
+       statistics. The reset case of B1 is stated with the widths.
+     - Text only.

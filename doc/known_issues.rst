@@ -319,24 +319,33 @@ Open
        counters see a toggle 2 or 3 cycles after it changes, so a report whose
        toggle changed in the 3 cycles before the clear is counted after it, and
        one that changed at the end of a ``clk_proc`` reset can be counted too. The
-       strict run of the ``counters_spec`` bench (``pending.sh``, not part of CI)
-       fails on it with seed 2, with receive counters one report above the strict
-       bound after a clear, and passes with seed 1 because no report falls in
-       that window. The host cannot place a clear within 3 cycles of a frame, so
+       strict runs of the ``counters_spec`` bench (``pending.sh``, not part of CI)
+       fail on it on the counters in block RAM. Seed 1 reads one receive frame
+       above the strict bound on link 1, and seed 2 reads one above on links 0 and
+       8 and one runt above on link 8, every one counted after the clear at
+       421,880 ns. On the release 2.1 counters seed 1 passed because no report fell
+       in that window. The host cannot place a clear within 3 cycles of a frame, so
        either the wording of the specification or the RTL must change. The CI run
-       of the bench (seed 1) accepts those reports either way.
-   * - Counters across a short ``clk_proc`` reset, seed 2
-     - With the synchronizer allowance, seed 2 of the ``counters_spec`` bench
-       still fails three reads around its ``clk_proc`` resets: link 10 counts one
-       runt more than the reports whose toggles changed outside a 4-cycle reset,
-       link 6 counts 2 runts more after a 2-cycle reset, and the read at
-       edge 1 after a 9-cycle reset returns 23,812 refused frames of port 3's
-       chip-side buffer where the 177-cycle bound asks for at least 23,862. The
-       first two are most likely reports whose toggles changed while ``clk_proc``
-       was in reset, which the specification (section Receive statistics) does
-       not count. The third is not explained yet; a sweep paused by the reset would
-       give it. ``pending.sh`` keeps the run, and the CI run uses seed 1, which
-       passes.
+       of the bench (seeds 1 and 2) accepts those reports either way.
+   * - Read-inclusion bounds across a ``clk_proc`` reset
+     - The sweeps pause while ``clk_proc`` is in reset, so a flush due in the
+       reset comes up to the reset's length later. A read within one round after
+       the reset can then miss a report that reached the counters more than the
+       102 or 71 cycles of the specification before it, by up to that length (16
+       cycles for a ``RESET_CTRL`` pulse). The report is counted at its flush and
+       no count is lost. On the release 2.1 counters the sweeps restarted from
+       their first counter, which could delay a flush by a whole round. Found by
+       reasoning. The ``counters_spec`` bench accepts every event of the 177 cycles
+       before a reset either way, so no run checks it.
+   * - Clear cut short by a ``clk_proc`` reset
+     - ``rx_clearing``, ``tx_clearing``, ``egress_clearing`` and the per-SID
+       sweep are reset, so a ``clk_proc`` reset inside the round after a clear
+       leaves the counters not yet swept with their values from before the clear.
+       A ``RESET_CTRL`` write comes at least 160 cycles after the ``CTRL`` write,
+       after the receive and transmit clear rounds, but within the egress round of
+       up to 177 cycles and the per-SID sweep of at least 4,096 cycles. A board
+       reset or a loss of PLL lock can meet any of them. Found by reasoning in the
+       counter block RAM review, not simulated.
    * - Counter carry into the high words in CI
      - Carrying a byte count past 2^32 takes about 1.2 million ``clk_proc``
        cycles, which Icarus runs in about 14 minutes, so the ``counters_spec`` CI
@@ -475,17 +484,19 @@ Open
        accumulators, flush multiplexers, status capture and host path), and
        ``counter_delay`` 383 LUT4 and 52 CCU2C.
    * - Counters out of context
-     - ``flow/ooc_counters.sh`` gives 90.60 and 87.49 MHz on seeds 1 and 2 against
-       83 MHz for the restructured counters (5,197 logic cells, 4,292
-       flip-flops, 24 DPR16X4, 29 DP16KD, commit b2e7ef9, run ``counters-ebr``),
-       against 87.51 and 91.19 MHz for release 2.1. The worst path on both seeds
-       is the per-SID RAM's read into its adder, which did not change.
+     - ``flow/ooc_counters.sh`` gives 89.17 and 88.87 MHz on seeds 1 and 2 against
+       83 MHz for the restructured counters with the reset fixes (5,201 logic
+       cells, 4,300 flip-flops, 24 DPR16X4, 29 DP16KD, run ``counters-reset``),
+       against 90.60 and 87.49 MHz before those fixes (b2e7ef9) and 87.51 and
+       91.19 MHz for release 2.1. The worst path on both seeds is the per-SID
+       RAM's read into its adder, which did not change.
    * - Restructured counters, checks not run
      - The netlist smoke test, the block RAM check and place and route of the
        full image were not run on the restructured counters, and the block RAM
        check does not yet hold the link RAMs. The unit bench's stress run never
        meets two host reads in one round of the receive RAM, which the round of
-       98 cycles allows for. The plan of the change awaits its design review.
+       98 cycles allows for. The plan and its first RTL were reviewed (design
+       review, section Counter block RAM review), and B1 to B3 are fixed.
    * - Carry chains of the rewriter and counters
      - Synthesis maps a short ``$alu`` to LUT logic, which takes the packed image
        from 74,933 to 72,567 logic cells (``runs/carry-map``). The rewriter and

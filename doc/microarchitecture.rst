@@ -632,8 +632,19 @@ the specification's rule for exact counts.
 
 ``event_lost`` flags an accumulator that would wrap, a late add that meets a
 take, an outcome that meets a deferred one, or a hit landing on one still
-waiting, for the unit testbench, and drives no logic. The accumulators have no
-reset, so counts held at a ``clk_proc`` reset are flushed after it.
+waiting, for the unit testbench, and drives no logic.
+
+A ``clk_proc`` reset pauses the sweeps where they stand. The accumulators, the
+rings, the flush positions, the takes and the late adds have no reset, and
+``running`` holds every flush and take at zero while ``rst`` is asserted and in the
+cycle after it. A report taken before the reset is still added, a report whose
+change is seen in reset or at edge 1 after it is dropped, and an accumulator's takes
+still fall within one round of running cycles, so the widths above hold. The valid
+bits of the read, modify and write stages of ``counter_ram`` have no reset either,
+so the three updates in flight are written within the first 3 edges of the reset.
+Only the read result (``read_valid``) is reset. Had the rings been reset to their
+first counter, an accumulator that was about to be flushed would have collected
+for almost two rounds (43 receive reports against the 31 of 5 bits).
 
 The egress outcome RAM holds the counter of code c of port p at row 32p + c for
 the codes 0 to 23, the refused frames of the chip-side buffer (ingress stamp index

@@ -941,6 +941,12 @@ hit needs a forwarded frame whose header walk ended cleanly, at least 82 bytes a
 26 cycles long, so the per-SID counters keep one waiting hit a port, which waits at
 most 6 cycles (five other ports and a host read).
 
+A ``clk_proc`` reset pauses every sweep at the counter it has reached, and the sweep
+goes on from there after the reset. No report is taken while the reset is asserted,
+so the reports of one accumulator still come from one round of cycles outside the
+reset and the widths above hold. The flushes in flight when the reset is asserted
+are written to their RAM during the reset.
+
 A read returns the RAM's counter, which includes every flush issued before the
 read. In ``clk_proc`` edges, counted from the edge that samples the read's
 request:

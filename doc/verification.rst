@@ -464,8 +464,9 @@ result and widens no other bound:
 
 The egress bound is the 177 cycles of the transit mode specification (section
 Outcomes), not the 152 of release 1. The bench counts the reads that would miss
-the 152-cycle bound, and its CI run (seed 1) saw 2 of them. ``run.sh`` uses seed
-1. Seed 2 fails, as the known issues give, and runs from ``pending.sh``.
+the 152-cycle bound, and its seed 1 run saw 4 of them on the counters in block RAM.
+``run.sh`` runs seeds 1 and 2. ``pending.sh`` runs both seeds without the
+synchronizer allowance, which fails, as the known issues give.
 
 Each check added for a fixed defect was run against the RTL before the fix and
 failed there, as the commit that added it records. ``tb/unit/time/rate_long.sh``
