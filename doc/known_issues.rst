@@ -321,9 +321,9 @@ Open
        one that changed at the end of a ``clk_proc`` reset can be counted too. The
        strict runs of the ``counters_spec`` bench (``pending.sh``, not part of CI)
        fail on it on the counters in block RAM. Seed 1 reads one receive frame
-       above the strict bound on link 1, and seed 2 reads one above on links 0 and
-       8 and one runt above on link 8, every one counted after the clear at
-       421,880 ns. On the release 2.1 counters seed 1 passed because no report fell
+       above the strict bound on link 1 after its clear at 421,880 ns, and seed 2
+       one frame above on links 0 and 8 and one oversize frame above on link 8
+       after its clear at 426,600 ns. On the release 2.1 counters seed 1 passed because no report fell
        in that window. The host cannot place a clear within 3 cycles of a frame, so
        either the wording of the specification or the RTL must change. The CI run
        of the bench (seeds 1 and 2) accepts those reports either way.
@@ -496,7 +496,10 @@ Open
        check does not yet hold the link RAMs. The unit bench's stress run never
        meets two host reads in one round of the receive RAM, which the round of
        98 cycles allows for. The plan and its first RTL were reviewed (design
-       review, section Counter block RAM review), and B1 to B3 are fixed.
+       review, section Counter block RAM review), and B1 to B3 are fixed. The
+       fixes of B1 and B2, which take the sweep positions and the stage valid
+       bits of ``counter_ram`` out of the ``clk_proc`` reset, have not had a
+       fresh review, and ``make tb`` was not run on them.
    * - Carry chains of the rewriter and counters
      - Synthesis maps a short ``$alu`` to LUT logic, which takes the packed image
        from 74,933 to 72,567 logic cells (``runs/carry-map``). The rewriter and

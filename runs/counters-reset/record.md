@@ -50,8 +50,8 @@ statistics (17 before) and 177 for the egress outcomes:
 
 Seed 2 with the synchronizer allowance failed three reads around its resets on the
 release 2.1 counters and passes now, so it joined the CI run. The strict runs fail
-on reports counted after the clear at 421,880 ns, the report boundary that the
-known issues give:
+on reports counted after the first clear of the run (421,880 ns on seed 1,
+426,600 ns on seed 2), the report boundary that the known issues give:
 
     FAIL 531976000000: counter read outside its bounds, counter 12: read 692, expected 691 to 691 (request 531672.000 ns)
 
