@@ -108,7 +108,7 @@ records its run.
 | Undisciplined stamps | a discipline disable while locked or acquiring sets the holdover flag; case `disable` (`tb/unit/time_disable`) failed on the RTL before and passes | `make unit`, release 2.1 run |
 | Hop delay sample wait | simulation check in `counter_delay` on in every run, with a planted slower pick that it stops; k-induction proof of at most 9 cycles (`tb/unit/delay_blocks/prove.sh`, outside CI) | `make unit`, release 2.1 run |
 | Size, a tenth at most | rewriter 3,482 against 3,191 LUT4 (+9.1%), counters 4,851 against 4,411 (+10.0%) | `make size`, `runs/release-2.1/size.md` |
-| Size, counters restructured after release 2.1 | counters 3,911 LUT4 against the base of 4,411 (-11.3%, 4,851 in release 2.1), 5,197 logic cells out of context against 8,040, at 90.60 and 87.49 MHz (83); packed image 72,080 logic cells (86.2%) against 74,933, 176 DP16KD | `make size`, `make pack` and `flow/ooc_counters.sh` on b2e7ef9, `runs/counters-ebr` |
+| Size, counters restructured after release 2.1 | counters 3,912 LUT4 against the base of 4,411 (-11.3%, 4,851 in release 2.1), 5,201 logic cells out of context against 8,040, at 89.17 and 88.87 MHz (83) with the reset fixes; packed image 72,080 logic cells (86.2%) against 74,933, 176 DP16KD, before the reset fixes | `make size` and `flow/ooc_counters.sh` with the reset fixes (`runs/counters-reset`), `make pack` on b2e7ef9 (`runs/counters-ebr`) |
 | Same pins and clocks | the 324 pin, I/O standard and clock lines equal those of bc75328 | `make pins`, release 2.1 run |
 | Golden bitstream | rebuilt from bc75328 by its own flow in the clean clone with the recorded SHA-256 | golden step of `make flash`, release 2.1 run |
 | Flash image | assembled and decoded with the golden bitstream and the routed seed 1 of the release run, packed by hand: operational image at 0x000000 in 28 of 64 sectors, golden at 0x800000, jump command at 0xFFFF00, multi-boot clear in both | `flow/flash_image.py`, `scripts/check_flash.py`, `runs/release-2.1` |

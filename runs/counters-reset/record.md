@@ -69,6 +69,11 @@ on reports counted after the first clear of the run (421,880 ns on seed 1,
 | b2e7ef9 | 5,197 | 4,292 | 90.60 MHz | 87.49 MHz |
 | this change | 5,201 | 4,300 | 89.17 MHz | 88.87 MHz |
 
+`make size`:
+
+    | counters | 4411 | 3912 | -11.3% | 10% | 747 | 464 | 3096 | 4300 | 204 | 24 | 18 | 29 |
+    unit_size: PASS, egress_rewriter and counters within the bound
+
 The worst path on both seeds is the per-SID RAM's read into its adder, as before.
 The 8 flip-flops are the reset copies of the read flag in the four `counter_ram`s.
 
