@@ -499,7 +499,9 @@ Open
        review, section Counter block RAM review), and B1 to B3 are fixed. The
        fixes of B1 and B2, which take the sweep positions and the stage valid
        bits of ``counter_ram`` out of the ``clk_proc`` reset, have not had a
-       fresh review, and ``make tb`` was not run on them.
+       fresh review. Of ``make tb`` only the cases ``reset_proc``, ``runt_counters``,
+       ``first_proc`` and ``smoke`` were run on them, and they pass (run
+       ``counters-reset``).
    * - Carry chains of the rewriter and counters
      - Synthesis maps a short ``$alu`` to LUT logic, which takes the packed image
        from 74,933 to 72,567 logic cells (``runs/carry-map``). The rewriter and

@@ -77,8 +77,13 @@ on reports counted after the first clear of the run (421,880 ns on seed 1,
 The worst path on both seeds is the per-SID RAM's read into its adder, as before.
 The 8 flip-flops are the reset copies of the read flag in the four `counter_ram`s.
 
+## Top-level cases
+
+Four CI cases were run on this change with `tb/run_case.sh` (Verilator) and pass:
+`reset_proc`, `runt_counters`, `first_proc` and `smoke`.
+
 ## Not run
 
-Place and route of the full image, the netlist smoke test and the block RAM check
-were not run on this change. A clear cut short by a reset and the read-inclusion
+The whole of `make tb`, place and route of the full image, `make pack`, the
+netlist smoke test and the block RAM check were not run on this change. A clear cut short by a reset and the read-inclusion
 bounds just after a reset are listed in the known issues and have no case.
