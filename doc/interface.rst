@@ -463,7 +463,7 @@ Requests that meet
        update returns the value before it; no event is lost and no read is torn
    * - port or link counter clear and events
      - events before the clear pulse are discarded and every event from its cycle
-       on is counted; for at most 152 cycles after it a counter can read its value
+       on is counted; for at most 177 cycles after it a counter can read its value
        from before the clear
    * - per-SID clear and hits
      - a hit that lands on an entry not yet swept is cleared with it, one that

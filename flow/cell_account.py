@@ -31,8 +31,8 @@ UNIT_RULES = [
     (r"g_port\[[0-5]\]\.u_ingress\.", lambda m: "ingress lanes", "ingress"),
     (r"g_(?:rx|tx)\[\d+\]\.u_io\.", lambda m: "RGMII I/O", "other"),
     (r"u_lookup\.", lambda m: "lookup", "lookup"),
-    (r"u_counters\.u_rx_rows\.", lambda m: "counters: counter_rows, receive", "counters"),
-    (r"u_counters\.u_tx_rows\.", lambda m: "counters: counter_rows, transmit", "counters"),
+    (r"u_counters\.u_rx_(?:rows|ram)\.", lambda m: "counters: link statistics, receive", "counters"),
+    (r"u_counters\.u_tx_(?:rows|ram)\.", lambda m: "counters: link statistics, transmit", "counters"),
     (r"u_counters\.u_egress_ram\.", lambda m: "counters: counter_ram, egress", "counters"),
     (r"u_counters\.u_sid_ram\.", lambda m: "counters: counter_ram, per SID", "counters"),
     (r"u_counters\.u_delay\.", lambda m: "counters: counter_delay", "counters"),
@@ -49,8 +49,8 @@ UNIT_RULES = [(re.compile(pattern), row, kind) for pattern, row, kind in UNIT_RU
 
 ROWS = [f"rewriter, port {port}" for port in range(6)] + [
     "receive MAC, PHY side", "receive MAC, chip side", "transmit MAC, PHY side", "transmit MAC, chip side",
-    "ingress lanes", "lookup", "counters: own logic", "counters: counter_rows, receive",
-    "counters: counter_rows, transmit", "counters: counter_ram, egress", "counters: counter_ram, per SID",
+    "ingress lanes", "lookup", "counters: own logic", "counters: link statistics, receive",
+    "counters: link statistics, transmit", "counters: counter_ram, egress", "counters: counter_ram, per SID",
     "counters: counter_delay", "time unit", "register bus", "host SPI", "RGMII I/O", "reset control",
     "reset stages", "top level", "constants",
 ]
@@ -387,7 +387,7 @@ COUNTER_FUNCTIONS = [
 ]
 COUNTER_FUNCTIONS = [(label, re.compile(pattern)) for label, pattern in COUNTER_FUNCTIONS]
 COUNTER_SUBUNITS = {
-    "counters: counter_rows, receive": "counter_rows", "counters: counter_rows, transmit": "counter_rows",
+    "counters: link statistics, receive": "link statistics", "counters: link statistics, transmit": "link statistics",
     "counters: counter_ram, egress": "counter_ram", "counters: counter_ram, per SID": "counter_ram",
     "counters: counter_delay": "counter_delay",
 }
@@ -458,7 +458,7 @@ def print_functions(account):
         if kind == "carry":
             kind = "feed" if name.startswith(FEED_PREFIX) else "ccu2c"
         counts[label][kind] += 1
-    labels = [label for label, _ in COUNTER_FUNCTIONS] + ["counter_rows", "counter_ram", "counter_delay"]
+    labels = [label for label, _ in COUNTER_FUNCTIONS] + ["link statistics", "counter_ram", "counter_delay"]
     labels.append("not attributed")
     print("\n| Counters function | Logic LUT4 | CCU2C cells | Feed cells | DPRAM and RAMW | TRELLIS_COMB | FF |")
     print("|---|---|---|---|---|---|---|")
