@@ -296,7 +296,7 @@ bits 47:32, provided that no other low word has taken effect in between.
 
 Events reach the counter RAMs through accumulators that are flushed in a sweep, so a
 count includes an event only after a bound given in the specification (section
-Counter service), at most 152 ``clk_proc`` cycles. A low word and the high part
+Counter service), at most 177 ``clk_proc`` cycles. A low word and the high part
 that it latches come from one RAM read, so a flush between the reads of the low
 and high words never tears the value.
 
