@@ -122,104 +122,112 @@ preamble and SFD, the chip side the ingress tag.
 End of the TLV walk
 -------------------
 
-The walk runs behind the reader in five stages: the hold register, the pair stage
-that decodes a word together with the next one, the decode register, the walk
-memory, and the step that takes up to two TLV starts of the entry it reads. The
-check stage behind the step applies the padding and telemetry rules. A header ends
-cleanly at the step whose TLV reaches the header end, so its end is known early when
-its last TLV starts early, and late when that TLV starts in the last words.
+The walk runs behind the reader in four stages: the hold register, the pair stage
+that decodes a word together with the next one and writes the decoded entry into the
+walk memory, the step that takes up to two TLV starts of the entry it reads, and the
+check stage that applies the padding and telemetry rules. A header ends cleanly at
+the step whose TLV reaches the header end. There is no register between the decoders
+and the walk memory, so an entry can be stepped in the cycle after its pair is
+loaded.
 
-The feed ends with the last header word L. The hold register completes the pair of
-that word with zeros in the cycle after its pop, so no entry waits for the word
-behind the header, which no decision inside the header needs. A clean end is
-written into the bank state (``bank_walked`` and ``bank_at``) from the check stage
-itself. Only an end at the telemetry TLV goes through the result registers, a cycle
-later, because the TLV's fields reach the bank state from there. Faults and slot
-decisions keep the result registers too.
+The feed ends with the last header word L, and the pair (L - 1, L) is the last pair.
+Its entry carries a flag that marks it. The hold register still completes the pair
+of L with zeros in the cycle after its pop, and the walk needs that tail entry only
+for a frame whose bytes end inside the header. For a header that ends at L the tail
+entry is popped with the rest of the feed and decides nothing.
+
+Starts in the last word
+~~~~~~~~~~~~~~~~~~~~~~~
+
+On the last pair the step takes a first start at any of the eight byte offsets and a
+second start at offsets 1 to 7, so a start in L does not wait for the tail entry. A
+walk reaches offsets 4 to 7 in two ways. A walk that skips into L steps the last
+pair at the lane of its target instead of popping it, and a move on the last pair
+whose next start lies in L stays on the entry with that offset. A start in L has at
+most three bytes behind it, so its move is formed at the step from the entry's Pad1
+flags, its telemetry flags and the bytes at offsets 5 and 6, and the moves from
+offsets 0 to 3 need no change. A start at offset 7 ends the header when it is a Pad1
+and overruns it otherwise, which the check stage takes from a test of the last byte.
+A telemetry TLV that starts in L is too short for its fields, so the decoders at
+offsets 4 to 6 give it the length fault (``BAD_TELEMETRY_TLV`` at its length byte)
+unless it overruns, as the tail entry did.
+
+Ends into the emitter
+~~~~~~~~~~~~~~~~~~~~~
+
+The check stage writes every clean end into the bank state (``bank_walked``), an
+end at the telemetry TLV included. The emitter decides a frame's start from the
+bank state of the cycle before and, for the walk's bank, from the clean end and the
+fault (``check_decided``, ``SLOT_NOT_EMPTY``) that the check stage and the slot
+check give in the same cycle. A fault still reaches ``bank_pass``, ``bank_code`` and
+``bank_at`` through the result registers a cycle later, which is in time because
+the emitter reads the code only at the frame's end. Two terms make this possible:
+
+* ``bank_at`` is set to the header end less one when the walk starts, so a clean end
+  needs no write of it and the emitter's confirmation of the word behind the header
+  holds in the cycle of the end. A fault writes its own byte later.
+* The telemetry TLV's fields (``bank_telemetry``, its position, length, record and
+  free-slot counts, ``bank_fill`` and ``bank_full``) are written from the step,
+  for every telemetry start that the step takes, so they are in place when the
+  check stage confirms the TLV. A telemetry start that the check stage faults
+  leaves the frame forwarded, and the emitter reads no field of a forwarded frame.
+
+A walk that has stopped writes no end. ``check_stopped`` is set at the edge that
+ends the check of a fault and at the edge that ends a slot check which finds a byte
+other than zero, and the clean end requires it clear. The slot check looks at the
+word behind each popped entry, and a walk that skips into L and steps the last pair
+gives the slot check that entry's second word, L, in the same cycle as if it had
+popped it. A free slot that ends in L is therefore checked in the cycle in which the
+starts behind it are, and a clean end is not written, nor taken by the emitter, in a
+cycle in which the slot check finds a byte other than zero. A fault and a clean end
+therefore never reach the bank state or the emitter for one header, which matters
+because the emitter's rewrite term is taken from the walk's end alone.
+
+Cycle counts
+~~~~~~~~~~~~
 
 At the line rate the reader pops a word every other cycle. With P the cycle in which
-the reader pops L, the word behind the header is popped in P + 2:
+the reader pops L, and a walk that has taken every start ahead of the last pair:
 
-=========  ============================  ===============================  ===============================
-Cycle      Reader and emitter            Last start in L - 1              Last start in L
-=========  ============================  ===============================  ===============================
-P          L popped                      pair (L - 1, L) loaded
-P + 1                                    pair stage                       pair (L, zeros) loaded
-P + 2      word behind the header                                          pair stage
-           popped, word count written    decode register
-P + 3      start decided (early end)     step                             decode register
-P + 4      first descriptor word         check, end written               step
-           (early end)
-P + 5                                    start decided                    check, end written
-P + 6                                    first descriptor word            start decided
-P + 7                                                                     first descriptor word
-=========  ============================  ===============================  ===============================
+=========  ================================  ====================================
+Cycle      Reader and emitter                Walk
+=========  ================================  ====================================
+P          L popped                          pair (L - 1, L) loaded
+P + 1                                        pair stage, last entry written
+P + 2      word behind the header popped,    step on the last pair
+           word count written
+P + 3      start decided                     check, end written and taken
+P + 4      first descriptor word
+=========  ================================  ====================================
 
-An append, a fill or an insert whose end was written before P + 2 starts in P + 4,
-because the emitter confirms the word behind the header from the word count and
-decides the start from the bank state of the cycle before. Such a header leaves the
-rewriter 9 cycles after its last header word reaches the input, which at a header end
-of 254 is 13 cycles after input word 63. A later end depends on the step that takes
-the last TLV start, not on the word that holds the start. The first step on L - 1
-ends the header 2 cycles after the best form and the first step on L 3 cycles after
-it. Each further step on those two words adds a cycle, and so does an end at the
-telemetry TLV, which passes the result registers. A fault found in the last words
-also passes them, a cycle after a clean end at the same step. ``SLOT_NOT_EMPTY`` at
-the last byte of a slot in L - 1 is decided by the pops, a cycle after the best form.
-
-A walk that has stopped writes no end. ``check_stopped`` is set at the edge that ends
-the check of a fault and at the edge that ends a slot check which finds a byte other
-than zero, and the clean end from the check stage requires it clear. The check of a
-later step comes at least a cycle after either, because the slot check looks at the
-word behind each popped entry, ahead of any step on that word. A fault and a clean
-end therefore never reach the bank state for one header, which matters because the
-emitter's rewrite term is taken from ``bank_walked`` alone.
-
-The rewriter unit testbench measured the following counts in runs ``d_end_forms``
-and ``d_end_forms_transit``, each form behind one foreign TLV and behind a telemetry
-TLV whose free slot ends where the form starts. The count was the same at header
-ends 246, 250 and 254 with zero to two VLAN tags, with ``TRANSIT_CTRL`` clear and
-set, and with an insert, append or fill. Lanes are counted from the first byte of a
-word.
+The best form, whose end was written before P + 3, starts in P + 4 because the
+emitter confirms the word behind the header from the word count of P + 3. Every
+header whose starts from the walk's entry point into the last two words the first
+step on the last pair takes, clean or with a fault, starts in the same cycle, 9
+cycles after its last header word reaches the input. Each further step on the last
+pair adds a cycle. The design gives these counts, to be measured in runs
+``d_end_forms``, ``d_end_forms_transit``, ``d_tail_sweep`` and
+``d_tail_sweep_transit``:
 
 ===============================================  ===========================  =======
 Last header bytes                                Step of the last start       Cycles
 ===============================================  ===========================  =======
-one TLV that fills the TLV area                  before L - 1                 9
-4-byte TLV at lane 2 of L - 2, PadN of 6 bytes   second start on L - 2        9
-8-byte TLV from lane 0 of L - 1                  first on L - 1               11
-4-byte TLV in L - 1, PadN of 4 bytes in L        first on L - 1               11
-Pad1 in the last byte                            first on L                   12
-telemetry TLV of 8 bytes in L - 1 and L          first on L - 1, telemetry    12
-zero-length TLV and Pad1 in turn, five starts    third, first on L            13
+one TLV that fills the TLV area                  before the last pair         9
+8-byte TLV from lane 0 of L - 1                  first on the last pair       9
+4-byte TLV in L - 1, PadN of 4 bytes in L        first on the last pair       9
+Pad1 in the last byte                            first on the last pair       9
+telemetry TLV of 8 bytes in L - 1 and L          first on the last pair       9
+zero-length TLV and Pad1 in turn, five starts    third on the last pair       11
+a fault found by the first step on the last      first on the last pair       9
+pair, ``SLOT_NOT_EMPTY`` in L - 1 or L
+a fault found by the third step                  third on the last pair       11
 ===============================================  ===========================  =======
 
-Every TLV fault code in the last two words leaves the frame unchanged and starts it
-at these counts:
-
-===============================================  ===========================  =======
-Last header bytes                                Step of the fault            Cycles
-===============================================  ===========================  =======
-``SLOT_NOT_EMPTY``, last slot byte at lane 1 of  pops                         10
-L - 1, 6-byte TLV behind it (transit mode)
-PadN of 8 bytes, two Pad1 at lanes 2 and 3 of    first on L - 1               12
-L - 1, TLV of length 7 at lane 0 of L - 1, bad
-telemetry TLV (short, version, record count,
-second TLV) in L - 1 and L
-foreign type in the last byte, length overrun    first on L                   13
-at lane 0 of L, HMAC TLV at lane 0 of L, two
-Pad1 in the last bytes, PadN of 7 bytes then
-Pad1, Pad1, PadN of 6 bytes and Pad1
-zero-length TLV and Pad1 twice, then a TLV of    third, first on L            14
-length 1 at lane 2 of L
-===============================================  ===========================  =======
-
-What is left comes from the decode register, the walk memory and the step, which
-every entry passes before its end is known, and from the step's two starts a cycle.
-Deciding every header form in P + 2 would need the last two words decoded for each
-entry point and each padding state at the pair stage, and the walk's entry point in
-the same cycle. That is more logic and more levels than the rewriter's tenth and its
-out-of-context clock leave.
+A walk that is behind the reader when the last pair is written, because the words
+before it held more starts than the step takes at the line rate, ends the header
+later by its lag. Deciding every header form in P + 2 would need the last two words
+decoded for each entry point and each padding state at the pair stage, which is more
+logic than the rewriter's tenth leaves.
 
 Transit mode in the rewriter
 ----------------------------
