@@ -242,15 +242,16 @@ cycle after the pop. The slot starts 8 + 16 x record count bytes behind the TLV'
 type byte, in that byte's lane, and covers four words, or five when the lane is not
 0. The first byte other than zero gives ``SLOT_NOT_EMPTY`` at that byte and stops
 the checks behind it. Where the telemetry TLV reaches the header end, its end is
-held back until the slot has decided it, so that no frame starts before. A slot
-decision never meets the result of a TLV start in the same cycle, because a start
-behind the slot lies in a later word, so it takes the result registers alone. The
-check of that start comes at least a cycle after the decision, when ``check_stopped``
-is set, so it writes no end (section End of the TLV walk).
+held back until the slot has decided it, so that no frame starts before. A start
+behind the slot lies in a later word, so its check comes at least a cycle after the
+slot's decision, when ``check_stopped`` is set, and it writes no end. The one
+exception is a slot that ends in the last header word, which the walk checks in the
+cycle of the check of the start behind it, and there the slot's byte wins (section
+End of the TLV walk).
 
-The pops reach the last header word 3 cycles after the pair stage has seen it. An
+The pops reach the last header word 2 cycles after the pair stage has seen it. An
 append has its end from the TLV start and waits only for the word behind the
-header, so a fill whose slot ends the header would start 3 cycles after it. Such a
+header, so a fill whose slot ends the header would start 2 cycles after it. Such a
 slot, the first free slot and the last one of a TLV that reaches the header end, is
 therefore also decided at the pair stage. It is exactly the last four header words,
 because the header end falls on a word boundary. The pair whose second word is the

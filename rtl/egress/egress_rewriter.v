@@ -281,7 +281,11 @@ module egress_rewriter #(
     reg  [7:0]  pair_word;
     reg  [6:0]  pair_left;
     reg         pair_odd;
+    reg  [3:0]  hold_telemetry;
+    reg  [7:0]  pair_telemetry;
+    wire [3:0]  head_telemetry;
     wire        walk_push;
+    wire        pair_last = !pair_tail && (pair_left == 7'd2);
     // the feed ends with the last header word, whose pair is completed with zeros at once
     wire [6:0]  feed_left = feed_end - word_index[6:0];
     wire        feed_tail = (feed_left == 7'd1) || head_last;
@@ -300,12 +304,14 @@ module egress_rewriter #(
                 hold_word <= word_index[7:0];
                 hold_left <= feed_left;
                 hold_odd <= word_index[0] ^ srh_word[0];
+                hold_telemetry <= head_telemetry;
                 pair_valid <= hold_valid;
                 pair_tail <= 1'b0;
                 pair_data <= {hold_data, head_data};
                 pair_word <= hold_word;
                 pair_left <= hold_left;
                 pair_odd <= hold_odd;
+                pair_telemetry <= {hold_telemetry, head_telemetry};
             end else if (hold_valid && hold_tail) begin
                 hold_valid <= 1'b0;
                 pair_valid <= 1'b1;
@@ -314,12 +320,13 @@ module egress_rewriter #(
                 pair_word <= hold_word;
                 pair_left <= hold_left;
                 pair_odd <= hold_odd;
+                pair_telemetry <= {hold_telemetry, 4'd0};
             end
         end
     end
 
     // Local copy of the telemetry type. The configuration register is far away in the full
-    // device, so it is retimed here before it fans out into the seven decoders.
+    // device, so it is retimed here before it fans out into the lane compares of the feed.
     reg [7:0] telemetry_type;
     reg       telemetry_enable;
 
@@ -332,6 +339,15 @@ module egress_rewriter #(
         transit_enable <= cfg_transit;
         delay_enable <= cfg_delay_en;
     end
+
+    // telemetry type bytes of each word as it is fed, so that the decoders start from flops
+    genvar lane_index;
+    generate
+        for (lane_index = 0; lane_index < 4; lane_index = lane_index + 1) begin : telemetry_lane
+            assign head_telemetry[3 - lane_index] = telemetry_enable &&
+                                                    (head_data[31 - 8 * lane_index -: 8] == telemetry_type);
+        end
+    endgenerate
 
     // start decode at byte offsets 0 to 6 of the pair, against the header end
     wire [6:0]  start_pad1;
@@ -354,8 +370,7 @@ module egress_rewriter #(
             egress_tlv_start #(.OFFSET(start)) unit (
                 .window(pair_data),
                 .header_end({pair_left, 2'b00}),
-                .telemetry_type(telemetry_type),
-                .telemetry_enable(telemetry_enable),
+                .telemetry_kind(pair_telemetry[7 - start]),
                 .odd_word(pair_odd),
                 .pad1(start_pad1[start]),
                 .padn(start_padn[start]),
@@ -389,36 +404,6 @@ module egress_rewriter #(
                                                  start_fault[2 * fact_index +: 2]};
     end
 
-    // decode register, so that the moves below start from flops
-    reg         decoded_valid;
-    reg         decoded_tail;
-    reg  [7:0]  decoded_word;
-    reg  [55:0] decoded_bytes;
-    reg  [76:0] decoded_facts;
-    reg  [69:0] decoded_next;
-    reg  [48:0] decoded_skip;
-    reg  [6:0]  decoded_stays;
-    reg  [6:0]  decoded_reaches_end;
-    reg  [6:0]  decoded_before_end;
-    reg  [6:0]  decoded_telemetry;
-
-    always @(posedge clk) begin
-        if (rst || port_down)
-            decoded_valid <= 1'b0;
-        else
-            decoded_valid <= pair_valid;
-        decoded_tail <= pair_tail;
-        decoded_word <= pair_word;
-        decoded_bytes <= pair_data[55:0];
-        decoded_facts <= pair_facts;
-        decoded_next <= start_next;
-        decoded_skip <= start_skip;
-        decoded_stays <= start_stays;
-        decoded_reaches_end <= start_reaches_end;
-        decoded_before_end <= start_before_end;
-        decoded_telemetry <= start_telemetry;
-    end
-
     // Moves from a first start at offsets 0 to 3 (stay, offset, words to skip, end, second
     // taken, second start). A second start at offsets 1 to 6 is taken in the same cycle
     // unless it is telemetry, whose fields need the next window.
@@ -431,43 +416,73 @@ module egress_rewriter #(
 
     always @* begin
         for (move_index = 0; move_index < 4; move_index = move_index + 1) begin
-            first_position = decoded_next[10 * move_index +: 10];
+            first_position = start_next[10 * move_index +: 10];
             second_start = first_position[2:0];
             second_taken = (first_position[9:3] == 7'd0) && (second_start != 3'd0) && (second_start != 3'd7) &&
-                           decoded_before_end[second_start] && !decoded_telemetry[second_start];
+                           start_before_end[second_start] && !start_telemetry[second_start];
             final_start = second_taken ? second_start : move_index[2:0];
-            pair_moves[15 * move_index +: 15] = {decoded_stays[final_start], decoded_next[10 * final_start +: 2],
-                                                 decoded_skip[7 * final_start +: 7],
-                                                 decoded_reaches_end[final_start], second_taken, second_start};
+            pair_moves[15 * move_index +: 15] = {start_stays[final_start], start_next[10 * final_start +: 2],
+                                                 start_skip[7 * final_start +: 7],
+                                                 start_reaches_end[final_start], second_taken, second_start};
+        end
+    end
+
+    // Moves from offsets 4 and 5, used only on the last pair, where a start in the last word
+    // stays on the entry (second taken, end, next offset, second start). A move from offset 6
+    // takes a pad1 behind it and ends, and one from offset 7 ends.
+    reg [15:0] high_moves;
+    reg [3:0]  high_next [4:7];
+    reg [3:0]  high_first;
+    reg        high_taken;
+    reg [3:0]  high_final;
+    integer high_index;
+
+    always @* begin
+        for (high_index = 4; high_index < 7; high_index = high_index + 1)
+            high_next[high_index] = (start_next[10 * high_index + 3 +: 7] != 7'd0) ? 4'd8 :
+                                    {1'b0, start_next[10 * high_index +: 3]};
+        high_next[7] = 4'd8;
+        high_moves = 16'd0;
+        for (high_index = 4; high_index < 6; high_index = high_index + 1) begin
+            high_first = high_next[high_index];
+            high_taken = !high_first[3] && !((high_first[2:0] == 3'd5) ? start_telemetry[5] :
+                                             (high_first[2:0] == 3'd6) ? start_telemetry[6] : 1'b0);
+            high_final = !high_taken ? high_first : (high_first[2:0] == 3'd5) ? high_next[5] :
+                         (high_first[2:0] == 3'd6) ? high_next[6] : 4'd8;
+            high_moves[8 * (high_index - 4) +: 8] = {high_taken, high_final, high_first[2:0]};
         end
     end
 
     // decoded words, held in distributed ram
-    reg  [201:0] walk_memory [0:7];
+    reg  [219:0] walk_memory [0:7];
     reg  [2:0]   walk_write;
     reg  [2:0]   walk_read;
     reg  [3:0]   walk_count;
     reg          walk_room;
     wire         walk_pop;
-    wire [3:0]   walk_count_next = walk_count + {3'd0, decoded_valid} - {3'd0, walk_pop};
+    wire [3:0]   walk_count_next = walk_count + {3'd0, pair_valid} - {3'd0, walk_pop};
 
     always @(posedge clk) begin
-        if (decoded_valid)
-            walk_memory[walk_write] <= {decoded_tail, decoded_word, decoded_bytes, decoded_facts, pair_moves};
+        if (pair_valid)
+            walk_memory[walk_write] <= {pair_data[7:0] == 8'd0, high_moves, pair_last, pair_tail, pair_word,
+                                        pair_data[55:0], pair_facts, pair_moves};
         if (rst || port_down) begin
             walk_write <= 3'd0;
             walk_read <= 3'd0;
             walk_count <= 4'd0;
             walk_room <= 1'b1;
         end else begin
-            walk_write <= walk_write + {2'd0, decoded_valid};
+            walk_write <= walk_write + {2'd0, pair_valid};
             walk_read <= walk_read + {2'd0, walk_pop};
             walk_count <= walk_count_next;
             walk_room <= (walk_count_next <= 4'd4);
         end
     end
 
-    wire [201:0] walk_entry = walk_memory[walk_read];
+    wire [219:0] walk_entry = walk_memory[walk_read];
+    wire         last_pad1 = walk_entry[219];
+    wire [15:0]  entry_high = walk_entry[218:203];
+    wire         entry_last = walk_entry[202];
     wire         entry_tail = walk_entry[201];
     wire [7:0]   entry_word = walk_entry[200:193];
     wire [55:0]  entry_bytes = walk_entry[192:137];
@@ -477,26 +492,59 @@ module egress_rewriter #(
     // walk through the decoded words
     reg  [1:0]  walk_state;
     reg         walk_bank;
-    reg  [1:0]  walk_offset;
+    reg  [2:0]  walk_offset;
     reg  [6:0]  walk_skip;
     wire        walk_have = (walk_count != 4'd0);
-    wire [14:0] move = entry_moves[15 * walk_offset +: 15];
-    wire        move_stay = move[14];
-    wire        move_end = move[4];
-    wire        move_second = move[3];
-    wire [2:0]  move_start = move[2:0];
-    wire        skipping = (walk_skip != 7'd0);
+    // A walk that skips into the last word steps the last pair there instead of popping it.
+    wire        skip_into_last = entry_last && (walk_skip == 7'd1);
+    wire        skipping = (walk_skip != 7'd0) && !skip_into_last;
+    wire [2:0]  step_offset = {walk_offset[2] || skip_into_last, walk_offset[1:0]};
     wire        walk_step = (walk_state == W_WALK) && walk_have && !skipping;
+
+    // last byte of the last pair, which no decoder covers: a pad1, or an overrun
+    wire [87:0] step_facts = {last_pad1, 2'b00, 1'b1, 1'b0, 4'd1, 2'd0, entry_facts};
+
+    // moves from offsets 0 to 3
+    wire [14:0] low_move = entry_moves[15 * step_offset[1:0] +: 15];
+    wire        low_stay = low_move[14];
+    wire        low_end = low_move[4];
+    // on the last pair a next start in the last word stays on the entry
+    wire        low_into_last = entry_last && !low_stay && !low_end;
+
+    // moves from offsets 4 to 7 of the last pair
+    wire [7:0]  high_move = (step_offset[1:0] == 2'd0) ? entry_high[7:0] :
+                            (step_offset[1:0] == 2'd1) ? entry_high[15:8] :
+                            (step_offset[1:0] == 2'd2) ? {step_facts[76], 4'b1000, 3'd7} : 8'b0_1000_000;
+    wire        high_end = high_move[6];
+
+    wire        move_stay = step_offset[2] ? !high_end : low_stay || low_into_last;
+    wire [2:0]  move_offset = step_offset[2] ? high_move[5:3] : {low_into_last, low_move[13:12]};
+    wire [6:0]  move_skip = step_offset[2] ? 7'd0 : low_move[11:5];
+    wire        move_end = step_offset[2] ? high_end : low_end;
+    wire        move_second = step_offset[2] ? high_move[7] : low_move[3];
+    wire [2:0]  move_start = step_offset[2] ? high_move[2:0] : low_move[2:0];
+    wire [10:0] first_facts = step_facts[11 * step_offset +: 11];
+    // telemetry fields, which only a start at offsets 0 to 3 has
+    wire [7:0]  step_length = entry_bytes[55 - 8 * step_offset[1:0] -: 8];
+    wire [7:0]  step_records = entry_bytes[39 - 8 * step_offset[1:0] -: 8];
+    wire [7:0]  step_free = entry_bytes[31 - 8 * step_offset[1:0] -: 8];
     assign walk_pop = walk_have && ((walk_state == W_FLUSH) ||
                                     ((walk_state == W_WALK) && (skipping || !move_stay)));
     wire        walk_tail = walk_pop && entry_tail;
+
+    // first cycle of a walk
+    reg  [1:0]  walk_previous;
+    wire        walk_start = (walk_state == W_WALK) && (walk_previous == W_IDLE);
+
+    always @(posedge clk)
+        walk_previous <= walk_state;
 
     // check stage
     reg         check_step;
     reg         check_tail;
     reg         check_end;
     reg         check_second;
-    reg  [1:0]  check_first_start;
+    reg  [2:0]  check_first_start;
     reg  [2:0]  check_second_start;
     reg  [10:0] check_first_facts;
     reg  [10:0] check_second_facts;
@@ -544,16 +592,13 @@ module egress_rewriter #(
     wire        first_decided = first_check[13];
     wire        check_decided = check_step && (first_decided || (check_second && second_check[13]));
     wire [4:0]  check_code = first_decided ? first_check[12:8] : second_check[12:8];
-    wire [3:0]  check_offset = first_decided ? {2'd0, check_first_start} + {1'b0, first_check[7:5]} :
+    wire [3:0]  check_offset = first_decided ? {1'b0, check_first_start} + {1'b0, first_check[7:5]} :
                                                {1'b0, check_second_start} + {1'b0, second_check[7:5]};
     wire        check_found = check_step && first_check[0];
     wire        check_live = !check_stopped && (check_step || check_tail);
     // A telemetry tlv with a free slot in transit mode holds back its end until the slot
     // has been seen, so that the frame is not started before a byte of the slot decides it.
     wire        check_hold = check_found && walk_transit && (check_free != 8'd0) && !check_tail;
-    // A clean end goes into the bank state from this stage, a cycle ahead of the results. An end
-    // at the telemetry tlv still waits for the results, which carry its fields.
-    wire        check_clean_end = check_step && !check_stopped && check_end && !check_decided && !check_found;
 
     // free slot check, on the word behind each popped walk entry, a cycle behind the pop
     reg         pop_valid;
@@ -593,19 +638,19 @@ module egress_rewriter #(
     wire        slot_end = (slot_done || slot_quit) && slot_end_held;
     wire [9:0]  slot_at = {pop_word + 8'd1, slot_hit_lane};
 
+    // A clean end, the end at the telemetry tlv included, goes into the bank state from this
+    // stage. A slot check of the last word meets it in this cycle when the walk skipped into
+    // that word, and a byte other than zero there must win.
+    wire        check_clean_end = check_step && !check_stopped && check_end && !check_decided && !check_hold &&
+                                  !slot_hit;
+
     // results into the bank state
     reg         result_valid;
     reg         result_decided;
     reg         result_end;
     reg         result_finish;
-    reg         result_found;
     reg  [4:0]  result_code;
     reg  [9:0]  result_at;
-    reg  [9:0]  result_position;
-    reg  [7:0]  result_length;
-    reg  [7:0]  result_records;
-    reg  [3:0]  result_free;
-    reg         result_full;
 
     // the slot check of the last pop and its result land after the walk has gone idle
     wire walk_idle = (walk_state == W_IDLE) && !check_step && !check_tail && !result_valid && !pop_valid;
@@ -765,9 +810,14 @@ module egress_rewriter #(
             verdict_pending <= 1'b0;
 
             // tlv walk
+            // A walked header's bank_at holds its end less one from the start of the walk, so that
+            // a clean end needs no write of it and its confirmation holds in the cycle of the end.
+            if (walk_start)
+                bank_at[walk_bank] <= header_end - 10'd1;
+
             if (walk_step) begin
-                walk_offset <= move[13:12];
-                walk_skip <= move_stay ? 7'd0 : move[11:5];
+                walk_offset <= move_offset;
+                walk_skip <= move_stay ? 7'd0 : move_skip;
             end else if (walk_pop && skipping) begin
                 walk_skip <= walk_skip - 7'd1;
             end
@@ -780,14 +830,26 @@ module egress_rewriter #(
             check_tail <= walk_tail && (walk_state == W_WALK);
             check_end <= walk_step && move_end;
             check_second <= move_second;
-            check_first_start <= walk_offset;
+            check_first_start <= step_offset;
             check_second_start <= move_start;
-            check_first_facts <= entry_facts[11 * walk_offset +: 11];
-            check_second_facts <= entry_facts[11 * move_start +: 11];
+            check_first_facts <= first_facts;
+            check_second_facts <= step_facts[11 * move_start +: 11];
             check_word <= entry_word;
-            check_length <= entry_bytes[55 - 8 * walk_offset -: 8];
-            check_records <= entry_bytes[39 - 8 * walk_offset -: 8];
-            check_free <= entry_bytes[31 - 8 * walk_offset -: 8];
+            check_length <= step_length;
+            check_records <= step_records;
+            check_free <= step_free;
+
+            // The telemetry fields are written at the step, so that they are in place when the check
+            // stage takes the end. A start that the check stage faults forwards the frame unread.
+            if (walk_step && first_facts[8]) begin
+                bank_telemetry[walk_bank] <= 1'b1;
+                bank_telemetry_at[walk_bank] <= {entry_word, step_offset[1:0]};
+                bank_telemetry_length[walk_bank] <= step_length;
+                bank_records[walk_bank] <= step_records;
+                bank_free[walk_bank] <= step_free[3:0];
+                bank_fill[walk_bank] <= walk_transit && (step_free[3:0] != 4'd0);
+                bank_full[walk_bank] <= ({1'b0, step_records} + {1'b0, step_free}) >= 9'd15;
+            end
 
             if (check_step && !check_stopped) begin
                 after_pad1 <= check_second ? second_check[4] : first_check[4];
@@ -798,50 +860,32 @@ module egress_rewriter #(
             if (check_live && (check_decided || check_end || check_tail))
                 check_stopped <= 1'b1;
 
-            // A slot decision never meets a step's result, because a tlv start behind the
-            // slot lies in a later word, so it takes the result registers alone.
+            // A slot decision meets a step's check only when the walk skipped into the last word,
+            // and then the slot lies ahead of the start, so the slot's code wins.
             result_valid <= check_live || slot_hit || slot_end;
             result_decided <= check_decided || slot_hit;
-            result_end <= (check_end && !check_hold && check_found) || (slot_done && slot_end_held && !slot_hit);
+            result_end <= slot_done && slot_end_held && !slot_hit;
             result_finish <= check_decided || (check_end && !check_hold) || check_tail || slot_hit || slot_end;
-            result_found <= check_found;
             result_code <= slot_hit ? SLOT_NOT_EMPTY : check_code;
             result_at <= slot_hit ? slot_at : {check_word, 2'b00} + {6'd0, check_offset};
-            result_position <= {check_word, check_first_start};
-            result_length <= check_length;
-            result_records <= check_records;
-            result_free <= check_free[3:0];
-            result_full <= ({1'b0, check_records} + {1'b0, check_free}) >= 9'd15;
 
-            if (slot_clean_end || check_clean_end) begin
+            if (slot_clean_end || check_clean_end)
                 bank_walked[walk_bank] <= 1'b1;
-                bank_at[walk_bank] <= header_end - 10'd1;
-            end
 
             if (result_valid) begin
-                if (result_found) begin
-                    bank_telemetry[walk_bank] <= 1'b1;
-                    bank_telemetry_at[walk_bank] <= result_position;
-                    bank_telemetry_length[walk_bank] <= result_length;
-                    bank_records[walk_bank] <= result_records;
-                    bank_free[walk_bank] <= result_free;
-                    bank_fill[walk_bank] <= walk_transit && (result_free != 4'd0);
-                    bank_full[walk_bank] <= result_full;
-                end
                 if (result_decided) begin
                     bank_pass[walk_bank] <= 1'b1;
                     bank_code[walk_bank] <= result_code;
                     bank_at[walk_bank] <= result_at;
                 end else if (result_end) begin
                     bank_walked[walk_bank] <= 1'b1;
-                    bank_at[walk_bank] <= header_end - 10'd1;
                 end
                 if (result_finish)
                     bank_walking[walk_bank] <= 1'b0;
             end
 
             // free slot check
-            pop_valid <= walk_pop;
+            pop_valid <= walk_pop || (walk_step && skip_into_last);
             pop_tail <= walk_tail;
             pop_word <= entry_word;
             pop_nonzero <= {entry_bytes[31:24] != 8'd0, entry_bytes[23:16] != 8'd0,
@@ -850,8 +894,8 @@ module egress_rewriter #(
                 slot_wait <= 1'b1;
                 slot_end_held <= check_end;
                 slot_entry <= check_word + 8'd1 + {2'd0, check_records[3:0], 2'b00};
-                slot_lane <= check_first_start;
-                slot_last <= (check_first_start == 2'd0) ? 3'd3 : 3'd4;
+                slot_lane <= check_first_start[1:0];
+                slot_last <= (check_first_start[1:0] == 2'd0) ? 3'd3 : 3'd4;
                 slot_tail <= check_end && (check_free[3:0] == 4'd1);
             end
 
@@ -1092,14 +1136,14 @@ module egress_rewriter #(
                                 P_SRH1: begin
                                     if (word_index[7:0] == target) begin
                                         bank_segment_end[read_bank] <= segment_list_end[6:0];
-                                        header_end <= {srh_end_word[7:0], 2'b00};
                                         feed_before <= segment_list_end - 7'd1;
                                         feeding <= 1'b0;
                                         feed_end <= srh_end_word[6:0];
+                                        header_end <= {srh_end_word[7:0], 2'b00};
                                         walk_bank <= read_bank;
                                         walk_transit <= bank_transit[read_bank];
                                         bank_room[read_bank] <= (window_room < payload_room) ? window_room : payload_room;
-                                        walk_offset <= 2'd0;
+                                        walk_offset <= 3'd0;
                                         walk_skip <= 7'd0;
                                         check_stopped <= 1'b0;
                                         after_pad1 <= 1'b0;
@@ -1231,6 +1275,13 @@ module egress_rewriter #(
     wire        emit_confirmed = emit_ended ? !emit_truncated :
                                  ({3'd0, emit_words, 2'b00} >= {6'd0, emit_at} + 16'd5);
     wire        emit_lookup_ready = bank_walked[emit_bank] && bank_lookup_done[emit_bank];
+    // The walk's end and fault of this cycle, which reach the bank state at the next edge. The
+    // emitter takes them at once, so that a header whose last words the walk decides late
+    // still starts with the best form. A fault's code reaches the bank state later, before
+    // the frame's event.
+    wire        walk_here = (walk_bank == emit_bank);
+    wire        end_now = walk_here && (check_clean_end || slot_clean_end);
+    wire        fault_now = walk_here && ((check_live && check_decided) || slot_hit);
     wire        emit_rewrite = emit_lookup_ready && lookup_edit && emit_confirmed;
     wire        emit_no_bytes = emit_ended && (emit_bytes <= 16'd2);
     wire        emit_drop = emit_ended && (emit_no_bytes || bank_abort[emit_bank]);
@@ -1411,9 +1462,17 @@ module egress_rewriter #(
     reg decide_drop;
     reg decide_go;
     reg decide_rewrite;
+    reg decide_walk_go;
+    reg decide_walk_rewrite;
+
+    // the bank terms that the walk's end or fault of this cycle completes
+    wire walk_fault_ready = bank_busy[emit_bank] && (emit_words != 11'd0);
+    wire walk_end_ready = walk_fault_ready && bank_lookup_done[emit_bank] &&
+                          (!lookup_edit || emit_confirmed || emit_ended);
+    wire walk_rewrite_ready = bank_lookup_done[emit_bank] && lookup_edit && emit_confirmed;
 
     wire start_drop = (emit_state == E_IDLE) && decide_valid && decide_drop;
-    wire start_go = (emit_state == E_IDLE) && decide_valid && !decide_drop && decide_go;
+    wire start_go = (emit_state == E_IDLE) && decide_valid && !decide_drop && (decide_go || decide_walk_go);
     wire finish_drop = start_drop && (emit_words <= BANK_WORDS);
     wire finish_drain = (emit_state == E_DRAIN) && (drain_count == 11'd0);
     assign emit_release = frame_last || finish_drop || finish_drain;
@@ -1441,6 +1500,8 @@ module egress_rewriter #(
             decide_drop <= bank_busy[emit_bank] && emit_drop;
             decide_go <= bank_busy[emit_bank] && emit_go;
             decide_rewrite <= emit_rewrite;
+            decide_walk_go <= (fault_now && walk_fault_ready) || (end_now && walk_end_ready);
+            decide_walk_rewrite <= end_now && walk_rewrite_ready;
             word_ready <= ready_stay;
             word_last <= last_stay;
             word_abort <= emit_ended && bank_abort[emit_bank];
@@ -1466,7 +1527,7 @@ module egress_rewriter #(
                     descriptor_word1 <= bank_delay[emit_bank] ?
                                         {3'd0, bank_arrival_valid[emit_bank], bank_counted[emit_bank],
                                          bank_queue[emit_bank], bank_arrival[emit_bank]} : 32'd0;
-                    rewrite <= decide_rewrite;
+                    rewrite <= decide_rewrite || decide_walk_rewrite;
                     if (start_drop) begin
                         // never started, so nothing leaves
                         finish_sent <= 1'b0;

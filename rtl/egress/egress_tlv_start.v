@@ -5,8 +5,7 @@ module egress_tlv_start #(
 ) (
     input  wire [63:0] window,
     input  wire [8:0]  header_end,
-    input  wire [7:0]  telemetry_type,
-    input  wire        telemetry_enable,
+    input  wire        telemetry_kind,
     input  wire        odd_word,
 
     output wire        pad1,
@@ -36,7 +35,7 @@ module egress_tlv_start #(
 
     assign pad1 = (kind == 8'd0);
     assign padn = (kind == 8'd4);
-    assign telemetry = (kind == telemetry_type) && telemetry_enable;
+    assign telemetry = telemetry_kind;
     assign overrun_here = (START + 10'd1 >= limit);
     assign overrun_after = (tlv_end > limit);
 
@@ -66,7 +65,8 @@ module egress_tlv_start #(
                            (version_flags[7:4] != 4'd1) ? 2'd2 :
                            ({5'd0, length} != expected) ? 2'd3 : 2'd0;
         end else begin : no_fields
-            assign fault = 2'd0;
+            // a telemetry tlv that starts here and ends by the window's end is too short
+            assign fault = (length < 8'd6) ? 2'd1 : 2'd0;
         end
     endgenerate
 

@@ -180,16 +180,6 @@ for folder in $cases; do
     fi
 done
 
-# The latency sweep of the last two header words fails on the walk's late end
-# (known issues), so it runs only from its pending bench, tb/unit/egress_tail.
-pending_runs="^(d_tail_sweep|d_tail_sweep_transit) "
-if [ -n "${PENDING_RUNS:-}" ]; then
-    grep -E "$pending_runs" "$out/runs.txt" > "$out/runs.selected"
-else
-    grep -v -E "$pending_runs" "$out/runs.txt" > "$out/runs.selected"
-fi
-mv "$out/runs.selected" "$out/runs.txt"
-
 export out limit_seconds command queue_command start_command
 xargs -P "$jobs" -L 1 sh -c '
     name=$0
