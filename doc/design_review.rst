@@ -1295,17 +1295,20 @@ out-of-context timing run was made.
        The section's last paragraph leaves these cycles as they are, so the
        known issue cannot be closed with this design.
      - medium
-     - Open. The RTL and the latency budget are unchanged. Measured on this
-       tree, counted from the arrival of the last header word at the rewriter's
-       input (input word 65 at a header end of 254, so 4 cycles less than the
-       counts from input word 63 above): the best form 9 cycles, an 8-byte last
-       TLV from lane 0 of the word before the last 11, a Pad1 in the last byte
-       12, five starts in the last 8 bytes 13. The forms are 2, 3 and 4 cycles
-       late, as this row gives, at every header end of 246, 250 and 254, with
-       zero to two VLAN tags and with ``TRANSIT_CTRL`` clear and set.
-     - Rewriter unit testbench, runs ``d_end_forms`` and
-       ``d_end_forms_transit``, which list each frame's count in the log and do
-       not bound it.
+     - Fixed in commit 60f6a62, which decides the last two header words at the
+       first step on the last pair (microarchitecture, section End of the TLV
+       walk). Counted from the arrival of the last header word at the rewriter's
+       input, the best form, an 8-byte last TLV from lane 0 of the word before the
+       last, a Pad1 in the last byte and every form of the sweep now take 9 cycles
+       (13 from input word 63 at a header end of 254, as ``d_tail_start`` gives for
+       all six of its forms). Five starts in the last 8 bytes take 11, 2 cycles
+       late, so the budget reads 2,923 ns (specification, section Latency budget).
+       Before the fix the same runs gave 11, 12 and 13 cycles, and the sweep failed
+       with up to 12 against 9.
+     - Rewriter unit testbench, runs ``d_tail_sweep`` and
+       ``d_tail_sweep_transit`` (no insert, append or fill later than the best
+       form, in ``make unit``), ``d_end_forms`` and ``d_end_forms_transit``
+       (counts in the log, not bounded) and ``d_tail_start``.
    * - E3
      - Frames that are forwarded unchanged because of a fault in the last words
        keep the result registers, so they start 4 to 5 cycles after the best
@@ -1320,18 +1323,23 @@ out-of-context timing run was made.
        today. In transit mode the same form behind an empty first free slot
        took 18 as well. Every such frame kept its code and left unchanged.
      - medium
-     - Open for the latency. Measured on this tree from the last header word,
-       as in E2: faults found by the first step on the word before the last
-       (PadN of 8 bytes, Pad1 at lanes 2 and 3 with a 4-byte TLV behind, a TLV
-       of length 7, each bad telemetry TLV form) 12 cycles, faults found by the
-       first step on the last word (the three forms above, a length overrun or
-       an HMAC TLV at lane 0) 13, the last form 14, with and without a free
-       slot ahead, in either mode. ``SLOT_NOT_EMPTY`` at the last slot byte of
-       the word before the last takes 10. Every frame keeps its code and leaves
-       unchanged. The section End of the TLV walk gives these forms and counts,
-       and the known issues give the 5 cycles (3,051 ns on the budget).
-     - Rewriter unit testbench, runs ``d_end_forms`` and
-       ``d_end_forms_transit`` (counts in the log, not bounded).
+     - Fixed in commit 60f6a62 for faults that the first step on the last pair
+       finds. The emitter takes the check stage's fault in its own cycle, and the
+       code reaches the bank state through the result registers before the
+       frame's event. Measured from the last header word as in E2: a PadN of 8
+       bytes, Pad1 at lanes 2 and 3 with a 4-byte TLV behind, a TLV of length 7,
+       each bad telemetry TLV form, a foreign type in the last byte, a length
+       overrun or an HMAC TLV at lane 0 of the last word and two Pad1 in the last
+       two bytes now take 9 cycles, with and without a free slot ahead, in either
+       mode. A PadN of 7 bytes then a Pad1, and a Pad1, PadN of 6 bytes and Pad1,
+       need a second step on the last pair and take 10. The last form of this row
+       needs a third and takes 11 (2,923 ns on the budget). ``SLOT_NOT_EMPTY`` at
+       the last slot byte of the word before the last takes 7. Every frame keeps
+       its code and leaves unchanged. Before the fix these forms took 12, 13 and
+       14 cycles.
+     - Rewriter unit testbench, runs ``d_end_forms``,
+       ``d_end_forms_transit`` and their ``_backlog_stall`` runs (codes and
+       frames checked, counts in the log, not bounded).
    * - E4
      - The cycle counts by start word do not hold as stated. An append to a
        telemetry TLV of length 6 (no record, no slot) in the last two words ends

@@ -189,43 +189,34 @@ Open
        through the walk's idle flag into the input queue, 10 LUT levels, 6.91 ns of
        route). Taking the idle flag a cycle late moved seed 3 to 113.70 MHz but left
        seed 2 at 109.28 MHz on the check stage's fault offset, and cost LUT4, so it
-       was not kept.
+       was not kept. With the last two header words decided at the first step on the
+       last pair (commit 60f6a62), seeds 1 to 3 give 102.29, 109.23 and 102.27 MHz, all three below
+       the script's 110 MHz and above the 83 MHz bar. The worst paths run from the
+       check stage's facts through the padding sums into ``bank_walked`` (seeds 1
+       and 2, 8 LUT levels and 2 carry chains) and from the pair register through
+       the decoders and moves into the walk memory (seed 3, 10 LUT levels). The
+       change's first form gave 102.95, 94.37 and 97.66 MHz. Writing the moves from
+       offsets 4 and 5 at the pair stage, flagging telemetry type bytes as the feed
+       is loaded, and taking the walk's end into the emitter through registers of
+       its own brought it to the figures above.
    * - Latency of a header that ends in a short TLV
-     - The walk ends a header at the step of its last TLV start, so a header whose
-       last TLV starts in its last two words starts later than one whose last TLV
-       started early. The feed ends with the last header word and a clean end
-       goes into the bank state from the check stage (microarchitecture, section
-       End of the TLV walk). At a header end of 254 with two VLAN tags, the first
-       word of an insert leaves 13 cycles after input word 63 when one long TLV
-       fills the TLV area, 15 when the last TLV starts 6 bytes before the header
-       end and 16 when it starts 1 to 3 bytes before it (rewriter unit testbench,
-       run ``d_tail_start``, with ``TRANSIT_CTRL`` at zero). Appends and fills
-       whose telemetry TLV has a PadN behind it take 15 and 11 cycles on ports 2
-       and 3 of ``d_last_slot_latency``. Five starts in the last two words (a
-       zero-length TLV and a Pad1 in turn) need a third walk step, 4 cycles after
-       the best form, and a fault in the last bytes (for example two Pad1 at the
-       header end) is forwarded up to 5 cycles after it, because faults still pass
-       the result registers.
-       Runs ``d_end_forms`` and ``d_end_forms_transit`` measured 9 cycles after the
-       last header word for the best form, 13 for five starts and 12 to 14 for
-       the faults, at header ends 246, 250 and 254 (microarchitecture, section
-       End of the TLV walk).
-       The PHY start level of 6 words in place of 11 starts every
-       rewritten frame 5 cycles sooner (specification, section Start level), so
-       the budget reads 2,955 ns for the first and 2,971 ns for the second, inside
-       the 3 us limit with 45 and 29 ns to spare. ``rate_tail`` measured 2,542 ns
-       against 2,654 ns on the level of 11 words, a budget of 2,942 ns taken as
-       the specification takes it. The rewriter unit runs ``d_tail_sweep`` and
-       ``d_tail_sweep_transit`` still fail on these forms (up to 12 cycles after
-       the last header word against 9 for the best form), because they check the
-       rewriter's own output, which the start level does not change. They run from
-       the pending bench ``tb/unit/egress_tail``, which ``make unit`` names and
-       does not run, so they are not part of CI (the bench's last run: 2 of 10
-       runs failing, the 8 planted runs caught). The walk
-       itself still decides these forms late, because
-       deciding every form with the best one needs the last two words decoded for
-       every entry point and padding state at the pair stage, which the
-       rewriter's tenth and its out-of-context clock do not leave room for.
+     - The walk now decides the last two header words at the first step on the last
+       pair (microarchitecture, section End of the TLV walk), so every insert,
+       append, fill and forwarded fault whose last start or fault that step takes
+       leaves 9 cycles after its last header word, as the best form does. Runs
+       ``d_tail_sweep`` and ``d_tail_sweep_transit`` measured 9 cycles for every
+       form and pass in ``make unit``. Before the change they failed with up to 12
+       cycles against 9 (release 2.1 RTL, run from the former pending bench).
+       Forms that need further steps on the last pair remain late: a PadN of 7
+       bytes then a Pad1, or a Pad1, a PadN of 6 bytes and a Pad1, each of which
+       faults with ``PADDING_LONG`` at 10 cycles, and five starts in the last two
+       words (clean, or with an overrun at the last start) at 11 cycles (runs
+       ``d_end_forms`` and ``d_end_forms_transit``). The worst measured form is
+       therefore 2 cycles (32 ns) behind the best one, and its budget reads 2,923 ns
+       against the 3 us limit (specification, section Latency budget). A walk that
+       is behind the reader when the last pair is written ends later by its lag.
+       ``rate_tail`` and the other long runs were not run on this RTL, so its
+       measured 2,542 ns is that of release 2.1.
    * - Rewriter bench reads the held SID by name
      - The rewriter no longer drives its SID out, so the rewriter's unit bench
        takes the SID of a request from the internal register ``request_sid`` for

@@ -205,29 +205,54 @@ emitter confirms the word behind the header from the word count of P + 3. Every
 header whose starts from the walk's entry point into the last two words the first
 step on the last pair takes, clean or with a fault, starts in the same cycle, 9
 cycles after its last header word reaches the input. Each further step on the last
-pair adds a cycle. The design gives these counts, to be measured in runs
-``d_end_forms``, ``d_end_forms_transit``, ``d_tail_sweep`` and
-``d_tail_sweep_transit``:
+pair adds a cycle. The moves from offsets 0 to 3 take no second start at offset 7,
+so a start there behind a first start in L - 1 (a PadN of 7 bytes then a Pad1, for
+example) needs a second step.
+
+The rewriter unit testbench measured these counts in runs ``d_end_forms`` and
+``d_end_forms_transit``, each form behind one foreign TLV and behind a telemetry TLV
+whose free slot ends where the form starts, at header ends 246, 250 and 254 with
+zero to two VLAN tags, with ``TRANSIT_CTRL`` clear and set. Lanes are counted from
+the first byte of a word.
 
 ===============================================  ===========================  =======
 Last header bytes                                Step of the last start       Cycles
 ===============================================  ===========================  =======
 one TLV that fills the TLV area                  before the last pair         9
 8-byte TLV from lane 0 of L - 1                  first on the last pair       9
-4-byte TLV in L - 1, PadN of 4 bytes in L        first on the last pair       9
+4-byte TLV in L - 1, PadN of 4 or 6 bytes        first on the last pair       9
 Pad1 in the last byte                            first on the last pair       9
 telemetry TLV of 8 bytes in L - 1 and L          first on the last pair       9
 zero-length TLV and Pad1 in turn, five starts    third on the last pair       11
-a fault found by the first step on the last      first on the last pair       9
-pair, ``SLOT_NOT_EMPTY`` in L - 1 or L
-a fault found by the third step                  third on the last pair       11
 ===============================================  ===========================  =======
 
-A walk that is behind the reader when the last pair is written, because the words
-before it held more starts than the step takes at the line rate, ends the header
-later by its lag. Deciding every header form in P + 2 would need the last two words
-decoded for each entry point and each padding state at the pair stage, which is more
-logic than the rewriter's tenth leaves.
+Every TLV fault code in the last two words leaves the frame unchanged and starts it
+at these counts:
+
+===============================================  ===========================  =======
+Last header bytes                                Step of the fault            Cycles
+===============================================  ===========================  =======
+``SLOT_NOT_EMPTY``, last slot byte at lane 1 of  pops                         7
+L - 1, 6-byte TLV behind it (transit mode)
+PadN of 8 bytes, two Pad1 at lanes 2 and 3 of    first on the last pair       9
+L - 1, TLV of length 7 at lane 0 of L - 1,
+foreign type in the last byte, length overrun
+at lane 0 of L, HMAC TLV at lane 0 of L, two
+Pad1 in the last bytes, each bad telemetry TLV
+form in L - 1 and L
+PadN of 7 bytes then Pad1, Pad1, PadN of 6       second on the last pair      10
+bytes and Pad1
+zero-length TLV and Pad1 twice, then a TLV of    third on the last pair       11
+length 1 at lane 2 of L
+===============================================  ===========================  =======
+
+The sweep of last TLVs that start 1 to 8 bytes before the header end (runs
+``d_tail_sweep`` and ``d_tail_sweep_transit``, inserts, appends and fills) measured 9
+cycles for every form. A walk that is behind the reader when the last pair is
+written, because the words before it held more starts than the step takes at the
+line rate, ends the header later by its lag. Deciding every header form in P + 2
+would need the last two words decoded for each entry point and each padding state at
+the pair stage, which is more logic than the rewriter's tenth leaves.
 
 Transit mode in the rewriter
 ----------------------------

@@ -106,22 +106,16 @@ run. The PHY start level of 6 words (section Start level) starts a rewritten fra
 inside the limit with 109 ns to spare. The preamble is not a term, because the
 latency is counted on the same frame byte at both ends.
 
-The term holds for headers whose end the walk decides before the word behind the
-header arrives. A header whose last TLV starts in its last two words starts later
-(microarchitecture, section End of the TLV walk). At a header end of 254 with two
-VLAN tags the rewriter unit testbench measured 13 cycles from input word 63 to the
-first output word for one long TLV, 15 for a last TLV 6 bytes before the header end
-and 16 for one 1 to 3 bytes before it (run ``d_tail_start``), and 15 cycles for
-appends and fills with a PadN behind the telemetry TLV (run
-``d_last_slot_latency``, port 2). The sweep of last TLVs 1 to 8 bytes before header
-ends 246, 250 and 254 leaves up to 12 cycles after the last header word against 9 for
-the best form (runs ``d_tail_sweep`` and ``d_tail_sweep_transit``), so the measured
-forms add 3 cycles (48 ns) and their sum is 2,939 ns. ``rate_tail``, which sends them
-at full rate, measured 2,542 ns, a sum of 2,942 ns taken the same way. The worst
-derived form, five starts in the last two words, adds 4 cycles (64 ns), so for such
-headers the sum is 2,955 ns. A malformed
-header with a fault in its last bytes is forwarded up to 5 cycles (80 ns) later, and
-its sum is 2,971 ns. Both are inside the limit.
+The term holds for headers whose end the walk decides by the cycle in which the
+word behind the header is counted. The walk decides the last two header words at its
+first step on the last pair (microarchitecture, section End of the TLV walk), so an
+insert, append, fill or forwarded fault whose last start or fault that step takes
+leaves with the best form, 9 cycles after its last header word in the rewriter unit
+testbench (runs ``d_tail_sweep``, ``d_tail_sweep_transit``, ``d_end_forms`` and
+``d_end_forms_transit``). The worst measured forms need a third step on the last
+pair (five starts in the last two words, clean or ending in an overrun) and leave 11
+cycles after it, 2 cycles (32 ns) late, so their sum is 2,923 ns, inside the limit
+with 77 ns to spare.
 
 The lookup's answer can come after the header end only where the header ends
 fewer than 27 cycles after the word that completes the destination address. The

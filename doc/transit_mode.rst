@@ -315,8 +315,10 @@ other slot earlier. The release 2.0 run measured the largest egress latency of
 full rate on all six ports) at 2,570 ns, both with headers that end at byte 254, so
 the pipeline term stayed at 2,571 - 2,032 = 539 ns and the budget at 2,971 ns. The
 PHY start level of 6 words takes 80 ns off the term (specification, section Latency
-budget). A header whose last TLV starts in its last two words is decided up to 4
-cycles later, and ``rate_tail`` sends such headers.
+budget). A header whose last TLV starts in its last two words is decided with the
+best form when the first step on the last pair takes its last start, and up to 2
+cycles later when the walk needs a third step there (specification, section Latency
+budget, 2,923 ns). ``rate_tail`` sends such headers.
 
 The 3 us limit is taken on a frame's first byte, as in release 1 (specification,
 section Latency budget), and a fill leaves that byte's latency unchanged. A byte

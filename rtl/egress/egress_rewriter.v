@@ -656,9 +656,9 @@ module egress_rewriter #(
     wire walk_idle = (walk_state == W_IDLE) && !check_step && !check_tail && !result_valid && !pop_valid;
 
     // frame word pop
-    // A feed word needs room for four decoded words behind the count (the pair and the
-    // decoded word in flight, its own pair and the tail pair), so the reader waits above
-    // four of the eight.
+    // A feed word needs room for three entries behind the count (the pair in flight, its
+    // own pair and the tail pair). The reader waits above four of the eight, as it did with
+    // a decode register in front of the walk memory.
     wire at_request = (parse_state == P_SID) && (word_index[7:0] == request_word);
     wire feed_word = (parse_state == P_TLV) && feeding;
     wire parse_allows = at_request ? !lookup_pending :
