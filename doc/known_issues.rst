@@ -217,6 +217,13 @@ Open
        is behind the reader when the last pair is written ends later by its lag.
        ``rate_tail`` and the other long runs were not run on this RTL, so its
        measured 2,542 ns is that of release 2.1.
+       The fix misses the size bound. ``make size`` on commit f20c693 gives the
+       rewriter 3,550 LUT4 against 3,191 (+11.3 %, 40 LUT4 above the tenth), 488
+       CCU2C (484 in release 2.1), 1,758 flip-flops (2,044) and 108 TRELLIS_DPR16X4
+       (104), and fails. The out-of-context synthesis of the rewriter alone
+       (``flow/ooc_rewriter.sh``) gave 3,318 LUT4 against 3,341 for release 2.1, so
+       the growth shows only in the synthesis of the whole design and its cause was
+       not found. The RTL must be brought within the bound before it lands.
    * - Rewriter bench reads the held SID by name
      - The rewriter no longer drives its SID out, so the rewriter's unit bench
        takes the SID of a request from the internal register ``request_sid`` for
