@@ -10,7 +10,7 @@ mkdir -p "$out"
 export TMPDIR=${TMPDIR:-/tmp}
 
 yosys -q -l "$out/synth.log" -p "
-read_verilog $root/rtl/egress/egress_header_store.v $root/rtl/egress/egress_tlv_start.v $root/rtl/egress/egress_rewriter.v $root/rtl/egress/sid_hash.v
+read_verilog $root/rtl/egress/egress_header_store.v $root/rtl/egress/egress_rewriter.v $root/rtl/egress/sid_hash.v
 synth_ecp5 -nowidelut -top egress_rewriter -json $out/egress_rewriter.json
 tee -o $out/stat.txt stat
 "

@@ -10,6 +10,9 @@ module egress_header_store (
 );
 
     // bank b word i is at address {b, i}, 66 of 128 words used in each half
+    // A read that meets a write gets no bypass, because its word is not used (see below).
+    // Without the attribute yosys builds one of 43 LUT4 and 74 flip-flops beside the EBR.
+    (* no_rw_check *)
     reg [31:0] memory [0:255];
 
     reg [31:0] read_word;

@@ -367,25 +367,45 @@ module egress_rewriter #(
     genvar start;
     generate
         for (start = 0; start < 7; start = start + 1) begin : decode
-            egress_tlv_start #(.OFFSET(start)) unit (
-                .window(pair_data),
-                .header_end({pair_left, 2'b00}),
-                .telemetry_kind(pair_telemetry[7 - start]),
-                .odd_word(pair_odd),
-                .pad1(start_pad1[start]),
-                .padn(start_padn[start]),
-                .telemetry(start_telemetry[start]),
-                .overrun_here(start_overrun_here[start]),
-                .overrun_after(start_overrun_after[start]),
-                .hmac_misaligned(start_hmac_misaligned[start]),
-                .amount(start_amount[4 * start +: 4]),
-                .fault(start_fault[2 * start +: 2]),
-                .next_position(start_next[10 * start +: 10]),
-                .stays(start_stays[start]),
-                .skip_words(start_skip[7 * start +: 7]),
-                .reaches_end(start_reaches_end[start]),
-                .before_end(start_before_end[start])
-            );
+            localparam [9:0] START = start;
+
+            wire [7:0] kind = pair_data[63 - 8 * start -: 8];
+            wire [7:0] length = pair_data[55 - 8 * start -: 8];
+            wire [9:0] tlv_end = START + 10'd2 + {2'd0, length};
+            wire [9:0] limit = {1'b0, pair_left, 2'b00};
+            wire [9:0] next_position = start_pad1[start] ? START + 10'd1 : tlv_end;
+
+            assign start_pad1[start] = (kind == 8'd0);
+            assign start_padn[start] = (kind == 8'd4);
+            assign start_telemetry[start] = pair_telemetry[7 - start];
+            assign start_overrun_here[start] = (START + 10'd1 >= limit);
+            assign start_overrun_after[start] = (tlv_end > limit);
+
+            // an hmac tlv must start 8n bytes into the srh, and pair_odd says the pair's
+            // first word is an odd number of words past the srh start
+            assign start_hmac_misaligned[start] = (kind == 8'd5) && !start_telemetry[start] &&
+                                                  ((START[1:0] != 2'd0) || (pair_odd ^ START[2]));
+            assign start_amount[4 * start +: 4] = (length > 8'd5) ? 4'd8 : length[3:0] + 4'd2;
+            assign start_next[10 * start +: 10] = next_position;
+            assign start_stays[start] = (next_position[9:2] == 8'd0);
+            assign start_skip[7 * start +: 7] = next_position[8:2] - 7'd1;
+            assign start_reaches_end[start] = (next_position >= limit);
+            assign start_before_end[start] = (START < limit);
+
+            // telemetry fields only fit the pair for a start in the first word
+            if (start < 4) begin : fields
+                wire [7:0]  version_flags = pair_data[47 - 8 * start -: 8];
+                wire [7:0]  records = pair_data[39 - 8 * start -: 8];
+                wire [7:0]  free = pair_data[31 - 8 * start -: 8];
+                wire [12:0] expected = 13'd6 + {({1'b0, records} + {1'b0, free}), 4'b0000};
+
+                assign start_fault[2 * start +: 2] = (length < 8'd6) ? 2'd1 :
+                                                     (version_flags[7:4] != 4'd1) ? 2'd2 :
+                                                     ({5'd0, length} != expected) ? 2'd3 : 2'd0;
+            end else begin : no_fields
+                // a telemetry tlv that starts here and ends by the pair's end is too short
+                assign start_fault[2 * start +: 2] = (length < 8'd6) ? 2'd1 : 2'd0;
+            end
         end
     endgenerate
 

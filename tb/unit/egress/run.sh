@@ -17,7 +17,7 @@ mkdir -p "$out"
 rm -f "$out"/*.result "$out/runs.txt"
 cd "$root" || exit 1
 
-rewriter="rtl/egress/egress_header_store.v rtl/egress/egress_tlv_start.v rtl/egress/egress_rewriter.v rtl/egress/sid_hash.v"
+rewriter="rtl/egress/egress_header_store.v rtl/egress/egress_rewriter.v rtl/egress/sid_hash.v"
 sources="tb/unit/egress/tb_egress_cases.v tb/unit/egress/egress_port_bench.v $rewriter"
 # the queue bench has the chip link's receive mac and crossing fifo in front of the rewriter
 queue_sources="tb/unit/egress/tb_egress_queue.v rtl/mac/rx_port.v rtl/mac/mac_rx.v rtl/mac/async_fifo.v
