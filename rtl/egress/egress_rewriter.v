@@ -426,11 +426,14 @@ module egress_rewriter #(
 
     // Moves from a first start at offsets 0 to 3 (stay, offset, words to skip, end, second
     // taken, second start). A second start at offsets 1 to 6 is taken in the same cycle
-    // unless it is telemetry, whose fields need the next window.
+    // unless it is telemetry, whose fields need the next window. On the last pair a second
+    // start at offset 7 is the last byte, which is taken too and ends the walk with the
+    // facts of the last-byte test.
     reg [59:0] pair_moves;
     reg [9:0]  first_position;
     reg [2:0]  second_start;
     reg        second_taken;
+    reg        last_taken;
     reg [2:0]  final_start;
     integer move_index;
 
@@ -440,10 +443,14 @@ module egress_rewriter #(
             second_start = first_position[2:0];
             second_taken = (first_position[9:3] == 7'd0) && (second_start != 3'd0) && (second_start != 3'd7) &&
                            start_before_end[second_start] && !start_telemetry[second_start];
+            last_taken = pair_last && (first_position == 10'd7);
             final_start = second_taken ? second_start : move_index[2:0];
-            pair_moves[15 * move_index +: 15] = {start_stays[final_start], start_next[10 * final_start +: 2],
-                                                 start_skip[7 * final_start +: 7],
-                                                 start_reaches_end[final_start], second_taken, second_start};
+            if (last_taken)
+                pair_moves[15 * move_index +: 15] = {1'b0, 2'd0, 7'd1, 1'b1, 1'b1, 3'd7};
+            else
+                pair_moves[15 * move_index +: 15] = {start_stays[final_start], start_next[10 * final_start +: 2],
+                                                     start_skip[7 * final_start +: 7],
+                                                     start_reaches_end[final_start], second_taken, second_start};
         end
     end
 

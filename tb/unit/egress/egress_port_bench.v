@@ -342,7 +342,8 @@ module egress_port_bench #(
 
     // +latency_best: the last header word of each input frame and its form, 1 for the
     // best form of its port and 0 for the others, from latency_phy<p>.txt
-    // +latency_list reads the same file and prints every frame's latency without a bound
+    // +latency_list reads the same file and prints every frame's latency. A form above 1
+    // is the exact latency that the frame must have there.
     reg              latency_best;
     reg              latency_list;
     reg              latency_file;
@@ -424,6 +425,11 @@ module egress_port_bench #(
         for (index = 0; index < frames_in && index < MAX_FRAMES; index = index + 1) begin
             if (frame_latency[index] < 0) begin
                 $display("FAIL port %0d frame %0d: %0s has no measured latency", PORT, index, frame_label[index]);
+                errors = errors + 1;
+            end else if (frame_form[index] > 1 && frame_latency[index] != frame_form[index]) begin
+                $display("FAIL port %0d frame %0d: %0s leaves %0d cycles after its last header word (%0d), %0d required",
+                         PORT, index, frame_label[index], frame_latency[index], frame_header_word[index],
+                         frame_form[index]);
                 errors = errors + 1;
             end else begin
                 $display("port %0d frame %0d: %0s leaves %0d cycles after its last header word (%0d)", PORT, index,

@@ -585,6 +585,9 @@ SWEEP_TAILS = [("pad1", pad1()), ("pad1_after_tlv0", tlv(0x43, b"") + pad1())]
 SWEEP_TAILS += [("padn%d" % length, padn(length)) for length in range(6)]
 SWEEP_TAILS += [("tlv%d" % length, tlv(0x44, filler(length, length))) for length in range(7)]
 SWEEP_TAILS += [("pad1_padn1", pad1() + padn(1)), ("tlv1_padn0", tlv(0x45, b"\x11") + padn(0))]
+# a start in the last byte behind a TLV that starts in the word before
+SWEEP_TAILS += [("tlv%d_pad1" % length, tlv(0x44, filler(length, length)) + pad1()) for length in range(2, 6)]
+SWEEP_TAILS += [("padn%d_pad1" % length, padn(length) + pad1()) for length in range(3)]
 
 
 def sweep_area(header_end, vlans, segments):
@@ -672,30 +675,33 @@ def case_tail_sweep(transit):
     return case
 
 
-# TLV area endings of the walk's end, as (label, bytes up to the header end, outcome),
-# with None for a clean end, which inserts, appends or fills
+# TLV area endings of the walk's end, as (label, bytes up to the header end, outcome,
+# cycles from the last header word to the start), with None for a clean end, which
+# inserts, appends or fills
 END_TAILS = [
-    ("clean_tlv8_prev", tlv(0x44, filler(6, 8)), None),
-    ("clean_pad1_last", pad1(), None),
-    ("clean_tlv0_pad1_x2_tlv0", tlv(0x20, b"") + pad1() + tlv(0x21, b"") + pad1() + tlv(0x22, b""), None),
-    ("clean_tlv4_padn4", tlv(0x44, filler(2, 4)) + padn(2), None),
-    ("clean_tlv4_padn6", tlv(0x44, filler(2, 4)) + padn(4), None),
-    ("overrun_type_last", bytes([0x44]), TLV_OVERRUN),
-    ("overrun_length_last", bytes([0x44, 5, 1, 2]), TLV_OVERRUN),
-    ("overrun_length_prev", bytes([0x44, 7]) + filler(6, 7), TLV_OVERRUN),
+    ("clean_tlv8_prev", tlv(0x44, filler(6, 8)), None, 9),
+    ("clean_pad1_last", pad1(), None, 9),
+    ("clean_tlv0_pad1_x2_tlv0", tlv(0x20, b"") + pad1() + tlv(0x21, b"") + pad1() + tlv(0x22, b""), None, 11),
+    ("clean_tlv4_padn4", tlv(0x44, filler(2, 4)) + padn(2), None, 9),
+    ("clean_tlv4_padn6", tlv(0x44, filler(2, 4)) + padn(4), None, 9),
+    ("clean_tlv5_pad1", tlv(0x44, filler(3, 5)) + pad1(), None, 9),
+    ("overrun_type_last", bytes([0x44]), TLV_OVERRUN, 9),
+    ("overrun_length_last", bytes([0x44, 5, 1, 2]), TLV_OVERRUN, 9),
+    ("overrun_length_prev", bytes([0x44, 7]) + filler(6, 7), TLV_OVERRUN, 9),
+    ("overrun_tlv5_type_last", tlv(0x44, filler(3, 5)) + bytes([0x45]), TLV_OVERRUN, 9),
     ("overrun_tlv1_after_pads", tlv(0x20, b"") + pad1() + tlv(0x21, b"") + pad1() + bytes([0x45, 1]),
-     TLV_OVERRUN),
-    ("overrun_hmac_last", bytes([5, 2, 0, 0]), TLV_OVERRUN),
-    ("pad1_run_last", pad1() + pad1(), PAD1_RUN),
-    ("pad1_run_lanes23_tlv4", pad1() + pad1() + tlv(0x44, filler(2, 6)), PAD1_RUN),
-    ("padding_long_padn7_pad1", padn(5) + pad1(), PADDING_LONG),
-    ("padding_long_padn8", padn(6), PADDING_LONG),
-    ("padding_long_pad1_padn6_pad1", pad1() + padn(4) + pad1(), PADDING_LONG),
-    ("bad_telemetry_short", tlv(TLV_TYPE, bytes(4)) + padn(0), BAD_TELEMETRY_TLV),
-    ("bad_telemetry_version", telemetry(0, 0, version=2), BAD_TELEMETRY_TLV),
+     TLV_OVERRUN, 11),
+    ("overrun_hmac_last", bytes([5, 2, 0, 0]), TLV_OVERRUN, 9),
+    ("pad1_run_last", pad1() + pad1(), PAD1_RUN, 9),
+    ("pad1_run_lanes23_tlv4", pad1() + pad1() + tlv(0x44, filler(2, 6)), PAD1_RUN, 9),
+    ("padding_long_padn7_pad1", padn(5) + pad1(), PADDING_LONG, 9),
+    ("padding_long_padn8", padn(6), PADDING_LONG, 9),
+    ("padding_long_pad1_padn6_pad1", pad1() + padn(4) + pad1(), PADDING_LONG, 10),
+    ("bad_telemetry_short", tlv(TLV_TYPE, bytes(4)) + padn(0), BAD_TELEMETRY_TLV, 9),
+    ("bad_telemetry_version", telemetry(0, 0, version=2), BAD_TELEMETRY_TLV, 9),
     ("bad_telemetry_records", bytes([TLV_TYPE, 6, 0x10, 1, 0, 0, DOMAIN >> 8, DOMAIN & 0xFF]),
-     BAD_TELEMETRY_TLV),
-    ("bad_telemetry_second", telemetry(0, 0), BAD_TELEMETRY_TLV),
+     BAD_TELEMETRY_TLV, 9),
+    ("bad_telemetry_second", telemetry(0, 0), BAD_TELEMETRY_TLV, 9),
 ]
 
 
@@ -704,8 +710,11 @@ def case_end_forms(transit, backlog):
     # foreign TLV and behind a telemetry TLV whose free slot ends where the ending starts.
     # The best form and an append whose 8-byte telemetry TLV ends the header come first and
     # last. In transit mode a slot whose last byte is not zero, with a 6-byte TLV behind
-    # it, must give SLOT_NOT_EMPTY. With a backlog a long frame goes ahead of each, so that
-    # with the output stalled every header waits in the input queue.
+    # it, must give SLOT_NOT_EMPTY, and so must one whose last byte is at lanes 0 to 2 of
+    # the last word with a start behind it. Without a backlog each frame must leave exactly
+    # its count of cycles after its last header word. With a backlog a long frame goes
+    # ahead of each, so that with the output stalled every header waits in the input
+    # queue, and the counts are only listed.
     name = "d_end_forms" + ("_transit" if transit else "") + ("_backlog" if backlog else "")
     case = Case(name, transit=transit)
     case.model_check = True
@@ -715,8 +724,9 @@ def case_end_forms(transit, backlog):
         area = sweep_area(header_end, vlans, segments)
         index = 0
 
-        def send(tlvs, outcome, form, label, telemetry_at=None):
+        def send(tlvs, outcome, cycles, label, telemetry_at=None):
             nonlocal index
+            form = 0 if backlog else cycles
             frame = Frame(HIT[(port * 7 + index) % 40], segments, vlans, tlvs=tlvs, telemetry_at=telemetry_at,
                           payload=filler(40 + index % 5, index))
             end = frame.srh + 8 * (frame.bytes[frame.srh + 1] + 1)
@@ -734,27 +744,34 @@ def case_end_forms(transit, backlog):
             index += 1
 
         def anchors():
-            send(tlv(0x41, filler(area - 2, area)), INSERT, 1, "best_insert")
+            send(tlv(0x41, filler(area - 2, area)), INSERT, 9, "best_insert")
             ours = telemetry(0, 0)
-            send(sweep_lead(area, len(ours)) + ours, APPEND, 0, "append_r0_f0_last", telemetry_at=area - len(ours))
+            send(sweep_lead(area, len(ours)) + ours, APPEND, 9, "append_r0_f0_last", telemetry_at=area - len(ours))
 
         anchors()
-        for label, tail, outcome in END_TAILS:
+        for label, tail, outcome, cycles in END_TAILS:
             first = telemetry(1, 0) if label == "bad_telemetry_second" else b""
-            send(first + sweep_lead(area - len(first), len(tail)) + tail, outcome or INSERT, 0, "lead_" + label,
+            send(first + sweep_lead(area - len(first), len(tail)) + tail, outcome or INSERT, cycles, "lead_" + label,
                  telemetry_at=0 if first else None)
             ours = telemetry(port % 3, 1)
             lead = sweep_lead(area, len(ours) + len(tail))
             clean = FILL if transit else APPEND
-            send(lead + ours + tail, outcome or clean, 0, "slot_" + label, telemetry_at=len(lead))
+            send(lead + ours + tail, outcome or clean, cycles, "slot_" + label, telemetry_at=len(lead))
 
-        # the slot's last byte just ahead of a 6-byte TLV that ends the header
-        ours = bytearray(telemetry(0, 1))
-        ours[-1] = 0x5C
-        tail = tlv(0x46, filler(4, 9))
-        lead = sweep_lead(area, len(ours) + len(tail))
-        send(lead + bytes(ours) + tail, SLOT_NOT_EMPTY if transit else APPEND, 0, "slot_last_byte_tlv6",
-             telemetry_at=len(lead))
+        # The slot's last byte not zero, at lane 1 of the word before the last with a 6-byte
+        # TLV behind it, and at lanes 0 to 2 of the last word with a TLV of 3 or 2 bytes or
+        # a Pad1 behind it. The slot check of the last word lands in the cycle of the check
+        # of the start behind it.
+        endings = [("slot_last_byte_tlv6", tlv(0x46, filler(4, 9)), 7),
+                   ("slot_last_byte_in_L_tlv3", tlv(0x47, b"\x5A"), 9),
+                   ("slot_last_byte_in_L_tlv2", tlv(0x47, b""), 9),
+                   ("slot_last_byte_in_L_pad1", pad1(), 9)]
+        for label, tail, cycles in endings:
+            ours = bytearray(telemetry(0, 1))
+            ours[-1] = 0x5C
+            lead = sweep_lead(area, len(ours) + len(tail))
+            send(lead + bytes(ours) + tail, SLOT_NOT_EMPTY if transit else APPEND, cycles if transit else 9, label,
+                 telemetry_at=len(lead))
         anchors()
     return case
 
