@@ -1301,14 +1301,16 @@ out-of-context timing run was made.
        input, the best form, an 8-byte last TLV from lane 0 of the word before the
        last, a Pad1 in the last byte and every form of the sweep now take 9 cycles
        (13 from input word 63 at a header end of 254, as ``d_tail_start`` gives for
-       all six of its forms). Five starts in the last 8 bytes take 11, 2 cycles
-       late, so the budget reads 2,923 ns (specification, section Latency budget).
-       Before the fix the same runs gave 11, 12 and 13 cycles, and the sweep failed
-       with up to 12 against 9.
+       all six of its forms). A TLV of 4 to 7 bytes or a PadN of 2 to 4 bytes
+       in the word before the last, followed by a Pad1 in the last byte, took 10
+       on that commit and takes 9 since commit fbd15a0 (row W2). Five starts in
+       the last 8 bytes take 11, 2 cycles late, so the budget reads 2,923 ns
+       (specification, section Latency budget). Before the fix the same runs gave
+       11, 12 and 13 cycles, and the sweep failed with up to 12 against 9.
      - Rewriter unit testbench, runs ``d_tail_sweep`` and
        ``d_tail_sweep_transit`` (no insert, append or fill later than the best
        form, in ``make unit``), ``d_end_forms`` and ``d_end_forms_transit``
-       (counts in the log, not bounded) and ``d_tail_start``.
+       (each form's count required exactly) and ``d_tail_start``.
    * - E3
      - Frames that are forwarded unchanged because of a fault in the last words
        keep the result registers, so they start 4 to 5 cycles after the best
@@ -1331,15 +1333,18 @@ out-of-context timing run was made.
        each bad telemetry TLV form, a foreign type in the last byte, a length
        overrun or an HMAC TLV at lane 0 of the last word and two Pad1 in the last
        two bytes now take 9 cycles, with and without a free slot ahead, in either
-       mode. A PadN of 7 bytes then a Pad1, and a Pad1, PadN of 6 bytes and Pad1,
-       need a second step on the last pair and take 10. The last form of this row
-       needs a third and takes 11 (2,923 ns on the budget). ``SLOT_NOT_EMPTY`` at
-       the last slot byte of the word before the last takes 7. Every frame keeps
-       its code and leaves unchanged. Before the fix these forms took 12, 13 and
-       14 cycles.
-     - Rewriter unit testbench, runs ``d_end_forms``,
-       ``d_end_forms_transit`` and their ``_backlog_stall`` runs (codes and
-       frames checked, counts in the log, not bounded).
+       mode. A PadN of 7 bytes then a Pad1, and a 5-byte TLV at lane 2 of the word
+       before the last then a foreign type in the last byte, took 10 on that
+       commit and take 9 since commit fbd15a0 (row W2). A Pad1, PadN of 6 bytes
+       and Pad1 needs a second step on the last pair and takes 10. The last form
+       of this row needs a third and takes 11 (2,923 ns on the budget).
+       ``SLOT_NOT_EMPTY`` at the last slot byte of the word before the last takes
+       7, and at lanes 0 to 2 of the last word, with a start behind it, 9 (row
+       W3). Every frame keeps its code and leaves unchanged. Before the fix these
+       forms took 12, 13 and 14 cycles.
+     - Rewriter unit testbench, runs ``d_end_forms`` and
+       ``d_end_forms_transit`` (codes, frames and each form's count checked) and
+       their ``_backlog_stall`` runs (codes and frames checked, counts listed).
    * - E4
      - The cycle counts by start word do not hold as stated. An append to a
        telemetry TLV of length 6 (no record, no slot) in the last two words ends
@@ -1749,3 +1754,112 @@ in a corner, and low a text that contradicts itself or leaves an outcome unstate
        3,019 ns.
      - Recomputed from the measured 2,571 and 2,491 ns of ``rate_ppm_slow``,
        no run added.
+
+Rewriter walk review
+--------------------
+
+The plan of commit 2773adf for the end of the TLV walk (microarchitecture, section
+End of the TLV walk) was reviewed afresh against the requirements, the
+specification's sections Frame walk and Latency budget, the transit mode
+specification and the rewriter's RTL. Its cases were run on a copy of the
+implementation before it was committed as commit 60f6a62, and on the RTL of
+release 2.1, in the rewriter unit testbench on Icarus. About 25,000 frames were
+sent, with every sequence of Pad1, PadN of 0 to 5 bytes, foreign TLVs of 0 to 6 data
+bytes and an 8-byte telemetry TLV that fills 1 to 8 bytes, behind a foreign TLV
+(insert), behind a telemetry TLV (append), behind a free slot in transit mode (fill)
+and behind a slot byte other than zero, at header ends 246, 250 and 254 with zero to
+two VLAN tags. Outcome codes and frame bytes agreed between the two RTL trees. These
+probe cases are not committed, and the forms of the rows below were added to the
+committed runs. ``make size`` and ``flow/ooc_rewriter.sh`` were also run on the copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - ``make size`` gives the rewriter 3,550 LUT4 against its bound of 3,510,
+       a tenth over release 1's 3,191. Release 2.1 left 28 LUT4 of the tenth,
+       and the plan gives no LUT figure. The rewriter synthesized alone and
+       flattened (``flow/ooc_rewriter.sh``) took 3,318 LUT4, less than release
+       2.1's 3,341.
+     - high
+     - Commit a6377fd. The growth of the whole-design figure over the rewriter
+       alone came from two module boundaries. The start decoders were a module
+       of their own, so the synthesis with the hierarchy kept neither saw that
+       the header end's two low bits are zero nor removed the outputs that the
+       rewriter does not use (287 LUT4 and 200 CCU2C in the seven decoders of
+       commit 7abf360). They
+       are now written inline. The header store's block RAM had a bypass for a
+       read that meets a write of the same word (43 LUT4 and 74 flip-flops),
+       although the word read there is not used. The memory now carries
+       ``no_rw_check``. ``make size`` on commit fbd15a0 gives 3,405 LUT4 (+6.7 %),
+       within the bound.
+     - ``make size`` (``flow/unit_size.sh``), which fails above the bound.
+   * - W2
+     - The moves from offsets 0 to 3 take no second start at offset 7, because
+       no decoder covers that byte. A first start in the word before the last
+       whose next start is the last byte then needs a second step on the last
+       pair, and the frame leaves 10 cycles after its last header word where
+       the plan gives 9. Cases: a PadN of 7 bytes then a Pad1 (``PADDING_LONG``),
+       a TLV of 4 to 7 bytes or a PadN of 2 to 4 bytes then a Pad1 (insert,
+       append and fill), and a TLV of 7 bytes then a foreign type in the last
+       byte (``TLV_OVERRUN``), 480 of the probe's frames. Outcomes and bytes
+       were correct. ``d_tail_sweep`` had no tail of this shape.
+     - medium
+     - Commit fbd15a0. On the last pair a move from offsets 0 to 3 whose next
+       start is at offset 7 takes it as its second start and ends the walk,
+       with the facts of the last-byte test that the step already had. These
+       forms now take 9 cycles. The change adds 35 LUT4 to the rewriter (quick
+       synthesis of the rewriter alone, 3,375 to 3,410).
+     - Rewriter unit testbench, runs ``d_tail_sweep`` and
+       ``d_tail_sweep_transit`` with the tails TLV of 2 to 5 data bytes and PadN
+       of 0 to 2 bytes, each followed by a Pad1, and ``d_end_forms`` and
+       ``d_end_forms_transit``, which now require each form's count exactly.
+       On the RTL of commit 7abf360 the sweep fails at 10 against 9 and
+       ``d_end_forms_transit`` fails on 37 frames.
+   * - W3
+     - The plan gives 9 cycles for ``SLOT_NOT_EMPTY`` in the word before the
+       last or in the last word, and row E3 gave 10. A slot byte in the word
+       before the last is checked after the pop of the entry before it, and the
+       emitter takes the slot fault in its own cycle, so the frame leaves after
+       7 cycles (``slot_last_byte_tlv6``). A slot byte two words before the last
+       gives 5, and one in the last word 9.
+     - medium
+     - The table of commit f20c693 already gave 7 for the word before the last.
+       The section End of the TLV walk now also gives 9 for a slot byte at lanes
+       0 to 2 of the last word and says that a fault found by the pops or by an
+       earlier step starts the frame sooner. Row E3 follows.
+     - Rewriter unit testbench, run ``d_end_forms_transit``:
+       ``slot_last_byte_tlv6`` must take 7 cycles and the three
+       ``slot_last_byte_in_L`` forms (a TLV of 3 or 2 bytes or a Pad1 behind
+       the slot byte) 9, each with ``SLOT_NOT_EMPTY``.
+   * - W4
+     - The transit text said that a slot decision never meets the check of a
+       TLV start in the same cycle, and that the pops reach the last header
+       word 3 cycles after the pair stage (2 with the plan). A fill whose one
+       free slot ends at lane 0 of the last word, with a 3-byte TLV behind it,
+       has the slot check and the TLV's check in one cycle.
+     - low
+     - Fixed in commit f20c693 in the microarchitecture's section Transit mode
+       in the rewriter and in the RTL comment above the result registers. The
+       transit mode specification holds no such sentence on this tree (read,
+       not tested).
+     - Run ``d_end_forms_transit``, form ``slot_last_byte_in_L_tlv3``.
+   * - W5
+     - The section gave as the cause of a late walk that the words before the
+       last pair held more starts than the step takes at the line rate. That
+       does not occur in a legal header: an entry's first start is at offsets 0
+       to 3, so an entry ahead of the last pair needs at most two steps, and
+       entries arrive every other cycle. ``d_pad_rate_bound`` peaks at 2
+       entries, and the probe's frames at the line rate all started within 11
+       cycles.
+     - low
+     - The section now names the backlog that the reader pops one word a cycle
+       after a stall as the only cause.
+     - Runs ``d_pad_rate_bound`` (at most 2 entries in the walk memory) and
+       ``d_end_forms_backlog_stall``, no run added.

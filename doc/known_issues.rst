@@ -198,7 +198,11 @@ Open
        change's first form gave 102.95, 94.37 and 97.66 MHz. Writing the moves from
        offsets 4 and 5 at the pair stage, flagging telemetry type bytes as the feed
        is loaded, and taking the walk's end into the emitter through registers of
-       its own brought it to the figures above.
+       its own brought it to the figures above. With the start decoders inline and
+       the second start at the last byte (commit fbd15a0) the script gives 103.98,
+       103.21 and 106.12 MHz, and every seed fails on the path from the pair
+       register through the decoders and moves into the walk memory's write data
+       (10, 9 and 8 LUT levels, 7.42, 7.67 and 6.79 ns of route).
    * - Latency of a header that ends in a short TLV
      - The walk now decides the last two header words at the first step on the last
        pair (microarchitecture, section End of the TLV walk), so every insert,
@@ -207,23 +211,25 @@ Open
        ``d_tail_sweep`` and ``d_tail_sweep_transit`` measured 9 cycles for every
        form and pass in ``make unit``. Before the change they failed with up to 12
        cycles against 9 (release 2.1 RTL, run from the former pending bench).
-       Forms that need further steps on the last pair remain late: a PadN of 7
-       bytes then a Pad1, or a Pad1, a PadN of 6 bytes and a Pad1, each of which
-       faults with ``PADDING_LONG`` at 10 cycles, and five starts in the last two
-       words (clean, or with an overrun at the last start) at 11 cycles (runs
-       ``d_end_forms`` and ``d_end_forms_transit``). The worst measured form is
-       therefore 2 cycles (32 ns) behind the best one, and its budget reads 2,923 ns
-       against the 3 us limit (specification, section Latency budget). A walk that
-       is behind the reader when the last pair is written ends later by its lag.
+       Forms that need further steps on the last pair remain late: a Pad1, a PadN
+       of 6 bytes and a Pad1 faults with ``PADDING_LONG`` at 10 cycles, and five
+       starts in the last two words (clean, or with an overrun at the last start)
+       leave at 11 cycles (runs ``d_end_forms`` and ``d_end_forms_transit``, which
+       require each form's count). The worst measured form is therefore 2 cycles
+       (32 ns) behind the best one, and its budget reads 2,923 ns against the 3 us
+       limit (specification, section Latency budget). A walk that is behind the
+       reader after a stall, while the reader pops its backlog of words, ends
+       later by its lag.
        ``rate_tail`` and the other long runs were not run on this RTL, so its
        measured 2,542 ns is that of release 2.1.
-       The fix misses the size bound. ``make size`` on commit f20c693 gives the
-       rewriter 3,550 LUT4 against 3,191 (+11.3 %, 40 LUT4 above the tenth), 488
-       CCU2C (484 in release 2.1), 1,758 flip-flops (2,044) and 108 TRELLIS_DPR16X4
-       (104), and fails. The out-of-context synthesis of the rewriter alone
-       (``flow/ooc_rewriter.sh``) gave 3,318 LUT4 against 3,341 for release 2.1, so
-       the growth shows only in the synthesis of the whole design and its cause was
-       not found. The RTL must be brought within the bound before it lands.
+       ``make size`` on commit fbd15a0 gives the rewriter 3,405 LUT4 against
+       3,191 (+6.7 %, within the tenth), 436 CCU2C, 1,684 flip-flops and 108
+       TRELLIS_DPR16X4. On commit f20c693 it gave 3,550 and failed. The growth
+       there came from the synthesis with the hierarchy kept, which saw neither
+       the zero low bits of the header end nor the unused outputs of the start
+       decoders while they were a module of their own, and from a read bypass
+       that yosys built beside the header store's block RAM (design review,
+       row W1).
    * - Rewriter bench reads the held SID by name
      - The rewriter no longer drives its SID out, so the rewriter's unit bench
        takes the SID of a request from the internal register ``request_sid`` for

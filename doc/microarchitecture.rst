@@ -145,9 +145,12 @@ walk reaches offsets 4 to 7 in two ways. A walk that skips into L steps the last
 pair at the lane of its target instead of popping it, and a move on the last pair
 whose next start lies in L stays on the entry with that offset. A start in L has at
 most three bytes behind it, so its move is formed at the step from the entry's Pad1
-flags, its telemetry flags and the bytes at offsets 5 and 6, and the moves from
-offsets 0 to 3 need no change. A start at offset 7 ends the header when it is a Pad1
-and overruns it otherwise, which the check stage takes from a test of the last byte.
+flags, its telemetry flags and the bytes at offsets 5 and 6. A start at offset 7 ends
+the header when it is a Pad1 and overruns it otherwise, which the check stage takes
+from a test of the last byte. On the last pair the moves from offsets 0 to 3 also take
+a second start at offset 7, which no decoder covers, with the facts of that test, so
+a first start in L - 1 whose TLV stops one byte short of the header end is decided at
+the same step.
 A telemetry TLV that starts in L is too short for its fields, so the decoders at
 offsets 4 to 6 give it the length fault (``BAD_TELEMETRY_TLV`` at its length byte)
 unless it overruns, as the tail entry did.
@@ -205,11 +208,9 @@ emitter confirms the word behind the header from the word count of P + 3. Every
 header whose starts from the walk's entry point into the last two words the first
 step on the last pair takes, clean or with a fault, starts in the same cycle, 9
 cycles after its last header word reaches the input. Each further step on the last
-pair adds a cycle. The moves from offsets 0 to 3 take no second start at offset 7,
-so a start there behind a first start in L - 1 (a PadN of 7 bytes then a Pad1, for
-example) needs a second step.
+pair adds a cycle.
 
-The rewriter unit testbench measured these counts in runs ``d_end_forms`` and
+The rewriter unit testbench requires these counts exactly in runs ``d_end_forms`` and
 ``d_end_forms_transit``, each form behind one foreign TLV and behind a telemetry TLV
 whose free slot ends where the form starts, at header ends 246, 250 and 254 with
 zero to two VLAN tags, with ``TRANSIT_CTRL`` clear and set. Lanes are counted from
@@ -222,6 +223,8 @@ one TLV that fills the TLV area                  before the last pair         9
 8-byte TLV from lane 0 of L - 1                  first on the last pair       9
 4-byte TLV in L - 1, PadN of 4 or 6 bytes        first on the last pair       9
 Pad1 in the last byte                            first on the last pair       9
+5-byte TLV at lane 2 of L - 1, Pad1 in the last  first on the last pair       9
+byte
 telemetry TLV of 8 bytes in L - 1 and L          first on the last pair       9
 zero-length TLV and Pad1 in turn, five starts    third on the last pair       11
 ===============================================  ===========================  =======
@@ -234,23 +237,38 @@ Last header bytes                                Step of the fault            Cy
 ===============================================  ===========================  =======
 ``SLOT_NOT_EMPTY``, last slot byte at lane 1 of  pops                         7
 L - 1, 6-byte TLV behind it (transit mode)
-PadN of 8 bytes, two Pad1 at lanes 2 and 3 of    first on the last pair       9
-L - 1, TLV of length 7 at lane 0 of L - 1,
+``SLOT_NOT_EMPTY``, last slot byte at lanes 0    slot check of L              9
+to 2 of L, a TLV of 3 or 2 bytes or a Pad1
+behind it (transit mode)
+PadN of 8 bytes, PadN of 7 bytes then Pad1, two  first on the last pair       9
+Pad1 at lanes 2 and 3 of L - 1, TLV of length 7
+at lane 0 of L - 1, 5-byte TLV at lane 2 of
+L - 1 then a foreign type in the last byte,
 foreign type in the last byte, length overrun
 at lane 0 of L, HMAC TLV at lane 0 of L, two
 Pad1 in the last bytes, each bad telemetry TLV
 form in L - 1 and L
-PadN of 7 bytes then Pad1, Pad1, PadN of 6       second on the last pair      10
-bytes and Pad1
+Pad1, PadN of 6 bytes and Pad1                   second on the last pair      10
 zero-length TLV and Pad1 twice, then a TLV of    third on the last pair       11
 length 1 at lane 2 of L
 ===============================================  ===========================  =======
 
+The slot check of L - 1 follows the pop of the entry of L - 2, so a slot byte there
+starts the frame 2 cycles before the best form, and a fault that the pops or the step
+on an earlier entry find starts it earlier still. A slot byte in L is found in the
+cycle of the check of the start behind it and wins over it.
+
 The sweep of last TLVs that start 1 to 8 bytes before the header end (runs
 ``d_tail_sweep`` and ``d_tail_sweep_transit``, inserts, appends and fills) measured 9
-cycles for every form. A walk that is behind the reader when the last pair is
-written, because the words before it held more starts than the step takes at the
-line rate, ends the header later by its lag. Deciding every header form in P + 2
+cycles for every form, the tails of a TLV of 4 to 7 bytes or a PadN of 2 to 4 bytes
+followed by a Pad1 in the last byte included. At the line rate the walk is not behind
+the reader when the last pair is written. An entry's first start is at offsets 0 to
+3, so no entry ahead of the last pair needs more than two steps, and entries arrive
+every other cycle (run ``d_pad_rate_bound`` holds at most 2 entries in the walk memory). A
+walk falls behind only after a stall, when the reader pops a backlog of words one a
+cycle, and it then ends the header later by its lag (runs
+``d_end_forms_backlog_stall`` and ``d_end_forms_transit_backlog_stall``). Deciding
+every header form in P + 2
 would need the last two words decoded for each entry point and each padding state at
 the pair stage, which is more logic than the rewriter's tenth leaves.
 

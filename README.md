@@ -127,7 +127,7 @@ records its run.
 | Timing in the full device | seeds 1 and 23 of the release run route with router2 converging but reach `clk_tx` 107.97 and 110.83 MHz against 125 MHz, on port 3's chip transmit MAC spread over its MAC half; every other clock and hold met (`clk_proc` 72.01 and 79.62, worst receive clock 133.26 and 129.40, `spi_sck` 116.69 and 102.21 MHz); seeds 11 and 57 diverge. Three structural changes of run X (SID table at the entry, MAC halves of 30 columns, time bus copies) and a fourth that made it worse are given in the known issues with their best figures |
 | Bitstream and `make flash` | `flow/pnr.sh` packs no bitstream without a passing seed, so `make flash` stops after the golden step; the image was assembled by hand on a routed bitstream that misses `clk_tx` |
 | Start from the flash | dual boot from address 0 with the golden image at 0x800000 behind the factory jump command (transit mode specification, section Flash image and upgrade); the fallback, the reload time (6.4 s, up to 34.0 s behind a blank slot, computed) and the board wiring are untried on a device |
-| Walk's late end | fixed after the release on commit 60f6a62: the walk decides the last two header words at its first step on the last pair, so `d_tail_sweep` and `d_tail_sweep_transit` pass at 9 cycles (12 in release 2.1) and run in `make unit`; forms that need a second or third step there leave up to 2 cycles late, 2,923 ns on the budget; rewriter out of context 102.29, 109.23 and 102.27 MHz, above 83 MHz but below the script's 110 on all three seeds; `make size` fails, rewriter 3,550 against 3,191 LUT4 (+11.3 %, over the tenth); `make long` not run on this tree |
+| Walk's late end | fixed after the release on commit 60f6a62: the walk decides the last two header words at its first step on the last pair, so `d_tail_sweep` and `d_tail_sweep_transit` pass at 9 cycles (12 in release 2.1) and run in `make unit`; since commit fbd15a0 a TLV or PadN that stops one byte short of the header end is decided at that step too; forms that need a second or third step there leave up to 2 cycles late, 2,923 ns on the budget; rewriter out of context 103.98, 103.21 and 106.12 MHz on commit fbd15a0, above 83 MHz but below the script's 110 on all three seeds; `make size` on commit fbd15a0 gives the rewriter 3,405 against 3,191 LUT4 (+6.7 %, within the tenth; 3,550 on commit f20c693); `make long` not run on this tree |
 | Time unit out of context | 172.92, 160.13 and 163.08 MHz on seeds 1 to 3 against 167 MHz, on the distribution's sums |
 | One entry per SID | an entry holds one SID, which release 1.2 did not require; two SIDs at one entry serve the last written (transit mode specification, section Enabling) |
 | Interface timing | the RXC clock insertion (3 ns) and the DELAYF and DELAYG tap delays (25 ps) are assumed (`doc/timing_budgets.rst`) |
