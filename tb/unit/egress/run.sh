@@ -112,8 +112,9 @@ echo "d_tail_sweep +case=$out/directed/d_tail_sweep +latency_best +limit=4000000
 echo "d_tail_sweep_transit +case=$out/directed/d_tail_sweep_transit +latency_best +limit=40000000" >> "$out/runs.txt"
 
 # endings in the last two header words, clean and with every tlv fault code, behind one tlv
-# and behind a free slot: outcome and frame checked, each frame's latency after its last
-# header word in the log; the backlog cases stall the output with long frames ahead
+# and behind a free slot: outcome and frame checked, and each frame's latency after its last
+# header word must equal its form's count; the backlog cases stall the output with long
+# frames ahead and only list the latencies
 echo "d_end_forms +case=$out/directed/d_end_forms +latency_list +limit=40000000" >> "$out/runs.txt"
 echo "d_end_forms_transit +case=$out/directed/d_end_forms_transit +latency_list +limit=40000000" >> "$out/runs.txt"
 echo "d_end_forms_backlog_stall +case=$out/directed/d_end_forms_backlog +stall=75 +latency_list +limit=40000000" \
