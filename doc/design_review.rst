@@ -1814,8 +1814,9 @@ committed runs. ``make size`` and ``flow/ooc_rewriter.sh`` were also run on the 
      - Commit fbd15a0. On the last pair a move from offsets 0 to 3 whose next
        start is at offset 7 takes it as its second start and ends the walk,
        with the facts of the last-byte test that the step already had. These
-       forms now take 9 cycles. The change adds 35 LUT4 to the rewriter (quick
-       synthesis of the rewriter alone, 3,375 to 3,410).
+       forms now take 9 cycles. The change adds 35 LUT4 to the rewriter, 3,375
+       to 3,410 in a synthesis of the rewriter alone with the hierarchy kept
+       (``synth_ecp5 -noflatten``, not a project script).
      - Rewriter unit testbench, runs ``d_tail_sweep`` and
        ``d_tail_sweep_transit`` with the tails TLV of 2 to 5 data bytes and PadN
        of 0 to 2 bytes, each followed by a Pad1, and ``d_end_forms`` and
