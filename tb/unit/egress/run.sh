@@ -17,7 +17,7 @@ mkdir -p "$out"
 rm -f "$out"/*.result "$out/runs.txt"
 cd "$root" || exit 1
 
-rewriter="rtl/egress/egress_header_store.v rtl/egress/egress_tlv_start.v rtl/egress/egress_rewriter.v rtl/egress/sid_hash.v"
+rewriter="rtl/egress/egress_header_store.v rtl/egress/egress_rewriter.v rtl/egress/sid_hash.v"
 sources="tb/unit/egress/tb_egress_cases.v tb/unit/egress/egress_port_bench.v $rewriter"
 # the queue bench has the chip link's receive mac and crossing fifo in front of the rewriter
 queue_sources="tb/unit/egress/tb_egress_queue.v rtl/mac/rx_port.v rtl/mac/mac_rx.v rtl/mac/async_fifo.v
@@ -112,8 +112,9 @@ echo "d_tail_sweep +case=$out/directed/d_tail_sweep +latency_best +limit=4000000
 echo "d_tail_sweep_transit +case=$out/directed/d_tail_sweep_transit +latency_best +limit=40000000" >> "$out/runs.txt"
 
 # endings in the last two header words, clean and with every tlv fault code, behind one tlv
-# and behind a free slot: outcome and frame checked, each frame's latency after its last
-# header word in the log; the backlog cases stall the output with long frames ahead
+# and behind a free slot: outcome and frame checked, and each frame's latency after its last
+# header word must equal its form's count; the backlog cases stall the output with long
+# frames ahead and only list the latencies
 echo "d_end_forms +case=$out/directed/d_end_forms +latency_list +limit=40000000" >> "$out/runs.txt"
 echo "d_end_forms_transit +case=$out/directed/d_end_forms_transit +latency_list +limit=40000000" >> "$out/runs.txt"
 echo "d_end_forms_backlog_stall +case=$out/directed/d_end_forms_backlog +stall=75 +latency_list +limit=40000000" \
@@ -179,16 +180,6 @@ for folder in $cases; do
         echo "case_${name}_stall +case=$folder +stall=30 +lookup_delay=7" >> "$out/runs.txt"
     fi
 done
-
-# The latency sweep of the last two header words fails on the walk's late end
-# (known issues), so it runs only from its pending bench, tb/unit/egress_tail.
-pending_runs="^(d_tail_sweep|d_tail_sweep_transit) "
-if [ -n "${PENDING_RUNS:-}" ]; then
-    grep -E "$pending_runs" "$out/runs.txt" > "$out/runs.selected"
-else
-    grep -v -E "$pending_runs" "$out/runs.txt" > "$out/runs.selected"
-fi
-mv "$out/runs.selected" "$out/runs.txt"
 
 export out limit_seconds command queue_command start_command
 xargs -P "$jobs" -L 1 sh -c '
