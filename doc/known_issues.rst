@@ -59,7 +59,9 @@ Open
        planted run. The egress round grows from 150 to
        174 flushes, and the counter bound from 152 to 177 cycles. The restructured
        counters of b2e7ef9 give 3,911 LUT4 in ``make size``, 11.3% below the
-       base of 4,411.
+       base of 4,411. Since the size rule is taken on logic cells with both RTLs
+       through this tree's flow, the counters give 4,926 against 7,093 cells
+       (-30.6%) on the release 2.2 tree.
    * - Longest wait of a hop delay sample
      - A sample must be picked within 9 ``clk_proc`` cycles of its change, before
        its port's next frame can end at the shortest spacing. The wait is proved:
@@ -183,19 +185,20 @@ Open
        LUTs), which was not changed, and the spread between seeds is about 17 MHz,
        so another seed can still fall below the bar. The full device was not placed
        again with the change.
-   * - Arrival queue head in block RAM, not reviewed
+   * - Arrival queue head in block RAM
      - Each arrival queue holds its head in the output register of its block RAMs
        and the entry behind it in their read latch (microarchitecture manual,
        section Time unit), in place of four prefetch slots in distributed RAM. The
        synthesized time unit falls from 4,431 to 3,838 logic cells after packing
        (78 TRELLIS_DPR16X4 and 123 LUT4 fewer) and from 3,535 to 3,493 flip-flops,
        and ``flow/ooc_time.sh`` gives 181.75, 171.91 and 171.70 MHz on seeds 1 to 3,
-       seed 3 on a queue's read enable (six LUTs from ``fetch_ptr``). The change
-       has not been through a design review with the specification. The pop from
+       seed 3 on a queue's read enable (six LUTs from ``fetch_ptr``). A fresh review
+       found three text faults, answered (design review, section Time counter and
+       arrival queue review). The pop from
        the chip transmit MAC now reaches the RAMs' read and output enables, and the
        head leaves the RAM's output register for that MAC, two paths that cross
        the device and that the unit's out-of-context run does not time, because
-       they end at its ports. The full device was not placed with the change. The
+       they end at its ports. The
        behaviour of the output enable in 36-bit mode is taken from the DP16KD
        model of the testbenches and was not tried on a device.
    * - Rewriter out of context
