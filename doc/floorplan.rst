@@ -18,6 +18,12 @@ Regions
 pins to 126 at the right) and rows (y, from 0 at the top to 95). The EBRs are in
 four rows, at y = 22, 46, 70 and 82, each with 52 blocks.
 
+Release 2.2 applies only the lookup's box, the six SID boxes and the time counter's
+box of the table below. With the side regions and the MAC halves as well, the
+static placer's strict legalisation did not end on any of the four seeds of the
+release 2.2 netlist (65,352 logic cells), and without them it ends (run Y). The
+other regions stay in ``flow/floorplan.py`` and are filtered out there.
+
 =============  ==============  ====================================================
 Region         Tiles (x, y)    Logic
 =============  ==============  ====================================================

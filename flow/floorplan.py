@@ -88,6 +88,14 @@ RULES += [(r"u_time\.u_core\.u_counter\.", "time_counter")]
 RULES += [(r"u_lookup\.u_(slot|sid)_ram\.", None)]
 RULES += [(r"u_lookup\.", "lookup", ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"))]
 
+# At 65,000 logic cells only the lookup's box, the SID boxes and the time counter's
+# box are kept. With the side regions and the MAC halves as well, the static placer's
+# strict legalisation did not end on any seed of the release 2.2 netlist, and
+# without them it ends (run Y).
+KEPT = {"lookup", "time_counter"} | {"sid_%d" % port for port in range(6)}
+REGIONS = [region for region in REGIONS if region[0] in KEPT]
+RULES = [rule for rule in RULES if rule[1] is None or rule[1] in KEPT]
+
 # cell types the placer moves; I/O cells are fixed by the pin constraints
 MOVABLE = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
 

@@ -28,14 +28,16 @@ OUTLINE = (255, 255, 255)
 
 
 def floorplan_regions():
-    """the REGIONS literal of flow/floorplan.py, or of the file that FLOORPLAN names,
-    read without running it"""
+    """REGIONS of flow/floorplan.py, or of the file that FLOORPLAN names, after its
+    top-level assignments, without the calls that need nextpnr's context"""
     path = os.environ.get("FLOORPLAN") or os.path.join(os.path.dirname(os.path.abspath(__file__)), "floorplan.py")
     tree = ast.parse(open(path).read())
-    for node in tree.body:
-        if isinstance(node, ast.Assign) and getattr(node.targets[0], "id", "") == "REGIONS":
-            return ast.literal_eval(node.value)
-    sys.exit("placement_png: no REGIONS in %s" % path)
+    body = [node for node in tree.body if not isinstance(node, ast.Expr)]
+    namespace = {}
+    exec(compile(ast.Module(body=body, type_ignores=[]), path, "exec"), namespace)
+    if "REGIONS" not in namespace:
+        sys.exit("placement_png: no REGIONS in %s" % path)
+    return namespace["REGIONS"]
 
 
 def png(width, height, pixels):

@@ -183,8 +183,8 @@ def test_stage_current_needs_stamp_and_outputs(tmp_path):
 
 def test_heatmap_locates_overuse(tmp_path):
     grid = [[0] * 97 for _ in range(128)]
-    grid[90][60] = 12
-    grid[91][61] = 3
+    grid[60][50] = 12
+    grid[61][51] = 3
     path = tmp_path / "iteration_congestion_by_coordinate_9.csv"
     path.write_text("".join(",".join(map(str, column)) + ",\n" for column in grid))
     nets = tmp_path / "iteration_congestion_by_net_9.csv"
@@ -192,8 +192,8 @@ def test_heatmap_locates_overuse(tmp_path):
     code, output = run("heatmap.py", path, "--nets", nets, "--png", tmp_path / "heat.png")
     assert code == 0, output
     assert "15 overused wires" in output
-    assert "region chip_bottom      15" in output
-    assert "worst tiles (90, 60) 12" in output
+    assert "region lookup           15" in output
+    assert "worst tiles (60, 50) 12" in output
     assert "unit u_lookup" in output and "unit g_port[*].u_egress" in output
 
 
