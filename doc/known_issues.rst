@@ -125,6 +125,30 @@ Open
        against 69,982 in release 1.2, so the MAC halves need room that lets the
        MACs spread, and the lookup's box keeps the overuse that decides which
        seeds converge.
+   * - Place and route of release 2.2
+     - No seed of release 2.2 is placed and routed, so ``clk_tx`` and the other
+       clocks are not met. The image packs into 65,352 of 83,640 logic cells
+       (78.1 %, against 74,933 in release 2.1 and 69,982 in release 1.2), but with
+       the floorplan of release 2.1 the static placer's strict legalisation did not
+       end on any of the four seeds of the release run (dfb2721), nor on any of the
+       netlists between the two releases (run Y). Three attempts: the logic cells
+       taken out (short arithmetic in LUTs, unread carry outs, the counters and the
+       arrival queues in block RAM); floorplans that keep the carry chains,
+       distributed RAMs and flip-flops of the rewriters and counters out of the MAC
+       halves, MAC halves of 34 columns, and HeAP in place of the static placer;
+       and the floorplan of centre boxes only (5897193, run Z), which placed seed 1
+       alone, with router2's overuse growing. HeAP names the cells it cannot place:
+       a LUT packed with a transmit MAC flip-flop of asynchronous set, a feed-in
+       carry cell and a distributed RAM of the time unit. nextpnr-ecp5 lets the
+       flip-flops of one tile share their clock and set/reset, and its legaliser
+       moves only cells outside clusters, so a region that mixes clocks and reset
+       kinds can hold no legal site for a clustered cell. The best figures remain
+       release 2.1's, ``clk_tx`` 107.97 and 110.83 MHz on seeds 1 and 23. Not
+       tried: one reset kind across the MACs and their neighbours, per-port MAC
+       boxes sized from the release 2.2 figures, and HeAP with a longer cell
+       placement timeout. The counters' (clock, set/reset) groups with fewer than 8
+       flip-flops grew from 43 to 161 with the reset fixes of the counter block RAM
+       review, which may add to it.
    * - Transmit MAC consume cone
      - The loop from ``consume`` back to itself is one LUT, but the cone into
        ``consume`` and ``consume_data`` is five LUT levels out of context, where the
@@ -229,7 +253,10 @@ Open
        the second start at the last byte (commit fbd15a0) the script gives 103.98,
        103.21 and 106.12 MHz, and every seed fails on the path from the pair
        register through the decoders and moves into the walk memory's write data
-       (10, 9 and 8 LUT levels, 7.42, 7.67 and 6.79 ns of route).
+       (10, 9 and 8 LUT levels, 7.42, 7.67 and 6.79 ns of route). With the short
+       arithmetic map in the rewriter as well, the release 2.2 tree (dfb2721) gives
+       110.49, 111.71 and 110.20 MHz, every seed above the script's bar by 0.20 to
+       1.71 MHz (``runs/ooc-2.2``).
    * - Latency of a header that ends in a short TLV
      - The walk now decides the last two header words at the first step on the last
        pair (microarchitecture, section End of the TLV walk), so every insert,

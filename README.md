@@ -88,50 +88,42 @@ the output ends with a summary of the three streams.
 
 Each figure names the run or commit that made it. `doc/known_issues.rst` gives every
 open item with its reason, and `doc/design_review.rst` the review findings and what
-covers each. The tree is release 2.1 (`VERSION` 0x00020001): transit mode built on
-release 1.2, with the lookup's SID table held at its entry, MAC halves of 30 columns
-in the floorplan, the PHY start level of 6 words, a copy of the time bus register for
-each side, the holdover flag on a discipline disable and the start from the flash by
-dual boot. `runs/release-2.1/` records `make all-results` on commit 44f1ff8 from a
-clean checkout with an empty `build/` and an empty HOME. Release 2.1 is not closed:
-`clk_tx` is not met in the full device, so no bitstream of it exists. Release 1.2
-(commit bc75328, `VERSION` 0x00010002) is the golden image, and `runs/release-1.2/`
-records its run.
+covers each. The tree is release 2.2 (`VERSION` 0x00020002): release 2.1 with fewer
+logic cells for the same function (short arithmetic in LUTs, unread carry outs left
+unconnected, the counters' link statistics in block RAM, the arrival queues' heads
+in block RAM), the transmit MAC's consume loop through one LUT, the time counter's
+enables from its carry chain, and the walk's end decided at its first step on the
+last pair. `runs/release-2.2/` records `make all-results` on commit dfb2721 from a
+clean checkout with an empty `build/` and an empty HOME. Release 2.2 is not closed:
+no placement of it exists. With the floorplan of release 2.1 the static placer's strict
+legalisation did not end on any of the four seeds of the release run, and with the
+floorplan reduced to the centre boxes (commit 5897193, run Z) it ended on seed 1 only,
+whose routing was still far from converging when this was written (run Y). Release 1.2 (commit bc75328, `VERSION` 0x00010002) is the
+golden image, and `runs/release-1.2/` records its run. `runs/release-2.1/` records
+release 2.1.
 
-### Release 2.1, met
+### Release 2.2, met
 
 | Item | Figure | Where |
 |---|---|---|
-| Top-level testbench against the model | 49 of 49 CI cases pass, the transit cases among them and every release 1.2 case with `TRANSIT_CTRL` at zero | `make tb`, release 2.1 run |
-| Line rate with transit mode | `rate_transit`: no frame missing, egress latency at most 2,490 ns, departure stamps within 1 ps, arrival stamps within 2.006 ns, 15,748 frames through the length decoder and 15,748 hop delay words against the model with no error | `make long`, release 2.1 run |
-| Line rate at the clock-offset extremes | egress latency at most 2,490 and 2,491 ns, ingress 738 and 547 ns, stamps within 3.999 and 6.005 ns, least gap 11 | `make long`, release 2.1 run |
-| Latency of headers that end in a short TLV | `rate_tail` (last TLVs 1 to 8 bytes before header ends 246, 250 and 254, all six ports at full rate): egress latency at most 2,542 ns; the budget on the worst form derived, a fault in the last bytes, 2,971 ns against 3 us (specification, section Latency budget) | `make long`, release 2.1 run |
-| Undisciplined stamps | a discipline disable while locked or acquiring sets the holdover flag; case `disable` (`tb/unit/time_disable`) failed on the RTL before and passes | `make unit`, release 2.1 run |
-| Hop delay sample wait | simulation check in `counter_delay` on in every run, with a planted slower pick that it stops; k-induction proof of at most 9 cycles (`tb/unit/delay_blocks/prove.sh`, outside CI) | `make unit`, release 2.1 run |
-| Size, a tenth at most | rewriter 3,482 against 3,191 LUT4 (+9.1%), counters 4,851 against 4,411 (+10.0%) | `make size`, `runs/release-2.1/size.md` |
-| Size, counters restructured after release 2.1 | counters 3,912 LUT4 against the base of 4,411 (-11.3%, 4,851 in release 2.1), 5,201 logic cells out of context against 8,040, at 89.17 and 88.87 MHz (83) with the reset fixes; packed image 72,080 logic cells (86.2%) against 74,933, 176 DP16KD, before the reset fixes | `make size` and `flow/ooc_counters.sh` with the reset fixes (`runs/counters-reset`), `make pack` on b2e7ef9 (`runs/counters-ebr`) |
-| Same pins and clocks | the 324 pin, I/O standard and clock lines equal those of bc75328 | `make pins`, release 2.1 run |
-| Golden bitstream | rebuilt from bc75328 by its own flow in the clean clone with the recorded SHA-256 | golden step of `make flash`, release 2.1 run |
-| Flash image | assembled and decoded with the golden bitstream and the routed seed 1 of the release run, packed by hand: operational image at 0x000000 in 28 of 64 sectors, golden at 0x800000, jump command at 0xFFFF00, multi-boot clear in both | `flow/flash_image.py`, `scripts/check_flash.py`, `runs/release-2.1` |
-| Clock crossings and half-cycle path, routed | seeds 1 and 23: 2,196 crossings, none unsynchronized, worst timed data crossing 5.10 and 4.66 ns; 6 half-cycle paths, worst 2.20 and 2.35 ns against 3.3 ns (run by hand, because `flow/pnr.sh` runs them only on a passing seed) | `runs/release-2.1` |
-| Holdover | 2.850, 6.410 and -6.413 ns after 1 s against 45.6 ns; lock 536.85 ms after the reference returns | `make holdover`, release 2.1 run |
-| Line coverage | 3,333 of 3,524 lines, 94.6% against 90% | `make coverage`, release 2.1 run |
-| Netlist smoke test | the smoke case passes on the synthesized netlist, and the block RAM check holds the new slot and SID tables | `make netlist-smoke`, release 2.1 run |
-| Four-state run after reset | no unknown on the watched outputs, and a forced unknown is caught | `make fourstate`, release 2.1 run |
-| Planted faults | 11 of 11 active rows caught | `make faults`, release 2.1 run |
-| Out-of-context timing, changed units | lookup 115.23, 99.98 and 101.91 MHz (83); rewriter 110.18, 112.50 and 109.79 MHz (83, and the script's 110 missed by seed 3); PHY transmit port 199.40 and 213.90 MHz (167); counters unchanged in synthesis | `runs/ooc-lookup`, `flow/ooc_rewriter.sh`, `flow/ooc_mac.sh` |
-| CI | `.ci/run` on a clean clone of 838b80f with an empty HOME: 890 s in all beside the release run, every step passed | commit 838b80f |
-
-### Release 2.1, open
+| Logic cells | 65,352 of 83,640 after pack (78.1 %) against 74,933 (89.6 %) in release 2.1 and 69,982 in release 1.2; carry chains 1,146 -> 409, the packer's feed cells 4,598 -> 1,086, distributed RAM cells 5,796 -> 4,392 | `flow/cell_account.py`, `runs/cells-2.2` (dfb2721) and `runs/cells-2.1` |
+| Size, a tenth at most | on logic cells (LUT4 + 2 x CCU2C + 6 x DPR16X4) with both RTLs through this flow: rewriter 4,790 against 4,467 (+7.2 %), counters 4,926 against 7,093 (-30.6 %, restructured); LUT4 alone against release 1.2 by its own flow, on record only: 3,770 against 3,191 (+18.1 %) and 3,932 against 4,411 | `make size` on 49b3907 (the RTL of dfb2721), `runs/size-cells` |
+| Walk's late end | `d_tail_sweep` and `d_tail_sweep_transit` pass at 9 cycles after the last header word (12 in release 2.1) and run in `make unit`; forms that need a second or third step on the last pair leave 1 or 2 cycles later, 2,923 ns on the latency budget | `tb/unit/egress/run.sh`, design review rows E2, E3 and W1 to W5 |
+| Counters | the link statistics in two block RAMs with one adder each, flushed counter by counter; every count and host read as before, read-inclusion bounds of 102 and 71 cycles; a fresh review's B1 and B2 (counts lost at a `clk_proc` reset) fixed with their cases; the specification bench `tb/unit/counters_spec` passes on seeds 1 and 2 | `make unit`, `runs/counters-ebr`, `runs/counters-reset` |
+| Transmit MAC consume loop | one LUT from `consume` back to itself, proven equal to the former `mac_tx` at its outputs for both link types with `flush` covering `rst`, in every `make unit` | `tb/unit/mac/prove_equiv.sh`, design review M1 and M2 |
+| Test command | every step passes: lint, pytest, pins, docs, unit 454 s, tb 49 of 49 cases, pack, faults 11 of 11 caught; 739 s beside other runs | `make test` on 49b3907 |
+| Out-of-context timing, changed units | rewriter 110.49, 111.71 and 110.20 MHz (script bar 110, 83 required); counters 89.45 and 90.67 MHz (83); time unit 185.56, 186.0 and 176.6 MHz (167); transmit ports 217.06 (PHY) and 194.40 MHz (chip), receive ports 197.75 and 214.32 MHz, ingress lane 205.38 MHz (167) | `runs/ooc-2.2` (dfb2721) |
+| Test command, release run | every step passes: lint, pytest, pins, docs, unit 698 s, tb 49 of 49 cases, pack, faults 11 of 11 caught | `make all-results` on dfb2721, `runs/release-2.2` |
+| Holdover | 100 ppm, -100 ppm and 37.3 ppm pass, -6.413 ns after 1 s at 37.3 ppm against 45.6 ns; lock 536.85 ms after the reference returns | `make holdover`, release run |
+| Line coverage | 3,355 of 3,537 lines, 94.9 % against 90 % | `make coverage`, release run |
+### Release 2.2, open
 
 | Item | State |
 |---|---|
-| Timing in the full device | seeds 1 and 23 of the release run route with router2 converging but reach `clk_tx` 107.97 and 110.83 MHz against 125 MHz, on port 3's chip transmit MAC spread over its MAC half; every other clock and hold met (`clk_proc` 72.01 and 79.62, worst receive clock 133.26 and 129.40, `spi_sck` 116.69 and 102.21 MHz); seeds 11 and 57 diverge. Three structural changes of run X (SID table at the entry, MAC halves of 30 columns, time bus copies) and a fourth that made it worse are given in the known issues with their best figures |
-| Bitstream and `make flash` | `flow/pnr.sh` packs no bitstream without a passing seed, so `make flash` stops after the golden step; the image was assembled by hand on a routed bitstream that misses `clk_tx` |
+| Timing in the full device | not met, no seed placed and routed. Release run on dfb2721: strict legalisation of the static placer did not end on seeds 1, 11, 23 and 57 (stopped by hand after about 28 minutes). Run Z on 5897193 (centre boxes only): seeds 11, 23 and 57 stopped with no legal placement, seed 1 placed and router2's overuse grew (4,807 wires at iteration 20). Best figures remain those of release 2.1, `clk_tx` 107.97 and 110.83 MHz (known issues, Place and route of release 2.2) |
+| Bitstream and `make flash` | no operational bitstream, so `make flash` stops after the golden step |
+| Long runs | `make long` of the release run had not ended when this was written; the long runs of release 2.1 are in `runs/release-2.1` |
 | Start from the flash | dual boot from address 0 with the golden image at 0x800000 behind the factory jump command (transit mode specification, section Flash image and upgrade); the fallback, the reload time (6.4 s, up to 34.0 s behind a blank slot, computed) and the board wiring are untried on a device |
-| Walk's late end | fixed after the release on commit 60f6a62: the walk decides the last two header words at its first step on the last pair, so `d_tail_sweep` and `d_tail_sweep_transit` pass at 9 cycles (12 in release 2.1) and run in `make unit`; since commit fbd15a0 a TLV or PadN that stops one byte short of the header end is decided at that step too; forms that need a second or third step there leave up to 2 cycles late, 2,923 ns on the budget; rewriter out of context 103.98, 103.21 and 106.12 MHz on commit fbd15a0, above 83 MHz but below the script's 110 on all three seeds; `make size` on commit fbd15a0 gives the rewriter 3,405 against 3,191 LUT4 (+6.7 %, within the tenth; 3,550 on commit f20c693); `make long` not run on this tree |
-| Time unit out of context | met on seeds 1 to 9 since 8985683: 180.93, 171.88 and 182.65 MHz on seeds 1 to 3 against 167 MHz, seed 8 lowest at 168.52 MHz on `time_core`'s load selection (`runs/ooc-time`); the full device was not placed again |
-| Arrival queue head in block RAM | the queues hold no entry outside their block RAMs since 3d0ce94 (593 logic cells fewer in the time unit out of context); the change has not been reviewed with the specification and the full device was not placed with it (known issues) |
 | One entry per SID | an entry holds one SID, which release 1.2 did not require; two SIDs at one entry serve the last written (transit mode specification, section Enabling) |
 | Interface timing | the RXC clock insertion (3 ns) and the DELAYF and DELAYG tap delays (25 ps) are assumed (`doc/timing_budgets.rst`) |
 
@@ -226,7 +218,10 @@ the walk's end, with `TRANSIT_CTRL` at zero (rewriter unit testbench, run
 | release 2.0 | afedaaa, clean clone (and 405008b) | none | none | none | 0 of 4 placed (405008b: 0 of 2 routed) |
 | X | 2d6873e to 3e1e5ed, thirteen floorplans placed, six on several seeds | 108.15 to 124.19 | 70.32 to 75.58 | 128.75 to 143.78 | 3 of 20 |
 | release 2.1 | 44f1ff8, clean clone | 107.97 and 110.83 | 72.01 and 79.62 | 133.26 and 129.40 | 2 of 4 |
+| Y | dfb2721 and the netlists before it, six floorplans, two placers | none | none | none | 4 of 24 placed, none converged |
+| release 2.2 | dfb2721, clean clone | none | none | none | 0 of 4 placed |
+| Z | 5897193 (centre boxes only) | none | none | none | 1 of 4 placed, routing not converged when written |
 
 Targets: clk_tx and every receive clock 125 MHz, clk_proc 62.5 MHz, spi_sck 25 MHz.
-Records are in `runs/pnr-a` to `runs/pnr-x` and `runs/release-1.0` to
-`runs/release-2.1`. Run S was stopped during placement and has no figures.
+Records are in `runs/pnr-a` to `runs/pnr-y` (run Z is in `runs/pnr-y`) and
+`runs/release-1.0` to `runs/release-2.2`. Run S was stopped during placement and has no figures.

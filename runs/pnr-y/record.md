@@ -31,6 +31,12 @@ enables (9a99296): 71,572 logic cells after pack against 74,933.
 | x1 | carry chains and distributed RAMs of the units without a rule held to columns 31 to 95 | static | 1, 2 | not ended after 12 min |
 | x1 | as above, and the rewriters' and counters' flip-flops held there too | static | 1, 2 | not ended after 15 min |
 | x1 | as above | HeAP | 1, 2 | no legal bel for a distributed RAM cell of the arrival queue of port 3 (`u_time.u_arrival.g_port[3].u_queue.ahead`) |
+| 264162a (every unit mapped, 68,532 cells) | release | static | 1 | not ended after 34 min |
+| 264162a | release | HeAP | 1 | no legal bel for a feed-in carry cell after 10,001 tries |
+| dfb2721 (release 2.2, 65,352 cells) | release, with the rewriters' and counters' flip-flops held to columns 31 to 95 | static | 1 | not ended after 18 min |
+| dfb2721 | release | static | 1, 11, 23, 57 | the release run: not ended after about 28 min, stopped by hand |
+| dfb2721 | lookup, SID and time counter boxes only | static | 1 | ended; router2 overuse 4,397 wires at iteration 17 and 9,125 at 27, growing |
+| dfb2721 | no floorplan | static | 1 | ended; stopped in annealing to free the core |
 
 ## Reading
 
@@ -46,3 +52,22 @@ unit. Release 2.1 ended on all four of its seeds, but seed 2 of the same netlist
 does not, so the stop is a matter of where the spreading leaves each clock's cells,
 and fewer cells alone do not remove it. What each change did to the cluster and
 control-set mix was not measured cell by cell.
+
+## Run Z
+
+Commit 5897193 keeps only the lookup's, SID and time counter boxes, the one
+floorplan that ended legalisation on the release 2.2 netlist. `make pnr-seeds` on
+it (the release 2.2 netlist, same RTL):
+
+| Seed | Result |
+|---|---|
+| 1 | placed; router2 at 4,807 overused wires at iteration 20, growing, not ended when this record was written |
+| 11, 23, 57 | "Unable to find legal placement for all cells, design is probably at utilisation limit" from the static placer's legaliser |
+
+So fewer logic cells (65,352 against 74,933) did not make the image place: the
+floorplan that placed release 2.1 no longer legalises, and the centre boxes alone
+place one seed in four and leave a routing problem, on a device 78 % full of logic
+cells. What was not tried: resets of one kind across the MACs and their neighbours
+(every transmit MAC flip-flop with an asynchronous reset beside synchronous
+`clk_proc` resets), per-port MAC boxes sized from the 2.2 figures, and HeAP with a
+larger cell placement timeout.

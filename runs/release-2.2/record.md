@@ -1,0 +1,29 @@
+# Release 2.2
+
+`make all-results` on a clean clone of commit dfb2721 (`VERSION` 0x00020002), with an
+empty `build/` and an empty HOME, started at 17:14 on 23 December 2026. Release 2.2
+is not closed: no seed placed, so `flow/pnr.sh` packed no bitstream and `make flash`
+has no operational bitstream. This record was written while the run went on, and
+says which steps had ended.
+
+## Results
+
+| Stream | Step | Result | Figures |
+|---|---|---|---|
+| checks | prerequisites | pass | every tool and Python module found for python3 in the empty HOME |
+| checks | test command | pass | 1,135 s beside the other streams: lint 7 s, pytest 332 s, pins, docs, unit 698 s, tb 1,135 s (49 of 49 cases), pack 17 s, faults 302 s (11 of 11 active rows caught) |
+| checks | holdover | pass | +100 ppm 342 s, -100 ppm 365 s, +37.3 ppm 430 s; at +37.3 ppm -6.413 ns after 1 s of holdover against 45.6 ns, lock 536.850969 ms after the second edge |
+| checks | coverage | pass | 3,355 of 3,537 lines of `rtl/`, 94.9 % (time lowest at 91.1 %); `hop_delay_wrap` and `hop_delay_second` not counted |
+| checks | netlist-smoke, fourstate, size | running when written | |
+| long | all runs | running when written | |
+| pnr | seeds 1, 11, 23, 57 | FAIL | the static placer's strict legalisation of 72,795 cells did not end on any seed; stopped by hand after about 28 minutes (release 2.1 ended it in under 5 minutes on each of its seeds) |
+| pnr | flash | running when written | the golden bitstream is rebuilt from bc75328; no operational bitstream follows |
+
+The image packs into 65,352 logic cells (78.1 %), 41,931 flip-flops and 176 DP16KD
+(`runs/cells-2.2`). Run Y gives the placements tried on this netlist and those
+before it, and run Z the floorplan of centre boxes only.
+
+## Not run or not checked
+
+Nothing was loaded into a device. The crossing list and the half-cycle check need a
+routed seed and did not run.
