@@ -98,8 +98,8 @@ clean checkout with an empty `build/` and an empty HOME. Release 2.2 is not clos
 no placement of it exists. With the floorplan of release 2.1 the static placer's strict
 legalisation did not end on any of the four seeds of the release run, and with the
 floorplan reduced to the centre boxes (commit 5897193, run Z) it ended on seed 1 only,
-whose routing was still far from converging when this was written (run Y). Release 1.2 (commit bc75328, `VERSION` 0x00010002) is the
-golden image, and `runs/release-1.2/` records its run. `runs/release-2.1/` records
+whose routing was still far from converging when this was written (runs Y and Z in
+`runs/pnr-y`). Release 1.2 (commit bc75328, `VERSION` 0x00010002) is the golden image, and `runs/release-1.2/` records its run. `runs/release-2.1/` records
 release 2.1.
 
 ### Release 2.2, met
@@ -116,6 +116,7 @@ release 2.1.
 | Test command, release run | every step passes: lint, pytest, pins, docs, unit 698 s, tb 49 of 49 cases, pack, faults 11 of 11 caught | `make all-results` on dfb2721, `runs/release-2.2` |
 | Holdover | 100 ppm, -100 ppm and 37.3 ppm pass, -6.413 ns after 1 s at 37.3 ppm against 45.6 ns; lock 536.85 ms after the reference returns | `make holdover`, release run |
 | Line coverage | 3,355 of 3,537 lines, 94.9 % against 90 % | `make coverage`, release run |
+
 ### Release 2.2, open
 
 | Item | State |

@@ -26,4 +26,5 @@ before it, and run Z the floorplan of centre boxes only.
 ## Not run or not checked
 
 Nothing was loaded into a device. The crossing list and the half-cycle check need a
-routed seed and did not run.
+routed seed and did not run. No placement picture is kept, because no run of this
+netlist wrote a placed netlist.
