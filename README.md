@@ -116,6 +116,9 @@ release 2.1.
 | Test command, release run | every step passes: lint, pytest, pins, docs, unit 698 s, tb 49 of 49 cases, pack, faults 11 of 11 caught | `make all-results` on dfb2721, `runs/release-2.2` |
 | Holdover | 100 ppm, -100 ppm and 37.3 ppm pass, -6.413 ns after 1 s at 37.3 ppm against 45.6 ns; lock 536.85 ms after the reference returns | `make holdover`, release run |
 | Line coverage | 3,355 of 3,537 lines, 94.9 % against 90 % | `make coverage`, release run |
+| Netlist smoke test and four-state run | both pass | `make netlist-smoke`, `make fourstate`, release run |
+| Golden bitstream | rebuilt from bc75328 by its own flow in the clean clone and accepted against the recorded SHA-256 | golden step of `make flash`, release run |
+| CI | `.ci/run` on a clean clone of cf8419b with an empty HOME: 16 min 53 s, every step of the test command passed | commit cf8419b |
 
 ### Release 2.2, open
 

@@ -14,10 +14,12 @@ says which steps had ended.
 | checks | test command | pass | 1,135 s beside the other streams: lint 7 s, pytest 332 s, pins, docs, unit 698 s, tb 1,135 s (49 of 49 cases), pack 17 s, faults 302 s (11 of 11 active rows caught) |
 | checks | holdover | pass | +100 ppm 342 s, -100 ppm 365 s, +37.3 ppm 430 s; at +37.3 ppm -6.413 ns after 1 s of holdover against 45.6 ns, lock 536.850969 ms after the second edge |
 | checks | coverage | pass | 3,355 of 3,537 lines of `rtl/`, 94.9 % (time lowest at 91.1 %); `hop_delay_wrap` and `hop_delay_second` not counted |
-| checks | netlist-smoke, fourstate, size | running when written | |
+| checks | netlist-smoke | pass | the smoke case passes on the synthesized netlist with the ECP5 cell models |
+| checks | fourstate | pass | no unknown after reset, and the forced unknown is caught |
+| checks | size | pass | on logic cells with both RTLs through this flow: rewriter 4,790 against 4,467 (+7.2 %), counters 4,926 against 7,093 (-30.6 %); LUT4 alone against release 1.2 by its own flow 3,770 against 3,191 (+18.1 %) and 3,932 against 4,411 (-10.9 %), on record only |
 | long | all runs | running when written | |
 | pnr | seeds 1, 11, 23, 57 | FAIL | the static placer's strict legalisation of 72,795 cells did not end on any seed; stopped by hand after about 28 minutes (release 2.1 ended it in under 5 minutes on each of its seeds) |
-| pnr | flash | running when written | the golden bitstream is rebuilt from bc75328; no operational bitstream follows |
+| pnr | flash | FAIL | the golden bitstream rebuilt from bc75328 by its own flow with release 1.2's seed-1 figures (`clk_tx` 130.63, `clk_proc` 78.81 MHz, hold met, crossings and half-cycle pass) and accepted against the recorded digest; then no operational bitstream from seed 1 |
 
 The image packs into 65,352 logic cells (78.1 %), 41,931 flip-flops and 176 DP16KD
 (`runs/cells-2.2`). Run Y gives the placements tried on this netlist and those
