@@ -17,7 +17,11 @@ says which steps had ended.
 | checks | netlist-smoke | pass | the smoke case passes on the synthesized netlist with the ECP5 cell models |
 | checks | fourstate | pass | no unknown after reset, and the forced unknown is caught |
 | checks | size | pass | on logic cells with both RTLs through this flow: rewriter 4,790 against 4,467 (+7.2 %), counters 4,926 against 7,093 (-30.6 %); LUT4 alone against release 1.2 by its own flow 3,770 against 3,191 (+18.1 %) and 3,932 against 4,411 (-10.9 %), on record only |
-| long | all runs | running when written | |
+| long | rate_ppm_fast | pass | egress latency at most 2,490 ns, ingress 738 ns, stamps within 3.999 and 5.993 ns, least gap 11, 1,070 s |
+| long | rate_ppm_slow | pass | egress latency at most 2,491 ns, ingress 547 ns, stamps within 3.999 and 6.005 ns, least gap 11, 1,106 s |
+| long | rate_transit | pass | egress latency at most 2,490 ns, departure stamps within 1 ps, arrival stamps within 2.006 ns; 15,748 frames through the length decoder and 15,748 hop delay words, no error, 1,176 s |
+| long | rate_tail | pass | last TLVs 1 to 8 bytes before header ends 246, 250 and 254 on all six ports: egress latency at most 2,494 ns (2,542 ns in release 2.1), arrival stamps within 2.007 ns, 9,772 frames through the decoder, no error, 935 s |
+| long | live_update_full | running when written | |
 | pnr | seeds 1, 11, 23, 57 | FAIL | the static placer's strict legalisation of 72,795 cells did not end on any seed; stopped by hand after about 28 minutes (release 2.1 ended it in under 5 minutes on each of its seeds) |
 | pnr | flash | FAIL | the golden bitstream rebuilt from bc75328 by its own flow with release 1.2's seed-1 figures (`clk_tx` 130.63, `clk_proc` 78.81 MHz, hold met, crossings and half-cycle pass) and accepted against the recorded digest; then no operational bitstream from seed 1 |
 
