@@ -274,8 +274,8 @@ Open
        limit (specification, section Latency budget). A walk that is behind the
        reader after a stall, while the reader pops its backlog of words, ends
        later by its lag.
-       ``rate_tail`` and the other long runs were not run on this RTL, so its
-       measured 2,542 ns is that of release 2.1.
+       ``rate_tail`` in the release 2.2 run (dfb2721) measured at most 2,494 ns,
+       against 2,542 ns in release 2.1.
        ``make size`` on commit fbd15a0 gives the rewriter 3,405 LUT4 against
        3,191 (+6.7 %, within the tenth), 436 CCU2C, 1,684 flip-flops and 108
        TRELLIS_DPR16X4. On commit f20c693 it gave 3,550 and failed. The growth
