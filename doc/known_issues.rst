@@ -137,7 +137,8 @@ Open
        distributed RAMs and flip-flops of the rewriters and counters out of the MAC
        halves, MAC halves of 34 columns, and HeAP in place of the static placer;
        and the floorplan of centre boxes only (5897193, run Z), which placed seed 1
-       alone, with router2's overuse growing. HeAP names the cells it cannot place:
+       alone, whose routing did not converge (least overuse 4,265 wires, most of
+       it in the lookup's and SID boxes). HeAP names the cells it cannot place:
        a LUT packed with a transmit MAC flip-flop of asynchronous set, a feed-in
        carry cell and a distributed RAM of the time unit. nextpnr-ecp5 lets the
        flip-flops of one tile share their clock and set/reset, and its legaliser

@@ -98,7 +98,7 @@ clean checkout with an empty `build/` and an empty HOME. Release 2.2 is not clos
 no placement of it exists. With the floorplan of release 2.1 the static placer's strict
 legalisation did not end on any of the four seeds of the release run, and with the
 floorplan reduced to the centre boxes (commit 5897193, run Z) it ended on seed 1 only,
-whose routing was still far from converging when this was written (runs Y and Z in
+whose routing did not converge (runs Y and Z in
 `runs/pnr-y`). Release 1.2 (commit bc75328, `VERSION` 0x00010002) is the golden image, and `runs/release-1.2/` records its run. `runs/release-2.1/` records
 release 2.1.
 
@@ -125,7 +125,7 @@ release 2.1.
 
 | Item | State |
 |---|---|
-| Timing in the full device | not met, no seed placed and routed. Release run on dfb2721: strict legalisation of the static placer did not end on seeds 1, 11, 23 and 57 (stopped by hand after about 28 minutes). Run Z on 5897193 (centre boxes only): seeds 11, 23 and 57 stopped with no legal placement, seed 1 placed and router2's overuse grew (4,807 wires at iteration 20). Best figures remain those of release 2.1, `clk_tx` 107.97 and 110.83 MHz (known issues, Place and route of release 2.2) |
+| Timing in the full device | not met, no seed placed and routed. Release run on dfb2721: strict legalisation of the static placer did not end on seeds 1, 11, 23 and 57 (stopped by hand after about 28 minutes). Run Z on 5897193 (centre boxes only): seeds 11, 23 and 57 stopped with no legal placement, seed 1 placed, and router2, least overuse 4,265 wires at iteration 16, was stopped at 13,637 after 4,000 s, most of it in the lookup's and SID boxes. Best figures remain those of release 2.1, `clk_tx` 107.97 and 110.83 MHz (known issues, Place and route of release 2.2) |
 | Bitstream and `make flash` | no operational bitstream, so `make flash` stops after the golden step |
 | Full-load live table update | `live_update_full` of the release run had not ended when this was written; release 2.1's passed (`runs/release-2.1`) |
 | Start from the flash | dual boot from address 0 with the golden image at 0x800000 behind the factory jump command (transit mode specification, section Flash image and upgrade); the fallback, the reload time (6.4 s, up to 34.0 s behind a blank slot, computed) and the board wiring are untried on a device |
@@ -225,7 +225,7 @@ the walk's end, with `TRANSIT_CTRL` at zero (rewriter unit testbench, run
 | release 2.1 | 44f1ff8, clean clone | 107.97 and 110.83 | 72.01 and 79.62 | 133.26 and 129.40 | 2 of 4 |
 | Y | dfb2721 and the netlists before it, six floorplans, two placers | none | none | none | 4 of 24 placed, none converged |
 | release 2.2 | dfb2721, clean clone | none | none | none | 0 of 4 placed |
-| Z | 5897193 (centre boxes only) | none | none | none | 1 of 4 placed, routing not converged when written |
+| Z | 5897193 (centre boxes only) | none | none | none | 1 of 4 placed, not converged |
 
 Targets: clk_tx and every receive clock 125 MHz, clk_proc 62.5 MHz, spi_sck 25 MHz.
 Records are in `runs/pnr-a` to `runs/pnr-y` (run Z is in `runs/pnr-y`) and

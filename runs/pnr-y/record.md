@@ -61,7 +61,7 @@ it (the release 2.2 netlist, same RTL):
 
 | Seed | Result |
 |---|---|
-| 1 | placed; router2 at 4,807 overused wires at iteration 20, growing, not ended when this record was written |
+| 1 | placed; router2 reached its least overuse, 4,265 wires, at iteration 16 and 13,637 at iteration 31, when `flow/pnr.sh` stopped it after 4,000 s (`PNR_TIME_LIMIT`); at the last heatmap 8,880 of the overused wire-tiles lie in the lookup's box and 12,499 in the six SID boxes, of 27,095 in all |
 | 11, 23, 57 | "Unable to find legal placement for all cells, design is probably at utilisation limit" from the static placer's legaliser |
 
 So fewer logic cells (65,352 against 74,933) did not make the image place: the
