@@ -112,7 +112,7 @@ release 2.1.
 | Counters | the link statistics in two block RAMs with one adder each, flushed counter by counter; every count and host read as before, read-inclusion bounds of 102 and 71 cycles; a fresh review's B1 and B2 (counts lost at a `clk_proc` reset) fixed with their cases; the specification bench `tb/unit/counters_spec` passes on seeds 1 and 2 | `make unit`, `runs/counters-ebr`, `runs/counters-reset` |
 | Transmit MAC consume loop | one LUT from `consume` back to itself, proven equal to the former `mac_tx` at its outputs for both link types with `flush` covering `rst`, in every `make unit` | `tb/unit/mac/prove_equiv.sh`, design review M1 and M2 |
 | Test command | every step passes: lint, pytest, pins, docs, unit 454 s, tb 49 of 49 cases, pack, faults 11 of 11 caught; 739 s beside other runs | `make test` on 49b3907 |
-| Out-of-context timing, changed units | rewriter 110.49, 111.71 and 110.20 MHz (script bar 110, 83 required); counters 89.45 and 90.67 MHz (83); time unit 185.56, 186.0 and 176.6 MHz (167); transmit ports 217.06 (PHY) and 194.40 MHz (chip), receive ports 197.75 and 214.32 MHz, ingress lane 205.38 MHz (167) | `runs/ooc-2.2` (dfb2721) |
+| Out-of-context timing, changed units | rewriter 110.49, 111.71 and 110.20 MHz (script bar 110, 83 required); counters 89.45, 90.67 and 91.93 MHz (83); lookup 102.93, 111.53 and 104.48 MHz (83); time unit 185.56, 186.0 and 176.6 MHz (167); transmit ports 217.06 (PHY) and 194.40 MHz (chip), receive ports 197.75 and 214.32 MHz, ingress lane 205.38 MHz (167) | `runs/ooc-2.2` (dfb2721) |
 | Test command, release run | every step passes: lint, pytest, pins, docs, unit 698 s, tb 49 of 49 cases, pack, faults 11 of 11 caught | `make all-results` on dfb2721, `runs/release-2.2` |
 | Holdover | 100 ppm, -100 ppm and 37.3 ppm pass, -6.413 ns after 1 s at 37.3 ppm against 45.6 ns; lock 536.85 ms after the reference returns | `make holdover`, release run |
 | Line coverage | 3,355 of 3,537 lines, 94.9 % against 90 % | `make coverage`, release run |
