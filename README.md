@@ -116,7 +116,7 @@ release 2.1.
 | Test command, release run | every step passes: lint, pytest, pins, docs, unit 698 s, tb 49 of 49 cases, pack, faults 11 of 11 caught | `make all-results` on dfb2721, `runs/release-2.2` |
 | Holdover | 100 ppm, -100 ppm and 37.3 ppm pass, -6.413 ns after 1 s at 37.3 ppm against 45.6 ns; lock 536.85 ms after the reference returns | `make holdover`, release run |
 | Line coverage | 3,355 of 3,537 lines, 94.9 % against 90 % | `make coverage`, release run |
-| Line rate | `rate_ppm_fast` and `rate_ppm_slow`: egress latency at most 2,490 and 2,491 ns, ingress 738 and 547 ns, stamps within 3.999 and 6.005 ns, least gap 11; `rate_transit`: 15,748 frames through the length decoder and 15,748 hop delay words without error, egress latency at most 2,490 ns; `rate_tail`: egress latency at most 2,494 ns against 2,542 ns in release 2.1 | `make long`, release run |
+| Line rate | `rate_ppm_fast` and `rate_ppm_slow`: egress latency at most 2,490 and 2,491 ns, ingress 738 and 547 ns, stamps within 3.999 and 6.005 ns, least gap 11; `rate_transit`: 15,748 frames through the length decoder and 15,748 hop delay words without error, egress latency at most 2,490 ns; `rate_tail`: egress latency at most 2,494 ns against 2,542 ns in release 2.1; `live_update_full`: 4,096 SIDs, then removals and additions at full load, egress latency at most 1,657 ns, no frame missing or wrong | `make long`, release run |
 | Netlist smoke test and four-state run | both pass | `make netlist-smoke`, `make fourstate`, release run |
 | Golden bitstream | rebuilt from bc75328 by its own flow in the clean clone and accepted against the recorded SHA-256 | golden step of `make flash`, release run |
 | CI | `.ci/run` on a clean clone of cf8419b with an empty HOME: 16 min 53 s, every step of the test command passed | commit cf8419b |
@@ -127,7 +127,6 @@ release 2.1.
 |---|---|
 | Timing in the full device | not met, no seed placed and routed. Release run on dfb2721: strict legalisation of the static placer did not end on seeds 1, 11, 23 and 57 (stopped by hand after about 28 minutes). Run Z on 5897193 (centre boxes only): seeds 11, 23 and 57 stopped with no legal placement, seed 1 placed, and router2, least overuse 4,265 wires at iteration 16, was stopped at 13,637 after 4,000 s, most of it in the lookup's and SID boxes. Best figures remain those of release 2.1, `clk_tx` 107.97 and 110.83 MHz (known issues, Place and route of release 2.2) |
 | Bitstream and `make flash` | no operational bitstream, so `make flash` stops after the golden step |
-| Full-load live table update | `live_update_full` of the release run had not ended when this was written; release 2.1's passed (`runs/release-2.1`) |
 | Start from the flash | dual boot from address 0 with the golden image at 0x800000 behind the factory jump command (transit mode specification, section Flash image and upgrade); the fallback, the reload time (6.4 s, up to 34.0 s behind a blank slot, computed) and the board wiring are untried on a device |
 | One entry per SID | an entry holds one SID, which release 1.2 did not require; two SIDs at one entry serve the last written (transit mode specification, section Enabling) |
 | Interface timing | the RXC clock insertion (3 ns) and the DELAYF and DELAYG tap delays (25 ps) are assumed (`doc/timing_budgets.rst`) |

@@ -3,8 +3,13 @@
 `make all-results` on a clean clone of commit dfb2721 (`VERSION` 0x00020002), with an
 empty `build/` and an empty HOME, started at 17:14 on 23 December 2026. Release 2.2
 is not closed: no seed placed, so `flow/pnr.sh` packed no bitstream and `make flash`
-has no operational bitstream. This record was written while the run went on, and
-says which steps had ended.
+has no operational bitstream. Every other release check passes.
+
+    pnr      FAIL   3421 s
+    long     pass   7362 s
+    checks   pass   4906 s
+
+The pnr stream's four seeds were stopped by hand, which ended that stream early.
 
 ## Results
 
@@ -21,7 +26,7 @@ says which steps had ended.
 | long | rate_ppm_slow | pass | egress latency at most 2,491 ns, ingress 547 ns, stamps within 3.999 and 6.005 ns, least gap 11, 1,106 s |
 | long | rate_transit | pass | egress latency at most 2,490 ns, departure stamps within 1 ps, arrival stamps within 2.006 ns; 15,748 frames through the length decoder and 15,748 hop delay words, no error, 1,176 s |
 | long | rate_tail | pass | last TLVs 1 to 8 bytes before header ends 246, 250 and 254 on all six ports: egress latency at most 2,494 ns (2,542 ns in release 2.1), arrival stamps within 2.007 ns, 9,772 frames through the decoder, no error, 935 s |
-| long | live_update_full | running when written | |
+| long | live_update_full | pass | 4,096 SIDs on the SID table, then removals and additions at full load: 166 to 188 frames a link, no frame missing or wrong, egress latency at most 1,657 ns, stamps within 3.999 ns, 7,011 s |
 | pnr | seeds 1, 11, 23, 57 | FAIL | the static placer's strict legalisation of 72,795 cells did not end on any seed; stopped by hand after about 28 minutes (release 2.1 ended it in under 5 minutes on each of its seeds) |
 | pnr | flash | FAIL | the golden bitstream rebuilt from bc75328 by its own flow with release 1.2's seed-1 figures (`clk_tx` 130.63, `clk_proc` 78.81 MHz, hold met, crossings and half-cycle pass) and accepted against the recorded digest; then no operational bitstream from seed 1 |
 
