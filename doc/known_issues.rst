@@ -519,10 +519,10 @@ Open
        bitstream of the recorded digest with a small counter design in the
        operational slot (run flash B).
    * - Latency behind an insertion point
-     - Release 1 takes the 3 us limit on the first byte of a frame. Bytes behind an
-       insertion point leave G byte times later, so an insert behind a header that
-       ends at 254 budgets 3,083 ns for them and an append 3,019 ns. Found by
-       reasoning in the transit mode review, no case.
+     - Release 1 takes the 3 us limit on the first byte of a frame. The latency of
+       a byte behind an insertion point exceeds that of the frame's first byte by G
+       byte times, up to 1,344 ns (G = 168). Found by reasoning in the transit mode
+       review, no case.
    * - Size against the estimates
      - The counters (5,197 logic cells out of context, run ``counters-ebr``) and
        the time unit (about 3,200) are larger than the requirements' estimates of

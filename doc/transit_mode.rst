@@ -321,15 +321,11 @@ cycles later when the walk needs a third step there (specification, section Late
 budget, 2,923 ns). ``rate_tail`` sends such headers.
 
 The 3 us limit is taken on a frame's first byte, as in release 1 (specification,
-section Latency budget), and a fill leaves that byte's latency unchanged. A byte
-behind an insertion point leaves G bytes later than the bytes in front of it. The
-cut keeps E + G within 256 whenever N is above zero, so such a byte waits no longer
-than the first byte of a header that ends at the window's edge. With N of zero, and
-for an append, E + G can reach 278 and 270, and bytes behind the insertion point
-then take up to 3,083 and 3,019 ns with the pipeline and backlog terms, over the
-limit as in release 1 (known issues). With N
-above zero the emitter also writes at most 65 words before it reaches the words
-behind the header, so the input queue's bound of 72 words holds.
+section Latency budget), and a fill leaves that byte's latency unchanged. The
+latency of a byte behind an insertion point exceeds that of the frame's first byte
+by G byte times, up to 1,344 ns (G = 168). With N above zero the emitter also
+writes at most 65 words before it reaches the words behind the header, so the input
+queue's bound of 72 words holds.
 
 Hop delay
 ---------
