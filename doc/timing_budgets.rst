@@ -182,7 +182,7 @@ Term                                                   Value            Source
 =====================================================  ===============  ========
 sampling period, ``clk_tx``                            8 ns             spec
 edge seen, after the pin edge                          2 to 3 cycles    RTL
-1PPS load compensation (``PPS_DELAY_NS``)              28 ns            RTL
+1PPS load compensation (``PPS_DELAY_NS``)              36 ns            RTL
 input buffer, LVCMOS33                                 0.921 to 0.970   Trellis
                                                        ns
 route from the buffer to ``pps_sync[0]``               1.84 ns          routed
@@ -192,8 +192,8 @@ shortest 1PPS or 10 MHz level that is always seen      16 ns
 =====================================================  ===============  ========
 
 A rising 1PPS edge is seen 2 to 3 cycles after it passes the pin, uniformly spread,
-and the load adds 2.5 cycles plus the registered decision cycle (28 ns) to the
-loaded time. The buffer and the route to the first flip-flop add 2.8 ns that the
+and the load adds 2.5 cycles plus two registered cycles (36 ns) to the loaded
+time. The buffer and the route to the first flip-flop add 2.8 ns that the
 compensation leaves out, so the loaded time runs 1.2 ns ahead of to 6.8 ns behind
 the time of the pin edge. The routes of ``ref_10m`` (1.83 ns) and ``tod_rxd`` (0.98
 ns) are of the same size (routed). The 10 MHz reference has 12.5 ``clk_tx`` cycles a
