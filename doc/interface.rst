@@ -237,8 +237,12 @@ Address   Name              Acc.  Reset       Content
 0x000034  ``ECC_ADDR``      RO    0           bits 23:0 byte address of a word found
                                               with an error (section Table errors)
 0x000038  ``ECC_INJECT``    RW    0           bit 0 flip data bit 0, bit 1 flip data
-                                              bits 0 and 1, on the next table write
-0x000040  ``PORT_STATUS``   RO    0           bits 11:0 receive clock present per link
+                                              bits 0 and 1, on the next table write,
+                                              cleared by the table write that it acts
+                                              on
+0x000040  ``PORT_STATUS``   RO    0xFFF       bits 11:0 receive clock present per
+                                              link. A link reads present from a board
+                                              reset until 8 us pass without a toggle
 0x000044  ``RESET_CTRL``    WO    0           pulses a domain reset: bit 0 ``clk_proc``
                                               (after the write completes), bit 1
                                               ``clk_tx``, bit 2 time unit, bits 27:16
@@ -312,7 +316,10 @@ Address                                     Counter
 0x012000 + 0x100 x port + 8 x index         ingress stamps, index below
 0x400000 + 16 x entry                       per-SID frames, bits 31:0 (latches the
                                             bytes)
-0x400004 + 16 x entry                       per-SID bytes, bits 31:0 of the latch
+0x400004 + 16 x entry                       per-SID bytes, bits 31:0 of the latch,
+                                            bytes of each frame as it leaves, from
+                                            the first byte after the SFD to the FCS,
+                                            growth included
 0x400008 + 16 x entry                       per-SID bytes, bits 39:32 of the latch
 ==========================================  =========================================
 
@@ -374,7 +381,10 @@ Table errors
 ~~~~~~~~~~~~
 
 Every bucket, slot and profile word is stored with a SECDED code and is checked
-when a lookup uses it or when a host read of it takes effect. A slot word is kept
+when a lookup uses it or when a host read of it takes effect. A lookup is started
+for every frame that the walk has not decided when its destination address is
+complete, and its words are checked and counted whatever the walk decides after.
+A slot word is kept
 in two parts, each with a code of its own: the valid bit and entry in the slot, and
 the SID at its entry. A lookup always uses its bucket word. It uses its slot word
 unless the bucket word has a double-bit error, and the SID part only if the valid
