@@ -183,9 +183,12 @@ the outcome table wins.
 6. The TLVs are walked from the end of the segment list to the header end. Pad1
    (type 0) is one byte. Every other TLV is a type byte, a length byte and that many
    data bytes. A TLV whose length byte or data reaches past the header end gives
-   ``TLV_OVERRUN``. A Pad1 directly after a Pad1 gives ``PAD1_RUN``. A run of
-   consecutive Pad1 and PadN (type 4) TLVs longer than 7 bytes gives
-   ``PADDING_LONG``. The telemetry TLV (type ``TLV_CFG.type``) gives
+   ``TLV_OVERRUN``. A TLV other than Pad1 whose type byte is the last header byte
+   gives ``TLV_OVERRUN``, decided at that byte. A Pad1 directly after a Pad1 gives
+   ``PAD1_RUN``. A run of consecutive Pad1 and PadN (type 4) TLVs longer than 7
+   bytes gives ``PADDING_LONG``, decided at the Pad1, or at the length byte of the
+   PadN, that takes the run past 7 bytes. The telemetry TLV (type
+   ``TLV_CFG.type``) gives
    ``BAD_TELEMETRY_TLV`` if it is the second one, if its version is not 1, or if
    its length is not 6 + 16 x (record count + free-slot count). An HMAC TLV (type
    5, RFC 8754, section 2.1.2) must start 8n bytes after the first byte of the
@@ -309,7 +312,8 @@ Frame  Gap  Words  Arrival  Rewriter  Growth
 
 Frame and gap are in bytes on the chip link, arrival and rewriter in cycles a
 frame, and growth in words a frame. Every other frame length and gap arrives no
-faster than it is served. Some arrive exactly as fast, which a link 200 ppm fast
+faster than it is served, with the chip's growth gap behind every grown frame.
+Some arrive exactly as fast, which a link 200 ppm fast
 turns into a growth under 0.001 word a frame. A 1-byte frame every 5 byte times brings 1.2 words a
 cycle, more than the one word a cycle that the FIFO delivers, so no queue size
 would hold a sustained stream of them.
@@ -816,7 +820,9 @@ numbered, so runts and frames with a bad FCS are stamped and forwarded like any
 other frame, each with its own tag. These events get no number and are not
 forwarded: a carrier without an SFD, an SFD with no byte after it, a frame that
 starts less than 3 bytes after a frame of one byte, and a frame discarded at the
-receive FIFO's almost-full level. A numbered frame that the frame buffer refuses is
+receive FIFO's almost-full level. The link statistics of a frame that starts less
+than 3 bytes after a frame of one byte are not defined.
+A numbered frame that the frame buffer refuses is
 not forwarded, and the tag of the link's next forwarded frame removes its stamp.
 
 Two numbers are at least 4 receive cycles apart (a 2-byte frame with no preamble
@@ -986,7 +992,8 @@ Receive statistics
 Each receive MAC gives the link statistics one report for every carrier event on
 its link. An event is a frame, a runt, or a framing error, which is a carrier with
 no SFD, an SFD with no byte after it, or a chip frame that ends inside its tag. The
-report holds the byte count and the flags that the link statistics count.
+report holds the byte count and the flags that the link statistics count. RX_ER
+with RX_DV low (false carrier) is ignored: no frame, no number and no count.
 
 The MAC sends at most one report every 9 receive clock cycles, which is one byte of
 carrier and an 8-byte gap, the shortest gap that a gigabit receiver must accept, and
