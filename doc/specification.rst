@@ -1140,11 +1140,14 @@ domain is in reset has one of these outcomes and no other:
 Reset                     Outcome of a frame in flight
 ========================  ===============================================================
 ``rst_rx``                on the reset link, cut with a stomped FCS if it has begun to
-                          leave and absent otherwise; on every other link, unchanged
-``rst_proc``              delivered exactly, absent, or cut with a stomped FCS when its
-                          transmitter was sending it as the frame buffer was emptied. A
-                          frame whose FCS had begun to leave is delivered exactly. An
-                          ingress tag made after the reset carries time valid clear
+                          leave the rewriter or ingress lane and absent otherwise; on
+                          every other link, unchanged
+``rst_proc``              absent, cut with a stomped FCS when its transmitter was
+                          sending it as the frame buffer was emptied, or delivered
+                          exactly, as the configuration before the reset or the one
+                          that it left forwards it. A frame whose FCS had begun to
+                          leave is delivered exactly. An ingress tag made after the
+                          reset carries time valid clear
 ``rst_tx``                delivered exactly, absent, or cut short at any byte, the
                           preamble or tag included, with no stomped FCS
 ``rst_time``              delivered exactly; its departure stamp carries time set with the
@@ -1160,7 +1163,9 @@ every egress frame is forwarded unchanged as ``DISABLED`` and every ingress tag
 carries time valid clear until the host writes ``CTRL`` again.
 
 The counters keep their values through every reset and count every other frame
-exactly. The counts of a frame in flight are not defined, with one exception: a ``clk_tx`` or time unit reset leaves the receive statistics, the
+exactly. The counts of a frame in flight, and of a frame whose receive or transmit
+report reaches the counters while ``clk_proc`` is in reset, are not defined, with
+one exception: a ``clk_tx`` or time unit reset leaves the receive statistics, the
 egress outcomes and the per-SID counters exact, because they are counted in
 ``clk_proc``.
 
