@@ -327,7 +327,10 @@ Link statistics: 0 frames received, 1 bytes received, 2 FCS errors, 3 RX_ER seen
 4 runts (under 64 bytes), 5 oversize (over 2,026 bytes), 6 receive FIFO
 overflows, 7 framing errors (no SFD, or a frame ending inside the tag), 8 frames
 sent, 9 bytes sent, 10 underruns, 11 stomped FCS sent. Bytes count from the first
-byte after the SFD or tag up to and including the FCS.
+byte after the SFD or tag up to and including the FCS. Counters 0 and 1 count every
+frame with a byte after its SFD or tag, runts and frames with errors included. A
+frame discarded at the receive FIFO's almost-full level adds no bytes, and one cut
+there adds the bytes before the cut.
 
 On a chip link, receive FIFO overflows count the frames that the receive MAC
 discards or cuts because the rewriter's input queue has reached its almost-full
