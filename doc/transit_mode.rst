@@ -323,7 +323,7 @@ budget, 2,923 ns). ``rate_tail`` sends such headers.
 The 3 us limit is taken on a frame's first byte, as in release 1 (specification,
 section Latency budget), and a fill leaves that byte's latency unchanged. The
 latency of a byte behind an insertion point exceeds that of the frame's first byte
-by G byte times, up to 1,344 ns (G = 168). With N above zero the emitter also
+by G byte times, up to 1,344 ns (G = 168). With N above zero the emitter
 writes at most 65 words before it reaches the words behind the header, so the input
 queue's bound of 72 words holds.
 
