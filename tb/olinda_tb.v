@@ -71,6 +71,9 @@ module olinda_tb #(
   reg  [63:0] pps_ps;
   reg  [47:0] tod_sec;
   reg  [31:0] tod_ns;
+  reg  [63:0] line_ps;
+  reg  [47:0] line_sec;
+  reg  [31:0] line_ns;
   reg  [63:0] ref_stop_ps, ref_lost_ps, ref_back_ps, relock_ps;
   localparam [63:0] NEVER = 64'hFFFFFFFFFFFFFFFF;
   reg         time_set_relaxed;
@@ -83,7 +86,8 @@ module olinda_tb #(
     for (p = 0; p < 6; p = p + 1) begin : port
       traffic_path #(.EGRESS(1), .PORT(p)) egress (
         .go(go), .clock_run(clock_run[6 + p]), .pps_ps(pps_ps), .tod_sec(tod_sec),
-        .tod_ns(tod_ns), .ref_stop_ps(ref_stop_ps), .ref_lost_ps(ref_lost_ps),
+        .tod_ns(tod_ns), .line_ps(line_ps), .line_sec(line_sec),
+        .line_ns(line_ns), .ref_stop_ps(ref_stop_ps), .ref_lost_ps(ref_lost_ps),
         .ref_back_ps(ref_back_ps), .relock_ps(relock_ps),
         .time_set_relaxed(time_set_relaxed), .report(report),
         .rxc(chip_rxc[p]), .rxd(chip_rxd[4*p +: 4]), .rx_ctl(chip_rx_ctl[p]),
@@ -93,7 +97,8 @@ module olinda_tb #(
       );
       traffic_path #(.EGRESS(0), .PORT(p)) ingress (
         .go(go), .clock_run(clock_run[p]), .pps_ps(pps_ps), .tod_sec(tod_sec),
-        .tod_ns(tod_ns), .ref_stop_ps(ref_stop_ps), .ref_lost_ps(ref_lost_ps),
+        .tod_ns(tod_ns), .line_ps(line_ps), .line_sec(line_sec),
+        .line_ns(line_ns), .ref_stop_ps(ref_stop_ps), .ref_lost_ps(ref_lost_ps),
         .ref_back_ps(ref_back_ps), .relock_ps(relock_ps),
         .time_set_relaxed(time_set_relaxed), .report(report),
         .rxc(phy_rxc[p]), .rxd(phy_rxd[4*p +: 4]), .rx_ctl(phy_rx_ctl[p]),
@@ -404,8 +409,8 @@ module olinda_tb #(
   end
 
   integer events_done;
-  reg [63:0] reset_length_ps, tod_seconds, reset_mask;
-  event reset_request, ref_start_request, tod_request, domain_request;
+  reg [63:0] reset_length_ps, tod_seconds, reset_mask, line_value;
+  event reset_request, ref_start_request, tod_request, domain_request, pps_request;
 
   function automatic integer is_number(input string text, input integer hex);
     integer i, c;
@@ -458,6 +463,19 @@ module olinda_tb #(
       end else if (name == "tod") begin
         tod_seconds = argument.atohex();
         -> tod_request;
+      end else if (name == "pps") begin
+        if (pps) begin
+          $display("ERROR event pps while the 1PPS pin is still high");
+          event_errors = event_errors + 1;
+        end
+        line_value = 0;
+        for (value = 0; value < argument.len(); value = value + 1)
+          line_value = line_value * 10 + (argument[value] - 48);
+        line_sec = line_value / 64'd1000000000;
+        line_ns = line_value % 64'd1000000000;
+        line_ps = $time;
+        pps = 1'b1;
+        -> pps_request;
       end else begin
         $display("ERROR unknown event %s", name);
         event_errors = event_errors + 1;
@@ -652,6 +670,12 @@ module olinda_tb #(
     tod_message(tod_seconds[47:0]);
   end
 
+  initial forever begin
+    @(pps_request);
+    #(10000000);
+    pps = 1'b0;
+  end
+
   initial begin : events
     integer i;
     events_done = 0;
@@ -771,6 +795,9 @@ module olinda_tb #(
 
     tod_sec = 0;
     tod_ns = 0;
+    line_ps = NEVER;
+    line_sec = 0;
+    line_ns = 0;
     fd = $fopen({case_dir, "/time.txt"}, "r");
     if (fd == 0) begin
       $display("ERROR time.txt missing");

@@ -23,6 +23,9 @@ module traffic_path #(
   input  wire [63:0] pps_ps,
   input  wire [47:0] tod_sec,
   input  wire [31:0] tod_ns,
+  input  wire [63:0] line_ps,
+  input  wire [47:0] line_sec,
+  input  wire [31:0] line_ns,
   input  wire [63:0] ref_stop_ps,
   input  wire [63:0] ref_lost_ps,
   input  wire [63:0] ref_back_ps,
@@ -44,7 +47,7 @@ module traffic_path #(
   localparam LINK = EGRESS ? 6 + PORT : PORT;
   localparam HEAD = 8;
   localparam RECORDS = 1024;
-  localparam MAX_BYTES = 4096;
+  localparam MAX_BYTES = 16384;
   localparam PREFIX = 32;
   localparam LATENCY_LIMIT_PS = 64'd3000000;
   localparam STAMP_LIMIT_PS = 8000;
@@ -827,12 +830,18 @@ module traffic_path #(
     end
   endtask
 
-  // true time at a pin, seconds and picoseconds into the second
+  // true time at a pin, seconds and picoseconds into the second, from the later 1PPS
+  // event once its edge has passed
   task automatic true_time(input [63:0] at_ps, output [47:0] seconds, output [63:0] rem_ps);
     reg [63:0] total;
     begin
-      total = tod_ns * 64'd1000 + (at_ps - pps_ps);
-      seconds = tod_sec + total / 64'd1000000000000;
+      if (at_ps >= line_ps) begin
+        total = line_ns * 64'd1000 + (at_ps - line_ps);
+        seconds = line_sec + total / 64'd1000000000000;
+      end else begin
+        total = tod_ns * 64'd1000 + (at_ps - pps_ps);
+        seconds = tod_sec + total / 64'd1000000000000;
+      end
       rem_ps = total % 64'd1000000000000;
     end
   endtask
