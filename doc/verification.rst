@@ -79,8 +79,8 @@ show time set.
 plus or minus 100 ppm.
 
 ``events.txt``, where present, lists ``<time in ns, decimal> <event> <argument>``
-for clock stops and returns, resets and reference loss, as the testbench manual
-gives.
+for clock stops and returns, resets, reference loss, 1PPS edges and time-of-day
+messages, as the testbench manual gives.
 
 ``queue.txt``, where present, gives the bound of a port's rewriter input queue,
 ``<port, decimal> <words, decimal>`` a line. The testbench asserts that the queue,
@@ -186,8 +186,9 @@ decoder's ``--dropped``.
 Cases
 -----
 
-The cases in ``ci.txt`` run in CI. The last five of the table are full-size and
-run with ``make long``.
+The cases in ``ci.txt`` run in CI. The six cases from ``tod_label_keep`` to
+``cut_reset_early`` fail on the present RTL (known issues) and are not in it yet. The
+last five of the table are full-size and run with ``make long``.
 
 ========================  =====================================================================
 Case                      Content
@@ -289,6 +290,18 @@ Case                      Content
                           traffic runs, bad tags, ``DELAY_MIN`` and ``DELAY_MAX`` as ranges
 ``hop_delay_second``      the same across a second boundary, arrival words from the second
                           before
+``tod_label_keep``        three rounds of a 1PPS load and a labelled edge 730 us later, the
+                          time 55 to 57 ns past the label, which is kept, at three phases
+``tod_label_set``         the same with the time 72 ns before the label, which sets it
+``hop_delay_short``       hop delay samples of frames with 1 to 4 bytes behind the tag,
+                          queues 0 and 1 in turn, beside frames of 5 to 8 bytes
+``jumbo_rewrite``         a 9,000-byte insert with a Payload Length mismatch, the same frame
+                          unchanged and an 8,000-byte insert
+``cut_reset_stomp``       receive resets of a chip link 136 to 265 bytes into frames that
+                          leave unchanged (``PROFILE_OFF``), each cut with a stomped FCS
+``cut_reset_early``       receive resets of eight links a few bytes into a frame that follows
+                          another at a 12-byte gap, through the ingress lane and past a
+                          disabled rewriter
 ``live_update_full``      4,096 SIDs loaded, 16 removed and 16 added at full load
 ``rate_ppm_fast``         8 ms of back-to-back traffic on links 200 ppm fast
 ``rate_ppm_slow``         the same with links 200 ppm slow

@@ -25,6 +25,8 @@ from cases_transit import case_hop_delay_second, case_hop_delay_wrap
 from cases_defects import (case_ecc_double, case_hmac_misaligned, case_queue_bound,
                            case_runt_counters, case_runt_stamps, case_runts_back_to_back,
                            case_spi_high_word)
+from cases_edges import (case_cut_reset_early, case_cut_reset_stomp, case_hop_delay_short,
+                         case_jumbo_rewrite, case_tod_label_keep, case_tod_label_set)
 
 ECC_ADDR = 0x000034
 
@@ -1318,11 +1320,15 @@ BUILDERS = [case_one_sid, case_six_sids, case_foreign_tlvs, lambda: case_vlan(0)
             case_first_rx, case_first_proc, case_first_tx, case_first_time,
             case_runts_back_to_back, case_ecc_double, case_spi_high_word, case_hmac_misaligned,
             case_queue_bound, case_runt_counters, case_runt_stamps, case_transit_fill,
-            case_transit_edges, case_hop_delay, case_hop_delay_wrap, case_hop_delay_second]
+            case_transit_edges, case_hop_delay, case_hop_delay_wrap, case_hop_delay_second,
+            case_tod_label_keep, case_tod_label_set, case_hop_delay_short, case_jumbo_rewrite,
+            case_cut_reset_stomp, case_cut_reset_early]
 
 
 # too long for ci: 26,000 spi writes load 4,096 sids, or 8 ms of traffic at full rate
-OUTSIDE_CI = ("live_update_full", "rate_ppm_fast", "rate_ppm_slow", "rate_transit", "rate_tail")
+OUTSIDE_CI = ("live_update_full", "rate_ppm_fast", "rate_ppm_slow", "rate_transit", "rate_tail",
+              "tod_label_keep", "tod_label_set", "hop_delay_short", "jumbo_rewrite",
+              "cut_reset_stomp", "cut_reset_early")
 
 
 def build_all(long=False):
@@ -1374,7 +1380,9 @@ hash_vectors.txt lists one SID a line with its table hashes, all in hexadecimal:
 the SID (s0 first), the bucket, then the slot hashes g0, g1, g2 and g3.
 
 ci.txt names the cases of the top-level run in CI. Every case is in it except
-live_update_full, rate_ppm_fast, rate_ppm_slow, rate_transit and rate_tail. The regs_pre.txt of
+live_update_full, rate_ppm_fast, rate_ppm_slow, rate_transit and rate_tail, and the six
+cases tod_label_keep, tod_label_set, hop_delay_short, jumbo_rewrite, cut_reset_stomp and
+cut_reset_early, which fail on the present RTL as the known issues give. The regs_pre.txt of
 live_update_full loads 4,096 SIDs in about 26,000 SPI writes, which is about 70 ms
 of simulated time before the traffic starts. It is a full-size case and is run
 outside CI.
@@ -1568,6 +1576,46 @@ then takes a snapshot of all blocks as in hop_delay.
 Every case that enables hop delay also holds delay_phy<p>.txt, the hop delay word
 of each counted frame of port p in order, with the delay as a range, which the
 testbench checks on the PHY transmit MAC's output.
+
+tod_label_keep and tod_label_set enable the time-of-day UART with the 1PPS load and
+run three rounds each. A round loads the time at a 1PPS edge, sends a time-of-day
+message from 10 us after it and labels the edge 730 us later, which lies 0, 3 or 5 ns
+off the load edge's phase against clk_tx. The load places the time at the labelled
+edge 55 to 57 ns after the label in tod_label_keep, which the specification keeps, and
+72 ns before it in tod_label_set, which the label sets. The load leaves the time
+within 4 ns of the pin time and the labelled edge is sampled to 4 ns, so these offsets
+lie at least 8 ns inside or outside the 64 ns window. Every edge after the first is a
+pps event whose argument is the time expected from that edge on, and the later loads
+are written in regs_mid.txt. Two chip links and two PHY links carry frames after
+each edge and in the middle of each round, and none from 10 us before an edge to the
+edge.
+
+hop_delay_short runs on the build with a 2^10-cycle settle mark, with hop delay on
+every port (TRANSIT_CTRL 0x3F00) and CTRL 0x3F. From 12 us after the 1PPS edge chip
+link 6 carries 40 frames of 1 to 4 bytes behind the tag and chip link 7 40 frames of
+5 to 8 bytes, at 40-byte gaps, each with arrival valid set, alternating queue 0 with
+an arrival word 10 us before the frame and queue 1 with one 40 us before it.
+regs_post.txt takes a snapshot of all blocks and reads those of ports 0 and 1.
+
+jumbo_rewrite sends a 9,000-byte frame whose Payload Length covers only a 1-SID SRH on
+chip link 6, where it is inserted and must leave with its 9,024 bytes and a stomped
+FCS, the same frame to a SID that misses on chip link 7, where it leaves unchanged,
+and an 8,000-byte insert on chip link 8, each followed by a short frame.
+
+cut_reset_stomp resets the receive side of chip link 9 (port 3) 44 times, each when
+136 to 265 bytes (in steps of 3) of a 285-byte frame (tag included) whose profile is
+off have arrived, from just after its header end to the end of the rewriter's bank.
+The link runs 37 ppm fast (links.txt), which moves the reset against clk_proc by about
+0.7 ns a round. Every such frame has begun to leave and is expected cut with a stomped
+FCS. cut_reset_early resets the
+receive side of the six PHY links and of chip links 10 and 11, whose egress enable is
+clear, with one write, while on each of them a 300-byte frame B follows a 400-byte
+frame A at a 12-byte gap. The write takes effect 11 to 16 bytes into B, a different
+byte on each link, and the reset's own delay of up to 0.1 us comes on top. B is listed
+in the overlap files as cut and stomped or absent, and A as exact or cut and stomped.
+Neither case reads back the counters of the reset links and their ports, which the
+specification leaves undefined for a frame in flight, and cut_reset_early reads no
+ingress stamp counter.
 """
 
 
