@@ -97,8 +97,9 @@ def test_case_files(name):
         for (length, stamp, mode, outcome), data in outputs:
             assert 0 <= outcome < 20 or outcome in (eg.REWRITE_FILL, eg.SLOT_NOT_EMPTY, eg.TLV_NO_SLOT)
             if length < 0:
-                assert mode == eg.FCS_STOMPED and stamp >= 0
-                assert name in ("clock_stop", "reset_rx")
+                # cut_reset_stomp cuts frames that leave unchanged
+                assert mode == eg.FCS_STOMPED and (stamp >= 0 or name == "cut_reset_stomp")
+                assert name in ("clock_stop", "reset_rx", "cut_reset_stomp")
             if mode == eg.FCS_COPIED:
                 assert stamp == -1 and data in copied
                 continue
@@ -106,7 +107,7 @@ def test_case_files(name):
             if mode == eg.FCS_STOMPED:
                 crc ^= 0xFFFFFFFF
             assert data[-4:] == crc.to_bytes(4, "little")
-            assert data[stamp:stamp + 9] == bytes(9)
+            assert stamp < 0 or data[stamp:stamp + 9] == bytes(9)
     for file_name in ("regs_pre.txt", "regs_mid.txt", "regs_post.txt"):
         if not os.path.exists(os.path.join(folder, file_name)):
             assert file_name == "regs_mid.txt"
@@ -123,11 +124,15 @@ def test_case_files(name):
             for line in handle:
                 at, event, argument = line.split()
                 assert int(at) > 0 and event in ("clock_stop", "clock_start", "domain_reset",
-                                                 "board_reset", "ref_stop", "ref_start")
+                                                 "board_reset", "ref_stop", "ref_start", "tod", "pps")
                 if event == "domain_reset":
                     assert int(argument, 16) & ~0x0FFF0007 == 0
                 elif event == "board_reset":
                     assert int(argument) > 0
+                elif event == "tod":
+                    assert 0 <= int(argument, 16) < 1 << 48
+                elif event == "pps":
+                    assert 0 <= int(argument) < (1 << 48) * 10 ** 9
                 else:
                     assert 0 <= int(argument) < 12
 
