@@ -307,7 +307,8 @@ def case_cut_reset_early():
         case.phy_at(port, first, start)
         case.overlap_chip[port][len(case.out_chip[port])] = (len(case.in_phy[port]), "es")
         case.phy(port, second, gap=12)
-        case.overlap_chip[port][len(case.out_chip[port])] = (len(case.in_phy[port]), "as")
+        # a cut frame keeps its leading bytes, stamp aside, so its tag may have time valid clear
+        case.overlap_chip[port][len(case.out_chip[port])] = (len(case.in_phy[port]), "asu")
         case.phy_at(port, phy_wire(g.plain_frame(128, 40 + port)), reset_ns + 10000)
     for port, into in EARLY_CHIP.items():
         first = g.tagged(g.plain_frame(392, 50 + port))

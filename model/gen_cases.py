@@ -1612,7 +1612,8 @@ receive side of the six PHY links and of chip links 10 and 11, whose egress enab
 clear, with one write, while on each of them a 300-byte frame B follows a 400-byte
 frame A at a 12-byte gap. The write takes effect 11 to 16 bytes into B, a different
 byte on each link, and the reset's own delay of up to 0.1 us comes on top. B is listed
-in the overlap files as cut and stomped or absent, and A as exact or cut and stomped.
+in the overlap files as cut and stomped or absent, with either value of time valid in
+its ingress tag, and A as exact or cut and stomped.
 Neither case reads back the counters of the reset links and their ports, which the
 specification leaves undefined for a frame in flight, and cut_reset_early reads no
 ingress stamp counter.
