@@ -165,7 +165,10 @@ Open
        assumes that registers without a reset power up equal on both sides. The
        proof is of ``mac_tx`` alone with ``flush`` tied to ``flush | rst``. That
        ``tx_port`` meets the tie is checked by the link-layer testbench's
-       assertion in simulation only, not proven.
+       assertion in simulation only, not proven. On the PHY side the status
+       report (toggle, status word and delay word) is left out of the proof,
+       because it waits for the hop delay of a short frame, which the former
+       ``mac_tx`` did not, so it is checked by simulation alone.
    * - SID table held at its entry
      - The lookup holds each SID once, at its entry (specification, section SID
        table), in place of a full SID in each of the 8,192 slots, so its block

@@ -417,7 +417,11 @@ link types at the widths that ``tx_port`` gives them. Each side is wrapped so th
 ``flush`` is driven as ``flush | rst``. Ports, registers, ``send_ok`` and
 ``lane_next`` are matched by name. No other net is, because ``occ_kept``,
 ``occ_next``, ``consume_next`` and ``send_next`` kept their names and changed
-meaning. The base case is an eight-cycle bounded run from a reset with every
+meaning. On the PHY side the report is left out (``stat_toggle``, ``stat_word``,
+``delay_word``, ``done_word``, ``done_counted`` and ``done_ready``), because the
+report of a frame of up to three bytes waits for its hop delay, which that of the
+former ``mac_tx`` did not, and the delay word unit testbench checks it instead.
+The base case is an eight-cycle bounded run from a reset with every
 register of both sides at zero, so registers without a reset start equal. The
 induction step is ``equiv_simple`` and ``equiv_induct`` over five cycles. Every
 matched signal must be proven, and the script fails unless a copy with
@@ -873,11 +877,14 @@ In release 2.0 the bus also carries ``tod_settled``, set while the time is set a
 no load has stepped it in the last 2^21 cycles. A 21-bit counter in ``time_core``
 restarts at every load and at the time unit reset, and the flag travels the
 distribution pipeline beside ``tod_synced``. Each PHY-side ``mac_tx`` registers
-``tod_ns`` and both flags with its departure stamp, forms the hop delay and its class
-in two register stages from the arrival word of descriptor word 1, and writes
-``delay_word`` at the same edge as ``stat_word``. The shortest frame (one byte and
-the FCS) ends two cycles after the stamp is registered, which is what the two stages
-leave.
+``tod_ns`` and both flags with its departure stamp, forms the hop delay in one
+register stage from the arrival word of descriptor word 1, and writes ``delay_word``
+with its class at the same edge as ``stat_word``. The delay is ready in the fifth
+cycle after the frame's first data cycle, and a frame of up to three bytes ends
+before that. The report of every PHY-side frame is therefore written no earlier
+than that cycle, a frame without a byte included, so reports stay at least a frame
+apart. The toggle of a one-byte frame changes 3 cycles after its byte leaves the
+pins, and that of a frame of four bytes or more as its last byte leaves.
 
 Each ``mac_rx`` on a PHY link advances a 12-bit frame number in the cycle it
 registers the first byte after the SFD, and gives it to the time unit in Gray code

@@ -732,12 +732,11 @@ module mac_tx #(
     reg [23:0] delay_wrap;
     reg        delay_back;
     reg        delay_time;
-    reg [22:0] delay_value;
-    reg [1:0]  delay_class;
 
     wire [23:0] departure = tod_ns[23:0];
     wire        departure_late = tod_ns[29:24] != 6'd0;
     wire [23:0] delay_pick = delay_back ? delay_wrap : delay_same;
+    wire [1:0]  delay_class = !frame_echo ? 2'd2 : !delay_time ? 2'd3 : delay_pick[23] ? 2'd1 : 2'd0;
 
     always @(posedge clk) begin
         if (sender_start) begin
@@ -755,9 +754,6 @@ module mac_tx #(
             delay_back <= !departure_late && frame_arrival > departure;
             delay_time <= tod_synced && tod_settled;
         end
-
-        delay_value <= delay_pick[22:0];
-        delay_class <= !frame_echo ? 2'd2 : !delay_time ? 2'd3 : delay_pick[23] ? 2'd1 : 2'd0;
     end
 
     // Status word. The frame's flags are copied every cycle, so in the cycle after
@@ -774,18 +770,40 @@ module mac_tx #(
     always @(posedge clk) begin
         flag_invalid  <= (CHIP_LINK != 0) && !tag_valid;
         flag_holdover <= (CHIP_LINK != 0) ? tag_holdover : desc_rewritten && stamp_holdover;
-        done_word     <= done_empty ? 18'h0
-                                    : {flag_invalid, flag_holdover, frame_stomped || done_cut, done_cut, frame_byte};
-        done_counted  <= (CHIP_LINK == 0) && frame_counted && !done_empty && !done_cut;
+        // a PHY link holds the word for its report, which can come later
+        if (done || CHIP_LINK != 0) begin
+            done_word    <= done_empty ? 18'h0
+                                       : {flag_invalid, flag_holdover, frame_stomped || done_cut, done_cut, frame_byte};
+            done_counted <= (CHIP_LINK == 0) && frame_counted && !done_empty && !done_cut;
+        end
     end
+
+    // Report of a PHY link. Its hop delay is formed in the fifth cycle after the
+    // first data cycle, and a frame of up to three bytes ends before that, so its
+    // report waits there. Every frame waits as long, a frame without a byte too, so
+    // reports stay a frame apart.
+    reg [3:0] lead;
+    reg       delay_wait;
+    reg       report_due;
+
+    wire report_load = (CHIP_LINK != 0) ? done_armed : (done_armed || report_due) && !delay_wait;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             done_armed <= 1'b0;
             done_ready <= 1'b0;
+            lead       <= 4'b0000;
+            delay_wait <= 1'b0;
+            report_due <= 1'b0;
         end else begin
             done_armed <= done;
-            done_ready <= done_armed;
+            lead       <= {lead[2:0], in_data && first_byte};
+            if (sender_start)
+                delay_wait <= CHIP_LINK == 0;
+            else if (lead[3])
+                delay_wait <= 1'b0;
+            report_due <= (done_armed || report_due) && delay_wait;
+            done_ready <= report_load;
         end
 
     // The toggle and its word keep their values through a reset of this domain,
@@ -797,11 +815,11 @@ module mac_tx #(
     end
 
     always @(posedge clk) begin
-        if (done_armed && !rst)
+        if (report_load && !rst)
             stat_word <= {14'h0, done_word};
-        if (done_armed && !rst)
+        if (report_load && !rst)
             delay_word <= (CHIP_LINK != 0) ? 32'h0
-                                           : {3'h0, done_counted, frame_queue, delay_class, delay_value};
+                                           : {3'h0, done_counted, frame_queue, delay_class, delay_pick[22:0]};
         if (done_ready && !rst)
             stat_toggle <= ~stat_toggle;
     end

@@ -31,6 +31,7 @@ module tb_delay_word;
     wire        stat_toggle;
     wire [31:0] stat_word;
     wire [31:0] delay_word;
+    wire        tx_en;
 
     tx_port #(.CHIP_LINK(0), .SIZE_LOG2(14)) dut (
         .clk          (clk_proc),
@@ -54,7 +55,7 @@ module tb_delay_word;
         .arr_pop      (),
         .cfg_stamp_en (1'b1),
         .tx_data      (),
-        .tx_en        (),
+        .tx_en        (tx_en),
         .tx_er        (),
         .stat_toggle  (stat_toggle),
         .stat_word    (stat_word),
@@ -140,12 +141,30 @@ module tb_delay_word;
     // the delay word must hold its value at the toggle and until the next frame ends
     reg [31:0] at_toggle;
     reg        toggle_seen;
+    reg [31:0] toggle_words [0:63];
+    integer    toggle_count;
 
-    always @(posedge clk_tx)
+    // The last byte leaves the pins from the second edge after its tx_en cycle, and
+    // the toggle must change within 3 cycles of that edge.
+    integer cycle;
+    integer last_byte;
+    integer report_lag;
+
+    always @(posedge clk_tx) begin
+        cycle <= cycle + 1;
+        if (tx_en)
+            last_byte <= cycle;
         if (stat_toggle !== toggle_seen) begin
             toggle_seen <= stat_toggle;
             at_toggle   <= delay_word;
+            toggle_words[toggle_count % 64] <= delay_word;
+            toggle_count <= toggle_count + 1;
+            if (cycle - last_byte - 2 > report_lag)
+                report_lag <= cycle - last_byte - 2;
+            if (cycle - last_byte - 2 > 3)
+                fail("transmit report more than 3 cycles after the last byte");
         end
+    end
 
     reg [31:0] expected;
     reg [31:0] mask;
@@ -192,6 +211,39 @@ module tb_delay_word;
         end
     endtask
 
+    // Frames of 1 to 4 bytes back to back, alternating queue 0, 10 us since its
+    // arrival, and queue 1, 40 us. Each word must carry its own frame's delay.
+    task run_short_frames;
+        integer frame;
+        integer first;
+        reg [2:0]  queue;
+        reg [31:0] want;
+        begin
+            tod_ns      = 30'd50_000_000;
+            tod_synced  = 1'b1;
+            tod_settled = 1'b1;
+            first = toggle_count;
+            for (frame = 0; frame < 40; frame = frame + 1) begin
+                queue = frame % 2;
+                build_frame(1 + frame % 4, {3'd0, 1'b1, 1'b1, queue, 24'(50_000_000 - (queue != 0 ? 40_000 : 10_000))});
+                push_frame(-1);
+            end
+            while (toggle_count < first + 40)
+                @(posedge clk_tx);
+            repeat (30) @(posedge clk_tx);
+            for (frame = 0; frame < 40; frame = frame + 1) begin
+                queue = frame % 2;
+                want = {3'd0, 1'b1, queue, 2'd0, 23'(queue != 0 ? 40_000 : 10_000)};
+                checked = checked + 1;
+                if (toggle_words[(first + frame) % 64] !== want) begin
+                    $display("short frame %0d, %0d bytes: delay word %08x, expected %08x", frame, 1 + frame % 4,
+                             toggle_words[(first + frame) % 64], want);
+                    fail("delay word of a short frame");
+                end
+            end
+        end
+    endtask
+
     integer k;
     reg [23:0] arrival;
     reg [29:0] departure;
@@ -200,6 +252,10 @@ module tb_delay_word;
         errors = 0;
         checked = 0;
         toggle_seen = 0;
+        toggle_count = 0;
+        cycle = 0;
+        last_byte = 0;
+        report_lag = -100;
         rst = 1'b1;
         tx_rst = 1'b1;
         in_valid = 1'b0;
@@ -243,6 +299,8 @@ module tb_delay_word;
         run_case(24'd100, 30'd1_100, 1, 1, 1, 3'd3, 1, 20, "underrun");
         run_case(24'd100, 30'd1_100, 1, 1, 1, 3'd3, 1, -1, "frame after an underrun");
 
+        run_short_frames;
+
         // random arrivals and departures, a quarter of them across the second
         for (k = 0; k < 200; k = k + 1) begin
             departure = {$random} % 1_000_000_000;
@@ -251,7 +309,7 @@ module tb_delay_word;
                      3'($random), ($random & 15) != 0, -1, "random");
         end
 
-        $display("%0d delay words checked", checked);
+        $display("%0d delay words checked, reports at most %0d cycles after the last byte", checked, report_lag);
         if (errors == 0)
             $display("PASS tb_delay_word");
         else

@@ -45,6 +45,10 @@ fi
 # send_ok and lane_next are nets in the previous mac_tx and registers in the
 # current one. Every other net loses its name, because several (occ_kept,
 # occ_next, consume_next, send_next) keep a name and change meaning.
+# On a PHY link the report of a frame of up to four bytes now waits for its hop
+# delay, so there the report (stat_toggle, stat_word, delay_word and the registers
+# that time and hold it) is left out, and the sender, the buffer reads, the
+# arrival match and the delay arithmetic are still proven.
 # CRC folder, mac_tx file, its module, side, CHIP_LINK, ADDR_BITS
 read_side() {
     cat <<YS
@@ -56,6 +60,14 @@ proc
 flatten
 select -set registers t:\$*dff* %x:+[Q] t:\$*dff* %d
 rename -hide w:* @registers %d i:* %d o:* %d w:core.send_ok %d w:core.lane_next %d
+YS
+    if [ "$5" = 0 ]; then
+        cat <<YS
+delete -port w:stat_toggle w:stat_word w:delay_word
+rename -hide w:stat_toggle w:stat_word w:delay_word w:core.stat_toggle w:core.stat_word w:core.delay_word w:core.done_word w:core.done_counted w:core.done_ready
+YS
+    fi
+    cat <<YS
 async2sync
 rename mac_tx_tied $4
 design -stash $4
@@ -89,7 +101,7 @@ design -copy-from gold -as gold gold
 design -copy-from gate -as gate gate
 equiv_make gold gate equiv
 hierarchy -top equiv
-select -assert-count $(( 2 * $4 + 78 )) o:* %ci1 t:\$equiv %i
+select -assert-count $(( 2 * $4 + ($3 ? 78 : 13) )) o:* %ci1 t:\$equiv %i
 tee -q -o $out/$1.matched.txt select -list t:\$equiv %co1 w:* %i
 equiv_simple -seq 5
 equiv_induct -seq 5

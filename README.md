@@ -110,7 +110,7 @@ release 2.1.
 | Size, a tenth at most | on logic cells (LUT4 + 2 x CCU2C + 6 x DPR16X4) with both RTLs through this flow: rewriter 4,790 against 4,467 (+7.2 %), counters 4,926 against 7,093 (-30.6 %, restructured); LUT4 alone against release 1.2 by its own flow, on record only: 3,770 against 3,191 (+18.1 %) and 3,932 against 4,411 | `make size` on 49b3907 (the RTL of dfb2721), `runs/size-cells` |
 | Walk's late end | `d_tail_sweep` and `d_tail_sweep_transit` pass at 9 cycles after the last header word (12 in release 2.1) and run in `make unit`; forms that need a second or third step on the last pair leave 1 or 2 cycles later, 2,923 ns on the latency budget | `tb/unit/egress/run.sh`, design review rows E2, E3 and W1 to W5 |
 | Counters | the link statistics in two block RAMs with one adder each, flushed counter by counter; every count and host read as before, read-inclusion bounds of 102 and 71 cycles; a fresh review's B1 and B2 (counts lost at a `clk_proc` reset) fixed with their cases; the specification bench `tb/unit/counters_spec` passes on seeds 1 and 2 | `make unit`, `runs/counters-ebr`, `runs/counters-reset` |
-| Transmit MAC consume loop | one LUT from `consume` back to itself, proven equal to the former `mac_tx` at its outputs for both link types with `flush` covering `rst`, in every `make unit` | `tb/unit/mac/prove_equiv.sh`, design review M1 and M2 |
+| Transmit MAC consume loop | one LUT from `consume` back to itself, proven equal to the former `mac_tx` at its outputs for both link types with `flush` covering `rst`, the PHY side's status report aside, in every `make unit` | `tb/unit/mac/prove_equiv.sh`, design review M1 and M2 |
 | Test command | every step passes: lint, pytest, pins, docs, unit 454 s, tb 49 of 49 cases, pack, faults 11 of 11 caught; 739 s beside other runs | `make test` on 49b3907 |
 | Out-of-context timing, changed units | rewriter 110.49, 111.71 and 110.20 MHz (script bar 110, 83 required); counters 89.45, 90.67 and 91.93 MHz (83); lookup 102.93, 111.53 and 104.48 MHz (83); time unit 185.56, 186.0 and 176.6 MHz (167); transmit ports 217.06 (PHY) and 194.40 MHz (chip), receive ports 197.75 and 214.32 MHz, ingress lane 205.38 MHz (167) | `runs/ooc-2.2` (dfb2721) |
 | Test command, release run | every step passes: lint, pytest, pins, docs, unit 698 s, tb 49 of 49 cases, pack, faults 11 of 11 caught | `make all-results` on dfb2721, `runs/release-2.2` |
