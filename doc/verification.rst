@@ -372,7 +372,11 @@ mac             receive and transmit ports on three seeds on each simulator, eve
                 receive status word in order at the 8-byte gap (runts, framing errors);
                 the DP16KD model; a frame at the first receive edge after a receive reset
                 (``tb_rx_reset``); a flush at each of a frame's last 12 bytes
-                (``tb_tx_cut``); arrival entries 16 numbers ahead of and 1,000 behind
+                (``tb_tx_cut``); a receive reset requested at each of the first 48
+                bytes of a PHY frame 12 bytes behind another, through the ingress
+                lane to the chip link (``tb_lane_cut``), the frames around it whole
+                and the cut frame absent or its whole words then a four-byte stomped
+                FCS; arrival entries 16 numbers ahead of and 1,000 behind
                 the frame; a PHY link through the time unit's arrival logic to the chip
                 link (``tb_arrival_runts``), with runt bursts at 1-byte and 8-byte gaps
                 and then valid frames, every frame admitted and every tag within 8 ns
@@ -417,7 +421,9 @@ time_disable    the time unit bench's run ``disable``: ``TIME_CTRL`` bit 2 clear
                 script as their check
 top             the PLL model and the reset controller
 delay_word      the hop delay word of the PHY transmit port against the delay table,
-                range edges, class order, queue, counted bit and underrun
+                range edges, class order, queue, counted bit and underrun, frames of
+                1 to 4 bytes back to back in alternating queues, and every status
+                toggle within 3 cycles of the frame's last byte at the pins
 tod_settled     ``tod_settled`` of the time unit with the full 2^21-cycle mark after
                 loads, a realignment step and a time unit reset
 delay_blocks    the hop delay blocks of the counters over the register bus: classes,

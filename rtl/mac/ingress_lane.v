@@ -37,6 +37,7 @@ module ingress_lane (
 
     reg [1:0] state;
     reg [1:0] words;
+    reg       half_tail;
 
     wire is_first = in_data[32] && !in_data[35];
     wire is_last  = in_data[35];
@@ -47,8 +48,12 @@ module ingress_lane (
     wire closing = state == L_CLOSE;
     wire start   = state == L_WAIT && !port_down && in_valid && is_first;
 
-    // closing pads to word 2 and ends with one lane and error
-    wire [35:0] close_word = (words == 2'd2) ? {1'b1, 2'd0, 1'b1, 32'h0} : {1'b0, 2'd3, 1'b0, 32'h0};
+    // Closing pads the head to word 2, then adds four bytes and the error bit, so
+    // that the transmit MAC stomps those four and no byte passed before them. Word
+    // 2 holds only two frame bytes, so a frame cut before it gets two of the four
+    // there and two in word 3.
+    wire [35:0] close_word = (words == 2'd3) ? {1'b1, half_tail ? 2'd1 : 2'd3, 1'b1, 32'h0}
+                                             : {1'b0, 2'd3, 1'b0, 32'h0};
 
     assign lane_valid = closing || ((pass || start) && in_valid);
     // a receive error is not stomped, because ingress frames are copied as received
@@ -59,32 +64,37 @@ module ingress_lane (
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            state <= L_WAIT;
-            words <= 2'd0;
+            state     <= L_WAIT;
+            words     <= 2'd0;
+            half_tail <= 1'b0;
         end else begin
             case (state)
                 L_WAIT:
                     if (start && lane_ready) begin
-                        state <= L_PASS;
-                        words <= 2'd1;
+                        state     <= L_PASS;
+                        words     <= 2'd1;
+                        half_tail <= 1'b0;
                     end
 
+                // words passed, held at 3 from word 2 on
                 L_PASS:
                     if (port_down) begin
                         state <= L_CLOSE;
                     end else if (in_valid && lane_ready) begin
                         if (is_last)
                             state <= L_WAIT;
-                        else if (words != 2'd2)
+                        else if (words != 2'd3)
                             words <= words + 2'd1;
                     end
 
                 default:
                     if (lane_ready) begin
-                        if (words == 2'd2)
+                        if (words == 2'd3) begin
                             state <= L_WAIT;
-                        else
-                            words <= words + 2'd1;
+                        end else begin
+                            words     <= words + 2'd1;
+                            half_tail <= words == 2'd2;
+                        end
                     end
             endcase
         end

@@ -1,6 +1,6 @@
 #!/bin/sh
 # Link-layer unit testbench on Icarus and on Verilator, three seeds each, after the
-# testbench of the DP16KD model, the two reset benches, the runt burst bench, the
+# testbench of the DP16KD model, the three reset benches, the runt burst bench, the
 # equivalence proof of mac_tx and a planted early FIFO read on Icarus.
 # Usage: tb/unit/mac/run.sh
 set -eu
@@ -40,7 +40,7 @@ fi
 
 # reset cases on Icarus: a frame at receive edge 1 after a receive reset, and a
 # transmitter flushed at each of a frame's last bytes
-rm -f "$out/tb_rx_reset.log" "$out/tb_tx_cut.log" "$out/tb_arrival_runts.log"
+rm -f "$out/tb_rx_reset.log" "$out/tb_tx_cut.log" "$out/tb_lane_cut.log" "$out/tb_arrival_runts.log"
 if iverilog -g2012 -o "$out/tb_rx_reset.vvp" -s tb_rx_reset "$root/tb/unit/mac/tb_rx_reset.v" \
     "$root/tb/models/ecp5_io_models.v" "$root/rtl/io/rgmii_rx_io.v" "$root/rtl/top/reset_ctrl.v" \
     "$root/rtl/mac/crc32_byte.v" "$root/rtl/mac/mac_rx.v" "$root/rtl/mac/async_fifo.v" \
@@ -53,6 +53,15 @@ if iverilog -g2012 -o "$out/tb_tx_cut.vvp" -s tb_tx_cut "$root/tb/unit/mac/tb_tx
     "$root/rtl/mac/tx_port.v" > "$out/tb_tx_cut.log" 2>&1; then
     vvp -n "$out/tb_tx_cut.vvp" >> "$out/tb_tx_cut.log" 2>&1 || true
 fi
+# a receive reset at each byte of a PHY frame's start, through the ingress lane
+if iverilog -g2012 -o "$out/tb_lane_cut.vvp" -s tb_lane_cut "$root/tb/unit/mac/tb_lane_cut.v" \
+    "$root/tb/models/ecp5_io_models.v" "$root/tb/models/dp16kd_model.v" "$root/rtl/io/rgmii_rx_io.v" \
+    "$root/rtl/top/reset_ctrl.v" "$root/rtl/mac/crc32_byte.v" "$root/rtl/mac/crc8_byte.v" \
+    "$root/rtl/mac/mac_rx.v" "$root/rtl/mac/async_fifo.v" "$root/rtl/mac/rx_port.v" \
+    "$root/rtl/mac/stream_slice.v" "$root/rtl/mac/ingress_lane.v" "$root/rtl/mac/ebr_512x36.v" \
+    "$root/rtl/mac/tx_buffer.v" "$root/rtl/mac/mac_tx.v" "$root/rtl/mac/tx_port.v" > "$out/tb_lane_cut.log" 2>&1; then
+    vvp -n "$out/tb_lane_cut.vvp" >> "$out/tb_lane_cut.log" 2>&1 || true
+fi
 # arrival stamps of a PHY link through the time unit's arrival logic and the chip
 # transmitter, with runt bursts that leave frames waiting
 if iverilog -g2012 -o "$out/tb_arrival_runts.vvp" -s tb_arrival_runts "$root/tb/unit/mac/tb_arrival_runts.v" \
@@ -64,7 +73,7 @@ if iverilog -g2012 -o "$out/tb_arrival_runts.vvp" -s tb_arrival_runts "$root/tb/
     "$root/rtl/time/time_arrival.v" > "$out/tb_arrival_runts.log" 2>&1; then
     vvp -n "$out/tb_arrival_runts.vvp" >> "$out/tb_arrival_runts.log" 2>&1 || true
 fi
-for bench in tb_rx_reset tb_tx_cut tb_arrival_runts; do
+for bench in tb_rx_reset tb_tx_cut tb_lane_cut tb_arrival_runts; do
     if grep -q "^PASS $bench" "$out/$bench.log"; then
         echo "$bench: PASS"
     else
