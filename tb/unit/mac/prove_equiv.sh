@@ -1,8 +1,8 @@
 #!/bin/sh
 # Equivalence of mac_tx against the one before the consume loop rework (56d49bb),
-# for both link types at the widths that tx_port gives them, then the same proof on
-# a copy with lane_next reset to 0, which must fail. Both sides are wrapped so that
-# flush is driven as flush | rst, as in tx_port.
+# for both link types at the widths that tx_port gives them, the PHY side's status
+# report aside, then the same proof on a copy with lane_next reset to 0, which must
+# fail. Both sides are wrapped so that flush is driven as flush | rst, as in tx_port.
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
