@@ -66,7 +66,7 @@ module egress_rewriter #(
     localparam [4:0] TLV_NO_SLOT = 5'd26;
 
     // frame words 0 to 65 of each frame go to the header store, later ones to the body queue
-    localparam [10:0] BANK_WORDS = 11'd66;
+    localparam [8:0] BANK_WORDS = 9'd66;
 
     localparam [1:0] R_TAG0 = 2'd0;
     localparam [1:0] R_TAG1 = 2'd1;
@@ -163,8 +163,8 @@ module egress_rewriter #(
     reg [1:0]  bank_lookup_done;
     reg [1:0]  bank_hit;
     reg [1:0]  bank_ecc;
-    reg [10:0] bank_words [0:1];
-    reg [15:0] bank_bytes [0:1];
+    reg [8:0]  bank_words [0:1];
+    reg [17:0] bank_bytes [0:1];
     reg [1:0]  bank_last_lanes [0:1];
     reg [4:0]  bank_code [0:1];
     reg [9:0]  bank_at [0:1];
@@ -198,7 +198,7 @@ module egress_rewriter #(
 
     reg [1:0]  reader_state;
     reg        read_bank;
-    reg [10:0] word_index;
+    reg [15:0] word_index;
     reg        tag_marker_bad;
     reg        tag_skip;
     reg [2:0]  parse_state;
@@ -793,13 +793,17 @@ module egress_rewriter #(
 
     wire [7:0]  srh_end_word = {1'b0, srh_word} + {srh_length, 1'b0} + 8'd2;
 
-    wire [12:0] last_bytes = {word_index, 2'b00} + {11'd0, queue0[34:33]} + 13'd1;
+    // The word count stops at 32,768 words, past every length that a decision compares, and
+    // the bank's count at 511 words, past the bank and the header window.
+    wire [17:0] last_bytes = {word_index, 2'b00} + {16'd0, queue0[34:33]} + 18'd1;
+    wire [8:0]  words_read = ((word_index[15:9] != 7'd0) || (&word_index[8:0])) ? 9'h1FF :
+                             word_index[8:0] + 9'd1;
 
     always @(posedge clk) begin
         if (rst) begin
             reader_state <= R_DISCARD;
             read_bank <= 1'b0;
-            word_index <= 11'd0;
+            word_index <= 16'd0;
             parse_state <= P_DONE;
             lookup_pending <= 1'b0;
             lookup_bank <= 1'b0;
@@ -951,7 +955,7 @@ module egress_rewriter #(
                 if (reader_state == R_TAG1 || reader_state == R_FRAME) begin
                     bank_ended[read_bank] <= 1'b1;
                     bank_abort[read_bank] <= 1'b1;
-                    bank_bytes[read_bank] <= (reader_state == R_FRAME) ? {3'd0, word_index, 2'b00} : 16'd0;
+                    bank_bytes[read_bank] <= (reader_state == R_FRAME) ? {word_index, 2'b00} : 18'd0;
                     bank_last_lanes[read_bank] <= 2'd3;
                     read_bank <= ~read_bank;
                 end
@@ -989,8 +993,8 @@ module egress_rewriter #(
                             bank_lookup_wait[read_bank] <= 1'b0;
                             bank_lookup_done[read_bank] <= 1'b0;
                             bank_walking[read_bank] <= 1'b0;
-                            bank_words[read_bank] <= 11'd0;
-                            bank_bytes[read_bank] <= 16'd0;
+                            bank_words[read_bank] <= 9'd0;
+                            bank_bytes[read_bank] <= 18'd0;
                             bank_last_lanes[read_bank] <= 2'd0;
                             bank_queue[read_bank] <= head_data[23:21];
                             bank_arrival_valid[read_bank] <= head_data[19];
@@ -1007,7 +1011,7 @@ module egress_rewriter #(
                             parse_state <= P_ETH;
                             target <= 8'd3;
                             vlan_count <= 2'd0;
-                            word_index <= 11'd0;
+                            word_index <= 16'd0;
                             in_bank <= 1'b1;
                             extension_room <= 12'd250;
                             verdict_pending <= 1'b1;
@@ -1032,18 +1036,18 @@ module egress_rewriter #(
 
                     default: begin
                         if (frame_pop) begin
-                            word_index <= word_index + 11'd1;
-                            in_bank <= (word_index < BANK_WORDS - 11'd1);
+                            word_index <= word_index + {15'd0, !word_index[15]};
+                            in_bank <= in_bank && (word_index[6:0] < BANK_WORDS[6:0] - 7'd1);
                             window_base <= window_base - 8'd1;
                             if (word_index[6:0] == feed_before)
                                 feeding <= 1'b1;
                             if (!extension_room[11])
                                 extension_room <= extension_room - 12'd4;
-                            bank_words[read_bank] <= word_index + 11'd1;
+                            bank_words[read_bank] <= words_read;
                             if (head_last) begin
                                 bank_ended[read_bank] <= 1'b1;
                                 bank_error[read_bank] <= queue0[32];
-                                bank_bytes[read_bank] <= {3'd0, last_bytes};
+                                bank_bytes[read_bank] <= last_bytes;
                                 bank_last_lanes[read_bank] <= queue0[34:33];
                                 read_bank <= ~read_bank;
                                 reader_state <= R_TAG0;
@@ -1275,8 +1279,8 @@ module egress_rewriter #(
     // emitter view of its bank
 
     wire        emit_ended = bank_ended[emit_bank];
-    wire [10:0] emit_words = bank_words[emit_bank];
-    wire [15:0] emit_bytes = bank_bytes[emit_bank];
+    wire [8:0]  emit_words = bank_words[emit_bank];
+    wire [17:0] emit_bytes = bank_bytes[emit_bank];
     wire [9:0]  emit_at = bank_at[emit_bank];
     wire        emit_telemetry = bank_telemetry[emit_bank];
     wire        emit_fill = emit_telemetry && bank_fill[emit_bank];
@@ -1298,9 +1302,9 @@ module egress_rewriter #(
     // free slots of an insert, ALLOC cut to the room of the window and the MTU
     wire [3:0]  emit_alloc = bank_transit[emit_bank] ? bank_profile[emit_bank][12:9] : 4'd0;
     wire        emit_cut = emit_alloc > bank_room[emit_bank];
-    wire        emit_truncated = ({6'd0, emit_at} + 16'd4 >= emit_bytes);
+    wire        emit_truncated = ({8'd0, emit_at} + 18'd4 >= emit_bytes);
     wire        emit_confirmed = emit_ended ? !emit_truncated :
-                                 ({3'd0, emit_words, 2'b00} >= {6'd0, emit_at} + 16'd5);
+                                 ({emit_words, 2'b00} >= {1'b0, emit_at} + 11'd5);
     wire        emit_lookup_ready = bank_walked[emit_bank] && bank_lookup_done[emit_bank];
     // The walk's end and fault of this cycle, which reach the bank state at the next edge. The
     // emitter takes them at once, so that a header whose last words the walk decides late
@@ -1310,9 +1314,9 @@ module egress_rewriter #(
     wire        end_now = walk_here && (check_clean_end || slot_clean_end);
     wire        fault_now = walk_here && ((check_live && check_decided) || slot_hit);
     wire        emit_rewrite = emit_lookup_ready && lookup_edit && emit_confirmed;
-    wire        emit_no_bytes = emit_ended && (emit_bytes <= 16'd2);
+    wire        emit_no_bytes = emit_ended && (emit_bytes <= 18'd2);
     wire        emit_drop = emit_ended && (emit_no_bytes || bank_abort[emit_bank]);
-    wire        emit_go = (emit_words != 11'd0) &&
+    wire        emit_go = (emit_words != 9'd0) &&
                           (bank_pass[emit_bank] ||
                            (bank_walked[emit_bank] ? (bank_lookup_done[emit_bank] &&
                                                       (!lookup_edit || emit_confirmed || emit_ended))
@@ -1324,7 +1328,7 @@ module egress_rewriter #(
                             TRUNCATED;
     wire        emit_hit = emit_lookup_ready && bank_hit[emit_bank] && !bank_ecc[emit_bank] &&
                            !emit_truncated;
-    wire        emit_mismatch = {1'b0, emit_bytes} != bank_expected[emit_bank];
+    wire        emit_mismatch = emit_bytes != {1'b0, bank_expected[emit_bank]};
 
     // edit list of the frame being emitted
 
@@ -1350,10 +1354,10 @@ module egress_rewriter #(
     reg [1:0]  count_patch_lane;
     reg [7:0]  count_patch_value;
     reg [223:0] insert_bytes;
-    reg [10:0] fetch_word;
+    reg [8:0]  fetch_word;
     reg [5:0]  insert_index;
     reg [31:0] descriptor_word1;
-    reg [10:0] drain_count;
+    reg [8:0]  drain_count;
     reg [15:0] sent_bytes;
 
     wire [9:0]  append_point = bank_telemetry_at[emit_bank] + 10'd8 + {bank_records[emit_bank][5:0], 4'b0000};
@@ -1392,8 +1396,8 @@ module egress_rewriter #(
     reg         at_insert;
     reg         insert_last;
     reg         fetch_body;
-    reg  [10:0] fetch_next;
-    reg  [10:0] fetch_after;
+    reg  [8:0]  fetch_next;
+    reg  [8:0]  fetch_after;
     reg         word_ready;
     reg         word_last;
     reg         word_abort;
@@ -1416,10 +1420,10 @@ module egress_rewriter #(
     wire        ready_step = fetch_next < emit_words;
     wire        last_stay = emit_ended && (fetch_next == emit_words);
     wire        last_step = emit_ended && (fetch_after == emit_words);
-    wire        last_first = emit_ended && (emit_words == 11'd1);
+    wire        last_first = emit_ended && (emit_words == 9'd1);
 
     assign body_pop = (run_issue && needs_source && from_body && !abort_now) ||
-                      ((emit_state == E_DRAIN) && (drain_count != 11'd0) && (body_count != 3'd0));
+                      ((emit_state == E_DRAIN) && (drain_count != 9'd0) && (body_count != 3'd0));
     assign store_read_address = {emit_bank, source_word[6:0]};
 
     // lanes taken from the received word
@@ -1493,7 +1497,7 @@ module egress_rewriter #(
     reg decide_walk_rewrite;
 
     // the bank terms that the walk's end or fault of this cycle completes
-    wire walk_fault_ready = bank_busy[emit_bank] && (emit_words != 11'd0);
+    wire walk_fault_ready = bank_busy[emit_bank] && (emit_words != 9'd0);
     wire walk_end_ready = walk_fault_ready && bank_lookup_done[emit_bank] &&
                           (!lookup_edit || emit_confirmed || emit_ended);
     wire walk_rewrite_ready = bank_lookup_done[emit_bank] && lookup_edit && emit_confirmed;
@@ -1501,7 +1505,7 @@ module egress_rewriter #(
     wire start_drop = (emit_state == E_IDLE) && decide_valid && decide_drop;
     wire start_go = (emit_state == E_IDLE) && decide_valid && !decide_drop && (decide_go || decide_walk_go);
     wire finish_drop = start_drop && (emit_words <= BANK_WORDS);
-    wire finish_drain = (emit_state == E_DRAIN) && (drain_count == 11'd0);
+    wire finish_drain = (emit_state == E_DRAIN) && (drain_count == 9'd0);
     assign emit_release = frame_last || finish_drop || finish_drain;
 
     wire [1:0]  last_lanes = abort_now ? 2'd0 : from_body ? body_head[34:33] : bank_last_lanes[emit_bank];
@@ -1558,6 +1562,7 @@ module egress_rewriter #(
                     if (start_drop) begin
                         // never started, so nothing leaves
                         finish_sent <= 1'b0;
+                        // a dropped frame has at most the body queue's four words past the bank
                         if (emit_words > BANK_WORDS) begin
                             drain_count <= emit_words - BANK_WORDS;
                             emit_state <= E_DRAIN;
@@ -1584,7 +1589,7 @@ module egress_rewriter #(
                 end
 
                 E_DESC1: begin
-                    word_ready <= (emit_words != 11'd0);
+                    word_ready <= (emit_words != 9'd0);
                     word_last <= last_first;
                     if (space) begin
                         stage_valid <= 1'b1;
@@ -1595,9 +1600,9 @@ module egress_rewriter #(
                         phase <= rewrite ? PH_HEAD : PH_TAIL;
                         at_insert <= rewrite && (insert_word == 7'd0);
                         insert_last <= 1'b0;
-                        fetch_word <= 11'd0;
-                        fetch_next <= 11'd1;
-                        fetch_after <= 11'd2;
+                        fetch_word <= 9'd0;
+                        fetch_next <= 9'd1;
+                        fetch_after <= 9'd2;
                         fetch_body <= 1'b0;
                         insert_index <= 6'd1;
                         // five below zero, so that the sum at the event is the frame length
@@ -1617,14 +1622,17 @@ module egress_rewriter #(
                         stage_patch_enable <= patch_enable;
                         stage_patch_value <= patch_value;
                         stage_flags <= frame_last ? {1'b1, last_lanes, last_error} : 4'b0110;
-                        sent_bytes <= sent_bytes + 16'd4;
+                        // the count stops past the 16,383 bytes that the event can give
+                        if (sent_bytes[15:14] != 2'b01)
+                            sent_bytes <= sent_bytes + 16'd4;
                         at_insert <= next_at_insert;
 
                         if (fetch_advance) begin
                             fetch_word <= fetch_next;
                             fetch_next <= fetch_after;
-                            fetch_after <= fetch_after + 11'd1;
-                            fetch_body <= (fetch_word >= BANK_WORDS - 11'd1);
+                            // the count stops at 256, in the body queue, where it is no longer read
+                            fetch_after <= fetch_after + {8'd0, !fetch_after[8]};
+                            fetch_body <= (fetch_word >= BANK_WORDS - 9'd1);
                             word_ready <= ready_step;
                             word_last <= last_step;
                         end
@@ -1659,10 +1667,10 @@ module egress_rewriter #(
                 end
 
                 E_DRAIN: begin
-                    if (drain_count == 11'd0)
+                    if (drain_count == 9'd0)
                         emit_state <= E_EVENT;
                     else if (body_count != 3'd0)
-                        drain_count <= drain_count - 11'd1;
+                        drain_count <= drain_count - 9'd1;
                 end
 
                 default: begin

@@ -945,7 +945,7 @@ module egress_port_bench #(
                                  cut ? " in bits 3:2" : "");
                         frame_errors = frame_errors + 1;
                     end
-                    if (event_bytes_queue[event_read] != got_count) begin
+                    if (event_bytes_queue[event_read] != (got_count > 16383 ? 16383 : got_count)) begin
                         $display("FAIL port %0d frame %0d: event bytes %0d, sent %0d", PORT, frames_out,
                                  event_bytes_queue[event_read], got_count);
                         frame_errors = frame_errors + 1;

@@ -506,6 +506,23 @@ def case_port_down():
     return case
 
 
+def case_jumbo():
+    # Chip frames past 2,048 words. Inserts with a length mismatch must leave with every byte
+    # and a stomped FCS, and the same frames not rewritten must leave exactly. Event byte counts
+    # saturate at 16,383.
+    case = Case("d_jumbo")
+    for port, length in enumerate((9000, 8300, 9000, 16500, 20000, 40000)):
+        frame = Frame(HIT[port], 1, payload=filler(length - 82, port), payload_length=24)
+        case.add(port, tag() + frame.frame, INSERT, frame)
+        frame = Frame(MISS[port], 1, payload=filler(length - 82, port + 1), payload_length=24)
+        case.add(port, tag() + frame.frame, LOOKUP_MISS)
+        frame = Frame(HIT[8 + port], 1, payload=filler(length - 82, port + 2))
+        case.add(port, tag() + frame.frame, MTU_CODE)
+        frame = Frame(HIT[16 + port], 1, payload=filler(40, port))
+        case.add(port, tag() + frame.frame, INSERT, frame)
+    return case
+
+
 def case_last_slot():
     # Fills of the last and of a middle free slot, and appends to a full TLV, all with
     # the header end at 254 (two VLAN tags, port 0) or 246 (none, port 1), so that the
@@ -806,7 +823,7 @@ def main():
     parser.add_argument("--rate-frames", type=int, default=2000)
     args = parser.parse_args()
     cases = [case_insert(), case_append(), case_vlans(), case_malformed(), case_hmac(), case_window(), case_mtu(),
-             case_truncated(), case_length(), case_tag(), case_port_down(), case_last_slot(),
+             case_truncated(), case_length(), case_tag(), case_port_down(), case_jumbo(), case_last_slot(),
              case_slot_backlog(), case_tail_start(), case_tail_sweep(False), case_tail_sweep(True),
              case_end_forms(False, False), case_end_forms(True, False), case_end_forms(False, True),
              case_end_forms(True, True),

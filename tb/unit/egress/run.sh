@@ -122,6 +122,9 @@ echo "d_end_forms_backlog_stall +case=$out/directed/d_end_forms_backlog +stall=7
 echo "d_end_forms_transit_backlog_stall +case=$out/directed/d_end_forms_transit_backlog +stall=75 +latency_list +limit=40000000" \
     >> "$out/runs.txt"
 
+# chip frames past 2,048 words with the output stalled
+echo "d_jumbo_stall +case=$out/directed/d_jumbo +stall=30 +limit=80000000" >> "$out/runs.txt"
+
 # input queue behind the receive mac: at most 72 words with gaps of 6 bytes or more, at the
 # smallest gaps at most 4/7 word of growth a frame, and never over 500 words once the mac
 # discards at its almost-full level
