@@ -52,8 +52,10 @@ right for the bytes sent) and 2 stomped (the FCS must be the inverse of the righ
 one). A negative length marks a frame cut at a byte that cannot be predicted,
 such as a frame in flight when its receive clock stops. The magnitude is the
 length of the uncut frame, whose bytes follow with a stomped FCS. The frame seen
-must be 4 to that many bytes long, match the leading bytes with the stamp field
-excepted, and end in the stomped FCS of its own bytes.
+must be 4 bytes long or more and at most 3 bytes longer than the uncut frame,
+because a frame cut inside its last four bytes keeps up to 3 bytes of the received
+FCS ahead of the stomp. It must match the leading bytes ahead of the uncut frame's
+FCS, with the stamp field excepted, and end in the stomped FCS of its own bytes.
 
 ``out_chip<p>.txt`` holds the frames expected on the chip link of port p. Each is a
 line ``<length, decimal> <time valid>`` followed by the tag and the frame's bytes.

@@ -865,8 +865,9 @@ module traffic_path #(
     end
   endtask
 
-  // whether the frame seen can be the expected one: kind 0 exactly, 1 cut and stomped,
-  // 2 cut short at any byte with a wrong FCS
+  // Whether the frame seen can be the expected one: kind 0 exactly, 1 cut and stomped,
+  // 2 cut short at any byte with a wrong FCS. A stomped cut is the bytes written before the
+  // cut, up to 3 bytes of the received FCS among them, then four bytes of stomp.
   function automatic integer fits(input integer kind);
     integer offset, full, length, stamp_at, limit, i;
     reg [31:0] crc, fcs;
@@ -881,10 +882,10 @@ module traffic_path #(
                    : i == 0 && obs_bytes[0] !== 8'hB1)
           fits = 0;
       if (kind == 0 && length != full) fits = 0;
-      if (kind == 1 && (length < 4 || length > full)) fits = 0;
+      if (kind == 1 && (length < 4 || length > full + 3)) fits = 0;
       if (kind == 2 && length >= full) fits = 0;
       if (kind == 0) limit = (EGRESS && expect_fcs != 0) ? full - 4 : full;
-      else if (kind == 1) limit = length - 4;
+      else if (kind == 1) limit = length < full ? length - 4 : full - 4;
       else limit = length < full - 4 ? length : full - 4;
       for (i = 0; i < limit && fits; i = i + 1)
         if (!(stamp_at >= 0 && i >= stamp_at && i < stamp_at + 9) &&

@@ -1254,7 +1254,7 @@ module egress_rewriter #(
     reg [1:0]  body_write;
     reg [1:0]  body_read;
     reg [2:0]  body_count;
-    wire       body_push = frame_pop && !in_bank;
+    wire       body_push = frame_pop && !in_bank && !port_down;
     wire       body_pop;
     wire [35:0] body_head = body_queue[body_read];
 
@@ -1418,9 +1418,11 @@ module egress_rewriter #(
     // arrival of the next source word, for each way fetch_word can move
     wire        ready_stay = fetch_word < emit_words;
     wire        ready_step = fetch_next < emit_words;
-    wire        last_stay = emit_ended && (fetch_next == emit_words);
-    wire        last_step = emit_ended && (fetch_after == emit_words);
-    wire        last_first = emit_ended && (emit_words == 9'd1);
+    // An aborted bank has no last word, so that its frame ends with the error word.
+    wire        emit_whole = emit_ended && !bank_abort[emit_bank];
+    wire        last_stay = emit_whole && (fetch_next == emit_words);
+    wire        last_step = emit_whole && (fetch_after == emit_words);
+    wire        last_first = emit_whole && (emit_words == 9'd1);
 
     assign body_pop = (run_issue && needs_source && from_body && !abort_now) ||
                       ((emit_state == E_DRAIN) && (drain_count != 9'd0) && (body_count != 3'd0));
@@ -1508,7 +1510,7 @@ module egress_rewriter #(
     wire finish_drain = (emit_state == E_DRAIN) && (drain_count == 9'd0);
     assign emit_release = frame_last || finish_drop || finish_drain;
 
-    wire [1:0]  last_lanes = abort_now ? 2'd0 : from_body ? body_head[34:33] : bank_last_lanes[emit_bank];
+    wire [1:0]  last_lanes = abort_now ? 2'd3 : from_body ? body_head[34:33] : bank_last_lanes[emit_bank];
     wire        last_error = abort_now || (rewrite && (bank_error[emit_bank] || emit_mismatch));
 
     // The event leaves a cycle after the frame, from the bank state that is still held. The

@@ -168,10 +168,11 @@ module egress_port_bench #(
 
     // Receive clock stops of this port's chip link (link 6 + port). Event times count from the
     // 1PPS edge and traffic starts 1 us after it, at byte time 200, and byte time b is on the
-    // lane at cycle b / 2 + 4.
+    // lane at cycle b / 2 + 4. With +detect_ns=0 a stop stands for a receive reset, which
+    // takes the port down at once.
     localparam integer MAX_STOPS = 8;
     localparam integer TRAFFIC_START_NS = 1000;
-    localparam integer DETECT_NS = 8000;
+    integer detect_ns;
     localparam integer RELEASE_NS = 100000;
     integer stop_byte [0:MAX_STOPS-1];
     integer release_byte [0:MAX_STOPS-1];
@@ -197,7 +198,7 @@ module egress_port_bench #(
                             errors = errors + 1;
                         end else begin
                             stop_byte[stop_count] = (at - TRAFFIC_START_NS) / 8 + 200;
-                            down_from[stop_count] = (at + DETECT_NS - TRAFFIC_START_NS) / 16 + 104;
+                            down_from[stop_count] = (at + detect_ns - TRAFFIC_START_NS) / 16 + 104;
                             release_byte[stop_count] = -1;
                             stop_count = stop_count + 1;
                         end
@@ -873,7 +874,7 @@ module egress_port_bench #(
     // output checker
 
     reg [7:0] got_bytes [0:65535];
-    integer   got_count, out_words, last_output, frame_errors;
+    integer   got_count, got_last_lanes, out_words, last_output, frame_errors;
     reg       got_rewritten, got_error;
     integer   got_stamp;
 
@@ -889,9 +890,16 @@ module egress_port_bench #(
                 start = expect_start[frames_out];
                 cut = expect_length[frames_out] < 0;
                 whole = cut ? -expect_length[frames_out] : expect_length[frames_out];
-                if (cut ? (got_count < 4 || got_count > whole) : (got_count != whole)) begin
+                // A cut frame is every byte written before the cut, up to 3 bytes of the received
+                // FCS among them, then a last word of four lanes that becomes the stomped FCS.
+                if (cut ? (got_count < 4 || got_count > whole + 3) : (got_count != whole)) begin
                     $display("FAIL port %0d frame %0d: length %0d, expected %0s%0d", PORT, frames_out,
-                             got_count, cut ? "4 to " : "", whole);
+                             got_count, cut ? "4 to 3 + " : "", whole);
+                    frame_errors = frame_errors + 1;
+                end
+                if (cut && got_last_lanes != 4) begin
+                    $display("FAIL port %0d frame %0d: cut frame ends with %0d lanes for its stomped fcs",
+                             PORT, frames_out, got_last_lanes);
                     frame_errors = frame_errors + 1;
                 end
                 // a rewritten frame has a stamp offset, a cut pass-through frame a stomped fcs too
@@ -910,13 +918,12 @@ module egress_port_bench #(
                              got_error, expect_mode[frames_out]);
                     frame_errors = frame_errors + 1;
                 end
-                // a cut frame's own last four bytes become the stomped fcs
                 compare = got_count;
                 if (whole < compare)
                     compare = whole;
                 if (cut)
                     compare = got_count - 4;
-                else if (expect_mode[frames_out] != 0 && compare > whole - 4)
+                if ((cut || expect_mode[frames_out] != 0) && compare > whole - 4)
                     compare = whole - 4;
                 lanes_diff = 0;
                 for (index = 0; index < compare; index = index + 1) begin
@@ -996,6 +1003,7 @@ module egress_port_bench #(
                 out_words = out_words + 1;
                 if (out_data[35]) begin
                     got_error = out_data[32];
+                    got_last_lanes = out_data[34:33] + 1;
                     check_frame;
                     out_words = 0;
                 end
@@ -1040,6 +1048,8 @@ module egress_port_bench #(
             case_dir = "tests/cases/smoke";
         if (!$value$plusargs("stall=%d", stall_percent))
             stall_percent = 0;
+        if (!$value$plusargs("detect_ns=%d", detect_ns))
+            detect_ns = 8000;
         if (!$value$plusargs("lookup_delay=%d", lookup_delay))
             lookup_delay = 28;
         if (lookup_delay < 3) begin

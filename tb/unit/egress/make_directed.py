@@ -212,12 +212,12 @@ class Case:
                              % (self.name, port, len(self.outputs[port]) - 1, result.outcome,
                                 result.stamp_offset, len(result.frame), outcome, stamp, len(data)))
 
-    def stop(self, port, wire, outcome, frame, at, started):
+    def stop(self, port, wire, outcome, frame, at, started, gap=None):
         # the chip link clock stops at byte `at` of this frame and returns 20 us later, so the
         # frame is dropped, or cut with a stomped fcs when its output had started
         start = sum(gap + len(data) for gap, data, _ in self.inputs[port])
         count = len(self.outputs[port])
-        self.add(port, wire, outcome, frame)
+        self.add(port, wire, outcome, frame, gap=gap)
         start += self.inputs[port][-1][0]
         stop_ns = TRAFFIC_START_NS + 8 * (start + at)
         self.events += [(stop_ns, "clock_stop", 6 + port), (stop_ns + 20000, "clock_start", 6 + port)]
@@ -503,6 +503,40 @@ def case_port_down():
         for index in range(3):
             frame = Frame(HIT[16 + port + index], 1 + index, payload=filler(40 + index))
             case.add(port, tag() + frame.frame, INSERT, frame)
+    return case
+
+
+def case_port_reset():
+    # A receive reset cuts each frame at once, while the emitter is still behind with the
+    # output stalled, so that every word read before the cut is already in the bank. The frame
+    # comes after a long gap, so that the emitter has started it by then. It is a frame
+    # forwarded unchanged on ports 0 to 2 and a rewrite on ports 3 to 5. The 277-byte chip
+    # frame has its header end at 126 and is cut after 240, 252 or 264 bytes.
+    case = Case("d_port_reset")
+    for port in range(6):
+        active, outcome = (OFF, PROFILE_OFF) if port < 3 else (HIT[8 + port], INSERT)
+        for index in range(2):
+            frame = Frame(HIT[port + index], 1, payload=filler(30 + index))
+            case.add(port, tag() + frame.frame, INSERT, frame)
+        frame = Frame(active, 1, tlvs=tlv(0x41, filler(46, port)), payload=filler(139, port))
+        case.stop(port, tag() + frame.frame, outcome, frame, (240, 252, 264)[port % 3], True, gap=3000)
+        for index in range(2):
+            frame = Frame(HIT[16 + port + index], 1, payload=filler(50 + index))
+            case.add(port, tag() + frame.frame, INSERT, frame)
+    return case
+
+
+def case_early_cut():
+    # frames forwarded as soon as their first word is read, cut 11 to 14 bytes in
+    case = Case("d_early_cut", egress_mask=0x3F & ~0x03)
+    for port in range(6):
+        frame = Frame(HIT[port], 1, payload=filler(400 - 94, port))
+        case.add(port, tag() + frame.frame, DISABLED if port < 2 else INSERT, frame)
+        frame = Frame(HIT[8 + port], 1, payload=filler(300 - 94, port))
+        wire = tag(skip=port >= 2) + frame.frame
+        case.stop(port, wire, DISABLED if port < 2 else CHIP_SKIP, frame, 11 + port % 4, True)
+        frame = Frame(HIT[16 + port], 1, payload=filler(60, port))
+        case.add(port, tag() + frame.frame, DISABLED if port < 2 else INSERT, frame)
     return case
 
 
@@ -823,7 +857,8 @@ def main():
     parser.add_argument("--rate-frames", type=int, default=2000)
     args = parser.parse_args()
     cases = [case_insert(), case_append(), case_vlans(), case_malformed(), case_hmac(), case_window(), case_mtu(),
-             case_truncated(), case_length(), case_tag(), case_port_down(), case_jumbo(), case_last_slot(),
+             case_truncated(), case_length(), case_tag(), case_port_down(), case_port_reset(), case_early_cut(),
+             case_jumbo(), case_last_slot(),
              case_slot_backlog(), case_tail_start(), case_tail_sweep(False), case_tail_sweep(True),
              case_end_forms(False, False), case_end_forms(True, False), case_end_forms(False, True),
              case_end_forms(True, True),

@@ -82,7 +82,7 @@ python3 -B tb/unit/egress/make_start.py --out "$out/start" || exit 1
 # one run a line: name, then plusargs
 for name in $(cat "$out/directed/list.txt"); do
     case $name in
-        d_rate|d_pad_rate|d_tail_start|d_tail_sweep|d_tail_sweep_transit|d_end_forms*) ;;
+        d_rate|d_pad_rate|d_tail_start|d_tail_sweep|d_tail_sweep_transit|d_end_forms*|d_port_reset) ;;
         *) echo "$name +case=$out/directed/$name +limit=40000000" >> "$out/runs.txt" ;;
     esac
 done
@@ -122,7 +122,10 @@ echo "d_end_forms_backlog_stall +case=$out/directed/d_end_forms_backlog +stall=7
 echo "d_end_forms_transit_backlog_stall +case=$out/directed/d_end_forms_transit_backlog +stall=75 +latency_list +limit=40000000" \
     >> "$out/runs.txt"
 
-# chip frames past 2,048 words with the output stalled
+# frames cut by a receive reset with every word read already in the bank, the emitter
+# kept behind by a stalled output, and again at full output rate
+echo "d_port_reset_stall +case=$out/directed/d_port_reset +detect_ns=0 +stall=75 +limit=40000000" >> "$out/runs.txt"
+echo "d_port_reset +case=$out/directed/d_port_reset +detect_ns=0 +limit=40000000" >> "$out/runs.txt"
 echo "d_jumbo_stall +case=$out/directed/d_jumbo +stall=30 +limit=80000000" >> "$out/runs.txt"
 
 # input queue behind the receive mac: at most 72 words with gaps of 6 bytes or more, at the
