@@ -10,6 +10,7 @@ mkdir -p "$out"
 hash=$(stage_hash "nextpnr-ecp5 --version 2>&1; echo seed $seed" \
     flow/pnr.sh flow/stage.sh flow/pnr_summary.py flow/placement_png.py flow/floorplan.py \
     flow/floorplan_check.py flow/heatmap.py scripts/list_crossings.py scripts/check_half_cycle.py \
+    flow/stamp_budget.py \
     "$netlist" constraints/olinda.lpf)
 if stage_current "$out/pnr.stamp" "$hash" "$out/summary.txt"; then
     echo "pnr: up to date ($out/summary.txt)"
@@ -55,11 +56,15 @@ if [ -s "$out/routed.json" ]; then
 fi
 [ "$status" -eq 0 ] || exit "$status"
 
-# clock crossings with their routed delays, names taken from the synthesized netlist
+# Clock crossings with their routed delays, names taken from the synthesized netlist.
+# The frame number's routes into the arrival fronts get the bound that the arrival
+# stamp's error budget leaves them, because the stamp does not compensate them.
 names="$(dirname "$netlist")/olinda_flat.json"
+frame_bound=$(python3 flow/stamp_budget.py --frame-route-bound)
 python3 scripts/list_crossings.py "$out/routed.json" --sdf "$out/olinda.sdf" \
-    --names "$names" --require-delays > "$out/crossings.txt" || status=1
-tail -2 "$out/crossings.txt"
+    --names "$names" --require-delays --frame-route-bound "$frame_bound" \
+    > "$out/crossings.txt" || status=1
+tail -4 "$out/crossings.txt"
 
 # The falling-to-rising clk_tx path of the arrival stamp is bounded from the SDF,
 # because nextpnr-ecp5 does not time it.

@@ -22,6 +22,15 @@ PROTOCOL_HELD = [
      "read word fetched 8.5 spi_sck periods before it is shifted out"),
 ]
 
+# The frame number of each PHY link's receive MAC, Gray code and its lowest binary bit,
+# into the first rising and falling flops of that port's arrival front. The arrival
+# stamp does not compensate these routes, so they take a bound of their own.
+FRAME_PORTS = 6
+FRAME_BITS = 12
+FRAME_SOURCE = re.compile(r"g_rx\[(\d+)\]\.u_port\.mac\.(frame_gray\[(\d+)\]|frame_bin\[0\])$")
+FRAME_TARGET = re.compile(r"u_time\.u_arrival\.g_port\[(\d+)\]\.u_front\."
+                          r"(frame_sync_1\[(\d+)\]|frame_fall_sync_1)$")
+
 # ports that belong to a clock rather than being asynchronous
 PORT_CLOCKS = {"spi_mosi": "spi_sck", "spi_cs_n": "spi_sck"}
 
@@ -95,8 +104,9 @@ class Netlist:
                                    % (name, kind))
             raise NetlistError("cell %s has the unknown type %s" % (name, kind))
 
-        # bit names
+        # bit names, the best one and all of them
         self.bit_name = {}
+        self.bit_labels = collections.defaultdict(list)
         ranked = {}
         for name, net in module.get("netnames", {}).items():
             width = len(net["bits"])
@@ -107,6 +117,7 @@ class Netlist:
                 if isinstance(bit, str):
                     continue
                 label = name if width == 1 else "%s[%d]" % (name, index + offset)
+                self.bit_labels[bit].append(label)
                 rank = (hidden, made_up, label.count("$"), len(label))
                 if bit not in ranked or rank < ranked[bit]:
                     ranked[bit] = rank
@@ -141,6 +152,7 @@ class Netlist:
                         self.sinks[bit].append((name, pin_bit))
 
         self.register_names = {}
+        self.register_labels = {}
 
     def take_names(self, other):
         """name every flip-flop as the same cell is named in the synthesized netlist"""
@@ -148,6 +160,16 @@ class Netlist:
             cell = other.cells.get(cell_name)
             if cell is not None and cell["type"] == "TRELLIS_FF":
                 self.register_names[cell_name] = register_name(other, cell_name, "TRELLIS_FF")
+                self.register_labels[cell_name] = other.labels(cell_name)
+
+    def labels(self, cell_name):
+        """every name of a flip-flop's output"""
+        if cell_name in self.register_labels:
+            return self.register_labels[cell_name]
+        bits = self.cells[cell_name]["connections"].get("Q", [])
+        if not bits or isinstance(bits[0], str):
+            return []
+        return self.bit_labels.get(bits[0], [])
 
     def name(self, bit):
         source = self.driver.get(bit)
@@ -676,6 +698,62 @@ def path_delay(netlist, delays, crossing):
     return best
 
 
+def frame_key(netlist, cell_name, pattern):
+    """(port, bit) of a frame number register by any of its names, bit -1 for the
+    lowest binary bit and its falling-edge flop"""
+    if cell_name is None or cell_name not in netlist.cells or \
+            netlist.cells[cell_name]["type"] != "TRELLIS_FF":
+        return None
+    for label in netlist.labels(cell_name):
+        match = pattern.search(label)
+        if match:
+            return int(match.group(1)), int(match.group(3)) if match.group(3) else -1
+    return None
+
+
+def bound_frame_routes(netlist, crossings, bound):
+    """mark the frame number routes over the bound, list the missing ones, and
+    return the routes found with the failures"""
+    expected = {(port, bit) for port in range(FRAME_PORTS) for bit in range(-1, FRAME_BITS)}
+    targets = {}
+    for cell_name in netlist.cells:
+        key = frame_key(netlist, cell_name, FRAME_TARGET)
+        if key is not None:
+            targets[key] = cell_name
+    routes = {}
+    failures = []
+    for crossing in crossings:
+        key = frame_key(netlist, crossing.target_cell, FRAME_TARGET)
+        if key is None:
+            continue
+        driver = netlist.driver.get(crossing.start_bit)
+        source = frame_key(netlist, driver[0] if driver else None, FRAME_SOURCE)
+        if source != key:
+            failures.append("frame number target %s takes %s, not its own frame number"
+                            % (crossing.target, crossing.source))
+            continue
+        routes[key] = crossing
+        crossing.note += ", frame number route"
+        if crossing.delay is None:
+            failures.append("frame number route %s to %s has no routed delay"
+                            % (crossing.source, crossing.target))
+        elif crossing.delay > bound:
+            crossing.status = "OVER BOUND"
+            crossing.note = "frame number route above %.2f ns" % bound
+    for port, bit in sorted(expected):
+        what = "frame_fall_sync_1" if bit < 0 else "frame_sync_1[%d]" % bit
+        if (port, bit) not in targets:
+            failures.append("no register named u_time.u_arrival.g_port[%d].u_front.%s"
+                            % (port, what))
+        elif (port, bit) not in routes:
+            failures.append("no route from PHY link %d's frame number into %s" % (port, what))
+    unexpected = sorted(set(targets) - expected)
+    if unexpected:
+        failures.append("frame number registers outside %d ports of %d bits: %s"
+                        % (FRAME_PORTS, FRAME_BITS, unexpected))
+    return routes, failures
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(
         description="List the clock-domain crossings of a yosys or nextpnr-ecp5 JSON netlist.")
@@ -685,6 +763,10 @@ def main(argv=None):
                         "for a routed netlist in which nextpnr has renamed the nets")
     parser.add_argument("--bound", type=float, default=8.0,
                         help="largest routed delay of a data crossing in ns (default 8)")
+    parser.add_argument("--frame-route-bound", type=float,
+                        help="largest routed delay in ns of the frame number routes from "
+                        "frame_gray and frame_bin[0] to frame_sync_1 and frame_fall_sync_1, "
+                        "each of which must be found with a delay")
     parser.add_argument("--require-delays", action="store_true",
                         help="fail unless every data crossing from a flip-flop has a routed delay")
     parser.add_argument("--top")
@@ -712,6 +794,12 @@ def main(argv=None):
                 crossing.status = "OVER BOUND"
                 crossing.note = "routed delay above %.2f ns" % args.bound
 
+    frame_failures = []
+    if args.frame_route_bound is not None:
+        routes, frame_failures = bound_frame_routes(netlist, crossings, args.frame_route_bound)
+        if delays is None:
+            frame_failures.append("no routed delays for the frame number routes, give --sdf")
+
     rows = crossings if args.all else group_buses(crossings)
     print("%-7s %-14s %-14s %-8s %-62s %-62s %s" % (
         "kind", "from", "to", "delay", "source", "target", "status"))
@@ -721,10 +809,22 @@ def main(argv=None):
             row.kind, row.source_domain, row.target_domain, delay,
             row.source, row.target, row.status, row.note))
 
+    if args.frame_route_bound is not None:
+        for port in range(FRAME_PORTS):
+            own = [route.delay for (link, _), route in routes.items()
+                   if link == port and route.delay is not None]
+            if own:
+                print("list_crossings: frame number route of PHY link %d, worst %.2f ns"
+                      % (port, max(own)))
+        for failure in frame_failures:
+            print("list_crossings: %s" % failure)
+
     counts = collections.Counter(c.status for c in crossings)
+    over_bound = sum(1 for c in crossings if c.status == "OVER BOUND" and
+                     not c.note.startswith("frame number route"))
     print("list_crossings: %d crossings, %d synchronized, %d waived, %d unsynchronized, "
           "%d over %.2f ns" % (len(crossings), counts["ok"], counts["waived"],
-                               counts["UNSYNCHRONIZED"], counts["OVER BOUND"], args.bound))
+                               counts["UNSYNCHRONIZED"], over_bound, args.bound))
     untimed = 0
     if delays is None:
         print("list_crossings: no routed delays, give a routed netlist and its --sdf")
@@ -734,8 +834,14 @@ def main(argv=None):
                       netlist.driver.get(c.start_bit, ("$port",))[0] != "$port")
         print("list_crossings: %d data crossings timed, worst %.2f ns, %d from a flip-flop "
               "without a delay" % (len(timed), max(timed) if timed else 0.0, untimed))
+    if args.frame_route_bound is not None:
+        timed = [route.delay for route in routes.values() if route.delay is not None]
+        over = sum(1 for delay in timed if delay > args.frame_route_bound)
+        print("list_crossings: %d of %d frame number routes timed, worst %s, %d over %.2f ns" % (
+            len(timed), FRAME_PORTS * (FRAME_BITS + 1),
+            "%.2f ns" % max(timed) if timed else "none", over, args.frame_route_bound))
     missing = args.require_delays and (delays is None or untimed)
-    if counts["UNSYNCHRONIZED"] or counts["OVER BOUND"] or missing:
+    if counts["UNSYNCHRONIZED"] or counts["OVER BOUND"] or missing or frame_failures:
         print("list_crossings: FAIL")
         return 1
     print("list_crossings: PASS")

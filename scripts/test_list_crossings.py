@@ -285,3 +285,96 @@ def test_routed_delay_is_bounded(tmp_path, wire, code):
     delay = 0.395 + wire / 1000 + 0.160 + 0.070
     assert "%.2f" % delay in result.stdout
     assert ("OVER BOUND" in result.stdout) == (code == 1)
+
+
+def frame_design(skip_name=None):
+    """six PHY links' frame numbers, rx clock clk_b, into their arrival fronts on clk_a"""
+    cells = {}
+    names = {}
+    bit = 100
+    for port in range(6):
+        for index in range(-1, 12):
+            source, target = "src_%d_%d" % (port, index), "dst_%d_%d" % (port, index)
+            cells[source] = flop(3, bit, bit)
+            cells[target] = flop(2, bit, bit + 1)
+            if index < 0:
+                cells[target]["parameters"]["CLKMUX"] = "INV"
+                names["g_rx[%d].u_port.mac.frame_bin[0]" % port] = bit
+                names["u_time.u_arrival.g_port[%d].u_front.frame_fall_sync_1" % port] = bit + 1
+            else:
+                names["g_rx[%d].u_port.mac.frame_gray[%d]" % (port, index)] = bit
+                names["u_time.u_arrival.g_port[%d].u_front.frame_sync_1[%d]" % (port, index)] = bit + 1
+            bit += 2
+    if skip_name:
+        names = {name: value for name, value in names.items() if name != skip_name}
+    return design(cells, names)
+
+
+def frame_sdf(route_ps, drop=None):
+    wires = []
+    paths = []
+    for port in range(6):
+        for index in range(-1, 12):
+            source, target = "src_%d_%d" % (port, index), "dst_%d_%d" % (port, index)
+            if (port, index) != drop:
+                wire = route_ps.get((port, index), 1000)
+                wires.append("        (INTERCONNECT %s/Q %s/DI (%d:%d:%d) (%d:%d:%d))"
+                             % (source, target, *([wire] * 6)))
+            paths.append('  (CELL\n    (CELLTYPE "TRELLIS_FF")\n    (INSTANCE %s)\n'
+                         '    (DELAY\n      (ABSOLUTE\n'
+                         '        (IOPATH CLK Q (395:395:395) (395:395:395))\n'
+                         '      )\n    )\n  )' % source)
+    return ('(DELAYFILE\n  (SDFVERSION "3.0")\n  (DIVIDER /)\n  (TIMESCALE 1ps)\n'
+            '  (CELL\n    (CELLTYPE "top")\n    (INSTANCE )\n    (DELAY\n      (ABSOLUTE\n'
+            + "\n".join(wires) + '\n      )\n    )\n  )\n' + "\n".join(paths) + "\n)\n")
+
+
+def run_frames(tmp_path, netlist, sdf, *options):
+    path = tmp_path / "netlist.json"
+    path.write_text(json.dumps(netlist))
+    command = [sys.executable, SCRIPT, str(path)]
+    if sdf is not None:
+        (tmp_path / "routed.sdf").write_text(sdf)
+        command += ["--sdf", str(tmp_path / "routed.sdf")]
+    result = subprocess.run(command + list(options), capture_output=True, text=True, timeout=60)
+    return result.returncode, result.stdout
+
+
+@pytest.mark.parametrize("route_ps, code", [(1500, 0), (2000, 1)])
+def test_frame_number_route_takes_its_own_bound(tmp_path, route_ps, code):
+    sdf = frame_sdf({(4, 7): route_ps})
+    result, out = run_frames(tmp_path, frame_design(), sdf, "--frame-route-bound", "2")
+    assert result == code, out
+    assert "78 of 78 frame number routes timed, worst %.2f ns" % (0.395 + route_ps / 1000) in out
+    assert ("frame number route above 2.00 ns" in out) == (code == 1)
+    assert "0 over 8.00 ns" in out
+    assert "PHY link 4, worst %.2f ns" % (0.395 + route_ps / 1000) in out
+
+    result, out = run_frames(tmp_path, frame_design(), sdf)
+    assert result == 0, out
+
+
+def test_frame_number_route_falling_edge_is_bounded(tmp_path):
+    sdf = frame_sdf({(2, -1): 3000})
+    result, out = run_frames(tmp_path, frame_design(), sdf, "--frame-route-bound", "1.8")
+    assert result == 1
+    assert "g_port[2].u_front.frame_fall_sync_1" in out and "OVER BOUND" in out
+
+
+@pytest.mark.parametrize("netlist, drop, message", [
+    (frame_design(), (0, 5), "no routed delay"),
+    (frame_design("u_time.u_arrival.g_port[3].u_front.frame_sync_1[11]"), None,
+     "no register named u_time.u_arrival.g_port[3].u_front.frame_sync_1[11]"),
+    (frame_design("g_rx[5].u_port.mac.frame_bin[0]"), None, "not its own frame number"),
+])
+def test_frame_number_route_missing_fails(tmp_path, netlist, drop, message):
+    result, out = run_frames(tmp_path, netlist, frame_sdf({}, drop), "--frame-route-bound", "1.8")
+    assert result == 1, out
+    assert message in out
+    assert "list_crossings: FAIL" in out
+
+
+def test_frame_number_route_needs_delays(tmp_path):
+    result, out = run_frames(tmp_path, frame_design(), None, "--frame-route-bound", "1.8")
+    assert result == 1
+    assert "no routed delays for the frame number routes" in out
