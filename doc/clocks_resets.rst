@@ -332,14 +332,26 @@ Given an SDF of the routed netlist, the script adds each crossing's delay from t
 source clock edge to the target pin (clock to output, routing and the delay of any
 logic on the worst path), and fails when a data crossing exceeds the bound
 (``--bound``, 8 ns by default, the period of the fastest clock). The bound keeps the
-bits of a Gray pointer in order (each pointer changes at most once per 8 ns), keeps
-a held word ahead of the sample that takes it (the word is written at least one
-source cycle before its toggle and taken at least one destination cycle after the
-toggle arrives), and keeps the route of the frame number, which the arrival stamp
-does not compensate, inside one ``clk_tx`` cycle.
+bits of a Gray pointer in order (each pointer changes at most once per 8 ns) and
+keeps a held word ahead of the sample that takes it (the word is written at least
+one source cycle before its toggle and taken at least one destination cycle after
+the toggle arrives).
 
-``flow/pnr.sh`` writes ``routed.json`` under ``build/pnr/seed-N/`` but no SDF.
-nextpnr-ecp5 writes one from the routed netlist without placing or routing again:
+The routes of the frame number into each arrival front, from ``frame_gray`` to
+``frame_sync_1`` and from ``frame_bin[0]`` to ``frame_fall_sync_1``, have a tighter
+bound of their own (``--frame-route-bound``). The arrival stamp does not compensate
+these routes, so every nanosecond of them moves the stamp of that link's frames
+away from the pin time. Their bound is what the arrival stamp's error budget leaves
+of the 8 ns limit once its other terms are taken at their worst (specification,
+section Stamp points). ``flow/pnr.sh`` takes it from ``flow/stamp_budget.py
+--frame-route-bound``. With the bound given, each of the 78 routes (six PHY links,
+12 Gray bits and the falling-edge bit) must be found by its register names with a
+routed delay, and a missing name, route or delay fails the check as a route over the
+bound does. The other crossings keep the 8 ns bound.
+
+``flow/pnr.sh`` writes ``routed.json`` and its SDF ``olinda.sdf`` under
+``build/pnr/seed-N/`` and runs the check on them. For a routed netlist without an
+SDF, nextpnr-ecp5 writes one without placing or routing again:
 
 .. code-block:: sh
 
@@ -354,8 +366,10 @@ script still lists and checks the crossings and says that no delays were checked
 With ``--require-delays``, as a release run must give it, a missing SDF or a
 crossing from a flip-flop without a delay fails. ``scripts/test_list_crossings.py``
 runs the script on small netlists written in the test, among them an unsynchronized
-crossing, logic ahead of a first stage, a reset into a plain flip-flop and a
-crossing over the bound, each of which must fail. The per-net figures of nextpnr's
+crossing, logic ahead of a first stage, a reset into a plain flip-flop, a
+crossing over the bound, and a frame number route over its own bound, without a
+delay, without its register name or from another link's register, each of which
+must fail. The per-net figures of nextpnr's
 ``--detailed-timing-report`` are not used, because they are arrival times rather
 than net delays and leave out some nets that only cross between clocks.
 

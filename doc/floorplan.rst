@@ -18,11 +18,12 @@ Regions
 pins to 126 at the right) and rows (y, from 0 at the top to 95). The EBRs are in
 four rows, at y = 22, 46, 70 and 82, each with 52 blocks.
 
-Release 2.2 applies only the lookup's box, the six SID boxes and the time counter's
-box of the table below. With the side regions and the MAC halves as well, the
-static placer's strict legalisation did not end on any of the four seeds of the
-release 2.2 netlist (65,352 logic cells), and without them it ends (run Y). The
-other regions stay in ``flow/floorplan.py`` and are filtered out there.
+Release 2.2 applies only the lookup's box, the six SID boxes, the time counter's
+box and the six arrival front boxes of the table below. With the side regions and
+the MAC halves as well, the static placer's strict legalisation did not end on any
+of the four seeds of the release 2.2 netlist (65,352 logic cells), and without them
+it ends (run Y). The other regions stay in ``flow/floorplan.py`` and are filtered
+out there.
 
 =============  ==============  ====================================================
 Region         Tiles (x, y)    Logic
@@ -49,6 +50,13 @@ sid_0          50-76, 24-35    the same for port 0
 sid_3          50-76, 61-70    the same for port 3
 sid_4          50-76, 71-80    the same for port 4
 sid_5          50-76, 81-92    the same for port 5
+front_0        2-5, 38-41      the arrival front of port 0
+                               (``u_time.u_arrival.g_port[0].u_front``)
+front_1        2-5, 29-32      the same for port 1
+front_2        2-5, 18-21      the same for port 2
+front_3        2-5, 50-53      the same for port 3
+front_4        2-5, 59-62      the same for port 4
+front_5        2-5, 66-69      the same for port 5
 =============  ==============  ====================================================
 
 Each transmit MAC and each receive MAC is held in the half of its side region
@@ -71,13 +79,23 @@ end on any seed. Halves of 30 columns end it, and the placer's own estimate of
 ``clk_tx`` on seed 1 stayed at 128.85 MHz (run X, which also gives the floorplans
 that did not help).
 
-Two small parts of the time and reset logic go into the side regions as well: each
-PHY port's arrival front (``u_time.u_arrival.g_port[p].u_front`` with its reset
-stage), whose frame number synchronizers must sit beside the receive logic because
-the arrival stamp assumes a short crossing, and the reset stage of each transmit I/O
-block (``g_tx[l].u_rst_io``). The placer drew the time unit to the chip side, and
-from there these parts reached the PHY links over 5 to 9 ns of route in the release
-run's placement.
+Each PHY port's arrival front (``u_time.u_arrival.g_port[p].u_front``, 45
+flip-flops and 18 LUTs) is held in a box of 4 by 4 tiles in the first logic columns
+(x 2 to 5), level with the receive data pins of its PHY link and clear of the EBR
+rows. The arrival stamp does not compensate the route of the frame number from the
+receive MAC to the front's first flops, and the crossing check bounds that route
+tighter than the other crossings (clock and reset plan, section Routed delay bounds).
+The placer drew the time unit to the chip side, and from there a front left free
+reached the PHY links over 5 to 9 ns of route in the placement of the release 1.0
+run. A box of 16 tiles holds 128 flip-flops, so the front fills about a third of it
+and leaves the legaliser room for the other clocks' cells that share its tiles.
+The front's reset stage (``u_time.g_rst[p].u_rst_front``) is left to the placer,
+so that it can sit between the time unit's reset and the front. The reset stage of
+each transmit I/O block (``g_tx[l].u_rst_io``) belongs to the side regions.
+
+``flow/floorplan_check.py`` also prints, for each PHY link, how many tiles its frame
+number registers (``frame_gray`` and ``frame_bin[0]`` in ``g_rx[p].u_port.mac``) lie
+from the front's box.
 
 The time counter is held in a box of 14 by 12 tiles on the chip side, where the
 placer had put it. Left free, its carry loop spread over 13 by 18 tiles and was the

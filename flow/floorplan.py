@@ -24,6 +24,12 @@ REGIONS = [
     ("sid_3", 50, 61, 76, 70),
     ("sid_4", 50, 71, 76, 80),
     ("sid_5", 50, 81, 76, 92),
+    ("front_2", 2, 18, 5, 21),
+    ("front_1", 2, 29, 5, 32),
+    ("front_0", 2, 38, 5, 41),
+    ("front_3", 2, 50, 5, 53),
+    ("front_4", 2, 59, 5, 62),
+    ("front_5", 2, 66, 5, 69),
 ]
 
 # Ports 0 to 2 have their pins on rows 17 to 44, ports 3 to 5 on rows 47 to 74, PHY
@@ -40,8 +46,10 @@ REGIONS = [
 # mode, the static placer's strict legalisation did not end (run X).
 #
 # The time unit is left to the placer but for two parts. Each port's arrival front
-# goes beside the PHY links, because its frame number synchronizers must sit near
-# the receive logic for the stamp's short crossing. The time counter goes in a box
+# goes in a box of 4 by 4 tiles in the first logic columns, level with its PHY
+# link's receive data pins and clear of the EBR rows, because the arrival stamp does
+# not compensate the route of the frame number to its first flops, and the crossing
+# check bounds that route at a fraction of a cycle. The time counter goes in a box
 # of 14 by 12 tiles on the chip side, because spread over the placer's choice of 13
 # by 18 tiles its carry loop was the worst clk_tx path of every seed of run N. A box
 # of 8 by 8 left the legaliser without an end, and beside the lookup's box router2
@@ -66,7 +74,7 @@ for port in range(6):
         (r"g_port\[%d\]\.u_phy_tx\." % port, "phy_" + half),
         (r"g_rx\[%d\]\.u_port\." % (port + 6), "chip_" + half),
         (r"g_port\[%d\]\.u_chip_tx\." % port, "chip_" + half),
-        (r"u_time\.u_arrival\.g_port\[%d\]\.u_front\." % port, "phy_" + half),
+        (r"u_time\.u_arrival\.g_port\[%d\]\.u_front\." % port, "front_%d" % port),
         (r"u_time\.u_dist\.g_port\[%d\]\.u_port\." % port, "phy_" + half),
         (r"u_time\.u_dist\.g_chip\[%d\]\.u_port\." % port, "chip_" + half),
         (r"u_time\.g_rst\[%d\]\.u_rst_front\." % port, "phy_" + half),
@@ -88,11 +96,12 @@ RULES += [(r"u_time\.u_core\.u_counter\.", "time_counter")]
 RULES += [(r"u_lookup\.u_(slot|sid)_ram\.", None)]
 RULES += [(r"u_lookup\.", "lookup", ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"))]
 
-# At 65,000 logic cells only the lookup's box, the SID boxes and the time counter's
-# box are kept. With the side regions and the MAC halves as well, the static placer's
-# strict legalisation did not end on any seed of the release 2.2 netlist, and
-# without them it ends (run Y).
-KEPT = {"lookup", "time_counter"} | {"sid_%d" % port for port in range(6)}
+# At 65,000 logic cells only the lookup's box, the SID boxes, the time counter's box
+# and the arrival fronts' boxes are kept. With the side regions and the MAC halves as
+# well, the static placer's strict legalisation did not end on any seed of the
+# release 2.2 netlist, and without them it ends (run Y).
+KEPT = {"lookup", "time_counter"} | {"sid_%d" % port for port in range(6)} | \
+    {"front_%d" % port for port in range(6)}
 REGIONS = [region for region in REGIONS if region[0] in KEPT]
 RULES = [rule for rule in RULES if rule[1] is None or rule[1] in KEPT]
 
@@ -169,7 +178,29 @@ def check(ctx):
             if outside <= 10:
                 print("floorplan: %s at (%d, %d) is outside %s" % (name, loc.x, loc.y, region))
     print("floorplan: %d constrained cells placed, %d outside their region" % (placed, outside))
+    frame_registers(ctx)
     occupancy(ctx)
+
+
+def frame_registers(ctx):
+    """Tiles from each PHY link's frame number registers to its arrival front's box,
+    because the route between them is uncompensated in the arrival stamp."""
+    found = {}
+    for name, cell in ctx.cells:
+        match = re.match(r"g_rx\[(\d)\]\.u_port\.mac\.frame_(no|toggle|gray|bin)", name)
+        if match and cell.type == "TRELLIS_FF" and cell.bel is not None:
+            loc = ctx.getBelLocation(cell.bel)
+            found.setdefault(int(match.group(1)), []).append((loc.x, loc.y))
+    for port in range(6):
+        x0, y0, x1, y1 = bounds("front_%d" % port)
+        places = found.get(port, [])
+        if not places:
+            print("floorplan: frame number registers of PHY link %d not found" % port)
+            continue
+        reach = [max(x0 - x, x - x1, 0) + max(y0 - y, y - y1, 0) for x, y in places]
+        far = places[reach.index(max(reach))]
+        print("floorplan: frame number of PHY link %d, %d registers, farthest %d tiles from "
+              "front_%d at (%d, %d)" % (port, len(places), max(reach), port, far[0], far[1]))
 
 
 def unit_of(name):

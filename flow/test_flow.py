@@ -217,3 +217,93 @@ def test_summary_of_a_stopped_run(tmp_path):
     assert code == 1
     assert "overuse 640 at iteration 3 when stopped, least 310 at iteration 2" in output
     assert "result: FAIL" in output
+
+
+class Location:
+    def __init__(self, x, y):
+        self.x, self.y = x, y
+
+
+class Cell:
+    def __init__(self, kind, bel=None):
+        self.type, self.bel = kind, bel
+
+
+class Context:
+    """the few calls of nextpnr's Python context that the floorplan makes"""
+
+    def __init__(self, cells):
+        self.cells = list(cells.items())
+        self.regions = {}
+        self.constrained = {}
+
+    def getBels(self):
+        return [(x, y) for x in range(2, 125) for y in range(1, 95)]
+
+    def getBelType(self, bel):
+        return "TRELLIS_FF"
+
+    def getBelLocation(self, bel):
+        return Location(*bel)
+
+    def createRectangularRegion(self, name, x0, y0, x1, y1):
+        self.regions[name] = (x0, y0, x1, y1)
+
+    def constrainCellToRegion(self, cell, region):
+        self.constrained[cell] = region
+
+
+def load_floorplan(context):
+    scope = {"ctx": context}
+    with open(os.path.join(FLOW, "floorplan.py")) as handle:
+        exec(compile(handle.read(), "floorplan.py", "exec"), scope)
+    return scope
+
+
+def receive_rows():
+    """rows of each PHY link's receive data pins, from the pin constraints and the
+    Trellis package data"""
+    sys.path.insert(0, os.path.join(FLOW, "..", "scripts"))
+    import pinplan
+    package = pinplan.load_package()
+    with open(os.path.join(FLOW, "..", "constraints", "olinda.lpf")) as handle:
+        text = handle.read()
+    rows = {}
+    for line in text.splitlines():
+        parts = line.replace('"', " ").split()
+        if line.startswith("LOCATE COMP") and parts[2].startswith("phy_rxd["):
+            link = int(parts[2][8:-1]) // 4
+            rows.setdefault(link, []).append(package[parts[4]]["row"])
+    return rows
+
+
+def test_arrival_fronts_sit_beside_their_receive_pins(capsys):
+    cells = {"u_time.u_arrival.g_port[%d].u_front.frame_sync_1_TRELLIS_FF_Q" % port:
+             Cell("TRELLIS_FF") for port in range(6)}
+    cells["u_time.u_arrival.g_port[1].u_queue.ahead_TRELLIS_FF_Q"] = Cell("TRELLIS_FF")
+    context = Context(cells)
+    load_floorplan(context)
+    rows = receive_rows()
+    assert sorted(rows) == list(range(6))
+    for port in range(6):
+        region = context.constrained["u_time.u_arrival.g_port[%d].u_front."
+                                     "frame_sync_1_TRELLIS_FF_Q" % port]
+        assert region == "front_%d" % port
+        x0, y0, x1, y1 = context.regions[region]
+        assert (x0, x1) == (2, 5)
+        assert not {22, 46, 70, 82} & set(range(y0, y1 + 1))
+        assert y0 - 3 <= min(rows[port]) and max(rows[port]) <= y1 + 3, (port, rows[port])
+    assert "u_time.u_arrival.g_port[1].u_queue.ahead_TRELLIS_FF_Q" not in context.constrained
+    assert "floorplan: front_3      TRELLIS_FF         1     16" in capsys.readouterr().out
+
+
+def test_frame_registers_reach_is_printed(capsys):
+    cells = {"g_rx[%d].u_port.mac.frame_no_TRELLIS_FF_Q" % port: Cell("TRELLIS_FF", (3, 40))
+             for port in range(5)}
+    cells["g_rx[0].u_port.mac.frame_toggle_TRELLIS_FF_Q"] = Cell("TRELLIS_FF", (40, 45))
+    scope = load_floorplan(Context(cells))
+    scope["frame_registers"](Context(cells))
+    out = capsys.readouterr().out
+    assert "frame number of PHY link 0, 2 registers, farthest 39 tiles from front_0 at (40, 45)" in out
+    assert "frame number of PHY link 1, 1 registers, farthest 8 tiles" in out
+    assert "frame number registers of PHY link 5 not found" in out
