@@ -19,7 +19,7 @@ pins to 126 at the right) and rows (y, from 0 at the top to 95). The EBRs are in
 four rows, at y = 22, 46, 70 and 82, each with 52 blocks.
 
 Release 2.2 applies only the lookup's box, the six SID boxes, the time counter's
-box and the six arrival front boxes of the table below. With the side regions and
+box and the two arrival front regions of the table below. With the side regions and
 the MAC halves as well, the static placer's strict legalisation did not end on any
 of the four seeds of the release 2.2 netlist (65,352 logic cells), and without them
 it ends (run Y). The other regions stay in ``flow/floorplan.py`` and are filtered
@@ -50,13 +50,9 @@ sid_0          50-76, 24-35    the same for port 0
 sid_3          50-76, 61-70    the same for port 3
 sid_4          50-76, 71-80    the same for port 4
 sid_5          50-76, 81-92    the same for port 5
-front_0        2-5, 38-41      the arrival front of port 0
-                               (``u_time.u_arrival.g_port[0].u_front``)
-front_1        2-5, 29-32      the same for port 1
-front_2        2-5, 18-21      the same for port 2
-front_3        2-5, 50-53      the same for port 3
-front_4        2-5, 59-62      the same for port 4
-front_5        2-5, 66-69      the same for port 5
+front_top      1-46, 1-47      the arrival fronts of ports 0 to 2
+                               (``u_time.u_arrival.g_port[p].u_front``)
+front_bottom   1-46, 48-94     the same for ports 3 to 5
 =============  ==============  ====================================================
 
 Each transmit MAC and each receive MAC is held in the half of its side region
@@ -80,22 +76,27 @@ end on any seed. Halves of 30 columns end it, and the placer's own estimate of
 that did not help).
 
 Each PHY port's arrival front (``u_time.u_arrival.g_port[p].u_front``, 45
-flip-flops and 18 LUTs) is held in a box of 4 by 4 tiles in the first logic columns
-(x 2 to 5), level with the receive data pins of its PHY link and clear of the EBR
-rows. The arrival stamp does not compensate the route of the frame number from the
-receive MAC to the front's first flops, and the crossing check bounds that route
-tighter than the other crossings (clock and reset plan, section Routed delay bounds).
-The placer drew the time unit to the chip side, and from there a front left free
-reached the PHY links over 5 to 9 ns of route in the placement of the release 1.0
-run. A box of 16 tiles holds 128 flip-flops, so the front fills about a third of it
-and leaves the legaliser room for the other clocks' cells that share its tiles.
-The front's reset stage (``u_time.g_rst[p].u_rst_front``) is left to the placer,
-so that it can sit between the time unit's reset and the front. The reset stage of
-each transmit I/O block (``g_tx[l].u_rst_io``) belongs to the side regions.
+flip-flops and 18 LUTs) is held on the PHY side, in a region that covers the PHY
+side region of its half. The arrival stamp does not compensate the route of the
+frame number from the receive MAC to the front's first flops, and the crossing check
+bounds that route tighter than the other crossings (clock and reset plan, section
+Routed delay bounds). The placer puts each receive MAC where its logic draws it, up
+to 25 rows from the link's pins, and each front beside that MAC's frame number
+registers. The static placer's analytic solver ignores regions, so a constrained
+cell starts its legalisation from where the solver put it. Boxes of 4 by 4 tiles
+level with each link's receive data pins (commit ad8b3b3) were 15 to 45 tiles from
+those places, and strict legalisation did not end on seeds 1, 2 and 23 of the
+release 2.2 netlist, while it ends on seeds 1 and 2 without the boxes. The placer
+drew the time unit to the chip side, and from there a front left free reached the
+PHY links over 5 to 9 ns of route in the placement of the release 1.0 run, which
+the two front regions prevent. The front's reset stage
+(``u_time.g_rst[p].u_rst_front``) is left to the placer, so that it can sit between
+the time unit's reset and the front. The reset stage of each transmit I/O block
+(``g_tx[l].u_rst_io``) belongs to the side regions.
 
-``flow/floorplan_check.py`` also prints, for each PHY link, how many tiles its frame
-number registers (``frame_gray`` and ``frame_bin[0]`` in ``g_rx[p].u_port.mac``) lie
-from the front's box.
+``flow/floorplan_check.py`` also prints, for each PHY link, the longest of the 13
+frame number routes into its front in tiles and the placer's delay estimate for it,
+before routing.
 
 The time counter is held in a box of 14 by 12 tiles on the chip side, where the
 placer had put it. Left free, its carry loop spread over 13 by 18 tiles and was the

@@ -944,11 +944,11 @@ other and both sides start from zero, so nothing is sent after the reset. The
 status word is read straight from the handshake's destination register.
 
 Each port's arrival logic is in two parts. The front holds the frame number
-synchronizers and finds the event, and the floorplan holds it in a box of 4 by 4
-tiles beside the receive data pins of its PHY link, so that the frame number
-crosses a short route. The arrival stamp does not compensate that route, and every
-routed seed must keep it within the bound that the stamp's error budget leaves
-(clock and reset plan, section Routed delay bounds). The queue takes the
+synchronizers and finds the event. The floorplan holds it on the PHY side of the
+device, and the placer puts it beside its receive MAC's frame number registers, so
+that the frame number crosses a short route. The arrival stamp does not compensate
+that route, and every routed seed must keep it within the bound that the stamp's
+error budget leaves (clock and reset plan, section Routed delay bounds). The queue takes the
 front's event, its early flag, its frame number and the flush into a register each
 before any logic, so the route from the front to the queue, which can span the
 device, ends at a flip-flop. The flush reaches the queue three edges after ``port_down`` and an

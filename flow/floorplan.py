@@ -24,12 +24,8 @@ REGIONS = [
     ("sid_3", 50, 61, 76, 70),
     ("sid_4", 50, 71, 76, 80),
     ("sid_5", 50, 81, 76, 92),
-    ("front_2", 2, 18, 5, 21),
-    ("front_1", 2, 29, 5, 32),
-    ("front_0", 2, 38, 5, 41),
-    ("front_3", 2, 50, 5, 53),
-    ("front_4", 2, 59, 5, 62),
-    ("front_5", 2, 66, 5, 69),
+    ("front_top", 1, 1, 46, 47),
+    ("front_bottom", 1, 48, 46, 94),
 ]
 
 # Ports 0 to 2 have their pins on rows 17 to 44, ports 3 to 5 on rows 47 to 74, PHY
@@ -46,10 +42,13 @@ REGIONS = [
 # mode, the static placer's strict legalisation did not end (run X).
 #
 # The time unit is left to the placer but for two parts. Each port's arrival front
-# goes in a box of 4 by 4 tiles in the first logic columns, level with its PHY
-# link's receive data pins and clear of the EBR rows, because the arrival stamp does
-# not compensate the route of the frame number to its first flops, and the crossing
-# check bounds that route at a fraction of a cycle. The time counter goes in a box
+# is held on the PHY side, in a region of the size of its half's side region,
+# because the arrival stamp does not compensate the route of the frame number to
+# its first flops. The placer puts each receive MAC up to 25 rows from its pins, and
+# the front beside the MAC's frame number registers. A box of 4 by 4 tiles level
+# with each link's receive pins left the static placer's strict legalisation
+# without an end on seeds 1, 2 and 23, because its solver ignores regions and the
+# legaliser then drags each front 15 to 45 tiles. The time counter goes in a box
 # of 14 by 12 tiles on the chip side, because spread over the placer's choice of 13
 # by 18 tiles its carry loop was the worst clk_tx path of every seed of run N. A box
 # of 8 by 8 left the legaliser without an end, and beside the lookup's box router2
@@ -74,7 +73,7 @@ for port in range(6):
         (r"g_port\[%d\]\.u_phy_tx\." % port, "phy_" + half),
         (r"g_rx\[%d\]\.u_port\." % (port + 6), "chip_" + half),
         (r"g_port\[%d\]\.u_chip_tx\." % port, "chip_" + half),
-        (r"u_time\.u_arrival\.g_port\[%d\]\.u_front\." % port, "front_%d" % port),
+        (r"u_time\.u_arrival\.g_port\[%d\]\.u_front\." % port, "front_" + half),
         (r"u_time\.u_dist\.g_port\[%d\]\.u_port\." % port, "phy_" + half),
         (r"u_time\.u_dist\.g_chip\[%d\]\.u_port\." % port, "chip_" + half),
         (r"u_time\.g_rst\[%d\]\.u_rst_front\." % port, "phy_" + half),
@@ -97,11 +96,11 @@ RULES += [(r"u_lookup\.u_(slot|sid)_ram\.", None)]
 RULES += [(r"u_lookup\.", "lookup", ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"))]
 
 # At 65,000 logic cells only the lookup's box, the SID boxes, the time counter's box
-# and the arrival fronts' boxes are kept. With the side regions and the MAC halves as
+# and the arrival fronts' regions are kept. With the side regions and the MAC halves as
 # well, the static placer's strict legalisation did not end on any seed of the
 # release 2.2 netlist, and without them it ends (run Y).
-KEPT = {"lookup", "time_counter"} | {"sid_%d" % port for port in range(6)} | \
-    {"front_%d" % port for port in range(6)}
+KEPT = {"lookup", "time_counter", "front_top", "front_bottom"} | \
+    {"sid_%d" % port for port in range(6)}
 REGIONS = [region for region in REGIONS if region[0] in KEPT]
 RULES = [rule for rule in RULES if rule[1] is None or rule[1] in KEPT]
 
@@ -183,24 +182,31 @@ def check(ctx):
 
 
 def frame_registers(ctx):
-    """Tiles from each PHY link's frame number registers to its arrival front's box,
-    because the route between them is uncompensated in the arrival stamp."""
-    found = {}
-    for name, cell in ctx.cells:
-        match = re.match(r"g_rx\[(\d)\]\.u_port\.mac\.frame_(no|toggle|gray|bin)", name)
-        if match and cell.type == "TRELLIS_FF" and cell.bel is not None:
-            loc = ctx.getBelLocation(cell.bel)
-            found.setdefault(int(match.group(1)), []).append((loc.x, loc.y))
-    for port in range(6):
-        x0, y0, x1, y1 = bounds("front_%d" % port)
-        places = found.get(port, [])
-        if not places:
-            print("floorplan: frame number registers of PHY link %d not found" % port)
+    """Tiles and the placer's delay estimate from each PHY link's frame number
+    registers to its arrival front, because the arrival stamp does not compensate
+    that route."""
+    routes = {}
+    for name, net in ctx.nets:
+        driver = net.driver.cell
+        match = driver and re.match(r"g_rx\[(\d)\]\.u_port\.mac\.frame_(no|toggle|gray|bin)", driver.name)
+        if not match or driver.bel is None:
             continue
-        reach = [max(x0 - x, x - x1, 0) + max(y0 - y, y - y1, 0) for x, y in places]
-        far = places[reach.index(max(reach))]
-        print("floorplan: frame number of PHY link %d, %d registers, farthest %d tiles from "
-              "front_%d at (%d, %d)" % (port, len(places), max(reach), port, far[0], far[1]))
+        port = int(match.group(1))
+        start = ctx.getBelLocation(driver.bel)
+        for user in net.users:
+            if not user.cell.name.startswith("u_time.u_arrival.g_port[%d].u_front." % port):
+                continue
+            end = ctx.getBelLocation(user.cell.bel)
+            estimate = ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))
+            routes.setdefault(port, []).append((abs(start.x - end.x) + abs(start.y - end.y), estimate))
+    for port in range(6):
+        if port not in routes:
+            print("floorplan: frame number routes of PHY link %d not found" % port)
+            continue
+        print("floorplan: frame number of PHY link %d, %d routes, longest %d tiles, "
+              "estimate %.2f ns before routing" % (port, len(routes[port]),
+                                                  max(tiles for tiles, _ in routes[port]),
+                                                  max(estimate for _, estimate in routes[port])))
 
 
 def unit_of(name):

@@ -277,7 +277,7 @@ def receive_rows():
     return rows
 
 
-def test_arrival_fronts_sit_beside_their_receive_pins(capsys):
+def test_arrival_fronts_are_held_on_the_phy_side(capsys):
     cells = {"u_time.u_arrival.g_port[%d].u_front.frame_sync_1_TRELLIS_FF_Q" % port:
              Cell("TRELLIS_FF") for port in range(6)}
     cells["u_time.u_arrival.g_port[1].u_queue.ahead_TRELLIS_FF_Q"] = Cell("TRELLIS_FF")
@@ -288,22 +288,44 @@ def test_arrival_fronts_sit_beside_their_receive_pins(capsys):
     for port in range(6):
         region = context.constrained["u_time.u_arrival.g_port[%d].u_front."
                                      "frame_sync_1_TRELLIS_FF_Q" % port]
-        assert region == "front_%d" % port
         x0, y0, x1, y1 = context.regions[region]
-        assert (x0, x1) == (2, 5)
-        assert not {22, 46, 70, 82} & set(range(y0, y1 + 1))
-        assert y0 - 3 <= min(rows[port]) and max(rows[port]) <= y1 + 3, (port, rows[port])
+        assert x0 <= 2 and x1 < 63, region
+        assert y0 <= min(rows[port]) and max(rows[port]) <= y1, (port, rows[port])
     assert "u_time.u_arrival.g_port[1].u_queue.ahead_TRELLIS_FF_Q" not in context.constrained
-    assert "floorplan: front_3      TRELLIS_FF         1     16" in capsys.readouterr().out
+    assert "floorplan: front_bottom TRELLIS_FF         3   2115" in capsys.readouterr().out
 
 
-def test_frame_registers_reach_is_printed(capsys):
-    cells = {"g_rx[%d].u_port.mac.frame_no_TRELLIS_FF_Q" % port: Cell("TRELLIS_FF", (3, 40))
-             for port in range(5)}
-    cells["g_rx[0].u_port.mac.frame_toggle_TRELLIS_FF_Q"] = Cell("TRELLIS_FF", (40, 45))
-    scope = load_floorplan(Context(cells))
-    scope["frame_registers"](Context(cells))
+class Reference:
+    def __init__(self, cell):
+        self.cell = cell
+
+
+class Net:
+    def __init__(self, driver, users):
+        self.driver = Reference(driver)
+        self.users = [Reference(user) for user in users]
+
+
+def test_frame_number_routes_are_measured(capsys):
+    def flop(name, x, y):
+        cell = Cell("TRELLIS_FF", (x, y))
+        cell.name = name
+        return cell
+
+    source = flop("g_rx[0].u_port.mac.frame_no_TRELLIS_FF_Q_3", 10, 40)
+    near = flop("u_time.u_arrival.g_port[0].u_front.frame_sync_1_TRELLIS_FF_Q_3", 12, 41)
+    toggle = flop("g_rx[0].u_port.mac.frame_toggle_TRELLIS_FF_Q", 10, 42)
+    far = flop("u_time.u_arrival.g_port[0].u_front.frame_fall_sync_1_TRELLIS_FF_Q", 40, 45)
+    other = flop("g_rx[1].u_port.mac.frame_no_TRELLIS_FF_Q", 3, 30)
+    queue = flop("u_time.u_arrival.g_port[1].u_queue.ahead_TRELLIS_FF_Q", 90, 30)
+    context = Context({})
+    context.nets = [("a", Net(source, [near])), ("b", Net(toggle, [far, near])),
+                    ("c", Net(other, [queue]))]
+    context.getNetinfoRouteDelay = lambda net, user: \
+        abs(net.driver.cell.bel[0] - user.cell.bel[0]) * 0.1
+    context.getDelayNS = lambda delay: delay
+    scope = load_floorplan(Context({}))
+    scope["frame_registers"](context)
     out = capsys.readouterr().out
-    assert "frame number of PHY link 0, 2 registers, farthest 39 tiles from front_0 at (40, 45)" in out
-    assert "frame number of PHY link 1, 1 registers, farthest 8 tiles" in out
-    assert "frame number registers of PHY link 5 not found" in out
+    assert "frame number of PHY link 0, 3 routes, longest 33 tiles, estimate 3.00 ns" in out
+    assert "frame number routes of PHY link 1 not found" in out
