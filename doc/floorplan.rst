@@ -86,7 +86,10 @@ registers. The static placer's analytic solver ignores regions, so a constrained
 cell starts its legalisation from where the solver put it. Boxes of 4 by 4 tiles
 level with each link's receive data pins (commit ad8b3b3) were 15 to 45 tiles from
 those places, and strict legalisation did not end on seeds 1, 2 and 23 of the
-release 2.2 netlist, while it ends on seeds 1 and 2 without the boxes. The placer
+release 2.2 netlist, while it ends on seeds 1 and 2 without the boxes. Boxes of 6
+by 6 tiles a few columns in from the pins, holding only each link's frame number
+registers and the front's first flops, left it running for over 13 minutes on
+seeds 1 and 2. The placer
 drew the time unit to the chip side, and from there a front left free reached the
 PHY links over 5 to 9 ns of route in the placement of the release 1.0 run, which
 the two front regions prevent. The front's reset stage

@@ -150,6 +150,21 @@ Open
        placement timeout. The counters' (clock, set/reset) groups with fewer than 8
        flip-flops grew from 43 to 161 with the reset fixes of the counter block RAM
        review, which may add to it.
+   * - Frame number route into the arrival fronts, unchecked
+     - The routes from ``frame_gray`` and ``frame_bin[0]`` to each arrival front's
+       first flops must keep within the bound that the arrival stamp's error budget
+       leaves them, which ``flow/pnr.sh`` checks on every routed seed. No seed of
+       release 2.2 has routed, so no routed figure exists. With the fronts held in
+       the PHY-side regions, seeds 1 and 2 place (commit fd0a1a3, placement
+       only), and the placer's estimate of the longest route, wire alone, is 4.71
+       and 4.77 ns, on PHY link 3, against 3.29 and 2.11 ns with the fronts free.
+       Two boxed floorplans did not place: boxes of 4 by 4 tiles holding each front
+       at its receive pins (seeds 1, 2 and 23 stopped with "Unable to find legal
+       placement"), and boxes of 6 by 6 tiles holding each link's frame number
+       registers with the front's first flops (seeds 1 and 2 still in strict
+       legalisation after 13 minutes, stopped by hand). The estimate is not a routed
+       delay, and until a seed routes the stamp's margin for this route is not
+       shown.
    * - Transmit MAC consume cone
      - The loop from ``consume`` back to itself is one LUT, but the cone into
        ``consume`` and ``consume_data`` is five LUT levels out of context, where the

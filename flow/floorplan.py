@@ -48,9 +48,12 @@ REGIONS = [
 # the front beside the MAC's frame number registers. A box of 4 by 4 tiles level
 # with each link's receive pins left the static placer's strict legalisation
 # without an end on seeds 1, 2 and 23, because its solver ignores regions and the
-# legaliser then drags each front 15 to 45 tiles. The time counter goes in a box
-# of 14 by 12 tiles on the chip side, because spread over the placer's choice of 13
-# by 18 tiles its carry loop was the worst clk_tx path of every seed of run N. A box
+# legaliser then drags each front 15 to 45 tiles, and so did boxes of 6 by 6 tiles
+# holding the frame number registers with the front's first flops.
+#
+# The time counter goes in a box of 14 by 12 tiles on the chip side, because spread
+# over the placer's choice of 13 by 18 tiles its carry loop was the worst clk_tx
+# path of every seed of run N. A box
 # of 8 by 8 left the legaliser without an end, and beside the lookup's box router2
 # converged on 3 of 14 runs, against 6 of 8 here (run O). The transmit I/O reset stages go
 # beside their pins, and so does each side's copy of a port's final time bus register,
