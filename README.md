@@ -126,6 +126,7 @@ release 2.1.
 | Item | State |
 |---|---|
 | Timing in the full device | not met, no seed placed and routed. Release run on dfb2721: strict legalisation of the static placer did not end on seeds 1, 11, 23 and 57 (stopped by hand after about 28 minutes). Run Z on 5897193 (centre boxes only): seeds 11, 23 and 57 stopped with no legal placement, seed 1 placed, and router2, least overuse 4,265 wires at iteration 16, was stopped at 13,637 after 4,000 s, most of it in the lookup's and SID boxes. Best figures remain those of release 2.1, `clk_tx` 107.97 and 110.83 MHz (known issues, Place and route of release 2.2) |
+| Frame number route into the arrival fronts | bounded on every routed seed by the figure that the arrival stamp's budget leaves (`scripts/list_crossings.py --frame-route-bound` in `flow/pnr.sh`); no seed has routed, and the placer's estimate on seeds 1 and 2 with the fronts in their PHY-side regions is up to 4.71 and 4.77 ns, wire alone (fd0a1a3, placement only, known issues) |
 | Bitstream and `make flash` | no operational bitstream, so `make flash` stops after the golden step |
 | Start from the flash | dual boot from address 0 with the golden image at 0x800000 behind the factory jump command (transit mode specification, section Flash image and upgrade); the fallback, the reload time (6.4 s, up to 34.0 s behind a blank slot, computed) and the board wiring are untried on a device |
 | One entry per SID | an entry holds one SID, which release 1.2 did not require; two SIDs at one entry serve the last written (transit mode specification, section Enabling) |
