@@ -24,6 +24,8 @@ REGIONS = [
     ("sid_3", 50, 61, 76, 70),
     ("sid_4", 50, 71, 76, 80),
     ("sid_5", 50, 81, 76, 92),
+    ("front_top", 1, 1, 46, 47),
+    ("front_bottom", 1, 48, 46, 94),
 ]
 
 # Ports 0 to 2 have their pins on rows 17 to 44, ports 3 to 5 on rows 47 to 74, PHY
@@ -40,10 +42,18 @@ REGIONS = [
 # mode, the static placer's strict legalisation did not end (run X).
 #
 # The time unit is left to the placer but for two parts. Each port's arrival front
-# goes beside the PHY links, because its frame number synchronizers must sit near
-# the receive logic for the stamp's short crossing. The time counter goes in a box
-# of 14 by 12 tiles on the chip side, because spread over the placer's choice of 13
-# by 18 tiles its carry loop was the worst clk_tx path of every seed of run N. A box
+# is held on the PHY side, in a region of the size of its half's side region,
+# because the arrival stamp does not compensate the route of the frame number to
+# its first flops. The placer puts each receive MAC up to 25 rows from its pins, and
+# the front beside the MAC's frame number registers. A box of 4 by 4 tiles level
+# with each link's receive pins left the static placer's strict legalisation
+# without an end on seeds 1, 2 and 23, because its solver ignores regions and the
+# legaliser then drags each front 15 to 45 tiles, and so did boxes of 6 by 6 tiles
+# holding the frame number registers with the front's first flops.
+#
+# The time counter goes in a box of 14 by 12 tiles on the chip side, because spread
+# over the placer's choice of 13 by 18 tiles its carry loop was the worst clk_tx
+# path of every seed of run N. A box
 # of 8 by 8 left the legaliser without an end, and beside the lookup's box router2
 # converged on 3 of 14 runs, against 6 of 8 here (run O). The transmit I/O reset stages go
 # beside their pins, and so does each side's copy of a port's final time bus register,
@@ -66,7 +76,7 @@ for port in range(6):
         (r"g_port\[%d\]\.u_phy_tx\." % port, "phy_" + half),
         (r"g_rx\[%d\]\.u_port\." % (port + 6), "chip_" + half),
         (r"g_port\[%d\]\.u_chip_tx\." % port, "chip_" + half),
-        (r"u_time\.u_arrival\.g_port\[%d\]\.u_front\." % port, "phy_" + half),
+        (r"u_time\.u_arrival\.g_port\[%d\]\.u_front\." % port, "front_" + half),
         (r"u_time\.u_dist\.g_port\[%d\]\.u_port\." % port, "phy_" + half),
         (r"u_time\.u_dist\.g_chip\[%d\]\.u_port\." % port, "chip_" + half),
         (r"u_time\.g_rst\[%d\]\.u_rst_front\." % port, "phy_" + half),
@@ -88,11 +98,12 @@ RULES += [(r"u_time\.u_core\.u_counter\.", "time_counter")]
 RULES += [(r"u_lookup\.u_(slot|sid)_ram\.", None)]
 RULES += [(r"u_lookup\.", "lookup", ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"))]
 
-# At 65,000 logic cells only the lookup's box, the SID boxes and the time counter's
-# box are kept. With the side regions and the MAC halves as well, the static placer's
-# strict legalisation did not end on any seed of the release 2.2 netlist, and
-# without them it ends (run Y).
-KEPT = {"lookup", "time_counter"} | {"sid_%d" % port for port in range(6)}
+# At 65,000 logic cells only the lookup's box, the SID boxes, the time counter's box
+# and the arrival fronts' regions are kept. With the side regions and the MAC halves as
+# well, the static placer's strict legalisation did not end on any seed of the
+# release 2.2 netlist, and without them it ends (run Y).
+KEPT = {"lookup", "time_counter", "front_top", "front_bottom"} | \
+    {"sid_%d" % port for port in range(6)}
 REGIONS = [region for region in REGIONS if region[0] in KEPT]
 RULES = [rule for rule in RULES if rule[1] is None or rule[1] in KEPT]
 
@@ -169,7 +180,36 @@ def check(ctx):
             if outside <= 10:
                 print("floorplan: %s at (%d, %d) is outside %s" % (name, loc.x, loc.y, region))
     print("floorplan: %d constrained cells placed, %d outside their region" % (placed, outside))
+    frame_registers(ctx)
     occupancy(ctx)
+
+
+def frame_registers(ctx):
+    """Tiles and the placer's delay estimate from each PHY link's frame number
+    registers to its arrival front, because the arrival stamp does not compensate
+    that route."""
+    routes = {}
+    for name, net in ctx.nets:
+        driver = net.driver.cell
+        match = driver and re.match(r"g_rx\[(\d)\]\.u_port\.mac\.frame_(no|toggle|gray|bin)", driver.name)
+        if not match or driver.bel is None:
+            continue
+        port = int(match.group(1))
+        start = ctx.getBelLocation(driver.bel)
+        for user in net.users:
+            if not user.cell.name.startswith("u_time.u_arrival.g_port[%d].u_front." % port):
+                continue
+            end = ctx.getBelLocation(user.cell.bel)
+            estimate = ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))
+            routes.setdefault(port, []).append((abs(start.x - end.x) + abs(start.y - end.y), estimate))
+    for port in range(6):
+        if port not in routes:
+            print("floorplan: frame number routes of PHY link %d not found" % port)
+            continue
+        print("floorplan: frame number of PHY link %d, %d routes, longest %d tiles, "
+              "estimate %.2f ns before routing" % (port, len(routes[port]),
+                                                  max(tiles for tiles, _ in routes[port]),
+                                                  max(estimate for _, estimate in routes[port])))
 
 
 def unit_of(name):
