@@ -452,6 +452,20 @@ Open
        side leaves reset two receive edges later, so a frame that starts in that
        window is discarded and counted as an overflow. Found by reading the RTL, no
        case (``first_proc`` checks the register bus only).
+   * - Whole frame forwarded as ``TRUNCATED`` after a receive reset
+     - A receive reset stops the rewriter's TLV walk, so a frame whose last word
+       the rewriter has read before its walk ends is forwarded unchanged as
+       ``TRUNCATED``, although it arrived whole and its profile would have it
+       rewritten (specification, section Frames in flight). A probe on the
+       rewriter's unit testbench found it on commit 2e769cd, and is not committed.
+       It sends 16 chip-link frames (inserts of 106 and 130 bytes with 24 or 48
+       bytes of Pad1 and empty TLVs and no payload, inserts with a 400-byte
+       payload, lookup misses) with the output stalled 75 % and the lookup delayed
+       to 28 cycles, and raises ``port_down`` for 12 cycles in 1,046 runs, each at
+       another cycle, among them every cycle in which a frame's last word was in
+       the input registers or its walk ran after it. The walk ran 1 to 6 cycles
+       after the last word, and all 32 resets in those cycles left the frame
+       unchanged as ``TRUNCATED``.
    * - Block RAM collisions on two-state and distributed RAM
      - A block RAM read that meets a write of its word is unknown on Icarus and
        inverted on Verilator, in the RTL and in the netlist models (specification,

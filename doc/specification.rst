@@ -1139,9 +1139,12 @@ domain is in reset has one of these outcomes and no other:
 ========================  ===============================================================
 Reset                     Outcome of a frame in flight
 ========================  ===============================================================
-``rst_rx``                on the reset link, cut with a stomped FCS if it has begun to
-                          leave the rewriter or ingress lane and absent otherwise; on
-                          every other link, unchanged
+``rst_rx``                on the reset link, delivered exactly if its last word had left
+                          the crossing FIFO of an ingress lane or the input registers of
+                          a rewriter, but forwarded unchanged as ``TRUNCATED`` if the
+                          rewriter had not ended its TLV walk. Otherwise it is cut with a
+                          stomped FCS if it has begun to leave the rewriter or ingress
+                          lane and absent otherwise. On every other link, unchanged
 ``rst_proc``              absent, cut with a stomped FCS when its transmitter was
                           sending it as the frame buffer was emptied, or delivered
                           exactly, as the configuration before the reset or the one
