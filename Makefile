@@ -6,13 +6,13 @@ PYTHON ?= python3
 PYTEST_DIRS := $(wildcard model checker scripts flow tests/faults)
 UNIT_BENCHES := $(sort $(wildcard tb/unit/*/run.sh))
 PENDING_BENCHES := $(sort $(wildcard tb/unit/*/pending.sh))
-CI_SHORT := lint pytest pins docs
+CI_SHORT := lint pytest pins docs budget
 CI_LONG := unit tb pack faults
 
 export BUILD
 export TMPDIR ?= /tmp
 
-.PHONY: test lint pytest unit tb pins docs faults synth pack pnr pnr-seeds long all-results pinout flash
+.PHONY: test lint pytest unit tb pins docs budget faults synth pack pnr pnr-seeds long all-results pinout flash
 .PHONY: prerequisites
 .PHONY: holdover
 .PHONY: coverage netlist-smoke fourstate size results-pnr results-long results-checks
@@ -82,6 +82,10 @@ pins:
 
 docs:
 	$(PYTHON) scripts/check_docs.py
+
+# stamp error budget before routing, routed terms at their bounds
+budget:
+	$(PYTHON) flow/stamp_budget.py
 
 # planted faults, each must be caught by its check
 faults:

@@ -47,6 +47,23 @@ module olinda_tb #(
   // irq_n is open drain
   pullup (irq_n);
 
+  // The device's own input and output delays, which the cell models lack: the
+  // LVCMOS33 buffer and route of ref_10m and pps, and the ODDRX1F and LVCMOS18
+  // buffer of every PHY transmit pin (interface timing budgets). The links see
+  // the pins after them.
+  localparam integer REF_INPUT_PS = 2800;
+  localparam integer PPS_INPUT_PS = 2810;
+  localparam integer PHY_OUTPUT_PS = 2328;
+  wire        ref_in, pps_in;
+  wire [5:0]  phy_txc_pin, phy_tx_ctl_pin;
+  wire [23:0] phy_txd_pin;
+
+  assign #(REF_INPUT_PS) ref_in = ref_10m;
+  assign #(PPS_INPUT_PS) pps_in = pps;
+  assign #(PHY_OUTPUT_PS) phy_txc_pin = phy_txc;
+  assign #(PHY_OUTPUT_PS) phy_txd_pin = phy_txd;
+  assign #(PHY_OUTPUT_PS) phy_tx_ctl_pin = phy_tx_ctl;
+
 `ifdef STANDIN
   dut_standin dut (
 `elsif NETLIST
@@ -59,7 +76,7 @@ module olinda_tb #(
     .phy_txc(phy_txc), .phy_txd(phy_txd), .phy_tx_ctl(phy_tx_ctl),
     .chip_rxc(chip_rxc), .chip_rxd(chip_rxd), .chip_rx_ctl(chip_rx_ctl),
     .chip_txc(chip_txc), .chip_txd(chip_txd), .chip_tx_ctl(chip_tx_ctl),
-    .osc_25m(osc_25m), .ref_10m(ref_10m), .pps(pps), .tod_rxd(tod_rxd),
+    .osc_25m(osc_25m), .ref_10m(ref_in), .pps(pps_in), .tod_rxd(tod_rxd),
     .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso),
     .irq_n(irq_n), .rst_n(rst_n)
   );
@@ -87,7 +104,7 @@ module olinda_tb #(
         .ref_back_ps(ref_back_ps), .relock_ps(relock_ps),
         .time_set_relaxed(time_set_relaxed), .report(report),
         .rxc(chip_rxc[p]), .rxd(chip_rxd[4*p +: 4]), .rx_ctl(chip_rx_ctl[p]),
-        .txc(phy_txc[p]), .txd(phy_txd[4*p +: 4]), .tx_ctl(phy_tx_ctl[p]),
+        .txc(phy_txc_pin[p]), .txd(phy_txd_pin[4*p +: 4]), .tx_ctl(phy_tx_ctl_pin[p]),
         .sent_all(sent_all[6 + p]), .expect_done(expect_done[6 + p]),
         .error_count(path_errors[6 + p]), .last_frame_ps(last_frame_ps[6 + p])
       );

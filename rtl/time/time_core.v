@@ -30,11 +30,20 @@ module time_core #(
     output wire         locked_toggle
 );
 
-    // the counter takes a 1PPS load four edges after the first flop can
-    // sample the pin edge, so the load carries 2.5 cycles (20 ns) for the
-    // synchronizer and 2 cycles for the registered decision and load values
-    localparam [29:0] PPS_DELAY_NS = 30'd36;
+    // The counter takes a 1PPS load four edges after the first flop can sample
+    // the pin edge, so the load carries 2.5 cycles (20 ns) for the synchronizer,
+    // 2 cycles for the registered decision and load values, and the input buffer
+    // and route to pps_sync[0] (0.97 ns and 1.84 ns, timing budgets), rounded to
+    // whole nanoseconds because the load clears the fraction.
+    localparam [29:0] PPS_INPUT_NS = 30'd3;
+    localparam [29:0] PPS_DELAY_NS = 30'd36 + PPS_INPUT_NS;
     localparam [29:0] BILLION      = 30'd1000000000;
+
+    // a time on the second at the pin reads 12 ns of synchronizer and the input
+    // path later in the pps_rise cycle, and both windows below are centred there
+    localparam [6:0]  PPS_EDGE_NS     = 7'd12 + PPS_INPUT_NS[6:0];
+    localparam [6:0]  LABEL_WINDOW_NS = 7'd64;
+    localparam [6:0]  NEAR_WINDOW_NS  = 7'd36;
 
     // configuration from clk_proc
     reg         discipline_en;
@@ -100,18 +109,21 @@ module time_core #(
     wire [47:0] label_sec;
     wire [47:0] label_sec_prev;
 
-    // a labelled edge that finds the counter within 64 ns of the label keeps
-    // the running time, so that a disciplined counter is not stepped every second
+    // A labelled edge whose pin time is within 64 ns of the label keeps the
+    // running time, so that a disciplined counter is not stepped every second.
+    // The window is the 128 ns either side of the second boundary, split at the
+    // edge's offset (0 to 78 and from 999,999,951).
     wire ns_start   = (ns[29:6] == 24'd0);
     wire ns_end     = (ns[29:6] == 24'd15624999);
-    wire near_start = (sec == label_sec) && ns_start;
-    wire near_end   = (sec == label_sec_prev) && ns_end;
+    wire near_start = (sec == label_sec) && (ns[29:7] == 23'd0) &&
+                      (ns[6:0] < LABEL_WINDOW_NS + PPS_EDGE_NS);
+    wire near_end   = (sec == label_sec_prev) && (ns[29:7] == 23'd7812499) &&
+                      (ns[6:0] >= LABEL_WINDOW_NS + PPS_EDGE_NS);
 
-    // A time on the second reads 12 ns here, so the window is 36 ns either
-    // side of the edge (0 to 48 and from 999,999,976), inside the loop's 50 ns
-    // capture. The seconds are copied and rounded at 2^29 ns rather than half
-    // a second, and incremented only on the way to the load, to keep the
-    // counter's own paths free.
+    // The step window is 36 ns either side of the edge (0 to 51 and from
+    // 999,999,979), inside the loop's 50 ns capture. The seconds are copied and
+    // rounded at 2^29 ns rather than half a second, and incremented only on the
+    // way to the load, to keep the counter's own paths free.
     reg        pps_near;
     reg [47:0] pps_sec;
     reg        pps_up;
@@ -130,7 +142,8 @@ module time_core #(
             pps_sync    <= {pps_sync[1:0], pps};
             pps_fire    <= pps_rise;
             pps_aligned <= near_start || near_end;
-            pps_near    <= (ns_start && ns[5:0] <= 6'd48) || (ns_end && ns[5:0] >= 6'd40);
+            pps_near    <= (ns_start && {1'b0, ns[5:0]} <= NEAR_WINDOW_NS + PPS_EDGE_NS) ||
+                           (ns_end && {1'b0, ns[5:0]} >= 7'd64 - NEAR_WINDOW_NS + PPS_EDGE_NS);
             if (pps_rise) begin
                 pps_sec <= sec;
                 pps_up  <= ns[29];

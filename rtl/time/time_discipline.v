@@ -32,10 +32,12 @@ module time_discipline #(
     localparam [1:0] LOCKED    = 2'd2;
     localparam [1:0] HOLDOVER  = 2'd3;
 
-    // the edge is seen 1.5 cycles late on average (one flop stage plus half a
+    // The edge is seen 1.5 cycles late on average (one flop stage plus half a
     // cycle of sampling uncertainty) and the phase input is one cycle old, so
-    // 4 ns are taken off, in 2^-8 ns
-    localparam signed [15:0] SYNC_DELAY  = 16'sd1024;
+    // 4 ns are taken off, and the input buffer and route to ref_sync[0] (0.97 ns
+    // and 1.83 ns, timing budgets) besides, in 2^-8 ns.
+    localparam integer       REF_INPUT_PS = 2800;
+    localparam signed [15:0] SYNC_DELAY  = 16'sd1024 + (REF_INPUT_PS * 256 + 500) / 1000;
     localparam signed [15:0] HALF_PERIOD = 16'sd12800;
     localparam signed [15:0] FULL_PERIOD = 16'sd25600;
     localparam signed [15:0] LOCK_BOUND   = 16'sd2560;

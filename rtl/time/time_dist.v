@@ -27,8 +27,12 @@ module time_dist #(
     output wire [PORTS-1:0]    chip_holdover
 );
 
-    // four register stages from the counter to a port, so the first stage
-    // adds four increments and the bus shows the time of its own edge
+    // Four register stages from the counter to a port, so the first stage adds
+    // four increments and the bus shows the time of its own edge. It also adds
+    // the output path of a departure, the ODDRX1F clock to output and the
+    // LVCMOS18 buffer (2.18 to 2.48 ns, timing budgets), plus half a nanosecond
+    // because the bus drops the fraction, so every bus leads its edge by 3 ns.
+    localparam [5:0]  DEPARTURE_OUTPUT_NS = 6'd3;
     localparam [20:0] UPPER_BILLION = 21'd1953125;
 
     wire [37:0] ahead = {incr, 2'b00};
@@ -58,7 +62,7 @@ module time_dist #(
             sec_1      <= sec;
             sec_next_1 <= sec + 48'd1;
             ns_1       <= ns;
-            ahead_ns_1 <= ahead[37:32];
+            ahead_ns_1 <= ahead[37:32] + DEPARTURE_OUTPUT_NS;
             carry_1    <= frac_sum[32];
             flags_1    <= {settled, synced, holdover};
         end

@@ -62,6 +62,8 @@ run tb.vvp load_2 +TEST=load +SEED=2
 run tb.vvp arrival_1 +TEST=arrival +SEED=1
 run tb.vvp arrival_2 +TEST=arrival +SEED=2
 run tb_fast_uart.vvp uart +TEST=uart
+run tb_fast_uart.vvp label_window +TEST=label_window
+run tb.vvp io_delay +TEST=io_delay +SEED=7
 run tb.vvp reset +TEST=reset
 run tb.vvp proc_reset +TEST=proc_reset +PPM=-23.9 +SETTLE_US=20 +SEED=5
 run tb.vvp disable_directed +TEST=disable_directed +PPM=37.3 +SEED=6

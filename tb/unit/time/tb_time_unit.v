@@ -67,9 +67,19 @@ module tb_time_unit;
     reg rst_time = 1'b1;
     reg rst      = 1'b1;
 
+    // The device's input and output paths, which the cell models lack: the
+    // LVCMOS33 buffer (0.97 ns) and the routes to ref_sync[0] and pps_sync[0]
+    // (1.83 and 1.84 ns), and for a departure the ODDRX1F clock to output and the
+    // LVCMOS18 buffer (0.741 and 1.587 ns), figures of the timing budgets.
+    localparam real REF_INPUT_PATH = 2.80;
+    localparam real PPS_INPUT_PATH = 2.81;
+    localparam real DEPARTURE_PATH = 2.328;
+
     // device
     reg          ref_10m = 1'b0;
     reg          pps     = 1'b0;
+    wire         ref_in;
+    wire         pps_in;
     reg          tod_rxd = 1'b1;
     reg          rb_req  = 1'b0;
     reg          rb_we   = 1'b0;
@@ -93,6 +103,9 @@ module tb_time_unit;
     wire         irq_ref_lost;
     wire         irq_locked;
 
+    assign #(REF_INPUT_PATH) ref_in = ref_10m;
+    assign #(PPS_INPUT_PATH) pps_in = pps;
+
     time_unit #(
         .ARRIVAL_LATENCY_NS (40),
         .UART_BIT_CYCLES    (UART_BIT_CYCLES),
@@ -102,8 +115,8 @@ module tb_time_unit;
         .rst_time     (rst_time),
         .clk          (clk),
         .rst          (rst),
-        .ref_10m      (ref_10m),
-        .pps          (pps),
+        .ref_10m      (ref_in),
+        .pps          (pps_in),
         .tod_rxd      (tod_rxd),
         .rb_req       (rb_req),
         .rb_we        (rb_we),
@@ -197,6 +210,11 @@ module tb_time_unit;
             end
         end
     endtask
+
+    // every time bus leads its edge by the departure output path
+    real bus_lead;
+
+    initial bus_lead = dut.u_dist.DEPARTURE_OUTPUT_NS;
 
     // true time: base_sec and base_ns at simulation time base_time
     reg  [47:0] base_sec;
@@ -336,7 +354,7 @@ module tb_time_unit;
         end
         // a loss while locked starts holdover within the bound's phase term
         if (dut.u_core.u_discipline.state == 2'd3 && state_seen == 2'd2) begin
-            hold_entry_error = true_error(tod_sec[47:0], tod_ns[29:0], tx_edge) + ref_phase;
+            hold_entry_error = true_error(tod_sec[47:0], tod_ns[29:0], tx_edge) - bus_lead + ref_phase;
             hold_entry_locked = 1'b1;
             if (hold_entry_error > 30.6 || hold_entry_error < -30.6) begin
                 $display("  holdover entered from lock %0.3f ns off the reference", hold_entry_error);
@@ -356,7 +374,7 @@ module tb_time_unit;
         lock_cycle = lock_cycle + 1;
         if (lock_cycle >= 125) begin
             lock_cycle = 0;
-            lock_error = true_error(tod_sec[47:0], tod_ns[29:0], tx_edge) + ref_phase;
+            lock_error = true_error(tod_sec[47:0], tod_ns[29:0], tx_edge) - bus_lead + ref_phase;
             if (dut.u_core.u_discipline.state == 2'd2 && tod_holdover === 6'd0 && tod_synced === 6'h3F &&
                 (lock_error > 30.0 || lock_error < -30.0)) begin
                 lock_off = lock_off + 1;
@@ -436,7 +454,7 @@ module tb_time_unit;
                     if (tod_synced[port] !== synced || tod_holdover[port] !== holdover)
                         fail("bus flags");
                 end
-                error = true_error(tod_sec[47:0], tod_ns[29:0], edge_time);
+                error = true_error(tod_sec[47:0], tod_ns[29:0], edge_time) - bus_lead;
                 if (tod_ns[29:0] >= 30'd1000000000)
                     fail("nanoseconds out of range");
                 if (error > bus_max_error)
@@ -461,7 +479,7 @@ module tb_time_unit;
             @(posedge clk_tx);
             sampled_edge = $realtime;
             #0.1;
-            sampled_error = true_error(tod_sec[47:0], tod_ns[29:0], sampled_edge);
+            sampled_error = true_error(tod_sec[47:0], tod_ns[29:0], sampled_edge) - bus_lead;
         end
     endtask
 
@@ -748,6 +766,12 @@ module tb_time_unit;
     integer loads;
     real    write_time;
     real    flag_delay;
+    real    offset_ns;
+    real    label_time;
+    reg [47:0] label_sec;
+    real    pps_shift;
+    real    at;
+    real    departure_error;
 
     always @(posedge clk_tx)
         if (dut.u_core.load)
@@ -769,7 +793,8 @@ module tb_time_unit;
         if (test_name != "load" && test_name != "arrival" && test_name != "lock" &&
             test_name != "holdover" && test_name != "rate" && test_name != "uart" &&
             test_name != "reset" && test_name != "relock" && test_name != "proc_reset" &&
-            test_name != "disable" && test_name != "disable_directed")
+            test_name != "disable" && test_name != "disable_directed" &&
+            test_name != "label_window" && test_name != "io_delay")
             fail("unknown test");
 
         if (test_name == "load") begin
@@ -825,7 +850,7 @@ module tb_time_unit;
             base_sec  = 48'h0000_0000_00FF;
             base_ns   = 999_999_600.0;
             base_time = drift_start;
-            sampled_error = true_error(tod_sec[47:0], tod_ns[29:0], $realtime);
+            sampled_error = true_error(tod_sec[47:0], tod_ns[29:0], $realtime) - bus_lead;
             $display("  load now took effect %0.1f ns after the write", -sampled_error);
             if (sampled_error > 0.0 || sampled_error < -400.0)
                 fail("load now");
@@ -946,7 +971,8 @@ module tb_time_unit;
                 fail("rate not current before the step");
             @(posedge ref_10m);
             ref_step = 12.5;
-            @(posedge ref_10m);
+            @(posedge ref_in);
+            @(posedge ref_in);
             repeat (4) @(posedge clk_tx);
             #0.1;
             $display("  after a 12.5 ns reference step: rate current %b", dut.u_core.u_discipline.u_rate.current);
@@ -1548,6 +1574,73 @@ module tb_time_unit;
                 fail("aligned label stepped the time");
             check_bus(50, 1'b1, 1'b0);
             reg_expect(TIME_STATUS, 32'h60, 32'h60);
+        end
+
+        // A labelled edge keeps a time within 64 ns of the label at the pin and sets
+        // one further away, at pin times spread over the sampling phases.
+        if (test_name == "label_window") begin
+            start(48'h0000_5EC0_0000, 30'd0, 1'b0);
+            reg_write(TIME_CTRL, 32'h8);
+            for (i = 0; i < 18; i = i + 1) begin
+                offset_ns = (i < 9) ? 55.0 + 0.625 * i : -69.0 - 0.375 * (i - 9);
+                reg_write(TIME_LOAD_SL, 32'h5EC0_0000 + 2 * i);
+                reg_write(TIME_LOAD_NS, 1000000000 - $rtoi(80.0 * uart_bit) - 5000);
+                reg_write(TIME_CTRL, 32'hA);
+                repeat (100) @(posedge clk_tx);
+                #0.1;
+                label_sec  = dut.u_core.sec + 1;
+                label_time = $realtime - 0.1 + (1.0e9 - dut.u_core.ns);
+                loads      = 0;
+                fork
+                    uart_message(label_sec, 1'b0);
+                    pps_at(label_time + offset_ns);
+                join
+                repeat (10) @(posedge clk_tx);
+                #0.1;
+                base_sec  = label_sec;
+                base_ns   = 0.0;
+                base_time = label_time + offset_ns;
+                sampled_error = true_error(dut.u_core.sec, dut.u_core.ns, $realtime - 0.1);
+                $display("  time %0.3f ns from the label at the pin: %0d loads, then %0.3f ns off",
+                         offset_ns, loads, sampled_error);
+                if (offset_ns > 0.0 && (loads != 0 || sampled_error < offset_ns - 0.01 ||
+                                        sampled_error > offset_ns + 0.01))
+                    fail("time within 64 ns of the label not kept");
+                if (offset_ns < 0.0 && (loads != 1 || sampled_error < -4.25 || sampled_error > 4.25))
+                    fail("time more than 64 ns from the label not set to it");
+            end
+        end
+
+        // Departure time against the pin after a 1PPS load, at 1PPS pin times spread
+        // over the sampling phases, with the device's input and output paths.
+        if (test_name == "io_delay") begin
+            start(48'h0000_0000_0100, 30'd0, 1'b0);
+            for (i = 0; i < 24; i = i + 1) begin
+                pps_shift = 0.34 * i;
+                at = base_time + $ceil(($realtime + 8000.0 - base_time) / 100.0) * 100.0 + pps_shift;
+                base_ns = base_ns + (at - base_time);
+                while (base_ns >= 1.0e9) begin
+                    base_ns  = base_ns - 1.0e9;
+                    base_sec = base_sec + 1;
+                end
+                base_time = at;
+                reg_write(TIME_LOAD_SH, {16'd0, base_sec[47:32]});
+                reg_write(TIME_LOAD_SL, base_sec[31:0]);
+                reg_write(TIME_LOAD_NS, $rtoi(base_ns));
+                base_ns = $rtoi(base_ns);
+                reg_write(TIME_CTRL, 32'h1);
+                pps_pulse;
+                repeat (10) @(posedge clk_tx);
+                #0.1;
+                sampled_error = true_error(dut.u_core.sec, dut.u_core.ns, $realtime - 0.1);
+                departure_error = true_error(tod_sec[47:0], tod_ns[29:0], $realtime - 0.1 + DEPARTURE_PATH);
+                $display("  1PPS %0.2f ns into the grid: counter %0.3f ns, departure %0.3f ns off the pin",
+                         pps_shift, sampled_error, departure_error);
+                if (sampled_error < -4.25 || sampled_error > 4.25)
+                    fail("counter after a 1PPS load more than 4.25 ns from the pin time");
+                if (departure_error < -8.0 || departure_error > 8.0)
+                    fail("departure time more than 8 ns from the pin time");
+            end
         end
 
         if (test_name == "reset") begin

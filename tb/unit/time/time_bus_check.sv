@@ -117,9 +117,10 @@ module time_bus_check (
         end
     end
 
-    // Reference bus: the counter's time four increments ahead, wrapped at the
-    // second, on every port four edges later.
-    wire [63:0] ahead_sum  = {model_ns, model_frac} + {26'd0, incr, 2'b00};
+    // Reference bus: the counter's time four increments and the departure output
+    // path (DEPARTURE_OUTPUT_NS of time_dist, 3 ns) ahead, wrapped at the second,
+    // on every port four edges later.
+    wire [63:0] ahead_sum  = {model_ns, model_frac} + {26'd0, incr, 2'b00} + {30'd3, 32'd0};
     wire        ahead_wrap = ahead_sum[61:32] >= BILLION;
     reg  [47:0] bus_sec [0:3];
     reg  [29:0] bus_ns [0:3];

@@ -73,6 +73,17 @@ module tb_time_reset;
     // device
     reg          ref_10m  = 1'b0;
     reg          pps      = 1'b0;
+
+    // the device's input paths and the departure output path, which the cell
+    // models lack (timing budgets, as in the time unit's own testbench)
+    localparam real REF_INPUT_PATH = 2.80;
+    localparam real PPS_INPUT_PATH = 2.81;
+    localparam real DEPARTURE_PATH = 2.328;
+    wire         ref_in;
+    wire         pps_in;
+
+    assign #(REF_INPUT_PATH) ref_in = ref_10m;
+    assign #(PPS_INPUT_PATH) pps_in = pps;
     reg          rb_req   = 1'b0;
     reg          rb_we    = 1'b0;
     reg  [23:0]  rb_addr  = 24'd0;
@@ -102,8 +113,8 @@ module tb_time_reset;
         .rst_time     (rst_time),
         .clk          (clk),
         .rst          (rst),
-        .ref_10m      (ref_10m),
-        .pps          (pps),
+        .ref_10m      (ref_in),
+        .pps          (pps_in),
         .tod_rxd      (1'b1),
         .rb_req       (rb_req),
         .rb_we        (rb_we),
@@ -267,7 +278,8 @@ module tb_time_reset;
         #0.1;
         if (bus_check) begin
             for (bus_port = 0; bus_port < 6; bus_port = bus_port + 1) begin
-                bus_error = true_error(tod_sec[48*bus_port +: 48], tod_ns[30*bus_port +: 30], bus_edge);
+                bus_error = true_error(tod_sec[48*bus_port +: 48], tod_ns[30*bus_port +: 30],
+                                       bus_edge + DEPARTURE_PATH);
                 bus_samples = bus_samples + 1;
                 if (tod_synced[bus_port] !== 1'b1) begin
                     bus_failed = bus_failed + 1;
