@@ -37,7 +37,8 @@ module time_discipline #(
     // 4 ns are taken off, and the input buffer and route to ref_sync[0] (0.97 ns
     // and 1.83 ns, timing budgets) besides, in 2^-8 ns.
     localparam integer       REF_INPUT_PS = 2800;
-    localparam signed [15:0] SYNC_DELAY  = 16'sd1024 + (REF_INPUT_PS * 256 + 500) / 1000;
+    localparam integer       SYNC_DELAY_VALUE = 1024 + (REF_INPUT_PS * 256 + 500) / 1000;
+    localparam signed [15:0] SYNC_DELAY  = SYNC_DELAY_VALUE[15:0];
     localparam signed [15:0] HALF_PERIOD = 16'sd12800;
     localparam signed [15:0] FULL_PERIOD = 16'sd25600;
     localparam signed [15:0] LOCK_BOUND   = 16'sd2560;
