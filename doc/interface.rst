@@ -169,7 +169,9 @@ the second, and a time-of-day message on ``tod_rxd`` (assumed format). The messa
 sent between two 1PPS edges and labels the next one. It is 115,200 baud, 8 data
 bits, no parity, one stop bit, and 8 bytes long: 0x7E, the 48-bit seconds most
 significant byte first, and a check byte that is the sum of the six seconds bytes
-modulo 256.
+modulo 256. The design compensates its own input buffers and routes of the 1PPS and
+10 MHz edges, so their times are those at the FPGA's pins. The board's delay from
+the timing module is not compensated.
 
 Host SPI
 --------

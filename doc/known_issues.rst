@@ -411,6 +411,17 @@ Open
        ``frame_fall_sync_2`` to ``frame_fall`` in every seed's routed SDF against
        3.3 ns. The bound rests on an assumed duty cycle of 45 to 55 % and an assumed
        clock skew of 0.3 ns, because neither tool gives them.
+   * - Room for the frame number route in the arrival stamp
+     - The arrival stamp's budget (interface timing budgets, section Stamp error)
+       leaves 0.71 ns for the clock to output and route of the frame number to
+       the arrival front before routing, of which the clock to output takes up to
+       0.395 ns. The 1PPS sampling takes 8 ns of the 16 ns window and the arrival
+       synchronizer 4 ns, so little is left. The budget rests on assumed figures
+       for the receive clock insertion (3.0 ns), the duty cycle and clock skew,
+       the loop's ripple (0.5 ns) and the input routes before routing (1.5 to
+       2.2 ns), and ``flow/stamp_budget.py --routed`` has been run on no routed
+       seed of the whole design. Sampling the 1PPS on both ``clk_tx`` edges, as
+       the arrival front does, would take 4 ns off the 1PPS term.
    * - Lock after a reference loss needs the 1PPS
      - After a loss, lock returns only after a 1PPS edge has confirmed or stepped
        the time, so a board without 1PPS keeps the holdover flag set until the time

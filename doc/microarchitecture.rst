@@ -864,8 +864,9 @@ Time buses
 ``time_unit`` gives each PHY-side ``mac_tx`` its own registered bus in ``clk_tx``:
 ``tod_sec[47:0]``, ``tod_ns[29:0]``, ``tod_synced`` (the time has been set since
 the time unit's reset) and ``tod_holdover``. In every
-cycle the bus holds the time of that cycle's rising edge, because the unit runs its
-distribution pipeline ahead by its own latency. The transmit MAC takes the bus in
+cycle the bus holds the time of that cycle's rising edge plus the 3 ns of a
+departure's output path (``DEPARTURE_OUTPUT_NS``), because the unit runs its
+distribution pipeline ahead by its own latency and that path. The transmit MAC takes the bus in
 the cycle whose edge puts the first nibble of the destination MAC address on the
 pins.
 
@@ -1087,7 +1088,9 @@ Realignment
 
 ``time_core`` registers two facts about the counter in the cycle of the 1PPS
 rising edge: whether the nanoseconds are within 36 ns of a second boundary
-(``pps_near``, a correct time reads 12 ns there) and the nearest second
+(``pps_near``, a correct time reads 15 ns there, 12 ns of synchronizer and 3 ns of
+input path) and whether they are within 64 ns of the label's second in the same
+way (``pps_aligned``), and the nearest second
 (``pps_sec``). The discipline reports whether the loop is steering, and the core
 answers each 1PPS edge with one of these:
 
@@ -1096,7 +1099,7 @@ answers each 1PPS edge with one of these:
 ==========================================  ===========================================
 armed load, or a label that sets the time   load, ``pps_confirm``
 time set, steering, ``pps_near``            ``pps_confirm``
-time set, steering, not ``pps_near``        load of ``pps_sec`` and 36 ns
+time set, steering, not ``pps_near``        load of ``pps_sec`` and 39 ns
                                             (``pps_step``), ``pps_confirm``
 time set, not steering, not ``pps_near``    ``pps_off``
 ==========================================  ===========================================
@@ -1104,7 +1107,7 @@ time set, not steering, not ``pps_near``    ``pps_off``
 ``time_discipline`` sets ``realign`` when it leaves acquiring or locked (a loss or
 the enable cleared) and on ``pps_off``, and clears it on ``pps_confirm`` while
 steering. Every load (the core's ``load``) restarts the lock count. The compare
-against 999,999,976 and the 48-bit increment of the seconds are registered before
+against 999,999,979 and the 48-bit increment of the seconds are registered before
 they reach the load multiplexer, which keeps them off the counter's paths.
 
 Register bus

@@ -521,8 +521,9 @@ Time
 The time-of-day counter holds 48-bit seconds, 30-bit nanoseconds and a 32-bit
 fraction, and advances by 8 ns plus ``TIME_INCR_ADJ`` and the loop's correction
 each ``clk_tx`` cycle. ``TIME_CTRL`` bit 0 loads ``TIME_LOAD_*`` at the next rising
-1PPS edge, so that the time is within 4 ns of the edge at the ``pps`` pin (the
-counter takes the load value plus 36 ns, which covers the synchronizer). Load now
+1PPS edge, so that the time is that of the edge at the ``pps`` pin (the counter
+takes the load value plus 39 ns, which covers the synchronizer and the input buffer
+and route), within the error of section Stamp points. Load now
 and snapshot take effect about 0.3 us after their write. Stamps carry bits 31:0 of
 the seconds in the telemetry record and bits 7:0 in the ingress tag. A stamp near a
 second boundary carries into the seconds.
@@ -562,8 +563,10 @@ increment with gains of 2^-(14+p) and 2^-(24+i) ns per cycle per ns of phase
 error, where p and i are the signed 4-bit fields at bits 3:0 and 11:8 of
 ``TIME_LOOP`` (zero gives the default gains). The 1PPS edge aligns the second, and
 with ``TIME_CTRL`` bit 3 set the time-of-day message labels it. A labelled edge sets
-the time to the label unless the time is already set and within 64 ns of it. An
-armed load wins over a label on the same edge.
+the time to the label unless the time is already set and within 64 ns of it. The
+time is compared as it stood at the edge at the pin, so the synchronizer and the
+input path are allowed for, and the 8 ns sampling of the edge moves the limit by
+about 4 ns either way. An armed load wins over a label on the same edge.
 
 The 8 ns sampling of the reference leaves a 4 ns dead zone, so the loop
 limit-cycles and its integral term only approximates the oscillator's rate.
@@ -705,18 +708,20 @@ read returns zero.
 Stamp points
 ~~~~~~~~~~~~
 
-Every stamp is taken from a time bus that holds, in each ``clk_tx`` cycle, the time
-of that cycle's rising edge. The time unit runs its distribution pipeline ahead by
-its own latency, so no stamp point adds a correction that could carry into the
-seconds.
+A departure stamp is taken from a time bus that holds, in each ``clk_tx`` cycle, the
+time of that cycle's rising edge plus 3 ns (``DEPARTURE_OUTPUT_NS``), the output path
+of a departure. The time unit runs its distribution pipeline ahead by its own
+latency and that path, so no stamp point adds a correction that could carry into
+the seconds. An arrival stamp is formed from the counter itself.
 
 ===========  ==========================================================================
 Stamp        Point and compensation
 ===========  ==========================================================================
 departure    The transmit MAC takes the bus in the cycle whose edge puts the first
              nibble of the destination MAC address into the ODDRX1F, which drives it
-             on ``phy_txd`` at that edge. The output buffer's delay is not
-             compensated. The stamp is exact to the cycle.
+             on ``phy_txd`` at that edge. The bus's 3 ns cover the ODDRX1F clock to
+             output and the LVCMOS18 output buffer (2.18 to 2.48 ns) and half a
+             nanosecond for the fraction that the bus drops.
 arrival      The receive MAC advances the frame number 4 receive clock edges after
              the edge that samples the first nibble after the SFD, and that edge
              follows RXC at the pin by the insertion delay of the receive clock
@@ -732,8 +737,11 @@ arrival      The receive MAC advances the frame number 4 receive clock edges aft
              delay) and the middle of the change's range, 14 or 10 ns, borrowing
              from the seconds. The stamp is thus spread over half a ``clk_tx``
              cycle centred on the pin time, within 2 ns either side.
-1PPS load    The counter takes the load value plus 36 ns, which covers the
-             synchronizer, so the time is within 4 ns of the edge at the pin.
+1PPS load    The counter takes the load value plus 39 ns (``PPS_DELAY_NS``), 2.5
+             cycles of synchronizer, two registered cycles and 3 ns for the input
+             buffer and the route to ``pps_sync[0]`` (``PPS_INPUT_NS``). The 10 MHz
+             edges that steer the loop carry the same kind of input path, 2.8 ns
+             (``REF_INPUT_PS``).
 ===========  ==========================================================================
 
 The insertion delay of 3 ns is the figure of the simulation model, because
@@ -741,28 +749,24 @@ neither the Trellis data nor nextpnr give it. ``ARRIVAL_LATENCY_NS`` must follow
 the device's own figure, because every nanosecond of difference moves each arrival
 stamp by the same amount.
 
-A stamp may differ from the true pin time by at most one ``clk_tx`` cycle (8 ns).
-The error of an arrival stamp is the sum of these terms:
+A stamp may differ from the true pin time by at most one ``clk_tx`` cycle (8 ns) on
+the device. The error budget of each stamp point, with its Trellis, routed and
+assumed terms, is in the interface timing budgets, section Stamp error. Before
+routing it gives these worst errors (``make budget`` on commit db34344):
 
-=====================================  ==================  ================================
-Term                                   Range               Cause
-=====================================  ==================  ================================
-synchronizer                           -2 to +2 ns         half a ``clk_tx`` cycle,
-                                                           centred by the 10 or 14 ns
-counter after a 1PPS load, free-run    -4 to +4 ns         1PPS synchronizer
-four receive cycles, link 200 ppm off  -6.4 to +6.4 ps     compensated as 32 ns
-receive clock insertion                actual less 3 ns    not known for the device
-falling edge d off mid-cycle at the    one side by |d|     ``clk_tx`` duty cycle and the
-first flops                                                skew between the routes of
-                                                           the frame number and
-                                                           ``frame_toggle``
-frame number route to the first flops  actual              not compensated
-=====================================  ==================  ================================
+==========================  ==================  ==================
+Stamp point                 Discipline off      Discipline on
+==========================  ==================  ==================
+counter after a 1PPS load   -4.17 to +4.58 ns   -2.87 to +2.88 ns
+departure                   -4.95 to +5.70 ns   -3.65 to +4.00 ns
+arrival                     -7.88 to +8.00 ns   -6.58 to +6.30 ns
+==========================  ==================  ==================
 
-Without the discipline, the first three terms add up to 6 ns and 6.4 ps, which leaves
-about 2 ns of the limit for the insertion delay's difference, the duty cycle and the
-route of the frame number. With the discipline on, the counter's error is that of
-the loop instead.
+The arrival budget leaves 0.71 ns for the clock to output and route of the frame
+number from ``frame_gray`` and ``frame_bin[0]`` to the first flops of the arrival
+front, the bound that the place-and-route flow checks on every routed seed. The
+1PPS or 10 MHz sampling and the half cycle of the arrival synchronizer take most of
+the limit, so the arrival stamp has the least room of the three.
 
 A falling-edge flop that has not settled can only move a stamp by 4 ns, because
 the rising-edge synchronizer alone decides that a frame has arrived. The first
@@ -778,15 +782,15 @@ cycle less the duty cycle and clock skew (clock and reset plan, section Falling-
 arrival path). The settling time of the first falling-edge flop has not been taken
 in the full device.
 
-With the discipline on (case ``ref_loss``, oscillator +37.3 ppm), the top-level
-testbench measured arrival stamps from -2.51 to +2.69 ns and departure stamps from
--0.83 to +0.97 ns of the pin time. In the other CI cases the 1PPS load left the
-counter 4.0 ns ahead, and the largest arrival stamp error was 5.97 ns
-(``clock_stop``). Both figures come from ``make tb``. In the long run
-``rate_ppm_slow`` (links 200 ppm slow, counter 4.0 ns ahead) arrival stamps reached
-6.005 ns and none failed (``tb/long/run_long.sh``, that case alone).
-``rate_ppm_fast`` was not run again. Every figure here is from the working tree
-over commit 3459f8a.
+The top-level testbench adds the device's input and output delays of the interface
+timing budgets to its pins (2.81 ns on ``pps``, 2.80 ns on ``ref_10m`` and 2.328 ns
+on every PHY transmit pin). In ``tb/run_ci.sh`` on commits d569a6a and db34344,
+which differ only in how ``SYNC_DELAY`` is written (49 of 49 cases), the largest
+arrival stamp error outside ``ref_loss`` was 4.99 ns (``reset_proc``) and the largest departure stamp error 3.67 ns (``transit_edges``
+and ``transit_fill``). In ``ref_loss`` (oscillator +37.3 ppm, the reference lost and
+back, holdover included) arrival stamps ranged from -6.56 to +1.14 ns and departure
+stamps from -3.94 to +0.40 ns of the pin time. The long runs have not been run with
+the compensation.
 
 Arrival stamp matching
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -182,23 +182,27 @@ Term                                                   Value            Source
 =====================================================  ===============  ========
 sampling period, ``clk_tx``                            8 ns             spec
 edge seen, after the pin edge                          2 to 3 cycles    RTL
-1PPS load compensation (``PPS_DELAY_NS``)              28 ns            RTL
+1PPS load compensation (``PPS_DELAY_NS``)              39 ns            RTL
+of which the input path (``PPS_INPUT_NS``)             3 ns             RTL
 input buffer, LVCMOS33                                 0.921 to 0.970   Trellis
                                                        ns
 route from the buffer to ``pps_sync[0]``               1.84 ns          routed
-lag of the loaded time behind the 1PPS pin edge        -1.2 to +6.8 ns
+10 MHz input path compensation (``REF_INPUT_PS``)      2.8 ns           RTL
+lag of the loaded time behind the 1PPS pin edge        -4.2 to +3.8 ns
 10 MHz period                                          12.5 cycles      spec
 shortest 1PPS or 10 MHz level that is always seen      16 ns
 =====================================================  ===============  ========
 
-A rising 1PPS edge is seen 2 to 3 cycles after it passes the pin, uniformly spread,
-and the load adds 2.5 cycles plus the registered decision cycle (28 ns) to the
-loaded time. The buffer and the route to the first flip-flop add 2.8 ns that the
-compensation leaves out, so the loaded time runs 1.2 ns ahead of to 6.8 ns behind
-the time of the pin edge. The routes of ``ref_10m`` (1.83 ns) and ``tod_rxd`` (0.98
-ns) are of the same size (routed). The 10 MHz reference has 12.5 ``clk_tx`` cycles a
-period, so its sampled edge alternates between two phases 8 ns apart, and the loop
-of ``time_discipline`` averages them. A level shorter than two cycles can fall
+A rising 1PPS edge is seen 2 to 3 cycles after it passes the first flip-flop,
+uniformly spread, and the load adds 2.5 cycles plus two registered cycles and the
+input path to the loaded time. The buffer and the route to the first flip-flop take
+2.81 ns, which the compensation counts as 3 ns because the load clears the
+fraction, so the loaded time runs 4.2 ns ahead of to 3.8 ns behind the time of the
+pin edge. The routes of ``ref_10m`` (1.83 ns) and ``tod_rxd`` (0.98 ns) are of the
+same size (routed), and the loop takes the 2.8 ns of ``ref_10m`` off each phase
+error. The 10 MHz reference has 12.5 ``clk_tx`` cycles a period, so its sampled
+edge alternates between two phases 8 ns apart, and the loop of ``time_discipline``
+averages them. A level shorter than two cycles can fall
 between two samples and be missed.
 
 The time-of-day UART runs at 115,200 baud with 1,085 ``clk_tx`` cycles a bit
@@ -206,6 +210,86 @@ The time-of-day UART runs at 115,200 baud with 1,085 ``clk_tx`` cycles a bit
 the start edge. The stop bit is sampled 9.5 bit times after the start edge, so the
 sender's rate can differ from the receiver's by up to 5 % before the last sample
 leaves its bit, less two cycles of synchronizer uncertainty, which is negligible.
+
+Stamp error
+-----------
+
+Each stamp point's error is the sum of the terms below, from the RTL's
+compensation constants, the Trellis figures and the routed figures.
+``flow/stamp_budget.py`` adds them up and fails when a stamp can leave 8 ns. Before
+routing (``make budget``, part of ``make test``) it takes each routed term at its
+bound, and the bound of the input routes is assumed. With ``--routed
+build/pnr/seed-N`` it reads that seed's ``routed.json`` and ``olinda.sdf``, with the
+register names of ``build/synth/olinda_flat.json``, and takes the routed figures
+instead, each frame number route at its slow corner with the clock to output of its
+source. A missing file, name or route, or an SDF delay line that it cannot read,
+fails it. The resulting worst errors are given in the specification, section Stamp
+points.
+
+The counter after a 1PPS load, discipline off:
+
+=====================================================  ===============  ==============
+Term                                                   Value            Source
+=====================================================  ===============  ==============
+load compensation (``PPS_DELAY_NS``)                   +39 ns           RTL
+four edges from the first sampling edge to the load    -32 ns           RTL
+1PPS sampling phase, one ``clk_tx`` cycle              -8 to 0 ns       RTL
+input buffer, LVCMOS33                                 -0.970 to        Trellis
+                                                       -0.921 ns
+route from the buffer to ``pps_sync[0]``               -2.2 to -1.5 ns  routed, bound
+                                                                        assumed
+=====================================================  ===============  ==============
+
+The counter with the discipline on:
+
+=====================================================  ===============  ==============
+Term                                                   Value            Source
+=====================================================  ===============  ==============
+10 MHz sampling dead zone, two phases 4 ns apart       -2 to +2 ns      RTL
+loop ripple inside the dead zone                       -0.5 to +0.5 ns  assumed
+compensation (``REF_INPUT_PS`` in ``SYNC_DELAY``)      +2.801 ns        RTL
+input buffer, LVCMOS33                                 -0.970 to        Trellis
+                                                       -0.921 ns
+route from the buffer to ``ref_sync[0]``               -2.2 to -1.5 ns  routed, bound
+                                                                        assumed
+=====================================================  ===============  ==============
+
+A departure adds to the counter's error:
+
+=====================================================  ===============  ==============
+Term                                                   Value            Source
+=====================================================  ===============  ==============
+output path compensation (``DEPARTURE_OUTPUT_NS``)     +3 ns            RTL
+ODDRX1F clock to output                                -0.743 to        Trellis
+                                                       -0.739 ns
+output buffer, LVCMOS18                                -1.734 to        Trellis
+                                                       -1.441 ns
+fraction dropped by the time bus                       -1 to 0 ns       RTL
+``clk_tx`` skew, IOLOGIC against the counter side      -0.3 to +0.3 ns  assumed
+=====================================================  ===============  ==============
+
+An arrival adds to the counter's error:
+
+=====================================================  ===============  ==============
+Term                                                   Value            Source
+=====================================================  ===============  ==============
+arrival synchronizer, centred by ``LATE_DELAY_NS``     -2 to +2 ns      RTL
+falling edge off mid-cycle, duty cycle and skew        -0.7 to +0.7 ns  assumed
+frame number clock to output and route                 0 to 0.71 ns     routed, bound
+receive clock insertion less its 3 ns compensation     0 ns             assumed
+four receive cycles, link 200 ppm off                  -6.4 to +6.4 ps  spec
+fraction dropped by the counter                        -1 to 0 ns       RTL
+=====================================================  ===============  ==============
+
+The duty cycle and skew are the figures of the clock and reset plan, section
+Falling-edge arrival path. A difference between the routes to the rising-edge and
+the falling-edge flops moves the falling edge against the change, so the late side
+takes the longer of the two routes and the early side the shorter. The receive clock
+insertion is the assumed 3.0 ns of section RGMII receive, which
+``ARRIVAL_LATENCY_NS`` counts. The frame number route is the only term that
+placement decides, and its bound is what the arrival stamp leaves after every other
+term at its worst, less than 1 ns, so it holds only for a front placed beside its
+receive MAC.
 
 Oscillator
 ----------

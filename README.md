@@ -44,7 +44,7 @@ The test command is:
 
 It lints the whole design, runs the Python tests, every unit testbench that has
 a `run.sh`, the short top-level testbench (`tb/run_ci.sh`), the pin and document
-checks and the planted-fault check, and synthesizes and packs the design. The unit testbenches, the top-level testbench
+checks, the stamp error budget and the planted-fault check, and synthesizes and packs the design. The unit testbenches, the top-level testbench
 and synthesis run side by side, and a summary with each step's time ends the
 output. Every product is written under `build/`.
 
@@ -54,6 +54,7 @@ output. Every product is written under `build/`.
 | `make pytest` | Python tests of the model, the checker and the scripts |
 | `make unit` | unit testbenches |
 | `make tb` | short top-level testbench against the model |
+| `make budget` | stamp error budget before routing, with the bound that it leaves for the frame number route (`flow/stamp_budget.py`) |
 | `make pins` | pin and bank check against the Trellis package data, and the same pins and clocks as the golden commit |
 | `make flash` | flash image of the golden and the operational bitstream with its check (two place-and-route runs, outside CI) |
 | `make synth` | yosys `synth_ecp5`, with short arithmetic in LUTs (`flow/short_arith_map.v`), netlist in `build/synth/olinda.json` |
