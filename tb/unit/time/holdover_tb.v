@@ -102,6 +102,18 @@ module holdover_tb;
     reg          rst = 1'b1;
     reg          ref_10m = 1'b0;
     reg          pps = 1'b0;
+
+    // the device's input paths, which the cell models lack (timing budgets, as in
+    // the time unit's own testbench), and the bus's lead by the departure path
+    localparam real REF_INPUT_PATH = 2.80;
+    localparam real PPS_INPUT_PATH = 2.81;
+    wire         ref_in;
+    wire         pps_in;
+    real         bus_lead;
+
+    assign #(REF_INPUT_PATH) ref_in = ref_10m;
+    assign #(PPS_INPUT_PATH) pps_in = pps;
+    initial bus_lead = dut.u_dist.DEPARTURE_OUTPUT_NS;
     reg          rb_req = 1'b0;
     reg          rb_we = 1'b0;
     reg  [23:0]  rb_addr = 24'd0;
@@ -125,8 +137,8 @@ module holdover_tb;
         .rst_time     (rst_time),
         .clk          (clk),
         .rst          (rst),
-        .ref_10m      (ref_10m),
-        .pps          (pps),
+        .ref_10m      (ref_in),
+        .pps          (pps_in),
         .tod_rxd      (1'b1),
         .rb_req       (rb_req),
         .rb_we        (rb_we),
@@ -224,7 +236,7 @@ module holdover_tb;
             at = $realtime;
             #0.5;
             sampled_error = $itor($signed(tod_sec[47:0] - LOAD_SEC)) * 1.0e9 + $itor(tod_ns[29:0])
-                            - (at - pps_origin);
+                            - (at - pps_origin) - bus_lead;
         end
     endtask
 
