@@ -30,18 +30,23 @@ module time_core #(
     output wire         locked_toggle
 );
 
-    // The counter takes a 1PPS load four edges after the first flop can sample
-    // the pin edge, so the load carries 2.5 cycles (20 ns) for the synchronizer,
+    // The counter takes a 1PPS load four edges after the first rising-edge flop
+    // can sample the pin edge. For an edge in the later half of the cycle before
+    // that flop's edge, the load carries 2.25 cycles (18 ns) for the synchronizer,
     // 2 cycles for the registered decision and load values, and the input buffer
     // and route to pps_sync[0] (0.97 ns and 1.84 ns, timing budgets), rounded to
-    // whole nanoseconds because the load clears the fraction.
+    // whole nanoseconds because the load clears the fraction. An edge that the
+    // falling-edge flop saw half a cycle earlier carries PPS_EARLY_NS more.
     localparam [29:0] PPS_INPUT_NS = 30'd3;
-    localparam [29:0] PPS_DELAY_NS = 30'd36 + PPS_INPUT_NS;
+    localparam [29:0] PPS_DELAY_NS = 30'd34 + PPS_INPUT_NS;
+    localparam [29:0] PPS_EARLY_NS = 30'd4;
+    localparam [29:0] PPS_EARLY_DELAY_NS = PPS_DELAY_NS + PPS_EARLY_NS;
     localparam [29:0] BILLION      = 30'd1000000000;
 
-    // a time on the second at the pin reads 12 ns of synchronizer and the input
-    // path later in the pps_rise cycle, and both windows below are centred there
-    localparam [6:0]  PPS_EDGE_NS     = 7'd12 + PPS_INPUT_NS[6:0];
+    // a time on the second at the pin reads 10 ns of synchronizer and the input
+    // path later in the pps_rise cycle, 4 ns more for an early edge, and both
+    // windows below are centred there
+    localparam [6:0]  PPS_EDGE_NS     = 7'd10 + PPS_INPUT_NS[6:0];
     localparam [6:0]  LABEL_WINDOW_NS = 7'd64;
     localparam [6:0]  NEAR_WINDOW_NS  = 7'd36;
 
@@ -101,6 +106,7 @@ module time_core #(
     reg [2:0]  pps_sync;
     wire       pps_rise = pps_sync[1] && !pps_sync[2];
     reg        pps_fire;
+    reg        pps_early;
     reg        pps_aligned;
     reg [27:0] pps_age;
     reg        pps_seen;
@@ -109,19 +115,45 @@ module time_core #(
     wire [47:0] label_sec;
     wire [47:0] label_sec_prev;
 
+    // A second synchronizer samples the pin on the falling edge, as in the arrival
+    // fronts. The rising pair alone decides that an edge came, and pps_fall tells
+    // in the pps_rise cycle whether the pin was already high half a cycle before
+    // the edge on which pps_sync[0] first saw it. An unsettled value can only move
+    // the time by 4 ns. The falling-edge flops have no reset, because a reset
+    // released on the rising edge would reach them in half a cycle.
+    reg pps_fall_sync_1;
+    reg pps_fall_sync_2;
+    reg pps_fall;
+
+    always @(negedge clk) begin
+        pps_fall_sync_1 <= pps;
+        pps_fall_sync_2 <= pps_fall_sync_1;
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            pps_fall <= 1'b0;
+        else
+            pps_fall <= pps_fall_sync_2;
+    end
+
+    wire [6:0] pps_edge_ns = pps_fall ? PPS_EDGE_NS + PPS_EARLY_NS[6:0] : PPS_EDGE_NS;
+
     // A labelled edge whose pin time is within 64 ns of the label keeps the
     // running time, so that a disciplined counter is not stepped every second.
     // The window is the 128 ns either side of the second boundary, split at the
-    // edge's offset (0 to 78 and from 999,999,951).
+    // edge's offset (0 to 76 and from 999,999,949 for a late edge, 4 ns more for
+    // an early one).
     wire ns_start   = (ns[29:6] == 24'd0);
     wire ns_end     = (ns[29:6] == 24'd15624999);
     wire near_start = (sec == label_sec) && (ns[29:7] == 23'd0) &&
-                      (ns[6:0] < LABEL_WINDOW_NS + PPS_EDGE_NS);
+                      (ns[6:0] < LABEL_WINDOW_NS + pps_edge_ns);
     wire near_end   = (sec == label_sec_prev) && (ns[29:7] == 23'd7812499) &&
-                      (ns[6:0] >= LABEL_WINDOW_NS + PPS_EDGE_NS);
+                      (ns[6:0] >= LABEL_WINDOW_NS + pps_edge_ns);
 
-    // The step window is 36 ns either side of the edge (0 to 51 and from
-    // 999,999,979), inside the loop's 50 ns capture. The seconds are copied and
+    // The step window is 36 ns either side of the edge (0 to 49 and from
+    // 999,999,977 for a late edge, 4 ns more for an early one), inside the loop's
+    // 50 ns capture. The seconds are copied and
     // rounded at 2^29 ns rather than half a second, and incremented only on the
     // way to the load, to keep the counter's own paths free.
     reg        pps_near;
@@ -132,6 +164,7 @@ module time_core #(
         if (rst) begin
             pps_sync    <= 3'b000;
             pps_fire    <= 1'b0;
+            pps_early   <= 1'b0;
             pps_aligned <= 1'b0;
             pps_near    <= 1'b0;
             pps_sec     <= 48'd0;
@@ -141,9 +174,10 @@ module time_core #(
         end else begin
             pps_sync    <= {pps_sync[1:0], pps};
             pps_fire    <= pps_rise;
+            pps_early   <= pps_fall;
             pps_aligned <= near_start || near_end;
-            pps_near    <= (ns_start && {1'b0, ns[5:0]} <= NEAR_WINDOW_NS + PPS_EDGE_NS) ||
-                           (ns_end && {1'b0, ns[5:0]} >= 7'd64 - NEAR_WINDOW_NS + PPS_EDGE_NS);
+            pps_near    <= (ns_start && {1'b0, ns[5:0]} <= NEAR_WINDOW_NS + pps_edge_ns) ||
+                           (ns_end && {1'b0, ns[5:0]} >= 7'd64 - NEAR_WINDOW_NS + pps_edge_ns);
             if (pps_rise) begin
                 pps_sec <= sec;
                 pps_up  <= ns[29];
@@ -156,8 +190,9 @@ module time_core #(
         end
     end
 
-    // load preparation: delay compensation, carry into the seconds, then the
-    // phase against the 100 ns grid by restoring division, one bit a cycle
+    // Load preparation: delay compensation, carry into the seconds, then the
+    // phase against the 100 ns grid by restoring division, one bit a cycle. A 1PPS
+    // load is prepared for a late and for an early edge, the early values 4 ns on.
     reg  [4:0]  prep_step;
     reg         prep_busy;
     reg         prep_for_pps;
@@ -165,6 +200,9 @@ module time_core #(
     reg  [30:0] prep_ns;
     reg  [29:0] prep_rest;
     reg  [29:0] prep_divisor;
+    reg  [47:0] prep_early_sec;
+    reg  [30:0] prep_early_ns;
+    reg  [6:0]  prep_early_rest;
     reg         armed;
     reg         load_now;
 
@@ -176,9 +214,12 @@ module time_core #(
             prep_sec     <= 48'd0;
             prep_ns      <= 31'd0;
             prep_rest    <= 30'd0;
-            prep_divisor <= 30'd0;
-            armed        <= 1'b0;
-            load_now     <= 1'b0;
+            prep_divisor    <= 30'd0;
+            prep_early_sec  <= 48'd0;
+            prep_early_ns   <= 31'd0;
+            prep_early_rest <= 7'd0;
+            armed           <= 1'b0;
+            load_now        <= 1'b0;
         end else begin
             load_now <= 1'b0;
             if (cmd_now || cmd_pps) begin
@@ -188,6 +229,8 @@ module time_core #(
                 prep_sec     <= cfg_load_sec;
                 prep_ns      <= {1'b0, cfg_load_ns} + ((cmd_pps && !cmd_now) ? {1'b0, PPS_DELAY_NS} : 31'd0);
                 armed        <= 1'b0;
+                prep_early_ns <= {1'b0, cfg_load_ns} +
+                                 ((cmd_pps && !cmd_now) ? {1'b0, PPS_EARLY_DELAY_NS} : 31'd0);
             end else if (prep_busy) begin
                 prep_step <= prep_step + 5'd1;
                 if (prep_step == 5'd0) begin
@@ -198,6 +241,12 @@ module time_core #(
                     end else begin
                         prep_rest <= prep_ns[29:0];
                     end
+                    if (prep_early_ns >= {1'b0, BILLION}) begin
+                        prep_early_ns  <= prep_early_ns - {1'b0, BILLION};
+                        prep_early_sec <= prep_sec + 48'd1;
+                    end else begin
+                        prep_early_sec <= prep_sec;
+                    end
                     prep_divisor <= 30'd100 << 23;
                 end else if (prep_step != 5'd25) begin
                     if (prep_rest >= prep_divisor)
@@ -205,6 +254,12 @@ module time_core #(
                     prep_divisor <= prep_divisor >> 1;
                 end else begin
                     prep_busy <= 1'b0;
+                    if (!prep_for_pps)
+                        prep_early_rest <= prep_rest[6:0];
+                    else if (prep_rest[6:0] >= 7'd100 - PPS_EARLY_NS[6:0])
+                        prep_early_rest <= prep_rest[6:0] - (7'd100 - PPS_EARLY_NS[6:0]);
+                    else
+                        prep_early_rest <= prep_rest[6:0] + PPS_EARLY_NS[6:0];
                     if (prep_for_pps)
                         armed <= 1'b1;
                     else
@@ -283,29 +338,39 @@ module time_core #(
 
     time_load_part #(.WIDTH(24)) u_load_sec_high (
         .clk (clk), .rst (rst),
-        .pps_fire (pps_fire), .armed (armed), .uart_en (uart_en), .label_valid (label_valid),
+        .pps_fire (pps_fire), .pps_early (pps_early), .armed (armed), .uart_en (uart_en),
+        .label_valid (label_valid),
         .synced (synced), .pps_aligned (pps_aligned), .steering (steering), .pps_near (pps_near),
         .load_now (load_now),
         .label_value (label_sec[47:24]), .step_value (step_sec[47:24]), .prep_value (prep_sec[47:24]),
+        .label_early_value (label_sec[47:24]), .step_early_value (step_sec[47:24]),
+        .prep_early_value (prep_early_sec[47:24]),
         .value (load_sec[47:24])
     );
 
     time_load_part #(.WIDTH(24)) u_load_sec_low (
         .clk (clk), .rst (rst),
-        .pps_fire (pps_fire), .armed (armed), .uart_en (uart_en), .label_valid (label_valid),
+        .pps_fire (pps_fire), .pps_early (pps_early), .armed (armed), .uart_en (uart_en),
+        .label_valid (label_valid),
         .synced (synced), .pps_aligned (pps_aligned), .steering (steering), .pps_near (pps_near),
         .load_now (load_now),
         .label_value (label_sec[23:0]), .step_value (step_sec[23:0]), .prep_value (prep_sec[23:0]),
+        .label_early_value (label_sec[23:0]), .step_early_value (step_sec[23:0]),
+        .prep_early_value (prep_early_sec[23:0]),
         .value (load_sec[23:0])
     );
 
     time_load_part #(.WIDTH(37)) u_load_ns (
         .clk (clk), .rst (rst),
-        .pps_fire (pps_fire), .armed (armed), .uart_en (uart_en), .label_valid (label_valid),
+        .pps_fire (pps_fire), .pps_early (pps_early), .armed (armed), .uart_en (uart_en),
+        .label_valid (label_valid),
         .synced (synced), .pps_aligned (pps_aligned), .steering (steering), .pps_near (pps_near),
         .load_now (load_now),
         .label_value ({PPS_DELAY_NS, PPS_DELAY_NS[6:0]}), .step_value ({PPS_DELAY_NS, PPS_DELAY_NS[6:0]}),
         .prep_value ({prep_ns[29:0], prep_rest[6:0]}),
+        .label_early_value ({PPS_EARLY_DELAY_NS, PPS_EARLY_DELAY_NS[6:0]}),
+        .step_early_value ({PPS_EARLY_DELAY_NS, PPS_EARLY_DELAY_NS[6:0]}),
+        .prep_early_value ({prep_early_ns[29:0], prep_early_rest}),
         .value ({load_ns, load_phase})
     );
 
@@ -368,13 +433,15 @@ module time_core #(
 endmodule
 
 // One part of the load values with its own copy of the load selection: the label on
-// a jam, the 1PPS seconds on a step, the prepared value otherwise.
+// a jam, the 1PPS seconds on a step, the prepared value otherwise, each in its
+// early form when the falling-edge flop saw the 1PPS edge.
 module time_load_part #(
     parameter integer WIDTH = 24
 ) (
     input  wire             clk,
     input  wire             rst,
     input  wire             pps_fire,
+    input  wire             pps_early,
     input  wire             armed,
     input  wire             uart_en,
     input  wire             label_valid,
@@ -386,6 +453,9 @@ module time_load_part #(
     input  wire [WIDTH-1:0] label_value,
     input  wire [WIDTH-1:0] step_value,
     input  wire [WIDTH-1:0] prep_value,
+    input  wire [WIDTH-1:0] label_early_value,
+    input  wire [WIDTH-1:0] step_early_value,
+    input  wire [WIDTH-1:0] prep_early_value,
     output reg  [WIDTH-1:0] value
 );
 
@@ -398,11 +468,11 @@ module time_load_part #(
         if (rst)
             value <= {WIDTH{1'b0}};
         else if (jam && !load_now)
-            value <= label_value;
+            value <= pps_early ? label_early_value : label_value;
         else if (pps_step)
-            value <= step_value;
+            value <= pps_early ? step_early_value : step_value;
         else
-            value <= prep_value;
+            value <= pps_early ? prep_early_value : prep_value;
 
 endmodule
 

@@ -1582,7 +1582,7 @@ module tb_time_unit;
             start(48'h0000_5EC0_0000, 30'd0, 1'b0);
             reg_write(TIME_CTRL, 32'h8);
             for (i = 0; i < 18; i = i + 1) begin
-                offset_ns = (i < 9) ? 55.0 + 0.625 * i : -69.0 - 0.375 * (i - 9);
+                offset_ns = (i < 9) ? 57.0 + 0.5 * i : -67.0 - 0.375 * (i - 9);
                 reg_write(TIME_LOAD_SL, 32'h5EC0_0000 + 2 * i);
                 reg_write(TIME_LOAD_NS, 1000000000 - $rtoi(80.0 * uart_bit) - 5000);
                 reg_write(TIME_CTRL, 32'hA);
@@ -1606,7 +1606,7 @@ module tb_time_unit;
                 if (offset_ns > 0.0 && (loads != 0 || sampled_error < offset_ns - 0.01 ||
                                         sampled_error > offset_ns + 0.01))
                     fail("time within 64 ns of the label not kept");
-                if (offset_ns < 0.0 && (loads != 1 || sampled_error < -4.25 || sampled_error > 4.25))
+                if (offset_ns < 0.0 && (loads != 1 || sampled_error < -2.25 || sampled_error > 2.25))
                     fail("time more than 64 ns from the label not set to it");
             end
         end
@@ -1636,8 +1636,8 @@ module tb_time_unit;
                 departure_error = true_error(tod_sec[47:0], tod_ns[29:0], $realtime - 0.1 + DEPARTURE_PATH);
                 $display("  1PPS %0.2f ns into the grid: counter %0.3f ns, departure %0.3f ns off the pin",
                          pps_shift, sampled_error, departure_error);
-                if (sampled_error < -4.25 || sampled_error > 4.25)
-                    fail("counter after a 1PPS load more than 4.25 ns from the pin time");
+                if (sampled_error < -2.25 || sampled_error > 2.25)
+                    fail("counter after a 1PPS load more than 2.25 ns from the pin time");
                 if (departure_error < -8.0 || departure_error > 8.0)
                     fail("departure time more than 8 ns from the pin time");
             end
