@@ -9,9 +9,12 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from list_crossings import (Analysis, Netlist, NetlistError, SEQUENTIAL,  # noqa: E402
                             load_sdf, register_name)
 
-# falling-edge stage of the arrival front, launched half a clk_tx cycle before the
-# rising edge that takes it
-SOURCE = re.compile(r"frame_fall_sync_2(\[\d+\])?$")
+# falling-edge stages, each launched half a clk_tx cycle before the rising edge that
+# takes it: the arrival fronts and the 1PPS input
+SOURCES = [
+    ("frame_fall_sync_2", re.compile(r"frame_fall_sync_2(\[\d+\])?$")),
+    ("pps_fall_sync_2", re.compile(r"pps_fall_sync_2$")),
+]
 
 # terms of the clock and reset plan, section Falling-edge arrival path
 HALF_PERIOD = 4.0
@@ -67,11 +70,14 @@ def endpoints(netlist, delays, checks, source):
 def check(netlist, delays, checks, bound):
     """rows of (source, target, delay, status) and the number of problems"""
     analysis = Analysis(netlist)
-    sources = sorted(name for name, cell in netlist.cells.items()
-                     if cell["type"] == "TRELLIS_FF" and
-                     SOURCE.search(register_name(netlist, name, "TRELLIS_FF")))
-    if not sources:
-        raise NetlistError("no flip-flop named frame_fall_sync_2 in the netlist")
+    sources = []
+    for label, pattern in SOURCES:
+        found = sorted(name for name, cell in netlist.cells.items()
+                       if cell["type"] == "TRELLIS_FF" and
+                       pattern.search(register_name(netlist, name, "TRELLIS_FF")))
+        if not found:
+            raise NetlistError("no flip-flop named %s in the netlist" % label)
+        sources += found
     rows = []
     problems = 0
     for source in sources:
@@ -103,8 +109,8 @@ def check(netlist, delays, checks, bound):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(
-        description="Bound the half-cycle paths from frame_fall_sync_2 to the rising edge "
-                    "of clk_tx in the routed SDF.")
+        description="Bound the half-cycle paths from frame_fall_sync_2 and pps_fall_sync_2 "
+                    "to the rising edge of clk_tx in the routed SDF.")
     parser.add_argument("netlist", help="routed JSON netlist that nextpnr-ecp5 writes")
     parser.add_argument("--sdf", required=True, help="SDF of the routed netlist")
     parser.add_argument("--names", help="synthesized netlist whose register names are used")

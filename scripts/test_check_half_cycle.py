@@ -26,9 +26,11 @@ def lut(data, output):
     }
 
 
-def netlist(source_edge="INV", through_lut=False, source_name="u.frame_fall_sync_2"):
-    """clk_tx is bit 2, frame_no bit 4, the falling-edge stage bit 11"""
-    cells = {"fall": flop(4, 11, source_edge)}
+def netlist(source_edge="INV", through_lut=False, source_name="u.frame_fall_sync_2",
+            pps_name="u_core.pps_fall_sync_2"):
+    """clk_tx is bit 2, frame_no bit 4, pps bit 5, the falling-edge stages bits 11 and 21"""
+    cells = {"fall": flop(4, 11, source_edge), "pps_fall": flop(5, 21, "INV"),
+             "pps_rise": flop(21, 22, "CLK")}
     if through_lut:
         cells["logic"] = lut(11, 13)
         cells["rise"] = flop(13, 12, "CLK")
@@ -37,13 +39,17 @@ def netlist(source_edge="INV", through_lut=False, source_name="u.frame_fall_sync
     return {"modules": {"top": {
         "attributes": {"top": "00000000000000000000000000000001"},
         "ports": {"clk_tx": {"direction": "input", "bits": [2]},
-                  "frame_no": {"direction": "input", "bits": [4]}},
+                  "frame_no": {"direction": "input", "bits": [4]},
+                  "pps": {"direction": "input", "bits": [5]}},
         "cells": cells,
         "netnames": {"clk_tx": {"bits": [2], "hide_name": 0},
                      "frame_no": {"bits": [4], "hide_name": 0},
+                     "pps": {"bits": [5], "hide_name": 0},
                      source_name: {"bits": [11], "hide_name": 0},
                      "u.frame_fall": {"bits": [12], "hide_name": 0},
-                     "u.logic": {"bits": [13], "hide_name": 0}},
+                     "u.logic": {"bits": [13], "hide_name": 0},
+                     pps_name: {"bits": [21], "hide_name": 0},
+                     "u_core.pps_fall": {"bits": [22], "hide_name": 0}},
     }}}
 
 
@@ -61,8 +67,33 @@ HEAD = """(DELAYFILE
 
 ROUTE = "        (INTERCONNECT fall/Q rise/M (400:450:{0}) (400:450:{0}))\n"
 
+PPS_ROUTE = "        (INTERCONNECT pps_fall/Q pps_rise/M (300:350:{0}) (300:350:{0}))\n"
+
 ROUTE_LUT = """        (INTERCONNECT fall/Q logic/A (300:320:340) (300:320:340))
         (INTERCONNECT logic/F rise/M (200:220:240) (200:220:240))
+"""
+
+PPS_CELLS = """  (CELL
+    (CELLTYPE "TRELLIS_FF")
+    (INSTANCE pps_fall)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH CLK Q (329:362:395) (329:362:395))
+      )
+    )
+  )
+  (CELL
+    (CELLTYPE "TRELLIS_FF")
+    (INSTANCE pps_rise)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH CLK Q (329:362:395) (329:362:395))
+      )
+    )
+    (TIMINGCHECK
+      (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (196:213:231))
+    )
+  )
 """
 
 CELLS = """      )
@@ -107,8 +138,9 @@ CELLS = """      )
 CHECK = "(SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (196:213:231))"
 
 
-def sdf(route=ROUTE.format(500), check=CHECK):
-    return HEAD + route + CELLS.replace("{check}", check)
+def sdf(route=ROUTE.format(500), check=CHECK, pps_route=PPS_ROUTE.format(400)):
+    cells = CELLS.replace("{check}", check)
+    return HEAD + route + pps_route + cells[:-2] + PPS_CELLS + ")\n"
 
 
 def run(tmp_path, design, sdf_text=None, extra=()):
@@ -127,7 +159,9 @@ def test_short_path_passes(tmp_path):
     assert code == 0, out
     # clock to output 0.395, route 0.5, setup taken as the 0.231 hold figure
     assert "1.13 " in out
-    assert "1 paths timed, worst 1.13 ns against 3.30 ns" in out
+    # the 1PPS path: 0.395, 0.4 and 0.231
+    assert "1.03 " in out
+    assert "2 paths timed, worst 1.13 ns against 3.30 ns" in out
     assert out.rstrip().endswith("PASS")
 
 
@@ -183,10 +217,24 @@ def test_unparsed_timing_check_fails(tmp_path):
     assert "unparsed timing check" in out
 
 
+def test_long_1pps_route_fails(tmp_path):
+    code, out = run(tmp_path, netlist(), sdf(pps_route=PPS_ROUTE.format(2800)))
+    assert code == 1
+    assert "3.43 " in out and "OVER BOUND" in out
+    assert "u_core.pps_fall_sync_2" in out
+    assert "1 failing" in out
+
+
 def test_no_falling_stage_fails(tmp_path):
     code, out = run(tmp_path, netlist(source_name="u.frame_sync_2"), sdf())
     assert code == 2
     assert "no flip-flop named frame_fall_sync_2" in out
+
+
+def test_no_1pps_falling_stage_fails(tmp_path):
+    code, out = run(tmp_path, netlist(pps_name="u_core.pps_sync_2"), sdf())
+    assert code == 2
+    assert "no flip-flop named pps_fall_sync_2" in out
 
 
 def test_rising_source_fails(tmp_path):
