@@ -61,8 +61,8 @@ python3 scripts/list_crossings.py "$out/routed.json" --sdf "$out/olinda.sdf" \
     --names "$names" --require-delays > "$out/crossings.txt" || status=1
 tail -2 "$out/crossings.txt"
 
-# The falling-to-rising clk_tx path of the arrival stamp is bounded from the SDF,
-# because nextpnr-ecp5 does not time it.
+# The falling-to-rising clk_tx paths of the arrival fronts and the 1PPS input are
+# bounded from the SDF, because nextpnr-ecp5 does not time them.
 python3 scripts/check_half_cycle.py "$out/routed.json" --sdf "$out/olinda.sdf" \
     --names "$names" > "$out/half_cycle.txt" || status=1
 tail -2 "$out/half_cycle.txt"

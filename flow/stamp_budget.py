@@ -29,15 +29,18 @@ REF_ROUTE_NS = (1.5, 2.2)
 CONSTANTS = [
     ("rtl/time/time_core.v", "PPS_INPUT_NS"),
     ("rtl/time/time_core.v", "PPS_DELAY_NS"),
+    ("rtl/time/time_core.v", "PPS_EARLY_NS"),
     ("rtl/time/time_discipline.v", "REF_INPUT_PS"),
     ("rtl/time/time_discipline.v", "SYNC_DELAY"),
     ("rtl/time/time_dist.v", "DEPARTURE_OUTPUT_NS"),
     ("rtl/time/time_unit.v", "ARRIVAL_LATENCY_NS"),
     ("rtl/time/time_arrival.v", "LATE_DELAY_NS"),
+    ("rtl/time/time_arrival.v", "FRAME_ROUTE_NS"),
 ]
 
 # registers of the routed terms, as the synthesized netlist names them
 PPS_FIRST = re.compile(r"u_time\.u_core\.pps_sync\[0\]$")
+PPS_FALL_FIRST = re.compile(r"u_time\.u_core\.pps_fall_sync_1$")
 REF_FIRST = re.compile(r"u_time\.u_core\.u_discipline\.ref_sync\[0\]$")
 FRONT = re.compile(r"u_time\.u_arrival\.g_port\[(\d)\]\.u_front\.(frame_sync_1\[\d+\]|frame_fall_sync_1)$")
 FRAME_SOURCE = re.compile(r"\.(frame_gray\[\d+\]|frame_bin\[0\])$")
@@ -55,7 +58,10 @@ def value_of(expression, known):
                   else match.group(0), text)
     if not re.fullmatch(r"[\d\s+\-*/()]+", text):
         raise BudgetError("cannot evaluate %r" % expression)
-    return eval(text.replace("/", "//"))
+    try:
+        return eval(text.replace("/", "//"))
+    except SyntaxError:
+        raise BudgetError("cannot evaluate %r" % expression)
 
 
 def rtl_constants(root):
@@ -147,7 +153,8 @@ def routed_figures(seed_dir, names_path):
                 return delay
         raise BudgetError("%s: %s has no data input" % (label, cells[0]))
 
-    pps = input_route(PPS_FIRST, "1PPS")
+    pps_routes = (input_route(PPS_FIRST, "1PPS"), input_route(PPS_FALL_FIRST, "1PPS falling edge"))
+    pps = (min(pps_routes), max(pps_routes))
     ref = input_route(REF_FIRST, "10 MHz")
 
     fronts = {}
@@ -176,13 +183,21 @@ class Budget:
         route_source = "routed" if routed else "bound, assumed"
         buffer_in = trellis["input buffer, LVCMOS33"]
 
+        # an early edge is sampled half a cycle further from the load and carries
+        # PPS_EARLY_NS more, so both halves give the same terms
+        if constants["PPS_EARLY_NS"] != 4:
+            raise BudgetError("PPS_EARLY_NS is %d ns, not half a clk_tx cycle" %
+                              constants["PPS_EARLY_NS"])
         load = [
             ("1PPS load compensation (PPS_DELAY_NS)", constants["PPS_DELAY_NS"],
              constants["PPS_DELAY_NS"], "RTL"),
             ("four edges from the first sampling edge to the load", -32.0, -32.0, "RTL"),
-            ("1PPS sampling phase, one clk_tx cycle", -8.0, 0.0, "RTL"),
+            ("1PPS sampling phase, half a clk_tx cycle", -4.0, 0.0, "RTL"),
+            ("1PPS falling edge off mid-cycle, duty cycle and skew", -DUTY_AND_SKEW_NS,
+             DUTY_AND_SKEW_NS, "assumed"),
             ("1PPS input buffer, LVCMOS33", -buffer_in[1], -buffer_in[0], "Trellis"),
-            ("1PPS route to pps_sync[0]", -pps_route[1], -pps_route[0], route_source),
+            ("1PPS routes to pps_sync[0] and pps_fall_sync_1", -pps_route[1], -pps_route[0],
+             route_source),
         ]
         sync_delay = constants["SYNC_DELAY"] / 256.0
         loop = [
@@ -206,11 +221,13 @@ class Budget:
         ]
         late = constants["LATE_DELAY_NS"]
         arrival = [
-            ("synchronizer, centred by LATE_DELAY_NS", late - 12.0, late - 8.0, "RTL"),
+            ("synchronizer, centred by LATE_DELAY_NS", 8.0 - late, 12.0 - late, "RTL"),
             ("falling edge off mid-cycle, duty cycle and skew", -DUTY_AND_SKEW_NS,
              DUTY_AND_SKEW_NS, "assumed"),
             ("frame number clock to output and route", frame_route[0], frame_route[1],
              "routed" if routed else "bound"),
+            ("frame number route compensation (FRAME_ROUTE_NS)", -constants["FRAME_ROUTE_NS"],
+             -constants["FRAME_ROUTE_NS"], "RTL"),
             ("receive clock insertion less its compensation",
              RX_INSERTION_NS - (constants["ARRIVAL_LATENCY_NS"] - 32),
              RX_INSERTION_NS - (constants["ARRIVAL_LATENCY_NS"] - 32), "assumed"),
@@ -285,7 +302,7 @@ def main(argv=None):
             return 0
         if args.routed:
             pps, ref, fronts = routed_figures(args.routed, args.names)
-            budgets = {port: Budget(constants, trellis, (pps, pps), (ref, ref), fronts[port], True)
+            budgets = {port: Budget(constants, trellis, pps, (ref, ref), fronts[port], True)
                        for port in fronts}
             worst_port = max(budgets, key=lambda port: budgets[port].worst())
             budget = budgets[worst_port]

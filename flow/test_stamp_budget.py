@@ -131,7 +131,8 @@ class Seed:
         return "\n".join(lines) + "\n"
 
 
-def make_seed(tmp_path, frame_route=0.2, pps_route=1.84, drop_wire=None, bad_line=False):
+def make_seed(tmp_path, frame_route=0.2, pps_route=1.84, pps_fall_route=1.86, drop_wire=None,
+              bad_line=False, pps_fall=True):
     seed = Seed()
     clk_tx = seed.port("clk_tx")
     for name, cell, register in (("pps", "pps_ff", "u_time.u_core.pps_sync[0]"),
@@ -140,6 +141,9 @@ def make_seed(tmp_path, frame_route=0.2, pps_route=1.84, drop_wire=None, bad_lin
         out = seed.buffer(name + "$tr_io", pad)
         seed.flop(cell, clk_tx, out, register)
         seed.wires.append((name + "$tr_io", "O", cell, "DI", pps_route))
+        if name == "pps" and pps_fall:
+            seed.flop("pps_fall_ff", clk_tx, out, "u_time.u_core.pps_fall_sync_1", falling=True)
+            seed.wires.append((name + "$tr_io", "O", "pps_fall_ff", "DI", pps_fall_route))
     for port in range(6):
         rxc = seed.port("phy_rxc[%d]" % port)
         front = "u_time.u_arrival.g_port[%d].u_front." % port
@@ -179,6 +183,29 @@ def test_routed_seed_with_a_long_frame_route_fails(tmp_path):
     code, out = run("--routed", directory, "--names", names)
     assert code == 1
     assert "OVER 8 NS" in out and "stamp_budget: FAIL" in out
+
+
+def test_routed_seed_with_a_long_1pps_falling_edge_route_fails(tmp_path):
+    directory, names = make_seed(tmp_path, pps_fall_route=5.0)
+    code, out = run("--routed", directory, "--names", names)
+    assert code == 1
+    assert "-5.000   -1.840" in out
+    assert "OVER 8 NS" in out and "stamp_budget: FAIL" in out
+
+
+def test_routed_seed_without_the_1pps_falling_edge_flop_fails(tmp_path):
+    directory, names = make_seed(tmp_path, pps_fall=False)
+    code, out = run("--routed", directory, "--names", names)
+    assert code == 2
+    assert "1PPS falling edge: 0 flip-flops" in out and "FAIL" in out
+
+
+def test_1pps_early_step_other_than_half_a_cycle_fails(tmp_path):
+    tree = rtl_copy(tmp_path, "rtl/time/time_core.v",
+                    "localparam [29:0] PPS_EARLY_NS = 30'd4;", "localparam [29:0] PPS_EARLY_NS = 30'd8;")
+    code, out = run("--rtl", tree)
+    assert code == 2
+    assert "PPS_EARLY_NS is 8 ns" in out and "FAIL" in out
 
 
 def test_routed_seed_without_a_route_fails(tmp_path):

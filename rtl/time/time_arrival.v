@@ -29,9 +29,13 @@ module time_arrival #(
     // The queue takes the change at the second flop of its rising-edge
     // synchronizer, 8 to 16 ns after it. A change that the falling-edge flop took
     // half a cycle before the rising one is 12 to 16 ns old there, any other 8 to
-    // 12 ns, so each kind subtracts the middle of its own range.
-    localparam integer LATE_DELAY_NS = 10;
-    localparam [30:0]  LATE          = ARRIVAL_LATENCY_NS[30:0] + LATE_DELAY_NS[30:0];
+    // 12 ns, so each kind subtracts the middle of its own range. The frame number's
+    // route to the first flops is bounded but not known, so 1 ns of it is taken off
+    // to centre the stamp error over the routes the bound allows.
+    localparam integer LATE_DELAY_NS  = 10;
+    localparam integer FRAME_ROUTE_NS = 1;
+    localparam [30:0]  LATE           = ARRIVAL_LATENCY_NS[30:0] + LATE_DELAY_NS[30:0] +
+                                        FRAME_ROUTE_NS[30:0];
     localparam [29:0]  BILLION       = 30'd1000000000;
 
     // late and early stamp times, two cycles behind the counter like the queued events

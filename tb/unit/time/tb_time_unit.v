@@ -75,6 +75,10 @@ module tb_time_unit;
     localparam real PPS_INPUT_PATH = 2.81;
     localparam real DEPARTURE_PATH = 2.328;
 
+    // the frame number route to the arrival fronts, taken at the 1 ns that the
+    // arrival stamp takes off for it (FRAME_ROUTE_NS)
+    localparam real FRAME_ROUTE = 1.0;
+
     // device
     reg          ref_10m = 1'b0;
     reg          pps     = 1'b0;
@@ -556,8 +560,8 @@ module tb_time_unit;
             integer local_seed;
             integer gap;
 
-            assign frame_no[12*gp +: 12] = gray;
-            assign frame_toggle[gp] = ^gray;
+            assign #(FRAME_ROUTE) frame_no[12*gp +: 12] = gray;
+            assign #(FRAME_ROUTE) frame_toggle[gp] = ^gray;
             assign arr_pop[gp] = pop;
 
             // queue RAM collisions and unknown heads
