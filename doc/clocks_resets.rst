@@ -284,7 +284,8 @@ relies on this convention.
 
 The asynchronous inputs are sampled in the same way: ``ref_10m`` by ``ref_sync``,
 ``pps`` by ``pps_sync`` and ``tod_rxd`` by ``rxd_sync``, each three flip-flops in
-``clk_tx``, and ``rst_n`` and the PLL ``LOCK`` by the reset synchronizers below.
+``clk_tx``, ``pps`` also by ``pps_fall_sync_1`` and ``pps_fall_sync_2`` on the
+falling edge of ``clk_tx`` (section Falling-edge arrival path), and ``rst_n`` and the PLL ``LOCK`` by the reset synchronizers below.
 ``spi_mosi`` and ``spi_cs_n`` belong to ``spi_sck``, and the RGMII inputs are
 captured by their IDDRX1F in their own receive clock. Their timing is in the timing
 budgets.
@@ -448,12 +449,14 @@ Falling-edge arrival path
 
 Each arrival front has one path inside ``clk_tx`` that must settle in half a cycle:
 ``frame_fall_sync_2``, clocked on the falling edge, to ``frame_fall``, clocked on
-the rising edge. nextpnr-ecp5 reports no path from the falling to the rising edge of
-a clock, so ``scripts/check_half_cycle.py`` bounds it in the routed SDF.
-``flow/pnr.sh`` runs it on every seed after the crossing check, writes its report to
-``half_cycle.txt`` beside ``crossings.txt``, and fails the seed when a path is over
-the bound, when no rising-edge path is found from a ``frame_fall_sync_2`` bit, or
-when the SDF is missing or cannot be read.
+the rising edge. The 1PPS input has the same path from ``pps_fall_sync_2`` to
+``pps_fall`` in ``time_core``. nextpnr-ecp5 reports no path from the falling to the
+rising edge of a clock, so ``scripts/check_half_cycle.py`` bounds these paths in
+the routed SDF. ``flow/pnr.sh`` runs it on every seed after the crossing check,
+writes its report to ``half_cycle.txt`` beside ``crossings.txt``, and fails the seed
+when a path is over the bound, when either ``frame_fall_sync_2`` or
+``pps_fall_sync_2`` is missing from the netlist, when no rising-edge path is found
+from one of their bits, or when the SDF is missing or cannot be read.
 
 A path is counted from the falling edge at the source to the rising edge at the
 target: clock to output, routing, any logic and the target's setup, each at the slow
@@ -475,14 +478,15 @@ bound on the path                                              3.3 ns
 Neither the Trellis database nor nextpnr-ecp5 gives the duty cycle of a PLL output
 or the skew of the primary clock network (the SDF gives every primary clock route as
 zero), so both terms are assumed. The same duty-cycle figure moves the falling edge
-at the first falling-edge flops, which is the term d of the arrival stamp error in
-the specification (section Stamp points), and the difference between the two routes
-of the frame number adds to it.
+at the first falling-edge flops of the arrival fronts and of the 1PPS input, a term
+of the stamp error budgets in the interface timing budgets (section Stamp error),
+and the difference between the two routes of the frame number or of ``pps`` adds to
+it.
 
 The check was run by hand on the stored routed netlists and SDF of two earlier runs,
 and through ``flow/pnr.sh`` on seed 23 of run P with a stand-in for nextpnr-ecp5
-that handed back that run's products. Every one of the 24 paths (four bits on each
-of the six PHY links) passed:
+that handed back that run's products, before the 1PPS path was added. Every one of
+the 24 paths (four bits on each of the six PHY links) passed:
 
 ===========================  ======  ===========================================
 Run                          Seed    Worst path
@@ -498,8 +502,10 @@ P (cbfae36)                  57      1.57 ns
 With the route of ``g_port[0]`` bit 2 raised from 0.79 to 2.99 ns in a copy of the
 seed 23 SDF of run P, ``flow/pnr.sh`` failed the seed on that path (3.62 ns) and
 packed no bitstream. ``scripts/test_check_half_cycle.py`` runs the script on a small
-netlist and SDF written in the test: a path over the bound, a missing SDF, a missing
-route or setup check, an unreadable SDF and a rising-edge source must each fail.
+netlist and SDF written in the test, with one arrival front path and the 1PPS path:
+a path over the bound on either, a missing SDF, a missing route or setup check, an
+unreadable SDF, a rising-edge source and a netlist without either falling-edge stage
+must each fail. The 1PPS path has not been checked on a routed seed.
 
 Resets
 ------

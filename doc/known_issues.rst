@@ -406,22 +406,25 @@ Open
      - The falling-edge split of the arrival stamp assumes that the falling edge of
        ``clk_tx`` is at mid-cycle at the first flip-flops. Duty-cycle error and skew
        between the routes of the frame number and of ``frame_toggle`` widen one side
-       of the 2 ns range by that amount. nextpnr-ecp5 reports no falling-to-rising
-       ``clk_tx`` path, so ``flow/pnr.sh`` bounds the half-cycle path from
-       ``frame_fall_sync_2`` to ``frame_fall`` in every seed's routed SDF against
-       3.3 ns. The bound rests on an assumed duty cycle of 45 to 55 % and an assumed
-       clock skew of 0.3 ns, because neither tool gives them.
+       of the 2 ns range by that amount, and the same holds for the 1PPS input,
+       which is sampled on both edges in the same way. nextpnr-ecp5 reports no
+       falling-to-rising ``clk_tx`` path, so ``flow/pnr.sh`` bounds the half-cycle
+       paths from ``frame_fall_sync_2`` to ``frame_fall`` and from
+       ``pps_fall_sync_2`` to ``pps_fall`` in every seed's routed SDF against
+       3.3 ns. No seed has been routed with the 1PPS path. The bound rests on an
+       assumed duty cycle of 45 to 55 % and an assumed clock skew of 0.3 ns,
+       because neither tool gives them.
    * - Room for the frame number route in the arrival stamp
      - The arrival stamp's budget (interface timing budgets, section Stamp error)
-       leaves 0.71 ns for the clock to output and route of the frame number to
+       leaves 3.01 ns for the clock to output and route of the frame number to
        the arrival front before routing, of which the clock to output takes up to
-       0.395 ns. The 1PPS sampling takes 8 ns of the 16 ns window and the arrival
-       synchronizer 4 ns, so little is left. The budget rests on assumed figures
-       for the receive clock insertion (3.0 ns), the duty cycle and clock skew,
-       the loop's ripple (0.5 ns) and the input routes before routing (1.5 to
-       2.2 ns), and ``flow/stamp_budget.py --routed`` has been run on no routed
-       seed of the whole design. Sampling the 1PPS on both ``clk_tx`` edges, as
-       the arrival front does, would take 4 ns off the 1PPS term.
+       0.395 ns. The half cycles of the 1PPS and arrival sampling take 8 ns of the
+       16 ns window, so a front placed far from its receive MAC can still leave it.
+       The budget rests on assumed figures for the receive clock insertion
+       (3.0 ns), the duty cycle and clock skew, the loop's ripple (0.5 ns) and the
+       input routes before routing (1.5 to 2.2 ns), and
+       ``flow/stamp_budget.py --routed`` has been run on no routed seed of the
+       whole design.
    * - Lock after a reference loss needs the 1PPS
      - After a loss, lock returns only after a 1PPS edge has confirmed or stepped
        the time, so a board without 1PPS keeps the holdover flag set until the time

@@ -1083,13 +1083,34 @@ The unlock test takes it from every edge (``edge_error``), so that an edge that 
 interval check keeps from the loop, such as a step of more than 12 ns, still ends
 the lock. One edge beyond 25 ns returns the state to acquiring.
 
+1PPS sampling
+~~~~~~~~~~~~~
+
+``time_core`` samples ``pps`` in ``pps_sync`` on the rising edge of ``clk_tx`` and in
+``pps_fall_sync_1`` and ``pps_fall_sync_2`` on the falling edge, as an arrival front
+samples its frame number. ``pps_fall`` takes the second falling-edge flop on the
+rising edge, so that in the cycle of ``pps_rise`` it holds the pin as it stood half a
+cycle before the edge on which ``pps_sync[0]`` first saw it high. The rising-edge
+synchronizer alone decides that an edge came. An edge that ``pps_fall`` saw is early,
+and ``pps_early`` carries that fact one cycle on to the cycle of ``pps_fire``, where
+the load values are registered. The falling-edge flops have no reset, for the reason
+given for the arrival fronts.
+
+Each load value has a late and an early form, the early one 4 ns on
+(``PPS_EARLY_NS``). For a label or a step the forms are constants. For an armed
+load the preparation forms both from ``TIME_LOAD_*``, with the carry into the seconds
+for each, and the phase against the 100 ns grid of the early form from that of the
+late form at the end of the division. Each of the three parts of the load values
+selects the form by ``pps_early``. A load now has no 1PPS term, so both of its forms
+are the same.
+
 Realignment
 ~~~~~~~~~~~
 
 ``time_core`` registers two facts about the counter in the cycle of the 1PPS
 rising edge: whether the nanoseconds are within 36 ns of a second boundary
-(``pps_near``, a correct time reads 15 ns there, 12 ns of synchronizer and 3 ns of
-input path) and whether they are within 64 ns of the label's second in the same
+(``pps_near``, a correct time reads 13 ns there for a late edge, 10 ns of
+synchronizer and 3 ns of input path, and 17 ns for an early one) and whether they are within 64 ns of the label's second in the same
 way (``pps_aligned``), and the nearest second
 (``pps_sec``). The discipline reports whether the loop is steering, and the core
 answers each 1PPS edge with one of these:
@@ -1099,7 +1120,7 @@ answers each 1PPS edge with one of these:
 ==========================================  ===========================================
 armed load, or a label that sets the time   load, ``pps_confirm``
 time set, steering, ``pps_near``            ``pps_confirm``
-time set, steering, not ``pps_near``        load of ``pps_sec`` and 39 ns
+time set, steering, not ``pps_near``        load of ``pps_sec`` and 37 or 41 ns
                                             (``pps_step``), ``pps_confirm``
 time set, not steering, not ``pps_near``    ``pps_off``
 ==========================================  ===========================================
@@ -1107,8 +1128,9 @@ time set, not steering, not ``pps_near``    ``pps_off``
 ``time_discipline`` sets ``realign`` when it leaves acquiring or locked (a loss or
 the enable cleared) and on ``pps_off``, and clears it on ``pps_confirm`` while
 steering. Every load (the core's ``load``) restarts the lock count. The compare
-against 999,999,979 and the 48-bit increment of the seconds are registered before
-they reach the load multiplexer, which keeps them off the counter's paths.
+against 999,999,977 or 999,999,981 and the 48-bit increment of the seconds are
+registered before they reach the load multiplexer, which keeps them off the
+counter's paths.
 
 Register bus
 ------------

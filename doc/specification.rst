@@ -522,8 +522,8 @@ The time-of-day counter holds 48-bit seconds, 30-bit nanoseconds and a 32-bit
 fraction, and advances by 8 ns plus ``TIME_INCR_ADJ`` and the loop's correction
 each ``clk_tx`` cycle. ``TIME_CTRL`` bit 0 loads ``TIME_LOAD_*`` at the next rising
 1PPS edge, so that the time is that of the edge at the ``pps`` pin (the counter
-takes the load value plus 39 ns, which covers the synchronizer and the input buffer
-and route), within the error of section Stamp points. Load now
+takes the load value plus 37 or 41 ns, which covers the synchronizer and the input
+buffer and route), within the error of section Stamp points. Load now
 and snapshot take effect about 0.3 us after their write. Stamps carry bits 31:0 of
 the seconds in the telemetry record and bits 7:0 in the ingress tag. A stamp near a
 second boundary carries into the seconds.
@@ -565,8 +565,8 @@ error, where p and i are the signed 4-bit fields at bits 3:0 and 11:8 of
 with ``TIME_CTRL`` bit 3 set the time-of-day message labels it. A labelled edge sets
 the time to the label unless the time is already set and within 64 ns of it. The
 time is compared as it stood at the edge at the pin, so the synchronizer and the
-input path are allowed for, and the 8 ns sampling of the edge moves the limit by
-about 4 ns either way. An armed load wins over a label on the same edge.
+input path are allowed for, and the 4 ns sampling of the edge moves the limit by
+about 2 ns either way. An armed load wins over a label on the same edge.
 
 The 8 ns sampling of the reference leaves a 4 ns dead zone, so the loop
 limit-cycles and its integral term only approximates the oscillator's rate.
@@ -668,7 +668,7 @@ next one otherwise. An armed load or a label that sets the time while the loop
 steers also clears the mark. Every load restarts the count of 1,024 edges, so lock
 comes 102 us after a step at the earliest. The check holds only if the 1PPS edge
 coincides with a rising edge of the 10 MHz reference within 10 ns, because 36 ns
-of window and 4 ns of sampling must stay inside the loop's capture range of 50
+of window and 2 ns of sampling must stay inside the loop's capture range of 50
 ns. 1PPS edges are not checked before the time is set.
 
 Time registers and resets
@@ -735,13 +735,20 @@ arrival      The receive MAC advances the frame number 4 receive clock edges aft
              point, and any other change 8 to 12 ns. The unit subtracts 35 ns
              (``ARRIVAL_LATENCY_NS``, four receive cycles and a 3 ns insertion
              delay) and the middle of the change's range, 14 or 10 ns, borrowing
-             from the seconds. The stamp is thus spread over half a ``clk_tx``
-             cycle centred on the pin time, within 2 ns either side.
-1PPS load    The counter takes the load value plus 39 ns (``PPS_DELAY_NS``), 2.5
-             cycles of synchronizer, two registered cycles and 3 ns for the input
-             buffer and the route to ``pps_sync[0]`` (``PPS_INPUT_NS``). The 10 MHz
-             edges that steer the loop carry the same kind of input path, 2.8 ns
-             (``REF_INPUT_PS``).
+             from the seconds, and 1 ns more (``FRAME_ROUTE_NS``) for the route of
+             the frame number to the first flops. The stamp is thus spread over half
+             a ``clk_tx`` cycle, within 2 ns either side of the pin time plus the
+             route less 1 ns.
+1PPS load    The time unit samples ``pps`` on the rising edge of ``clk_tx`` and, in
+             a synchronizer of its own, on the falling edge. The rising-edge
+             synchronizer alone decides that an edge came, and the falling-edge flop
+             tells whether the pin was already high half a cycle before the rising
+             edge on which ``pps_sync[0]`` first saw it. The counter takes the load
+             value plus 37 ns (``PPS_DELAY_NS``), 2.25 cycles of synchronizer, two
+             registered cycles and 3 ns for the input buffer and the route to
+             ``pps_sync[0]`` (``PPS_INPUT_NS``), and 4 ns more (``PPS_EARLY_NS``) for
+             an edge that the falling-edge flop saw. The 10 MHz edges that steer the
+             loop carry the same kind of input path, 2.8 ns (``REF_INPUT_PS``).
 ===========  ==========================================================================
 
 The insertion delay of 3 ns is the figure of the simulation model, because
@@ -752,21 +759,23 @@ stamp by the same amount.
 A stamp may differ from the true pin time by at most one ``clk_tx`` cycle (8 ns) on
 the device. The error budget of each stamp point, with its Trellis, routed and
 assumed terms, is in the interface timing budgets, section Stamp error. Before
-routing it gives these worst errors (``make budget`` on commit db34344):
+routing it gives these worst errors (``make budget`` on commit e4362a0):
 
 ==========================  ==================  ==================
 Stamp point                 Discipline off      Discipline on
 ==========================  ==================  ==================
-counter after a 1PPS load   -4.17 to +4.58 ns   -2.87 to +2.88 ns
-departure                   -4.95 to +5.70 ns   -3.65 to +4.00 ns
-arrival                     -7.88 to +8.00 ns   -6.58 to +6.30 ns
+counter after a 1PPS load   -2.87 to +3.28 ns   -2.87 to +2.88 ns
+departure                   -3.65 to +4.40 ns   -3.65 to +4.00 ns
+arrival                     -7.58 to +8.00 ns   -7.58 to +7.60 ns
 ==========================  ==================  ==================
 
-The arrival budget leaves 0.71 ns for the clock to output and route of the frame
+The arrival budget leaves 3.01 ns for the clock to output and route of the frame
 number from ``frame_gray`` and ``frame_bin[0]`` to the first flops of the arrival
-front, the bound that the place-and-route flow checks on every routed seed. The
-1PPS or 10 MHz sampling and the half cycle of the arrival synchronizer take most of
-the limit, so the arrival stamp has the least room of the three.
+front (``flow/stamp_budget.py --frame-route-bound``). The 1 ns of ``FRAME_ROUTE_NS``
+centres the arrival error over the routes from 0 to that bound, so that the early
+side (-7.58 ns with no route) and the late side (+8.00 ns at the bound) are about
+equal. The half cycles of the 1PPS and arrival sampling and the 10 MHz dead zone
+take most of the limit, so the arrival stamp has the least room of the three.
 
 A falling-edge flop that has not settled can only move a stamp by 4 ns, because
 the rising-edge synchronizer alone decides that a frame has arrived. The first

@@ -175,30 +175,37 @@ Timing module
 The 10 MHz reference, 1PPS and the time-of-day line are asynchronous to every clock
 of the design. Each is sampled by three flip-flops in ``clk_tx`` (``ref_sync``,
 ``pps_sync``, ``rxd_sync``), and its edge is taken between the second and the third,
-so the resolution of every timing module input is one ``clk_tx`` period.
+so the resolution of the 10 MHz and time-of-day inputs is one ``clk_tx`` period.
+The 1PPS input is also sampled on the falling edge (``pps_fall_sync_1``,
+``pps_fall_sync_2``, then ``pps_fall`` on the rising edge), which halves its
+resolution to 4 ns.
 
 =====================================================  ===============  ========
 Term                                                   Value            Source
 =====================================================  ===============  ========
 sampling period, ``clk_tx``                            8 ns             spec
+1PPS sampling, both ``clk_tx`` edges                   4 ns             RTL
 edge seen, after the pin edge                          2 to 3 cycles    RTL
-1PPS load compensation (``PPS_DELAY_NS``)              39 ns            RTL
+1PPS load compensation (``PPS_DELAY_NS``)              37 ns            RTL
+for an early edge (``PPS_EARLY_NS``)                   4 ns more        RTL
 of which the input path (``PPS_INPUT_NS``)             3 ns             RTL
 input buffer, LVCMOS33                                 0.921 to 0.970   Trellis
                                                        ns
 route from the buffer to ``pps_sync[0]``               1.84 ns          routed
 10 MHz input path compensation (``REF_INPUT_PS``)      2.8 ns           RTL
-lag of the loaded time behind the 1PPS pin edge        -4.2 to +3.8 ns
+lag of the loaded time behind the 1PPS pin edge        -2.2 to +1.8 ns
 10 MHz period                                          12.5 cycles      spec
 shortest 1PPS or 10 MHz level that is always seen      16 ns
 =====================================================  ===============  ========
 
-A rising 1PPS edge is seen 2 to 3 cycles after it passes the first flip-flop,
-uniformly spread, and the load adds 2.5 cycles plus two registered cycles and the
-input path to the loaded time. The buffer and the route to the first flip-flop take
-2.81 ns, which the compensation counts as 3 ns because the load clears the
-fraction, so the loaded time runs 4.2 ns ahead of to 3.8 ns behind the time of the
-pin edge. The routes of ``ref_10m`` (1.83 ns) and ``tod_rxd`` (0.98 ns) are of the
+A rising 1PPS edge is seen 2 to 3 cycles after it passes the first flip-flop. The
+falling-edge flop tells in which half of the cycle before the first rising-edge
+sample the edge came, and the load adds the middle of that half (2.25 or 2.75
+cycles) plus two registered cycles and the input path to the loaded time. The
+buffer and the route to the first flip-flop take 2.81 ns, which the compensation
+counts as 3 ns because the load clears the fraction, so the loaded time runs
+2.2 ns ahead of to 1.8 ns behind the time of the pin edge, with no duty-cycle
+error. The routes of ``ref_10m`` (1.83 ns) and ``tod_rxd`` (0.98 ns) are of the
 same size (routed), and the loop takes the 2.8 ns of ``ref_10m`` off each phase
 error. The 10 MHz reference has 12.5 ``clk_tx`` cycles a period, so its sampled
 edge alternates between two phases 8 ns apart, and the loop of ``time_discipline``
@@ -231,14 +238,20 @@ The counter after a 1PPS load, discipline off:
 =====================================================  ===============  ==============
 Term                                                   Value            Source
 =====================================================  ===============  ==============
-load compensation (``PPS_DELAY_NS``)                   +39 ns           RTL
+load compensation (``PPS_DELAY_NS``)                   +37 ns           RTL
 four edges from the first sampling edge to the load    -32 ns           RTL
-1PPS sampling phase, one ``clk_tx`` cycle              -8 to 0 ns       RTL
+1PPS sampling phase, half a ``clk_tx`` cycle           -4 to 0 ns       RTL
+falling edge off mid-cycle, duty cycle and skew        -0.7 to +0.7 ns  assumed
 input buffer, LVCMOS33                                 -0.970 to        Trellis
                                                        -0.921 ns
-route from the buffer to ``pps_sync[0]``               -2.2 to -1.5 ns  routed, bound
-                                                                        assumed
+routes from the buffer to ``pps_sync[0]`` and          -2.2 to -1.5 ns  routed, bound
+``pps_fall_sync_1``                                                     assumed
 =====================================================  ===============  ==============
+
+An edge that the falling-edge flop saw is sampled half a cycle further from the
+load and carries 4 ns more (``PPS_EARLY_NS``), so both halves give the same terms.
+As in the arrival front, the late side takes the shorter of the two routes and the
+early side the longer, and the duty cycle and skew widen each side.
 
 The counter with the discipline on:
 
@@ -275,7 +288,8 @@ Term                                                   Value            Source
 =====================================================  ===============  ==============
 arrival synchronizer, centred by ``LATE_DELAY_NS``     -2 to +2 ns      RTL
 falling edge off mid-cycle, duty cycle and skew        -0.7 to +0.7 ns  assumed
-frame number clock to output and route                 0 to 0.71 ns     routed, bound
+frame number clock to output and route                 0 to 3.01 ns     routed, bound
+route compensation (``FRAME_ROUTE_NS``)                -1 ns            RTL
 receive clock insertion less its 3 ns compensation     0 ns             assumed
 four receive cycles, link 200 ppm off                  -6.4 to +6.4 ps  spec
 fraction dropped by the counter                        -1 to 0 ns       RTL
@@ -288,8 +302,9 @@ takes the longer of the two routes and the early side the shorter. The receive c
 insertion is the assumed 3.0 ns of section RGMII receive, which
 ``ARRIVAL_LATENCY_NS`` counts. The frame number route is the only term that
 placement decides, and its bound is what the arrival stamp leaves after every other
-term at its worst, less than 1 ns, so it holds only for a front placed beside its
-receive MAC.
+term at its worst, 3.01 ns with the clock to output of its source. ``FRAME_ROUTE_NS``
+takes 1 ns of it off every arrival stamp, so that the early and the late side of the
+arrival error are about equal over the routes that the bound allows.
 
 Oscillator
 ----------

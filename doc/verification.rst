@@ -401,10 +401,11 @@ time            the discipline, lock and holdover with a 2^15-cycle rate window,
                 (``proc_reset``), the holdover flag on every port and arrival stamp
                 within 0.3 us of a discipline disable while acquiring and while
                 locked, kept through the enable and cleared at the next lock
-                (``disable``), the time-of-day label window at the pin 55 to 60 ns
-                after and 69 to 72 ns before the label (``label_window``), the
-                counter and the departure time within 4.25 and 8 ns of the pins after
-                1PPS loads at 24 sampling phases (``io_delay``), every output known
+                (``disable``), the time-of-day label window at the pin 57 to 61 ns
+                after and 67 to 70 ns before the label, the time set to within
+                2.25 ns of the label (``label_window``), the counter and the
+                departure time within 2.25 and 8 ns of the pins after 1PPS loads at
+                24 sampling phases (``io_delay``), every output known
                 after reset, and on every port the
                 collision and head checks of the mac folder; the proof of the time
                 counter and bus below

@@ -142,8 +142,8 @@ module time_core #(
     // A labelled edge whose pin time is within 64 ns of the label keeps the
     // running time, so that a disciplined counter is not stepped every second.
     // The window is the 128 ns either side of the second boundary, split at the
-    // edge's offset (0 to 76 and from 999,999,949 for a late edge, 4 ns more for
-    // an early one).
+    // edge's offset (0 to 76 and from 999,999,949 for a late edge, both 4 ns later
+    // for an early one).
     wire ns_start   = (ns[29:6] == 24'd0);
     wire ns_end     = (ns[29:6] == 24'd15624999);
     wire near_start = (sec == label_sec) && (ns[29:7] == 23'd0) &&
@@ -152,8 +152,8 @@ module time_core #(
                       (ns[6:0] >= LABEL_WINDOW_NS + pps_edge_ns);
 
     // The step window is 36 ns either side of the edge (0 to 49 and from
-    // 999,999,977 for a late edge, 4 ns more for an early one), inside the loop's
-    // 50 ns capture. The seconds are copied and
+    // 999,999,977 for a late edge, both 4 ns later for an early one), inside the
+    // loop's 50 ns capture. The seconds are copied and
     // rounded at 2^29 ns rather than half a second, and incremented only on the
     // way to the load, to keep the counter's own paths free.
     reg        pps_near;
