@@ -153,9 +153,9 @@ module time_core #(
 
     // The step window is 36 ns either side of the edge (0 to 49 and from
     // 999,999,977 for a late edge, both 4 ns later for an early one), inside the
-    // loop's 50 ns capture. The seconds are copied and
-    // rounded at 2^29 ns rather than half a second, and incremented only on the
-    // way to the load, to keep the counter's own paths free.
+    // loop's 50 ns capture. The seconds are copied and rounded at 2^29 ns rather
+    // than half a second, and incremented only on the way to the load, to keep the
+    // counter's own paths free.
     reg        pps_near;
     reg [47:0] pps_sec;
     reg        pps_up;
