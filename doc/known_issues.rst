@@ -18,13 +18,10 @@ Open
        window, so such frames give ``BEYOND_WINDOW``. At most 10 fit. The outcome
        is kept for transit mode. The ``tlv_full`` case shows ``BEYOND_WINDOW``.
    * - Top-level cases that fail on the present RTL
-     - Six cases check rules that the RTL of 4e79918 breaks, and are kept out of
-       ``ci.txt`` until it is mended. In ``tod_label_keep`` the labelled edge sets
-       a time 55 to 57 ns past the label to the label, so every later stamp is 51
-       to 57 ns behind the pin time. In ``tod_label_set`` a time 72 ns before the
-       label is kept, and every later stamp is 68 ns off. In ``hop_delay_short`` the
-       word of a frame with 1 to 4 bytes behind the tag carries the delay and class
-       of the frame before, so queue 0 reads ``DELAY_MIN`` 40,420 ns and 19 samples
+     - Four cases check rules that the present RTL breaks, and are kept out of
+       ``ci.txt`` until it is mended. In ``hop_delay_short`` the word of a frame
+       with 1 to 4 bytes behind the tag carries the delay and class of the frame
+       before, so queue 0 reads ``DELAY_MIN`` 40,420 ns and 19 samples
        of 20 with one ``DELAY_NO_TIME``, and queue 1 reads 10,428 ns. In
        ``jumbo_rewrite`` the 9,000-byte insert leaves zeros from output byte 8,234.
        In ``cut_reset_stomp`` 24 of the 44 cut frames (those cut at 122 to 190

@@ -186,7 +186,7 @@ decoder's ``--dropped``.
 Cases
 -----
 
-The cases in ``ci.txt`` run in CI. The six cases from ``tod_label_keep`` to
+The cases in ``ci.txt`` run in CI. The four cases from ``hop_delay_short`` to
 ``cut_reset_early`` fail on the present RTL (known issues) and are not in it yet. The
 last five of the table are full-size and run with ``make long``.
 

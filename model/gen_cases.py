@@ -1327,8 +1327,7 @@ BUILDERS = [case_one_sid, case_six_sids, case_foreign_tlvs, lambda: case_vlan(0)
 
 # too long for ci: 26,000 spi writes load 4,096 sids, or 8 ms of traffic at full rate
 OUTSIDE_CI = ("live_update_full", "rate_ppm_fast", "rate_ppm_slow", "rate_transit", "rate_tail",
-              "tod_label_keep", "tod_label_set", "hop_delay_short", "jumbo_rewrite",
-              "cut_reset_stomp", "cut_reset_early")
+              "hop_delay_short", "jumbo_rewrite", "cut_reset_stomp", "cut_reset_early")
 
 
 def build_all(long=False):
@@ -1380,9 +1379,9 @@ hash_vectors.txt lists one SID a line with its table hashes, all in hexadecimal:
 the SID (s0 first), the bucket, then the slot hashes g0, g1, g2 and g3.
 
 ci.txt names the cases of the top-level run in CI. Every case is in it except
-live_update_full, rate_ppm_fast, rate_ppm_slow, rate_transit and rate_tail, and the six
-cases tod_label_keep, tod_label_set, hop_delay_short, jumbo_rewrite, cut_reset_stomp and
-cut_reset_early, which fail on the present RTL as the known issues give. The regs_pre.txt of
+live_update_full, rate_ppm_fast, rate_ppm_slow, rate_transit and rate_tail, and the four
+cases hop_delay_short, jumbo_rewrite, cut_reset_stomp and cut_reset_early, which fail on
+the present RTL as the known issues give. The regs_pre.txt of
 live_update_full loads 4,096 SIDs in about 26,000 SPI writes, which is about 70 ms
 of simulated time before the traffic starts. It is a full-size case and is run
 outside CI.
