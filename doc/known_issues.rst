@@ -18,13 +18,10 @@ Open
        window, so such frames give ``BEYOND_WINDOW``. At most 10 fit. The outcome
        is kept for transit mode. The ``tlv_full`` case shows ``BEYOND_WINDOW``.
    * - Top-level cases that fail on the present RTL
-     - Six cases check rules that the RTL of 4e79918 breaks, and are kept out of
-       ``ci.txt`` until it is mended. In ``tod_label_keep`` the labelled edge sets
-       a time 55 to 57 ns past the label to the label, so every later stamp is 51
-       to 57 ns behind the pin time. In ``tod_label_set`` a time 72 ns before the
-       label is kept, and every later stamp is 68 ns off. In ``hop_delay_short`` the
-       word of a frame with 1 to 4 bytes behind the tag carries the delay and class
-       of the frame before, so queue 0 reads ``DELAY_MIN`` 40,420 ns and 19 samples
+     - Four cases check rules that the present RTL breaks, and are kept out of
+       ``ci.txt`` until it is mended. In ``hop_delay_short`` the word of a frame
+       with 1 to 4 bytes behind the tag carries the delay and class of the frame
+       before, so queue 0 reads ``DELAY_MIN`` 40,420 ns and 19 samples
        of 20 with one ``DELAY_NO_TIME``, and queue 1 reads 10,428 ns. In
        ``jumbo_rewrite`` the 9,000-byte insert leaves zeros from output byte 8,234.
        In ``cut_reset_stomp`` 24 of the 44 cut frames (those cut at 122 to 190
@@ -438,11 +435,25 @@ Open
      - The falling-edge split of the arrival stamp assumes that the falling edge of
        ``clk_tx`` is at mid-cycle at the first flip-flops. Duty-cycle error and skew
        between the routes of the frame number and of ``frame_toggle`` widen one side
-       of the 2 ns range by that amount. nextpnr-ecp5 reports no falling-to-rising
-       ``clk_tx`` path, so ``flow/pnr.sh`` bounds the half-cycle path from
-       ``frame_fall_sync_2`` to ``frame_fall`` in every seed's routed SDF against
-       3.3 ns. The bound rests on an assumed duty cycle of 45 to 55 % and an assumed
-       clock skew of 0.3 ns, because neither tool gives them.
+       of the 2 ns range by that amount, and the same holds for the 1PPS input,
+       which is sampled on both edges in the same way. nextpnr-ecp5 reports no
+       falling-to-rising ``clk_tx`` path, so ``flow/pnr.sh`` bounds the half-cycle
+       paths from ``frame_fall_sync_2`` to ``frame_fall`` and from
+       ``pps_fall_sync_2`` to ``pps_fall`` in every seed's routed SDF against
+       3.3 ns. No seed has been routed with the 1PPS path. The bound rests on an
+       assumed duty cycle of 45 to 55 % and an assumed clock skew of 0.3 ns,
+       because neither tool gives them.
+   * - Room for the frame number route in the arrival stamp
+     - The arrival stamp's budget (interface timing budgets, section Stamp error)
+       leaves 3.01 ns for the clock to output and route of the frame number to
+       the arrival front before routing, of which the clock to output takes up to
+       0.395 ns. The half cycles of the 1PPS and arrival sampling take 8 ns of the
+       16 ns window, so a front placed far from its receive MAC can still leave it.
+       The budget rests on assumed figures for the receive clock insertion
+       (3.0 ns), the duty cycle and clock skew, the loop's ripple (0.5 ns) and the
+       input routes before routing (1.5 to 2.2 ns), and
+       ``flow/stamp_budget.py --routed`` has been run on no routed seed of the
+       whole design.
    * - Lock after a reference loss needs the 1PPS
      - After a loss, lock returns only after a 1PPS edge has confirmed or stepped
        the time, so a board without 1PPS keeps the holdover flag set until the time

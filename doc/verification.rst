@@ -188,7 +188,7 @@ decoder's ``--dropped``.
 Cases
 -----
 
-The cases in ``ci.txt`` run in CI. The six cases from ``tod_label_keep`` to
+The cases in ``ci.txt`` run in CI. The four cases from ``hop_delay_short`` to
 ``cut_reset_early`` fail on the present RTL (known issues) and are not in it yet. The
 last five of the table are full-size and run with ``make long``.
 
@@ -420,7 +420,12 @@ time            the discipline, lock and holdover with a 2^15-cycle rate window,
                 (``proc_reset``), the holdover flag on every port and arrival stamp
                 within 0.3 us of a discipline disable while acquiring and while
                 locked, kept through the enable and cleared at the next lock
-                (``disable``), every output known after reset, and on every port the
+                (``disable``), the time-of-day label window at the pin 57 to 61 ns
+                after and 67 to 70 ns before the label, the time set to within
+                2.25 ns of the label (``label_window``), the counter and the
+                departure time within 2.25 and 8 ns of the pins after 1PPS loads at
+                24 sampling phases (``io_delay``), every output known
+                after reset, and on every port the
                 collision and head checks of the mac folder; the proof of the time
                 counter and bus below
 time_reset      a ``clk_proc`` reset of 27 cycles while the time unit is locked, with the
