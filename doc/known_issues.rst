@@ -17,17 +17,6 @@ Open
      - A telemetry TLV with 15 records and slots cannot fit inside the 256-byte
        window, so such frames give ``BEYOND_WINDOW``. At most 10 fit. The outcome
        is kept for transit mode. The ``tlv_full`` case shows ``BEYOND_WINDOW``.
-   * - Top-level cases that fail on the present RTL
-     - Four cases check rules that the present RTL breaks, and are kept out of
-       ``ci.txt`` until it is mended. In ``hop_delay_short`` the word of a frame
-       with 1 to 4 bytes behind the tag carries the delay and class of the frame
-       before, so queue 0 reads ``DELAY_MIN`` 40,420 ns and 19 samples
-       of 20 with one ``DELAY_NO_TIME``, and queue 1 reads 10,428 ns. In
-       ``jumbo_rewrite`` the 9,000-byte insert leaves zeros from output byte 8,234.
-       In ``cut_reset_stomp`` 24 of the 44 cut frames (those cut at 122 to 190
-       bytes) end in four frame bytes in place of a stomped FCS. In
-       ``cut_reset_early`` frame B leaves as its ingress tag alone on PHY links 3 to
-       5 and as 2 bytes on chip link 11.
    * - Hop delay requests that meet, outside the top-level cases
      - No top-level case writes ``DELAY_SNAP`` while a snapshot runs, clears the
        counters with ``CTRL`` bit 16, resets ``clk_proc`` during a snapshot or loads

@@ -188,9 +188,8 @@ decoder's ``--dropped``.
 Cases
 -----
 
-The cases in ``ci.txt`` run in CI. The four cases from ``hop_delay_short`` to
-``cut_reset_early`` fail on the present RTL (known issues) and are not in it yet. The
-last five of the table are full-size and run with ``make long``.
+The cases in ``ci.txt`` run in CI. The last five of the table are full-size and run
+with ``make long``.
 
 ========================  =====================================================================
 Case                      Content

@@ -71,6 +71,10 @@ tail -4 "$out/crossings.txt"
 python3 scripts/check_half_cycle.py "$out/routed.json" --sdf "$out/olinda.sdf" \
     --names "$names" > "$out/half_cycle.txt" || status=1
 tail -2 "$out/half_cycle.txt"
+
+# every stamp point's worst error with this seed's routed input and frame number routes
+python3 flow/stamp_budget.py --routed "$out" --names "$names" > "$out/stamp_budget.txt" || status=1
+tail -2 "$out/stamp_budget.txt"
 [ "$status" -eq 0 ] || exit 1
 
 # bitstream, kept under build only

@@ -1326,8 +1326,7 @@ BUILDERS = [case_one_sid, case_six_sids, case_foreign_tlvs, lambda: case_vlan(0)
 
 
 # too long for ci: 26,000 spi writes load 4,096 sids, or 8 ms of traffic at full rate
-OUTSIDE_CI = ("live_update_full", "rate_ppm_fast", "rate_ppm_slow", "rate_transit", "rate_tail",
-              "hop_delay_short", "jumbo_rewrite", "cut_reset_stomp", "cut_reset_early")
+OUTSIDE_CI = ("live_update_full", "rate_ppm_fast", "rate_ppm_slow", "rate_transit", "rate_tail")
 
 
 def build_all(long=False):
