@@ -1378,9 +1378,8 @@ hash_vectors.txt lists one SID a line with its table hashes, all in hexadecimal:
 the SID (s0 first), the bucket, then the slot hashes g0, g1, g2 and g3.
 
 ci.txt names the cases of the top-level run in CI. Every case is in it except
-live_update_full, rate_ppm_fast, rate_ppm_slow, rate_transit and rate_tail, and the four
-cases hop_delay_short, jumbo_rewrite, cut_reset_stomp and cut_reset_early, which fail on
-the present RTL as the known issues give. The regs_pre.txt of
+live_update_full, rate_ppm_fast, rate_ppm_slow, rate_transit and rate_tail. The
+regs_pre.txt of
 live_update_full loads 4,096 SIDs in about 26,000 SPI writes, which is about 70 ms
 of simulated time before the traffic starts. It is a full-size case and is run
 outside CI.
