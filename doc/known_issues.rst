@@ -275,7 +275,12 @@ Open
        (10, 9 and 8 LUT levels, 7.42, 7.67 and 6.79 ns of route). With the short
        arithmetic map in the rewriter as well, the release 2.2 tree (dfb2721) gives
        110.49, 111.71 and 110.20 MHz, every seed above the script's bar by 0.20 to
-       1.71 MHz (``runs/ooc-2.2``).
+       1.71 MHz (``runs/ooc-2.2``). With the word counts able to hold any chip-link
+       frame length (commit a251bcf), seeds 1 to 3 give 108.97, 115.63 and 110.83
+       MHz, seed 1 1.03 MHz below the bar on the reader's parse enable (from
+       ``word_index`` into the enable of ``bank_at``, 10 LUT levels). A separate
+       16-bit frame count, which kept the parser's count at 8 bits, gave 113.96,
+       107.41 and 103.84 MHz and more logic, so it was not kept.
    * - Latency of a header that ends in a short TLV
      - The walk now decides the last two header words at the first step on the last
        pair (microarchitecture, section End of the TLV walk), so every insert,
@@ -378,6 +383,11 @@ Open
        (about 8 us) but no latency bound is given, so a frame forwarded behind a
        full queue breaks the 3 us limit. An earlier version of ``queue_bound`` saw
        3,017 ns.
+   * - Per-SID bytes of a frame over 16,383 bytes
+     - The rewriter's event gives a frame's length in 14 bits and holds it at
+       16,383, so a frame that leaves with more bytes adds 16,383 to its SID's
+       bytes. The receive MAC cuts no chip-link frame by length, so such a frame
+       is forwarded whole. Found by reading the RTL, no case.
    * - Counter high words at the top level
      - No port or link counter reaches 2^32 in a top-level run, so their high
        words always read zero there, and only the per-SID latch tests the SPI
