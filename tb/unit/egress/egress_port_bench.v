@@ -183,6 +183,7 @@ module egress_port_bench #(
     task load_events;
         integer fd, count, at, link, index, line;
         reg [8*16-1:0] name;
+        reg [8*24-1:0] argument;
         reg [1023:0] path;
         begin
             stop_count = 0;
@@ -190,9 +191,17 @@ module egress_port_bench #(
             fd = $fopen(path, "r");
             if (fd != 0) begin
                 line = 1;
-                count = $fscanf(fd, "%d %s %d", at, name, link);
+                count = $fscanf(fd, "%d %s %s", at, name, argument);
                 while (count == 3) begin
-                    if (name == "clock_stop" && link == 6 + PORT) begin
+                    link = -1;
+                    if (name == "clock_stop" || name == "clock_start")
+                        if ($sscanf(argument, "%d", link) != 1) begin
+                            $display("FAIL port %0d: events.txt line %0d has no link", PORT, line);
+                            errors = errors + 1;
+                        end
+                    // the 1PPS edges and time-of-day messages reach the time unit only
+                    if (name == "pps" || name == "tod") begin
+                    end else if (name == "clock_stop" && link == 6 + PORT) begin
                         if (stop_count == MAX_STOPS) begin
                             $display("FAIL port %0d: more than %0d clock stops", PORT, MAX_STOPS);
                             errors = errors + 1;
@@ -215,7 +224,7 @@ module egress_port_bench #(
                         errors = errors + 1;
                     end
                     line = line + 1;
-                    count = $fscanf(fd, "%d %s %d", at, name, link);
+                    count = $fscanf(fd, "%d %s %s", at, name, argument);
                 end
                 // a partial line is an error, an empty scan at the end of the file is not
                 if (count > 0 || (count == 0 && !$feof(fd))) begin
