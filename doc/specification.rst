@@ -797,13 +797,11 @@ in the full device.
 
 The top-level testbench adds the device's input and output delays of the interface
 timing budgets to its pins (2.81 ns on ``pps``, 2.80 ns on ``ref_10m`` and 2.328 ns
-on every PHY transmit pin). In ``tb/run_ci.sh`` on commits d569a6a and db34344,
-which differ only in how ``SYNC_DELAY`` is written (49 of 49 cases), the largest
-arrival stamp error outside ``ref_loss`` was 4.99 ns (``reset_proc``) and the largest departure stamp error 3.67 ns (``transit_edges``
-and ``transit_fill``). In ``ref_loss`` (oscillator +37.3 ppm, the reference lost and
-back, holdover included) arrival stamps ranged from -6.56 to +1.14 ns and departure
-stamps from -3.94 to +0.40 ns of the pin time. The long runs have not been run with
-the compensation.
+on every PHY transmit pin). In ``tb/run_ci.sh`` on commit 60efd87 (55 of 55 cases),
+the largest arrival stamp error outside ``ref_loss`` was 2.00 ns (``runt_counters``)
+and the largest departure stamp error 2.67 ns (``tod_label_set``). In ``ref_loss``
+(oscillator +37.3 ppm, the reference lost and back, holdover included) arrival stamps
+reached 5.56 ns and departure stamps 1.94 ns of the pin time, both in holdover.
 
 Arrival stamp matching
 ~~~~~~~~~~~~~~~~~~~~~~
