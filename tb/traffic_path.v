@@ -664,8 +664,16 @@ module traffic_path #(
     end
   end
 
+  // A TXC step out of an unknown level is no edge. With the pin delays the first
+  // known levels of TXC and TXD arrive together, after time zero.
+  reg txc_known = 1'b0;
+
   initial forever begin
     @(txc);
+    if (!txc_known || $isunknown(txc)) begin
+      txc_known = !$isunknown(txc);
+      continue;
+    end
     if (change_ps > any_edge_ps && any_edge_ps != 0) begin
       if ($time - change_ps < min_setup_ps) min_setup_ps = $time - change_ps;
       if ($time - change_ps < SETUP_PS)
