@@ -126,8 +126,13 @@ Open
        MACs spread, and the lookup's box keeps the overuse that decides which
        seeds converge.
    * - Place and route of release 2.2
-     - No seed of release 2.2 is placed and routed, so ``clk_tx`` and the other
-       clocks are not met. The image packs into 65,352 of 83,640 logic cells
+     - No seed of release 2.2 is routed, so ``clk_tx`` and the other clocks are
+       not met. In the second release run (26be780, ``runs/release-2.2b``), with the
+       arrival fronts held in PHY-side regions besides the centre boxes, the static
+       placer placed all four seeds, and router2 was stopped after 4,800 s on each:
+       least overuse 291, 384, 1,658 and 2,308 wires on seeds 1, 11, 23 and 57,
+       rising again to 5,099 to 13,952 when stopped, most of it in the lookup's
+       and SID boxes. The image packs into 65,352 of 83,640 logic cells
        (78.1 %, against 74,933 in release 2.1 and 69,982 in release 1.2), but with
        the floorplan of release 2.1 the static placer's strict legalisation did not
        end on any of the four seeds of the release run (dfb2721), nor on any of the
@@ -150,21 +155,27 @@ Open
        placement timeout. The counters' (clock, set/reset) groups with fewer than 8
        flip-flops grew from 43 to 161 with the reset fixes of the counter block RAM
        review, which may add to it.
-   * - Frame number route into the arrival fronts, unchecked
+   * - Frame number route into the arrival fronts
      - The routes from ``frame_gray`` and ``frame_bin[0]`` to each arrival front's
-       first flops must keep within the bound that the arrival stamp's error budget
-       leaves them, which ``flow/pnr.sh`` checks on every routed seed. No seed of
-       release 2.2 has routed, so no routed figure exists. With the fronts held in
-       the PHY-side regions, seeds 1 and 2 place (commit fd0a1a3, placement
-       only), and the placer's estimate of the longest route, wire alone, is 4.71
-       and 4.77 ns, on PHY link 3, against 3.29 and 2.11 ns with the fronts free.
-       Two boxed floorplans did not place: boxes of 4 by 4 tiles holding each front
-       at its receive pins (seeds 1, 2 and 23 stopped with "Unable to find legal
-       placement"), and boxes of 6 by 6 tiles holding each link's frame number
-       registers with the front's first flops (seeds 1 and 2 still in strict
-       legalisation after 13 minutes, stopped by hand). The estimate is not a routed
-       delay, and until a seed routes the stamp's margin for this route is not
-       shown.
+       first flops must keep within the 3.01 ns that the arrival stamp's error
+       budget leaves them (interface timing budgets, section Stamp error), which
+       ``flow/pnr.sh`` checks on every routed seed. No seed has routed. With the
+       fronts held in the PHY-side regions, the placer's estimate of the longest
+       route, wire alone, is 4.53, 4.09, 4.28 and 4.34 ns on PHY link 0 and 4.40,
+       4.59, 4.22 and 5.15 ns on link 3 on seeds 1, 11, 23 and 57 of run 2.2b, and
+       link 4 is over the bound on every seed too, so the bound is missed. Three
+       attempts: boxes of 4 by 4 tiles holding each front at its receive pins
+       (seeds 1, 2 and 23 stopped with "Unable to find legal placement"), boxes of 6
+       by 6 tiles holding each link's frame number registers with the front's
+       first flops (seeds 1 and 2 still in strict legalisation after 13 minutes,
+       stopped by hand), and the PHY-side regions, which place but give longer
+       estimates than fronts left free (3.29 and 2.11 ns on seeds 1 and 2 of the
+       first release netlist). The front takes the time counter's bus, whose box
+       is on the chip side, which may draw it from its receive MAC; that was not
+       measured. The budget rests on
+       assumed figures for the receive clock insertion (3.0 ns), the duty cycle
+       and clock skew, the loop's ripple (0.5 ns) and the input routes before
+       routing (1.5 to 2.2 ns).
    * - Transmit MAC consume cone
      - The loop from ``consume`` back to itself is one LUT, but the cone into
        ``consume`` and ``consume_data`` is five LUT levels out of context, where the
@@ -442,17 +453,6 @@ Open
        3.3 ns. No seed has been routed with the 1PPS path. The bound rests on an
        assumed duty cycle of 45 to 55 % and an assumed clock skew of 0.3 ns,
        because neither tool gives them.
-   * - Room for the frame number route in the arrival stamp
-     - The arrival stamp's budget (interface timing budgets, section Stamp error)
-       leaves 3.01 ns for the clock to output and route of the frame number to
-       the arrival front before routing, of which the clock to output takes up to
-       0.395 ns. The half cycles of the 1PPS and arrival sampling take 8 ns of the
-       16 ns window, so a front placed far from its receive MAC can still leave it.
-       The budget rests on assumed figures for the receive clock insertion
-       (3.0 ns), the duty cycle and clock skew, the loop's ripple (0.5 ns) and the
-       input routes before routing (1.5 to 2.2 ns), and
-       ``flow/stamp_budget.py --routed`` has been run on no routed seed of the
-       whole design.
    * - Lock after a reference loss needs the 1PPS
      - After a loss, lock returns only after a 1PPS edge has confirmed or stepped
        the time, so a board without 1PPS keeps the holdover flag set until the time
