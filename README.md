@@ -118,17 +118,17 @@ static placer placed all four seeds, and router2 converged on none of them (run
 | Transmit MAC consume loop | one LUT from `consume` back to itself, proven equal to the former `mac_tx` at its outputs for both link types with `flush` covering `rst`, the PHY side's status report aside, in every `make unit` | `tb/unit/mac/prove_equiv.sh`, design review M1 and M2 |
 | Test command | every step passes: lint, pytest, pins, docs, unit 454 s, tb 49 of 49 cases, pack, faults 11 of 11 caught; 739 s beside other runs | `make test` on 49b3907 |
 | Out-of-context timing, changed units | rewriter 110.49, 111.71 and 110.20 MHz (script bar 110, 83 required); counters 89.45, 90.67 and 91.93 MHz (83); lookup 102.93, 111.53 and 104.48 MHz (83); time unit 185.56, 186.0 and 176.6 MHz (167); transmit ports 217.06 (PHY) and 194.40 MHz (chip), receive ports 197.75 and 214.32 MHz, ingress lane 205.38 MHz (167) | `runs/ooc-2.2` (dfb2721) |
-| Mended defects | each has a top-level case in CI that fails on 4e79918 and passes on 26be780: `tod_label_keep`, `tod_label_set`, `hop_delay_short`, `jumbo_rewrite`, `cut_reset_stomp`, `cut_reset_early`; and unit runs in `make unit`: `label_window` and `io_delay` (time unit), the short frames of `delay_word`, `tb_lane_cut` (ingress lane), `d_jumbo`, `d_jumbo_stall`, `d_port_reset_stall` and `d_early_cut` (rewriter) | `make test` on d244f59 |
+| Mended defects | each has a top-level case in CI that fails on 4e79918 and passes on 26be780: `tod_label_keep`, `tod_label_set`, `hop_delay_short`, `jumbo_rewrite`, `cut_reset_stomp`, `cut_reset_early`; and unit runs in `make unit`: `label_window` and `io_delay` (time unit), the short frames of `delay_word`, `tb_lane_cut` (ingress lane), `d_jumbo`, `d_jumbo_stall`, `d_port_reset_stall` and `d_early_cut` (rewriter) | `.ci/run` on 8a34e79 |
 | Stamp error budget | every stamp point within 8 ns before routing: worst 7.995 ns (arrival, discipline off) with the frame number route at its bound of 3.01 ns, counter after a 1PPS load -2.87 to +3.28 ns, departure within 4.40 ns; run in `make test`, and on each routed seed by `flow/pnr.sh` | `flow/stamp_budget.py`, interface timing budgets, section Stamp error |
 | Test command, release run 2.2b | every step passes but unit, where the rewriter bench failed `case_tod_label_keep` and `case_tod_label_set` because it could not parse their time-of-day events (bench mended in d244f59, whose egress bench passes all 92 runs): lint, pytest, pins, docs, budget, unit 1,004 s, tb 55 of 55 cases, pack, faults 11 of 11 caught | `make all-results` on 26be780, `runs/release-2.2b` |
 | Holdover | 100 ppm, -100 ppm and 37.3 ppm pass, 7.587 ns after 1 s at 37.3 ppm against 45.6 ns; lock 536.85 ms after the reference returns | `make holdover`, release run 2.2b |
 | Line coverage | 3,426 of 3,580 lines, 95.7 % against 90 % | `make coverage`, release run 2.2b |
-| Line rate | `rate_ppm_fast` and `rate_ppm_slow`: egress latency at most 2,492 and 2,493 ns, ingress 738 and 547 ns, stamps within 1.671 ns (departure) and 2.007 ns (arrival) with the device's I/O delays at the pins, least gap 11; `rate_transit`: 15,748 frames through the length decoder and 15,748 hop delay words without error, egress latency at most 2,492 ns; `rate_tail`: egress latency at most 2,497 ns; LIVE_README | `make long`, release run 2.2b |
+| Line rate | `rate_ppm_fast` and `rate_ppm_slow`: egress latency at most 2,492 and 2,493 ns, ingress 738 and 547 ns, stamps within 1.671 ns (departure) and 2.007 ns (arrival) with the device's I/O delays at the pins, least gap 11; `rate_transit`: 15,748 frames through the length decoder and 15,748 hop delay words without error, egress latency at most 2,492 ns; `rate_tail`: egress latency at most 2,497 ns; `live_update_full`: 4,096 SIDs, then removals and additions at full load, egress latency at most 1,659 ns, no frame missing or wrong | `make long`, release run 2.2b |
 | Netlist smoke test | passes | `make netlist-smoke`, release run 2.2b |
 | Four-state run | fails in release run 2.2b on the testbench's hold check of the delayed PHY transmit pins; passes on 309d770, which mends the check | `make fourstate` |
 | Size, release run | rewriter 4,819 against 4,467 logic cells (+7.9 %), counters 4,926 against 7,093 (-30.6 %) | `make size`, release run 2.2b |
-| Golden bitstream | GOLDEN_README | golden step of `make flash`, release run 2.2b |
-| CI | `.ci/run` on a clean clone of cf8419b with an empty HOME: 16 min 53 s, every step of the test command passed | commit cf8419b |
+| Golden bitstream | rebuilt from bc75328 by its own flow in the clean clone with release 1.2's seed-1 figures, SHA-256 equal to the recorded one (compared by hand, since `make flash` stops at the missing operational bitstream) | golden step of `make flash`, release run 2.2b |
+| CI | `.ci/run` on a clean clone of 8a34e79 with an empty HOME: 16 min 59 s beside the last long run, every step of the test command passed (tb 55 of 55 cases) | commit 8a34e79 |
 
 ### Release 2.2, open
 

@@ -8,7 +8,14 @@ the rewriter, cut frames with fewer than four bytes of stomp or none, the I/O pa
 left out of the stamps, and the frame number route into the arrival fronts, which
 had no bound of its own. The arrival fronts are held in PHY-side regions again.
 
-LONG_SUMMARY
+    pnr      FAIL   6097 s
+    long     pass   8106 s
+    checks   FAIL   5062 s
+
+8,354 s in all. The pnr stream fails because no seed routed and `make flash` then has
+no operational bitstream. The checks stream fails on two testbench defects that the
+new cases and pin delays exposed, mended after the run without a change to the RTL
+(below).
 
 ## Place and route
 
@@ -74,11 +81,15 @@ The testbench adds the device's I/O delays to the pins, as in CI.
 | `rate_ppm_slow` | pass | egress latency at most 2,493 ns, ingress 547 ns, stamps within 1.671 and 2.005 ns, least gap 11, 1,365 s |
 | `rate_transit` | pass | egress latency at most 2,492 ns, stamps within 1.671 and 2.006 ns; 15,748 frames through the length decoder and 15,748 hop delay words, no error, 1,496 s |
 | `rate_tail` | pass | egress latency at most 2,497 ns, stamps within 1.671 and 2.007 ns, 9,772 frames through the decoder, no error, 1,107 s |
-LIVE_ROW
+| `live_update_full` | pass | 4,096 SIDs on the SID table, then removals and additions at full load: 166 to 188 frames a link, no frame missing or wrong, egress latency at most 1,659 ns, stamps within 1.671 ns, 7,595 s |
 
 ## Flash
 
-FLASH_ROW
+The golden bitstream was rebuilt from bc75328 by its own flow with release 1.2's
+seed-1 figures (`clk_tx` 130.63, `clk_proc` 78.81 MHz, every clock met, worst
+crossing 3.26 ns, half-cycle path 1.84 ns), and its SHA-256 equals the recorded one
+(compared by hand after the run, because `make flash` stops before its own
+comparison). Then `make flash` failed with "seed 1 gave no operational bitstream".
 
 ## Not run or not checked
 
