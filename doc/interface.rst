@@ -321,7 +321,7 @@ Address                                     Counter
 0x400004 + 16 x entry                       per-SID bytes, bits 31:0 of the latch,
                                             bytes of each frame as it leaves, from
                                             the first byte after the SFD to the FCS,
-                                            growth included
+                                            growth included, at most 16,383 a frame
 0x400008 + 16 x entry                       per-SID bytes, bits 39:32 of the latch
 ==========================================  =========================================
 
@@ -329,7 +329,7 @@ Link statistics: 0 frames received, 1 bytes received, 2 FCS errors, 3 RX_ER seen
 4 runts (under 64 bytes), 5 oversize (over 2,026 bytes), 6 receive FIFO
 overflows, 7 framing errors (no SFD, or a frame ending inside the tag), 8 frames
 sent, 9 bytes sent, 10 underruns, 11 stomped FCS sent. Bytes count from the first
-byte after the SFD or tag up to and including the FCS. Counters 0 and 1 count every
+byte after the SFD or tag up to and including the FCS, at most 16,383 a frame. Counters 0 and 1 count every
 frame with a byte after its SFD or tag, runts and frames with errors included. A
 frame discarded at the receive FIFO's almost-full level adds no bytes, and one cut
 there adds the bytes before the cut.

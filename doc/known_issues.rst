@@ -394,11 +394,6 @@ Open
        (about 8 us) but no latency bound is given, so a frame forwarded behind a
        full queue breaks the 3 us limit. An earlier version of ``queue_bound`` saw
        3,017 ns.
-   * - Per-SID bytes of a frame over 16,383 bytes
-     - The rewriter's event gives a frame's length in 14 bits and holds it at
-       16,383, so a frame that leaves with more bytes adds 16,383 to its SID's
-       bytes. The receive MAC cuts no chip-link frame by length, so such a frame
-       is forwarded whole. Found by reading the RTL, no case.
    * - Counter high words at the top level
      - No port or link counter reaches 2^32 in a top-level run, so their high
        words always read zero there, and only the per-SID latch tests the SPI

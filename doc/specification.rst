@@ -1104,8 +1104,9 @@ receive clock loss reset one domain alone, with these effects:
 Reset                           Effect
 ==============================  =================================================================
 receive link (``rst_rx``)       The link's receive MAC and crossing FIFO are emptied and the
-                                rewriter or ingress lane ends a frame in flight with a stomped
-                                FCS (``PORT_ABORT``). The port's arrival stamp queue is
+                                rewriter or ingress lane ends a frame in flight as section
+                                Frames in flight gives, a cut one with a stomped FCS
+                                (``PORT_ABORT``). The port's arrival stamp queue is
                                 emptied. The frame number keeps its value. The reset ends
                                 only after ``port_down`` has been released and the read side
                                 of the crossing FIFO is free, so the link can take a frame
