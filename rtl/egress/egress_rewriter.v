@@ -198,7 +198,11 @@ module egress_rewriter #(
 
     reg [1:0]  reader_state;
     reg        read_bank;
-    reg [15:0] word_index;
+    // The parser's word index and the frame's word count are kept apart, so that the
+    // parse decisions read a short counter with few loads, and only the lengths read
+    // the long one.
+    reg [7:0]  word_index;
+    reg [15:0] frame_words;
     reg        tag_marker_bad;
     reg        tag_skip;
     reg [2:0]  parse_state;
@@ -793,17 +797,20 @@ module egress_rewriter #(
 
     wire [7:0]  srh_end_word = {1'b0, srh_word} + {srh_length, 1'b0} + 8'd2;
 
-    // The word count stops at 32,768 words, past every length that a decision compares, and
-    // the bank's count at 511 words, past the bank and the header window.
-    wire [17:0] last_bytes = {word_index, 2'b00} + {16'd0, queue0[34:33]} + 18'd1;
-    wire [8:0]  words_read = ((word_index[15:9] != 7'd0) || (&word_index[8:0])) ? 9'h1FF :
-                             word_index[8:0] + 9'd1;
+    // The word index runs round at 256 words, past the header window, where every parse
+    // decision has been taken. The word count stops at 32,768 words, past every length that
+    // a decision compares, and the bank's count at 511 words, past the bank and the header
+    // window.
+    wire [17:0] last_bytes = {frame_words, 2'b00} + {16'd0, queue0[34:33]} + 18'd1;
+    wire [8:0]  words_read = ((frame_words[15:9] != 7'd0) || (&frame_words[8:0])) ? 9'h1FF :
+                             frame_words[8:0] + 9'd1;
 
     always @(posedge clk) begin
         if (rst) begin
             reader_state <= R_DISCARD;
             read_bank <= 1'b0;
-            word_index <= 16'd0;
+            word_index <= 8'd0;
+            frame_words <= 16'd0;
             parse_state <= P_DONE;
             lookup_pending <= 1'b0;
             lookup_bank <= 1'b0;
@@ -955,7 +962,7 @@ module egress_rewriter #(
                 if (reader_state == R_TAG1 || reader_state == R_FRAME) begin
                     bank_ended[read_bank] <= 1'b1;
                     bank_abort[read_bank] <= 1'b1;
-                    bank_bytes[read_bank] <= (reader_state == R_FRAME) ? {word_index, 2'b00} : 18'd0;
+                    bank_bytes[read_bank] <= (reader_state == R_FRAME) ? {frame_words, 2'b00} : 18'd0;
                     bank_last_lanes[read_bank] <= 2'd3;
                     read_bank <= ~read_bank;
                 end
@@ -1011,7 +1018,8 @@ module egress_rewriter #(
                             parse_state <= P_ETH;
                             target <= 8'd3;
                             vlan_count <= 2'd0;
-                            word_index <= 16'd0;
+                            word_index <= 8'd0;
+                            frame_words <= 16'd0;
                             in_bank <= 1'b1;
                             extension_room <= 12'd250;
                             verdict_pending <= 1'b1;
@@ -1036,7 +1044,8 @@ module egress_rewriter #(
 
                     default: begin
                         if (frame_pop) begin
-                            word_index <= word_index + {15'd0, !word_index[15]};
+                            word_index <= word_index + 8'd1;
+                            frame_words <= frame_words + {15'd0, !frame_words[15]};
                             in_bank <= in_bank && (word_index[6:0] < BANK_WORDS[6:0] - 7'd1);
                             window_base <= window_base - 8'd1;
                             if (word_index[6:0] == feed_before)

@@ -137,7 +137,15 @@ module time_core #(
             pps_fall <= pps_fall_sync_2;
     end
 
-    wire [6:0] pps_edge_ns = pps_fall ? PPS_EDGE_NS + PPS_EARLY_NS[6:0] : PPS_EDGE_NS;
+    // The edge's offset, late or early, moves each window's bound. Each bound is compared
+    // as a constant, one comparison for a late and one for an early edge, and pps_fall
+    // chooses between the results, so that no adder sits on the counter's path.
+    localparam [6:0] LABEL_LATE      = LABEL_WINDOW_NS + PPS_EDGE_NS;
+    localparam [6:0] LABEL_EARLY     = LABEL_WINDOW_NS + PPS_EDGE_NS + PPS_EARLY_NS[6:0];
+    localparam [6:0] NEAR_START_LATE = NEAR_WINDOW_NS + PPS_EDGE_NS;
+    localparam [6:0] NEAR_START_EARLY = NEAR_WINDOW_NS + PPS_EDGE_NS + PPS_EARLY_NS[6:0];
+    localparam [6:0] NEAR_END_LATE   = 7'd64 - NEAR_WINDOW_NS + PPS_EDGE_NS;
+    localparam [6:0] NEAR_END_EARLY  = 7'd64 - NEAR_WINDOW_NS + PPS_EDGE_NS + PPS_EARLY_NS[6:0];
 
     // A labelled edge whose pin time is within 64 ns of the label keeps the
     // running time, so that a disciplined counter is not stepped every second.
@@ -146,10 +154,9 @@ module time_core #(
     // for an early one).
     wire ns_start   = (ns[29:6] == 24'd0);
     wire ns_end     = (ns[29:6] == 24'd15624999);
-    wire near_start = (sec == label_sec) && (ns[29:7] == 23'd0) &&
-                      (ns[6:0] < LABEL_WINDOW_NS + pps_edge_ns);
-    wire near_end   = (sec == label_sec_prev) && (ns[29:7] == 23'd7812499) &&
-                      (ns[6:0] >= LABEL_WINDOW_NS + pps_edge_ns);
+    wire label_low  = pps_fall ? (ns[6:0] < LABEL_EARLY) : (ns[6:0] < LABEL_LATE);
+    wire near_start = (sec == label_sec) && (ns[29:7] == 23'd0) && label_low;
+    wire near_end   = (sec == label_sec_prev) && (ns[29:7] == 23'd7812499) && !label_low;
 
     // The step window is 36 ns either side of the edge (0 to 49 and from
     // 999,999,977 for a late edge, both 4 ns later for an early one), inside the
@@ -176,8 +183,10 @@ module time_core #(
             pps_fire    <= pps_rise;
             pps_early   <= pps_fall;
             pps_aligned <= near_start || near_end;
-            pps_near    <= (ns_start && {1'b0, ns[5:0]} <= NEAR_WINDOW_NS + pps_edge_ns) ||
-                           (ns_end && {1'b0, ns[5:0]} >= 7'd64 - NEAR_WINDOW_NS + pps_edge_ns);
+            pps_near    <= (ns_start && (pps_fall ? ({1'b0, ns[5:0]} <= NEAR_START_EARLY)
+                                                  : ({1'b0, ns[5:0]} <= NEAR_START_LATE))) ||
+                           (ns_end && (pps_fall ? ({1'b0, ns[5:0]} >= NEAR_END_EARLY)
+                                                : ({1'b0, ns[5:0]} >= NEAR_END_LATE)));
             if (pps_rise) begin
                 pps_sec <= sec;
                 pps_up  <= ns[29];
