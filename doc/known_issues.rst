@@ -227,18 +227,11 @@ Open
        full-size case ``live_update_full`` (4,096 SIDs, removals and additions at
        full load) and the long rate cases on the new storage.
    * - Time unit out of context
-     - ``flow/ooc_time.sh`` gives 180.93, 171.88 and 182.65 MHz for ``clk_tx`` on
-       seeds 1 to 3 (commit 8985683), above the 167 MHz bar, and seeds 4 to 9 give
-       168.52 to 185.74 MHz (``runs/ooc-time``). Before it, seeds 2 and 3 missed the
-       bar at 160.13 and 163.08 MHz. The misses were given to the distribution's
-       sums, whose net names the path carries, but on every seed the path ran from
-       the time counter's 42-bit low sum through three LUTs into its upper bits.
-       The enables of the upper bits and seconds now come out of the carry chain,
-       and the distribution registers its wrap with its sum. The margin of seed 2
-       is 5.2 MHz and of seed 8 1.9 MHz, on ``time_core``'s load selection (six
-       LUTs), which was not changed, and the spread between seeds is about 17 MHz,
-       so another seed can still fall below the bar. The full device was not placed
-       again with the change.
+     - ``flow/ooc_time.sh`` gives 177.84, 168.55 and 174.06 MHz for ``clk_tx`` on
+       seeds 1 to 3 (commit 799ee57, ``runs/ooc-2.2c``), above the 167 MHz bar,
+       seed 2 by 1.55 MHz on a path from the seconds (``sec[36]``) through the label
+       window's comparison, six LUTs, into a flag of the 1PPS decision. The spread
+       between seeds is about 10 MHz, so another seed can fall below the bar.
    * - Arrival queue head in block RAM
      - Each arrival queue holds its head in the output register of its block RAMs
        and the entry behind it in their read latch (microarchitecture manual,
@@ -256,42 +249,14 @@ Open
        behaviour of the output enable in 36-bit mode is taken from the DP16KD
        model of the testbenches and was not tried on a device.
    * - Rewriter out of context
-     - ``flow/ooc_rewriter.sh`` gave 120.67, 118.84 and 106.77 MHz on seeds 1 to 3
-       (commit e5dbd66), seed 3 below the 110 MHz bar that the script sets for the
-       rewriter, though above the 83 MHz that a third over ``clk_proc`` asks. The
-       worst path was then the reader's pop decision into the enables of the bank
-       registers (nine LUT levels). With transit mode and the pair-stage slot
-       release it gives 112.83, 116.32 and 111.10 MHz (``runs/ooc-rewriter``),
-       seed 3 1.1 MHz above the bar, with the worst path from the header store
-       through the splice into the output queue on every seed. On the tree before
-       the change of the walk's end the same script now gives 112.93, 113.99 and
-       117.36 MHz. After it, seeds 1 to 3 give 110.18, 112.50 and 109.79 MHz, seed 3
-       0.21 MHz below the bar on the reader's pop decision (from ``check_step``
-       through the walk's idle flag into the input queue, 10 LUT levels, 6.91 ns of
-       route). Taking the idle flag a cycle late moved seed 3 to 113.70 MHz but left
-       seed 2 at 109.28 MHz on the check stage's fault offset, and cost LUT4, so it
-       was not kept. With the last two header words decided at the first step on the
-       last pair (commit 60f6a62), seeds 1 to 3 give 102.29, 109.23 and 102.27 MHz, all three below
-       the script's 110 MHz and above the 83 MHz bar. The worst paths run from the
-       check stage's facts through the padding sums into ``bank_walked`` (seeds 1
-       and 2, 8 LUT levels and 2 carry chains) and from the pair register through
-       the decoders and moves into the walk memory (seed 3, 10 LUT levels). The
-       change's first form gave 102.95, 94.37 and 97.66 MHz. Writing the moves from
-       offsets 4 and 5 at the pair stage, flagging telemetry type bytes as the feed
-       is loaded, and taking the walk's end into the emitter through registers of
-       its own brought it to the figures above. With the start decoders inline and
-       the second start at the last byte (commit fbd15a0) the script gives 103.98,
-       103.21 and 106.12 MHz, and every seed fails on the path from the pair
-       register through the decoders and moves into the walk memory's write data
-       (10, 9 and 8 LUT levels, 7.42, 7.67 and 6.79 ns of route). With the short
-       arithmetic map in the rewriter as well, the release 2.2 tree (dfb2721) gives
-       110.49, 111.71 and 110.20 MHz, every seed above the script's bar by 0.20 to
-       1.71 MHz (``runs/ooc-2.2``). With the word counts able to hold any chip-link
-       frame length (commit a251bcf), seeds 1 to 3 give 108.97, 115.63 and 110.83
-       MHz, seed 1 1.03 MHz below the bar on the reader's parse enable (from
-       ``word_index`` into the enable of ``bank_at``, 10 LUT levels). A separate
-       16-bit frame count, which kept the parser's count at 8 bits, gave 113.96,
-       107.41 and 103.84 MHz and more logic, so it was not kept.
+     - ``flow/ooc_rewriter.sh`` gives 111.25, 116.54 and 114.21 MHz on seeds 1 to 3
+       (commit 799ee57, ``runs/ooc-2.2c``), above the 110 MHz bar that the script
+       sets for the rewriter by 1.25 to 6.54 MHz, and above the 83 MHz that a third
+       over ``clk_proc`` asks. The worst path of seeds 1 and 2 runs from the pair
+       register through the TLV start decoders and moves into the walk memory's
+       write data (9 LUT levels, 6.97 and 6.57 ns of route), and that of seed 3 from
+       the input queue's head into ``bank_walking``. The margin on seed 1 is thin, so
+       another seed or a change of the reader can fall below the bar.
    * - Latency of a header that ends in a short TLV
      - The walk now decides the last two header words at the first step on the last
        pair (microarchitecture, section End of the TLV walk), so every insert,

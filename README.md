@@ -117,7 +117,7 @@ static placer placed all four seeds, and router2 converged on none of them (run
 | Counters | the link statistics in two block RAMs with one adder each, flushed counter by counter; every count and host read as before, read-inclusion bounds of 102 and 71 cycles; a fresh review's B1 and B2 (counts lost at a `clk_proc` reset) fixed with their cases; the specification bench `tb/unit/counters_spec` passes on seeds 1 and 2 | `make unit`, `runs/counters-ebr`, `runs/counters-reset` |
 | Transmit MAC consume loop | one LUT from `consume` back to itself, proven equal to the former `mac_tx` at its outputs for both link types with `flush` covering `rst`, the PHY side's status report aside, in every `make unit` | `tb/unit/mac/prove_equiv.sh`, design review M1 and M2 |
 | Test command | every step passes: lint, pytest, pins, docs, unit 454 s, tb 49 of 49 cases, pack, faults 11 of 11 caught; 739 s beside other runs | `make test` on 49b3907 |
-| Out-of-context timing, changed units | rewriter 110.49, 111.71 and 110.20 MHz (script bar 110, 83 required); counters 89.45, 90.67 and 91.93 MHz (83); lookup 102.93, 111.53 and 104.48 MHz (83); time unit 185.56, 186.0 and 176.6 MHz (167); transmit ports 217.06 (PHY) and 194.40 MHz (chip), receive ports 197.75 and 214.32 MHz, ingress lane 205.38 MHz (167) | `runs/ooc-2.2` (dfb2721) |
+| Out-of-context timing | rewriter 111.25, 116.54 and 114.21 MHz (script bar 110, 83 required); time unit `clk_tx` 177.84, 168.55 and 174.06 MHz (167); transmit ports 219.49 (PHY) and 189.36 MHz (chip), receive ports 197.75 (PHY) and 214.32 MHz (chip), ingress lane 203.62 MHz (167), each on 799ee57; counters 89.45, 90.67 and 91.93 MHz (83) and lookup 102.93, 111.53 and 104.48 MHz (83) on dfb2721, whose counters and lookup RTL 799ee57 keeps | `runs/ooc-2.2c` (799ee57), `runs/ooc-2.2` (dfb2721) |
 | Mended defects | each has a top-level case in CI that fails on 4e79918 and passes on 26be780: `tod_label_keep`, `tod_label_set`, `hop_delay_short`, `jumbo_rewrite`, `cut_reset_stomp`, `cut_reset_early`; and unit runs in `make unit`: `label_window` and `io_delay` (time unit), the short frames of `delay_word`, `tb_lane_cut` (ingress lane), `d_jumbo`, `d_jumbo_stall`, `d_port_reset_stall` and `d_early_cut` (rewriter) | `.ci/run` on 8a34e79 |
 | Stamp error budget | every stamp point within 8 ns before routing: worst 7.995 ns (arrival, discipline off) with the frame number route at its bound of 3.01 ns, counter after a 1PPS load -2.87 to +3.28 ns, departure within 4.40 ns; run in `make test`, and on each routed seed by `flow/pnr.sh` | `flow/stamp_budget.py`, interface timing budgets, section Stamp error |
 | Test command, release run 2.2b | every step passes but unit, where the rewriter bench failed `case_tod_label_keep` and `case_tod_label_set` because it could not parse their time-of-day events (bench mended in d244f59, whose egress bench passes all 92 runs): lint, pytest, pins, docs, budget, unit 1,004 s, tb 55 of 55 cases, pack, faults 11 of 11 caught | `make all-results` on 26be780, `runs/release-2.2b` |
@@ -136,7 +136,6 @@ static placer placed all four seeds, and router2 converged on none of them (run
 |---|---|
 | Timing in the full device | not met, no seed routed. Release run 2.2b on 26be780: all four seeds placed, and router2 was stopped after 4,800 s on each, least overuse 291, 384, 1,658 and 2,308 wires on seeds 1, 11, 23 and 57, most of it in the lookup's and SID boxes; the placer's `clk_tx` estimates 101.61 to 115.21 MHz against 125. Best routed figures remain those of release 2.1, `clk_tx` 107.97 and 110.83 MHz (known issues, Place and route of release 2.2) |
 | Frame number route into the arrival fronts | bounded at 3.01 ns by the arrival stamp's budget on every routed seed (`scripts/list_crossings.py --frame-route-bound` and `flow/stamp_budget.py --routed` in `flow/pnr.sh`), not met: no seed routed, and the placer's estimates of the longest route, wire alone, are 4.40 to 5.15 ns on links 0 and 3 of the four seeds of run 2.2b, with the fronts in their PHY-side regions (known issues) |
-| Rewriter out of context | 108.97, 115.63 and 110.83 MHz on seeds 1 to 3 with the word counts for any frame length, seed 1 1.03 MHz below the script's 110 MHz bar and above the 83 MHz required (known issues, Rewriter out of context) |
 | Frame in flight at a receive reset | a frame whose last word the rewriter has read before its TLV walk ends leaves unchanged as `TRUNCATED` (known issues) |
 | Bitstream and `make flash` | no operational bitstream, so `make flash` stops after the golden step |
 | Start from the flash | dual boot from address 0 with the golden image at 0x800000 behind the factory jump command (transit mode specification, section Flash image and upgrade); the fallback, the reload time (6.4 s, up to 34.0 s behind a blank slot, computed) and the board wiring are untried on a device |
