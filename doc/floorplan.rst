@@ -99,9 +99,9 @@ the time unit's reset and the front. The reset stage of each transmit I/O block
 
 ``flow/floorplan_check.py`` also prints, for each PHY link, the longest of the 13
 frame number routes into its front in tiles and the placer's delay estimate for it,
-before routing. On the four seeds of release run 2.2b (26be780) links 0, 3 and 4 are
-estimated at 3.29 to 5.15 ns, over the bound (known issues, Frame number route into
-the arrival fronts).
+before routing. On the four seeds of release run 2.2c (18d351c) links 0 and 3 are
+estimated at 3.91 to 4.96 ns, over the bound, and one other link of two seeds at 3.04
+and 3.29 ns (known issues, Frame number route into the arrival fronts).
 
 The time counter is held in a box of 14 by 12 tiles on the chip side, where the
 placer had put it. Left free, its carry loop spread over 13 by 18 tiles and was the

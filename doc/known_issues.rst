@@ -127,12 +127,14 @@ Open
        seeds converge.
    * - Place and route of release 2.2
      - No seed of release 2.2 is routed, so ``clk_tx`` and the other clocks are
-       not met. In the second release run (26be780, ``runs/release-2.2b``), with the
+       not met. In the third release run (18d351c, ``runs/release-2.2c``), with the
        arrival fronts held in PHY-side regions besides the centre boxes, the static
        placer placed all four seeds, and router2 was stopped after 4,800 s on each:
-       least overuse 291, 384, 1,658 and 2,308 wires on seeds 1, 11, 23 and 57,
-       rising again to 5,099 to 13,952 when stopped, most of it in the lookup's
-       and SID boxes. The image packs into 65,352 of 83,640 logic cells
+       least overuse 4,981, 3,908, 7,499 and 365 wires on seeds 1, 11, 23 and 57,
+       rising again to 8,445 to 13,632 when stopped, most of it in the lookup's
+       and SID boxes. The least overuse moves by more than a factor of ten between
+       seeds and between netlists that differ in two small units, so which seed
+       comes near convergence is not predictable. The image packs into 65,352 of 83,640 logic cells
        (78.1 %, against 74,933 in release 2.1 and 69,982 in release 1.2), but with
        the floorplan of release 2.1 the static placer's strict legalisation did not
        end on any of the four seeds of the release run (dfb2721), nor on any of the
@@ -161,9 +163,10 @@ Open
        budget leaves them (interface timing budgets, section Stamp error), which
        ``flow/pnr.sh`` checks on every routed seed. No seed has routed. With the
        fronts held in the PHY-side regions, the placer's estimate of the longest
-       route, wire alone, is 4.53, 4.09, 4.28 and 4.34 ns on PHY link 0 and 4.40,
-       4.59, 4.22 and 5.15 ns on link 3 on seeds 1, 11, 23 and 57 of run 2.2b, and
-       link 4 is over the bound on every seed too, so the bound is missed. Three
+       route, wire alone, is 4.22, 4.59, 4.84 and 4.22 ns on PHY link 0 and 4.71,
+       4.96, 4.96 and 3.91 ns on link 3 on seeds 1, 11, 23 and 57 of release run
+       2.2c, and link 4 of seed 23 (3.04 ns) and link 5 of seed 11 (3.29 ns) are
+       over the bound too, so the bound is missed. Three
        attempts: boxes of 4 by 4 tiles holding each front at its receive pins
        (seeds 1, 2 and 23 stopped with "Unable to find legal placement"), boxes of 6
        by 6 tiles holding each link's frame number registers with the front's

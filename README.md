@@ -100,11 +100,14 @@ to 4 bytes behind its tag is the frame's own, chip frames of any length pass the
 rewriter, every cut frame ends with a four-byte stomped FCS, the stamps compensate
 the I/O paths with the 1PPS sampled on both `clk_tx` edges, and the frame number
 route into each arrival front has the bound that the arrival stamp's budget leaves.
-`runs/release-2.2b/` records `make all-results` on commit 26be780 from a clean
-checkout with an empty `build/` and an empty HOME, and `runs/release-2.2/` the first
-run, on dfb2721. Release 2.2 is not closed: no seed of it is routed. On 26be780 the
-static placer placed all four seeds, and router2 converged on none of them (run
-2.2b). Release 1.2 (commit bc75328, `VERSION` 0x00010002) is the golden image, and
+The time unit's label and step windows compare the counter with constant bounds, and
+the rewriter's parser reads a word index apart from the frame's word count, which
+brings both units above their out-of-context bars again (799ee57).
+`runs/release-2.2c/` records `make all-results` on commit 18d351c from a clean
+checkout with an empty `build/` and an empty HOME; `runs/release-2.2b/` (26be780) and
+`runs/release-2.2/` (dfb2721) record the earlier runs. Release 2.2 is not closed: no
+seed of it is routed. On 18d351c the static placer placed all four seeds, and router2
+converged on none of them (run 2.2c). Release 1.2 (commit bc75328, `VERSION` 0x00010002) is the golden image, and
 `runs/release-1.2/` records its run. `runs/release-2.1/` records release 2.1.
 
 ### Release 2.2, met
@@ -118,24 +121,24 @@ static placer placed all four seeds, and router2 converged on none of them (run
 | Transmit MAC consume loop | one LUT from `consume` back to itself, proven equal to the former `mac_tx` at its outputs for both link types with `flush` covering `rst`, the PHY side's status report aside, in every `make unit` | `tb/unit/mac/prove_equiv.sh`, design review M1 and M2 |
 | Test command | every step passes: lint, pytest, pins, docs, unit 454 s, tb 49 of 49 cases, pack, faults 11 of 11 caught; 739 s beside other runs | `make test` on 49b3907 |
 | Out-of-context timing | rewriter 111.25, 116.54 and 114.21 MHz (script bar 110, 83 required); time unit `clk_tx` 177.84, 168.55 and 174.06 MHz (167); transmit ports 219.49 (PHY) and 189.36 MHz (chip), receive ports 197.75 (PHY) and 214.32 MHz (chip), ingress lane 203.62 MHz (167), each on 799ee57; counters 89.45, 90.67 and 91.93 MHz (83) and lookup 102.93, 111.53 and 104.48 MHz (83) on dfb2721, whose counters and lookup RTL 799ee57 keeps | `runs/ooc-2.2c` (799ee57), `runs/ooc-2.2` (dfb2721) |
-| Mended defects | each has a top-level case in CI that fails on 4e79918 and passes on 26be780: `tod_label_keep`, `tod_label_set`, `hop_delay_short`, `jumbo_rewrite`, `cut_reset_stomp`, `cut_reset_early`; and unit runs in `make unit`: `label_window` and `io_delay` (time unit), the short frames of `delay_word`, `tb_lane_cut` (ingress lane), `d_jumbo`, `d_jumbo_stall`, `d_port_reset_stall` and `d_early_cut` (rewriter) | `.ci/run` on 8a34e79 |
+| Mended defects | each has a top-level case in CI that fails on 4e79918 and passes on 26be780 and 18d351c: `tod_label_keep`, `tod_label_set`, `hop_delay_short`, `jumbo_rewrite`, `cut_reset_stomp`, `cut_reset_early`; and unit runs in `make unit`: `label_window` and `io_delay` (time unit), the short frames of `delay_word`, `tb_lane_cut` (ingress lane), `d_jumbo`, `d_jumbo_stall`, `d_port_reset_stall` and `d_early_cut` (rewriter) | `.ci/run` on 8a34e79, release run 2.2c |
 | Stamp error budget | every stamp point within 8 ns before routing: worst 7.995 ns (arrival, discipline off) with the frame number route at its bound of 3.01 ns, counter after a 1PPS load -2.87 to +3.28 ns, departure within 4.40 ns; run in `make test`, and on each routed seed by `flow/pnr.sh` | `flow/stamp_budget.py`, interface timing budgets, section Stamp error |
-| Test command, release run 2.2b | every step passes but unit, where the rewriter bench failed `case_tod_label_keep` and `case_tod_label_set` because it could not parse their time-of-day events (bench mended in d244f59, whose egress bench passes all 92 runs): lint, pytest, pins, docs, budget, unit 1,004 s, tb 55 of 55 cases, pack, faults 11 of 11 caught | `make all-results` on 26be780, `runs/release-2.2b` |
-| Holdover | 100 ppm, -100 ppm and 37.3 ppm pass, 7.587 ns after 1 s at 37.3 ppm against 45.6 ns; lock 536.85 ms after the reference returns | `make holdover`, release run 2.2b |
-| Line coverage | 3,426 of 3,580 lines, 95.7 % against 90 % | `make coverage`, release run 2.2b |
-| Line rate | `rate_ppm_fast` and `rate_ppm_slow`: egress latency at most 2,492 and 2,493 ns, ingress 738 and 547 ns, stamps within 1.671 ns (departure) and 2.007 ns (arrival) with the device's I/O delays at the pins, least gap 11; `rate_transit`: 15,748 frames through the length decoder and 15,748 hop delay words without error, egress latency at most 2,492 ns; `rate_tail`: egress latency at most 2,497 ns; `live_update_full`: 4,096 SIDs, then removals and additions at full load, egress latency at most 1,659 ns, no frame missing or wrong | `make long`, release run 2.2b |
-| Netlist smoke test | passes | `make netlist-smoke`, release run 2.2b |
-| Four-state run | fails in release run 2.2b on the testbench's hold check of the delayed PHY transmit pins; passes on 309d770, which mends the check | `make fourstate` |
-| Size, release run | rewriter 4,819 against 4,467 logic cells (+7.9 %), counters 4,926 against 7,093 (-30.6 %) | `make size`, release run 2.2b |
-| Golden bitstream | rebuilt from bc75328 by its own flow in the clean clone with release 1.2's seed-1 figures, SHA-256 equal to the recorded one (compared by hand, since `make flash` stops at the missing operational bitstream) | golden step of `make flash`, release run 2.2b |
+| Test command, release run 2.2c | every step passes: lint, pytest (605 tests), pins, docs, budget, unit 879 s, tb 55 of 55 cases, pack, faults 11 of 11 caught; 1,421 s | `make all-results` on 18d351c, `runs/release-2.2c` |
+| Holdover | 100 ppm, -100 ppm and 37.3 ppm pass, 7.587 ns after 1 s at 37.3 ppm against 45.6 ns; lock 536.85 ms after the reference returns | `make holdover`, release run 2.2c |
+| Line coverage | 3,430 of 3,584 lines, 95.7 % against 90 % | `make coverage`, release run 2.2c |
+| Line rate | `rate_ppm_fast` and `rate_ppm_slow`: egress latency at most 2,492 and 2,493 ns, ingress 738 and 547 ns, stamps within 1.671 ns (departure) and 2.007 ns (arrival) with the device's I/O delays at the pins, least gap 11; `rate_transit`: 15,748 frames through the length decoder and 15,748 hop delay words without error, egress latency at most 2,492 ns; `rate_tail`: egress latency at most 2,497 ns; `live_update_full`: 4,096 SIDs, then removals and additions at full load, egress latency at most 1,659 ns, no frame missing or wrong | `make long`, release run 2.2c |
+| Netlist smoke test | passes | `make netlist-smoke`, release run 2.2c |
+| Four-state run | passes: no unknown control output after reset, and the forced unknown is caught | `make fourstate`, release run 2.2c |
+| Size, release run | rewriter 4,828 against 4,467 logic cells (+8.1 %), counters 4,926 against 7,093 (-30.6 %) | `make size`, release run 2.2c |
+| Golden bitstream | rebuilt from bc75328 by its own flow in the clean clone with release 1.2's seed-1 figures, SHA-256 equal to the recorded one (compared by hand, since `make flash` stops at the missing operational bitstream) | golden step of `make flash`, release run 2.2c |
 | CI | `.ci/run` on a clean clone of 8a34e79 with an empty HOME: 16 min 59 s beside the last long run, every step of the test command passed (tb 55 of 55 cases) | commit 8a34e79 |
 
 ### Release 2.2, open
 
 | Item | State |
 |---|---|
-| Timing in the full device | not met, no seed routed. Release run 2.2b on 26be780: all four seeds placed, and router2 was stopped after 4,800 s on each, least overuse 291, 384, 1,658 and 2,308 wires on seeds 1, 11, 23 and 57, most of it in the lookup's and SID boxes; the placer's `clk_tx` estimates 101.61 to 115.21 MHz against 125. Best routed figures remain those of release 2.1, `clk_tx` 107.97 and 110.83 MHz (known issues, Place and route of release 2.2) |
-| Frame number route into the arrival fronts | bounded at 3.01 ns by the arrival stamp's budget on every routed seed (`scripts/list_crossings.py --frame-route-bound` and `flow/stamp_budget.py --routed` in `flow/pnr.sh`), not met: no seed routed, and the placer's estimates of the longest route, wire alone, are 4.40 to 5.15 ns on links 0 and 3 of the four seeds of run 2.2b, with the fronts in their PHY-side regions (known issues) |
+| Timing in the full device | not met, no seed routed. Release run 2.2c on 18d351c: all four seeds placed, and router2 was stopped after 4,800 s on each, least overuse 4,981, 3,908, 7,499 and 365 wires on seeds 1, 11, 23 and 57, most of it in the lookup's and SID boxes; the placer's `clk_tx` estimates 103.87 to 116.25 MHz against 125. Best routed figures remain those of release 2.1, `clk_tx` 107.97 and 110.83 MHz (known issues, Place and route of release 2.2) |
+| Frame number route into the arrival fronts | bounded at 3.01 ns by the arrival stamp's budget on every routed seed (`scripts/list_crossings.py --frame-route-bound` and `flow/stamp_budget.py --routed` in `flow/pnr.sh`), not met: no seed routed, and the placer's estimates of the longest route, wire alone, are 3.91 to 4.96 ns on links 0 and 3 of the four seeds of run 2.2c, and 3.04 and 3.29 ns on link 4 of seed 23 and link 5 of seed 11, with the fronts in their PHY-side regions (known issues) |
 | Frame in flight at a receive reset | a frame whose last word the rewriter has read before its TLV walk ends leaves unchanged as `TRUNCATED` (known issues) |
 | Bitstream and `make flash` | no operational bitstream, so `make flash` stops after the golden step |
 | Start from the flash | dual boot from address 0 with the golden image at 0x800000 behind the factory jump command (transit mode specification, section Flash image and upgrade); the fallback, the reload time (6.4 s, up to 34.0 s behind a blank slot, computed) and the board wiring are untried on a device |
