@@ -131,7 +131,7 @@ converged on none of them (run 2.2c). Release 1.2 (commit bc75328, `VERSION` 0x0
 | Four-state run | passes: no unknown control output after reset, and the forced unknown is caught | `make fourstate`, release run 2.2c |
 | Size, release run | rewriter 4,828 against 4,467 logic cells (+8.1 %), counters 4,926 against 7,093 (-30.6 %) | `make size`, release run 2.2c |
 | Golden bitstream | rebuilt from bc75328 by its own flow in the clean clone with release 1.2's seed-1 figures, SHA-256 equal to the recorded one (compared by hand, since `make flash` stops at the missing operational bitstream) | golden step of `make flash`, release run 2.2c |
-| CI | `.ci/run` on a clean clone of 8a34e79 with an empty HOME: 16 min 59 s beside the last long run, every step of the test command passed (tb 55 of 55 cases) | commit 8a34e79 |
+| CI | `.ci/run` on a clean clone of 72daad8 with an empty HOME: 16 min 53 s, every step of the test command passed (tb 55 of 55 cases) | commit 72daad8 |
 
 ### Release 2.2, open
 
